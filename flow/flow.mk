@@ -22,34 +22,54 @@ handoff: gds part-handoff
 part: $(PART)/placed.odb
 top: $(TOP)/placed.odb
 
-# One stage: its script reads the database of the stage before and writes
-# its own, with a DEF beside it. The log and the time go next to them.
+# A stage depends on a key that holds the sum of its inputs' contents. The
+# key is rewritten only when that sum changes, so a fresh checkout with new
+# dates redoes nothing whose inputs are unchanged.
+STAMPS := build/stamps/flow
+.SECONDEXPANSION:
+
+$(STAMPS)/%.key: $$(KEY_$$(subst /,_,$$*)) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(KEY_$(subst /,_,$*)); $(PNR_VERSION); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+PNR_VERSION := $(firstword $(PNR)) -version 2>/dev/null
+
+# keys of the stages below: $(call keyed,TARGET,INPUTS)
+keyed = $(eval KEY_$(subst /,_,$(1)) := $(2))$(STAMPS)/$(1).key
+
+# One stage: its script, the first input, reads the database of the stage
+# before and writes its own, with a DEF beside it. The log and the time go
+# next to them.
 define stage
 	@mkdir -p $(dir $@)
-	@echo "== $(notdir $(basename $@)): $<"
+	@echo "== $(notdir $(basename $@)): $(STAGE_SCRIPT)"
 	@start=$$(date +%s); \
-	$(PNR) $< > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }; \
+	$(PNR) $(STAGE_SCRIPT) > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }; \
 	echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start )) s" >> $(dir $@)times.txt
 endef
+STAGE_SCRIPT = $(firstword $(KEY_$(subst /,_,$(patsubst $(STAMPS)/%.key,%,$<))))
 
 # partition
 PART_COMMON := flow/part/settings.tcl flow/common/open.tcl
 
-$(PART)/floorplan.odb: flow/part/floorplan.tcl $(PART_COMMON) flow/common/scan.tcl $(PART_NETLIST)
+$(PART)/floorplan.odb: $(call keyed,part-floorplan,flow/part/floorplan.tcl $(PART_COMMON) flow/common/scan.tcl $(PART_NETLIST))
 	$(stage)
 
-$(PART)/pins.odb: flow/part/pins.tcl $(PART_COMMON) flow/common/pins.tcl $(PART)/floorplan.odb
+$(PART)/pins.odb: $(call keyed,part-pins,flow/part/pins.tcl $(PART_COMMON) flow/common/pins.tcl $(PART)/floorplan.odb)
 	$(stage)
 
-$(PART)/macros.odb: flow/part/macros.tcl $(PART_COMMON) $(PART)/pins.odb
+$(PART)/macros.odb: $(call keyed,part-macros,flow/part/macros.tcl $(PART_COMMON) $(PART)/pins.odb)
 	$(stage)
 
-$(PART)/grid.odb: flow/part/grid.tcl $(PART_COMMON) $(PART)/macros.odb
+$(PART)/grid.odb: $(call keyed,part-grid,flow/part/grid.tcl $(PART_COMMON) $(PART)/macros.odb)
 	$(stage)
 
 $(PART)/tlee_part.lef: $(PART)/grid.odb
 
-$(PART)/placed.odb: flow/part/place.tcl $(PART_COMMON) flow/common/place.tcl flow/common/scan.tcl sdc/tlee_part_func.sdc $(PART)/grid.odb
+$(PART)/placed.odb: $(call keyed,part-placed,flow/part/place.tcl $(PART_COMMON) flow/common/place.tcl flow/common/scan.tcl sdc/tlee_part_func.sdc $(PART)/grid.odb)
 	$(stage)
 
 $(PART)/floorplan.def: $(PART)/floorplan.odb
@@ -59,22 +79,25 @@ $(PART)/placed.def: $(PART)/placed.odb
 # at the top before the partition is routed
 views: $(PART_VIEWS)
 
-$(PART)/tlee_part_%.lib: flow/part/views.tcl $(PART_COMMON) sdc/tlee_part_func.sdc $(PART)/placed.odb
-	VIEW=$* VIEW_STAGE=placed VIEW_DIR=$(PART) $(PNR) $< > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+define placed_view
+$(PART)/tlee_part_$(1).lib: $(call keyed,part-view-placed-$(1),flow/part/views.tcl $(PART_COMMON) sdc/tlee_part_func.sdc $(PART)/placed.odb)
+	VIEW=$(1) VIEW_STAGE=placed VIEW_DIR=$(PART) $(PNR) flow/part/views.tcl > $$(basename $$@).log 2>&1 || { tail -n 30 $$(basename $$@).log; exit 1; }
+endef
+$(foreach view,slow typical fast,$(eval $(call placed_view,$(view))))
 
 # clock tree, routing and finish of the partition, at SS and FF
 PART_LATE := flow/part/settings.tcl flow/common/corners.tcl flow/common/report.tcl flow/common/chains.tcl sdc/tlee_part_func.sdc
 
-$(PART)/cts.odb: flow/part/cts.tcl flow/common/cts.tcl $(PART_LATE) $(PART)/placed.odb
+$(PART)/cts.odb: $(call keyed,part-cts,flow/part/cts.tcl flow/common/cts.tcl $(PART_LATE) $(PART)/placed.odb)
 	$(stage)
 
-$(PART)/groute.odb: flow/part/groute.tcl flow/common/groute.tcl $(PART_LATE) $(PART)/cts.odb
+$(PART)/groute.odb: $(call keyed,part-groute,flow/part/groute.tcl flow/common/groute.tcl $(PART_LATE) $(PART)/cts.odb)
 	$(stage)
 
-$(PART)/route.odb: flow/part/route.tcl flow/common/route.tcl $(PART_LATE) $(PART)/groute.odb
+$(PART)/route.odb: $(call keyed,part-route,flow/part/route.tcl flow/common/route.tcl $(PART_LATE) $(PART)/groute.odb)
 	$(stage)
 
-$(PART)/final.odb: flow/part/finish.tcl flow/common/finish.tcl $(PART_LATE) $(PART)/route.odb
+$(PART)/final.odb: $(call keyed,part-final,flow/part/finish.tcl flow/common/finish.tcl $(PART_LATE) $(PART)/route.odb)
 	$(stage)
 
 $(PART)/cts.def: $(PART)/cts.odb
@@ -88,11 +111,11 @@ part-route: $(PART)/route.odb
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PART)/final.gds: flow/common/gds.py $(PART)/final.odb
+$(PART)/final.gds: $(call keyed,part-gds,flow/common/gds.py $(PART)/final.odb)
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef)" \
 	  -rd def_file=$(PART)/final.def -rd cells="$(KIT_GDS)" -rd top=tlee_part -rd allow_empty='fakeram.*' \
-	  -rd out=$@ -r $< > $(PART)/gds.log 2>&1 || { tail -n 20 $(PART)/gds.log; exit 1; }
+	  -rd out=$@ -r flow/common/gds.py > $(PART)/gds.log 2>&1 || { tail -n 20 $(PART)/gds.log; exit 1; }
 
 part-gds: $(PART)/final.gds
 
@@ -103,36 +126,42 @@ HANDOFF_VIEWS := $(foreach view,slow typical fast,$(HANDOFF)/tlee_part_$(view).l
 HANDOFF_COPIES := $(foreach kind,lef v spef sdc,$(HANDOFF)/tlee_part.$(kind))
 HANDOFF_FILES := $(HANDOFF)/tlee_part.gds $(HANDOFF_COPIES) $(HANDOFF_VIEWS)
 
-$(HANDOFF)/tlee_part_%.lib: flow/part/views.tcl $(PART_COMMON) sdc/tlee_part_func.sdc $(PART)/final.odb
-	@mkdir -p $(@D)
-	VIEW=$* VIEW_STAGE=final VIEW_DIR=$(@D) $(PNR) $< > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+define final_view
+$(HANDOFF)/tlee_part_$(1).lib: $(call keyed,part-view-final-$(1),flow/part/views.tcl $(PART_COMMON) sdc/tlee_part_func.sdc $(PART)/final.odb)
+	@mkdir -p $$(@D)
+	VIEW=$(1) VIEW_STAGE=final VIEW_DIR=$$(@D) $(PNR) flow/part/views.tcl > $$(basename $$@).log 2>&1 || { tail -n 30 $$(basename $$@).log; exit 1; }
+endef
+$(foreach view,slow typical fast,$(eval $(call final_view,$(view))))
 
-$(HANDOFF)/tlee_part.gds: $(PART)/final.gds
+$(HANDOFF)/tlee_part.gds: $(call keyed,part-handoff-gds,$(PART)/final.gds)
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(PART)/final.gds $@
 
-$(HANDOFF_COPIES): $(HANDOFF)/tlee_part.%: $(PART)/final.odb
-	@mkdir -p $(@D)
-	cp $(PART)/final.$* $@
+define handoff_copy
+$(HANDOFF)/tlee_part.$(1): $(call keyed,part-handoff-$(1),$(PART)/final.odb)
+	@mkdir -p $$(@D)
+	cp $(PART)/final.$(1) $$@
+endef
+$(foreach kind,lef v spef sdc,$(eval $(call handoff_copy,$(kind))))
 
 part-handoff: $(HANDOFF_FILES)
 
 # top
 TOP_COMMON := flow/top/settings.tcl flow/common/open.tcl $(HANDOFF)/tlee_part.lef
 
-$(TOP)/floorplan.odb: flow/top/floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl $(TOP_NETLIST)
+$(TOP)/floorplan.odb: $(call keyed,top-floorplan,flow/top/floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl $(TOP_NETLIST))
 	$(stage)
 
-$(TOP)/pins.odb: flow/top/pins.tcl $(TOP_COMMON) flow/common/pins.tcl views/port_controller_pins.csv $(TOP)/floorplan.odb
+$(TOP)/pins.odb: $(call keyed,top-pins,flow/top/pins.tcl $(TOP_COMMON) flow/common/pins.tcl views/port_controller_pins.csv $(TOP)/floorplan.odb)
 	$(stage)
 
-$(TOP)/macros.odb: flow/top/macros.tcl $(TOP_COMMON) $(TOP)/pins.odb
+$(TOP)/macros.odb: $(call keyed,top-macros,flow/top/macros.tcl $(TOP_COMMON) $(TOP)/pins.odb)
 	$(stage)
 
-$(TOP)/grid.odb: flow/top/grid.tcl $(TOP_COMMON) $(TOP)/macros.odb
+$(TOP)/grid.odb: $(call keyed,top-grid,flow/top/grid.tcl $(TOP_COMMON) $(TOP)/macros.odb)
 	$(stage)
 
-$(TOP)/placed.odb: flow/top/place.tcl $(TOP_COMMON) flow/common/place.tcl flow/common/scan.tcl sdc/trelleborg_lee_func.sdc $(HANDOFF)/tlee_part_slow.lib $(TOP)/grid.odb
+$(TOP)/placed.odb: $(call keyed,top-placed,flow/top/place.tcl $(TOP_COMMON) flow/common/place.tcl flow/common/scan.tcl sdc/trelleborg_lee_func.sdc $(HANDOFF)/tlee_part_slow.lib $(TOP)/grid.odb)
 	$(stage)
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.odb
@@ -143,10 +172,10 @@ $(TOP)/placed.def: $(TOP)/placed.odb
 TOP_LATE := flow/top/settings.tcl flow/common/corners.tcl flow/common/report.tcl flow/common/chains.tcl \
   sdc/trelleborg_lee_func.sdc $(HANDOFF)/tlee_part.lef $(HANDOFF)/tlee_part_slow.lib $(HANDOFF)/tlee_part_fast.lib
 
-$(TOP)/cts.odb: flow/top/cts.tcl flow/common/cts.tcl $(TOP_LATE) $(TOP)/placed.odb
+$(TOP)/cts.odb: $(call keyed,top-cts,flow/top/cts.tcl flow/common/cts.tcl $(TOP_LATE) $(TOP)/placed.odb)
 	$(stage)
 
-$(TOP)/groute.odb: flow/top/groute.tcl flow/common/groute.tcl $(TOP_LATE) $(TOP)/cts.odb
+$(TOP)/groute.odb: $(call keyed,top-groute,flow/top/groute.tcl flow/common/groute.tcl $(TOP_LATE) $(TOP)/cts.odb)
 	$(stage)
 
 $(TOP)/cts.def: $(TOP)/cts.odb
