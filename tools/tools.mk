@@ -5,6 +5,11 @@ PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIM := poppy sim --threads $(THREADS)
 EQUIV := eqcheck
 
+# version lines that the stage keys fold in
+SYNTH_VERSION = gatesyn --version
+PNR_VERSION = laypnr -version 2>/dev/null
+EQUIV_VERSION = eqcheck --version
+
 # slow-corner libraries in the order that synthesis reads them
 ASAP7_LIB_DIR = $(realpath $(FLOW_HOME)/platforms/asap7/lib/NLDM)
 ASAP7_SS_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(foreach group,INVBUF SIMPLE AO OA SEQ,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
