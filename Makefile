@@ -30,7 +30,7 @@ FORCE:
 # synthesis and its equivalence with the RTL, per level
 define level_rules
 KEY_synth-$(1) = designs/$(1).json $$(SOURCES_$(1)) sdc/$(1)_func.sdc tools/synth.tcl tools/tools.mk
-KEY_TOOLS_synth-$(1) = $$(SYNTH) --version
+KEY_TOOLS_synth-$(1) = $$(SYNTH_VERSION)
 
 build/synth/$(1)/$(1).v: $(STAMPS)/synth-$(1).key
 	rm -rf $$(@D)
@@ -39,7 +39,7 @@ build/synth/$(1)/$(1).v: $(STAMPS)/synth-$(1).key
 	cat $$(@D)/counts.txt
 
 KEY_equiv-$(1) = build/synth/$(1)/$(1).v designs/$(1).json $$(SOURCES_$(1)) tools/equiv.mk tools/tools.mk
-KEY_TOOLS_equiv-$(1) = $$(SYNTH) --version; $$(EQUIV) --version
+KEY_TOOLS_equiv-$(1) = $$(SYNTH_VERSION); $$(EQUIV_VERSION)
 
 build/equiv/$(1)/passed: $(STAMPS)/equiv-$(1).key
 	rm -f $$@
@@ -54,7 +54,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # the partition's timing views from its synthesized netlist, before layout
 KEY_views-part = build/synth/tlee_part/tlee_part.v sdc/tlee_part_func.sdc tools/views.tcl tools/tools.mk
-KEY_TOOLS_views-part = $(PNR) -version
+KEY_TOOLS_views-part = $(PNR_VERSION)
 
 build/synth/tlee_part/views/tlee_part_slow.lib: $(STAMPS)/views-part.key
 	rm -rf $(@D)

@@ -35,7 +35,6 @@ $(STAMPS)/%.key: $$(KEY_$$(subst /,_,$$*)) FORCE
 
 FORCE:
 
-PNR_VERSION := $(firstword $(PNR)) -version 2>/dev/null
 
 # keys of the stages below: $(call keyed,TARGET,INPUTS)
 keyed = $(eval KEY_$(subst /,_,$(1)) := $(2))$(STAMPS)/$(1).key
