@@ -12,12 +12,12 @@ PART := $(FLOW_OUT)/tlee_part
 TOP := $(FLOW_OUT)/trelleborg_lee
 PART_VIEWS := $(foreach view,slow typical fast,$(PART)/tlee_part_$(view).lib)
 
-.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute views check-floorplan pictures clean-part clean-top
+.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute top-route top-gds views check-floorplan pictures clean-part clean-top
 .DELETE_ON_ERROR:
 
 place: $(PART)/placed.odb $(TOP)/placed.odb
-route: place part-route top-groute
-gds: route part-gds
+route: place part-route top-route
+gds: route part-gds top-gds
 handoff: gds part-handoff
 part: $(PART)/placed.odb
 top: $(TOP)/placed.odb
@@ -25,7 +25,7 @@ top: $(TOP)/placed.odb
 # A stage depends on a key that holds the sum of its inputs' contents. The
 # key is rewritten only when that sum changes, so a fresh checkout with new
 # dates redoes nothing whose inputs are unchanged.
-STAMPS := build/stamps/flow
+STAMPS := $(FLOW_OUT)/keys
 .SECONDEXPANSION:
 
 $(STAMPS)/%.key: $$(KEY_$$(subst /,_,$$*)) FORCE
@@ -177,10 +177,28 @@ $(TOP)/cts.odb: $(call keyed,top-cts,flow/top/cts.tcl flow/common/cts.tcl $(TOP_
 $(TOP)/groute.odb: $(call keyed,top-groute,flow/top/groute.tcl flow/common/groute.tcl $(TOP_LATE) $(TOP)/cts.odb)
 	$(stage)
 
+$(TOP)/route.odb: $(call keyed,top-route,flow/top/route.tcl flow/common/route.tcl $(TOP_LATE) $(TOP)/groute.odb)
+	$(stage)
+
+$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/route.odb)
+	$(stage)
+
 $(TOP)/cts.def: $(TOP)/cts.odb
 $(TOP)/groute.def: $(TOP)/groute.odb
+$(TOP)/route.def: $(TOP)/route.odb
+$(TOP)/final.def: $(TOP)/final.odb
 
 top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/route.odb
+
+# GDS of the top, with four copies of the partition's own GDS
+$(TOP)/final.gds: $(call keyed,top-gds,flow/common/gds.py $(TOP)/final.odb $(HANDOFF)/tlee_part.gds)
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeregfile_64x64.lef fakeregfile_128x64.lef) $(HANDOFF)/tlee_part.lef" \
+	  -rd def_file=$(TOP)/final.def -rd cells="$(KIT_GDS) $(HANDOFF)/tlee_part.gds" -rd top=trelleborg_lee \
+	  -rd allow_empty='fake.*' -rd out=$@ -r flow/common/gds.py > $(TOP)/gds.log 2>&1 || { tail -n 20 $(TOP)/gds.log; exit 1; }
+
+top-gds: $(TOP)/final.gds
 
 # the north-edge pin order of the port controller
 views/port_controller_pins.csv: flow/pin_order.tcl

@@ -112,5 +112,13 @@ set hold_margin 8
 # global routing
 set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
+# fill, of each threshold, as a gap takes the implant of its neighbours
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
 # cells that the stage figures leave out
-set physical_cells {TAPCELL_ASAP7_75t_R}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
