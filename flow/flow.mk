@@ -9,6 +9,7 @@ export TOP_NETLIST ?= build/synth/trelleborg_lee/trelleborg_lee.v
 export TLEE_SCAN_FREE := 1
 
 PART := $(FLOW_OUT)/tlee_part
+export PART_OUT = $(PART)
 TOP := $(FLOW_OUT)/trelleborg_lee
 PART_VIEWS := $(foreach view,slow typical fast,$(PART)/tlee_part_$(view).lib)
 

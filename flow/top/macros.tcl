@@ -78,7 +78,11 @@ foreach entry $strip_macros {
     set x [expr {$core_west + floor(($core_east - $core_west - [$master getWidth] / double($dbu)) / $site_width) * $site_width}]
     set y [expr {floor(($y - [$master getHeight] / double($dbu)) / $macro_grid) * $macro_grid}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-    set y [expr {$y - 2 * $keepout}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set lane [odb::dbBlockage_create $block [expr {round(($x - $pin_lane) * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round($x * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
+    $lane setSoft
+    set y [expr {$y - $strip_gap}]
   }
 }
 

@@ -3,7 +3,7 @@ set out $::env(FLOW_OUT)/$design
 set netlist $::env(TOP_NETLIST)
 set sdc sdc/trelleborg_lee_func.sdc
 set macros {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64}
-set part_out $::env(FLOW_OUT)/tlee_part
+set part_out $::env(PART_OUT)
 set part_views $part_out/handoff
 set block_lefs [list $part_views/tlee_part.lef]
 set block_libs {}
@@ -14,7 +14,7 @@ set lib_corner SS
 set part_master tlee_part
 set part_pattern {u_part(\d)}
 set part_count 4
-set east_strip 75.0
+set east_strip 85.0
 set north_band 45.36
 set channel 4.32
 set core_margin 1.08
@@ -41,6 +41,12 @@ set strip_macros {
 }
 set macro_grid 0.048
 set keepout 1.0
+
+# Each SRAM has 521 pins along its 46.8 um west edge. A lane kept free of
+# cells beside that edge, and a gap between SRAMs, leave the router room to
+# fan the pins out; without them the edge asked for 140% of its tracks.
+set strip_gap 6.0
+set pin_lane 5.0
 
 # Spine registers by name, and the partition beside which each sits. They
 # are held in a column of the strip next to that partition's pins, which no
