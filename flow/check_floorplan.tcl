@@ -247,16 +247,19 @@ if {$stage eq "placed"} {
       }
     }
     set widest 0.0
+    set channels {}
     set previous ""
     foreach entry [lsort -integer -decreasing -index 0 $parts] {
       set inst [lindex $entry 1]
       if {$previous ne ""} {
-        set widest [expr {max($widest, [um [expr {[[$previous getBBox] yMin] - [[$inst getBBox] yMax]}]])}]
+        set width [um [expr {[[$previous getBBox] yMin] - [[$inst getBBox] yMax]}]]
+        lappend channels [format "%s-%s %.2f" [$previous getName] [$inst getName] $width]
+        set widest [expr {max($widest, $width)}]
       }
       set previous $inst
     }
     check {[llength $parts] == $part_count && $widest <= $target(channel)} \
-      [format "%d partitions stacked, widest channel %.2f um" [llength $parts] $widest]
+      [format "%d partitions stacked, widest channel %.2f um (%s)" [llength $parts] $widest [join $channels {, }]]
   }
 
   # scan chains, each from its input port to its output port
