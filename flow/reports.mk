@@ -6,7 +6,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
 
-.PHONY: reports report-flat-timing
+.PHONY: reports report-flat-timing report-ir
 
 REPORTS := build/reports
 LAYOUT_DIR ?= build/pnr
@@ -19,7 +19,7 @@ TOP_STAGE ?= final
 FLAT_TOP_STAGE ?= $(TOP_STAGE)
 
 # each report, failing or not, then the count
-REPORT_TARGETS := report-flat-timing
+REPORT_TARGETS := report-flat-timing report-ir
 
 reports:
 	@failed=; \
@@ -30,7 +30,7 @@ reports:
 	echo "reports: all passed"
 
 # the heavy sessions, one at a time
-.NOTPARALLEL: report-flat-timing
+.NOTPARALLEL: report-flat-timing report-ir
 
 # netlist and parasitics of a top that is not routed, from its database
 FLAT := $(REPORTS)/flat
@@ -67,3 +67,25 @@ $(FLAT)/$(FLAT_TOP_STAGE)/%.figures: flow/reports/flat_timing.tcl flow/reports/l
 report-flat-timing: $(FLAT_FIGURES)
 	python3 flow/reports/flat_summary.py --dir $(FLAT)/$(FLAT_TOP_STAGE) --top "$(FLAT_TOP_ORIGIN)" \
 	  --part "$(PART_LAYOUT)/final.v, extracted parasitics $(PART_LAYOUT)/final.spef" --report $(REPORTS)/flat_timing.txt
+
+# static IR drop of the partition and of the top, each instance in place
+IR := $(REPORTS)/ir/$(TOP_STAGE)
+IR_TOP_SPEF := $(if $(filter final,$(TOP_STAGE)),$(TOP_LAYOUT)/final.spef)
+
+$(IR)/tlee_part.figures: flow/reports/ir_drop.tcl flow/reports/libraries.tcl sdc/tlee_part_func.sdc \
+    $(PART_LAYOUT)/final.odb $(PART_LAYOUT)/final.spef
+	@mkdir -p $(@D)
+	IR_LEVEL=part IR_DB=$(PART_LAYOUT)/final.odb IR_SPEF=$(PART_LAYOUT)/final.spef IR_OUT=$(@D)/tlee_part \
+	  $(PNR) $< > $(@D)/tlee_part.log 2>&1 || { tail -n 20 $(@D)/tlee_part.log; exit 1; }
+
+$(IR)/trelleborg_lee.figures: flow/reports/ir_drop.tcl flow/reports/libraries.tcl sdc/trelleborg_lee_func.sdc \
+    $(TOP_LAYOUT)/$(TOP_STAGE).odb $(IR_TOP_SPEF) $(TOP_LAYOUT)/bumps_VDD.src $(TOP_LAYOUT)/bumps_VSS.src \
+    $(PART_LAYOUT)/handoff/tlee_part_typical.lib $(IR)/tlee_part.figures
+	IR_LEVEL=top IR_DB=$(TOP_LAYOUT)/$(TOP_STAGE).odb IR_SPEF=$(IR_TOP_SPEF) IR_OUT=$(@D)/trelleborg_lee \
+	  IR_PART_POWER=$(IR)/tlee_part.figures IR_PART_VIEW=$(PART_LAYOUT)/handoff/tlee_part_typical.lib \
+	  IR_BUMPS_VDD=$(TOP_LAYOUT)/bumps_VDD.src IR_BUMPS_VSS=$(TOP_LAYOUT)/bumps_VSS.src \
+	  $(PNR) $< > $(@D)/trelleborg_lee.log 2>&1 || { tail -n 20 $(@D)/trelleborg_lee.log; exit 1; }
+
+report-ir: $(IR)/tlee_part.figures $(IR)/trelleborg_lee.figures
+	python3 flow/reports/ir_summary.py --dir $(IR) --part-db $(PART_LAYOUT)/final.odb \
+	  --top-db $(TOP_LAYOUT)/$(TOP_STAGE).odb --report $(REPORTS)/ir_drop.txt
