@@ -6,7 +6,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
 
-.PHONY: reports report-flat-timing report-ir
+.PHONY: reports report-flat-timing report-ir report-floorplan report-slvt
 
 REPORTS := build/reports
 LAYOUT_DIR ?= build/pnr
@@ -19,7 +19,7 @@ TOP_STAGE ?= final
 FLAT_TOP_STAGE ?= $(TOP_STAGE)
 
 # each report, failing or not, then the count
-REPORT_TARGETS := report-flat-timing report-ir
+REPORT_TARGETS := report-flat-timing report-ir report-floorplan report-slvt
 
 reports:
 	@failed=; \
@@ -89,3 +89,24 @@ $(IR)/trelleborg_lee.figures: flow/reports/ir_drop.tcl flow/reports/libraries.tc
 report-ir: $(IR)/tlee_part.figures $(IR)/trelleborg_lee.figures
 	python3 flow/reports/ir_summary.py --dir $(IR) --part-db $(PART_LAYOUT)/final.odb \
 	  --top-db $(TOP_LAYOUT)/$(TOP_STAGE).odb --report $(REPORTS)/ir_drop.txt
+
+# Starting utilization and channels are the floorplan check's own items,
+# read from its output on the partition's floorplan and the placed top.
+FLOORPLAN_CHECK = FLOW_OUT=$(LAYOUT_DIR) PART_NETLIST=build/synth/tlee_part/tlee_part.v \
+  TOP_NETLIST=build/synth/trelleborg_lee/trelleborg_lee.v $(PNR) flow/check_floorplan.tcl
+
+report-floorplan: flow/check_floorplan.tcl $(PART_LAYOUT)/floorplan.def $(TOP_LAYOUT)/placed.def
+	@mkdir -p $(REPORTS)/floorplan
+	-CHECK_LEVEL=part CHECK_STAGE=floorplan CHECK_DEF=$(PART_LAYOUT)/floorplan.def \
+	  $(FLOORPLAN_CHECK) > $(REPORTS)/floorplan/part.log 2>&1
+	-CHECK_LEVEL=top CHECK_STAGE=placed CHECK_DEF=$(TOP_LAYOUT)/placed.def \
+	  $(FLOORPLAN_CHECK) > $(REPORTS)/floorplan/top.log 2>&1
+	python3 flow/reports/floorplan_summary.py --part $(REPORTS)/floorplan/part.log \
+	  --top $(REPORTS)/floorplan/top.log --report $(REPORTS)/floorplan.txt
+
+# SLVT share of each level's netlist
+SLVT_TOP_NETLIST := $(if $(filter final,$(TOP_STAGE)),$(TOP_LAYOUT)/final.v,$(FLAT)/trelleborg_lee_$(TOP_STAGE).v)
+
+report-slvt: $(PART_LAYOUT)/final.v $(SLVT_TOP_NETLIST)
+	python3 flow/reports/slvt_share.py --level tlee_part $(PART_LAYOUT)/final.v final \
+	  --level trelleborg_lee $(SLVT_TOP_NETLIST) $(TOP_STAGE) --report $(REPORTS)/slvt.txt
