@@ -6,7 +6,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
 
-.PHONY: reports report-flat-timing report-ir report-floorplan report-slvt
+.PHONY: reports report-flat-timing report-ir report-floorplan report-slvt report-latency report-throughput
 
 REPORTS := build/reports
 LAYOUT_DIR ?= build/pnr
@@ -19,7 +19,7 @@ TOP_STAGE ?= final
 FLAT_TOP_STAGE ?= $(TOP_STAGE)
 
 # each report, failing or not, then the count
-REPORT_TARGETS := report-flat-timing report-ir report-floorplan report-slvt
+REPORT_TARGETS := report-flat-timing report-ir report-floorplan report-slvt report-latency report-throughput
 
 reports:
 	@failed=; \
@@ -110,3 +110,25 @@ SLVT_TOP_NETLIST := $(if $(filter final,$(TOP_STAGE)),$(TOP_LAYOUT)/final.v,$(FL
 report-slvt: $(PART_LAYOUT)/final.v $(SLVT_TOP_NETLIST)
 	python3 flow/reports/slvt_share.py --level tlee_part $(PART_LAYOUT)/final.v final \
 	  --level trelleborg_lee $(SLVT_TOP_NETLIST) $(TOP_STAGE) --report $(REPORTS)/slvt.txt
+
+# The bench's runs with a latency monitor bound to u_part0, built as
+# sign-off builds the bench
+LATENCY := $(REPORTS)/latency
+BENCH_SOURCES := $(shell cat tb/tlee_tb.f)
+MONITOR := tb/monitor/tlee_part_latency.sv tb/monitor/tlee_part_latency_bind.sv
+
+$(LATENCY)/obj/tlee_tb: tb/tlee_tb.f $(BENCH_SOURCES) $(MONITOR)
+	@mkdir -p $(LATENCY)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module tlee_tb \
+	  -f tb/tlee_tb.f $(MONITOR) --Mdir $(LATENCY)/obj -o tlee_tb > $(LATENCY)/build.log 2>&1 \
+	  || { tail -n 20 $(LATENCY)/build.log; exit 1; }
+
+$(LATENCY)/runs.txt: flow/reports/bench_runs.py designs/trelleborg_lee.json $(LATENCY)/obj/tlee_tb
+	python3 $< --design designs/trelleborg_lee.json --binary $(LATENCY)/obj/tlee_tb --dir $(LATENCY)
+
+report-latency: $(LATENCY)/runs.txt
+	python3 flow/reports/latency.py --dir $(LATENCY) --report $(REPORTS)/latency.txt
+
+# the sustained rate, from the same workload run
+report-throughput: $(LATENCY)/runs.txt
+	python3 flow/reports/throughput.py --log $(LATENCY)/workload.log --report $(REPORTS)/throughput.txt
