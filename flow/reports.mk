@@ -9,6 +9,11 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 .PHONY: reports report-flat-timing report-ir report-floorplan report-slvt report-latency report-throughput
 
 REPORTS := build/reports
+
+# Report sessions take at most four threads, so that they can run beside
+# a build.
+REPORT_THREADS ?= 4
+REPORT_PNR = $(subst -threads $(THREADS),-threads $(REPORT_THREADS),$(PNR))
 LAYOUT_DIR ?= build/pnr
 PART_LAYOUT := $(LAYOUT_DIR)/tlee_part
 TOP_LAYOUT := $(LAYOUT_DIR)/trelleborg_lee
@@ -24,7 +29,7 @@ REPORT_TARGETS := report-flat-timing report-ir report-floorplan report-slvt repo
 reports:
 	@failed=; \
 	for target in $(REPORT_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "reports failed:$$failed"; exit 1; fi; \
 	echo "reports: all passed"
@@ -40,7 +45,7 @@ $(FLAT)/trelleborg_lee_%.v $(FLAT)/trelleborg_lee_%.spef: flow/reports/flat_prep
 	@mkdir -p $(@D)
 	FLAT_TOP_DB=$(TOP_LAYOUT)/$*.odb FLAT_PART_VIEW=$(PART_LAYOUT)/handoff/tlee_part_slow.lib \
 	  FLAT_PREPARE_OUT=$(FLAT)/trelleborg_lee_$* \
-	  $(PNR) $< > $(FLAT)/prepare_$*.log 2>&1 || { tail -n 20 $(FLAT)/prepare_$*.log; exit 1; }
+	  $(REPORT_PNR) $< > $(FLAT)/prepare_$*.log 2>&1 || { tail -n 20 $(FLAT)/prepare_$*.log; exit 1; }
 
 # flat timing in both modes at SS and FF
 ifeq ($(FLAT_TOP_STAGE),final)
@@ -62,7 +67,7 @@ $(FLAT)/$(FLAT_TOP_STAGE)/%.figures: flow/reports/flat_timing.tcl flow/reports/l
 	FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_PART_NETLIST=$(PART_LAYOUT)/final.v FLAT_PART_SPEF=$(PART_LAYOUT)/final.spef FLAT_OUT=$(@D)/$* \
-	  $(PNR) $< > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+	  $(REPORT_PNR) $< > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 
 report-flat-timing: $(FLAT_FIGURES)
 	python3 flow/reports/flat_summary.py --dir $(FLAT)/$(FLAT_TOP_STAGE) --top "$(FLAT_TOP_ORIGIN)" \
@@ -76,7 +81,7 @@ $(IR)/tlee_part.figures: flow/reports/ir_drop.tcl flow/reports/libraries.tcl sdc
     $(PART_LAYOUT)/final.odb $(PART_LAYOUT)/final.spef
 	@mkdir -p $(@D)
 	IR_LEVEL=part IR_DB=$(PART_LAYOUT)/final.odb IR_SPEF=$(PART_LAYOUT)/final.spef IR_OUT=$(@D)/tlee_part \
-	  $(PNR) $< > $(@D)/tlee_part.log 2>&1 || { tail -n 20 $(@D)/tlee_part.log; exit 1; }
+	  $(REPORT_PNR) $< > $(@D)/tlee_part.log 2>&1 || { tail -n 20 $(@D)/tlee_part.log; exit 1; }
 
 $(IR)/trelleborg_lee.figures: flow/reports/ir_drop.tcl flow/reports/libraries.tcl sdc/trelleborg_lee_func.sdc \
     $(TOP_LAYOUT)/$(TOP_STAGE).odb $(IR_TOP_SPEF) $(TOP_LAYOUT)/bumps_VDD.src $(TOP_LAYOUT)/bumps_VSS.src \
@@ -84,7 +89,7 @@ $(IR)/trelleborg_lee.figures: flow/reports/ir_drop.tcl flow/reports/libraries.tc
 	IR_LEVEL=top IR_DB=$(TOP_LAYOUT)/$(TOP_STAGE).odb IR_SPEF=$(IR_TOP_SPEF) IR_OUT=$(@D)/trelleborg_lee \
 	  IR_PART_POWER=$(IR)/tlee_part.figures IR_PART_VIEW=$(PART_LAYOUT)/handoff/tlee_part_typical.lib \
 	  IR_BUMPS_VDD=$(TOP_LAYOUT)/bumps_VDD.src IR_BUMPS_VSS=$(TOP_LAYOUT)/bumps_VSS.src \
-	  $(PNR) $< > $(@D)/trelleborg_lee.log 2>&1 || { tail -n 20 $(@D)/trelleborg_lee.log; exit 1; }
+	  $(REPORT_PNR) $< > $(@D)/trelleborg_lee.log 2>&1 || { tail -n 20 $(@D)/trelleborg_lee.log; exit 1; }
 
 report-ir: $(IR)/tlee_part.figures $(IR)/trelleborg_lee.figures
 	python3 flow/reports/ir_summary.py --dir $(IR) --part-db $(PART_LAYOUT)/final.odb \
@@ -93,7 +98,7 @@ report-ir: $(IR)/tlee_part.figures $(IR)/trelleborg_lee.figures
 # Starting utilization and channels are the floorplan check's own items,
 # read from its output on the partition's floorplan and the placed top.
 FLOORPLAN_CHECK = FLOW_OUT=$(LAYOUT_DIR) PART_NETLIST=build/synth/tlee_part/tlee_part.v \
-  TOP_NETLIST=build/synth/trelleborg_lee/trelleborg_lee.v $(PNR) flow/check_floorplan.tcl
+  TOP_NETLIST=build/synth/trelleborg_lee/trelleborg_lee.v $(REPORT_PNR) flow/check_floorplan.tcl
 
 report-floorplan: flow/check_floorplan.tcl $(PART_LAYOUT)/floorplan.def $(TOP_LAYOUT)/placed.def
 	@mkdir -p $(REPORTS)/floorplan

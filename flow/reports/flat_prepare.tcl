@@ -1,5 +1,4 @@
 source flow/reports/libraries.tcl
-set_thread_count 4
 
 set database $::env(FLAT_TOP_DB)
 set part_view $::env(FLAT_PART_VIEW)

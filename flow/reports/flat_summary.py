@@ -59,7 +59,7 @@ def main():
         for check in ("setup", "hold"):
             if float(figures[f"{check}_worst_ps"]) < 0:
                 failures.append(f"{mode} {corner}: {check} slack {figures[f'{check}_worst_ps']} ps")
-    lines.append("slack in ps; unannotated drivers are tie cells, unused macro outputs and unread ports")
+    lines.append("slack in ps; unannotated drivers are mostly open adder carry outputs, tie cells and unused SRAM outputs")
     lines.append("")
 
     lines.append("Worst slack of the paths that enter (in) or leave (out) each instance, ps")

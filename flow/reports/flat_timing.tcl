@@ -1,5 +1,4 @@
 source flow/reports/libraries.tcl
-set_thread_count 4
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)

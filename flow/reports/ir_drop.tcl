@@ -1,5 +1,4 @@
 source flow/reports/libraries.tcl
-set_thread_count 4
 
 set level $::env(IR_LEVEL)
 set database $::env(IR_DB)
