@@ -1,0 +1,165 @@
+Own reports: first figures
+==========================
+
+The project's six reports (Reports beside sign-off) were run on the
+partition's final database (``tlee_part-route-2``) and on the top as far as
+it goes. The top is not routed. Flat timing read the netlist written from
+its clock-tree database (``trelleborg_lee-cts-6``) with parasitics estimated
+from the placement, and IR drop and the SLVT share read its global-route
+database (``trelleborg_lee-groute-2``). Latency and rate come from the
+bench's four runs on the RTL of this branch. The command was::
+
+    make -f flow/reports.mk LAYOUT_DIR=<layouts> TOP_STAGE=groute FLAT_TOP_STAGE=cts reports
+
+It took 1 minute 40 seconds on four threads once the bench was built (4
+minutes), and failed on flat timing and on the rate.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Report
+     - Figure
+     - Limit
+     - Result
+   * - Flat timing, setup at SS (func)
+     - -239.2 ps, TNS -47,971 ps
+     - 0
+     - missed
+   * - Flat timing, setup at FF (func)
+     - -11.2 ps
+     - 0
+     - missed
+   * - Flat timing, hold at SS and FF
+     - +10.5 ps, +0.9 ps
+     - 0
+     - met
+   * - Flat timing, shift mode
+     - setup +375.5 ps, hold +0.9 ps
+     - 0
+     - met
+   * - Clock at the registers, SS, over all levels
+     - 499.9 to 527.0 ps, skew 27.1 ps
+     -
+     -
+   * - IR drop at 1.25 x, worst instance in place (``u_part0``, VSS)
+     - 1.67% (0.62% top at its pins, 0.72% its own, times 1.25)
+     - 3%
+     - met (estimate)
+   * - IR drop at 1.25 x, the top's own (VSS)
+     - 1.69%
+     - 3%
+     - met (estimate)
+   * - Starting utilization of the partition
+     - 61.96%
+     - 62%
+     - met
+   * - Channels between partitions
+     - 4.32 um each
+     - 10 um
+     - met
+   * - SLVT share, partition (final) and top (global route)
+     - 13.0%, 24.5%
+     - 28%
+     - met
+   * - Slot to ciphertext at ``u_part0``
+     - 30 cycles for all 18,551 slots
+     - 32
+     - met
+   * - Sustained rate at 7 units
+     - 952 beats per 1000 cycles
+     - 1000
+     - missed
+
+Flat timing
+-----------
+
+The flat design has 306,531 cells. Every session took about 20 seconds.
+The worst paths across an instance boundary in the functional mode are the
+scan chains between ``u_part0`` and the south edge, which get a token 50 ps
+at the ports while they run some 900 um, and the core reset into the
+partitions::
+
+    -239.15  u_part0/load_data[82]$_DFF_P_ -> scan_out[3]
+    -172.81  scan_in[3] -> u_part0/u_lane.word_q[122]$_DFF_P_
+    -129.07  u_core_reset_sync.data_out$_DFF_P_ -> u_part0/u_lane.held_valid$_SDFF_PP0_
+
+The spine buses pass in both directions, at SS by at least 77.7 ps for
+setup (the key-load bus into ``u_part3``) and 78.0 ps for hold. The worst hold across a boundary is
++15.6 ps at FF, from ``u_part1``'s ciphertext register to the spine's first
+up register, where the partition alone holds +9.6 ps inside. The setup miss
+at FF is the top's ``eg_credit`` input (-11.2 ps), which holds its 355 ps
+budget at every corner. All of these are the top's own paths, which it has
+not yet closed. Of the 4,667 unannotated drivers, 3,856 are open carry
+outputs of full adders, 499 tie cells and 303 unused SRAM outputs, and the
+rest are unread AHB ports and one gate.
+
+.. list-table:: Top alone (flow's report) and flat, on the clock-tree database
+   :header-rows: 1
+
+   * - Figure
+     - Top alone, partition views
+     - Flat
+   * - Setup WNS (func, SS)
+     - -235.6 ps
+     - -239.2 ps
+   * - Hold WNS (FF)
+     - +0.9 ps
+     - +0.9 ps
+   * - Clock skew of ``clk`` at the registers (SS)
+     - not measured for the registers alone
+     - 27.1 ps over all levels, 16.2 ps at the top, 19.8 ps in each instance
+
+IR drop
+-------
+
+At the typical corner with every net at half the clock rate, the partition
+draws 86.4 mW and the top's own cells and SRAMs 263.1 mW, 608.7 mW for the
+block. Both the activity and the SRAMs' 2.5 mW are estimates. The top's
+worst drop on VDD lies at ``u_ctrblk.u_ctr_mem`` in the north-east corner,
+as at placement, and on VSS at the north edge above the east strip. The placement estimate of the Top: bump mesh record (2.75% on
+VDD at 1.0 x) was taken at SS with about 4 mW per SRAM, and this one at TT
+with 2.5 mW reads 1.31% at 1.0 x.
+
+Bad inputs
+----------
+
+Each report was made to fail once on an input spoilt in a copy of the
+layouts folder (``build/bad/``), or on a changed copy of its input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Input
+     - Result
+   * - flat timing
+     - an empty ``final.spef`` of the partition
+     - exit 1, "partition parasitics ... is missing or unreadable"
+   * - IR drop
+     - the same, then an empty ``bumps_VSS.src``
+     - exit 1, "VSS bumps ... is missing or unreadable"
+   * - utilization and channels
+     - the top's ``placed.def`` cut at 2 MB
+     - the floorplan check stops on the DEF, FAIL "the top's check gives no channels"
+   * - SLVT share
+     - the partition's netlist with every cell on SLVT, and a missing top netlist
+     - FAIL "SLVT 100.0% of cells" and "netlist unreadable"
+   * - latency
+     - a run's log without the monitor's lines, and a log with one slot at 33 cycles
+     - FAIL "the monitor printed no figures", and "maximum 33 cycles against 32"
+   * - rate
+     - the workload log without its FIGURE lines
+     - FAIL "the log holds no FIGURE beats_per_kcycle or slot_interval"
+
+The rate also fails on the real log (952), and flat timing on the real
+layouts.
+
+Not run
+-------
+
+Flat timing and IR drop on the routed top, which does not exist yet. IR drop
+with the workload's activity, which waits for a final netlist that passes
+the workload run. The latency on the netlists: it was measured on the RTL
+only. Current density in the grid, and the drop at each of a partition's
+pins in place, since the analysis joins an instance to the top's grid at
+one node.
