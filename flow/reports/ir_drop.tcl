@@ -58,8 +58,12 @@ figure activity "vectorless 0.5"
 set part_w 0.0
 if {$level eq "top"} {
   set file [open $part_power_file]
-  regexp {own_power_w (\S+)} [read $file] -> part_w
+  set found [regexp {own_power_w (\S+)} [read $file] -> part_w]
   close $file
+  if {!$found} {
+    puts "error: $part_power_file gives no partition power"
+    exit 1
+  }
 }
 set sram_count 0
 set part_count 0
