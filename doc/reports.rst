@@ -40,7 +40,8 @@ is missing or cannot be read. The rules are in ``flow/reports.mk``.
      - ``report-throughput``
      - ``throughput.txt``
 
-``make reports`` runs all six and lists those that failed. The layouts are
+The target ``reports`` runs all six and lists those that failed. Make reads
+the rules with ``-f flow/reports.mk`` or from a makefile that includes them. The layouts are
 read from ``LAYOUT_DIR`` (default ``build/pnr``). ``TOP_STAGE`` names the
 stage of the top that the reports read, ``final`` once the top is routed
 and its latest database before that, and ``FLAT_TOP_STAGE`` may give flat

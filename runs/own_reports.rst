@@ -136,8 +136,8 @@ layouts folder (``build/bad/``), or on a changed copy of its input:
      - an empty ``final.spef`` of the partition
      - exit 1, "partition parasitics ... is missing or unreadable"
    * - IR drop
-     - the same, then an empty ``bumps_VSS.src``
-     - exit 1, "VSS bumps ... is missing or unreadable"
+     - the same, then an empty ``bumps_VSS.src``, then a partition figures file without its power
+     - exit 1, "VSS bumps ... is missing or unreadable", and "... gives no partition power"
    * - utilization and channels
      - the top's ``placed.def`` cut at 2 MB
      - the floorplan check stops on the DEF, FAIL "the top's check gives no channels"
