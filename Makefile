@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/reports.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -82,9 +83,14 @@ $(FLOW_MK):
 	@echo "error: $@ does not exist yet, so there is no layout flow" >&2
 	@exit 1
 
+# sign-off of both levels, then the project's own reports. Every one runs
+# even when one before it fails, and the target fails at the end.
 signoff: gds
-	signoff run -j $(THREADS) signoff/tlee_part.toml
-	signoff run -j $(THREADS) signoff/trelleborg_lee.toml
+	@mkdir -p build && rm -f build/signoff.failed
+	signoff run -j $(THREADS) signoff/tlee_part.toml || echo tlee_part >> build/signoff.failed
+	signoff run -j $(THREADS) signoff/trelleborg_lee.toml || echo trelleborg_lee >> build/signoff.failed
+	$(MAKE) --no-print-directory reports || echo reports >> build/signoff.failed
+	@if [ -s build/signoff.failed ]; then echo "signoff: failed:" $$(cat build/signoff.failed); exit 1; fi
 
 model:
 	$(MAKE) -C model/murphi
