@@ -17,4 +17,8 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 || { 
 timing_views = $(foreach corner,SS TT FF,VIEW_NETLIST=$(1) VIEW_DIR=$(2) VIEW_CORNER=$(corner) \
   $(PNR) tools/views.tcl > $(2).$(corner).log 2>&1 || { tail -n 20 $(2).$(corner).log; exit 1; };)
 
+# scan shift bench on netlists, in four states. Netlists and cell models
+# carry no time unit, so one is given: $(call scan_shift,BENCH,FILE_LIST,LOG)
+scan_shift = $(SIM) --timescale 1ns/1ps --top $(1) -f $(2) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+
 include tools/equiv.mk
