@@ -35,7 +35,7 @@ endef
 # partition
 PART_COMMON := flow/part/settings.tcl flow/common/open.tcl
 
-$(PART)/floorplan.odb: flow/part/floorplan.tcl $(PART_COMMON) flow/common/scan.tcl $(PART_NETLIST)
+$(PART)/floorplan.odb: flow/part/floorplan.tcl $(PART_COMMON) flow/common/scan.tcl flow/common/chains.tcl $(PART_NETLIST)
 	$(stage)
 
 $(PART)/pins.odb: flow/part/pins.tcl $(PART_COMMON) flow/common/pins.tcl $(PART)/floorplan.odb
@@ -49,7 +49,7 @@ $(PART)/grid.odb: flow/part/grid.tcl $(PART_COMMON) $(PART)/macros.odb
 
 $(PART)/tlee_part.lef: $(PART)/grid.odb
 
-$(PART)/placed.odb: flow/part/place.tcl $(PART_COMMON) flow/common/place.tcl flow/common/scan.tcl sdc/tlee_part_func.sdc $(PART)/grid.odb
+$(PART)/placed.odb: flow/part/place.tcl $(PART_COMMON) flow/common/place.tcl flow/common/scan.tcl flow/common/chains.tcl sdc/tlee_part_func.sdc $(PART)/grid.odb
 	$(stage)
 
 $(PART)/floorplan.def: $(PART)/floorplan.odb
@@ -120,7 +120,7 @@ part-handoff: $(HANDOFF_FILES)
 # top
 TOP_COMMON := flow/top/settings.tcl flow/common/open.tcl $(HANDOFF)/tlee_part.lef
 
-$(TOP)/floorplan.odb: flow/top/floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl $(TOP_NETLIST)
+$(TOP)/floorplan.odb: flow/top/floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl flow/common/chains.tcl $(TOP_NETLIST)
 	$(stage)
 
 $(TOP)/pins.odb: flow/top/pins.tcl $(TOP_COMMON) flow/common/pins.tcl views/port_controller_pins.csv $(TOP)/floorplan.odb
@@ -132,7 +132,7 @@ $(TOP)/macros.odb: flow/top/macros.tcl $(TOP_COMMON) $(TOP)/pins.odb
 $(TOP)/grid.odb: flow/top/grid.tcl $(TOP_COMMON) $(TOP)/macros.odb
 	$(stage)
 
-$(TOP)/placed.odb: flow/top/place.tcl $(TOP_COMMON) flow/common/place.tcl flow/common/scan.tcl sdc/trelleborg_lee_func.sdc $(HANDOFF)/tlee_part_slow.lib $(TOP)/grid.odb
+$(TOP)/placed.odb: flow/top/place.tcl $(TOP_COMMON) flow/common/place.tcl flow/common/scan.tcl flow/common/chains.tcl sdc/trelleborg_lee_func.sdc $(HANDOFF)/tlee_part_slow.lib $(TOP)/grid.odb
 	$(stage)
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.odb

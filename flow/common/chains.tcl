@@ -1,5 +1,6 @@
 # Scan inputs reached from a net, looking through the buffers and
-# inverters that repair puts on it
+# inverters that repair puts on it: the SI pins of scan flops and the scan
+# inputs of hardened blocks
 proc scan_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -12,11 +13,46 @@ proc scan_loads {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $iterm
       }
+    } elseif {[[$inst getMaster] isBlock]} {
+      if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+        lappend found $iterm
+      }
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }
   return $found
+}
+
+# A block passes a chain from its scan input to the scan output of the
+# same index.
+proc block_scan_exit {iterm} {
+  set inst [$iterm getInst]
+  return [$inst findITerm [string map {scan_in scan_out} [[$iterm getMTerm] getName]]]
+}
+
+# What a chain passes from its input port before its own flops, as the
+# netlist wires it: hardened blocks and the registers between them. Returns
+# the names of the blocks and the output pin where the wired part ends.
+proc scan_chain_head {scan_in} {
+  set net [[[ord::get_db_block] findBTerm $scan_in] getNet]
+  set blocks {}
+  set exit ""
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set exit [block_scan_exit [lindex $loads 0]]
+      lappend blocks [$inst getName]
+    } else {
+      set exit [$inst findITerm QN]
+    }
+    set net [$exit getNet]
+  }
+  list $blocks $exit
 }
 
 proc scan_port_reached {net port} {
@@ -35,16 +71,19 @@ proc scan_port_reached {net port} {
 }
 
 # Every chain runs from its scan input to its scan output through one
-# scan input after the other, and together the chains hold every scan
-# flop exactly once. Returns the number of faults.
+# scan input after the other, passing hardened blocks where it is wired
+# through them, and together the chains hold every scan flop exactly once.
+# Returns the number of faults.
 proc check_scan_chains {chains} {
   set block [ord::get_db_block]
   set faults 0
   set seen [dict create]
+  set on_chains 0
   foreach chain $chains {
     lassign $chain clock scan_in scan_out
     set net [[$block findBTerm $scan_in] getNet]
     set count 0
+    set blocks {}
     while {1} {
       set loads [scan_loads $net]
       if {[llength $loads] == 0} {
@@ -59,17 +98,34 @@ proc check_scan_chains {chains} {
         incr faults
         break
       }
-      set inst [[lindex $loads 0] getInst]
-      if {[dict exists $seen [$inst getName]]} {
-        puts "scan: FAIL [$inst getName] is in chain $scan_in and [dict get $seen [$inst getName]]"
+      set load [lindex $loads 0]
+      set inst [$load getInst]
+      set key [$inst getName]
+      if {[[$inst getMaster] isBlock]} {
+        set key [$inst getName]/[[$load getMTerm] getName]
+      }
+      if {[dict exists $seen $key]} {
+        puts "scan: FAIL $key is in chain $scan_in and [dict get $seen $key]"
         incr faults
         break
       }
-      dict set seen [$inst getName] $scan_in
+      dict set seen $key $scan_in
+      if {[[$inst getMaster] isBlock]} {
+        lappend blocks [$inst getName]
+        set net [[block_scan_exit $load] getNet]
+        if {$net eq "NULL"} {
+          puts "scan: FAIL chain $scan_in ends inside [$inst getName]"
+          incr faults
+          break
+        }
+        continue
+      }
       incr count
+      incr on_chains
       set net [[$inst findITerm QN] getNet]
     }
-    puts "scan: chain $scan_in to $scan_out, $count flops"
+    set through [expr {[llength $blocks] ? " through [join $blocks {, }]," : ""}]
+    puts "scan: chain $scan_in to $scan_out,$through $count flops"
   }
 
   set flops 0
@@ -78,8 +134,8 @@ proc check_scan_chains {chains} {
       incr flops
     }
   }
-  if {$flops != [dict size $seen]} {
-    puts "scan: FAIL the chains hold [dict size $seen] of $flops scan flops"
+  if {$flops != $on_chains} {
+    puts "scan: FAIL the chains hold $on_chains of $flops scan flops"
     incr faults
   }
   return $faults

@@ -20,6 +20,9 @@ foreach port $setup_held_low {
 
 # scan chains by location, with supply pins on the new output buffers
 stitch_scan_chains $scan_chains $scan_band $sync_first_stage
+if {[check_scan_chains $scan_chains]} {
+  error "scan chains broken after stitching"
+}
 global_connect
 
 # legal placement

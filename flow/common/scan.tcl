@@ -1,3 +1,5 @@
+source flow/common/chains.tcl
+
 # The kit's scan_replace fails on ASAP7, so flops are swapped in the
 # database. SDFH has QN only, like DFFHQN, so every chain inverts at each
 # stage.
@@ -81,6 +83,11 @@ proc clock_root {iterm} {
 # in a chain are neighbours on the die. A chain never ends on the first
 # stage of a synchronizer, because that flop's input comes from another
 # clock.
+#
+# A chain that first passes through hardened blocks, as wired in the
+# netlist, starts its own flops at the last block's scan output instead.
+# Such chains run from the far side of the die towards their output ports,
+# each taking its share of every band in the order of the ports.
 proc stitch_scan_chains {chains band avoid_last} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -94,10 +101,31 @@ proc stitch_scan_chains {chains band avoid_last} {
     west [expr {[$port_box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$port_box xMax]}]]
   set edge [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
 
+  # A register that takes a block's scan output links two blocks of a
+  # chain, so it shifts from the same net and stays out of the stitching.
+  set links {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set flop [$load getInst]
+        if {[string match SDFH* [[$flop getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+          [$flop findITerm SI] connect [$iterm getNet]
+          lappend links [$flop getName]
+        }
+      }
+    }
+  }
+
   # flops by clock
   set flops [dict create]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getName] in $links} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -124,47 +152,57 @@ proc stitch_scan_chains {chains band avoid_last} {
     if {![dict exists $flops $root]} {
       error "scan: no flops on clock $root"
     }
-    set sliced [lsort -integer -index 1 [dict get $flops $root]]
-    set count [llength $sliced]
-    set chain_count [llength $domain_chains]
 
-    # chains in the order of their input ports along the edge
-    set by_port {}
+    # where each chain's own flops begin: its input port, or the scan
+    # output of the last block that it passes
+    set starts {}
     foreach chain $domain_chains {
-      set box [[lindex [[$block findBTerm [lindex $chain 1]] getBPins] 0] getBBox]
-      lappend by_port [list [expr {$edge in {south north} ? [$box xMin] : [$box yMin]}] $chain]
+      lassign $chain clock scan_in scan_out
+      lassign [scan_chain_head $scan_in] blocks exit
+      if {[llength $blocks]} {
+        set start [$exit getNet]
+        if {$start eq "NULL" || [llength [$start getBTerms]] || [llength [$start getITerms]] > 1} {
+          $exit disconnect
+          set name [string map {/ _ [ _ ] {}} [[$exit getInst] getName]/[[$exit getMTerm] getName]]
+          set start [odb::dbNet_create $block $name]
+          $exit connect $start
+        }
+        lappend starts [list $exit $start $blocks]
+      } else {
+        lappend starts [list "" [[$block findBTerm $scan_in] getNet] {}]
+      }
+    }
+    set from_blocks [llength [lsearch -all -exact -not [lmap start $starts {lindex $start 0}] ""]]
+    if {$from_blocks != 0 && $from_blocks != [llength $domain_chains]} {
+      error "scan: chains on $root start partly at ports and partly at blocks"
     }
 
-    set index 0
-    foreach entry [lsort -integer -index 0 $by_port] {
-      lassign [lindex $entry 1] clock scan_in scan_out
-      set slice [lrange $sliced [expr {$count * $index / $chain_count}] [expr {$count * ($index + 1) / $chain_count - 1}]]
-      set half [expr {[llength $slice] / 2}]
+    if {$from_blocks} {
+      set chain_members [chains_towards_ports $block $edge [dict get $flops $root] $domain_chains $starts]
+    } else {
+      set chain_members [chains_out_and_back $block $edge [dict get $flops $root] $domain_chains]
+    }
 
-      # out through the first half, back through the second
-      set members {}
-      foreach part [list [lrange $slice 0 $half-1] [lrange $slice $half end]] direction {increasing decreasing} {
-        set serpentine {}
-        foreach flop $part {
-          lassign $flop row along inst
-          lappend serpentine [list $row [expr {$row % 2 ? -$along : $along}] $inst]
-        }
-        foreach flop [lsort -$direction -integer -index 0 [lsort -integer -index 1 $serpentine]] {
-          lappend members [lindex $flop 2]
-        }
-      }
+    foreach chain $domain_chains start $starts {
+      lassign $chain clock scan_in scan_out
+      lassign $start exit net blocks
+      set members [dict get $chain_members $scan_in]
 
-      # move a synchronizer's first stage off the end of the chain
+      # a synchronizer's first stage never ends a chain
       set end [llength $members]
       while {$end > 1 && [string match $avoid_last [[lindex $members $end-1] getName]]} {
         incr end -1
       }
       if {$end < [llength $members]} {
-        set members [concat [lrange $members $end end] [lrange $members 0 $end-1]]
+        if {[llength $blocks]} {
+          # the last flop that may end the chain moves to the end, so every hop stays short
+          set members [concat [lrange $members 0 $end-2] [lrange $members $end end] [lindex $members $end-1]]
+        } else {
+          set members [concat [lrange $members $end end] [lrange $members 0 $end-1]]
+        }
       }
 
-      # scan input port to the first flop, then QN to SI along the chain
-      set net [[$block findBTerm $scan_in] getNet]
+      # start of the chain to the first flop, then QN to SI along the chain
       foreach inst $members {
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]
@@ -174,10 +212,118 @@ proc stitch_scan_chains {chains band avoid_last} {
         }
       }
       connect_scan_output $scan_out $net [lindex $members end]
-      puts "scan: chain $scan_in to $scan_out on $clock, [llength $members] flops, from the $edge edge"
-      incr index
+      set through [expr {[llength $blocks] ? " through [join $blocks {, }]," : ""}]
+      puts "scan: chain $scan_in to $scan_out on $clock,$through [llength $members] flops, from the $edge edge"
     }
   }
+}
+
+# Each chain takes a slice of the flops across the edge and runs away from
+# the edge through one half of it and back through the other.
+proc chains_out_and_back {block edge flops chains} {
+  set sliced [lsort -integer -index 1 $flops]
+  set count [llength $sliced]
+  set chain_count [llength $chains]
+
+  # chains in the order of their input ports along the edge
+  set by_port {}
+  foreach chain $chains {
+    set box [[lindex [[$block findBTerm [lindex $chain 1]] getBPins] 0] getBBox]
+    lappend by_port [list [expr {$edge in {south north} ? [$box xMin] : [$box yMin]}] $chain]
+  }
+
+  set result [dict create]
+  set index 0
+  foreach entry [lsort -integer -index 0 $by_port] {
+    set scan_in [lindex $entry 1 1]
+    set slice [lrange $sliced [expr {$count * $index / $chain_count}] [expr {$count * ($index + 1) / $chain_count - 1}]]
+    set half [expr {[llength $slice] / 2}]
+
+    # out through the first half, back through the second
+    set members {}
+    foreach part [list [lrange $slice 0 $half-1] [lrange $slice $half end]] direction {increasing decreasing} {
+      set serpentine {}
+      foreach flop $part {
+        lassign $flop row along inst
+        lappend serpentine [list $row [expr {$row % 2 ? -$along : $along}] $inst]
+      }
+      foreach flop [lsort -$direction -integer -index 0 [lsort -integer -index 1 $serpentine]] {
+        lappend members [lindex $flop 2]
+      }
+    }
+    dict set result $scan_in $members
+    incr index
+  }
+  return $result
+}
+
+# Chains that start inside the die run band by band from the farthest band
+# to the edge of their output ports. Each band is cut along the edge into
+# one piece a chain, in the order of the output ports. Where a band does not
+# divide evenly, its extra flops go to the chains with the fewest so far.
+# A chain crosses its piece of each band in the other direction
+# from the band before, and enters its first band at the end nearer to its
+# start.
+proc chains_towards_ports {block edge flops chains starts} {
+  set chain_count [llength $chains]
+
+  # chains in the order of their output ports along the edge
+  set by_port {}
+  foreach chain $chains start $starts {
+    set box [[lindex [[$block findBTerm [lindex $chain 2]] getBPins] 0] getBBox]
+    lappend by_port [list [expr {$edge in {south north} ? [$box xMin] : [$box yMin]}] [lindex $chain 1] [lindex $start 0]]
+  }
+  set ordered [lsort -integer -index 0 $by_port]
+
+  set bands [dict create]
+  foreach flop $flops {
+    dict lappend bands [lindex $flop 0] $flop
+  }
+
+  set pieces [dict create]
+  set totals [lrepeat $chain_count 0]
+  foreach row [lsort -integer -decreasing [dict keys $bands]] {
+    set band [lsort -integer -index 1 [dict get $bands $row]]
+    set count [llength $band]
+    set sizes [lrepeat $chain_count [expr {$count / $chain_count}]]
+    set order {}
+    for {set index 0} {$index < $chain_count} {incr index} {
+      lappend order [list [lindex $totals $index] $index]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $order] 0 [expr {$count % $chain_count - 1}]] {
+      lset sizes [lindex $entry 1] [expr {[lindex $sizes [lindex $entry 1]] + 1}]
+    }
+    set first 0
+    for {set index 0} {$index < $chain_count} {incr index} {
+      set size [lindex $sizes $index]
+      set piece [lmap flop [lrange $band $first [expr {$first + $size - 1}]] {lindex $flop 2}]
+      if {[llength $piece]} {
+        dict lappend pieces $index $piece
+      }
+      lset totals $index [expr {[lindex $totals $index] + $size}]
+      incr first $size
+    }
+  }
+
+  set result [dict create]
+  set index 0
+  foreach entry $ordered {
+    lassign $entry position scan_in exit
+    set chain_pieces [dict get $pieces $index]
+    lassign [$exit getAvgXY] found start_x start_y
+    set head [lindex $chain_pieces 0]
+    lassign [[lindex $head 0] getLocation] x0 y0
+    lassign [[lindex $head end] getLocation] x1 y1
+    set reverse [expr {abs($x1 - $start_x) + abs($y1 - $start_y) < abs($x0 - $start_x) + abs($y0 - $start_y)}]
+    set members {}
+    foreach piece $chain_pieces {
+      lappend members {*}[expr {$reverse ? [lreverse $piece] : $piece}]
+      set reverse [expr {!$reverse}]
+    }
+    dict set result $scan_in $members
+    incr index
+  }
+  return $result
 }
 
 # The scan output port is tied off in the netlist. Its driver is taken
