@@ -98,12 +98,12 @@ included, and every output drives 4 fF.
      - 640 ps
      - 640 ps
      - 763 ps
-   * - ``scan_in``, ``scan_out`` 0 to 19, ``scan_en``
+   * - ``scan_in``, ``scan_out`` 0 to 3, ``scan_en``
      - ``clk``
      - 50 ps
      - 50 ps
      - 634 ps
-   * - ``scan_in[20]``, ``scan_out[20]``, ``scan_en``
+   * - ``scan_in[4]``, ``scan_out[4]``, ``scan_en``
      - ``hclk``
      - 50 ps
      - 50 ps
@@ -115,10 +115,11 @@ edge to its first register. The minimum delay of every port is 0, so hold
 at the port registers is closed inside the block for any outside path.
 
 Nothing samples the scan ports in the functional mode, so they get a token
-50 ps. The rest of the period is left for the route between a chain's last
-flop in ``u_part0`` and its pin on the south edge, about 900 um. In the
-shift mode the functional ports keep their budgets, and the scan ports get
-2,500 ps on the 10 ns shift clock.
+50 ps. The rest of the period is left for the route from ``scan_in`` to
+``u_part3``, about 200 um, and from a chain's last flop, which lies in the
+band along the south edge, to ``scan_out``. In the shift mode the functional
+ports keep their budgets, and the scan ports get 2,500 ps on the 10 ns shift
+clock.
 
 Port budgets of the partition
 -----------------------------
@@ -173,9 +174,11 @@ top delivers from a register, and to the scan ports in the functional mode.
      - 140 ps
      - 3,500 ps
 
-The shift budget of the partition's scan ports is the top's 2,500 ps plus
-1,000 ps for the buffered route of up to about 900 um between the south edge
-and the partition.
+At the top, the scan input of a partition is driven from its port
+(``u_part3``) or from a link register, and its scan output drives a link
+register or, at ``u_part0``, the first of the top's own flops in the chain.
+The functional budget of 140 ps therefore holds on every hop, and the shift
+budget of 3,500 ps is far more than these hops need.
 
 The partition's inputs are driven by a BUFx4_ASAP7_75t_R and its outputs
 drive 4 fF, which stands for the spine register's pin and about 25 um of

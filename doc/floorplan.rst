@@ -218,7 +218,7 @@ controller's pin-order view (``views/port_controller_pins.csv``, written by
 Within a byte lane the bits run from the lowest index in the west. The 538
 pins are spread evenly over the whole edge on M5, 0.41 um apart. The south
 edge carries the AHB-Lite port, ``hclk``, ``hresetn`` and the scan ports,
-142 pins on M5 under the east strip.
+110 pins on M5 under the east strip.
 
 Power grid
 ----------
@@ -311,15 +311,27 @@ Scan
 Every ``DFFHQN`` is swapped for the ``SDFH`` of the same drive and
 threshold in the floorplan stage, because the kit's own scan replacement
 fails on ASAP7. The stage stops if a flop without a scan twin is left.
-``SDFH`` has ``QN`` only, so a chain inverts at every stage.
 
 The chains are stitched after global placement, so that neighbours in a
-chain are neighbours on the die and every chain starts and ends at the edge
-that holds its ports. The flops of each clock are cut into slices across
-that edge, one slice a chain, taken in the order of the chains' ports along
-the edge. A chain runs away from the edge through one half of its slice and
-back through the other, each half a serpentine through bands 10 um deep.
-The flop that ends a chain is never the first stage of a synchronizer.
+chain are neighbours on the die. In the partition every chain starts and
+ends at the east edge. Its flops are cut into slices across that edge, one
+slice a chain, taken in the order of the chains' ports along the edge. A
+chain runs away from the edge through one half of its slice and back
+through the other, each half a serpentine through bands 10 um deep.
+
+At the top, the RTL wires the four ``clk`` chains through the partitions in
+series. Chain k enters chain k of ``u_part3`` from ``scan_in[k]`` and leaves
+``u_part0`` for ``scan_out[k]``. Between two partitions it passes a top
+register (``part_scan_link``), because a direct wire would join two
+partition paths that each take their whole port budget. The stitching puts
+the top's own ``clk`` flops between ``u_part0`` and ``scan_out[k]``. They are
+cut into bands 10 um deep along the south edge, and each band into four
+pieces, one a chain, in the order of the output ports. A chain crosses its
+piece of every band from the north band down to the south edge, each band
+in the other direction from the one before, so no hop runs far. The
+``hclk`` chain starts and ends on the south edge and is stitched like a
+partition chain. The flop that ends a chain is never the first stage of a
+synchronizer.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -327,21 +339,42 @@ The flop that ends a chain is never the first stage of a synchronizer.
    * - Level
      - Chains
      - Clock
-     - Flops per chain
+     - Path
+     - Flops
    * - partition
-     - ``scan_in[3:0]`` to ``scan_out[3:0]``, east edge
+     - 0 to 2
      - ``clk``
-     - 1,718 or 1,719
-   * - top
-     - ``scan_in[19:16]`` to ``scan_out[19:16]``, south edge
+     - east edge and back
+     - 1,719
+   * - partition
+     - 3
      - ``clk``
-     - 6,030 or 6,031
+     - east edge and back
+     - 1,718
    * - top
-     - ``scan_in[20]`` to ``scan_out[20]``, south edge
+     - 0, 1
+     - ``clk``
+     - ``u_part3`` to ``u_part0`` (6,876), 3 links, 6,031 top flops
+     - 12,910
+   * - top
+     - 2
+     - ``clk``
+     - ``u_part3`` to ``u_part0`` (6,876), 3 links, 6,030 top flops
+     - 12,909
+   * - top
+     - 3
+     - ``clk``
+     - ``u_part3`` to ``u_part0`` (6,872), 3 links, 6,030 top flops
+     - 12,905
+   * - top
+     - 4
      - ``hclk``
+     - south edge and back
      - 468
 
-Chains 0 to 15 run through the partitions and are wired in the RTL.
+A chain inverts at every flop, so a chain of odd length delivers the
+complement of what entered it. The top's lengths follow its placement
+by a flop or so.
 
 Routing layers
 --------------
@@ -410,4 +443,5 @@ fast views from the clock tree on. ``flow/check_floorplan.tcl`` holds the
 placed layouts and the settings to the targets of this document: starting
 utilization and aspect, pin sides and order, routing layers, macro
 orientation, keep-outs, channel width, and the scan chains with their
-clocks. It runs in CI as ``make -f flow/flow.mk check-floorplan``.
+clocks, the partitions that each passes and its longest hop. It runs in CI
+as ``make -f flow/flow.mk check-floorplan``.

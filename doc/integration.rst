@@ -38,7 +38,7 @@ The first positions are therefore ``ig_data[7:0]``, ``eg_data[7:0]``,
 are also on the north edge.
 
 The south edge holds the AHB-Lite port (``ahb_*``), ``hclk``, ``hresetn``,
-``scan_en``, ``scan_in[20:0]`` and ``scan_out[20:0]``.
+``scan_en``, ``scan_in[4:0]`` and ``scan_out[4:0]``.
 
 Clocks and resets
 -----------------

@@ -32,11 +32,13 @@ Clocks and resets
    * - ``scan_en``
      - in
      - Scan shift enable. Held low in functional mode.
-   * - ``scan_in[20:0]``, ``scan_out[20:0]``
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - in, out
-     - Scan chains. Chains 0 to 15 run through the partitions (four each,
-       partition 0 first), chains 16 to 19 through the top's ``clk``
-       registers and chain 20 through its ``hclk`` registers.
+     - Scan chains. Chains 0 to 3 are on ``clk``. Chain k passes chain k
+       of every partition, from ``u_part3`` to ``u_part0``, and then a
+       quarter of the top's ``clk`` registers. Chain 4 runs through the
+       ``hclk`` registers. The Floorplan document gives their lengths
+       (section Scan).
 
 Each reset enters through its own two-flop synchronizer. See `Resets`_ for
 their effects.

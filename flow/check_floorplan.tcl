@@ -272,36 +272,79 @@ if {$stage eq "placed"} {
   }
   check {![llength $plain]} "every flop a scan flop, [llength $plain] without scan"
 
+  # A chain on the partitions' clock enters them at the top from its port,
+  # passes every one from south to north, and returns through the top's
+  # flops. Every hop is measured between pins, as the router will see it.
+  set parts_by_y {}
+  set part_clock ""
+  if {$level eq "top"} {
+    foreach inst $blocks {
+      if {[[$inst getMaster] getName] eq $part_master} {
+        lappend parts_by_y [list [[$inst getBBox] yMin] [$inst getName]]
+        set part_clock [clock_root [$inst findITerm clk]]
+      }
+    }
+  }
+  set parts_south_to_north [lmap entry [lsort -integer -index 0 $parts_by_y] {lindex $entry 1}]
+
   set on_chain 0
   foreach chain $scan_chains {
     lassign $chain clock scan_in scan_out
-    set net [[$block findBTerm $scan_in] getNet]
+    set port [$block findBTerm $scan_in]
+    set net [$port getNet]
+    set box [$port getBBox]
+    set from [list [$box xCenter] [$box yCenter]]
     set length 0
     set roots {}
     set last ""
+    set passed {}
+    set longest 0
     while {$length <= [llength $flops]} {
       lassign [loads_through_buffers $net] loads ports
       set next ""
       foreach iterm $loads {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || ([[[$iterm getInst] getMaster] isBlock] && [string match scan_in* $pin])} {
+          set next $iterm
         }
       }
       if {$next eq ""} {
         break
       }
-      incr length
-      set last $next
-      set root [clock_root [$next findITerm CLK]]
+      lassign [$next getAvgXY] found x y
+      set longest [expr {max($longest, abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]))}]
+      set inst [$next getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend passed [$inst getName]
+        set root [clock_root [$inst findITerm clk]]
+        set exit [block_scan_exit $next]
+        lassign [$exit getAvgXY] found x y
+        set net [$exit getNet]
+      } else {
+        incr length
+        set last $inst
+        set root [clock_root [$inst findITerm CLK]]
+        set net [[$inst findITerm QN] getNet]
+      }
+      set from [list $x $y]
       if {$root ni $roots} {
         lappend roots $root
       }
-      set net [[$next findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
     }
+    set box [[$block findBTerm $scan_out] getBBox]
+    set longest [expr {max($longest, abs([$box xCenter] - [lindex $from 0]) + abs([$box yCenter] - [lindex $from 1]))}]
     incr on_chain $length
     set ends_well [expr {$last ne "" && ![string match $sync_first_stage [$last getName]]}]
-    check {$length > 0 && $scan_out in $ports && $roots eq [list $clock] && $ends_well} \
-      "chain $scan_in to $scan_out, $length flops on [join $roots {, }]"
+    set wanted_parts [expr {$level eq "top" && $clock eq $part_clock ? $parts_south_to_north : {}}]
+    check {$length > 0 && $scan_out in $ports && $roots eq [list $clock] && $ends_well && $passed eq $wanted_parts} \
+      [format "chain %s to %s, %d flops on %s%s, longest hop %.1f um" $scan_in $scan_out $length [join $roots {, }] \
+        [expr {[llength $passed] ? ", through [join $passed {, }]" : ""}] [um $longest]]
+    if {$level eq "top"} {
+      check {[um $longest] <= $scan_longest_hop} [format "chain %s, every hop within %.0f um" $scan_in $scan_longest_hop]
+    }
   }
   check {$on_chain == [llength $flops]} "[llength $flops] scan flops, $on_chain on chains"
 }

@@ -33,11 +33,12 @@ package tlee_pkg;
   localparam int CREDIT_RETURN = 3;
   localparam int MIN_CREDITS = EGRESS_LATENCY + 1 + CREDIT_RETURN;
 
-  // scan chains
+  // Scan chains. A core chain passes the same chain of every partition and
+  // then the top's own clk flops, so the top has one for each partition chain.
   localparam int PART_CHAINS = 4;
-  localparam int TOP_CORE_CHAINS = 4;
+  localparam int TOP_CORE_CHAINS = PART_CHAINS;
   localparam int TOP_FABRIC_CHAINS = 1;
-  localparam int SCAN_CHAINS = PARTS * PART_CHAINS + TOP_CORE_CHAINS + TOP_FABRIC_CHAINS;
+  localparam int SCAN_CHAINS = TOP_CORE_CHAINS + TOP_FABRIC_CHAINS;
 
   // slot kinds on the partition's slot bus
   localparam logic [1:0] KIND_DATA = 2'd0;

@@ -365,12 +365,24 @@ module trelleborg_lee
     .south_kl_done_all (kl_done_all)
   );
 
+  // scan chains through the partitions, from u_part3 in the south to u_part0
+  logic [PART_CHAINS-1:0] part_scan_out [PARTS];
+  logic [PART_CHAINS-1:0] part_scan_link [PARTS-1];
+
+  // A chain passes a register between two partitions, as every other
+  // partition bus does, so that each partition keeps its own port budget.
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS - 1; part++) begin
+      part_scan_link[part] <= part_scan_out[part + 1];
+    end
+  end
+
   tlee_part u_part0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[0 +: PART_CHAINS]),
-    .scan_out     (scan_out[0 +: PART_CHAINS]),
+    .scan_in      (part_scan_link[0]),
+    .scan_out     (part_scan_out[0]),
     .slot_valid   (slot_valid[0]),
     .slot_peer    (slot_peer[0]),
     .slot_kind    (slot_kind[0]),
@@ -398,8 +410,8 @@ module trelleborg_lee
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[PART_CHAINS +: PART_CHAINS]),
-    .scan_out     (scan_out[PART_CHAINS +: PART_CHAINS]),
+    .scan_in      (part_scan_link[1]),
+    .scan_out     (part_scan_out[1]),
     .slot_valid   (slot_valid[1]),
     .slot_peer    (slot_peer[1]),
     .slot_kind    (slot_kind[1]),
@@ -427,8 +439,8 @@ module trelleborg_lee
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[2*PART_CHAINS +: PART_CHAINS]),
-    .scan_out     (scan_out[2*PART_CHAINS +: PART_CHAINS]),
+    .scan_in      (part_scan_link[2]),
+    .scan_out     (part_scan_out[2]),
     .slot_valid   (slot_valid[2]),
     .slot_peer    (slot_peer[2]),
     .slot_kind    (slot_kind[2]),
@@ -456,8 +468,8 @@ module trelleborg_lee
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3*PART_CHAINS +: PART_CHAINS]),
-    .scan_out     (scan_out[3*PART_CHAINS +: PART_CHAINS]),
+    .scan_in      (scan_in[PART_CHAINS-1:0]),
+    .scan_out     (part_scan_out[3]),
     .slot_valid   (slot_valid[3]),
     .slot_peer    (slot_peer[3]),
     .slot_kind    (slot_kind[3]),
@@ -481,8 +493,11 @@ module trelleborg_lee
     .kl_done      (part_kl_done[3])
   );
 
-  // top scan chains are stitched after synthesis
-  assign scan_out[SCAN_CHAINS-1:PARTS*PART_CHAINS] = '0;
+  // The core chains enter at the south partition and leave u_part0 towards
+  // scan_out. The top's own flops are stitched into them after synthesis,
+  // between u_part0 and scan_out, and into the fabric chain.
+  assign scan_out[PART_CHAINS-1:0] = part_scan_out[0];
+  assign scan_out[SCAN_CHAINS-1:PART_CHAINS] = '0;
 
   // tag finalization and egress
   logic                 s_valid;

@@ -44,21 +44,17 @@ set_input_delay {*}$fabric -min 0 $ahb_in
 set_output_delay {*}$fabric -max 640 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
-# scan, chains 0 to 19 on clk and chain 20 on hclk
-set core_scan_in {}
-set core_scan_out {}
-for {set chain 0} {$chain < 20} {incr chain} {
-  lappend core_scan_in "scan_in\[$chain\]"
-  lappend core_scan_out "scan_out\[$chain\]"
-}
-set_input_delay {*}$core -max 50 [get_ports $core_scan_in]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 50 [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric -max 50 [get_ports {scan_in[20]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$fabric -max 50 [get_ports {scan_out[20]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[20]}]
+# scan, chains 0 to 3 on clk and chain 4 on hclk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core -max 50 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 50 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 50 [get_ports {scan_in[4]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$fabric -max 50 [get_ports {scan_out[4]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]
 set_input_delay {*}$core -max 50 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 50 -add_delay [get_ports scan_en]

@@ -135,7 +135,7 @@ reason = "status snapshot, held stable from capture until the hclk copy has take
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops and the chains stitched in the layout flow"
+reason = "flops are swapped for scan flops in the layout flow, and the top's own flops are stitched into the chains that the RTL wires through the partitions, between u_part0 and scan_out"
 
 # power over the workload's steady state, which its run marks
 [power]

@@ -75,16 +75,24 @@ set drop_sources [list VDD [list -vsrc $out/bumps_VDD.src] VSS [list -vsrc $out/
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# scan
+# Scan. The netlist wires each clk chain through the partitions from
+# u_part3 northwards, with a register between two of them. The chain is
+# stitched on from u_part0's scan output south through the top's own clk
+# flops to its port. The hclk chain runs from its port and back.
 set scan_chains {
-  {clk scan_in[16] scan_out[16]}
-  {clk scan_in[17] scan_out[17]}
-  {clk scan_in[18] scan_out[18]}
-  {clk scan_in[19] scan_out[19]}
-  {hclk scan_in[20] scan_out[20]}
+  {clk scan_in[0] scan_out[0]}
+  {clk scan_in[1] scan_out[1]}
+  {clk scan_in[2] scan_out[2]}
+  {clk scan_in[3] scan_out[3]}
+  {hclk scan_in[4] scan_out[4]}
 }
 set scan_band 10.0
 set sync_first_stage {*.first$*}
+
+# Longest hop of a chain between two pins, in um. It is under half the
+# height of the die, so no hop can run from u_part0 or u_part1 to the
+# south edge, and the hclk chain's hops from its ports (about 330 um) fit.
+set scan_longest_hop 400.0
 
 # placement, with the placer's timing weights raised, because the top's
 # late paths run between units that the default weights left 200 to 500 um
