@@ -3,7 +3,8 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff signoff \
-        model test ci ci-model ci-function ci-flow ci-early ci-equiv ci-floorplan FORCE
+        model test ci ci-model ci-function ci-flow ci-early ci-equiv ci-floorplan scan-shift scan-shift-part \
+        scan-shift-top FORCE
 
 LEVELS := tlee_part trelleborg_lee
 STAMPS := build/stamps
@@ -85,6 +86,40 @@ $(FLOW_MK):
 signoff: gds
 	signoff run -j $(THREADS) signoff/tlee_part.toml
 	signoff run -j $(THREADS) signoff/trelleborg_lee.toml
+	$(MAKE) scan-shift
+
+# Scan shift through every chain of the final netlists, with cell models
+# from the slow Liberty. The top runs with its partitions as netlists, and
+# takes the last netlist of its flow until it has a final one. Chain
+# lengths and inversions are traced from the netlists, and a chain that
+# cannot be traced fails.
+SCAN_OUT := build/scan
+SCAN_CELLS := $(SCAN_OUT)/cells.v
+SCAN_PART_NETLIST ?= $(FLOW_OUT)/tlee_part/final.v
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(FLOW_OUT)/trelleborg_lee/final.v) $(FLOW_OUT)/trelleborg_lee/last.v)
+SCAN_BENCH := tb/models/ICGx1_ASAP7_75t_R.sv tb/scan/empty_cells.sv rtl/tlee_pkg.sv tb/scan/scan_shifter.sv
+
+$(SCAN_CELLS): tools/tools.mk
+	mkdir -p $(@D)
+	yosys -q -p '$(foreach lib,$(ASAP7_SS_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# $(call scan_run,LEVEL,BENCH,TOP_MODULE,NETLISTS)
+define scan_run
+	mkdir -p $(SCAN_OUT)/$(1)
+	python3 tb/scan/chains.py --top $(3) --out $(SCAN_OUT)/$(1)/plusargs $(4)
+	printf '%s\n' $(SCAN_CELLS) $(4) $(SCAN_BENCH) tb/scan/$(2).sv '-f $(SCAN_OUT)/$(1)/plusargs' > $(SCAN_OUT)/$(1)/files.f
+	$(call scan_shift,$(2),$(SCAN_OUT)/$(1)/files.f,$(SCAN_OUT)/$(1)/shift.log)
+	grep '^scan shift: ' $(SCAN_OUT)/$(1)/shift.log
+	grep -Eq '^scan shift: ([0-9]+) of \1 chains passed' $(SCAN_OUT)/$(1)/shift.log
+endef
+
+scan-shift: scan-shift-part scan-shift-top
+
+scan-shift-part: $(SCAN_CELLS) $(SCAN_PART_NETLIST) tb/scan/chains.py $(SCAN_BENCH) tb/scan/scan_part_tb.sv
+	$(call scan_run,part,scan_part_tb,tlee_part,$(SCAN_PART_NETLIST))
+
+scan-shift-top: $(SCAN_CELLS) $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) tb/scan/chains.py $(SCAN_BENCH) tb/scan/scan_top_tb.sv
+	$(call scan_run,top,scan_top_tb,trelleborg_lee,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST))
 
 model:
 	$(MAKE) -C model/murphi
