@@ -32,3 +32,4 @@ trelleborg_lee-place-15,trelleborg_lee,placed,-287.4,-353881.0,-6.0,146,,147190,
 trelleborg_lee-cts-5,trelleborg_lee,cts,-228.8,-62544.3,1.0,,,147626,uncommitted
 trelleborg_lee-cts-6,trelleborg_lee,cts,-235.6,-46406.5,0.9,,,147501,uncommitted
 trelleborg_lee-groute-2,trelleborg_lee,groute,-361.5,-230777.0,-1.6,29708,,150224,uncommitted
+trelleborg_lee-place-16,trelleborg_lee,placed,-335.2,-314984.1,-5.1,6143,,147263,b427ad8
