@@ -257,6 +257,14 @@ The check was seen to fail on broken copies of the netlists:
    * - top, SE of ``u_egress.credit_available`` tied low
      - the trace passes, chain 1 never gives a known bit, 4 of 5 chains pass
 
+Equivalence
+-----------
+
+The synthesized top and the placed netlist with its stitched chains were
+both proved equal to the RTL, the second with ``scan_en`` held low and
+without ``scan_out``. The floorplan check passed on both levels, the
+partition's on its layout as signed off.
+
 Not run
 -------
 
