@@ -263,7 +263,9 @@ Equivalence
 The synthesized top and the placed netlist with its stitched chains were
 both proved equal to the RTL, the second with ``scan_en`` held low and
 without ``scan_out``. The floorplan check passed on both levels, the
-partition's on its layout as signed off.
+partition's on its layout as signed off. The early sign-off run on the
+placed top passed its constraint checks (23 of 23 in ``sdc``, 19 of 19 in
+``constrained``) with the new scan port lists.
 
 Not run
 -------
