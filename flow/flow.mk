@@ -55,7 +55,7 @@ STAGE_SCRIPT = $(firstword $(KEY_$(subst /,_,$(patsubst $(STAMPS)/%.key,%,$<))))
 # partition
 PART_COMMON := flow/part/settings.tcl flow/common/open.tcl
 
-$(PART)/floorplan.odb: $(call keyed,part-floorplan,flow/part/floorplan.tcl $(PART_COMMON) flow/common/scan.tcl $(PART_NETLIST))
+$(PART)/floorplan.odb: $(call keyed,part-floorplan,flow/part/floorplan.tcl $(PART_COMMON) flow/common/scan.tcl flow/common/chains.tcl $(PART_NETLIST))
 	$(stage)
 
 $(PART)/pins.odb: $(call keyed,part-pins,flow/part/pins.tcl $(PART_COMMON) flow/common/pins.tcl $(PART)/floorplan.odb)
@@ -69,7 +69,7 @@ $(PART)/grid.odb: $(call keyed,part-grid,flow/part/grid.tcl $(PART_COMMON) $(PAR
 
 $(PART)/tlee_part.lef: $(PART)/grid.odb
 
-$(PART)/placed.odb: $(call keyed,part-placed,flow/part/place.tcl $(PART_COMMON) flow/common/place.tcl flow/common/scan.tcl sdc/tlee_part_func.sdc $(PART)/grid.odb)
+$(PART)/placed.odb: $(call keyed,part-placed,flow/part/place.tcl $(PART_COMMON) flow/common/place.tcl flow/common/scan.tcl flow/common/chains.tcl sdc/tlee_part_func.sdc $(PART)/grid.odb)
 	$(stage)
 
 $(PART)/floorplan.def: $(PART)/floorplan.odb
@@ -149,7 +149,7 @@ part-handoff: $(HANDOFF_FILES)
 # top
 TOP_COMMON := flow/top/settings.tcl flow/common/open.tcl $(HANDOFF)/tlee_part.lef
 
-$(TOP)/floorplan.odb: $(call keyed,top-floorplan,flow/top/floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl $(TOP_NETLIST))
+$(TOP)/floorplan.odb: $(call keyed,top-floorplan,flow/top/floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl flow/common/chains.tcl $(TOP_NETLIST))
 	$(stage)
 
 $(TOP)/pins.odb: $(call keyed,top-pins,flow/top/pins.tcl $(TOP_COMMON) flow/common/pins.tcl views/port_controller_pins.csv $(TOP)/floorplan.odb)
@@ -161,7 +161,7 @@ $(TOP)/macros.odb: $(call keyed,top-macros,flow/top/macros.tcl $(TOP_COMMON) $(T
 $(TOP)/grid.odb: $(call keyed,top-grid,flow/top/grid.tcl $(TOP_COMMON) $(TOP)/macros.odb)
 	$(stage)
 
-$(TOP)/placed.odb: $(call keyed,top-placed,flow/top/place.tcl $(TOP_COMMON) flow/common/place.tcl flow/common/scan.tcl sdc/trelleborg_lee_func.sdc $(HANDOFF)/tlee_part_slow.lib $(TOP)/grid.odb)
+$(TOP)/placed.odb: $(call keyed,top-placed,flow/top/place.tcl $(TOP_COMMON) flow/common/place.tcl flow/common/scan.tcl flow/common/chains.tcl sdc/trelleborg_lee_func.sdc $(HANDOFF)/tlee_part_slow.lib $(TOP)/grid.odb)
 	$(stage)
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.odb
