@@ -190,34 +190,46 @@ module tlee_egress
   end
 
   // credits: a credit seen in one cycle can be taken in the next
+  logic       credit_port;
   logic       credit_in;
-  logic       credit_in_next;
+  logic       credit_held;
   logic       ready_seen;
-  logic [8:0] credit_sum;
+  logic [8:0] credit_base;
+  logic [8:0] credit_less;
+  logic [7:0] count_kept;
+  logic [7:0] count_taken;
+
+  // eg_credit goes straight into a port register by the north edge, which
+  // has no reset so that nothing stands before it
+  always_ff @(posedge clk) begin
+    credit_port <= eg_credit;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_seen <= 1'b0;
-      credit_in <= 1'b0;
     end else begin
       ready_seen <= ready_seen | ig_ready;
-      credit_in <= credit_in_next;
     end
   end
 
-  // The packer takes its credit flag from a register. It is set from the
-  // count before this cycle's take, so that the take is the last input.
-  logic [8:0] credit_base;
+  // A credit counts once ig_ready has risen after reset. ready_seen already
+  // includes ig_ready of the cycle in which the credit came.
+  assign credit_in = credit_port & ready_seen;
 
+  // The packer's flag is a register from the count before this cycle's
+  // take, ORed with the port register's credit. The take selects last.
   assign credit_base = {1'b0, credit_count} + 9'(credit_in) + 9'(credit_refund);
-  assign credit_sum = credit_base - 9'(credit_take);
-  assign credit_in_next = eg_credit & (ready_seen | ig_ready);
+  assign credit_less = credit_base - 9'd1;
+  assign count_kept = credit_base[8] ? 8'd255 : credit_base[7:0];
+  assign count_taken = credit_less[8] ? 8'd255 : credit_less[7:0];
+  assign credit_available = credit_held | credit_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_available <= 1'b0;
+      credit_held <= 1'b0;
     end else begin
-      credit_available <= (credit_base >= 9'd2) | ((credit_base == 9'd1) & !credit_take) | credit_in_next;
+      credit_held <= (credit_base >= 9'd2) | ((credit_base == 9'd1) & !credit_take);
     end
   end
 
@@ -226,8 +238,8 @@ module tlee_egress
       credit_count <= '0;
       credit_overflow <= 1'b0;
     end else begin
-      credit_count <= credit_sum[8] ? 8'd255 : credit_sum[7:0];
-      if (credit_sum[8]) begin
+      credit_count <= credit_take ? count_taken : count_kept;
+      if (credit_take ? credit_less[8] : credit_base[8]) begin
         credit_overflow <= 1'b1;
       end else if (clear_errors) begin
         credit_overflow <= 1'b0;
