@@ -18,6 +18,8 @@ module tlee_cmd_cross (
   output logic [3:0]   core_round,
   output logic [5:0]   core_peer,
   output logic [255:0] core_load,
+  output logic [5:0]   core_key_peer,
+  output logic [127:0] core_key_load,
   input  logic         core_cmd_done
 );
 
@@ -127,11 +129,16 @@ module tlee_cmd_cross (
     .gated_clk   (copy_clk)
   );
 
+  // The memories at the north and the key-load spine at the south each
+  // take their own copy of the peer and the load, so that neither is a
+  // long wire.
   always_ff @(posedge copy_clk) begin
     core_target <= cmd_target;
     core_round <= cmd_round;
     core_peer <= cmd_peer;
     core_load <= load_data;
+    core_key_peer <= cmd_peer;
+    core_key_load <= load_data[127:0];
   end
 
   // checks

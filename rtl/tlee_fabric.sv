@@ -70,6 +70,8 @@ module tlee_fabric (
   logic [3:0]   core_round;
   logic [5:0]   core_peer;
   logic [255:0] core_load;
+  logic [5:0]   core_key_peer;
+  logic [127:0] core_key_load;
   logic         core_cmd_done;
 
   tlee_sync u_hreset_sync (
@@ -127,6 +129,8 @@ module tlee_fabric (
     .core_round     (core_round),
     .core_peer      (core_peer),
     .core_load      (core_load),
+    .core_key_peer  (core_key_peer),
+    .core_key_load  (core_key_load),
     .core_cmd_done  (core_cmd_done)
   );
 
@@ -161,6 +165,8 @@ module tlee_fabric (
     .cmd_round          (core_round),
     .cmd_peer           (core_peer),
     .cmd_load           (core_load),
+    .cmd_key_peer       (core_key_peer),
+    .cmd_key_load       (core_key_load),
     .cmd_done           (core_cmd_done),
     .kl_valid           (kl_valid),
     .kl_target          (kl_target),

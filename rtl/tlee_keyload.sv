@@ -9,6 +9,8 @@ module tlee_keyload
   input  logic [3:0]   cmd_round,
   input  logic [5:0]   cmd_peer,
   input  logic [255:0] cmd_load,
+  input  logic [5:0]   cmd_key_peer,
+  input  logic [127:0] cmd_key_load,
   output logic         cmd_done,
 
   output logic         kl_valid,
@@ -69,19 +71,24 @@ module tlee_keyload
   assign round_index = cmd_round - 4'd1;
 
   // write buses
-  assign kl_peer = cmd_peer;
-  assign kl_data = cmd_load[127:0];
+  assign kl_peer = cmd_key_peer;
+  assign kl_data = cmd_key_load;
   assign iv_wr_peer = cmd_peer;
   assign iv_wr_data = {32'd0, cmd_load[223:0]};
-  assign hpow_wr_sel = (cmd_target == CMD_H3);
   assign hpow_wr_peer = cmd_peer;
-  assign hpow_wr_data = {hpow_wr_sel ? 128'd0 : cmd_load[255:128], cmd_load[127:0]};
+  assign hpow_wr_data = {high_zero ? 128'd0 : cmd_load[255:128], cmd_load[127:0]};
   assign peer_select = cmd_peer;
+
+  // the memory select and the zeroed half of H^3 are decoded once, at the
+  // start, since they fan out over the whole write bus
+  logic high_zero;
 
   always_ff @(posedge clk) begin
     if (cmd_start) begin
       kl_target <= (cmd_target == CMD_H4) ? KL_ACC : 4'(round_index % UNITS);
       kl_word <= (cmd_target == CMD_H4) ? 2'd0 : 2'(round_index / UNITS);
+      hpow_wr_sel <= (cmd_target == CMD_H3);
+      high_zero <= (cmd_target == CMD_H3);
     end
   end
 
