@@ -138,24 +138,73 @@ module tlee_ctrblk
   end
 
   // Forward the updates that the read missed: those of the three beats
-  // before, newest first.
+  // before, newest first. The peers are compared a cycle ahead, against the
+  // updates as they will stand when the beat takes its word.
   logic                 hist_valid [2];
   logic [PEER_BITS-1:0] hist_peer [2];
   counter_t             hist_value [2];
   counter_t             current;
+  logic                 next_write;
+  logic                 match_upd;
+  logic                 match_hist [2];
+  logic                 window_upd;
+  logic                 window_hist [2];
 
-  always_comb begin
-    current = stored;
-    if (hist_valid[1] && hist_peer[1] == beat_m.peer) begin
-      current = hist_value[1];
-    end
-    if (hist_valid[0] && hist_peer[0] == beat_m.peer) begin
-      current = hist_value[0];
-    end
-    if (upd_valid && upd_peer == beat_m.peer) begin
-      current = upd_value;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_upd <= 1'b0;
+      match_hist[0] <= 1'b0;
+      match_hist[1] <= 1'b0;
+    end else begin
+      match_upd <= next_write && beat_m.peer == beat_d.peer;
+      match_hist[0] <= upd_valid && upd_peer == beat_d.peer;
+      match_hist[1] <= hist_valid[0] && hist_peer[0] == beat_d.peer;
     end
   end
+
+  // a copy of the selects for the window, which feeds the IV sum
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_upd <= 1'b0;
+      window_hist[0] <= 1'b0;
+      window_hist[1] <= 1'b0;
+    end else begin
+      window_upd <= next_write && beat_m.peer == beat_d.peer;
+      window_hist[0] <= upd_valid && upd_peer == beat_d.peer;
+      window_hist[1] <= hist_valid[0] && hist_peer[0] == beat_d.peer;
+    end
+  end
+
+  logic [COUNT_BITS-1:0] current_count;
+  logic [31:0]           current_window;
+
+  always_comb begin
+    current_count = stored.count;
+    if (match_hist[1]) begin
+      current_count = hist_value[1].count;
+    end
+    if (match_hist[0]) begin
+      current_count = hist_value[0].count;
+    end
+    if (match_upd) begin
+      current_count = upd_value.count;
+    end
+  end
+
+  always_comb begin
+    current_window = stored.window;
+    if (window_hist[1]) begin
+      current_window = hist_value[1].window;
+    end
+    if (window_hist[0]) begin
+      current_window = hist_value[0].window;
+    end
+    if (window_upd) begin
+      current_window = upd_value.window;
+    end
+  end
+
+  assign current = '{window: current_window, count: current_count};
 
   // Counters of both halves, each as a small step from the stored word,
   // so that no two increments are chained.
@@ -167,7 +216,6 @@ module tlee_ctrblk
   logic [COUNT_BITS-1:0] block0;
   logic [COUNT_BITS-1:0] block1;
   counter_t              next_value;
-  logic                  next_write;
 
   assign step0 = 2'(beat_m.data[0] & beat_m.fresh[0]);
   assign step_total = step0 + 2'(beat_m.data[1] & beat_m.fresh[1]);
@@ -356,6 +404,11 @@ module tlee_ctrblk
       || (window1 == seen_window[beat_m.peer] && block1 > seen_block[beat_m.peer]));
   counter_in_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_m.valid && (&beat_m.data) |-> {window1, block1} > {window0, block0});
+  matches_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    match_upd == (upd_valid && upd_peer == beat_m.peer)
+    && window_upd == match_upd && window_hist[0] == match_hist[0] && window_hist[1] == match_hist[1]
+    && match_hist[0] == (hist_valid[0] && hist_peer[0] == beat_m.peer)
+    && match_hist[1] == (hist_valid[1] && hist_peer[1] == beat_m.peer));
   read_during_init: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reads(beat) |-> init_done);
 
 endmodule
