@@ -159,9 +159,19 @@ package tlee_pkg;
   localparam logic [CALENDAR_SIZE-1:0] CALENDAR_PAIRS = calendar_pairs();
 
   // top level: cycles after the packer's choice. The slot bus leaves the
-  // top in SLOT_CYCLE, partition p samples it p + 1 stages later, and its
-  // outputs climb PARTS - p stages, so every round trip is SPINE_TRIP.
+  // top in SLOT_CYCLE, partition p samples it spine_down(p) stages later,
+  // and its outputs climb spine_up(p) stages, so every round trip is
+  // SPINE_TRIP. Partition 3 is three stages down and two up, so that no
+  // stage spans more than two partition pitches.
   localparam int SPINE_TRIP = PARTS + 1;
+
+  function automatic int spine_down(input int part);
+    return part == PARTS - 1 ? PARTS - 1 : part + 1;
+  endfunction
+
+  function automatic int spine_up(input int part);
+    return SPINE_TRIP - spine_down(part);
+  endfunction
   localparam int EGRESS_CYCLE = EGRESS_LATENCY - 1;
   localparam int SLOT_CYCLE = EGRESS_CYCLE - PART_LATENCY - SPINE_TRIP;
   localparam int TEXT_CYCLE = SLOT_CYCLE + PART_TEXT_OFFSET;

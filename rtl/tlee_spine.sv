@@ -2,8 +2,10 @@ module tlee_spine
   import tlee_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 rst_n,
   input  logic                 scan_en,
+
+  // core reset, one registered copy beside each partition
+  input  logic                 part_rst_n [PARTS],
 
   // slot bus root, both halves
   input  logic                 root_pair,
@@ -58,8 +60,6 @@ module tlee_spine
   output logic                 south_kl_done_all
 );
 
-  localparam int DOWN_STAGES = PARTS;
-
   typedef struct packed {
     logic                 pair;
     logic [PEER_BITS-1:0] peer;
@@ -70,38 +70,54 @@ module tlee_spine
     logic [127:0]         cb;
   } slot_t;
 
-  // Slot and text buses run down one chain per half. A partition of the
-  // pair that the beat serves takes it p + 1 stages below the root.
-  logic   down_valid [2][1:DOWN_STAGES];
-  slot_t  down_slot [2][1:DOWN_STAGES];
-  logic [127:0] text_root [2];
-  logic [127:0] text_stage [2][1:DOWN_STAGES];
+  // Slot and text buses run down one chain per half. Stage s sits beside
+  // partition s - 1, and partition p takes its half's stage p + 1. The chain
+  // of half 1 goes from the stage beside partition 1 straight to the one
+  // beside partition 3, so that partition 3 is spine_down(3) stages down.
+  function automatic int down_from(input int half, input int stage);
+    return (half == 1 && stage == PARTS) ? stage - 2 : stage - 1;
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int h = 0; h < 2; h++) begin
-        for (int s = 1; s <= DOWN_STAGES; s++) begin
-          down_valid[h][s] <= 1'b0;
-        end
-      end
-    end else begin
-      for (int h = 0; h < 2; h++) begin
-        down_valid[h][1] <= root_valid[h];
-        for (int s = 2; s <= DOWN_STAGES; s++) begin
-          down_valid[h][s] <= down_valid[h][s-1];
-        end
-      end
-    end
-  end
+  logic   down_valid [2][1:PARTS];
+  slot_t  down_slot [2][1:PARTS];
+  logic [127:0] text_root [2];
+  logic [127:0] text_stage [2][1:PARTS];
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      down_slot[h][1] <= {root_pair, root_peer, root_kind[h], root_lane[h], root_emit[h], root_emit_h4[h], root_cb[h]};
       text_root[h] <= stage_read_data[h];
-      text_stage[h][1] <= text_root[h];
-      for (int s = 2; s <= DOWN_STAGES; s++) begin
-        down_slot[h][s] <= down_slot[h][s-1];
-        text_stage[h][s] <= text_stage[h][s-1];
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_chain
+    for (genvar s = 1; s <= PARTS; s++) begin : g_stage
+      localparam int FROM = down_from(h, s);
+
+      logic   valid_in;
+      slot_t  slot_in;
+      logic [127:0] text_in;
+
+      if (FROM == 0) begin : g_root
+        assign valid_in = root_valid[h];
+        assign slot_in = {root_pair, root_peer, root_kind[h], root_lane[h], root_emit[h], root_emit_h4[h], root_cb[h]};
+        assign text_in = text_root[h];
+      end else begin : g_next
+        assign valid_in = down_valid[h][FROM];
+        assign slot_in = down_slot[h][FROM];
+        assign text_in = text_stage[h][FROM];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!part_rst_n[s-1]) begin
+          down_valid[h][s] <= 1'b0;
+        end else begin
+          down_valid[h][s] <= valid_in;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        down_slot[h][s] <= slot_in;
+        text_stage[h][s] <= text_in;
       end
     end
   end
@@ -121,8 +137,10 @@ module tlee_spine
     assign text_data[p] = text_stage[HALF][STAGE];
   end
 
-  // Ciphertext and partials climb PARTS - p stages from partition p, so that
-  // every round trip takes SPINE_TRIP cycles.
+  // Ciphertext and partials climb spine_up(p) stages from partition p, so
+  // that every round trip takes SPINE_TRIP cycles. The stages of a line are
+  // spread evenly up to the top, and each takes the reset of the partition
+  // beside which it sits.
   typedef struct packed {
     logic                 valid;
     logic [1:0]           kind;
@@ -139,22 +157,32 @@ module tlee_spine
   part_t part_top [PARTS];
 
   for (genvar p = 0; p < PARTS; p++) begin : g_up
-    localparam int UP = PARTS - p;
+    localparam int UP = spine_up(p);
     logic [UP-1:0] out_valid_line;
     logic [UP-1:0] part_valid_line;
     out_t          out_line [UP];
     part_t         part_line [UP];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        out_valid_line <= '0;
-        part_valid_line <= '0;
-      end else begin
-        out_valid_line[0] <= out_valid[p];
-        part_valid_line[0] <= part_valid[p];
-        for (int s = 1; s < UP; s++) begin
-          out_valid_line[s] <= out_valid_line[s-1];
-          part_valid_line[s] <= part_valid_line[s-1];
+    for (genvar s = 0; s < UP; s++) begin : g_valid
+      localparam int BESIDE = ((p + 1) * (UP - s)) / UP > 0 ? ((p + 1) * (UP - s)) / UP - 1 : 0;
+      logic out_in;
+      logic part_in;
+
+      if (s == 0) begin : g_first
+        assign out_in = out_valid[p];
+        assign part_in = part_valid[p];
+      end else begin : g_next
+        assign out_in = out_valid_line[s-1];
+        assign part_in = part_valid_line[s-1];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!part_rst_n[BESIDE]) begin
+          out_valid_line[s] <= 1'b0;
+          part_valid_line[s] <= 1'b0;
+        end else begin
+          out_valid_line[s] <= out_in;
+          part_valid_line[s] <= part_in;
         end
       end
     end
@@ -194,7 +222,7 @@ module tlee_spine
     assign top_part_peer[h] = part_high.valid ? part_high.peer : part_low.peer;
     assign top_part_data[h] = part_high.valid ? part_high.data : part_low.data;
 
-    pairs_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pairs_apart: assert property (@(posedge clk) disable iff (part_rst_n[0] !== 1'b1)
       !(out_low.valid && out_high.valid) && !(part_low.valid && part_high.valid));
   end
 
@@ -206,15 +234,20 @@ module tlee_spine
   logic [1:0]           kl_line_word [PARTS];
   logic [127:0]         kl_line_data [PARTS];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < PARTS; s++) begin
+  for (genvar s = 0; s < PARTS; s++) begin : g_kl_valid
+    logic valid_in;
+
+    if (s == 0) begin : g_first
+      assign valid_in = south_kl_valid;
+    end else begin : g_next
+      assign valid_in = kl_line_valid[s-1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!part_rst_n[PARTS-1-s]) begin
         kl_line_valid[s] <= 1'b0;
-      end
-    end else begin
-      kl_line_valid[0] <= south_kl_valid;
-      for (int s = 1; s < PARTS; s++) begin
-        kl_line_valid[s] <= kl_line_valid[s-1];
+      end else begin
+        kl_line_valid[s] <= valid_in;
       end
     end
   end
@@ -270,29 +303,39 @@ module tlee_spine
     assign kl_data[PARTS-1-s] = data_q;
   end
 
-  // done pulses go back south, partition p over p + 1 stages
+  // Done pulses take p + 1 stages from partition p to the register that
+  // collects them, which sits between u_part1 and u_part2. A key write waits
+  // for an empty ring position, so these counts set when it is acknowledged.
   logic [PARTS-1:0] done_south;
   logic [PARTS-1:0] done_seen;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_done
-    logic [p:0] done_line;
+    localparam int DONE = p + 1;
+    logic [DONE-1:0] done_line;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        done_line <= '0;
-      end else begin
-        done_line[0] <= kl_done[p];
-        for (int s = 1; s <= p; s++) begin
-          done_line[s] <= done_line[s-1];
+    for (genvar s = 0; s < DONE; s++) begin : g_stage
+      logic done_in;
+
+      if (s == 0) begin : g_first
+        assign done_in = kl_done[p];
+      end else begin : g_next
+        assign done_in = done_line[s-1];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!part_rst_n[p]) begin
+          done_line[s] <= 1'b0;
+        end else begin
+          done_line[s] <= done_in;
         end
       end
     end
 
-    assign done_south[p] = done_line[p];
+    assign done_south[p] = done_line[DONE-1];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!part_rst_n[2]) begin
       done_seen <= '0;
       south_kl_done_all <= 1'b0;
     end else begin

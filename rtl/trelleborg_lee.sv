@@ -45,6 +45,20 @@ module trelleborg_lee
     .data_out (core_rst_n)
   );
 
+  // Each partition has a synchronizer of its own beside it, which also
+  // resets the spine's registers there. The regions may leave reset a cycle
+  // apart, which is safe because the synchronized reset lasts at least three
+  // cycles and nothing is sent in the first cycles after it.
+  logic part_rst_n [PARTS];
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_reset
+    tlee_sync u_part_reset_sync (
+      .clk      (clk),
+      .data_in  (rst_n),
+      .data_out (part_rst_n[p])
+    );
+  end
+
   // fabric side
   logic                 kl_valid;
   logic [3:0]           kl_target;
@@ -319,7 +333,7 @@ module trelleborg_lee
 
   tlee_spine u_spine (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .part_rst_n        (part_rst_n),
     .scan_en           (scan_en),
     .root_pair         (root_pair),
     .root_peer         (root_peer),
@@ -367,7 +381,7 @@ module trelleborg_lee
 
   tlee_part u_part0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[0 +: PART_CHAINS]),
     .scan_out     (scan_out[0 +: PART_CHAINS]),
@@ -396,7 +410,7 @@ module trelleborg_lee
 
   tlee_part u_part1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[PART_CHAINS +: PART_CHAINS]),
     .scan_out     (scan_out[PART_CHAINS +: PART_CHAINS]),
@@ -425,7 +439,7 @@ module trelleborg_lee
 
   tlee_part u_part2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[2*PART_CHAINS +: PART_CHAINS]),
     .scan_out     (scan_out[2*PART_CHAINS +: PART_CHAINS]),
@@ -454,7 +468,7 @@ module trelleborg_lee
 
   tlee_part u_part3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3*PART_CHAINS +: PART_CHAINS]),
     .scan_out     (scan_out[3*PART_CHAINS +: PART_CHAINS]),

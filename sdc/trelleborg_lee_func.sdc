@@ -64,7 +64,7 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 50 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
-# rst_n enters through its own two-flop synchronizer, at any time
+# rst_n enters through a two-flop synchronizer per region, at any time
 set_max_delay -ignore_clock_latency 709 -from [get_ports rst_n]
 # an asynchronous reset has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
