@@ -195,9 +195,9 @@ module tlee_egress
   logic       credit_held;
   logic       ready_seen;
   logic [8:0] credit_base;
+  logic [8:0] base_q;
+  logic       taken_q;
   logic [8:0] credit_less;
-  logic [7:0] count_kept;
-  logic [7:0] count_taken;
 
   // eg_credit goes straight into a port register by the north edge, which
   // has no reset so that nothing stands before it
@@ -218,11 +218,11 @@ module tlee_egress
   assign credit_in = credit_port & ready_seen;
 
   // The packer's flag is a register from the count before this cycle's
-  // take, ORed with the port register's credit. The take selects last.
+  // take, ORed with the port register's credit. The count keeps its sum and
+  // the take apart for a cycle, so that the take only reaches registers.
   assign credit_base = {1'b0, credit_count} + 9'(credit_in) + 9'(credit_refund);
-  assign credit_less = credit_base - 9'd1;
-  assign count_kept = credit_base[8] ? 8'd255 : credit_base[7:0];
-  assign count_taken = credit_less[8] ? 8'd255 : credit_less[7:0];
+  assign credit_less = base_q - 9'(taken_q);
+  assign credit_count = credit_less[8] ? 8'd255 : credit_less[7:0];
   assign credit_available = credit_held | credit_in;
 
   always_ff @(posedge clk) begin
@@ -235,11 +235,13 @@ module tlee_egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_count <= '0;
+      base_q <= '0;
+      taken_q <= 1'b0;
       credit_overflow <= 1'b0;
     end else begin
-      credit_count <= credit_take ? count_taken : count_kept;
-      if (credit_take ? credit_less[8] : credit_base[8]) begin
+      base_q <= credit_base;
+      taken_q <= credit_take;
+      if (credit_base[8] & (!credit_take | credit_base[0])) begin
         credit_overflow <= 1'b1;
       end else if (clear_errors) begin
         credit_overflow <= 1'b0;
