@@ -450,6 +450,11 @@ module tlee_ingress
   logic [PEER_BITS-1:0] ev_pick;
   logic                 ev_valid;
   logic [PEER_BITS-1:0] ev_peer;
+  logic [PEERS-1:0]     ev_hot;
+  logic [PEERS-1:0]     ev_above;
+  logic [PEERS-1:0]     ev_upper_below;
+  logic [PEERS-1:0]     ev_ask_below;
+  logic                 ev_wrap;
   logic                 ev_close;
   logic                 ev_seal;
 
@@ -460,18 +465,25 @@ module tlee_ingress
     assign ev_seal_want[p] = st.has_private & (st.private_flags.odd | quiet[p] | (!want[p] & !st.in_txn));
   end
 
-  always_comb begin
-    ev_ask = (ev_close_want | ev_seal_want) & ~in_hot & ~wb_hot & ~we_hot;
-    if (ev_valid) begin
-      ev_ask[ev_peer] = 1'b0;
-    end
-    for (int p = 0; p < PEERS; p++) begin
-      ev_upper[p] = ev_ask[p] & (p > int'(ev_peer));
-    end
-  end
+  // The event's peer is also kept one-hot (ev_hot, zero without an
+  // event), with the peers above it (ev_above), so that no select below
+  // decodes it.
+  assign ev_ask = (ev_close_want | ev_seal_want) & ~in_hot & ~wb_hot & ~we_hot & ~ev_hot;
+  assign ev_upper = ev_ask & ev_above;
 
   // the start rotates, so that a close that waits for a row holds no one else
-  assign ev_pick = (|ev_upper) ? first_set64(ev_upper) : first_set64(ev_ask);
+  assign ev_wrap = !(|ev_upper);
+  assign ev_pick = ev_wrap ? first_set64(ev_ask) : first_set64(ev_upper);
+
+  // peers below the lowest asking one, in log steps, for both starts
+  always_comb begin
+    ev_upper_below = {ev_upper[PEERS-2:0], 1'b0};
+    ev_ask_below = {ev_ask[PEERS-2:0], 1'b0};
+    for (int step = 1; step < PEERS; step = step * 2) begin
+      ev_upper_below = ev_upper_below | (ev_upper_below << step);
+      ev_ask_below = ev_ask_below | (ev_ask_below << step);
+    end
+  end
 
   // the wants are kept whole and selected beside the event's state
   logic [PEERS-1:0] ev_close_kept;
@@ -481,20 +493,24 @@ module tlee_ingress
     if (!rst_n) begin
       ev_valid <= 1'b0;
       ev_peer <= '0;
+      ev_hot <= '0;
+      ev_above <= ~PEERS'(1);
       ev_close_kept <= '0;
       ev_seal_kept <= '0;
     end else begin
       ev_valid <= |ev_ask;
+      ev_hot <= ev_wrap ? ev_ask & ~ev_ask_below : ev_upper & ~ev_upper_below;
       if (|ev_ask) begin
         ev_peer <= ev_pick;
+        ev_above <= ev_wrap ? ev_ask_below : ev_upper_below;
         ev_close_kept <= ev_close_want;
         ev_seal_kept <= ev_seal_want;
       end
     end
   end
 
-  assign ev_close = ev_close_kept[ev_peer];
-  assign ev_seal = ev_seal_kept[ev_peer];
+  assign ev_close = |(ev_close_kept & ev_hot);
+  assign ev_seal = |(ev_seal_kept & ev_hot);
 
   // A freed row is counted a cycle after it reaches the map, once a refill
   // can have made it a candidate, so that a counted row can always be taken.
@@ -554,8 +570,8 @@ module tlee_ingress
   peer_t                e_next;
 
   assign e_st = state[ev_peer];
-  assign e_skip = (in_valid & (in_peer == ev_peer)) | (port_valid & (port_peer == ev_peer));
-  assign e_marker = ev_close & !e_st.has_private;
+  assign e_skip = (|(in_hot & ev_hot)) | (port_valid & (port_peer == ev_peer));
+  assign e_marker = ev_close & !(|(has_private & ev_hot));
   // A marker row is the second candidate of a pool that the beat beside it
   // leaves alone, since no refill follows two rows taken from one pool. It
   // also leaves the pool enough rows for the beats that ig_ready admitted.
@@ -613,7 +629,7 @@ module tlee_ingress
       we_close <= e_act & ev_close;
       wb_hot <= in_hot & {PEERS{in_valid & !b_zero}};
       for (int p = 0; p < PEERS; p++) begin
-        we_hot[p] <= e_act && ev_peer == PEER_BITS'(p);
+        we_hot[p] <= e_act & ev_hot[p];
       end
     end
   end
@@ -761,7 +777,7 @@ module tlee_ingress
     end else begin
       for (int p = 0; p < PEERS; p++) begin
         pub_hot[0][p] <= b_accept & b_publish & in_hot[p];
-        pub_hot[1][p] <= e_act & (ev_peer == PEER_BITS'(p));
+        pub_hot[1][p] <= e_act & ev_hot[p];
       end
     end
   end
@@ -776,23 +792,23 @@ module tlee_ingress
   end
 
   logic [ROW_BITS-1:0] first [PEERS];
+  logic [ROW_BITS-1:0] second [PEERS];
   logic [ROW_BITS-1:0] tail [PEERS];
   logic [7:0]          count [PEERS];
   logic [ROW_BITS-1:0] next_row [ROWS];
   row_flags_t          flags [ROWS];
   logic [1:0]          append_to;
-  logic [1:0]          append_head;
 
   // next_row is written a cycle after the append, and read past that write
   logic                next_write [2];
   logic [ROW_BITS-1:0] next_index [2];
   logic [ROW_BITS-1:0] next_value [2];
 
-  // four reads of next_row, each past a write still in its register
-  logic [ROW_BITS-1:0] link_from [4];
-  logic [ROW_BITS-1:0] link_to [4];
+  // three reads of next_row, each past a write still in its register
+  logic [ROW_BITS-1:0] link_from [3];
+  logic [ROW_BITS-1:0] link_to [3];
 
-  for (genvar j = 0; j < 4; j++) begin : g_link
+  for (genvar j = 0; j < 3; j++) begin : g_link
     always_comb begin
       link_to[j] = next_row[link_from[j]];
       for (int k = 0; k < 2; k++) begin
@@ -803,66 +819,58 @@ module tlee_ingress
     end
   end
 
-  // The length of a list as the append will find it is taken when the
-  // append is decided, from the list and the changes of that cycle. Only
-  // a pop in the append's own cycle is left to subtract.
-  logic [1:0]           length_seen [2];
-  logic [1:0]           length_at [2];
-  logic [PEER_BITS-1:0] decide_peer [2];
-
-  assign decide_peer[0] = in_peer;
-  assign decide_peer[1] = ev_peer;
-
-  for (genvar k = 0; k < 2; k++) begin : g_length
-    logic [7:0] queued;
-    logic [8:0] coming;
-    assign queued = count[decide_peer[k]];
-    assign coming = 9'(queued)
-                  + 9'(pub_valid[0] && pub_peer[0] == decide_peer[k])
-                  + 9'(pub_valid[1] && pub_peer[1] == decide_peer[k])
-                  - 9'(pop_valid && pop_peer == decide_peer[k]);
-    assign length_seen[k] = (coming >= 9'd2) ? 2'd2 : coming[1:0];
-  end
-
-  always_ff @(posedge clk) begin
-    length_at[0] <= length_seen[0];
-    length_at[1] <= length_seen[1];
-  end
-
-  for (genvar k = 0; k < 2; k++) begin : g_append
-    logic       popping;
-    logic [1:0] left;
-    assign popping = pop_valid && pop_peer == pub_peer[k];
-    assign left = length_at[k] - 2'(popping);
-    assign append_to[k] = left != 2'd0;
-    assign append_head[k] = left == 2'd0;
-  end
-
-  // An ordinary pop moves the head on in the next cycle, and its flags in
-  // the cycle after. The pops of a close take the rows that the close's
-  // own prefetch found ahead.
+  // Each list keeps its second row beside its head, so that a close finds
+  // both with one select. An append sets it when the list holds one row, and
+  // a pop sets it two cycles later from a looked-up link, unless an append
+  // has set it meanwhile. Nothing reads it that early, because the packer
+  // leaves a popped peer out for five cycles, except an ordinary pop right
+  // after a close's reserved pop, which takes it from the pending write.
+  logic [PEERS-1:0]     one_left;
+  logic [PEERS-1:0]     none_left;
+  logic [1:0]           lands_second;
   logic                 advance_valid;
   logic [PEER_BITS-1:0] advance_peer;
   logic [ROW_BITS-1:0]  advance_row;
-  logic [ROW_BITS-1:0]  advance_next;
+  logic [ROW_BITS-1:0]  advance_head;
+  logic                 advance_kept;
+  logic                 third_valid;
+  logic [PEER_BITS-1:0] third_peer;
+  logic [ROW_BITS-1:0]  third_row;
+  logic                 seq_second_valid;
+  logic [PEER_BITS-1:0] seq_second_peer;
+  logic                 seq_second_far;
+  logic [ROW_BITS-1:0]  seq_second_row;
   logic                 refresh_valid [2];
   logic [PEER_BITS-1:0] refresh_peer [2];
-  logic [ROW_BITS-1:0]  refresh_row [2];
   row_flags_t           refresh_flags [2];
+  row_flags_t           advance_flags;
+  logic [ROW_BITS-1:0]  seq_row;
   logic [ROW_BITS-1:0]  ahead_row [4];
   logic [1:0]           ahead_taken;
   logic [PEER_BITS-1:0] ahead_peer;
   logic [ROW_BITS-1:0]  seq_next;
+  logic                 clear_late;
+  logic [ROW_BITS-1:0]  clear_row;
+
+  // what an append finds, from the list and this cycle's own pop
+  for (genvar p = 0; p < PEERS; p++) begin : g_left
+    assign none_left[p] = pop_hot[p] ? count[p] == 8'd1 : count[p] == 8'd0;
+    assign one_left[p] = pop_hot[p] ? count[p] == 8'd2 : count[p] == 8'd1;
+  end
+
+  assign append_to[0] = !(|(pub_hot[0] & none_left));
+  assign append_to[1] = !(|(pub_hot[1] & none_left));
+  assign lands_second[0] = |(pub_hot[0] & one_left);
+  assign lands_second[1] = |(pub_hot[1] & one_left);
 
   assign pop_row = first[pop_peer];
   assign link_from[0] = advance_row;
-  assign link_from[1] = first[close_peer];
-  assign link_from[2] = ahead_row[1];
-  assign link_from[3] = ahead_row[2];
-  assign advance_next = link_to[0];
-  assign refresh_flags[0] = flags[refresh_row[0]];
-  assign refresh_flags[1] = flags[refresh_row[1]];
+  assign link_from[1] = ahead_row[1];
+  assign link_from[2] = ahead_row[2];
   assign seq_next = ahead_row[ahead_taken + 2'd1];
+  assign seq_second_row = seq_second_far ? ahead_row[3] : ahead_row[2];
+  assign refresh_flags[0] = advance_flags;
+  assign refresh_flags[1] = flags[seq_row];
 
   for (genvar p = 0; p < PEERS; p++) begin : g_list
     logic popped;
@@ -884,7 +892,13 @@ module tlee_ingress
       if (popped && pop_seq) begin
         first[p] <= seq_next;
       end else if (advance_valid && advance_peer == PEER_BITS'(p)) begin
-        first[p] <= advance_next;
+        first[p] <= advance_head;
+      end
+      if (third_valid && third_peer == PEER_BITS'(p)) begin
+        second[p] <= third_row;
+      end
+      if (seq_second_valid && seq_second_peer == PEER_BITS'(p)) begin
+        second[p] <= seq_second_row;
       end
       for (int k = 0; k < 2; k++) begin
         if (refresh_valid[k] && refresh_peer[k] == PEER_BITS'(p)) begin
@@ -894,9 +908,12 @@ module tlee_ingress
       for (int k = 0; k < 2; k++) begin
         if (added[k]) begin
           tail[p] <= pub_row[k];
-          if (append_head[k]) begin
+          if (none_left[p]) begin
             first[p] <= pub_row[k];
             head_flags[p] <= pub_flags[k];
+          end
+          if (one_left[p]) begin
+            second[p] <= pub_row[k];
           end
         end
       end
@@ -906,30 +923,51 @@ module tlee_ingress
     end
   end
 
-  // a pop that leaves rows behind finds the next head, and then its flags
+  // An ordinary pop that leaves rows behind takes its next head from the
+  // second row, and looks up the row after it and the head's flags, each
+  // from its own copy of the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       advance_valid <= 1'b0;
+      third_valid <= 1'b0;
+      seq_second_valid <= 1'b0;
       refresh_valid[0] <= 1'b0;
       refresh_valid[1] <= 1'b0;
     end else begin
       advance_valid <= pop_valid && !pop_seq && rows_two[pop_peer];
+      third_valid <= advance_valid && advance_kept;
+      seq_second_valid <= pop_valid && pop_seq
+                          && !(lands_second[0] && pub_peer[0] == pop_peer)
+                          && !(lands_second[1] && pub_peer[1] == pop_peer);
       refresh_valid[0] <= advance_valid;
       refresh_valid[1] <= pop_valid && pop_seq && rows_two[pop_peer];
     end
   end
 
+  assign advance_kept = !(lands_second[0] && pub_peer[0] == advance_peer)
+                      && !(lands_second[1] && pub_peer[1] == advance_peer);
+
   always_ff @(posedge clk) begin
     advance_peer <= pop_peer;
-    advance_row <= first[pop_peer];
+    if (seq_second_valid && seq_second_peer == pop_peer) begin
+      advance_row <= seq_second_row;
+      advance_head <= seq_second_row;
+    end else begin
+      advance_row <= second[pop_peer];
+      advance_head <= second[pop_peer];
+    end
+    third_peer <= advance_peer;
+    third_row <= link_to[0];
+    seq_second_peer <= pop_peer;
+    seq_second_far <= ahead_taken != 2'd0;
+    advance_flags <= flags[advance_head];
     refresh_peer[0] <= advance_peer;
-    refresh_row[0] <= advance_next;
     refresh_peer[1] <= pop_peer;
-    refresh_row[1] <= seq_next;
+    seq_row <= seq_next;
   end
 
-  // A close's prefetch walks its peer's list from the head, one row per
-  // cycle, ahead of the close's reserved beats.
+  // A close's prefetch walks its peer's list from the second row, one row
+  // per cycle, ahead of the close's reserved beats.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahead_taken <= '0;
@@ -944,10 +982,10 @@ module tlee_ingress
     if (close_start) begin
       ahead_peer <= close_peer;
       ahead_row[0] <= first[close_peer];
-      ahead_row[1] <= link_to[1];
+      ahead_row[1] <= second[close_peer];
     end
-    ahead_row[2] <= link_to[2];
-    ahead_row[3] <= link_to[3];
+    ahead_row[2] <= link_to[1];
+    ahead_row[3] <= link_to[2];
   end
 
   // flags of the closing peer's second and third rows, for the reserved beats
@@ -980,9 +1018,23 @@ module tlee_ingress
         flags[pub_row[k]] <= pub_flags[k];
       end
     end
-    if (clear_valid) begin
-      flags[first[clear_peer]].close_before <= 1'b0;
+    if (clear_late) begin
+      flags[clear_row].close_before <= 1'b0;
     end
+  end
+
+  // the head's own flags are cleared at once, and the row's copy a cycle
+  // later from its registered lookup
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_late <= 1'b0;
+    end else begin
+      clear_late <= clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_row <= first[clear_peer];
   end
 
   for (genvar p = 0; p < PEERS; p++) begin : g_count
@@ -1003,11 +1055,35 @@ module tlee_ingress
     && !(advance_valid && advance_peer == pop_peer)
     && !(refresh_valid[0] && refresh_peer[0] == pop_peer)
     && !(refresh_valid[1] && refresh_peer[1] == pop_peer)
-    |-> head_flags[pop_peer] == flags[first[pop_peer]]);
-  length_seen_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    pub_valid[0] |-> (count[pub_peer[0]] >= 8'd2 ? length_at[0] == 2'd2 : 8'(length_at[0]) == count[pub_peer[0]]));
+    && !(clear_late && clear_row == pop_row)
+    |-> head_flags[pop_peer] == flags[pop_row]);
+
+  // the second row kept beside the head is its link, wherever it is read
+  logic [ROW_BITS-1:0] close_link;
+  logic [ROW_BITS-1:0] pop_link;
+
+  always_comb begin
+    close_link = next_row[first[close_peer]];
+    pop_link = next_row[first[pop_peer]];
+    for (int k = 0; k < 2; k++) begin
+      if (next_write[k] && next_index[k] == first[close_peer]) begin
+        close_link = next_value[k];
+      end
+      if (next_write[k] && next_index[k] == first[pop_peer]) begin
+        pop_link = next_value[k];
+      end
+    end
+  end
+
+  second_at_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    close_start && rows_two[close_peer] |-> second[close_peer] == close_link);
+  second_at_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pop_valid && !pop_seq && rows_two[pop_peer] && !(seq_second_valid && seq_second_peer == pop_peer)
+    |-> second[pop_peer] == pop_link);
+  seq_pops_per_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pop_valid && pop_seq |-> ahead_taken < 2'd2);
   close_rows_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    pop_valid && pop_seq |-> pop_peer == ahead_peer && first[pop_peer] == ahead_row[ahead_taken]);
+    pop_valid && pop_seq |-> pop_peer == ahead_peer && pop_row == ahead_row[ahead_taken]);
   decoded_peers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pub_hot[0] == (pub_valid[0] ? PEERS'(1) << pub_peer[0] : '0) && pub_hot[1] == (pub_valid[1] ? PEERS'(1) << pub_peer[1] : '0));
   written_peers_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
