@@ -111,8 +111,10 @@ included, and every output drives 4 fF.
 
 The time left inside the top is the period less the uncertainty and the
 budget, for example 709 - 25 - 320 = 364 ps from an ``ig_*`` pin on the north
-edge to its first register. The minimum delay of every port is 0, so hold
-at the port registers is closed inside the block for any outside path.
+edge to its first register. ``eg_credit`` goes into a port register with no
+logic before it, which can be placed by its pin. The minimum delay of every
+port is 0, so hold at the port registers is closed inside the block for any
+outside path.
 
 Nothing samples the scan ports in the functional mode, so they get a token
 50 ps. The rest of the period is left for the route between a chain's last
@@ -147,7 +149,8 @@ register, which is shorter, so 140 ps holds on both sides. This leaves
 last register. The partition registers every bus next to its pins, and uses
 that time for the hold buffers on the macro inputs and the spread from the
 east edge to the round units. The same 140 ps apply to ``rst_n``, which the
-top delivers from a register, and to the scan ports in the functional mode.
+top delivers from a synchronizer beside each partition, and to the scan ports
+in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +200,7 @@ Exceptions
      - Reason
    * - ``set_max_delay -ignore_clock_latency 709`` from ``rst_n``, and ``set_false_path -hold`` from it
      - top
-     - The core reset is asynchronous at both edges and enters through its own two-flop synchronizer on ``clk``.
+     - The core reset is asynchronous at both edges and enters through a two-flop synchronizer on ``clk`` near its pin and one beside each partition.
    * - The same for ``hresetn``
      - top
      - The fabric reset is asynchronous and enters through its own synchronizer on ``hclk``.

@@ -167,21 +167,85 @@ Pipeline
    * - counter blocks formed, XOR with K0; slot bus leaves the top
      - c+8
    * - partition p samples the slot bus
-     - c+9+p
+     - c+8+d, with d = 1, 2, 3, 3 for p = 0 to 3
    * - staging read; the slot's storage is freed
      - c+35
    * - plaintext at partition p
-     - c+38+p
+     - c+37+d
    * - ciphertext and partials back at the top
      - c+43 (partials of a close from c+44)
    * - ``eg_*`` valid
      - c+44
 
-The spine gives partition p p+1 register stages down and 4-p up, so every
-round trip is equal and beats leave in issue order, exactly
-``EGRESS_LATENCY`` (44) cycles after issue. Plaintext is read from staging so
-that it reaches the partition's XOR with its keystream, ``PART_TEXT_OFFSET``
-cycles after the slot.
+Every round trip through the spine is ``SPINE_TRIP`` (5) register stages,
+so beats leave in issue order, exactly ``EGRESS_LATENCY`` (44) cycles after
+issue. Plaintext is read from staging so that it reaches the partition's XOR
+with its keystream, ``PART_TEXT_OFFSET`` cycles after the slot.
+
+Spine
+~~~~~
+
+The partitions lie 209.5 um apart (205.2 um of partition and a channel of
+4.32 um), and no stage of the spine spans more than two of these pitches,
+about 420 um. The slot and text buses run down one chain per half, with
+each stage beside a partition. The chain of half 1 goes from the stage beside
+``u_part1`` straight to the one beside ``u_part3``, so that ``u_part3`` is
+three stages down and two up. The stages of a ciphertext or partial line are
+spread evenly between its partition and the top.
+
+.. list-table:: Register stages of the spine (``spine_down`` and ``spine_up`` in ``tlee_pkg``)
+   :header-rows: 1
+
+   * - Partition
+     - Slot and text down
+     - Ciphertext and partials up
+     - Key load up from the south
+     - Done pulse
+   * - ``u_part0``
+     - 1
+     - 4
+     - 4
+     - 1
+   * - ``u_part1``
+     - 2
+     - 3
+     - 3
+     - 2
+   * - ``u_part2``
+     - 3
+     - 2
+     - 2
+     - 3
+   * - ``u_part3``
+     - 3
+     - 2
+     - 1
+     - 4
+
+The key-load bus enters at the south end, with a stage beside each
+partition. The done pulses are collected in a register between ``u_part1``
+and ``u_part2``, which no partition is more than two pitches from. A key write
+waits for an empty ring position, so when it is acknowledged depends on the
+lengths of both lines. The load that the fabric hands to the core is held
+twice: once for the key-load bus at the south and once for ``iv_mem`` and the
+hash powers at the north.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` enters through five two-flop synchronizers. The one near the pin
+resets the ingress, packer, counter stage, finalization, egress and the
+fabric's core side. Each partition has its own beside it, which also resets
+the spine's registers there, so that no reset net runs the length of the
+die. All five synchronizers sample the same pin, so their outputs differ by
+at most one cycle, after metastability.
+
+A unit that leaves reset one cycle after its neighbour is still safe. The
+last outputs of a late unit reach an early one in the second cycle of its
+reset, and nothing is sent in the first cycles after reset, because
+initialization takes 64 cycles. This needs a synchronized reset of two
+cycles or more. A ``rst_n`` held low for the four ``clk`` cycles that the
+interface asks for is sampled low at least three times.
 
 Partition
 ~~~~~~~~~
