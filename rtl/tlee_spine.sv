@@ -4,7 +4,7 @@ module tlee_spine
   input  logic                 clk,
   input  logic                 scan_en,
 
-  // core reset, one registered copy beside each partition
+  // core reset, from a synchronizer beside each partition
   input  logic                 part_rst_n [PARTS],
 
   // slot bus root, both halves
