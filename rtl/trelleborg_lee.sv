@@ -45,6 +45,20 @@ module trelleborg_lee
     .data_out (core_rst_n)
   );
 
+  // Each partition has a synchronizer of its own beside it, which also
+  // resets the spine's registers there. The regions may leave reset a cycle
+  // apart, which is safe because the synchronized reset lasts at least three
+  // cycles and nothing is sent in the first cycles after it.
+  logic part_rst_n [PARTS];
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_reset
+    tlee_sync u_part_reset_sync (
+      .clk      (clk),
+      .data_in  (rst_n),
+      .data_out (part_rst_n[p])
+    );
+  end
+
   // fabric side
   logic                 kl_valid;
   logic [3:0]           kl_target;
@@ -319,7 +333,7 @@ module trelleborg_lee
 
   tlee_spine u_spine (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .part_rst_n        (part_rst_n),
     .scan_en           (scan_en),
     .root_pair         (root_pair),
     .root_peer         (root_peer),
@@ -379,7 +393,7 @@ module trelleborg_lee
 
   tlee_part u_part0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[0]),
     .scan_en      (scan_en),
     .scan_in      (part_scan_link[0]),
     .scan_out     (part_scan_out[0]),
@@ -408,7 +422,7 @@ module trelleborg_lee
 
   tlee_part u_part1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[1]),
     .scan_en      (scan_en),
     .scan_in      (part_scan_link[1]),
     .scan_out     (part_scan_out[1]),
@@ -437,7 +451,7 @@ module trelleborg_lee
 
   tlee_part u_part2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[2]),
     .scan_en      (scan_en),
     .scan_in      (part_scan_link[2]),
     .scan_out     (part_scan_out[2]),
@@ -466,7 +480,7 @@ module trelleborg_lee
 
   tlee_part u_part3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[PART_CHAINS-1:0]),
     .scan_out     (part_scan_out[3]),
