@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tb/four_state.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -82,7 +83,7 @@ $(FLOW_MK):
 	@echo "error: $@ does not exist yet, so there is no layout flow" >&2
 	@exit 1
 
-signoff: gds
+signoff: gds four-state
 	signoff run -j $(THREADS) signoff/tlee_part.toml
 	signoff run -j $(THREADS) signoff/trelleborg_lee.toml
 
