@@ -45,6 +45,7 @@
       "rtl/tlee_final.sv",
       "rtl/tlee_egress.sv",
       "rtl/trelleborg_lee.sv",
+      "tb/tlee_tb_latency.sv",
       "tb/tlee_tb_ref.sv",
       "tb/tlee_tb_peer.sv",
       "tb/tlee_tb.sv"
@@ -57,7 +58,9 @@
       "+test=workload +seed=1",
       "+test=windows +seed=1",
       "+test=credits +seed=1",
-      "+test=resets +seed=1 +verilator+rand+reset+2"
+      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=ordering +seed=2",
+      "+test=crossings +seed=2 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -116,6 +116,20 @@ module tlee_tb;
     .ahb_hrdata(ahb_hrdata)
   );
 
+  // slot to ciphertext at the partitions' ports, the longest seen by tlee_tb_latency
+  longint ring_cycles = 0;
+
+  bind tlee_part tlee_tb_latency u_latency (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .slot_valid (slot_valid),
+    .slot_peer  (slot_peer),
+    .slot_kind  (slot_kind),
+    .out_valid  (out_valid),
+    .out_peer   (out_peer),
+    .out_kind   (out_kind)
+  );
+
   // run settings
 
   string test = "workload";
@@ -225,6 +239,7 @@ module tlee_tb;
     bit high;
     int zero_beat;
     bit zero_last;
+    bit stray_close;
   } plan_t;
 
   plan_t plans [PEERS][$];
@@ -544,6 +559,7 @@ module tlee_tb;
     plan.high = 0;
     plan.zero_beat = -1;
     plan.zero_last = 0;
+    plan.stray_close = 0;
     case (traffic[peer])
       WORKLOAD: begin
         case (random_below(8))
@@ -593,6 +609,7 @@ module tlee_tb;
     plan.high = 0;
     plan.zero_beat = -1;
     plan.zero_last = 0;
+    plan.stray_close = 0;
     return plan;
   endfunction
 
@@ -694,7 +711,7 @@ module tlee_tb;
         offer_last = remaining == offer_slots;
         ig_slots <= offer_slots == 2 ? 2'b11 : (plan.high ? 2'b10 : 2'b01);
         ig_last <= offer_last;
-        ig_close <= offer_last && plan.close;
+        ig_close <= offer_last ? plan.close : plan.stray_close;
       end
       ig_peer <= 6'(peer);
       ig_data <= data;
@@ -768,10 +785,13 @@ module tlee_tb;
 
   ahb_op_t ahb_ops [$];
   logic [31:0] ahb_reads [$];
+  bit ahb_burst = 0;
   int hreset_low = 0;
   int since_hreset = -1;
   bit fabric_reset_seen = 0;
 
+  // with ahb_burst set, a transfer that continues the one before it is SEQ of an INCR burst, and
+  // hprot, which the slave does not use, changes at random
   task automatic ahb_drive_address(int index);
     if (index < ahb_ops.size()) begin
       ahb_hsel <= 1'b1;
@@ -779,6 +799,13 @@ module tlee_tb;
       ahb_haddr <= ahb_ops[index].address;
       ahb_hwrite <= ahb_ops[index].write;
       ahb_hsize <= ahb_ops[index].size;
+      if (ahb_burst) begin
+        ahb_hburst <= 3'b001;
+        ahb_hprot <= 4'(random_below(16));
+        if (index > 0 && ahb_ops[index].address == ahb_ops[index-1].address + 16'd4
+            && ahb_ops[index].write == ahb_ops[index-1].write && ahb_ops[index].size == ahb_ops[index-1].size)
+          ahb_htrans <= 2'b11;
+      end
     end else begin
       ahb_hsel <= 1'b0;
       ahb_htrans <= 2'b00;
@@ -1802,6 +1829,242 @@ module tlee_tb;
     command(target, round, peer, key_load(peer, target, round), load_words(target), 0);
   endtask
 
+  // a transaction of slots whose beats before ig_last carry ig_close
+  task automatic add_stray_close(int peer, int slots, bit close);
+    plan_t plan;
+    plan = make_plan(slots, close);
+    plan.stray_close = 1;
+    plans[peer].push_back(plan);
+  endtask
+
+  task automatic test_ordering();
+    logic [31:0] value;
+    ahb_burst = 1;
+    power_up(8);
+    for (int p = 0; p < 4; p++)
+      load_peer(p);
+    for (int p = 0; p < 4; p++)
+      enable_peer(p);
+    command(DISABLE, 0, 5, '0, 0);
+
+    note("ig_close on beats before ig_last, which must be ignored");
+    add_stray_close(0, 5, 0);
+    add_stray_close(0, 6, 0);
+    add_stray_close(0, 3, 0);
+    add(0, 4, 1);
+    add_stray_close(0, 8, 0);
+    add_stray_close(0, 5, 1);
+    add(0, 2, 0);
+
+    note("a 16th transaction that also carries ig_close ends one window");
+    for (int i = 0; i < 15; i++)
+      add(1, 1 + i % 4, 0);
+    add(1, 2, 1);
+    add(1, 3, 1);
+    for (int i = 0; i < 15; i++)
+      add(1, 1 + i % 3, 0);
+    add(1, 1, 1);
+    add(1, 1, 1);
+
+    note("new beats about the half-row wait and the idle close, after even and odd slot counts");
+    for (int gap = 122; gap < 134; gap++)
+      add(gap < 128 ? 0 : 1, 1 + gap % 2, 0, gap);
+    for (int gap = 250; gap < 262; gap++)
+      add(gap < 256 ? 2 : 3, 1 + gap % 2, 0, gap);
+    wait_traffic_quiet();
+    drain();
+    check_registers();
+
+    note("transactions of 1,024 slots on four peers at once, four times the staging");
+    for (int p = 0; p < 4; p++)
+      add(p, 1024, p % 2);
+
+    note("a LOAD write read back at once, and reads of other sizes and of byte addresses, give zero");
+    ahb_ops.push_back('{16'h008, 1'b1, 32'hdead_beef, 3'd2});
+    ahb_ops.push_back('{16'h008, 1'b0, 32'd0, 3'd2});
+    ahb_ops.push_back('{ID, 1'b0, 32'd0, 3'd3});
+    ahb_ops.push_back('{ID, 1'b0, 32'd0, 3'd4});
+    ahb_ops.push_back('{ID + 16'd1, 1'b0, 32'd0, 3'd0});
+    ahb_ops.push_back('{STATUS + 16'd2, 1'b0, 32'd0, 3'd1});
+    ahb_ops.push_back('{CREDITS + 16'd1, 1'b0, 32'd0, 3'd2});
+    ahb_run();
+    foreach (ahb_reads[i])
+      if (ahb_reads[i] !== 0)
+        fail($sformatf("read %0d of the zero list gives %h", i, ahb_reads[i]));
+
+    note("CMD writes of other sizes and at unaligned addresses, which must start nothing");
+    ahb_ops.push_back('{CMD, 1'b1, {18'd0, 6'd5, 4'd0, 4'd9}, 3'd3});
+    ahb_ops.push_back('{CMD, 1'b1, {18'd0, 6'd5, 4'd0, 4'd9}, 3'd4});
+    ahb_ops.push_back('{CMD, 1'b1, {18'd0, 6'd5, 4'd0, 4'd9}, 3'd0});
+    ahb_ops.push_back('{CMD + 16'd2, 1'b1, {18'd0, 6'd5, 4'd0, 4'd9}, 3'd2});
+    ahb_ops.push_back('{CMD + 16'd1, 1'b1, {18'd0, 6'd5, 4'd0, 4'd9}, 3'd0});
+    ahb_run();
+    repeat (40) @(posedge hclk);
+    ahb_read(STATUS, value);
+    if (value[2:0] !== 3'b000)
+      fail($sformatf("STATUS reads %06b after CMD writes that must be ignored", value[5:0]));
+
+    wait_traffic_quiet();
+    drain();
+    check_registers();
+  endtask
+
+  // enable and status sweeps cut by resets
+  task automatic test_crossings();
+    logic [31:0] value;
+    int busy_reads;
+    credit_eager = 1;
+
+    note("both resets at their minimum length from a random start, an ingress beat and an AHB read waiting");
+    add(1, 2, 0);
+    power_up(4);
+    wait_cycles(2);
+    if (!first_ready_transfer)
+      fail("no ingress beat was taken in the first cycle of ig_ready after power-up");
+    load_peer(0);
+    load_peer(1);
+
+    // hresetn restarts the status copies, so the enable and the copies keep one phase to it while
+    // rst_n moves one clk cycle further in each pass
+    note("rst_n alone in each cycle of an enable's crossing and of the status copy, after a fresh IV");
+    for (int delay = 0; delay < 48; delay++)
+      enable_cut_by_reset(delay, 0);
+
+    note("both resets in the first cycles of an enable");
+    for (int delay = 0; delay < 8; delay++)
+      enable_cut_by_reset(delay, 1);
+    check_registers();
+
+    note("hresetn alone in each cycle of the status copy, under traffic");
+    for (int p = 0; p < 2; p++) begin
+      load_iv(p);
+      enable_peer(p);
+    end
+    start_peers(0, 2, RANDOM, 20);
+    for (int delay = 0; delay < 18; delay++) begin
+      repeat (delay) @(posedge hclk);
+      fork
+        pulse_fabric_reset(4);
+        begin
+          wait (hreset_low >= 3);
+          ahb_read(ENABLED_LO, value);
+          for (int polls = 0; value[1:0] !== 2'b11; polls++) begin
+            if (polls == 16) begin
+              fail($sformatf("ENABLED_LO reads %h 32 hclk cycles after hresetn", value));
+              break;
+            end
+            ahb_read(ENABLED_LO, value);
+          end
+        end
+      join
+    end
+
+    stop_traffic();
+    drain();
+    for (int p = 0; p < 2; p++) begin
+      disable_peer(p);
+      wait_idle(p);
+    end
+
+    note("hresetn alone under an enable that waits for its peer to drain");
+    enable_held(1);
+    fork
+      pulse_fabric_reset(4);
+      begin
+        wait (hreset_low >= 3);
+        ahb_read(STATUS, value);
+        if (value[0] !== 1'b1)
+          fail($sformatf("STATUS reads %06b in the first access after hresetn, under a command", value[5:0]));
+      end
+    join
+    busy_reads = 0;
+    repeat (100) begin
+      ahb_read(STATUS, value);
+      busy_reads += value[0];
+    end
+    if (busy_reads != 100)
+      fail($sformatf("STATUS.busy fell after hresetn although the peer holds its slots (%0d of 100 reads busy)",
+                     busy_reads));
+    credit_hold = 0;
+    wait_command(0);
+    changing[1] = 0;
+    check_enabled(1, 0);
+
+    note("rst_n alone under an enable that waits for its peer to drain");
+    enable_held(1);
+    pulse_core_reset(4);
+    wait_core_up();
+    wait_command(0);
+    changing[1] = 0;
+    check_enabled(1, 0);
+    drain();
+    check_registers();
+
+    note("a scan pass under both resets, then a peer enabled again");
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(2);
+    scan_en = 1'b1;
+    wait_cycles(8);
+    scan_en = 1'b0;
+    power_up(8);
+    for (int p = 0; p < 2; p++) begin
+      load_iv(p);
+      enable_peer(p);
+    end
+    start_peers(0, 2, RANDOM, 20);
+    wait_cycles(800);
+    drain();
+    check_registers();
+  endtask
+
+  // IV of peer 0 loaded, then hresetn, the enable written in the first cycle after it, and after
+  // delay clk cycles rst_n alone or with hresetn. The enable must end busy and leave the peer
+  // disabled, because rst_n makes the IV stale.
+  task automatic enable_cut_by_reset(int delay, bit both);
+    logic [31:0] value;
+    load_iv(0);
+    fork
+      pulse_fabric_reset(4);
+      begin
+        wait (hreset_low >= 3);
+        ahb_ops.push_back('{CMD, 1'b1, {18'd0, 6'd0, 4'd0, 4'(ENABLE)}, 3'd2});
+        ahb_run();
+      end
+    join
+    repeat (delay) @(posedge clk);
+    fork
+      pulse_core_reset(4);
+      if (both)
+        pulse_fabric_reset(4);
+      begin
+        wait (rst_n === 1'b0);
+        add(1, 2, 0);
+      end
+    join
+    first_ready_transfer = 0;
+    wait_core_up();
+    wait_cycles(2);
+    if (!first_ready_transfer)
+      fail("no ingress beat was taken in the first cycle of ig_ready after reset");
+    wait_command(0);
+    ahb_read(ENABLED_LO, value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("peer 0 is enabled after rst_n %0d cycles into its enable", delay));
+  endtask
+
+  // a disabled peer that holds staged slots for want of credits, and an enable written for it
+  task automatic enable_held(int peer);
+    credit_hold = 1;
+    load_iv(peer);
+    enable_peer(peer);
+    add_fixed(peer, 4, model_credits / 2 + 8);
+    wait_peer_quiet(peer);
+    disable_peer(peer);
+    begin_change(peer);
+    command(ENABLE, 0, peer, '0, 0, 0);
+  endtask
+
   // the watchdog allows about twice the cycles that each test takes
   task automatic run_test();
     if (test == "workload")
@@ -1811,6 +2074,8 @@ module tlee_tb;
       "windows": test_windows();
       "credits": test_credits();
       "resets": test_resets();
+      "ordering": test_ordering();
+      "crossings": test_crossings();
       default: abort($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -1859,6 +2124,9 @@ module tlee_tb;
     $display("%0d cycles, %0d beats, %0d data slots, %0d tags", cycle, beats, data_slots, tag_beats);
     $display("%0d data slots before the tag of the window before them, %0d windows ended at their tag",
              straddles, tag_ends);
+    $display("slot to ciphertext in the partitions: at most %0d cycles", ring_cycles);
+    if (ring_cycles == 0)
+      fail("no slot was seen at the partitions' ports");
     if (errors == 0)
       $display("BENCH PASS");
     else
