@@ -10,9 +10,9 @@ ASAP7_LIB_DIR = $(realpath $(FLOW_HOME)/platforms/asap7/lib/NLDM)
 ASAP7_SS_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(foreach group,INVBUF SIMPLE AO OA SEQ,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(ASAP7_LIB_DIR)/$(macro).lib)
 
-# a four-state run of a bench from an unknown start, which exits 1 on $error
-# or a failed assertion: $(call four_state,TOP,SOURCES,LOG)
-four_state = poppy sim --threads 4 --top $(1) $(2) > $(3) 2>&1
+# one run of a bench, in four states from an unknown start, which exits 1 on
+# an $error or a failed assertion: $(call simulate,TOP,SOURCES AND PLUSARGS,LOG)
+simulate = poppy sim --threads 4 --top $(1) $(2) > $(3) 2>&1
 
 # synthesis of one level: $(call synthesize,LEVEL,OUT_DIR,SOURCES)
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 || { tail -n 20 $(2)/synth.log; exit 1; }
