@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tb/four_state.mk
+include tb/ring_bound.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -83,7 +84,7 @@ $(FLOW_MK):
 	@echo "error: $@ does not exist yet, so there is no layout flow" >&2
 	@exit 1
 
-signoff: gds four-state
+signoff: gds four-state ring-bound
 	signoff run -j $(THREADS) signoff/tlee_part.toml
 	signoff run -j $(THREADS) signoff/trelleborg_lee.toml
 

@@ -45,7 +45,6 @@
       "rtl/tlee_final.sv",
       "rtl/tlee_egress.sv",
       "rtl/trelleborg_lee.sv",
-      "tb/tlee_tb_latency.sv",
       "tb/tlee_tb_ref.sv",
       "tb/tlee_tb_peer.sv",
       "tb/tlee_tb.sv"

@@ -57,7 +57,6 @@
   "bench": {
     "top": "tlee_tb",
     "files": [
-      "tb/tlee_tb_latency.sv",
       "tb/tlee_tb_ref.sv",
       "tb/tlee_tb_peer.sv",
       "tb/tlee_tb.sv"

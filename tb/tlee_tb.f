@@ -30,7 +30,6 @@ tb/models/fakeram7_64x256.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeregfile_128x64.sv
 tb/models/fakeregfile_64x64.sv
-tb/tlee_tb_latency.sv
 tb/tlee_tb_ref.sv
 tb/tlee_tb_peer.sv
 tb/tlee_tb.sv

@@ -116,20 +116,6 @@ module tlee_tb;
     .ahb_hrdata(ahb_hrdata)
   );
 
-  // slot to ciphertext at the partitions' ports, the longest seen by tlee_tb_latency
-  longint ring_cycles = 0;
-
-  bind tlee_part tlee_tb_latency u_latency (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .slot_valid (slot_valid),
-    .slot_peer  (slot_peer),
-    .slot_kind  (slot_kind),
-    .out_valid  (out_valid),
-    .out_peer   (out_peer),
-    .out_kind   (out_kind)
-  );
-
   // run settings
 
   string test = "workload";
@@ -1948,9 +1934,9 @@ module tlee_tb;
         begin
           wait (hreset_low >= 3);
           ahb_read(ENABLED_LO, value);
-          for (int polls = 0; value[1:0] !== 2'b11; polls++) begin
-            if (polls == 16) begin
-              fail($sformatf("ENABLED_LO reads %h 32 hclk cycles after hresetn", value));
+          while (value !== 32'h0000_0003) begin
+            if (since_hreset > 20) begin
+              fail($sformatf("ENABLED_LO reads %h %0d hclk cycles after hresetn", value, since_hreset));
               break;
             end
             ahb_read(ENABLED_LO, value);
@@ -2124,9 +2110,6 @@ module tlee_tb;
     $display("%0d cycles, %0d beats, %0d data slots, %0d tags", cycle, beats, data_slots, tag_beats);
     $display("%0d data slots before the tag of the window before them, %0d windows ended at their tag",
              straddles, tag_ends);
-    $display("slot to ciphertext in the partitions: at most %0d cycles", ring_cycles);
-    if (ring_cycles == 0)
-      fail("no slot was seen at the partitions' ports");
     if (errors == 0)
       $display("BENCH PASS");
     else
