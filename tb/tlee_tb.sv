@@ -226,6 +226,7 @@ module tlee_tb;
     int zero_beat;
     bit zero_last;
     bit stray_close;
+    bit zero_only;
   } plan_t;
 
   plan_t plans [PEERS][$];
@@ -384,13 +385,15 @@ module tlee_tb;
     if (!(ig_valid === 1'b1 && ig_ready === 1'b1 && reset_low < 3))
       return;
     peer = int'(ig_peer);
-    board[peer].note_beat(cycle);
     if (reset_low == 0 && !core_up && since_reset > 0)
       first_ready_transfer = 1;
+
+    // a beat with no slot is dropped, so it does not end the peer's idle time
     if (ig_slots == 2'b00) begin
       expect_ingress_error = 1;
       return;
     end
+    board[peer].note_beat(cycle);
     first = !in_transaction[peer];
     if (first) begin
       if (changing[peer])
@@ -546,6 +549,7 @@ module tlee_tb;
     plan.zero_beat = -1;
     plan.zero_last = 0;
     plan.stray_close = 0;
+    plan.zero_only = 0;
     case (traffic[peer])
       WORKLOAD: begin
         case (random_below(8))
@@ -596,6 +600,7 @@ module tlee_tb;
     plan.zero_beat = -1;
     plan.zero_last = 0;
     plan.stray_close = 0;
+    plan.zero_only = 0;
     return plan;
   endfunction
 
@@ -640,6 +645,11 @@ module tlee_tb;
       peer = offer_peer;
       if (offer_zero) begin
         zero_sent[peer] = 1;
+        if (offer_last) begin
+          driving[peer] = 0;
+          ready_at[peer] = cycle;
+          void'(plans[peer].pop_front());
+        end
       end else begin
         sent_slots[peer] += offer_slots;
         sent_beats[peer]++;
@@ -682,7 +692,15 @@ module tlee_tb;
       offering = 1;
       offer_peer = peer;
       data = {random128(), random128()};
-      if (plan.zero_beat == sent_beats[peer] && !zero_sent[peer]) begin
+      if (plan.zero_only) begin
+        offer_zero = 1;
+        offer_first = 0;
+        offer_slots = 0;
+        offer_last = 1;
+        ig_slots <= 2'b00;
+        ig_last <= 1'b1;
+        ig_close <= 1'b0;
+      end else if (plan.zero_beat == sent_beats[peer] && !zero_sent[peer]) begin
         offer_zero = 1;
         offer_first = 0;
         offer_slots = 0;
@@ -1823,6 +1841,15 @@ module tlee_tb;
     plans[peer].push_back(plan);
   endtask
 
+  // beats with no slot, each with ig_last and outside any transaction
+  task automatic add_zero_beats(int peer, int count);
+    plan_t plan;
+    plan = make_plan(0, 0);
+    plan.zero_only = 1;
+    repeat (count)
+      plans[peer].push_back(plan);
+  endtask
+
   task automatic test_ordering();
     logic [31:0] value;
     ahb_burst = 1;
@@ -1860,6 +1887,18 @@ module tlee_tb;
     wait_traffic_quiet();
     drain();
     check_registers();
+
+    note("beats with no slot after an odd and an even slot count, which must not hold off the idle close");
+    add(0, 3, 0);
+    add_zero_beats(0, 320);
+    add(0, 2, 1);
+    wait_peer_quiet(0);
+    add(1, 3, 0);
+    add(1, 1, 0);
+    add_zero_beats(1, 320);
+    add(1, 1, 1);
+    wait_traffic_quiet();
+    drain();
 
     note("transactions of 1,024 slots on four peers at once, four times the staging");
     for (int p = 0; p < 4; p++)
