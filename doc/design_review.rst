@@ -33,7 +33,8 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - Assertions ``new_meets_returning`` (``tlee_ring``) and
        ``one_pair_per_beat`` (``tlee_packer``). ``+test=workload`` (64 peers,
        10,000 cycles, one beat per cycle). Partition unit bench at each
-       ``UNITS`` from 4 to 7.
+       ``UNITS`` from 4 to 7. ``make ring-bound``: slot to ciphertext within
+       32 cycles at every partition's ports over every bench run.
    * - DR-2
      - A window of five one-slot transactions. Its slots 5 to 7 issue before
        the fifth transaction, which carries ``ig_close``, is staged, so their
@@ -48,6 +49,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        1, 2, 3 and 5 data slots, a one-slot 16th transaction, late closes and
        a peer that stops after a close. ``+test=workload``: 64 peers with
        random closes. Assertion ``partials_complete`` (``tlee_final``).
+       ``+test=ordering``: a 16th transaction that also carries
+       ``ig_close``, ``ig_close`` before ``ig_last``, and beats against the
+       idle close.
    * - DR-3
      - A tag or a one-slot transaction leaves a peer's position odd, and its
        next two-slot transaction then needs partitions 1 and 2, which no
@@ -100,7 +104,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        cycle of a command, and an access in the first cycle after each reset.
        ``+test=resets``: each reset alone and both in mid-traffic, at their
        minimum length from a random start, and in each cycle of a command's
-       crossing.
+       crossing. ``+test=crossings``: ``rst_n`` alone at its minimum length
+       in each cycle of an enable's crossing and of the status copy, with an
+       ingress beat in the first cycle of ``ig_ready``.
    * - DR-7
      - Peer 9 is disabled with an open window of three transactions and
        given a new key and H. The H^4 write overwrites the lane partials and
@@ -189,6 +195,8 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        busy until the core side's handshake is idle.
      - Fabric unit bench: hresetn alone and both resets in each cycle of a
        command. Assertion ``held_fields`` (``tlee_cmd_cross``).
+       ``+test=crossings``: ``hresetn`` alone under an enable held busy,
+       which reads busy in the first access after the reset and completes.
    * - DR-15
      - A peer disabled in mid-transaction had that transaction cut short and
        still authenticated, so the receiver accepts part of a transaction as
@@ -216,7 +224,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        enable and after the last ``rst_n``.
      - Fabric unit bench (enable with and without a fresh IV, seen to fail
        with the check removed). ``+test=resets`` sweeps ``rst_n`` across
-       every cycle of a command.
+       every cycle of a command. ``+test=crossings`` puts ``rst_n`` in each
+       cycle of an enable written after a fresh IV, and the peer must stay
+       disabled (seen to fail with the check removed).
    * - DR-18
      - The close span was fixed at 3 cycles. At 4 units the close at cycle 4
        has F1 at 6 and F2 at 9, and at 6 units F2 comes 4 cycles after the
@@ -249,7 +259,8 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        behind it is in reset, which includes the synchronizer's cycles after
        ``hresetn`` rises. The integration notes state it.
      - ``+test=resets`` and the fabric unit bench check an access in the
-       first cycle after ``hresetn``.
+       first cycle after ``hresetn``. ``+test=crossings`` writes ``CMD`` in
+       that cycle.
    * - DR-22
      - The ``hresetn`` row said every register but LOAD and CMD is cleared,
        yet busy must stay set, and the copied registers read zero until the
@@ -258,6 +269,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - The interface now keeps the handshake and busy through ``hresetn`` and
        states what the copied registers read.
      - Fabric unit bench: hresetn alone in each cycle of a command.
+       ``+test=crossings``: busy in the first access after ``hresetn`` under
+       a command, and the copied registers right within 20 ``hclk`` cycles
+       of ``hresetn`` in each cycle of the status copy.
    * - DR-23
      - The pipeline table did not add up to 44, ``hpow_mem1`` was shown
        without the S it held, and the throughput text spoke of every slot
