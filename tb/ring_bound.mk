@@ -4,10 +4,9 @@ RING_BOUND_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(run.repla
 
 .PHONY: ring-bound
 
-# Slot to ciphertext within 32 cycles at every partition's ports, over every
-# run of the bench. The checker is bound into the partitions here and not in
-# sign-off's runs, whose bench may not reach inside the design. A run's own
-# verdict is sign-off's, so only the checker's lines are judged.
+# slot to ciphertext within 32 cycles at every partition's ports, over every
+# run of the bench. The checker is bound in here and not in sign-off's runs,
+# whose bench may not reach inside the design, and only its lines are judged.
 ring-bound:
 	@mkdir -p $(RING_BOUND_DIR)
 	@failed=0; \

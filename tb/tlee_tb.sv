@@ -2043,9 +2043,8 @@ module tlee_tb;
     check_registers();
   endtask
 
-  // IV of peer 0 loaded, then hresetn, the enable written in the first cycle after it, and after
-  // delay clk cycles rst_n alone or with hresetn. The enable must end busy and leave the peer
-  // disabled, because rst_n makes the IV stale.
+  // rst_n after a fresh IV makes the IV stale, so whatever cycle of the enable it meets, the
+  // enable must end and leave the peer disabled
   task automatic enable_cut_by_reset(int delay, bit both);
     logic [31:0] value;
     load_iv(0);
