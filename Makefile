@@ -1,5 +1,7 @@
 include tools/tools.mk
 include flow/reports.mk
+include tb/four_state.mk
+include tb/ring_bound.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -92,6 +94,8 @@ signoff: gds
 	signoff run -j $(THREADS) signoff/trelleborg_lee.toml || echo trelleborg_lee >> build/signoff.failed
 	$(MAKE) --no-print-directory reports || echo reports >> build/signoff.failed
 	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> build/signoff.failed
+	$(MAKE) --no-print-directory four-state || echo four-state >> build/signoff.failed
+	$(MAKE) --no-print-directory ring-bound || echo ring-bound >> build/signoff.failed
 	@if [ -s build/signoff.failed ]; then echo "signoff: failed:" $$(cat build/signoff.failed); exit 1; fi
 
 # Scan shift through every chain of the final netlists, with cell models

@@ -57,7 +57,9 @@
       "+test=workload +seed=1",
       "+test=windows +seed=1",
       "+test=credits +seed=1",
-      "+test=resets +seed=1 +verilator+rand+reset+2"
+      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=ordering +seed=2",
+      "+test=crossings +seed=2 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },
