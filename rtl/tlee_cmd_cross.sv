@@ -142,12 +142,25 @@ module tlee_cmd_cross (
   end
 
   // checks
-  held_fields: assert property (@(posedge hclk) request && $past(request) |-> $stable({cmd_target, cmd_round, cmd_peer, load_data}));
+  // checks begin with each side's first reset, because a random start
+  // state can begin with the synchronized resets already released
+  logic checking_fabric = 1'b0;
+  logic checking_core = 1'b0;
 
-  write_when_idle: assert property (@(posedge hclk) cmd_write |-> !cmd_busy);
+  always @(posedge hclk)
+    if (hresetn_sync === 1'b0)
+      checking_fabric <= 1'b1;
 
-  ack_held: assert property (@(posedge clk) acknowledge && request_sync |=> acknowledge);
+  always @(posedge clk)
+    if (core_rst_n === 1'b0)
+      checking_core <= 1'b1;
 
-  done_once: assert property (@(posedge clk) finish |-> !acknowledge);
+  held_fields: assert property (@(posedge hclk) disable iff (!checking_fabric) request && $past(request) |-> $stable({cmd_target, cmd_round, cmd_peer, load_data}));
+
+  write_when_idle: assert property (@(posedge hclk) disable iff (!checking_fabric) cmd_write |-> !cmd_busy);
+
+  ack_held: assert property (@(posedge clk) disable iff (!checking_core) acknowledge && request_sync |=> acknowledge);
+
+  done_once: assert property (@(posedge clk) disable iff (!checking_core) finish |-> !acknowledge);
 
 endmodule

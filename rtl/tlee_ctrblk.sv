@@ -32,6 +32,14 @@ module tlee_ctrblk
   output logic [COUNT_BITS-1:0] close_count
 );
 
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      checking <= 1'b1;
+
   typedef struct packed {
     logic [31:0]           window;
     logic [COUNT_BITS-1:0] count;
@@ -394,21 +402,21 @@ module tlee_ctrblk
     end
   end
 
-  counter_fresh: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  counter_fresh: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     beat_m.valid && beat_m.data[0] && seen_any[beat_m.peer] |->
       (window0 == seen_window[beat_m.peer] + 32'd1 && beat_m.fresh[0])
       || (window0 == seen_window[beat_m.peer] && block0 > seen_block[beat_m.peer]));
-  counter_fresh_odd: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  counter_fresh_odd: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     beat_m.valid && beat_m.data[1] && !beat_m.data[0] && seen_any[beat_m.peer] |->
       (window1 == seen_window[beat_m.peer] + 32'd1 && beat_m.fresh[1])
       || (window1 == seen_window[beat_m.peer] && block1 > seen_block[beat_m.peer]));
-  counter_in_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  counter_in_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     beat_m.valid && (&beat_m.data) |-> {window1, block1} > {window0, block0});
-  matches_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  matches_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     match_upd == (upd_valid && upd_peer == beat_m.peer)
     && window_upd == match_upd && window_hist[0] == match_hist[0] && window_hist[1] == match_hist[1]
     && match_hist[0] == (hist_valid[0] && hist_peer[0] == beat_m.peer)
     && match_hist[1] == (hist_valid[1] && hist_peer[1] == beat_m.peer));
-  read_during_init: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reads(beat) |-> init_done);
+  read_during_init: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) reads(beat) |-> init_done);
 
 endmodule

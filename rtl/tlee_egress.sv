@@ -35,6 +35,14 @@ module tlee_egress
   output logic [255:0]         eg_data
 );
 
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      checking <= 1'b1;
+
   localparam int LINE = EGRESS_CYCLE - 2;
   localparam int TAG_READ = LINE - 3;
 
@@ -110,7 +118,7 @@ module tlee_egress
     .read_data  (mask_read_data)
   );
 
-  one_mask_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tag_read && mask_write));
+  one_mask_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(tag_read && mask_write));
 
   // S queue
   localparam int S_BITS = $clog2(S_QUEUE);
@@ -146,9 +154,9 @@ module tlee_egress
     end
   end
 
-  s_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  s_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     s_pop |-> s_count != '0);
-  s_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  s_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     s_valid |-> s_count < (S_BITS+1)'(S_QUEUE) || s_pop);
 
   // beat assembly
@@ -260,11 +268,11 @@ module tlee_egress
     end
   end
 
-  credit_flag_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_flag_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     credit_available == ((credit_count != 8'd0) | credit_in));
-  take_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_take |-> credit_available);
-  sent_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) eg_valid |-> credit_pending != 7'd0);
-  credits_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  take_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) credit_take |-> credit_available);
+  sent_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) eg_valid |-> credit_pending != 7'd0);
+  credits_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     credit_pending <= 7'(EGRESS_LATENCY + 2));
 
 endmodule

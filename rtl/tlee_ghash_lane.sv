@@ -24,6 +24,14 @@ module tlee_ghash_lane
   output logic [127:0] part_data
 );
 
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      checking <= 1'b1;
+
   // acc_mem holds {H^4, X} for each peer. A slot reads its peer's word when it
   // enters round 13, and the new word is ready five cycles later. It is written
   // in the first cycle without a read, older words first, so one word can be
@@ -268,9 +276,9 @@ module tlee_ghash_lane
 
   // the calendar never brings one peer back after one cycle, and never gives
   // the buffer a second word while it is full
-  peer_one_cycle_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  peer_one_cycle_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     !(merge_valid && operand_valid && operand_op.peer == merge_op.peer));
-  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     !(access && held_valid && result_valid));
 
 endmodule

@@ -50,6 +50,14 @@ module tlee_ingress
   output logic                 ingress_error
 );
 
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      checking <= 1'b1;
+
   typedef struct packed {
     logic                in_txn;
     logic                txn_en;
@@ -218,9 +226,9 @@ module tlee_ingress
       end
     end
 
-    row_from_empty_pool: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) taken <= cand_count[k]);
-    event_takes_second: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) event_use[k] |-> cand_count[k] == 2'd2);
-    freed_row_was_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    row_from_empty_pool: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) taken <= cand_count[k]);
+    event_takes_second: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) event_use[k] |-> cand_count[k] == 2'd2);
+    freed_row_was_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
       freed |-> !pool_map[k][free_row[5:0]]);
   end
 
@@ -1044,13 +1052,13 @@ module tlee_ingress
   end
 
   // checks
-  beat_needs_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_needs_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     b_accept && b_need != 2'd0 |-> (b_need == 2'd2 ? (cand_count[0] != 2'd0 && cand_count[1] != 2'd0)
                                                   : cand_count[prefer_low ? 0 : 1] != 2'd0));
-  private_parity: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  private_parity: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     b_accept && b_st.has_private |-> b_st.private_flags.odd == !b_st.parity);
-  pop_from_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop_valid |-> count[pop_peer] != 8'd0);
-  popped_flags_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_from_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) pop_valid |-> count[pop_peer] != 8'd0);
+  popped_flags_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     pop_valid && !(pop_seq && ahead_taken != 2'd0)
     && !(advance_valid && advance_peer == pop_peer)
     && !(refresh_valid[0] && refresh_peer[0] == pop_peer)
@@ -1075,22 +1083,22 @@ module tlee_ingress
     end
   end
 
-  second_at_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  second_at_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     close_start && rows_two[close_peer] |-> second[close_peer] == close_link);
-  second_at_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  second_at_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     pop_valid && !pop_seq && rows_two[pop_peer] && !(seq_second_valid && seq_second_peer == pop_peer)
     |-> second[pop_peer] == pop_link);
-  seq_pops_per_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  seq_pops_per_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     pop_valid && pop_seq |-> ahead_taken < 2'd2);
-  close_rows_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  close_rows_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     pop_valid && pop_seq |-> pop_peer == ahead_peer && pop_row == ahead_row[ahead_taken]);
-  decoded_peers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  decoded_peers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     pub_hot[0] == (pub_valid[0] ? PEERS'(1) << pub_peer[0] : '0) && pub_hot[1] == (pub_valid[1] ? PEERS'(1) << pub_peer[1] : '0));
-  written_peers_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  written_peers_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     wb_hot == (wb_valid ? PEERS'(1) << wb_peer : '0) && we_hot == (we_valid ? PEERS'(1) << we_peer : '0));
-  early_lookup_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  early_lookup_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     in_valid |-> in_state === state[in_peer] && in_owed === owed[in_peer] && in_want === want[in_peer]);
-  event_beside_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(e_act && b_accept && ev_peer == in_peer));
-  one_write_per_peer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wb_valid && we_valid && wb_peer == we_peer));
+  event_beside_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(e_act && b_accept && ev_peer == in_peer));
+  one_write_per_peer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(wb_valid && we_valid && wb_peer == we_peer));
 
 endmodule

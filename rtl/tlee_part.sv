@@ -40,6 +40,14 @@ module tlee_part
   output logic         kl_done
 );
 
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      checking <= 1'b1;
+
   // Every 128-bit bus carries a GCM block with its first bit in bit 127, so
   // byte 0 is bits 127:120. The GHASH lane takes bit 127 as the coefficient
   // of x^0.
@@ -181,7 +189,7 @@ module tlee_part
   end
 
   // the top waits for kl_done before the next write
-  load_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(kl_valid && load_pending));
+  load_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(kl_valid && load_pending));
 
   // Slot in to ciphertext out is the input register, 28 ring cycles and the
   // output register at every ring size, within the bound of 32.

@@ -27,6 +27,14 @@ module tlee_ring
   output logic         key_written
 );
 
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      checking <= 1'b1;
+
   logic         unit_valid [UNITS];
   slot_meta_t   unit_meta [UNITS];
   logic [127:0] unit_in [UNITS];
@@ -107,6 +115,6 @@ module tlee_ring
   assign tap_meta = first_meta[LANE_READ_UNIT];
 
   // the calendar keeps new slots off positions that are still in use
-  new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(new_valid && returning));
+  new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(new_valid && returning));
 
 endmodule

@@ -60,6 +60,14 @@ module tlee_spine
   output logic                 south_kl_done_all
 );
 
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge clk)
+    if (part_rst_n[0] === 1'b0)
+      checking <= 1'b1;
+
   typedef struct packed {
     logic                 pair;
     logic [PEER_BITS-1:0] peer;
@@ -222,7 +230,7 @@ module tlee_spine
     assign top_part_peer[h] = part_high.valid ? part_high.peer : part_low.peer;
     assign top_part_data[h] = part_high.valid ? part_high.data : part_low.data;
 
-    pairs_apart: assert property (@(posedge clk) disable iff (part_rst_n[0] !== 1'b1)
+    pairs_apart: assert property (@(posedge clk) disable iff (part_rst_n[0] !== 1'b1 || !checking)
       !(out_low.valid && out_high.valid) && !(part_low.valid && part_high.valid));
   end
 

@@ -566,7 +566,15 @@ module trelleborg_lee
   );
 
   // a staging row is never read in the cycle that writes it
-  staging_row_hazard: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge clk)
+    if (core_rst_n === 1'b0)
+      checking <= 1'b1;
+
+  staging_row_hazard: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checking)
     !(stage_read_enable[0] && stage_write_enable[0] && stage_read_row == stage_write_row[0])
     && !(stage_read_enable[1] && stage_write_enable[1] && stage_read_row == stage_write_row[1]));
 
