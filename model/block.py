@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 from . import aes
 from .gf128 import mul, to_bytes, to_int
-from .lanes import LANES, lane_of, weight
+from .lanes import LANES, emitted, lane_of, weight
 
 ROUNDS = 14
 RING_CYCLES = 2 * ROUNDS
@@ -15,7 +15,7 @@ EGRESS_LATENCY = 44
 CREDIT_RETURN = 3
 MIN_CREDITS = EGRESS_LATENCY + 1 + CREDIT_RETURN
 IDLE_CLOSE_CYCLES = 256
-CLOSE_SPACING = 4
+CLOSE_SPACING = 3
 CREDIT_LIMIT = 255
 
 # packer choices the interface leaves free
@@ -274,7 +274,7 @@ class Block:
         if emit:
             h4 = word["h4"]
             lane_weight = closing.weights[part]
-            closing.partials[part] = (mul(word["x"], h4) if lane_weight == 4 else word["x"], lane_weight)
+            closing.partials[part] = (emitted(word["x"], lane_weight, h4), lane_weight)
             closing.last_flush = self.cycle
         if operation == STEP:
             word["x"] = mul(word["x"], word["h4"]) ^ block
@@ -288,10 +288,16 @@ class Block:
         if closing.ready is not None or len(closing.partials) < len(closing.weights):
             return
         h = self.h[peer.number]
-        total = 128 * closing.count
+        first = 128 * closing.count
+        rest = 0
         for value, lane_weight in closing.partials.values():
-            total ^= value if lane_weight == 4 else mul(value, h[lane_weight])
-        closing.s = mul(total, h[1])
+            if lane_weight == 4:
+                first ^= value
+            elif lane_weight == 3:
+                rest ^= value
+            else:
+                rest ^= mul(value, h[lane_weight + 1])
+        closing.s = mul(first, h[1]) ^ rest
         closing.ready = closing.last_flush + self.tag_wait
 
     def _start_close(self, peer, window, count):

@@ -33,6 +33,30 @@ def finalize(partials, weights, count, h_powers):
     return mul(total, h_powers[1])
 
 
+def heavy(lane_weight):
+    return lane_weight >= 3
+
+
+def emitted(x, lane_weight, h4):
+    """Partial as the partition emits it, with H^4 applied to weights 3 and 4."""
+    return mul(x, h4) if heavy(lane_weight) else x
+
+
+def finalize_three(emitted_partials, weights, count, h_powers):
+    """S = (Y_a xor L) H xor Y_b xor X_c H^3 xor X_d H^2, three products."""
+    first = 128 * count
+    total = 0
+    for lane, value in emitted_partials.items():
+        lane_weight = weights[lane]
+        if lane_weight == 4:
+            first ^= value
+        elif lane_weight == 3:
+            total ^= value
+        else:
+            total ^= mul(value, h_powers[lane_weight + 1])
+    return mul(first, h_powers[1]) ^ total
+
+
 def h_powers(h):
     return {k: power(h, k) for k in range(1, 5)}
 
@@ -42,6 +66,14 @@ def ghash_by_lanes(blocks, h, rotation):
     partial, last = lane_partials(blocks, powers[4], rotation)
     weights = {lane: weight(len(blocks), index) for lane, index in last.items()}
     return finalize(partial, weights, len(blocks), powers)
+
+
+def ghash_three_products(blocks, h, rotation):
+    powers = h_powers(h)
+    partial, last = lane_partials(blocks, powers[4], rotation)
+    weights = {lane: weight(len(blocks), index) for lane, index in last.items()}
+    sent = {lane: emitted(x, weights[lane], powers[4]) for lane, x in partial.items()}
+    return finalize_three(sent, weights, len(blocks), powers)
 
 
 def ghash_by_positions(stream, window, h):

@@ -6,7 +6,7 @@ from cryptography.hazmat.primitives.ciphers.aead import AESGCM
 
 from model import aes, gcm
 from model.gf128 import to_bytes, to_int
-from model.lanes import ghash_by_lanes, ghash_by_positions, lane_partials
+from model.lanes import ghash_by_lanes, ghash_by_positions, ghash_three_products, lane_partials
 
 
 def standard_s(h, blocks):
@@ -24,6 +24,30 @@ def test_lanes_equal_ghash_for_every_rotation():
         blocks = [rng.getrandbits(128) for _ in range(count)]
         for rotation in range(4):
             assert ghash_by_lanes(blocks, h, rotation) == standard_s(h, blocks), (count, rotation)
+
+
+def test_three_products_equal_ghash_for_every_rotation():
+    rng = random.Random(7)
+    for count in list(range(1, 13)) + [16, 31]:
+        h = rng.getrandbits(128)
+        blocks = [rng.getrandbits(128) for _ in range(count)]
+        for rotation in range(4):
+            assert ghash_three_products(blocks, h, rotation) == standard_s(h, blocks), (count, rotation)
+
+
+def test_three_products_against_library():
+    """Windows of one to sixteen slots, so that the cases with one, two and
+    three lanes are covered as well as the full four."""
+    rng = random.Random(8)
+    for count in list(range(1, 17)) * 2:
+        key = rng.randbytes(32)
+        iv = rng.randbytes(12)
+        plaintext = rng.randbytes(16 * count)
+        sealed = AESGCM(key).encrypt(iv, plaintext, None)
+        blocks = [to_int(sealed[i:i + 16]) for i in range(0, 16 * count, 16)]
+        h = to_int(aes.encrypt(key, bytes(16)))
+        tag = tag_for(key, iv, ghash_three_products(blocks, h, rng.randrange(4)))
+        assert tag == sealed[-16:], count
 
 
 def test_short_windows_use_fewer_lanes():
