@@ -155,7 +155,9 @@ module tlee_final
     logic [3:0]   seen_next;
 
     // A side is loaded with its record and cleared in the cycle before its
-    // first partial, so that collecting needs no start select.
+    // first partial, so that collecting needs no start select. At a close
+    // every 3 cycles that is the cycle of the side's last product read for
+    // the close before, which still takes the old values.
     assign load = collect_next && turn_next == 1'(k);
     assign rec = side_record[k];
     assign open = side_open[k];
@@ -226,7 +228,12 @@ module tlee_final
     side_flags_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       open == ((collect_start && side_turn == 1'(k))
                || (side_busy[k] && side_age[k] < AGE_BITS'(CLOSE_SPAN) && !collect_start)));
-    load_while_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> !side_busy[k] && !open);
+    load_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      load |-> !open && (!side_busy[k] || side_age[k] == AGE_BITS'(FRAME_AGE + 1)));
+    weight4_before_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      open && side_busy[k] && side_age[k] >= AGE_BITS'(FRAME_AGE - 1)
+      |-> !(part_valid[0] && 2'(rec.last - {part_pair[0], 1'b0}) == 2'd3)
+          && !(part_valid[1] && 2'(rec.last - {part_pair[1], 1'b1}) == 2'd3));
     partial_of_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       open |-> (!part_valid[0] || part_peer[0] == rec.peer) && (!part_valid[1] || part_peer[1] == rec.peer));
     partials_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -425,5 +432,9 @@ module tlee_final
   end
 
   one_step_at_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(load));
+  sum_free_at_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    load[2] |-> !(result_tag[0] | result_tag[1]));
+  records_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    close_valid |-> 4'(record_tail - record_head) != 4'(RECORDS - 1));
 
 endmodule

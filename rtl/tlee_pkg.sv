@@ -175,9 +175,16 @@ package tlee_pkg;
   localparam int IDLE_CLOSE_CYCLES = 256;
   localparam int HALF_ROW_WAIT = 128;
   localparam int CLOSE_SPAN = close_span();
-  // Finalization has two collection sides, each busy CLOSE_SPAN + 2 cycles,
-  // and one multiplier that takes three cycles a close.
-  localparam int CLOSE_GAP = (CLOSE_SPAN + 3) / 2 > 4 ? (CLOSE_SPAN + 3) / 2 : 4;
+
+  // Finalization has one multiplier, which takes three cycles a close, and
+  // two collection sides. A side holds a close from the cycle before its
+  // first partial to its last product read, and may be loaded again in that
+  // last cycle, so a side comes back every CLOSE_SPAN + 3 cycles.
+  localparam int FINAL_PRODUCTS = 3;
+  localparam int FINAL_SIDES = 2;
+  localparam int SIDE_REUSE = CLOSE_SPAN + 3;
+  localparam int SIDE_GAP = (SIDE_REUSE + FINAL_SIDES - 1) / FINAL_SIDES;
+  localparam int CLOSE_GAP = SIDE_GAP > FINAL_PRODUCTS ? SIDE_GAP : FINAL_PRODUCTS;
   localparam int TAG_QUEUE = 8;
   localparam int COUNT_BITS = 17;
 
@@ -195,8 +202,8 @@ package tlee_pkg;
   localparam int TAG_WAIT = FINAL_S_CYCLE - (EGRESS_CYCLE - 2);
 
   // S waits at egress for its tag. A close is counted from its choice to
-  // its tag at egress, about 65 cycles, so at one close every 4 cycles the
-  // queue needs more than 16 places.
+  // its tag at egress, about 65 cycles, so at one close every 3 cycles the
+  // queue needs more than 21 places.
   localparam int S_QUEUE = 32;
 
   // a staging row holds positions 2m (even) and 2m + 1 (odd) of one peer
