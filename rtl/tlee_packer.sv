@@ -211,6 +211,17 @@ module tlee_packer
 
   assign tag_waiting = (tq_count != '0) & tq_ready[tq_head];
   assign tag_ok = tag_waiting & (tag_gap == 2'd0) & credit_available;
+
+  // A ready tag gives way to data beats and closes for up to TAG_HOLD
+  // cycles, or until the tag queue is nearly full. Ready tags are then kept
+  // for cycles that no close can use, such as the free cycle inside a close
+  // whose F1 and F2 straddle a calendar turnover, and for cycles that would
+  // otherwise take a spare close.
+  logic [$clog2(TAG_HOLD+1)-1:0] tag_held;
+  logic                          tag_urgent;
+
+  assign tag_urgent = (tag_held == ($clog2(TAG_HOLD+1))'(TAG_HOLD))
+                    | (tq_count >= ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE - 2));
   assign mask_ok = (|prime) & (tag_gap == 2'd0);
 
   // A close's reservations and gap start from the issue register, so that
@@ -260,7 +271,7 @@ module tlee_packer
         pick_peer = res_peer;
         pick_more = first_now ? res_more[0] : res_more[1];
         pick_credit = pick_more & credit_available;
-      end else if (tag_ok) begin
+      end else if (tag_ok && (tag_urgent || !credit_any)) begin
         pick = PICK_TAG;
         pick_peer = tq_peer[tq_head];
         pick_credit = 1'b1;
@@ -292,6 +303,7 @@ module tlee_packer
       res_first_q <= 1'b0;
       res_second_q <= 1'b0;
       close_gap <= '0;
+      tag_held <= '0;
       hole_pend <= '0;
       hole_done <= 1'b0;
     end else begin
@@ -304,6 +316,12 @@ module tlee_packer
         for (int p = 0; p < PEERS; p++) begin
           rr_above[p] <= p > int'(i_peer);
         end
+      end
+
+      if (pick == PICK_TAG || !tag_waiting) begin
+        tag_held <= '0;
+      end else if (!tag_urgent) begin
+        tag_held <= tag_held + 1'b1;
       end
 
       if (res_new) begin
@@ -817,8 +835,9 @@ module tlee_packer
     assign peer_idle[p] = idle_state[p] == 2'd3;
   end
 
-  // Checks. A ready tag with a credit waits only for the tag gap and for
-  // cycles that a close has reserved.
+  // Checks. A ready tag with a credit gives way for at most TAG_HOLD cycles,
+  // and then waits only for the tag gap and for cycles that a close has
+  // reserved.
   logic [2:0] since_close;
   logic [2:0] reserved_age;
 
@@ -903,7 +922,7 @@ module tlee_packer
   tag_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tq_count <= ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE));
   tag_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    tag_stall < 5'(CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL));
+    tag_stall < 5'(TAG_HOLD + CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL));
   reserved_cycles_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     res_first || res_second |-> reserved_age < 3'(CLOSE_SPAN));
   new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

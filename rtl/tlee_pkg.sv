@@ -192,6 +192,9 @@ package tlee_pkg;
   // beat writes it at egress, so they issue at least TAG_GAP cycles apart.
   localparam int TAG_GAP = 3;
 
+  // the longest that a ready tag gives way to data beats and closes
+  localparam int TAG_HOLD = 16;
+
   // finalization: the partials of a close are at the top in its first
   // CLOSE_SPAN + 1 cycles from PARTIAL_CYCLE, products start in FRAME_CYCLE,
   // and S is in the egress queue from FINAL_S_CYCLE on, before the tag's
