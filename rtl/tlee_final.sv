@@ -335,10 +335,98 @@ module tlee_final
     power3 <= hpow1_data[127:0];
   end
 
+  // The multiplier's operands are registered with their Karatsuba sums
+  // already formed, four levels down to 81 pieces of 8 bits, so that its
+  // first stage holds only the small products and their recombination. This
+  // keeps the sums' XOR levels and fan-out off the operand to middle_q path.
+  localparam int PIECES = 81;
+
+  function automatic logic [127:0] reflect(input logic [127:0] value);
+    logic [127:0] result;
+    for (int i = 0; i < 128; i++) begin
+      result[i] = value[127 - i];
+    end
+    return result;
+  endfunction
+
+  // pieces of a polynomial: low half, high half, then their sum
+  function automatic logic [23:0] pieces_16(input logic [15:0] x);
+    return {x[7:0] ^ x[15:8], x[15:8], x[7:0]};
+  endfunction
+
+  function automatic logic [71:0] pieces_32(input logic [31:0] x);
+    return {pieces_16(x[15:0] ^ x[31:16]), pieces_16(x[31:16]), pieces_16(x[15:0])};
+  endfunction
+
+  function automatic logic [215:0] pieces_64(input logic [63:0] x);
+    return {pieces_32(x[31:0] ^ x[63:32]), pieces_32(x[63:32]), pieces_32(x[31:0])};
+  endfunction
+
+  function automatic logic [PIECES*8-1:0] pieces_128(input logic [127:0] x);
+    return {pieces_64(x[63:0] ^ x[127:64]), pieces_64(x[127:64]), pieces_64(x[63:0])};
+  endfunction
+
+  function automatic logic [14:0] carryless_8(input logic [7:0] x, input logic [7:0] y);
+    logic [14:0] result;
+    result = '0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        result[i + j] ^= x[i] & y[j];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [30:0] product_16(input logic [23:0] x, input logic [23:0] y);
+    logic [14:0] low_part, high_part, middle_part;
+    low_part = carryless_8(x[7:0], y[7:0]);
+    high_part = carryless_8(x[15:8], y[15:8]);
+    middle_part = carryless_8(x[23:16], y[23:16]);
+    return {16'd0, low_part} ^ ({16'd0, middle_part ^ low_part ^ high_part} << 8) ^ ({16'd0, high_part} << 16);
+  endfunction
+
+  function automatic logic [62:0] product_32(input logic [71:0] x, input logic [71:0] y);
+    logic [30:0] low_part, high_part, middle_part;
+    low_part = product_16(x[23:0], y[23:0]);
+    high_part = product_16(x[47:24], y[47:24]);
+    middle_part = product_16(x[71:48], y[71:48]);
+    return {32'd0, low_part} ^ ({32'd0, middle_part ^ low_part ^ high_part} << 16) ^ ({32'd0, high_part} << 32);
+  endfunction
+
+  function automatic logic [126:0] product_64(input logic [215:0] x, input logic [215:0] y);
+    logic [62:0] low_part, high_part, middle_part;
+    low_part = product_32(x[71:0], y[71:0]);
+    high_part = product_32(x[143:72], y[143:72]);
+    middle_part = product_32(x[215:144], y[215:144]);
+    return {64'd0, low_part} ^ ({64'd0, middle_part ^ low_part ^ high_part} << 32) ^ ({64'd0, high_part} << 64);
+  endfunction
+
+  // x^128 = x^7 + x^2 + x + 1
+  function automatic logic [127:0] reduce(input logic [254:0] value);
+    logic [254:0] folded;
+    folded = value;
+    for (int i = 254; i >= 128; i--) begin
+      folded[i - 128] ^= folded[i];
+      folded[i - 127] ^= folded[i];
+      folded[i - 126] ^= folded[i];
+      folded[i - 121] ^= folded[i];
+    end
+    return folded[127:0];
+  endfunction
+
   // three products in FRAME_CYCLE to FRAME_CYCLE + 2, summed as they leave
   // the product register
-  logic [127:0]         operand_a;
-  logic [127:0]         operand_b;
+  logic [PIECES*8-1:0]  operand_a;
+  logic [PIECES*8-1:0]  operand_b;
+  logic [127:0]         choice_a;
+  logic [127:0]         choice_b;
+  logic [126:0]         low;
+  logic [126:0]         high;
+  logic [126:0]         middle;
+  logic [126:0]         low_q;
+  logic [126:0]         high_q;
+  logic [126:0]         middle_q;
+  logic [254:0]         full;
   logic [127:0]         product;
   logic [127:0]         product_q;
   logic [2:0]           load;
@@ -377,18 +465,35 @@ module tlee_final
     load_side <= load_side_next;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (load[0]) begin
-      operand_a <= side_a[load_side];
-      operand_b <= power1;
+      choice_a = side_a[load_side];
+      choice_b = power1;
+    end else if (load[1]) begin
+      choice_a = side_x2[load_side];
+      choice_b = power3;
+    end else begin
+      choice_a = side_x1[load_side];
+      choice_b = power2;
     end
-    if (load[1]) begin
-      operand_a <= side_x2[load_side];
-      operand_b <= power3;
-    end
+  end
+
+  logic operand_clk;
+
+  tlee_icg u_operand_gate (
+    .clk         (clk),
+    .enable      (|load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_a <= pieces_128(reflect(choice_a));
+    operand_b <= pieces_128(reflect(choice_b));
+  end
+
+  always_ff @(posedge clk) begin
     if (load[2]) begin
-      operand_a <= side_x1[load_side];
-      operand_b <= power2;
       sum <= side_y3[load_side];
     end
     product_q <= product;
@@ -410,12 +515,19 @@ module tlee_final
     s_data <= sum ^ product_q;
   end
 
-  tlee_gf_mult u_mult (
-    .clk     (clk),
-    .a       (operand_a),
-    .b       (operand_b),
-    .product (product)
-  );
+  // products of the low halves, the high halves and their sums
+  assign low = product_64(operand_a[215:0], operand_b[215:0]);
+  assign high = product_64(operand_a[431:216], operand_b[431:216]);
+  assign middle = product_64(operand_a[647:432], operand_b[647:432]);
+
+  always_ff @(posedge clk) begin
+    low_q <= low;
+    high_q <= high;
+    middle_q <= middle;
+  end
+
+  assign full = {128'd0, low_q} ^ ({128'd0, middle_q ^ low_q ^ high_q} << 64) ^ ({128'd0, high_q} << 128);
+  assign product = reflect(reduce(full));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -59,6 +59,31 @@ module tlee_packer
     return distance[1];
   endfunction
 
+  // whether the lowest set bit of value is also set in kind, in two levels
+  // of eight, without forming its index
+  function automatic logic lowest_in(input logic [63:0] value, input logic [63:0] kind);
+    logic [7:0] group_any;
+    logic [7:0] group_lowest;
+    logic       earlier;
+    logic       result;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |value[8*g +: 8];
+      group_lowest[g] = 1'b0;
+      earlier = 1'b0;
+      for (int m = 0; m < 8; m++) begin
+        group_lowest[g] = group_lowest[g] | (value[8*g + m] & kind[8*g + m] & !earlier);
+        earlier = earlier | value[8*g + m];
+      end
+    end
+    result = 1'b0;
+    earlier = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      result = result | (group_lowest[g] & !earlier);
+      earlier = earlier | group_any[g];
+    end
+    return result;
+  endfunction
+
   typedef enum logic [2:0] {
     PICK_NONE,
     PICK_DATA,
@@ -192,6 +217,7 @@ module tlee_packer
   logic [PEERS-1:0]     rr_above;
   logic [PEER_BITS-1:0] rr_pick;
   logic                 close_ok;
+  logic [PEERS-1:0]     close_ok_hot;
   logic                 tag_ok;
   logic                 mask_ok;
   pick_t                pick;
@@ -245,16 +271,37 @@ module tlee_packer
   logic                 credit_is_flush;
   logic                 credit_is_close;
 
-  assign cand_credit = (elig_plain | ((elig_close | elig_flush) & {PEERS{close_ok}})) & ~issued_hot;
-  assign cand_spare = elig_spare & {PEERS{close_ok}} & ~issued_hot;
-  assign cand_flush = elig_flush & {PEERS{close_ok}} & ~issued_hot;
+  assign cand_credit = (elig_plain | ((elig_close | elig_flush) & close_ok_hot)) & ~issued_hot;
+  assign cand_spare = elig_spare & close_ok_hot & ~issued_hot;
+  assign cand_flush = elig_flush & close_ok_hot & ~issued_hot;
   assign credit_any = |cand_credit;
 
   assign pick_credit_peer = (|(cand_credit & rr_above)) ? first_set64(cand_credit & rr_above) : first_set64(cand_credit);
   assign pick_spare_peer = (|(cand_spare & rr_above)) ? first_set64(cand_spare & rr_above) : first_set64(cand_spare);
   assign pick_flush_peer = (|(cand_flush & rr_above)) ? first_set64(cand_flush & rr_above) : first_set64(cand_flush);
-  assign credit_is_flush = credit_any & elig_flush[pick_credit_peer];
-  assign credit_is_close = credit_any ? (elig_close[pick_credit_peer] | elig_spare[pick_credit_peer]) : 1'b1;
+
+  // The kind of the round robin's choice is found beside its index, from
+  // the candidates before close_ok, which selects last. A close candidate
+  // is never plain, so a choice among plain candidates alone is no close.
+  logic [PEERS-1:0] open_credit;
+  logic [PEERS-1:0] close_kind;
+  logic             close_above;
+  logic             close_anywhere;
+  logic             flush_above;
+  logic             flush_anywhere;
+  logic             credit_close_first;
+  logic             credit_flush_first;
+
+  assign open_credit = (elig_plain | elig_close | elig_flush) & ~issued_hot;
+  assign close_kind = ~elig_plain;
+  assign close_above = lowest_in(open_credit & rr_above, close_kind);
+  assign close_anywhere = lowest_in(open_credit, close_kind);
+  assign flush_above = lowest_in(open_credit & rr_above, elig_flush);
+  assign flush_anywhere = lowest_in(open_credit, elig_flush);
+  assign credit_close_first = (|(open_credit & rr_above)) ? close_above : close_anywhere;
+  assign credit_flush_first = (|(open_credit & rr_above)) ? flush_above : flush_anywhere;
+  assign credit_is_close = credit_any ? close_ok & credit_close_first : 1'b1;
+  assign credit_is_flush = credit_any & close_ok & credit_flush_first;
   assign cand = credit_available ? (credit_any ? cand_credit : cand_spare) : cand_flush;
   assign rr_pick = credit_available ? (credit_any ? pick_credit_peer : pick_spare_peer) : pick_flush_peer;
 
@@ -402,15 +449,28 @@ module tlee_packer
                        & (tq_count + ($clog2(TAG_QUEUE)+1)'(res_new) < ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE))
                        & (s_pending < ($clog2(S_QUEUE)+1)'(S_QUEUE - 2));
 
+  // Each group of eight peers takes close_ok from its own copies of the two
+  // registers, since the flag masks three candidate vectors.
+  logic [7:0]       close_ok_copy;
+  logic [7:0]       chosen_copy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_ok_q <= 1'b1;
+      close_ok_copy <= '1;
+      chosen_copy <= '0;
     end else begin
       close_ok_q <= close_ok_next;
+      close_ok_copy <= {8{close_ok_next}};
+      chosen_copy <= {8{pick_close}};
     end
   end
 
   assign close_ok = close_ok_q & !(i_valid & i_close);
+
+  for (genvar p = 0; p < PEERS; p++) begin : g_close_ok
+    assign close_ok_hot[p] = close_ok_copy[p / 8] & !chosen_copy[p / 8];
+  end
 
   always_ff @(posedge clk) begin
     if (res_new) begin
@@ -914,6 +974,8 @@ module tlee_packer
     b.valid |-> !(b.ends[0] && b.ends[1]));
   issued_peer_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issued_hot == (i_valid ? PEERS'(1) << i_peer : '0));
+  close_ok_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    close_ok_hot == {PEERS{close_ok}});
   close_ok_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     close_ok |-> close_gap == '0 && !res_first && !res_second
                  && tq_count < ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE) && s_pending < ($clog2(S_QUEUE)+1)'(S_QUEUE));
