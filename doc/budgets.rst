@@ -280,9 +280,11 @@ Each of the four partitions takes a 128-bit slot every ``SLOT_INTERVAL``
      - 1/2
      - 180 Gb/s
 
-Every window costs a tag beat, which holds the tag and an empty slot. At the
-peak close rate of one every 4 cycles block-wide and one beat per cycle, a
-window takes 4 beats on average.
+Every window costs a tag beat, which holds the tag and an empty slot. The
+peak workload closes a window every 4 cycles block-wide at one beat per
+cycle, so a window takes 4 beats on average. Finalization takes a close
+every 3 cycles (``CLOSE_GAP``), one product per cycle in one multiplier, so
+that a close deferred by a cycle can catch up.
 
 .. list-table:: Peak close rate at 7 units
    :header-rows: 1

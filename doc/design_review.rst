@@ -272,6 +272,19 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - S no longer goes to the memory. It waits at egress in a queue in
        close order, and ``mask_mem`` holds masks only.
      - Assertion ``one_mask_access`` (``tlee_egress``).
+   * - DR-25
+     - Open. The change to a close every 3 cycles (two collection sides
+       loaded again in their last product cycle, ``CLOSE_GAP`` derived per
+       ``UNITS``), the rule that holds ready tags back for up to
+       ``TAG_HOLD`` cycles, and finalization's multiplier with its operands
+       registered as Karatsuba pieces change the architecture and await
+       their independent review.
+     - open
+     - None yet.
+     - Assertions ``load_after_reads``, ``weight4_before_read``,
+       ``sum_free_at_load`` and ``records_bounded`` (``tlee_final``),
+       ``tag_wait_bounded`` and ``close_ok_copied`` (``tlee_packer``).
+       ``+test=workload``, ``+test=windows``.
 
 The first review also checked, and found sound, the GHASH combination
 exponents, J0 and the data counters, the mapping of round keys to units and

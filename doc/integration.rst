@@ -184,8 +184,8 @@ fresh IV:
 An IV is fresh when none of its window IVs has been used with the key, and a
 value of ``IV[95:32]`` that the key has never had is enough. Because target 1
 also writes K0, K0 is written again with the IV. A peer closes at most one
-window every 4 cycles, so its sequence cannot wrap in less than 4 x 2^32
-cycles, about 12.2 s at 1.41 GHz. Firmware that gives each peer a fresh IV or
+window every 3 cycles, so its sequence cannot wrap in less than 3 x 2^32
+cycles, about 9.1 s at 1.41 GHz. Firmware that gives each peer a fresh IV or
 key within that time meets the second rule without counting windows.
 
 Partition ports

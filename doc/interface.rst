@@ -205,7 +205,9 @@ credits / 48 beats per cycle.
 The block sustains one beat per cycle at 7 round units (two slots per cycle,
 361 Gb/s at 1.41 GHz) with all 64 peers active, every slot filled and
 windows closing at one every 4 cycles. Each window costs one tag beat
-(the tag and an empty slot).
+(the tag and an empty slot). Windows can close at up to one every 3 cycles
+block-wide, and a tag may leave some cycles after its window's last data
+slot, behind beats of other peers.
 
 AHB-Lite slave
 --------------

@@ -80,7 +80,7 @@ block must never go four cycles without a beat until it has drained.
 Five slots is the smallest window in which a lane takes a second block, so
 that steps and rotation are both checked. The model leaves out:
 
-- the 28-cycle calendar itself and the limit of one close every 4 cycles,
+- the 28-cycle calendar itself and the close gap of 3 cycles,
   which is replaced by the rule that no close starts while another close's
   F1 or F2 is pending (the same rule under the real calendar);
 - latencies: a tag is ready once its partials have arrived, and the tag wait
@@ -95,7 +95,7 @@ Lane model
 
 The model holds one partition on the pair {0,1} calendar, which is the pair
 {2,3} calendar shifted by 14 cycles. Every calendar position may bring a step,
-a restart or a clear of either peer, with or without the weight-4 product, or
+a restart or a clear of either peer, with or without the H^4 product, or
 may stay empty. The only guarantee taken from the packer is that a peer never
 has lane operations on one partition in consecutive cycles.
 

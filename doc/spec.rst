@@ -102,12 +102,14 @@ partition carries no lane operation.
 
 The close span, from t to F2, follows from the calendar: 3 cycles at 5 and 7
 units, 4 at 6 and 5 at 4 (``CLOSE_SPAN``). Closes start at least
-``CLOSE_GAP`` cycles apart (4 at 7 units), and no close starts while the S
-queue is full. The packer starts a close when the peer has two more rows
-staged after the last one, so that F1 and F2 carry data; with only the last
-row staged it starts the close in a cycle that nothing else can use, or after
-the peer has been quiet for ``HALF_ROW_WAIT`` cycles. A deferred close holds
-back only its own peer.
+``CLOSE_GAP`` cycles apart (3 at 7 units, derived under Finalization), and
+no close starts while another close's F1 or F2 is pending or while the S
+queue is full. The peak workload closes a window every 4 cycles, so a close
+that is deferred by a cycle can catch up. The packer starts a close when the
+peer has two more rows staged after the last one, so that F1 and F2 carry
+data; with only the last row staged it starts the close in a cycle that
+nothing else can use, or after the peer has been quiet for ``HALF_ROW_WAIT``
+cycles. A deferred close holds back only its own peer.
 
 The tag beat carries the tag in half 0 and nothing in half 1. It may issue,
 on either pair, ``TAG_WAIT`` cycles or more after F2, so that S is ready when
@@ -131,6 +133,86 @@ the window ends at its tag, its lanes are flushed by a flush beat on each
 pair after the previous window's tag, and the next window's data waits for
 that tag.
 
+Finalization
+~~~~~~~~~~~~
+
+Each close leaves a record (peer, last partition, lanes and slot count) in
+``RECORD_CYCLE``. Records wait in a queue of 16 until the close's partials
+reach the top, ``PARTIAL_CYCLE`` cycles after the close, over the
+``CLOSE_SPAN`` + 1 cycles from its last beat to F2. At a close every 3 cycles
+at most 13 records wait.
+
+Two collection sides take closes in turn. A side is loaded with its record,
+and its partial registers are cleared, in the cycle before the close's first
+partial. It then collects for ``CLOSE_SPAN`` + 1 cycles and sorts each
+partial by its weight, ``((last - r) mod 4) + 1`` for partition r. The lane
+of weight 4 is added into a register that starts at L, and the lanes of
+weight 3, 2 and 1 go into registers of their own. A lane that the window
+does not use stays zero, so windows of one to three slots need no other
+case: with one slot S is ``L H xor X_d H^2``.
+
+The three products enter the multiplier in consecutive cycles from
+``FRAME_CYCLE``, the first cycle after the longest close span.
+
+.. list-table:: Products of one close
+   :header-rows: 1
+
+   * - Cycle
+     - Operands
+     - Power read
+   * - ``FRAME_CYCLE``
+     - ``Y_a xor L`` and H
+     - ``hpow_mem0`` (H, H^2), three cycles before
+   * - ``FRAME_CYCLE`` + 1
+     - ``X_c`` and H^3
+     - ``hpow_mem1`` (H^3), three cycles before
+   * - ``FRAME_CYCLE`` + 2
+     - ``X_d`` and H^2, and ``Y_b`` starts the sum
+     - held from the first read
+
+The multiplier has two register stages. Its operands are registered with
+their Karatsuba sums already formed, four levels down to 81 pieces of 8 bits,
+so its first stage holds only the products of the pieces and their
+recombination into the three 127-bit products of the halves. The second stage
+combines and reduces them. The products are added as they leave the product
+register, and S is in the egress queue by ``FINAL_S_CYCLE``, which is
+``FRAME_CYCLE`` + 11.
+
+A side is in use from its load to its last product read, ``CLOSE_SPAN`` + 4
+cycles. It may be loaded for its next close in the cycle of that last read,
+which still takes the old values, so it comes back every ``CLOSE_SPAN`` + 3
+cycles. With two sides and one multiplier that takes three cycles a close,
+
+   ``CLOSE_GAP = max(3, ceil((CLOSE_SPAN + 3) / 2))``
+
+.. list-table:: Close gap by size
+   :header-rows: 1
+
+   * - ``UNITS``
+     - ``CLOSE_SPAN``
+     - ``CLOSE_GAP``
+   * - 7
+     - 3
+     - 3
+   * - 6
+     - 4
+     - 4
+   * - 5
+     - 3
+     - 3
+   * - 4
+     - 5
+     - 4
+
+At 6 and 4 units a beat issues in at most 2 of every 3 cycles, so a close
+every 4 cycles is more than the peak workload needs there. The power
+registers hold H, H^2 and H^3 for a close until its last product, which
+shares a cycle with the next close's first power read at a close every 3
+cycles. Assertions in ``tlee_final`` check that a side is loaded only when
+free or in its last read cycle, that no partial of weight 4 arrives after
+its product has started, that the sum is not loaded while a product is
+added to it, and that the record queue never fills.
+
 Issue calendar
 ~~~~~~~~~~~~~~
 
@@ -143,11 +225,24 @@ pair enters at most once every slot interval, at the cycles that the same
 rule gives for that ring length (a constant function in ``tlee_pkg``).
 
 Each cycle the packer issues, for the pair that the cycle serves, in this
-order of priority: a reserved F1 or F2 beat; the oldest ready tag beat; a
-beat for a key write's empty position; a mask beat; otherwise a data beat of
-a peer, chosen round robin, whose next beat goes to this pair, that holds a
-credit and whose slots are staged. A beat that is sent at egress takes a
-credit at issue.
+order of priority:
+
+1. a reserved F1 or F2 beat;
+2. the oldest ready tag beat, if it has been ready for ``TAG_HOLD`` (16)
+   cycles, if the tag queue holds ``TAG_QUEUE`` - 2 (6) closes or more, or if
+   no data beat or close of item 5 can issue;
+3. a beat for a key write's empty position;
+4. a mask beat;
+5. a data beat or a close of a peer, chosen round robin, whose next beat goes
+   to this pair, that holds a credit and whose slots are staged;
+6. a spare close.
+
+A beat that is sent at egress takes a credit at issue. A ready tag gives way
+to data beats and closes for a while, so that ready tags are at hand for the
+cycles that no close can use. Such a cycle lies inside a close whose F1 and
+F2 straddle a turnover of the calendar (a close at cycle 12 or 13 leaves
+cycle 14 free). A ready tag also goes before a spare close, whose F2 would
+be a flush.
 
 A peer that issued in one of the last four cycles is not chosen for a data
 beat. Without that rule a peer could issue at 13 and again at 14, both on

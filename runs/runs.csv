@@ -32,3 +32,5 @@ trelleborg_lee-place-15,trelleborg_lee,placed,-287.4,-353881.0,-6.0,146,,147190,
 trelleborg_lee-cts-5,trelleborg_lee,cts,-228.8,-62544.3,1.0,,,147626,uncommitted
 trelleborg_lee-cts-6,trelleborg_lee,cts,-235.6,-46406.5,0.9,,,147501,uncommitted
 trelleborg_lee-groute-2,trelleborg_lee,groute,-361.5,-230777.0,-1.6,29708,,150224,uncommitted
+trelleborg_lee-synth-before-close,trelleborg_lee,synth,-147.6,-30383.6,,,,22437,d52a69a
+trelleborg_lee-synth-close,trelleborg_lee,synth,-142.9,-22953.3,,,,22821,d441742
