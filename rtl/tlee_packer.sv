@@ -59,6 +59,31 @@ module tlee_packer
     return distance[1];
   endfunction
 
+  // whether the lowest set bit of value is also set in kind, in two levels
+  // of eight, without forming its index
+  function automatic logic lowest_in(input logic [63:0] value, input logic [63:0] kind);
+    logic [7:0] group_any;
+    logic [7:0] group_lowest;
+    logic       earlier;
+    logic       result;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |value[8*g +: 8];
+      group_lowest[g] = 1'b0;
+      earlier = 1'b0;
+      for (int m = 0; m < 8; m++) begin
+        group_lowest[g] = group_lowest[g] | (value[8*g + m] & kind[8*g + m] & !earlier);
+        earlier = earlier | value[8*g + m];
+      end
+    end
+    result = 1'b0;
+    earlier = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      result = result | (group_lowest[g] & !earlier);
+      earlier = earlier | group_any[g];
+    end
+    return result;
+  endfunction
+
   typedef enum logic [2:0] {
     PICK_NONE,
     PICK_DATA,
@@ -192,6 +217,7 @@ module tlee_packer
   logic [PEERS-1:0]     rr_above;
   logic [PEER_BITS-1:0] rr_pick;
   logic                 close_ok;
+  logic [PEERS-1:0]     close_ok_hot;
   logic                 tag_ok;
   logic                 mask_ok;
   pick_t                pick;
@@ -211,6 +237,17 @@ module tlee_packer
 
   assign tag_waiting = (tq_count != '0) & tq_ready[tq_head];
   assign tag_ok = tag_waiting & (tag_gap == 2'd0) & credit_available;
+
+  // A ready tag gives way to data beats and closes for up to TAG_HOLD
+  // cycles, or until the tag queue is nearly full. Ready tags are then kept
+  // for cycles that no close can use, such as the free cycle inside a close
+  // whose F1 and F2 straddle a calendar turnover, and for cycles that would
+  // otherwise take a spare close.
+  logic [$clog2(TAG_HOLD+1)-1:0] tag_held;
+  logic                          tag_urgent;
+
+  assign tag_urgent = (tag_held == ($clog2(TAG_HOLD+1))'(TAG_HOLD))
+                    | (tq_count >= ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE - 2));
   assign mask_ok = (|prime) & (tag_gap == 2'd0);
 
   // A close's reservations and gap start from the issue register, so that
@@ -234,16 +271,37 @@ module tlee_packer
   logic                 credit_is_flush;
   logic                 credit_is_close;
 
-  assign cand_credit = (elig_plain | ((elig_close | elig_flush) & {PEERS{close_ok}})) & ~issued_hot;
-  assign cand_spare = elig_spare & {PEERS{close_ok}} & ~issued_hot;
-  assign cand_flush = elig_flush & {PEERS{close_ok}} & ~issued_hot;
+  assign cand_credit = (elig_plain | ((elig_close | elig_flush) & close_ok_hot)) & ~issued_hot;
+  assign cand_spare = elig_spare & close_ok_hot & ~issued_hot;
+  assign cand_flush = elig_flush & close_ok_hot & ~issued_hot;
   assign credit_any = |cand_credit;
 
   assign pick_credit_peer = (|(cand_credit & rr_above)) ? first_set64(cand_credit & rr_above) : first_set64(cand_credit);
   assign pick_spare_peer = (|(cand_spare & rr_above)) ? first_set64(cand_spare & rr_above) : first_set64(cand_spare);
   assign pick_flush_peer = (|(cand_flush & rr_above)) ? first_set64(cand_flush & rr_above) : first_set64(cand_flush);
-  assign credit_is_flush = credit_any & elig_flush[pick_credit_peer];
-  assign credit_is_close = credit_any ? (elig_close[pick_credit_peer] | elig_spare[pick_credit_peer]) : 1'b1;
+
+  // The kind of the round robin's choice is found beside its index, from
+  // the candidates before close_ok, which selects last. A close candidate
+  // is never plain, so a choice among plain candidates alone is no close.
+  logic [PEERS-1:0] open_credit;
+  logic [PEERS-1:0] close_kind;
+  logic             close_above;
+  logic             close_anywhere;
+  logic             flush_above;
+  logic             flush_anywhere;
+  logic             credit_close_first;
+  logic             credit_flush_first;
+
+  assign open_credit = (elig_plain | elig_close | elig_flush) & ~issued_hot;
+  assign close_kind = ~elig_plain;
+  assign close_above = lowest_in(open_credit & rr_above, close_kind);
+  assign close_anywhere = lowest_in(open_credit, close_kind);
+  assign flush_above = lowest_in(open_credit & rr_above, elig_flush);
+  assign flush_anywhere = lowest_in(open_credit, elig_flush);
+  assign credit_close_first = (|(open_credit & rr_above)) ? close_above : close_anywhere;
+  assign credit_flush_first = (|(open_credit & rr_above)) ? flush_above : flush_anywhere;
+  assign credit_is_close = credit_any ? close_ok & credit_close_first : 1'b1;
+  assign credit_is_flush = credit_any & close_ok & credit_flush_first;
   assign cand = credit_available ? (credit_any ? cand_credit : cand_spare) : cand_flush;
   assign rr_pick = credit_available ? (credit_any ? pick_credit_peer : pick_spare_peer) : pick_flush_peer;
 
@@ -260,7 +318,7 @@ module tlee_packer
         pick_peer = res_peer;
         pick_more = first_now ? res_more[0] : res_more[1];
         pick_credit = pick_more & credit_available;
-      end else if (tag_ok) begin
+      end else if (tag_ok && (tag_urgent || !credit_any)) begin
         pick = PICK_TAG;
         pick_peer = tq_peer[tq_head];
         pick_credit = 1'b1;
@@ -292,6 +350,7 @@ module tlee_packer
       res_first_q <= 1'b0;
       res_second_q <= 1'b0;
       close_gap <= '0;
+      tag_held <= '0;
       hole_pend <= '0;
       hole_done <= 1'b0;
     end else begin
@@ -304,6 +363,12 @@ module tlee_packer
         for (int p = 0; p < PEERS; p++) begin
           rr_above[p] <= p > int'(i_peer);
         end
+      end
+
+      if (pick == PICK_TAG || !tag_waiting) begin
+        tag_held <= '0;
+      end else if (!tag_urgent) begin
+        tag_held <= tag_held + 1'b1;
       end
 
       if (res_new) begin
@@ -384,15 +449,28 @@ module tlee_packer
                        & (tq_count + ($clog2(TAG_QUEUE)+1)'(res_new) < ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE))
                        & (s_pending < ($clog2(S_QUEUE)+1)'(S_QUEUE - 2));
 
+  // Each group of eight peers takes close_ok from its own copies of the two
+  // registers, since the flag masks three candidate vectors.
+  logic [7:0]       close_ok_copy;
+  logic [7:0]       chosen_copy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_ok_q <= 1'b1;
+      close_ok_copy <= '1;
+      chosen_copy <= '0;
     end else begin
       close_ok_q <= close_ok_next;
+      close_ok_copy <= {8{close_ok_next}};
+      chosen_copy <= {8{pick_close}};
     end
   end
 
   assign close_ok = close_ok_q & !(i_valid & i_close);
+
+  for (genvar p = 0; p < PEERS; p++) begin : g_close_ok
+    assign close_ok_hot[p] = close_ok_copy[p / 8] & !chosen_copy[p / 8];
+  end
 
   always_ff @(posedge clk) begin
     if (res_new) begin
@@ -817,8 +895,9 @@ module tlee_packer
     assign peer_idle[p] = idle_state[p] == 2'd3;
   end
 
-  // Checks. A ready tag with a credit waits only for the tag gap and for
-  // cycles that a close has reserved.
+  // Checks. A ready tag with a credit gives way for at most TAG_HOLD cycles,
+  // and then waits only for the tag gap and for cycles that a close has
+  // reserved.
   logic [2:0] since_close;
   logic [2:0] reserved_age;
 
@@ -895,6 +974,8 @@ module tlee_packer
     b.valid |-> !(b.ends[0] && b.ends[1]));
   issued_peer_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issued_hot == (i_valid ? PEERS'(1) << i_peer : '0));
+  close_ok_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    close_ok_hot == {PEERS{close_ok}});
   close_ok_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     close_ok |-> close_gap == '0 && !res_first && !res_second
                  && tq_count < ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE) && s_pending < ($clog2(S_QUEUE)+1)'(S_QUEUE));
@@ -903,7 +984,7 @@ module tlee_packer
   tag_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tq_count <= ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE));
   tag_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    tag_stall < 5'(CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL));
+    tag_stall < 5'(TAG_HOLD + CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL));
   reserved_cycles_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     res_first || res_second |-> reserved_age < 3'(CLOSE_SPAN));
   new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
