@@ -30,6 +30,14 @@ module tlee_final
   output logic [127:0]          s_data
 );
 
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      checking <= 1'b1;
+
   // S = (Y4 xor L) H xor Y3 xor X2 H^3 xor X1 H^2, where lane weights follow
   // the window's last slot and Y3, Y4 come with H^4 applied
 
@@ -225,22 +233,22 @@ module tlee_final
     assign side_x1[k] = x1_q;
     assign side_seen[k] = seen_q;
 
-    side_flags_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    side_flags_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
       open == ((collect_start && side_turn == 1'(k))
                || (side_busy[k] && side_age[k] < AGE_BITS'(CLOSE_SPAN) && !collect_start)));
-    load_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    load_after_reads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
       load |-> !open && (!side_busy[k] || side_age[k] == AGE_BITS'(FRAME_AGE + 1)));
-    weight4_before_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    weight4_before_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
       open && side_busy[k] && side_age[k] >= AGE_BITS'(FRAME_AGE - 1)
       |-> !(part_valid[0] && 2'(rec.last - {part_pair[0], 1'b0}) == 2'd3)
           && !(part_valid[1] && 2'(rec.last - {part_pair[1], 1'b1}) == 2'd3));
-    partial_of_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    partial_of_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
       open |-> (!part_valid[0] || part_peer[0] == rec.peer) && (!part_valid[1] || part_peer[1] == rec.peer));
-    partials_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    partials_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
       side_busy[k] && side_age[k] == AGE_BITS'(CLOSE_SPAN) |-> side_seen[k] == side_record[k].lanes);
   end
 
-  stray_partial: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  stray_partial: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     (|part_valid) |-> g_side[0].open || g_side[1].open);
 
   // hpow_mem0 {H^2, H} and hpow_mem1 {128'd0, H^3}, read for each close
@@ -543,10 +551,10 @@ module tlee_final
     end
   end
 
-  one_step_at_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(load));
-  sum_free_at_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_step_at_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) $onehot0(load));
+  sum_free_at_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     load[2] |-> !(result_tag[0] | result_tag[1]));
-  records_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  records_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     close_valid |-> 4'(record_tail - record_head) != 4'(RECORDS - 1));
 
 endmodule

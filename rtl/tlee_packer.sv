@@ -47,6 +47,14 @@ module tlee_packer
   output beat_note_t           note
 );
 
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      checking <= 1'b1;
+
   localparam logic [1:0] LANE_CLEAN = 2'd0;
   localparam logic [1:0] LANE_CUR = 2'd1;
   localparam logic [1:0] LANE_CLOSING = 2'd2;
@@ -956,38 +964,38 @@ module tlee_packer
   // the beat reaches its counter read three registers after the issue one
   latency_plan: assert property (@(posedge clk) COUNTER_READ_CYCLE == 4 && STAGING_READ_CYCLE > 3);
 
-  one_pair_per_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_pair_per_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     i_valid && i_pick != PICK_NONE |-> i_pair == b.pair);
-  data_fits_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  data_fits_pair: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     do_data |-> rf_fits && !rf.close_before);
-  emit_only_in_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  emit_only_in_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     b.valid && (|b.emit) |-> sequence_beat);
-  close_emptied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  close_emptied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     i_valid && i_pick == PICK_SECOND |-> lane_n[0] != LANE_CLOSING && lane_n[1] != LANE_CLOSING
                                       && lane_n[2] != LANE_CLOSING && lane_n[3] != LANE_CLOSING);
-  flush_close_emptied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  flush_close_emptied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     i_valid && i_pick == PICK_FIRST && !res_second |-> lane_n[0] != LANE_CLOSING && lane_n[1] != LANE_CLOSING
                                                     && lane_n[2] != LANE_CLOSING && lane_n[3] != LANE_CLOSING);
-  close_only_when_chosen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  close_only_when_chosen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     b.valid && b.close |-> i_close);
-  one_end_per_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_end_per_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     b.valid |-> !(b.ends[0] && b.ends[1]));
-  issued_peer_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  issued_peer_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     issued_hot == (i_valid ? PEERS'(1) << i_peer : '0));
-  close_ok_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  close_ok_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     close_ok_hot == {PEERS{close_ok}});
-  close_ok_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  close_ok_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     close_ok |-> close_gap == '0 && !res_first && !res_second
                  && tq_count < ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE) && s_pending < ($clog2(S_QUEUE)+1)'(S_QUEUE));
-  close_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  close_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     pick_close |-> since_close >= 3'(CLOSE_GAP));
-  tag_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tag_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     tq_count <= ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE));
-  tag_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tag_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     tag_stall < 5'(TAG_HOLD + CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL));
-  reserved_cycles_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  reserved_cycles_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     res_first || res_second |-> reserved_age < 3'(CLOSE_SPAN));
-  new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     i_valid && (|b.slot) |-> ring_free);
 
 endmodule
