@@ -57,8 +57,9 @@ set part_east [expr {$x + $part_width}]
 set band_south [expr {[[[dict get $parts 0] getBBox] yMax] / double($dbu) + 2 * $keepout}]
 
 # Register files in a row along the south of the north band, from the east
-# edge west, each with its pins west towards a gap of logic. They sit
-# right above u_part0, so that no short row is left between them.
+# edge west, each with its pins west towards a gap of logic and a lane kept
+# free of cells. They sit right above u_part0, so that no short row is left
+# between them.
 set x $core_east
 foreach entry $band_macros {
   foreach inst [find_macros {*}$entry] {
@@ -66,6 +67,10 @@ foreach entry $band_macros {
     set x [expr {$core_west + floor(($x - $core_west - [$master getWidth] / double($dbu)) / $site_width) * $site_width}]
     set y [expr {ceil($band_south / $macro_grid) * $macro_grid}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set lane [odb::dbBlockage_create $block [expr {round(($x - $pin_lane) * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round($x * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
+    $lane setSoft
     set x [expr {$x - $band_gap}]
   }
 }

@@ -32,7 +32,11 @@ set band_macros {
   {fakeregfile_64x64 *u_ctr_mem*}
   {fakeregfile_128x64 *u_staging*}
 }
-set band_gap 16.0
+# The row spreads over the band, so that no pin edge faces the partitions'
+# pins across a narrow gap. At 16 um apart the westmost pin edge stood
+# 2.8 um from u_part0's east edge, and detailed routing left 696
+# violations at two pin edges.
+set band_gap 36.0
 set strip_macros {
   {fakeram7_64x256 *u_iv_mem*}
   {fakeram7_64x256 *u_mask_mem*}
