@@ -38,6 +38,7 @@ proc stage_report {stage} {
   set_case_analysis 0 [get_ports scan_en]
   puts $summary [format "func_setup_wns_ps %.1f" [expr {min(0.0, [worst_slack -max])}]]
   puts $summary [format "func_setup_tns_ps %.1f" [total_negative_slack -max]]
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $dir/${stage}_setup_func.rpt
   unset_case_analysis [get_ports scan_en]
 
   puts $summary "cells $cells"

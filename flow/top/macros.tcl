@@ -26,6 +26,15 @@ proc find_macros {master_name pattern} {
   lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}
 }
 
+# A memory's west edge, which holds its pins, at or west of x. The pins
+# are 0.024 um wide at the edge, and an edge 0.006 um past an M5 track let
+# that track's vias crowd the pins: detailed routing left 240 violations at
+# one such edge and none at edges 0.018 or 0.030 um past a track.
+proc pin_edge_x {x} {
+  global pin_track_pitch pin_edge_offset
+  expr {floor(($x - $pin_edge_offset) / $pin_track_pitch) * $pin_track_pitch + $pin_edge_offset}
+}
+
 # Partitions, u_part0 in the north, all R0 and flush with the west edge.
 # Their corners sit on a grid common to the rows and every track, so that
 # their pins stay on the top's tracks.
@@ -64,7 +73,7 @@ set x $core_east
 foreach entry $band_macros {
   foreach inst [find_macros {*}$entry] {
     set master [$inst getMaster]
-    set x [expr {$core_west + floor(($x - $core_west - [$master getWidth] / double($dbu)) / $site_width) * $site_width}]
+    set x [pin_edge_x [expr {$x - [$master getWidth] / double($dbu)}]]
     set y [expr {ceil($band_south / $macro_grid) * $macro_grid}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
     set height [expr {[$master getHeight] / double($dbu)}]
@@ -80,7 +89,7 @@ set y [expr {[[[dict get $parts 0] getBBox] yMax] / double($dbu)}]
 foreach entry $strip_macros {
   foreach inst [find_macros {*}$entry] {
     set master [$inst getMaster]
-    set x [expr {$core_west + floor(($core_east - $core_west - [$master getWidth] / double($dbu)) / $site_width) * $site_width}]
+    set x [pin_edge_x [expr {$core_east - [$master getWidth] / double($dbu)}]]
     set y [expr {floor(($y - [$master getHeight] / double($dbu)) / $macro_grid) * $macro_grid}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
     set height [expr {[$master getHeight] / double($dbu)}]

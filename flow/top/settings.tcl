@@ -52,6 +52,10 @@ set keepout 1.0
 set strip_gap 6.0
 set pin_lane 5.0
 
+# memory pin edges against the M5 tracks (pitch 0.048 um, offset 0.012 um)
+set pin_track_pitch 0.048
+set pin_edge_offset 0.030
+
 # Spine registers by name, and the partition beside which each sits. They
 # are held in a column of the strip next to that partition's pins, which no
 # other cell may enter.
