@@ -195,7 +195,7 @@ top-route: $(TOP)/route.odb
 # GDS of the top, with four copies of the partition's own GDS
 $(TOP)/final.gds: $(call keyed,top-gds,flow/common/gds.py $(TOP)/final.odb $(HANDOFF)/tlee_part.gds)
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeregfile_64x64.lef fakeregfile_128x64.lef) $(HANDOFF)/tlee_part.lef" \
+	  -rd lefs="$(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeregfile_64x64.lef fakeregfile_128x64.lef) $(abspath $(HANDOFF)/tlee_part.lef)" \
 	  -rd def_file=$(TOP)/final.def -rd cells="$(KIT_GDS) $(HANDOFF)/tlee_part.gds" -rd top=trelleborg_lee \
 	  -rd allow_empty='fake.*' -rd out=$@ -r flow/common/gds.py > $(TOP)/gds.log 2>&1 || { tail -n 20 $(TOP)/gds.log; exit 1; }
 
@@ -223,7 +223,7 @@ runs/tlee_part_placed.png: $(PART)/placed.def flow/picture.tcl
 
 runs/trelleborg_lee_placed.png: $(TOP)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(TOP)/placed.png PICTURE_RESOLUTION=0.25 \
-	PICTURE_LEFS="$(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeregfile_64x64.lef fakeregfile_128x64.lef) $(HANDOFF)/tlee_part.lef" \
+	PICTURE_LEFS="$(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeregfile_64x64.lef fakeregfile_128x64.lef) $(abspath $(HANDOFF)/tlee_part.lef)" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
 	convert $(TOP)/placed.png -colors 8 $@
 
