@@ -236,6 +236,15 @@ runs/tlee_part_routed.png: $(PART)/final.def flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(PART)/routed_picture.log 2>&1
 	convert $(PART)/routed.png -colors 8 $@
 
+# the routed top, wires over the partitions and memories
+pictures: runs/trelleborg_lee_routed.png
+
+runs/trelleborg_lee_routed.png: $(TOP)/final.def flow/routed_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(TOP)/routed.png PICTURE_RESOLUTION=0.25 \
+	PICTURE_LEFS="$(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeregfile_64x64.lef fakeregfile_128x64.lef) $(abspath $(HANDOFF)/tlee_part.lef)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(TOP)/routed_picture.log 2>&1
+	convert $(TOP)/routed.png -colors 8 $@
+
 clean-part:
 	rm -rf $(PART)
 
