@@ -173,10 +173,12 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        the other pair and then the same pair. All partials of a close return
        within three cycles and are combined in the finalization pipeline. A
        short in-order S queue covers the tag wait. A peer has at most one
-       closing window, and one close may start every 4 cycles.
+       closing window, and one close may start every ``CLOSE_GAP`` cycles
+       (DR-25).
      - ``+test=workload`` closes windows at one every 4 cycles. Assertions
        ``reserved_cycles_used``, ``close_limit`` and ``tag_queue_bound``
-       (``tlee_packer``), ``partials_complete`` and ``s_not_lost``.
+       (``tlee_packer``), ``partials_complete`` (``tlee_final``), ``s_in_time``
+       and ``s_room`` (``tlee_egress``).
    * - DR-13
      - With ring occupancy alone deciding issue, both rings are empty after
        reset and one pair can take up to 14 beats back to back. That
@@ -287,18 +289,73 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        close order, and ``mask_mem`` holds masks only.
      - Assertion ``one_mask_access`` (``tlee_egress``).
    * - DR-25
-     - Open. The change to a close every 3 cycles (two collection sides
-       loaded again in their last product cycle, ``CLOSE_GAP`` derived per
+     - The change to a close every 3 cycles (two collection sides loaded
+       again in their last product cycle, ``CLOSE_GAP`` derived per
        ``UNITS``), the rule that holds ready tags back for up to
-       ``TAG_HOLD`` cycles, and finalization's multiplier with its operands
-       registered as Karatsuba pieces change the architecture and await
-       their independent review.
-     - open
-     - None yet.
+       ``TAG_HOLD`` cycles, finalization's multiplier with its operands
+       registered as Karatsuba pieces, the spine's stage counts, the five
+       core reset synchronizers, the registered credit input and the scan
+       chains through the partitions change the architecture. They were
+       reviewed as the earlier changes were. DR-26 to DR-29 are the findings.
+     - none
+     - None needed beyond DR-26 to DR-29.
      - Assertions ``load_after_reads``, ``weight4_before_read``,
        ``sum_free_at_load`` and ``records_bounded`` (``tlee_final``),
        ``tag_wait_bounded`` and ``close_ok_copied`` (``tlee_packer``).
        ``+test=workload``, ``+test=windows``.
+   * - DR-26
+     - The close sequence as written flushed the lane of weight 4 on F2 when
+       the last data slot is in half 0 and F2 comes 3 cycles after the last
+       beat (closes at calendar cycles 12, 13, 26 and 27). That partial
+       reaches the top at t + 47, one cycle after its operand must be
+       loaded, so S would lose the ``X_a H^5`` term.
+     - moderate
+     - The specification now states what the RTL does: half 1 of such a last
+       beat flushes its lane or restarts it with the next window's first
+       slot, so the partial of weight 4 leaves on the last beat or on F1,
+       and F1 and F2 flush only lanes that still hold a partial. The bound
+       is stated as the cycle before the operand is loaded.
+     - Assertion ``weight4_before_read`` (``tlee_final``). A directed
+       windows case with the last slot even and only its own row staged at
+       those four calendar cycles is not yet in the testbench (open).
+   * - DR-27
+     - ``TAG_HOLD`` was counted from a tag's readiness in the specification
+       and from the later of its readiness and the previous tag's issue in
+       the RTL, so a model built from the specification would issue some
+       tags earlier than the block.
+     - minor
+     - The specification now gives the RTL's count.
+     - ``+test=workload`` (every tag checked).
+   * - DR-28
+     - The specification stopped closes only on a full S queue. The RTL also
+       stops them while the tag queue holds ``TAG_QUEUE`` (8) closes and
+       while ``S_QUEUE`` - 2 closes are between issue and egress, and it
+       counts ``TAG_WAIT`` from the close's last beat rather than from F2.
+     - minor
+     - The specification now states both limits and the start of
+       ``TAG_WAIT``.
+     - Assertions ``tag_queue_bound`` and ``tag_wait_bounded``
+       (``tlee_packer``), ``s_in_time`` and ``s_room`` (``tlee_egress``).
+   * - DR-29
+     - The five reset synchronizers were said to differ by at most one
+       cycle, but their constraint allows a full period from the pin to each
+       of them, so an edge can resolve two cycles apart.
+     - minor
+     - The claim is now two cycles, and the reasoning is given for two:
+       every boundary between regions is registered and nothing is sent in
+       the 64 cycles of initialization, so the resets need only overlap,
+       which a synchronized reset of three cycles gives.
+     - ``+test=resets``, ``+test=crossings`` (resets at their minimum
+       length from a random start).
+
+The review of these changes checked and found sound the GHASH algebra for
+windows of 1 to 16 slots at every rotation (1,280 random cases against a
+direct GHASH), finalization's timeline at 7 units in all 28 calendar phases,
+the queue bounds, starvation and deadlock of tags, masks and closes, the
+spine's equal round trips and issue order, the key-load acknowledge, the
+region boundaries at a reset skew of up to two cycles, the credit loop of 48,
+and the scan chains' clock domains. It ran no simulation of the RTL and did
+not check timing after the changes.
 
 The first review also checked, and found sound, the GHASH combination
 exponents, J0 and the data counters, the mapping of round keys to units and

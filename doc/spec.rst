@@ -90,21 +90,29 @@ that lane), or clear (a flush slot), and whether the old partial is emitted.
 
 When the beat that holds a window's last data slot issues in cycle t on pair
 P, the packer commits the same peer to the next two cycles that serve the
-other pair and then P again (F1 and F2). A half of F1 or F2 carries the next
-window's data if that slot is staged, fits the partition, is not the next
-window's last slot and a credit is held; every other half is a flush slot,
-which carries no data. A beat with flush slots only is not sent at egress,
-and a credit taken for it is returned. Together with the last beat itself
-(whose other half may already hold the next window's first slot) they reach
-every partition that holds a partial of the closing window. In a straddle
-beat the next window's first slot restarts its lane, so F2's half for that
-partition carries no lane operation.
+other pair and then P again (F1 and F2). If the last data slot is in half 0,
+half 1 of the last beat carries either the next window's first slot, which
+restarts its lane and emits the old partial, or a flush slot for that lane.
+A half of F1 or F2 carries the next window's data if that slot is staged,
+fits the partition, is not the next window's last slot and a credit is held.
+Otherwise it is a flush slot if its lane still holds a partial of the closing
+window, and empty if not. A beat with flush slots only is not sent at egress,
+and a credit taken for it is returned. In a straddle beat the next window's
+first slot restarts its lane, so F2's half for that partition carries no lane
+operation.
+
+This order puts the partial of weight 4 (the lane whose last block lies three
+positions before the window's end) on the last beat or on F1, never on F2.
+It reaches the top by ``PARTIAL_CYCLE`` + ``CLOSE_SPAN`` - 1, the cycle
+before its product's operand is loaded (assertion ``weight4_before_read``).
 
 The close span, from t to F2, follows from the calendar: 3 cycles at 5 and 7
 units, 4 at 6 and 5 at 4 (``CLOSE_SPAN``). Closes start at least
-``CLOSE_GAP`` cycles apart (3 at 7 units, derived under Finalization), and
-no close starts while another close's F1 or F2 is pending or while the S
-queue is full. The peak workload closes a window every 4 cycles, so a close
+``CLOSE_GAP`` cycles apart (3 at 7 units, derived under Finalization). No
+close starts while another close's F1 or F2 is pending, while the tag queue
+already holds ``TAG_QUEUE`` (8) closes whose tags have not issued, or while
+``S_QUEUE`` - 2 (30) closes are counted from their issue to their tag at
+egress. The peak workload closes a window every 4 cycles, so a close
 that is deferred by a cycle can catch up. The packer starts a close when the
 peer has two more rows staged after the last one, so that F1 and F2 carry
 data; with only the last row staged it starts the close in a cycle that
@@ -112,8 +120,8 @@ nothing else can use, or after the peer has been quiet for ``HALF_ROW_WAIT``
 cycles. A deferred close holds back only its own peer.
 
 The tag beat carries the tag in half 0 and nothing in half 1. It may issue,
-on either pair, ``TAG_WAIT`` cycles or more after F2, so that S is ready when
-it reaches egress. S waits at egress in a queue of ``S_QUEUE`` entries, in
+on either pair, from ``TAG_WAIT`` + 1 cycles after its close's last beat, so
+that S is ready when it reaches egress. S waits at egress in a queue of ``S_QUEUE`` entries, in
 close order, which is the order in which tags issue. In the ring the tag
 slot encrypts ``J0`` of the peer's next window, whose keystream is that
 window's tag mask. The tag reads its own mask from ``mask_mem`` two cycles
@@ -228,8 +236,9 @@ Each cycle the packer issues, for the pair that the cycle serves, in this
 order of priority:
 
 1. a reserved F1 or F2 beat;
-2. the oldest ready tag beat, if it has been ready for ``TAG_HOLD`` (16)
-   cycles, if the tag queue holds ``TAG_QUEUE`` - 2 (6) closes or more, or if
+2. the oldest ready tag beat, if it has waited ready at the head of the
+   tag queue for ``TAG_HOLD`` (16) cycles, counted from the later of its
+   becoming ready and the issue of the tag before it, if the tag queue holds ``TAG_QUEUE`` - 2 (6) closes or more, or if
    no data beat or close of item 5 can issue;
 3. a beat for a key write's empty position;
 4. a mask beat;
@@ -332,15 +341,19 @@ Core reset
 resets the ingress, packer, counter stage, finalization, egress and the
 fabric's core side. Each partition has its own beside it, which also resets
 the spine's registers there, so that no reset net runs the length of the
-die. All five synchronizers sample the same pin, so their outputs differ by
-at most one cycle, after metastability.
+die. All five synchronizers sample the same pin. The constraints bound the
+pin's path to each of them by one clock period and no tighter, so an edge
+of ``rst_n`` can reach two of them in different cycles and then resolve a
+cycle apart again, and their outputs differ by up to two cycles.
 
-A unit that leaves reset one cycle after its neighbour is still safe. The
-last outputs of a late unit reach an early one in the second cycle of its
-reset, and nothing is sent in the first cycles after reset, because
-initialization takes 64 cycles. This needs a synchronized reset of two
-cycles or more. A ``rst_n`` held low for the four ``clk`` cycles that the
-interface asks for is sampled low at least three times.
+A unit that leaves reset up to two cycles after its neighbour is still safe.
+Every boundary between the regions is registered, the last outputs of a late
+unit reach an early one while it is still in reset or in the cycles after
+it, and nothing is sent in the first cycles after reset, because
+initialization takes 64 cycles. The regions' resets must overlap, which
+needs a synchronized reset of three cycles or more. A ``rst_n`` held low for
+the four ``clk`` cycles that the interface asks for is sampled low at least
+three times.
 
 Partition
 ~~~~~~~~~

@@ -39,3 +39,46 @@ they need that run to pass. ``runs/signoff.csv`` holds no row yet, because
 the run was not recorded.
 
 Not run since: a whole run on a later commit, and the run with ``--record``.
+
+Second whole run, recorded
+--------------------------
+
+The second whole run (``signoff run signoff/tlee_part.toml --record``) ran
+on commit fc6bc9e, after the layout had been rebuilt from the stage keys
+with the new scan stitcher (same 45,709 cells, same slack), and with the
+top's RTL of the close-rate and timing changes. It took about 25 minutes on
+8 threads and wrote ``runs/signoff.csv``.
+
+.. list-table:: Checks of the second run
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, size, grid, structure, design, equiv, crossings,
+       parasitics, electrical, slack, corners, lvs, macros, routing, rtl, drc
+     - pass (21 in all)
+   * - bench
+     - open: ``ERROR sustained rate 967 beats per 1000 cycles is below 1000``
+   * - coverage, mutants, power, ir
+     - open: not judged while the workload run fails
+   * - gatesim
+     - open, see below
+   * - goals, record
+     - failed only on two pending rows under which nothing failed any more;
+       both rows are removed
+
+Slack at SS was +23.0 ps (functional), hold +9.6 ps at FF, with 30,518
+timed endpoints and 2 exceptions.
+
+The gate-level runs found two faults besides the rate:
+
+- From the random starts seed2, seed3 and all ones, every run stops at
+  0.355 ns with ``ERROR peer 41: empty slot in half 0 is not zero``. The
+  testbench judges egress before the reset has acted, when the egress
+  registers still hold their random start.
+- With the final netlist, the crossings run fails from every start with
+  ``ERROR peer 0: tag of window 0 (4 slots) is 51d82ea4..., expected
+  b02c812e...``. It passes on the RTL and on the synthesized netlist, which
+  has no scan chains yet. The run shifts the scan chains while ``rst_n`` is
+  low, so a register that the reset does not clear can keep a shifted value.
+  The cause is not yet found.

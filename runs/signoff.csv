@@ -1,0 +1,12 @@
+name,figure,value
+tlee_part,cell_area_um2,7353.29
+tlee_part,core_area_um2,29438.8
+tlee_part,die_area_um2,30195.2
+tlee_part,excepted_endpoints,0
+tlee_part,exceptions,2
+tlee_part,hold_slack_ns,0.009605
+tlee_part,period_ns,0.709
+tlee_part,setup_slack_ns,0.023025
+tlee_part,synth_cells,41353
+tlee_part,timed_endpoints,30518
+tlee_part,wire_length_um,352178
