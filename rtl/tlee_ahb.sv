@@ -30,7 +30,14 @@ module tlee_ahb
   input  logic [7:0]   status_credits,
   input  logic         status_credit_overflow,
   input  logic         status_ingress_error,
-  input  logic         status_core_ready
+  input  logic         status_core_ready,
+  input  logic [63:0]  next_enabled,
+  input  logic [63:0]  next_idle,
+  input  logic [31:0]  next_dropped,
+  input  logic [7:0]   next_credits,
+  input  logic         next_credit_overflow,
+  input  logic         next_ingress_error,
+  input  logic         next_core_ready
 );
 
   localparam logic [31:0] ID_VALUE = 32'h7EE0_0001;
@@ -63,7 +70,12 @@ module tlee_ahb
   logic        target_valid;
   logic        cmd_overrun;
   logic        cmd_error;
+  logic        overrun_next;
+  logic        error_next;
+  logic        read_next;
   logic [31:0] read_value;
+  logic [31:0] read_data;
+  logic        read_status;
 
   // low in reset and for the two synchronizer cycles after it
   assign ahb_hreadyout = hresetn_sync;
@@ -131,38 +143,82 @@ module tlee_ahb
   end
 
   // sticky error bits
-  always_ff @(posedge hclk) begin
-    if (!hresetn_sync) begin
-      cmd_overrun <= 1'b0;
-      cmd_error <= 1'b0;
-    end else if (cmd_write && new_target == CMD_CLEAR_ERRORS) begin
-      cmd_overrun <= 1'b0;
-      cmd_error <= 1'b0;
+  always_comb begin
+    overrun_next = cmd_overrun;
+    error_next = cmd_error;
+    if (cmd_write && new_target == CMD_CLEAR_ERRORS) begin
+      overrun_next = 1'b0;
+      error_next = 1'b0;
     end else begin
       if ((write_load | write_cmd) & busy) begin
-        cmd_overrun <= 1'b1;
+        overrun_next = 1'b1;
       end
       if (write_cmd & !busy & !target_valid) begin
-        cmd_error <= 1'b1;
+        error_next = 1'b1;
       end
     end
   end
 
-  // data phase reads
+  always_ff @(posedge hclk) begin
+    if (!hresetn_sync) begin
+      cmd_overrun <= 1'b0;
+      cmd_error <= 1'b0;
+    end else begin
+      cmd_overrun <= overrun_next;
+      cmd_error <= error_next;
+    end
+  end
+
+  // Read data is registered at the end of the address phase, from the
+  // values that the status copy and error bits take at that edge, so the
+  // data phase drives the bus from a register. Busy comes from the command
+  // crossing's synchronizer and is added in the data phase.
+  assign read_next = transfer & mapped & !ahb_hwrite;
+
   always_comb begin
-    case (word_index)
-      WORD_STATUS:     read_value = {26'd0, status_core_ready, status_ingress_error, status_credit_overflow, cmd_error, cmd_overrun, busy};
-      WORD_ENABLED_LO: read_value = status_enabled[31:0];
-      WORD_ENABLED_HI: read_value = status_enabled[63:32];
-      WORD_IDLE_LO:    read_value = status_idle[31:0];
-      WORD_IDLE_HI:    read_value = status_idle[63:32];
-      WORD_DROPPED:    read_value = status_dropped;
-      WORD_CREDITS:    read_value = {24'd0, status_credits};
+    case (ahb_haddr[6:2])
+      WORD_STATUS:     read_value = {26'd0, next_core_ready, next_ingress_error, next_credit_overflow, error_next, overrun_next, 1'b0};
+      WORD_ENABLED_LO: read_value = next_enabled[31:0];
+      WORD_ENABLED_HI: read_value = next_enabled[63:32];
+      WORD_IDLE_LO:    read_value = next_idle[31:0];
+      WORD_IDLE_HI:    read_value = next_idle[63:32];
+      WORD_DROPPED:    read_value = next_dropped;
+      WORD_CREDITS:    read_value = {24'd0, next_credits};
       WORD_ID:         read_value = ID_VALUE;
       default:         read_value = 32'd0;
     endcase
   end
 
-  assign ahb_hrdata = read_pending ? read_value : 32'd0;
+  always_ff @(posedge hclk) begin
+    if (!hresetn_sync) begin
+      read_data <= '0;
+      read_status <= 1'b0;
+    end else begin
+      read_data <= read_next ? read_value : 32'd0;
+      read_status <= read_next & (ahb_haddr[6:2] == WORD_STATUS);
+    end
+  end
+
+  assign ahb_hrdata = {read_data[31:1], read_data[0] | (read_status & busy)};
+
+  // checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released
+  logic checking = 1'b0;
+
+  always @(posedge hclk)
+    if (hresetn_sync === 1'b0)
+      checking <= 1'b1;
+
+  read_registered: assert property (@(posedge hclk) disable iff (hresetn_sync !== 1'b1 || !checking)
+    ahb_hrdata == (!read_pending ? 32'd0
+                  : word_index == WORD_STATUS ? {26'd0, status_core_ready, status_ingress_error, status_credit_overflow, cmd_error, cmd_overrun, busy}
+                  : word_index == WORD_ENABLED_LO ? status_enabled[31:0]
+                  : word_index == WORD_ENABLED_HI ? status_enabled[63:32]
+                  : word_index == WORD_IDLE_LO ? status_idle[31:0]
+                  : word_index == WORD_IDLE_HI ? status_idle[63:32]
+                  : word_index == WORD_DROPPED ? status_dropped
+                  : word_index == WORD_CREDITS ? {24'd0, status_credits}
+                  : word_index == WORD_ID ? ID_VALUE
+                  : 32'd0));
 
 endmodule

@@ -65,6 +65,13 @@ module tlee_fabric (
   logic         status_credit_overflow;
   logic         status_ingress_error;
   logic         status_core_ready;
+  logic [63:0]  next_enabled;
+  logic [63:0]  next_idle;
+  logic [31:0]  next_dropped;
+  logic [7:0]   next_credits;
+  logic         next_credit_overflow;
+  logic         next_ingress_error;
+  logic         next_core_ready;
   logic         core_cmd_start;
   logic [3:0]   core_target;
   logic [3:0]   core_round;
@@ -107,7 +114,14 @@ module tlee_fabric (
     .status_credits         (status_credits),
     .status_credit_overflow (status_credit_overflow),
     .status_ingress_error   (status_ingress_error),
-    .status_core_ready      (status_core_ready)
+    .status_core_ready      (status_core_ready),
+    .next_enabled           (next_enabled),
+    .next_idle              (next_idle),
+    .next_dropped           (next_dropped),
+    .next_credits           (next_credits),
+    .next_credit_overflow   (next_credit_overflow),
+    .next_ingress_error     (next_ingress_error),
+    .next_core_ready        (next_core_ready)
   );
 
   tlee_cmd_cross u_cmd_cross (
@@ -146,6 +160,13 @@ module tlee_fabric (
     .status_credit_overflow (status_credit_overflow),
     .status_ingress_error   (status_ingress_error),
     .status_core_ready      (status_core_ready),
+    .next_enabled           (next_enabled),
+    .next_idle              (next_idle),
+    .next_dropped           (next_dropped),
+    .next_credits           (next_credits),
+    .next_credit_overflow   (next_credit_overflow),
+    .next_ingress_error     (next_ingress_error),
+    .next_core_ready        (next_core_ready),
     .clk                    (clk),
     .scan_en                (scan_en),
     .peer_enabled           (peer_enabled),

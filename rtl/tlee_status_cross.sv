@@ -10,6 +10,13 @@ module tlee_status_cross (
   output logic        status_credit_overflow,
   output logic        status_ingress_error,
   output logic        status_core_ready,
+  output logic [63:0] next_enabled,
+  output logic [63:0] next_idle,
+  output logic [31:0] next_dropped,
+  output logic [7:0]  next_credits,
+  output logic        next_credit_overflow,
+  output logic        next_ingress_error,
+  output logic        next_core_ready,
 
   input  logic        clk,
   input  logic        scan_en,
@@ -108,6 +115,11 @@ module tlee_status_cross (
   end
 
   assign {status_core_ready, status_ingress_error, status_credit_overflow, status_credits, status_dropped, status_idle, status_enabled} = held;
+
+  // The bus registers its read data a cycle ahead, so it takes the values
+  // that the copy holds after this edge. The snapshot is stable whenever
+  // the copy is enabled, as for the copy itself.
+  assign {next_core_ready, next_ingress_error, next_credit_overflow, next_credits, next_dropped, next_idle, next_enabled} = copy_enable ? copy_next : held;
 
   // clk side, without reset so that status is copied through a core reset
   tlee_sync u_request_sync (
