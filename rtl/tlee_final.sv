@@ -166,7 +166,6 @@ module tlee_final
     // first partial, so that collecting needs no start select. At a close
     // every 3 cycles that is the cycle of the side's last product read for
     // the close before, which still takes the old values.
-    assign load = collect_next && turn_next == 1'(k);
     assign rec = side_record[k];
     assign open = side_open[k];
 
@@ -193,6 +192,24 @@ module tlee_final
       end
     end
 
+    // The load select is registered a cycle ahead, with a copy for each
+    // 64 bits of the partials, because it fans out to every register of
+    // the side.
+    logic       load_ahead;
+    logic [7:0] load_copy;
+
+    assign load_ahead = arrival[WAIT-3] && (collect_next ? !turn_next : turn_next) == 1'(k);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        load <= 1'b0;
+        load_copy <= '0;
+      end else begin
+        load <= load_ahead;
+        load_copy <= {8{load_ahead}};
+      end
+    end
+
     logic gated_clk;
 
     tlee_icg u_gate (
@@ -212,17 +229,18 @@ module tlee_final
     always_ff @(posedge gated_clk) begin
       if (load) begin
         record_q <= next_record;
-        a_q <= {64'd0, 64'(next_record.count) << 7};
-        y3_q <= '0;
-        x2_q <= '0;
-        x1_q <= '0;
         seen_q <= '0;
       end else begin
-        a_q <= a_next;
-        y3_q <= y3_next;
-        x2_q <= x2_next;
-        x1_q <= x1_next;
         seen_q <= seen_next;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      for (int half = 0; half < 2; half++) begin
+        a_q[64 * half +: 64] <= load_copy[half] ? (half == 0 ? 64'(next_record.count) << 7 : 64'd0) : a_next[64 * half +: 64];
+        y3_q[64 * half +: 64] <= load_copy[2 + half] ? 64'd0 : y3_next[64 * half +: 64];
+        x2_q[64 * half +: 64] <= load_copy[4 + half] ? 64'd0 : x2_next[64 * half +: 64];
+        x1_q[64 * half +: 64] <= load_copy[6 + half] ? 64'd0 : x1_next[64 * half +: 64];
       end
     end
 
@@ -233,6 +251,8 @@ module tlee_final
     assign side_x1[k] = x1_q;
     assign side_seen[k] = seen_q;
 
+    load_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+      load == (collect_next && turn_next == 1'(k)) && load_copy == {8{load}});
     side_flags_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
       open == ((collect_start && side_turn == 1'(k))
                || (side_busy[k] && side_age[k] < AGE_BITS'(CLOSE_SPAN) && !collect_start)));
