@@ -570,12 +570,30 @@ module tlee_packer
     end
   end
 
-  always_comb begin
-    if (pw_valid && pw_peer == i_peer) begin
-      ls = pw_state;
+  // The write to forward is matched to the issued peer a cycle ahead, and
+  // the lookup takes its own copies of the peer and of the written state.
+  logic                 i_from_write;
+  logic [PEER_BITS-1:0] lookup_peer;
+  lane_state_t          pw_forward;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i_from_write <= 1'b0;
     end else begin
-      ls = '{started: started[i_peer], next_part: next_part[i_peer], lanes: lanes[i_peer],
-             closing: closing[i_peer], closing_cb: closing_cb[i_peer], next_started: next_started[i_peer]};
+      i_from_write <= i_valid & (i_peer == pick_peer);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_peer <= pick_peer;
+  end
+
+  always_comb begin
+    if (i_from_write) begin
+      ls = pw_forward;
+    end else begin
+      ls = '{started: started[lookup_peer], next_part: next_part[lookup_peer], lanes: lanes[lookup_peer],
+             closing: closing[lookup_peer], closing_cb: closing_cb[lookup_peer], next_started: next_started[lookup_peer]};
     end
   end
 
@@ -767,6 +785,8 @@ module tlee_packer
     pw_peer <= i_peer;
     pw_state <= '{started: started_n, next_part: next_part_n, lanes: {lane_n[3], lane_n[2], lane_n[1], lane_n[0]},
                   closing: closing_n, closing_cb: closing_cb_n, next_started: next_started_n};
+    pw_forward <= '{started: started_n, next_part: next_part_n, lanes: {lane_n[3], lane_n[2], lane_n[1], lane_n[0]},
+                    closing: closing_n, closing_cb: closing_cb_n, next_started: next_started_n};
     pw_mask <= i_pick == PICK_MASK;
   end
 
@@ -980,6 +1000,8 @@ module tlee_packer
     b.valid && b.close |-> i_close);
   one_end_per_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     b.valid |-> !(b.ends[0] && b.ends[1]));
+  lookup_matched: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    i_valid |-> i_from_write == (pw_valid && pw_peer == i_peer) && lookup_peer == i_peer && pw_forward == pw_state);
   issued_peer_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     issued_hot == (i_valid ? PEERS'(1) << i_peer : '0));
   close_ok_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
