@@ -58,6 +58,13 @@ module tlee_ingress
     if (rst_n === 1'b0)
       checking <= 1'b1;
 
+  // the close's row copies hold a value once a close has started
+  logic close_seen = 1'b0;
+
+  always @(posedge clk)
+    if (close_start === 1'b1)
+      close_seen <= 1'b1;
+
   typedef struct packed {
     logic                in_txn;
     logic                txn_en;
@@ -114,18 +121,12 @@ module tlee_ingress
     in_close <= port_close;
   end
 
-  peer_t               state_next [PEERS];
   logic [PEERS-1:0]    owed_next;
   logic [PEERS-1:0]    want_next;
+  peer_t               state_next [PEERS];
   peer_t               in_state;
   logic                in_owed;
   logic                in_want;
-
-  always_ff @(posedge clk) begin
-    in_state <= state_next[port_peer];
-    in_owed <= owed_next[port_peer];
-    in_want <= want_next[port_peer];
-  end
 
   // Per-peer state. A beat and an event each leave their writes in a
   // register for a cycle, and reads take them from there first.
@@ -155,6 +156,12 @@ module tlee_ingress
   logic                 we_close;
   logic [PEER_BITS-1:0] we_peer;
   peer_t                we_state;
+
+  always_ff @(posedge clk) begin
+    in_state <= state_next[port_peer];
+    in_owed <= owed_next[port_peer];
+    in_want <= want_next[port_peer];
+  end
 
   for (genvar p = 0; p < PEERS; p++) begin : g_applied
     peer_t st;
@@ -237,15 +244,23 @@ module tlee_ingress
   logic  b_want;
   logic  b_owed;
 
+  // The writes to forward are matched to the beat's peer a cycle ahead,
+  // and the beat reads its own copy of the written states, which also fan
+  // out to every peer.
+  logic  in_from_beat;
+  logic  in_from_event;
+  peer_t wb_forward;
+  peer_t we_forward;
+
   always_comb begin
     b_st = in_state;
     b_owed = in_owed;
-    if (we_valid && we_peer == in_peer) begin
-      b_st = we_state;
+    if (in_from_event) begin
+      b_st = we_forward;
       b_owed = b_owed & !we_close;
     end
-    if (wb_valid && wb_peer == in_peer) begin
-      b_st = wb_state;
+    if (in_from_beat) begin
+      b_st = wb_forward;
       b_owed = b_owed & !wb_accept;
     end
   end
@@ -466,12 +481,7 @@ module tlee_ingress
   logic                 ev_close;
   logic                 ev_seal;
 
-  for (genvar p = 0; p < PEERS; p++) begin : g_event
-    peer_t st;
-    assign st = state[p];
-    assign ev_close_want[p] = st.win_open & !st.in_txn & (owed[p] | !want[p]);
-    assign ev_seal_want[p] = st.has_private & (st.private_flags.odd | quiet[p] | (!want[p] & !st.in_txn));
-  end
+  // the wants are registered from the values that the arrays take, below
 
   // The event's peer is also kept one-hot (ev_hot, zero without an
   // event), with the peers above it (ev_above), so that no select below
@@ -643,20 +653,42 @@ module tlee_ingress
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_from_beat <= 1'b0;
+      in_from_event <= 1'b0;
+    end else begin
+      in_from_beat <= in_valid & !b_zero & (in_peer == port_peer);
+      in_from_event <= e_act & (ev_peer == port_peer);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     wb_peer <= in_peer;
     wb_state <= b_next;
+    wb_forward <= b_next;
     wb_time <= now;
     we_peer <= ev_peer;
     we_state <= e_next;
+    we_forward <= e_next;
   end
 
   // Per-peer arrays. The timers see the state as written, and a beat
   // written in this cycle overrides what its old time would hit.
+  // The timers compare against their own copy of the time, one for each
+  // eight peers, because the time reaches two comparators of every peer.
+  logic [7:0] now_copy [8];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now <= '0;
+      for (int group = 0; group < 8; group++) begin
+        now_copy[group] <= '0;
+      end
     end else begin
       now <= now + 8'd1;
+      for (int group = 0; group < 8; group++) begin
+        now_copy[group] <= now + 8'd1;
+      end
     end
   end
 
@@ -667,15 +699,17 @@ module tlee_ingress
     logic  owed_kept;
     logic  idle_hit;
     logic  quiet_hit;
+    logic  quiet_next;
 
     assign hit_beat = wb_valid && wb_peer == PEER_BITS'(p);
     assign hit_event = we_valid && we_peer == PEER_BITS'(p);
     assign st_next = hit_beat ? wb_state : (hit_event ? we_state : state[p]);
-    assign owed_kept = owed[p] & !(hit_beat & wb_accept) & !(hit_event & we_close);
     assign state_next[p] = st_next;
+    assign owed_kept = owed[p] & !(hit_beat & wb_accept) & !(hit_event & we_close);
     assign owed_next[p] = owed_kept | (idle_hit & !(hit_beat & wb_accept) & st_next.win_open & !st_next.in_txn);
-    assign idle_hit = last_time[p] == now;
-    assign quiet_hit = last_time[p] == now - 8'(HALF_ROW_WAIT);
+    assign idle_hit = last_time[p] == now_copy[p / 8];
+    assign quiet_hit = last_time[p] == now_copy[p / 8] - 8'(HALF_ROW_WAIT);
+    assign quiet_next = (quiet[p] | quiet_hit) & !(hit_beat & wb_accept);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -688,6 +722,8 @@ module tlee_ingress
         owed[p] <= 1'b0;
         quiet[p] <= 1'b0;
         last_time[p] <= '0;
+        ev_close_want[p] <= 1'b0;
+        ev_seal_want[p] <= 1'b0;
       end else begin
         in_txn[p] <= st_next.in_txn;
         txn_en[p] <= st_next.txn_en;
@@ -696,10 +732,12 @@ module tlee_ingress
         has_private[p] <= st_next.has_private;
         txn_count[p] <= st_next.txn_count;
         owed[p] <= owed_next[p];
-        quiet[p] <= (quiet[p] | quiet_hit) & !(hit_beat & wb_accept);
+        quiet[p] <= quiet_next;
         if (hit_beat && wb_accept) begin
           last_time[p] <= wb_time;
         end
+        ev_close_want[p] <= st_next.win_open & !st_next.in_txn & (owed_next[p] | !want_next[p]);
+        ev_seal_want[p] <= st_next.has_private & (st_next.private_flags.odd | quiet_next | (!want_next[p] & !st_next.in_txn));
       end
     end
 
@@ -707,6 +745,10 @@ module tlee_ingress
       private_row[p] <= st_next.private_row;
       private_flags[p] <= st_next.private_flags;
     end
+
+    wants_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+      ev_close_want[p] == (win_open[p] & !in_txn[p] & (owed[p] | !want[p]))
+      && ev_seal_want[p] == (has_private[p] & (private_flags[p].odd | quiet[p] | (!want[p] & !in_txn[p]))));
   end
 
   always_comb begin
@@ -996,9 +1038,31 @@ module tlee_ingress
     ahead_row[3] <= link_to[2];
   end
 
-  // flags of the closing peer's second and third rows, for the reserved beats
-  assign close_flags[0] = flags[ahead_row[1]];
-  assign close_flags[1] = flags[ahead_row[2]];
+  // Flags of the closing peer's second and third rows, for the reserved
+  // beats. Each flag bit selects by its own copy of the row, because one
+  // row register would drive the selects of all five.
+  logic [ROW_BITS-1:0] close_select [2][5];
+
+  always_ff @(posedge clk) begin
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      if (close_start) begin
+        close_select[0][bit_index] <= second[close_peer];
+      end
+      close_select[1][bit_index] <= link_to[1];
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_close_flags
+    for (genvar f = 0; f < 5; f++) begin : g_bit
+      row_flags_t selected;
+
+      assign selected = flags[close_select[k][f]];
+      assign close_flags[k][f] = selected[f];
+
+      select_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking || !close_seen)
+        close_select[k][f] == ahead_row[k + 1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1098,6 +1162,13 @@ module tlee_ingress
     wb_hot == (wb_valid ? PEERS'(1) << wb_peer : '0) && we_hot == (we_valid ? PEERS'(1) << we_peer : '0));
   early_lookup_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     in_valid |-> in_state === state[in_peer] && in_owed === owed[in_peer] && in_want === want[in_peer]);
+  for (genvar group = 0; group < 8; group++) begin : g_time
+    time_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) now_copy[group] == now);
+  end
+
+  forward_matched: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    in_from_beat == (wb_valid && wb_peer == in_peer) && in_from_event == (we_valid && we_peer == in_peer)
+    && wb_forward == wb_state && we_forward == we_state);
   event_beside_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(e_act && b_accept && ev_peer == in_peer));
   one_write_per_peer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(wb_valid && we_valid && wb_peer == we_peer));
 
