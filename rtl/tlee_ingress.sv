@@ -1060,7 +1060,7 @@ module tlee_ingress
       assign close_flags[k][f] = selected[f];
 
       select_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking || !close_seen)
-        close_select[k][f] == ahead_row[k + 1]);
+        close_select[k][f] === ahead_row[k + 1]);
     end
   end
 
@@ -1168,7 +1168,7 @@ module tlee_ingress
 
   forward_matched: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     in_from_beat == (wb_valid && wb_peer == in_peer) && in_from_event == (we_valid && we_peer == in_peer)
-    && wb_forward == wb_state && we_forward == we_state);
+    && wb_forward === wb_state && we_forward === we_state);
   event_beside_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(e_act && b_accept && ev_peer == in_peer));
   one_write_per_peer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(wb_valid && we_valid && wb_peer == we_peer));
 

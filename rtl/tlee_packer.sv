@@ -1001,7 +1001,7 @@ module tlee_packer
   one_end_per_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     b.valid |-> !(b.ends[0] && b.ends[1]));
   lookup_matched: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    i_valid |-> i_from_write == (pw_valid && pw_peer == i_peer) && lookup_peer == i_peer && pw_forward == pw_state);
+    i_valid |-> i_from_write == (pw_valid && pw_peer == i_peer) && lookup_peer === i_peer && pw_forward === pw_state);
   issued_peer_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     issued_hot == (i_valid ? PEERS'(1) << i_peer : '0));
   close_ok_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
