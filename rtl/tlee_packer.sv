@@ -898,21 +898,26 @@ module tlee_packer
   logic [5:0] epoch;
   logic [1:0] idle_state [PEERS];
 
+  // the epoch's last cycle is decoded a cycle ahead, one copy for each 16 peers
+  logic [3:0] epoch_end;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= '0;
+      epoch_end <= '0;
       for (int p = 0; p < PEERS; p++) begin
         idle_state[p] <= 2'd3;
       end
     end else begin
       epoch <= epoch + 6'd1;
+      epoch_end <= {4{epoch == 6'd62}};
       for (int p = 0; p < PEERS; p++) begin
         if (!(peer_settled[p] && !rows_one[p] && !closing[p] && !prime[p])
             || (peer_enable_valid && peer_select == PEER_BITS'(p))) begin
           idle_state[p] <= 2'd0;
         end else if (idle_state[p] == 2'd0) begin
           idle_state[p] <= 2'd1;
-        end else if (epoch == '1 && idle_state[p] != 2'd3) begin
+        end else if (epoch_end[p / 16] && idle_state[p] != 2'd3) begin
           idle_state[p] <= idle_state[p] + 2'd1;
         end
       end
@@ -922,6 +927,9 @@ module tlee_packer
   for (genvar p = 0; p < PEERS; p++) begin : g_idle
     assign peer_idle[p] = idle_state[p] == 2'd3;
   end
+
+  epoch_end_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    epoch_end == {4{epoch == '1}});
 
   // Checks. A ready tag with a credit gives way for at most TAG_HOLD cycles,
   // and then waits only for the tag gap and for cycles that a close has
