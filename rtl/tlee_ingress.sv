@@ -94,14 +94,23 @@ module tlee_ingress
 
   logic [PEERS-1:0]     in_hot;
 
+  // A beat with slots is flagged a cycle ahead, once for the beat's own
+  // decisions and once for the 64 decoded writes.
+  logic                 in_taken;
+  logic                 in_taken_hot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
       in_valid <= 1'b0;
+      in_taken <= 1'b0;
+      in_taken_hot <= 1'b0;
       in_hot <= '0;
     end else begin
       port_valid <= ig_valid & ig_ready;
       in_valid <= port_valid;
+      in_taken <= port_valid & (port_slots != 2'b00);
+      in_taken_hot <= port_valid & (port_slots != 2'b00);
       for (int p = 0; p < PEERS; p++) begin
         in_hot[p] <= port_valid && port_peer == PEER_BITS'(p);
       end
@@ -301,8 +310,8 @@ module tlee_ingress
 
   assign b_zero = in_valid & (in_slots == 2'b00);
   assign b_enabled = b_st.in_txn ? b_st.txn_en : b_want;
-  assign b_accept = in_valid & !b_zero & b_enabled;
-  assign b_drop = in_valid & !b_zero & !b_enabled;
+  assign b_accept = in_taken & b_enabled;
+  assign b_drop = in_taken & !b_enabled;
   assign b_two = in_slots == 2'b11;
   assign b_close_first = !b_st.in_txn & b_owed;
   assign b_count_base = b_close_first ? 4'd0 : b_st.txn_count;
@@ -645,7 +654,7 @@ module tlee_ingress
       wb_accept <= b_accept;
       we_valid <= e_act;
       we_close <= e_act & ev_close;
-      wb_hot <= in_hot & {PEERS{in_valid & !b_zero}};
+      wb_hot <= in_hot & {PEERS{in_taken_hot}};
       for (int p = 0; p < PEERS; p++) begin
         we_hot[p] <= e_act & ev_hot[p];
       end
@@ -657,7 +666,7 @@ module tlee_ingress
       in_from_beat <= 1'b0;
       in_from_event <= 1'b0;
     end else begin
-      in_from_beat <= in_valid & !b_zero & (in_peer == port_peer);
+      in_from_beat <= in_taken & (in_peer == port_peer);
       in_from_event <= e_act & (ev_peer == port_peer);
     end
   end
@@ -701,8 +710,8 @@ module tlee_ingress
     logic  quiet_hit;
     logic  quiet_next;
 
-    assign hit_beat = wb_valid && wb_peer == PEER_BITS'(p);
-    assign hit_event = we_valid && we_peer == PEER_BITS'(p);
+    assign hit_beat = wb_hot[p];
+    assign hit_event = we_hot[p];
     assign st_next = hit_beat ? wb_state : (hit_event ? we_state : state[p]);
     assign state_next[p] = st_next;
     assign owed_kept = owed[p] & !(hit_beat & wb_accept) & !(hit_event & we_close);
@@ -1166,6 +1175,8 @@ module tlee_ingress
     time_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) now_copy[group] == now);
   end
 
+  beat_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    in_taken == (in_valid & !b_zero) && in_taken_hot == in_taken);
   forward_matched: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     in_from_beat == (wb_valid && wb_peer == in_peer) && in_from_event == (we_valid && we_peer == in_peer)
     && wb_forward === wb_state && we_forward === we_state);
