@@ -37,3 +37,6 @@ trelleborg_lee-synth-1,trelleborg_lee,synth,-147.6,-30383.6,,,,22437,d52a69a
 trelleborg_lee-synth-2,trelleborg_lee,synth,-107.4,-4665.5,,,,22920,c366092
 trelleborg_lee-synth-before-close,trelleborg_lee,synth,-147.6,-30383.6,,,,22437,d52a69a
 trelleborg_lee-synth-close,trelleborg_lee,synth,-142.9,-22953.3,,,,22821,d441742
+trelleborg_lee-synth-before-timing2,trelleborg_lee,synth,-144.3,-35436.1,,,,23067,fb982e4
+trelleborg_lee-synth-timing2,trelleborg_lee,synth,-35.6,-814.7,,,,23253,e32fa7e
+trelleborg_lee-place-timing2,trelleborg_lee,placed,-303.2,-84198.1,-5.5,,,148025,e32fa7e
