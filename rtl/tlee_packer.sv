@@ -570,12 +570,30 @@ module tlee_packer
     end
   end
 
-  always_comb begin
-    if (pw_valid && pw_peer == i_peer) begin
-      ls = pw_state;
+  // The write to forward is matched to the issued peer a cycle ahead, and
+  // the lookup takes its own copies of the peer and of the written state.
+  logic                 i_from_write;
+  logic [PEER_BITS-1:0] lookup_peer;
+  lane_state_t          pw_forward;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i_from_write <= 1'b0;
     end else begin
-      ls = '{started: started[i_peer], next_part: next_part[i_peer], lanes: lanes[i_peer],
-             closing: closing[i_peer], closing_cb: closing_cb[i_peer], next_started: next_started[i_peer]};
+      i_from_write <= i_valid & (i_peer == pick_peer);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_peer <= pick_peer;
+  end
+
+  always_comb begin
+    if (i_from_write) begin
+      ls = pw_forward;
+    end else begin
+      ls = '{started: started[lookup_peer], next_part: next_part[lookup_peer], lanes: lanes[lookup_peer],
+             closing: closing[lookup_peer], closing_cb: closing_cb[lookup_peer], next_started: next_started[lookup_peer]};
     end
   end
 
@@ -767,6 +785,8 @@ module tlee_packer
     pw_peer <= i_peer;
     pw_state <= '{started: started_n, next_part: next_part_n, lanes: {lane_n[3], lane_n[2], lane_n[1], lane_n[0]},
                   closing: closing_n, closing_cb: closing_cb_n, next_started: next_started_n};
+    pw_forward <= '{started: started_n, next_part: next_part_n, lanes: {lane_n[3], lane_n[2], lane_n[1], lane_n[0]},
+                    closing: closing_n, closing_cb: closing_cb_n, next_started: next_started_n};
     pw_mask <= i_pick == PICK_MASK;
   end
 
@@ -878,21 +898,26 @@ module tlee_packer
   logic [5:0] epoch;
   logic [1:0] idle_state [PEERS];
 
+  // the epoch's last cycle is decoded a cycle ahead, one copy for each 16 peers
+  logic [3:0] epoch_end;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= '0;
+      epoch_end <= '0;
       for (int p = 0; p < PEERS; p++) begin
         idle_state[p] <= 2'd3;
       end
     end else begin
       epoch <= epoch + 6'd1;
+      epoch_end <= {4{epoch == 6'd62}};
       for (int p = 0; p < PEERS; p++) begin
         if (!(peer_settled[p] && !rows_one[p] && !closing[p] && !prime[p])
             || (peer_enable_valid && peer_select == PEER_BITS'(p))) begin
           idle_state[p] <= 2'd0;
         end else if (idle_state[p] == 2'd0) begin
           idle_state[p] <= 2'd1;
-        end else if (epoch == '1 && idle_state[p] != 2'd3) begin
+        end else if (epoch_end[p / 16] && idle_state[p] != 2'd3) begin
           idle_state[p] <= idle_state[p] + 2'd1;
         end
       end
@@ -902,6 +927,9 @@ module tlee_packer
   for (genvar p = 0; p < PEERS; p++) begin : g_idle
     assign peer_idle[p] = idle_state[p] == 2'd3;
   end
+
+  epoch_end_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    epoch_end == {4{epoch == '1}});
 
   // Checks. A ready tag with a credit gives way for at most TAG_HOLD cycles,
   // and then waits only for the tag gap and for cycles that a close has
@@ -980,6 +1008,8 @@ module tlee_packer
     b.valid && b.close |-> i_close);
   one_end_per_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     b.valid |-> !(b.ends[0] && b.ends[1]));
+  lookup_matched: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    i_valid |-> i_from_write == (pw_valid && pw_peer == i_peer) && lookup_peer === i_peer && pw_forward === pw_state);
   issued_peer_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     issued_hot == (i_valid ? PEERS'(1) << i_peer : '0));
   close_ok_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
