@@ -162,14 +162,13 @@ ci-function:
 ci-flow: route
 
 # placed layout where the flow exists, else the synthesized netlist. The
-# top is judged with the partition's views from synthesis, which hold the
-# same ports and registers as the placed partition.
+# top is judged with the routed partition's hand-off views, whose scan
+# ports are timed; the synthesized partition has no scan chains yet.
 early_input = $(if $(wildcard $(FLOW_MK)),$(FLOW_OUT)/$(1)/placed.def,build/synth/$(1)/$(1).v)
 
-ci-early: $(if $(wildcard $(FLOW_MK)),place,synth) views-part
+ci-early: $(if $(wildcard $(FLOW_MK)),place,synth)
 	signoff run -j $(THREADS) signoff/tlee_part.toml --early $(call early_input,tlee_part)
-	signoff run -j $(THREADS) signoff/trelleborg_lee.toml -D part_views=build/synth/tlee_part/views \
-	  --early $(call early_input,trelleborg_lee)
+	signoff run -j $(THREADS) signoff/trelleborg_lee.toml --early $(call early_input,trelleborg_lee)
 
 ci-equiv: $(if $(wildcard $(FLOW_MK)),equiv-last,equiv)
 

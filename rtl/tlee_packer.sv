@@ -67,27 +67,26 @@ module tlee_packer
     return distance[1];
   endfunction
 
-  // whether the lowest set bit of value is also set in kind, in two levels
-  // of eight, without forming its index
+  // Whether the lowest set bit of value is also set in kind, in two levels
+  // of eight, without forming its index. Each bit sees its lower neighbours
+  // through an OR tree of its own, because a running OR became a chain of
+  // 16 gates after placement.
   function automatic logic lowest_in(input logic [63:0] value, input logic [63:0] kind);
     logic [7:0] group_any;
     logic [7:0] group_lowest;
-    logic       earlier;
+    logic [7:0] bits;
     logic       result;
     for (int g = 0; g < 8; g++) begin
-      group_any[g] = |value[8*g +: 8];
+      bits = value[8*g +: 8];
+      group_any[g] = |bits;
       group_lowest[g] = 1'b0;
-      earlier = 1'b0;
       for (int m = 0; m < 8; m++) begin
-        group_lowest[g] = group_lowest[g] | (value[8*g + m] & kind[8*g + m] & !earlier);
-        earlier = earlier | value[8*g + m];
+        group_lowest[g] = group_lowest[g] | (bits[m] & kind[8*g + m] & ~|(bits & ((8'd1 << m) - 8'd1)));
       end
     end
     result = 1'b0;
-    earlier = 1'b0;
     for (int g = 0; g < 8; g++) begin
-      result = result | (group_lowest[g] & !earlier);
-      earlier = earlier | group_any[g];
+      result = result | (group_lowest[g] & ~|(group_any & ((8'd1 << g) - 8'd1)));
     end
     return result;
   endfunction

@@ -232,24 +232,32 @@ package tlee_pkg;
   // lowest set bit of 64, in two levels of eight
   function automatic logic [5:0] first_set64(input logic [63:0] value);
     logic [7:0] group_any;
-    logic [2:0] group;
+    logic [7:0] group_first;
     logic [7:0] chosen;
+    logic [7:0] member_first;
+    logic [2:0] group;
     logic [2:0] member;
     for (int g = 0; g < 8; g++) begin
       group_any[g] = |value[8*g +: 8];
     end
-    group = 3'd0;
-    for (int g = 7; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 3'(g);
-      end
+
+    // each bit is first when no lower bit is set, from an OR tree of its own
+    for (int g = 0; g < 8; g++) begin
+      group_first[g] = group_any[g] & ~|(group_any & ((8'd1 << g) - 8'd1));
     end
-    chosen = value[8*group +: 8];
-    member = 3'd0;
-    for (int b = 7; b >= 0; b--) begin
-      if (chosen[b]) begin
-        member = 3'(b);
-      end
+    chosen = '0;
+    for (int g = 0; g < 8; g++) begin
+      chosen = chosen | ({8{group_first[g]}} & value[8*g +: 8]);
+    end
+    for (int b = 0; b < 8; b++) begin
+      member_first[b] = chosen[b] & ~|(chosen & ((8'd1 << b) - 8'd1));
+    end
+
+    group = '0;
+    member = '0;
+    for (int i = 0; i < 8; i++) begin
+      group = group | ({3{group_first[i]}} & 3'(i));
+      member = member | ({3{member_first[i]}} & 3'(i));
     end
     return {group, member};
   endfunction

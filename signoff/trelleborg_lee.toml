@@ -4,8 +4,8 @@ patience = 3
 
 [vars]
 flow = "build/pnr/trelleborg_lee"
-part = "build/pnr/tlee_part"
-part_views = "build/pnr/tlee_part"
+part = "build/pnr/tlee_part/handoff"
+part_views = "build/pnr/tlee_part/handoff"
 
 [files]
 synth = "build/synth/trelleborg_lee/trelleborg_lee.v"
@@ -61,7 +61,7 @@ load_ff = 4
 [[macro]]
 name = "tlee_part"
 lef = "$part/tlee_part.lef"
-gds = "$part/final.gds"
+gds = "$part/tlee_part.gds"
 lib = { slow = "$part_views/tlee_part_slow.lib", typical = "$part_views/tlee_part_typical.lib", fast = "$part_views/tlee_part_fast.lib" }
 
 [[macro]]

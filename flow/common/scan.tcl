@@ -88,6 +88,25 @@ proc clock_root {iterm} {
 # netlist, starts its own flops at the last block's scan output instead.
 # Such chains run from the far side of the die towards their output ports,
 # each taking its share of every band in the order of the ports.
+# D pins of scan flops that a block's scan output reaches, looking through
+# the buffers and inverters that synthesis or repair may put in between
+proc link_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      lappend found {*}[link_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
 proc stitch_scan_chains {chains band avoid_last} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -112,12 +131,10 @@ proc stitch_scan_chains {chains band avoid_last} {
       if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      foreach load [[$iterm getNet] getITerms] {
+      foreach load [link_loads [$iterm getNet]] {
         set flop [$load getInst]
-        if {[string match SDFH* [[$flop getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
-          [$flop findITerm SI] connect [$iterm getNet]
-          lappend links [$flop getName]
-        }
+        [$flop findITerm SI] connect [$load getNet]
+        lappend links [$flop getName]
       }
     }
   }

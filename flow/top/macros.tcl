@@ -63,6 +63,18 @@ for {set index 0} {$index < $part_count} {incr index} {
   set top [expr {$y - $channel}]
 }
 set part_east [expr {$x + $part_width}]
+
+# The channels between partitions are kept free of cells, with a few um
+# beyond the partitions' pin edge. Buffers placed at a channel's mouth took
+# the tracks that the pins beside it need, and global routing overflowed
+# there.
+for {set index 1} {$index < $part_count} {incr index} {
+  set upper [[dict get $parts [expr {$index - 1}]] getBBox]
+  set lower [[dict get $parts $index] getBBox]
+  set channel_box [odb::dbBlockage_create $block [$core xMin] [$lower yMax] \
+    [expr {round(($part_east + $pin_lane) * $dbu)}] [$upper yMin]]
+  $channel_box setSoft
+}
 set band_south [expr {[[[dict get $parts 0] getBBox] yMax] / double($dbu) + 2 * $keepout}]
 
 # Register files in a row along the south of the north band, from the east
@@ -129,6 +141,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macros: $held spine registers held beside their partitions"
+
+# Port registers with nothing before them are held in a box at their pin's
+# edge, because the placer otherwise draws them towards their loads.
+foreach entry $port_registers {
+  lassign $entry port pattern
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set half [expr {round($port_box_size * $dbu / 2)}]
+  set box_x [expr {min(max($x - $half, [$core xMin]), [$core xMax] - 2 * $half)}]
+  set box_y [expr {[$core yMax] - 2 * $half}]
+  set region [odb::dbRegion_create $block port_$port]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $box_x $box_y [expr {$box_x + 2 * $half}] [$core yMax]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "macros: no register matches $pattern for port $port"
+  }
+}
 
 # keep-out rows and taps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \

@@ -68,6 +68,13 @@ set spine_stages {
   {{u_spine\.g_done\\?\[(\d)\\?\]\.done_line(?:\\?\[0\\?\]|\$)} {$n}}
 }
 
+# port registers held at their pins on the north edge: the credit register
+# was placed 500 um from its pin and missed by 303 ps
+set port_registers {
+  {eg_credit u_egress.credit_port*}
+}
+set port_box_size 8.0
+
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
