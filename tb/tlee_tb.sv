@@ -425,6 +425,12 @@ module tlee_tb;
     bit counted;
     bit issued;
     longint due;
+
+    // egress keeps its start state until the first core reset has passed the synchronizer
+    // and cleared it, so nothing is judged before that
+    if (!core_reset_seen)
+      return;
+
     counted = eg_credit === 1'b1 && rst_n === 1'b1 && reset_low == 0 && (credit_open || ig_ready === 1'b1);
     if (fault == "credit" && counted && credits_counted == 0 && core_up) begin
       counted = 0;
