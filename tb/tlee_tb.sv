@@ -2031,7 +2031,7 @@ module tlee_tb;
     drain();
     check_registers();
 
-    note("a scan pass under both resets, then a peer enabled again");
+    note("a scan pass under both resets, then peers loaded and enabled again");
     rst_n = 1'b0;
     hresetn = 1'b0;
     wait_cycles(2);
@@ -2039,8 +2039,11 @@ module tlee_tb;
     wait_cycles(8);
     scan_en = 1'b0;
     power_up(8);
+
+    // the memory enables decode from scan flops, so a shift writes chain data into the
+    // memories and every peer must be loaded again before it is enabled
     for (int p = 0; p < 2; p++) begin
-      load_iv(p);
+      load_peer(p);
       enable_peer(p);
     end
     start_peers(0, 2, RANDOM, 20);
