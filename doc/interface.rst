@@ -31,7 +31,9 @@ Clocks and resets
      - Fabric reset, active low, asynchronous to ``hclk`` at both edges.
    * - ``scan_en``
      - in
-     - Scan shift enable. Held low in functional mode.
+     - Scan shift enable. Held low in functional mode. A shift can write
+       chain data into the memories, so keys, IVs and hash powers are not
+       kept through scan and must be loaded again after it.
    * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - in, out
      - Scan chains. Chains 0 to 3 are on ``clk``. Chain k passes chain k
