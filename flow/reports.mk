@@ -16,6 +16,7 @@ REPORT_THREADS ?= 4
 REPORT_PNR = $(subst -threads $(THREADS),-threads $(REPORT_THREADS),$(PNR))
 LAYOUT_DIR ?= build/pnr
 PART_LAYOUT := $(LAYOUT_DIR)/tlee_part
+export PART_OUT ?= $(PART_LAYOUT)
 TOP_LAYOUT := $(LAYOUT_DIR)/trelleborg_lee
 
 # The stage of the top that the reports read: final once it is routed,
