@@ -40,3 +40,6 @@ trelleborg_lee-synth-close,trelleborg_lee,synth,-142.9,-22953.3,,,,22821,d441742
 trelleborg_lee-synth-before-timing2,trelleborg_lee,synth,-144.3,-35436.1,,,,23067,fb982e4
 trelleborg_lee-synth-timing2,trelleborg_lee,synth,-35.6,-814.7,,,,23253,e32fa7e
 trelleborg_lee-place-timing2,trelleborg_lee,placed,-303.2,-84198.1,-5.5,,,148025,e32fa7e
+trelleborg_lee-cts-9,trelleborg_lee,cts,-94.6,-8005.7,0.8,,,,6196125
+trelleborg_lee-groute-9,trelleborg_lee,groute,-55.5,-12633.0,9.7,51,,,6196125
+trelleborg_lee-final-9,trelleborg_lee,final,-54.9,-9051.9,8.3,,0,,6196125
