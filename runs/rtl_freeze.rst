@@ -21,10 +21,11 @@ State of the RTL at freeze
      - 20 of 24 pass; the four workload runs fail only on the rate
        (``runs/gatesim_rate.rst``)
    * - Coverage
-     - 99.9% of lines and 99.5% of branches, counted by the sign-off
-       command on a copy of the design description without the workload
-       run (``runs/coverage.rst``); the command itself judges no coverage
-       while the workload run fails
+     - 99.9% of lines and 99.5% of branches on the RTL before the second
+       timing round (commit f19c361), counted by the sign-off command on a
+       copy of the design description without the workload run
+       (``runs/coverage.rst``); not counted again at freeze, and the
+       command itself judges no coverage while the workload run fails
    * - Mutants
      - not drawn, because the workload run fails
    * - Equivalence of the synthesized and the routed netlists
