@@ -141,3 +141,14 @@ reason = "flops are swapped for scan flops in the layout flow, and the top's own
 [power]
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# AHB-Lite fields that the slave does not need
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never answers with ERROR: every access completes with OKAY, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are taken beat by beat and protection is not checked, as the interface states; a transfer is NONSEQ or SEQ exactly when ahb_htrans[1] is high, so bit 0 is not needed"
