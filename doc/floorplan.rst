@@ -136,7 +136,7 @@ Outline
 ~~~~~~~
 
 The partitions stack down the west side, ``u_part0`` in the north, all R0,
-flush with the west edge of the core. East of them the strip is 75 um wide.
+flush with the west edge of the core. East of them the strip is 85 um wide.
 Above ``u_part0`` a band of 45.36 um across the whole width holds the
 ingress and egress, the staging register files, and room for the north
 buses to turn east. Each partition's corner is put on a grid of 1.728 um in
@@ -149,28 +149,41 @@ its pins stay on the top's tracks. The channel between two partitions is
 
    * - Item
      - Value
-   * - core width, 147.15 + 75
-     - 222.16 um (4,114 sites)
+   * - core width, 147.15 + 85
+     - 232.20 um (4,300 sites)
    * - core height, 45.36 + 4 x 205.20 + 3 x (4.32 + 2.16)
      - 885.60 um (3,280 rows)
    * - die, with a core margin of 1.08 um
-     - 224.32 x 887.76 um, 3.96:1
+     - 234.36 x 887.76 um, 3.79:1
    * - channels between partitions, as placed
      - 4.32 um
 
-The top netlist is nearly twice the plan's estimate (102,780 cells against
-54,000), so the strip is 15 um wider than planned and the band holds the
-register files that would otherwise crowd the strip beside ``u_part0``.
+The top netlist is twice the plan's estimate (108,292 cells against 54,000),
+so the strip is 25 um wider than planned, and the band holds the register
+files that would otherwise crowd the strip beside ``u_part0``. The extra
+10 um over the first layout went to the SRAMs' pin lanes below, without
+which global routing overflowed at their pins (``runs/trelleborg_lee_route.rst``).
 
 Memories and spine
 ~~~~~~~~~~~~~~~~~~
 
 The register files stand in a row along the south of the band, right above
 ``u_part0`` so that no short row is left beneath them, from the east edge
-westwards 24.4 um apart. The SRAMs stack down the east edge beside
-``u_part0`` only, so that the strips beside the other partitions are free
-for the spine. Every top memory is R0, with its pins west towards a gap of
-logic. The spine passes over them on M5 and M7.
+westwards 36 um apart, so that no pin edge faces the partitions' pins across
+a narrow gap. The SRAMs stack down the east edge beside ``u_part0`` only,
+6 um apart, so that the strips beside the other partitions are free for the
+spine. Every top memory is R0, with its pins west towards a gap of logic,
+and a lane of 5 um along each pin edge is kept free of cells by a soft
+blockage, so that the router can fan the pins out (521 pins on the 46.8 um
+edge of each SRAM). Each memory's west edge stands 0.030 um past an M5
+track (pitch 0.048 um from 0.012 um), because at 0.006 um past a track the
+track's vias crowded the 24 nm pins and detailed routing failed there. The
+spine passes over the memories on M5 and M7.
+
+The channels between the partitions, and 5 um beyond the partitions' pin
+edge, are kept free of cells by soft blockages, because repair buffers at a
+channel's mouth took the tracks that the pins beside it need. The
+``eg_credit`` port register is held in an 8 um box at its pin.
 
 .. list-table:: Top memories
    :header-rows: 1
@@ -226,7 +239,7 @@ Power grid
 The supply enters only at the bumps, which lie on a 50 um pitch over the
 whole outline with VDD and VSS alternating in both directions. The array
 holds as many bumps as have their 16 um pads inside the die, centred, which
-at the present outline gives 5 columns from x = 12.16 um and 18 rows from
+at the present outline gives 5 columns from x = 17.18 um and 18 rows from
 y = 18.88 um. M8 and M9 carry power only and form a mesh under the bumps.
 M7 straps join it to the partitions' M6 straps and to the top's own M5 and
 M6 straps.

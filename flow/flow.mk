@@ -181,12 +181,18 @@ $(TOP)/groute.odb: $(call keyed,top-groute,flow/top/groute.tcl flow/common/grout
 $(TOP)/route.odb: $(call keyed,top-route,flow/top/route.tcl flow/common/route.tcl $(TOP_LATE) $(TOP)/groute.odb)
 	$(stage)
 
-$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/route.odb)
+# timing repair on the extracted wires of the routed top, then routing of
+# what it changed
+$(TOP)/eco.odb: $(call keyed,top-eco,flow/top/eco.tcl flow/common/eco.tcl $(TOP_LATE) $(TOP)/route.odb)
+	$(stage)
+
+$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco.odb)
 	$(stage)
 
 $(TOP)/cts.def: $(TOP)/cts.odb
 $(TOP)/groute.def: $(TOP)/groute.odb
 $(TOP)/route.def: $(TOP)/route.odb
+$(TOP)/eco.def: $(TOP)/eco.odb
 $(TOP)/final.def: $(TOP)/final.odb
 
 top-groute: $(TOP)/groute.odb

@@ -2,7 +2,11 @@ source flow/common/corners.tcl
 source flow/common/report.tcl
 source flow/common/chains.tcl
 
-read_db $out/route.odb
+# the routed database, or the one that a timing repair after routing wrote
+if {![info exists finish_from]} {
+  set finish_from route
+}
+read_db $out/$finish_from.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl

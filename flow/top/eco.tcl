@@ -1,0 +1,2 @@
+source flow/top/settings.tcl
+source flow/common/eco.tcl
