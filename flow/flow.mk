@@ -13,7 +13,7 @@ export PART_OUT = $(PART)
 TOP := $(FLOW_OUT)/trelleborg_lee
 PART_VIEWS := $(foreach view,slow typical fast,$(PART)/tlee_part_$(view).lib)
 
-.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute top-route top-gds views check-floorplan pictures clean-part clean-top
+.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute top-route top-gds bump-sources views check-floorplan pictures clean-part clean-top
 .DELETE_ON_ERROR:
 
 place: $(PART)/placed.odb $(TOP)/placed.odb
@@ -256,3 +256,7 @@ clean-part:
 
 clean-top:
 	rm -rf $(TOP)
+
+# the top's bump feed points for sign-off, from the grid stage's list
+bump-sources: $(TOP)/grid.odb
+	python3 flow/top/bump_sources.py $(TOP)/bumps.csv signoff/trelleborg_lee_bumps.toml

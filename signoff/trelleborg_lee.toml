@@ -1,4 +1,4 @@
-include = "signoff/trelleborg_lee.limits.toml"
+include = ["signoff/trelleborg_lee.limits.toml", "signoff/trelleborg_lee_bumps.toml"]
 design = "designs/trelleborg_lee.json"
 patience = 3
 
