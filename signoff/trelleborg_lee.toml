@@ -93,12 +93,6 @@ from = ["hresetn"]
 modes = ["func"]
 reason = "fabric reset, asynchronous at both edges, through its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "in shift the synchronizers are links of their chains and the tester holds both resets high"
-
 # command from hclk to clk
 [[crossing]]
 scheme = "synchroniser"
