@@ -5,7 +5,7 @@ include tb/ring_bound.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff signoff \
+.PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff part-handoff signoff \
         model test ci ci-model ci-function ci-flow ci-early ci-equiv ci-floorplan scan-shift scan-shift-part \
         scan-shift-top FORCE
 
@@ -79,7 +79,7 @@ equiv-last: $(addprefix equiv-last-,$(LEVELS))
 
 # layout, through the physical flow
 export SOURCES_tlee_part SOURCES_trelleborg_lee FLOW_OUT
-place route gds handoff: synth | $(FLOW_MK)
+place route gds handoff part-handoff: synth | $(FLOW_MK)
 	$(MAKE) -f $(FLOW_MK) $@
 
 $(FLOW_MK):
@@ -166,7 +166,7 @@ ci-flow: route
 # ports are timed; the synthesized partition has no scan chains yet.
 early_input = $(if $(wildcard $(FLOW_MK)),$(FLOW_OUT)/$(1)/placed.def,build/synth/$(1)/$(1).v)
 
-ci-early: $(if $(wildcard $(FLOW_MK)),place,synth)
+ci-early: $(if $(wildcard $(FLOW_MK)),place part-handoff,synth)
 	signoff run -j $(THREADS) signoff/tlee_part.toml --early $(call early_input,tlee_part)
 	signoff run -j $(THREADS) signoff/trelleborg_lee.toml --early $(call early_input,trelleborg_lee)
 
