@@ -43,3 +43,4 @@ trelleborg_lee-place-timing2,trelleborg_lee,placed,-303.2,-84198.1,-5.5,,,148025
 trelleborg_lee-cts-9,trelleborg_lee,cts,-94.6,-8005.7,0.8,,,,6196125
 trelleborg_lee-groute-9,trelleborg_lee,groute,-55.5,-12633.0,9.7,51,,,6196125
 trelleborg_lee-final-9,trelleborg_lee,final,-54.9,-9051.9,8.3,,0,,6196125
+trelleborg_lee-eco-1,trelleborg_lee,eco,-14.8,-1322.1,10.8,,0,,6196125

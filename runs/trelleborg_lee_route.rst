@@ -137,9 +137,52 @@ them cross in the strip. Their guides take 902 tracks on M3, 626 on M5 and
 37% of the strip's vertical tracks before the grid's own straps. The spine
 was not the limit anywhere.
 
+Repair on the routed wires
+--------------------------
+
+A stage after detailed routing (``flow/common/eco.tcl``) extracts the routed
+wires, repairs setup and hold on them, places the new and resized cells,
+takes the wires off every net whose cells moved or changed, and routes those
+again incrementally before fill. On the routed top it routed 3,497 nets
+again in about three minutes, with no violation.
+
+.. list-table:: Repair on the routed wires, functional mode
+   :header-rows: 1
+
+   * - Run
+     - Setup (SS)
+     - TNS
+     - Hold (SS, FF)
+     - Cells
+   * - routed, before (``trelleborg_lee-final-9``)
+     - -54.9 ps
+     - -9,052 ps
+     - +20.6, +8.3 ps
+     - 146,761
+   * - one repair on the routed wires (``trelleborg_lee-eco-1``)
+     - -14.8 ps
+     - -1,322 ps
+     - +25.9, +10.8 ps
+     - 147,392
+   * - a second repair on the first one's result (trial)
+     - -14.8 ps
+     - -1,109 ps
+     - +25.9, +10.8 ps
+     -
+   * - one repair aiming 15 ps beyond, with logic rebuilt (trial)
+     - -14.1 ps
+     - -1,184 ps
+     - +26.0, +10.8 ps
+     - 147,391
+
+Further repair does not move the worst paths. They are egress output
+registers that stand far from their pins on the north edge (``eg_data[158]``
+at -14.8 ps, through seven buffers) and the packer's round-robin pick into
+``issued_hot`` (-14.4 ps). The stage is kept with the default margin.
+
 Not done
 --------
 
-Timing repair after detailed routing (an ECO stage) was not run. The flow's
-figures here use its own extraction and the partition's routed views; the
-sign-off run and the flat timing report give the figures of record.
+The flow's figures here use its own extraction and the partition's routed
+views; the sign-off run and the flat timing report give the figures of
+record.
