@@ -211,6 +211,10 @@ straps. The grid's own straps and the pin access of the spine registers and
 macros come out of the rest, and the first global route gives the real share.
 Over the partitions, which route up to M6, M7 is free for the top.
 
+At the global route of the routed top (strip 85 um wide), 1,893 nets cross
+the cut, 1,880 of them in the strip, on 902 tracks of M3, 626 of M5 and 485
+of M7: 37% of the strip's vertical tracks (``runs/trelleborg_lee_route.rst``).
+
 Credit loop
 -----------
 
