@@ -8,8 +8,10 @@ configuration of commit 2422d89. It was stopped after 105 minutes in its
 DRC, which had checked 51 of 428 windows of the top's GDS in 73 minutes, so
 about nine more hours at that rate. No row was recorded in
 ``runs/signoff.csv``, because the command records only at the end of a run.
-The routing, levels and goals checks, which had not finished either, were
-run on their own (``--only routing,levels,goals``) on the same layout.
+The routing, levels and goals checks had not finished either. Run on
+their own (``--only routing,levels,goals``, 8 threads) on the same layout,
+the routing check was still working through its tiles, about two minutes a
+tile, after 20 minutes, and was stopped.
 
 .. list-table:: Checks of the run
    :header-rows: 1
@@ -31,7 +33,7 @@ run on their own (``--only routing,levels,goals``) on the same layout.
    * - gatesim
      - open: the workload runs on their rate, and the crossings run on the
        final netlist from every start (see below)
-   * - drc
+   * - drc, routing, levels, goals, record
      - not finished (stopped)
 
 Sign-off's slack (-12.0 ps at the ``ig_peer`` input register) is a little
@@ -60,5 +62,6 @@ changed, and the run stands as a listed miss.
 Not run
 -------
 
-The top's DRC was not completed, so the top has no DRC result from the
-sign-off command. The record row of the top is missing for the same reason.
+The top's DRC and routing checks were not completed, so the top has no DRC
+or routing result from the sign-off command; the router itself reported no
+violation. The record row of the top is missing for the same reason.
