@@ -40,12 +40,16 @@ module tlee_part
   output logic         kl_done
 );
 
-  // checks begin with the first reset, because a random start state can
-  // begin with the synchronized reset already released
+  // Checks begin with the first reset, because a random start state can
+  // begin with the synchronized reset already released. A scan shift loads
+  // the top's registers that drive these ports, so checks stop while scan_en
+  // is high and begin again with the next reset.
   logic checking = 1'b0;
 
   always @(posedge clk)
-    if (rst_n === 1'b0)
+    if (scan_en === 1'b1)
+      checking <= 1'b0;
+    else if (rst_n === 1'b0)
       checking <= 1'b1;
 
   // Every 128-bit bus carries a GCM block with its first bit in bit 127, so

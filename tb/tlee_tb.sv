@@ -270,6 +270,8 @@ module tlee_tb;
   int since_reset = -1;
   bit core_reset_seen = 0;
   bit core_up = 0;
+  bit core_shifted = 0;
+  int core_shift_reset = 0;
   int ready_delay_max = 0;
   longint beats = 0;
   longint tag_beats = 0;
@@ -308,6 +310,7 @@ module tlee_tb;
 
   always @(posedge clk) begin
     cycle++;
+    track_core_shift();
     sample_core_reset();
     sample_ingress();
     sample_egress();
@@ -334,11 +337,26 @@ module tlee_tb;
     if (late_valid)
       ig_valid <= ig_valid_next;
 
+  // outputs carry chain data from a scan shift until rst_n has been low for 4 cycles after it
+  task automatic track_core_shift();
+    if (scan_en !== 1'b0) begin
+      core_shifted = 1;
+      core_shift_reset = 0;
+    end else if (core_shifted) begin
+      if (rst_n !== 1'b1)
+        core_shift_reset++;
+      else if (core_shift_reset < 4)
+        fail("rst_n rose less than 4 cycles after a scan shift");
+      if (core_shift_reset >= 4 || rst_n === 1'b1)
+        core_shifted = 0;
+    end
+  endtask
+
   task automatic sample_core_reset();
     if (rst_n !== 1'b1) begin
       reset_low++;
       since_reset = -1;
-      if (reset_low >= 4 && ig_ready !== 1'b0)
+      if (reset_low >= 4 && ig_ready !== 1'b0 && !core_shifted)
         fail("ig_ready is not low during core reset");
     end else begin
       if (reset_low > 0)
@@ -350,7 +368,7 @@ module tlee_tb;
           fail("ig_ready is still low 80 cycles after rst_n rose");
       end
     end
-    if (core_reset_seen && reset_low != 1 && reset_low != 2 && reset_low != 3) begin
+    if (core_reset_seen && !core_shifted && reset_low != 1 && reset_low != 2 && reset_low != 3) begin
       if ($isunknown(ig_ready) || $isunknown(eg_valid) || (fault == "unknown" && cycle == 5000))
         fail("ig_ready or eg_valid unknown after reset");
       if (reset_low == 0 && ig_ready !== ready_early)
@@ -382,7 +400,7 @@ module tlee_tb;
   task automatic sample_ingress();
     int peer;
     bit first;
-    if (!(ig_valid === 1'b1 && ig_ready === 1'b1 && reset_low < 3))
+    if (!(ig_valid === 1'b1 && ig_ready === 1'b1 && reset_low < 3 && !core_shifted))
       return;
     peer = int'(ig_peer);
     if (reset_low == 0 && !core_up && since_reset > 0)
@@ -428,7 +446,7 @@ module tlee_tb;
 
     // egress keeps its start state until the first core reset has passed the synchronizer
     // and cleared it, so nothing is judged before that
-    if (!core_reset_seen)
+    if (!core_reset_seen || core_shifted)
       return;
 
     counted = eg_credit === 1'b1 && rst_n === 1'b1 && reset_low == 0 && (credit_open || ig_ready === 1'b1);
@@ -799,6 +817,8 @@ module tlee_tb;
   int hreset_low = 0;
   int since_hreset = -1;
   bit fabric_reset_seen = 0;
+  bit fabric_shifted = 0;
+  int fabric_shift_reset = 0;
 
   // with ahb_burst set, a transfer that continues the one before it is SEQ of an INCR burst, and
   // hprot, which the slave does not use, changes at random
@@ -963,12 +983,23 @@ module tlee_tb;
   endtask
 
   always @(posedge hclk) begin
+    if (scan_en !== 1'b0) begin
+      fabric_shifted = 1;
+      fabric_shift_reset = 0;
+    end else if (fabric_shifted) begin
+      if (hresetn !== 1'b1)
+        fabric_shift_reset++;
+      else if (fabric_shift_reset < 4)
+        fail("hresetn rose less than 4 cycles after a scan shift");
+      if (fabric_shift_reset >= 4 || hresetn === 1'b1)
+        fabric_shifted = 0;
+    end
     if (hresetn !== 1'b1) begin
       hreset_low++;
       since_hreset = -1;
       if (hreset_low >= 4) begin
         fabric_reset_seen = 1;
-        if (ahb_hreadyout !== 1'b0)
+        if (ahb_hreadyout !== 1'b0 && !fabric_shifted)
           fail("ahb_hreadyout is not low during fabric reset");
       end
     end else begin
@@ -983,7 +1014,7 @@ module tlee_tb;
           fail("ahb_hreadyout still low three cycles after hresetn rose");
       end
     end
-    if (fabric_reset_seen && ($isunknown(ahb_hreadyout) || ahb_hresp !== 1'b0))
+    if (fabric_reset_seen && !fabric_shifted && ($isunknown(ahb_hreadyout) || ahb_hresp !== 1'b0))
       fail("ahb_hreadyout unknown or ahb_hresp not OKAY after reset");
   end
 
