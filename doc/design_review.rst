@@ -315,9 +315,12 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        slot, so the partial of weight 4 leaves on the last beat or on F1,
        and F1 and F2 flush only lanes that still hold a partial. The bound
        is stated as the cycle before the operand is loaded.
-     - Assertion ``weight4_before_read`` (``tlee_final``). A directed
-       windows case with the last slot even and only its own row staged at
-       those four calendar cycles is not yet in the testbench (open).
+     - Assertion ``weight4_before_read`` (``tlee_final``).
+       ``+test=windows``, case "peer 3 alone: windows whose last slot is
+       even, with the closing transaction 0 to 27 cycles late"
+       (``lone_close_sweep``). It counts the closes with the last slot even
+       and only its own row staged at each of those four calendar cycles,
+       and fails if one of them is not met.
    * - DR-27
      - ``TAG_HOLD`` was counted from a tag's readiness in the specification
        and from the later of its readiness and the previous tag's issue in

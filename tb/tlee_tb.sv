@@ -306,6 +306,23 @@ module tlee_tb;
   longint measure_accepted = 0;
   longint measure_not_ready = 0;
 
+  // calendar phase seen at egress
+
+  localparam int CALENDAR = 28;
+
+  typedef struct {
+    int peer;
+    longint seen;
+    logic [3:1] after;
+  } close_watch_t;
+
+  close_watch_t close_watches [$];
+  bit calendar_known = 0;
+  longint calendar_origin = 0;
+  int calendar_agreed = 0;
+  bit sweeping = 0;
+  int sweep_closes [CALENDAR];
+
   // per-cycle work
 
   always @(posedge clk) begin
@@ -393,6 +410,8 @@ module tlee_tb;
     owed = int'(link_credits);
     absorb = 0;
     credit_hold = 0;
+    close_watches.delete();
+    calendar_known = 0;
     core_up = 0;
     core_reset_seen = 1;
   endtask
@@ -469,6 +488,7 @@ module tlee_tb;
 
     // issue that this beat had, against the credits seen up to the cycle before it
     issued = eg_valid === 1'b1;
+    watch_closes(issued);
     credit_history.push_back(counted);
     if (credit_history.size() > LATENCY) begin
       bit credit = credit_history.pop_front();
@@ -549,7 +569,68 @@ module tlee_tb;
         end
       endcase
     end
+    if (kind[0] == LAST || kind[1] == LAST) begin
+      close_watches.push_back('{peer, cycle, 3'b000});
+      if (sweeping && kind[0] == LAST && kind[1] == EMPTY)
+        count_sweep_close(peer);
+    end
   endtask
+
+  function automatic int calendar_cycle(longint issue);
+    return int'(((issue - calendar_origin) % CALENDAR + CALENDAR) % CALENDAR);
+  endfunction
+
+  // Beats of a close's peer 1 to 3 cycles after its last beat are its F1 and F2, since the
+  // peer has no tag pending and is not chosen again for data within 4 cycles. F2 three cycles
+  // after the last beat marks a close at calendar cycle 12 or 13, or 14 cycles later. The two
+  // pairs look alike at the ports, so the first such close decides which half is which.
+  function automatic void judge_close(close_watch_t watch);
+    longint issue;
+    int phase;
+    issue = watch.seen - LATENCY;
+    if (!calendar_known && (watch.after == 3'b101 || watch.after == 3'b110)) begin
+      calendar_origin = issue - (watch.after == 3'b101 ? 12 : 13);
+      calendar_known = 1;
+      note($sformatf("calendar phase from a close of peer %0d: issue cycle %0d is calendar cycle %0d",
+                     watch.peer, issue, calendar_cycle(issue)));
+    end
+    if (!calendar_known || watch.after == 3'b000)
+      return;
+    phase = calendar_cycle(issue) % (CALENDAR / 2);
+    if (watch.after[3] && phase != 12 && phase != 13)
+      fail($sformatf("peer %0d: beat 3 cycles after a close at calendar cycle %0d", watch.peer,
+                     calendar_cycle(issue)));
+    else if ((phase == 12 && watch.after[2]) || (phase == 13 && watch.after[1]))
+      fail($sformatf("peer %0d: close at calendar cycle %0d is followed by beats at %b", watch.peer,
+                     calendar_cycle(issue), watch.after));
+    else
+      calendar_agreed++;
+  endfunction
+
+  task automatic watch_closes(bit issued);
+    close_watch_t watch;
+    while (close_watches.size() > 0 && cycle - close_watches[0].seen > 3)
+      judge_close(close_watches.pop_front());
+    foreach (close_watches[i]) begin
+      watch = close_watches[i];
+      if (issued && int'(eg_peer) == watch.peer) begin
+        watch.after[int'(cycle - watch.seen)] = 1'b1;
+        close_watches[i] = watch;
+      end
+    end
+  endtask
+
+  // a close with its last slot even, a flush in half 1, a lane of weight 4 and no other slot in the block
+  function automatic void count_sweep_close(int peer);
+    int phase;
+    if (!calendar_known || board[peer].untagged.size() == 0 || board[peer].untagged[$].slots < 4)
+      return;
+    foreach (board[p])
+      if (board[p].expected.size() > 0)
+        return;
+    phase = calendar_cycle(cycle - LATENCY);
+    sweep_closes[phase]++;
+  endfunction
 
   task automatic drive_credit();
     while (!credit_hold && return_due.size() > 0 && return_due[0] <= cycle) begin
@@ -1475,6 +1556,64 @@ module tlee_tb;
     end
   endtask
 
+  // calendar cycles of the closes whose F1 and F2 straddle a turnover
+  localparam int STRADDLE [4] = '{12, 13, 26, 27};
+
+  // With nothing else staged, a peer's last row waits for the peer's quiet time, so the delay
+  // before the closing transaction sets the cycle of the close. One row or two ahead of it flip
+  // the pair of the last beat, so each straddle cycle is met at one of two adjacent delays.
+  task automatic lone_close_sweep(int peer);
+    int delays;
+    int first;
+    int unsigned window;
+    int waited;
+    if (SLOT_INTERVAL != 2) begin
+      fail("the straddle closes are defined for the 28-cycle calendar at 7 round units");
+      return;
+    end
+
+    // back-to-back windows carry data in F1 and F2
+    if (!calendar_known) begin
+      for (int round = 0; round < 4 && !calendar_known; round++) begin
+        add_list(peer, '{7, 1, 0,  8, 1, 0,  9, 1, 0,  10, 1, 0,  11, 1, 0,  12, 1, 0});
+        wait_traffic_quiet();
+        wait_cycles(LATENCY + 8);
+      end
+      drain();
+    end
+    if (!calendar_known) begin
+      fail("no close showed its F2 three cycles after its last beat, so the calendar phase is unknown");
+      return;
+    end
+
+    delays = fault == "sweep" ? 3 : CALENDAR;
+    sweeping = 1;
+    for (int delay = 0; delay < delays; delay++) begin
+      first = (board[peer].last_half == 0 ? 1 : 2) + 2 * (delay % 2);
+      while (calendar_cycle(cycle) != 0)
+        wait_cycles(1);
+      window = board[peer].next_window;
+      add_list(peer, '{first, 0, 0,  3, 1, delay - delay % 2});
+      wait_traffic_quiet();
+      waited = 0;
+      while (board[peer].next_window == window) begin
+        wait_cycles(1);
+        if (++waited > 2000)
+          abort($sformatf("peer %0d: window %0d never ended", peer, window));
+      end
+    end
+    drain();
+    sweeping = 0;
+
+    $display("closes with the last slot even and only its own row staged at calendar cycles 12, 13, 26 and 27: %0d, %0d, %0d, %0d",
+             sweep_closes[12], sweep_closes[13], sweep_closes[26], sweep_closes[27]);
+    $display("%0d closes agreed with the calendar phase", calendar_agreed);
+    foreach (STRADDLE[i])
+      if (sweep_closes[STRADDLE[i]] == 0)
+        fail($sformatf("no close with the last slot even and only its own row staged at calendar cycle %0d",
+                       STRADDLE[i]));
+  endtask
+
   logic [15:0] zero_reads [$] = '{16'h000, 16'h01c, CMD, 16'h042, 16'h044, 16'h0fc, 16'hfffc};
 
   task automatic test_windows();
@@ -1632,6 +1771,9 @@ module tlee_tb;
     add(5, 3, 1);
     wait_traffic_quiet();
     drain();
+
+    note("peer 3 alone: windows whose last slot is even, with the closing transaction 0 to 27 cycles late");
+    lone_close_sweep(3);
 
     check_registers();
   endtask
