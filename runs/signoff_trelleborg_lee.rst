@@ -1,6 +1,74 @@
 Sign-off run of the top
 =======================
 
+The top's whole sign-off run (``signoff run signoff/trelleborg_lee.toml
+--record``, 10 threads) ran to its end on commit 9ba6213, on the layout of
+the RTL frozen at 6196125 after the repair on the routed wires
+(``trelleborg_lee-eco-1``). The synthesized netlists of 9ba6213 are the same
+byte for byte as those of 6196125, since that commit changes only the
+partition's assertions, the testbench and the interface document. It took
+2 hours 42 minutes, and the verdict was ``SIGNOFF OPEN``: 20 checks pass and
+every open item is on the pending list. The figures are in
+``runs/signoff.csv``.
+
+.. list-table:: Checks of the run at 9ba6213
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, placement, equiv, crossings, grid,
+       rtl, parasitics, electrical, corners, macros, exceptions,
+       constrained, clocks, sdc, lvs, routing, drc
+     - pass (20 in all)
+   * - drc
+     - pass: ``0`` judged markers on 428 of the die's 2,136 windows of
+       10 um, the check ending 2 hours 42 minutes into the run; 602,533 markers lie in 14 rules that
+       stock blocks also break and are not judged
+   * - slack
+     - open: ``setup/func/SS: -0.01196 ns (at least 0), ig_peer[0] to
+       u_ingress.port_peer[0]$_DFF_P_/D; 52 of 56505 endpoints miss, by
+       0.1413 ns in all``; hold +10.4 ps
+   * - bench, coverage, mutants, power, ir, goals
+     - open: the workload run's rate, 967 beats per 1000 cycles; the goals
+       have no ``bench_beats_per_kcycle`` from a passing run
+   * - gatesim
+     - open: the workload run only, on both netlists and from every start;
+       the crossings run passes from every start (see below)
+   * - levels
+     - open: the partition's last whole run (fc6bc9e) was open, and the RTL
+       has changed since
+
+Sign-off's worst path starts at the ``ig_peer`` input, whose delay is taken
+320 ps after the mean clock arrival (563 ps), runs through seven buffers
+(260 ps) to the port register, and is captured at 496 ps, 67 ps before the
+mean. The top's clock tree has 14 to 16 levels from its pin on the north
+edge, with arrivals from 212 ps at ``u_part0``'s clock pin to 573 ps at the
+spine's registers beside ``u_part2``.
+
+Gate-level crossings run at the top
+-----------------------------------
+
+The first run below stopped the crossings run on the top's final netlist
+from every start with::
+
+  %Error: tlee_part.sv:192: Assertion failed in tlee_tb.dut.u_u_part2.load_overrun
+
+The run shifts the top's scan chains while ``rst_n`` is low. During the
+shift, the top's registers that drive the partitions' key-load and reset
+ports take chain data, so a partition saw ``kl_valid`` while its own
+``load_pending`` was set, with its checks armed by an earlier reset. The
+testbench also judged the egress beats that the shifted output registers
+showed (``egress beat during core reset``, ``tag while the peer is not
+enabled``). Commit 9ba6213 stops the partition's checks while ``scan_en`` is
+high until the next reset, the interface now says that outputs carry chain
+data during a shift and until each reset has been low for 4 cycles after
+it, and the testbench holds its monitors for that time. The crossings run on
+the final netlist then passed from seeds 1 to 3 by hand, and from every
+start in this run.
+
+First run (stopped)
+-------------------
+
 The top's first whole sign-off run (``signoff run signoff/trelleborg_lee.toml
 --record``, 4 threads) ran on the layout of commit 6196125's RTL after the
 repair on the routed wires (``trelleborg_lee-eco-1``), with the
@@ -32,7 +100,7 @@ tile, after 20 minutes, and was stopped.
      - open: not judged while the workload run fails
    * - gatesim
      - open: the workload runs on their rate, and the crossings run on the
-       final netlist from every start (see below)
+       final netlist from every start (see above)
    * - drc, routing, levels, goals, record
      - not finished (stopped)
 
@@ -42,26 +110,3 @@ items were mended in the configuration: the bumps as the only feed points of
 each supply net (``fed/VDD``, ``fed/VSS``), the AHB-Lite inputs that the
 slave does not read and its constant OKAY response, and a shift-mode reset
 crossing that matched nothing.
-
-Gate-level crossings run at the top
------------------------------------
-
-With the top's final netlist and the partitions as RTL, the crossings run
-stops from every start with::
-
-  %Error: tlee_part.sv:192: Assertion failed in tlee_tb.dut.u_u_part2.load_overrun
-
-The run shifts the top's scan chains while ``rst_n`` is low. During the
-shift, the top's registers that drive the partitions' key-load and reset
-ports take chain data, so a partition sees ``kl_valid`` while its own
-``load_pending`` is set, with its checks armed by an earlier reset. The
-partitions' assertions need to stop while ``scan_en`` is high and wait for
-the next reset, as they already wait for the first one. This is not yet
-changed, and the run stands as a listed miss.
-
-Not run
--------
-
-The top's DRC and routing checks were not completed, so the top has no DRC
-or routing result from the sign-off command; the router itself reported no
-violation. The record row of the top is missing for the same reason.
