@@ -44,3 +44,11 @@ trelleborg_lee-cts-9,trelleborg_lee,cts,-94.6,-8005.7,0.8,,,,6196125
 trelleborg_lee-groute-9,trelleborg_lee,groute,-55.5,-12633.0,9.7,51,,,6196125
 trelleborg_lee-final-9,trelleborg_lee,final,-54.9,-9051.9,8.3,,0,,6196125
 trelleborg_lee-eco-1,trelleborg_lee,eco,-14.8,-1322.1,10.8,,0,,6196125
+trelleborg_lee-cts-10,trelleborg_lee,cts,-120.4,-10445.6,3.3,,,19871,f59832a
+trelleborg_lee-groute-10,trelleborg_lee,groute,-57.4,-728.7,7.8,60,,21829,f59832a
+trelleborg_lee-route-10,trelleborg_lee,route,-61.5,-809.5,8.3,,0,21829,f59832a
+trelleborg_lee-eco-2,trelleborg_lee,eco,-14.7,-137.1,10.6,,0,21875,f59832a
+trelleborg_lee-cts-11,trelleborg_lee,cts,-76.8,-14254.0,2.8,,,19857,083c2b9
+trelleborg_lee-groute-11,trelleborg_lee,groute,-98.5,-438.8,9.4,48,,21856,083c2b9
+trelleborg_lee-route-11,trelleborg_lee,route,-113.1,-482.3,8.8,,0,21856,083c2b9
+trelleborg_lee-eco-3,trelleborg_lee,eco,-25.4,-305.0,10.7,,0,21908,083c2b9
