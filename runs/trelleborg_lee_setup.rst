@@ -215,16 +215,17 @@ longest hops of the top: input ports whose registers stand by the ingress,
 450 um from their pins, and spine stages one partition pitch apart. Both
 lose 40 to 70 ps to the clock's derates over a tree of about 500 ps, so the
 next step is a shorter tree, with the clock entering nearer the middle of
-the strip, or an ingress placed nearer the north edge. Hold stays met:
-+27.2 ps at SS and +16.3 ps at TT in sign-off, and +28.0 and +10.7 ps at SS
-and FF in the flow.
+the strip, or an ingress placed nearer the north edge. Hold stays met in
+the functional mode, at +27.2, +16.3 and +10.3 ps at SS, TT and FF in
+sign-off's timing, and +28.0 and +10.7 ps at SS and FF in the flow. TT and
+FF have no setup miss.
 
 Not checked
 -----------
 
-The sign-off timing covered the functional mode at SS and TT. It was
-stopped before FF and the shift mode, and no other sign-off check was run
-on the new layout. The higher SLVT share raises leakage, and the drop and
+The sign-off timing covered the functional mode at SS, TT and FF. It was
+stopped before the shift mode, and no other sign-off check was run on the
+new layout. The higher SLVT share raises leakage, and the drop and
 power were not judged again. The trials were judged at the stage named in
 the table, and those that were stopped before detailed routing were not
 routed.
