@@ -5,10 +5,6 @@ PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIM := poppy sim --threads $(THREADS)
 EQUIV := eqcheck
 
-# settings of the router's own, stored with the top's design from its
-# floorplan on
-export PNR_SETTINGS := tools/pnr_settings.tcl
-
 # version lines that the stage keys fold in
 SYNTH_VERSION = gatesyn --version
 PNR_VERSION = laypnr -version 2>/dev/null
