@@ -149,7 +149,7 @@ part-handoff: $(HANDOFF_FILES)
 # top
 TOP_COMMON := flow/top/settings.tcl flow/common/open.tcl $(HANDOFF)/tlee_part.lef
 
-$(TOP)/floorplan.odb: $(call keyed,top-floorplan,flow/top/floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl flow/common/chains.tcl $(PNR_SETTINGS) $(TOP_NETLIST))
+$(TOP)/floorplan.odb: $(call keyed,top-floorplan,flow/top/floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl flow/common/chains.tcl $(TOP_NETLIST))
 	$(stage)
 
 $(TOP)/pins.odb: $(call keyed,top-pins,flow/top/pins.tcl $(TOP_COMMON) flow/common/pins.tcl views/port_controller_pins.csv $(TOP)/floorplan.odb)

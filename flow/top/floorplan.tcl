@@ -5,11 +5,6 @@ source flow/common/scan.tcl
 read_verilog $netlist
 link_design $design
 
-# the router's own settings, which the database keeps for later stages
-if {[info exists ::env(PNR_SETTINGS)]} {
-  source $::env(PNR_SETTINGS)
-}
-
 swap_scan_flops scan_en
 
 # The partitions stack down the west side and the east strip takes the
