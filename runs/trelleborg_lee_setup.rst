@@ -187,8 +187,12 @@ Detailed routing left no violation in any run that reached it.
 Result
 ------
 
-The price of 10 is kept. Sign-off's timing on its layout (``signoff run
---only slack``, functional mode) reads:
+The price of 10 was committed with the trials (083c2b9) and then taken out
+of the flow again (460a5bc and 0fc9d4c). It left fewer misses, but its worst
+slack is worse in the flow and at sign-off, and it raised the top's SLVT
+share from 16.0% to 25.9%. The causes named below remain with either price.
+Sign-off's timing on the two layouts (``signoff run --only slack``,
+functional mode) reads:
 
 .. list-table:: Sign-off, functional setup at SS
    :header-rows: 1
