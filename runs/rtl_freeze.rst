@@ -34,7 +34,8 @@ State of the RTL at freeze
      - partition 41,353; top 108,292
    * - Review
      - DR-1 to DR-29, with DR-20 open (a zero-slot beat with ``ig_last``)
-       and a directed windows case for DR-26 not yet in the bench
+       and a directed windows case for DR-26 not yet in the bench at
+       freeze (added to the testbench in cd41c9b)
 
 The last changes before freeze, each with its reason: the close every 3
 cycles (the workload's rate, ``runs/close_rate.rst``), two rounds of timing
@@ -42,3 +43,20 @@ changes (``runs/top_timing_rtl.rst`` and ``runs/top_timing_rtl2.rst``), the
 assertions that wait for the first reset (gate-level runs from a random
 start, ``runs/gatesim_rate.rst``), and the round-robin picks as OR trees (a
 19-gate chain after the top's clock tree, ``runs/trelleborg_lee_route.rst``).
+
+Changes after freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 9ba6213
+     - The partition's assertions stop while ``scan_en`` is high and start
+       again with the next reset; the synthesized netlists of both levels
+       are unchanged byte for byte.
+     - The gate-level crossings run on the top's final netlist stopped on
+       ``load_overrun`` during its scan pass
+       (``runs/signoff_trelleborg_lee.rst``).

@@ -82,3 +82,17 @@ The gate-level runs found two faults besides the rate:
   has no scan chains yet. The run shifts the scan chains while ``rst_n`` is
   low, so a register that the reset does not clear can keep a shifted value.
   The cause is not yet found.
+
+Third whole run, at the top's sign-off commit
+---------------------------------------------
+
+The third whole run (``signoff run signoff/tlee_part.toml --record``, 8
+threads) ran on commit cd41c9b, with the partition's assertions that stop
+during a scan shift and the testbench's DR-26 case. The partition's
+netlist and layout are those of the second run, unchanged byte for byte.
+It took 27 minutes and ended ``SIGNOFF OPEN``: 21 checks pass, and bench,
+coverage, mutants, gatesim, power and IR are open on the workload run's
+rate alone. The figures in ``runs/signoff.csv`` are the same as the second
+run's: setup +23.0 ps at SS, hold +9.6 ps at FF, 45,709 placed cells. Every
+gate-level run other than the workload passes on both netlists from every
+start.
