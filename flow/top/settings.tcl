@@ -24,6 +24,8 @@ set align_y 2.16
 # pins
 set pin_layer M5
 set pin_margin 2.0
+set east_pin_layer M4
+set clock_pin_pitch 4.0
 set pin_view views/port_controller_pins.csv
 
 # macros: register files in a row in the north band, east to west, and
