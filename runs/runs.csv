@@ -52,3 +52,9 @@ trelleborg_lee-cts-11,trelleborg_lee,cts,-76.8,-14254.0,2.8,,,19857,083c2b9
 trelleborg_lee-groute-11,trelleborg_lee,groute,-98.5,-438.8,9.4,48,,21856,083c2b9
 trelleborg_lee-route-11,trelleborg_lee,route,-113.1,-482.3,8.8,,0,21856,083c2b9
 trelleborg_lee-eco-3,trelleborg_lee,eco,-25.4,-305.0,10.7,,0,21908,083c2b9
+trelleborg_lee-cts-12,trelleborg_lee,cts,-96.9,-8072.7,1.0,,,19969,6dc9a40
+trelleborg_lee-groute-12,trelleborg_lee,groute,-89.8,-10606.6,2.6,,,21519,6dc9a40
+trelleborg_lee-cts-13,trelleborg_lee,cts,-99.1,-13984.1,1.8,,,19820,96cadaf
+trelleborg_lee-groute-13,trelleborg_lee,groute,-74.4,-5270.4,1.9,57,,21470,96cadaf
+trelleborg_lee-route-13,trelleborg_lee,route,-56.4,-5497.8,9.3,,0,21470,96cadaf
+trelleborg_lee-eco-4,trelleborg_lee,eco,-21.7,-2392.6,9.5,,0,21510,96cadaf
