@@ -108,10 +108,10 @@ Results
      - met
      - not run
      - -1.4 at 2 endpoints
-   * - sign-off, hold
-     - +10.4
+   * - sign-off, hold at SS, TT, FF
+     - +10.4 at worst
      - not run
-     - +10.2
+     - +27.3, +18.3, +10.2
    * - flat timing, func SS: setup, reset path
      - -33.0, -1,350; -33.0 into ``u_part3``
      - not run
@@ -126,7 +126,8 @@ Results
      - 14.3%, 21,510 um2
 
 Detailed routing ended with 0 violations after routing and after the
-repair. The flow's setup figures are those of the flow's own report with
+repair. Sign-off's setup passes at TT and FF and in the shift mode, and
+its hold figures are the same in both modes. The flow's setup figures are those of the flow's own report with
 ``scan_en`` held low.
 
 The shorter tree met what it was meant to: the input port misses of the
