@@ -106,9 +106,9 @@ if {$stage eq "placed"} {
       set side south
     }
     set name [$bterm getName]
-    if {$level eq "part" || [regexp {^(clk|hclk|rst_n)$} $name]} {
+    if {$level eq "part"} {
       set wanted east
-    } elseif {[regexp {^(ig_|eg_)} $name]} {
+    } elseif {[regexp {^(ig_|eg_|clk$|rst_n$)} $name]} {
       set wanted north
     } else {
       set wanted south

@@ -12,7 +12,8 @@ set die_east [expr {[$die xMax] / double($dbu)}]
 set die_south [expr {[$die yMin] / double($dbu)}]
 set die_north [expr {[$die yMax] / double($dbu)}]
 
-# North edge: ingress and egress in the port controller's order
+# North edge: ingress and egress in the port controller's order, then the
+# core clock and reset at the east end.
 set north {}
 set view [open $pin_view]
 foreach line [split [read $view] \n] {
@@ -21,16 +22,11 @@ foreach line [split [read $view] \n] {
   }
 }
 close $view
+lappend north clk rst_n
 place_pin_row $north $pin_layer top $die_north [expr {$die_west + $pin_margin}] [expr {$die_east - $pin_margin}]
 
-# The clocks and the core reset enter on the east edge at mid-height, so
-# that the longest branch of each tree runs half the strip, not all of it.
-set middle [expr {($die_south + $die_north) / 2.0}]
-place_pin_row {rst_n clk hclk} $east_pin_layer right $die_east \
-  [expr {$middle + $clock_pin_pitch}] [expr {$middle - $clock_pin_pitch}]
-
-# South edge, under the east strip: AHB-Lite, fabric reset and scan
-set south [ordered_ports {ahb_* hresetn scan_en scan_in* scan_out*}]
+# South edge, under the east strip: AHB-Lite, then fabric clock, reset and scan
+set south [ordered_ports {ahb_* hclk hresetn scan_en scan_in* scan_out*}]
 set strip_west [expr {$die_east - $east_strip}]
 place_pin_row $south $pin_layer bottom $die_south [expr {$strip_west + $pin_margin}] [expr {$die_east - $pin_margin}]
 

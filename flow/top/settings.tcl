@@ -24,8 +24,6 @@ set align_y 2.16
 # pins
 set pin_layer M5
 set pin_margin 2.0
-set east_pin_layer M4
-set clock_pin_pitch 4.0
 set pin_view views/port_controller_pins.csv
 
 # macros: register files in a row in the north band, east to west, and
@@ -60,9 +58,7 @@ set pin_edge_offset 0.030
 
 # Spine registers by name, and the partition beside which each sits. They
 # are held in a column of the strip next to that partition's pins, which no
-# other cell may enter. Each partition's reset synchronizer is held there
-# too, because from the rst_n pin at mid-height the placer drew it up to
-# 250 um away from the partition's rst_n pin.
+# other cell may enter.
 set spine_width 12.0
 set spine_stages {
   {{u_spine\.(?:down_(?:slot|valid)|text_stage)\\?\[\d\\?\]\\?\[(\d)} {$n - 1}}
@@ -70,7 +66,6 @@ set spine_stages {
   {{u_spine\.g_up\\?\[(\d)\\?\]\.(?:out|part)_valid_line\$} {$n}}
   {{u_spine\.(?:g_kl|kl_line_valid)\\?\[(\d)} {3 - $n}}
   {{u_spine\.g_done\\?\[(\d)\\?\]\.done_line(?:\\?\[0\\?\]|\$)} {$n}}
-  {{g_reset\\?\[(\d)\\?\]\.u_part_reset_sync\.} {$n}}
 }
 
 # port registers held at their pins on the north edge: the credit register
@@ -138,10 +133,6 @@ set block_corner_libs [list slow $part_views/tlee_part_slow.lib fast $part_views
 # clock tree
 set clock_wire_layer M5
 set clock_max_skew 25
-
-# The tree builder picks one threshold for all its cells, and took LVT once
-# the clock pin moved, which it reckons at 17% more latency than SLVT.
-set clock_cell_match _SL
 
 # timing repair, in ps
 set setup_margin 0
