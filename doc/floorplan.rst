@@ -207,8 +207,8 @@ the east edge of the partition whose pins they drive or capture: stage s of
 the slot and text buses (``down_slot``, ``down_valid``, ``text_stage``)
 beside ``u_part(s-1)``, the first register of each partition's ciphertext,
 partial and done lines beside that partition, and the key-load stage and
-its valid bit that feed a partition beside it, with the partition's reset
-synchronizer. The placer alone spread a stage along the whole spine. No other cell enters these columns.
+its valid bit that feed a partition beside it. The placer alone spread a
+stage along the whole spine. No other cell enters these columns.
 
 The rest of the top's logic is placed freely at a density of 0.62, with
 ``scan_en`` held low as in the functional mode and the placer's timing
@@ -227,21 +227,11 @@ Pins
 
 The north edge carries the ingress and egress pins in the order of the port
 controller's pin-order view (``views/port_controller_pins.csv``, written by
-``flow/pin_order.tcl``). Within a byte lane the bits run from the lowest
-index in the west. The 536 pins are spread evenly over the whole edge on M5,
-0.43 um apart. The south edge carries the AHB-Lite port, ``hresetn`` and the
-scan ports, 109 pins on M5 under the east strip.
-
-``rst_n``, ``clk`` and ``hclk`` stand on the east edge on M4, 4 um apart and
-centred on the middle of the die's height (443.88 um), because the
-registers of both clocks are spread over the strip's whole height. The
-farthest sinks of the core clock, the partitions' clock pins and the spine
-at each end, then lie about 420 um from the pin, against 820 um from the
-north-east corner where the pins stood before. The placement of the fabric
-clock's registers (230 to 730 um from the south edge) puts its pin at their
-middle too. Each partition's reset synchronizer is held in the spine column
-beside that partition, so that its output register stands next to the
-partition's ``rst_n`` pin wherever the top's reset enters.
+``flow/pin_order.tcl``), followed by ``clk`` and ``rst_n`` at the east end.
+Within a byte lane the bits run from the lowest index in the west. The 538
+pins are spread evenly over the whole edge on M5, 0.41 um apart. The south
+edge carries the AHB-Lite port, ``hclk``, ``hresetn`` and the scan ports,
+110 pins on M5 under the east strip.
 
 Power grid
 ----------
@@ -457,9 +447,7 @@ named in ``tools/``.
 timing is nearly met. The settings of each level, arranged by stage, are in
 ``flow/LEVEL/settings.tcl``. At the top, setup is repaired with ``scan_en``
 held low, as sign-off's functional mode holds it, and hold with it free, so
-that the shift paths are repaired too. The top's clock trees are built from
-SLVT cells alone. The tree builder keeps to one threshold, and left to
-itself it took LVT once, which it reckons at 17% more latency. ``flow/part/views.tcl`` writes the
+that the shift paths are repaired too. ``flow/part/views.tcl`` writes the
 partition's timing views at the slow, typical and fast corners, each in a
 session of its own, from the routed partition for the hand-off and from the
 placed one on request (``make -f flow/flow.mk views``). The top places with

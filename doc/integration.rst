@@ -34,36 +34,11 @@ and places the pins by it.
 
 The first positions are therefore ``ig_data[7:0]``, ``eg_data[7:0]``,
 ``ig_data[15:8]`` and ``eg_data[15:8]``, and the last byte lane is
-``ig_data[255:248]`` followed by ``eg_data[255:248]``.
+``ig_data[255:248]`` followed by ``eg_data[255:248]``. ``clk`` and ``rst_n``
+are also on the north edge.
 
-The south edge holds the AHB-Lite port (``ahb_*``), ``hresetn``,
+The south edge holds the AHB-Lite port (``ahb_*``), ``hclk``, ``hresetn``,
 ``scan_en``, ``scan_in[4:0]`` and ``scan_out[4:0]``.
-
-The two clocks and the core reset enter on the east edge, on M4, at the
-middle of the block's height. The chip's clock distribution must therefore
-reach the block's east side, not its north edge.
-
-.. list-table:: East edge, north to south
-   :header-rows: 1
-
-   * - Pin
-     - Centre, from the lower left corner of the die (um)
-   * - ``rst_n``
-     - 234.32, 447.90
-   * - ``clk``
-     - 234.32, 443.87
-   * - ``hclk``
-     - 234.32, 439.88
-
-Both trees are built from the middle because their registers fill the whole
-height of the strip. The core clock reaches the partitions and the spine at
-both ends, 420 um either way, and the fabric clock's registers stand between
-230 and 730 um from the south edge. From the north-east corner the core
-clock's tree was 14 to 16 levels deep and clocked the registers about 510
-ps after the pin at SS. From the middle it clocks them at about 370 ps,
-which shrinks what the on-chip variation takes from paths whose ends part
-early in the tree. ``rst_n`` enters beside ``clk`` because it feeds a
-synchronizer in front of each partition and one for the top's own logic.
 
 Clocks and resets
 -----------------
