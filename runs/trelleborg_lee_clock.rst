@@ -137,7 +137,8 @@ miss by 1.4 ps. The misses that are left are inside and between the units
 packer, the finalization's multiplier), 188 endpoints against 52, and they
 move with the placement, which the new pins changed. The layout is
 therefore not better at sign-off than the baseline, although its tree is
-28% shorter.
+28% shorter, and the flow went back to the clock entry at the north-east
+corner (2f7cb09, with the documents in e1806d3).
 
 Flat timing's worst paths are the egress outputs (``eg_data[134]`` at -51.3
 ps), while sign-off's are met there to within 1.4 ps. Flat timing takes
