@@ -109,16 +109,44 @@ module tlee_egress
     mask_q <= mask_read_data[127:0];
   end
 
+  // A mask write that meets a tag's read waits a cycle in the write buffer.
+  // Tag and mask beats issue at least TAG_GAP (2) cycles apart, so the
+  // buffer is empty again before the next write.
+  logic                 held_valid;
+  logic [PEER_BITS-1:0] held_peer;
+  logic [127:0]         held_mask;
+  logic                 mem_write;
+
+  assign mem_write = !tag_read & (held_valid | mask_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= mask_write & (tag_read | held_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mask_write) begin
+      held_peer <= at_out.peer;
+      held_mask <= out_data[0];
+    end
+  end
+
   tlee_ram7_64x256 u_mask_mem (
     .clk        (clk),
-    .enable     (tag_read | mask_write),
-    .write      (mask_write),
-    .address    (tag_read ? at_read.peer : at_out.peer),
-    .write_data ({128'd0, out_data[0]}),
+    .enable     (tag_read | mem_write),
+    .write      (mem_write),
+    .address    (tag_read ? at_read.peer : (held_valid ? held_peer : at_out.peer)),
+    .write_data ({128'd0, held_valid ? held_mask : out_data[0]}),
     .read_data  (mask_read_data)
   );
 
-  one_mask_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(tag_read && mask_write));
+  held_mask_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    !(mask_write && tag_read && held_valid));
+  held_mask_not_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    !(tag_read && held_valid && held_peer == at_read.peer));
 
   // S queue
   localparam int S_BITS = $clog2(S_QUEUE);

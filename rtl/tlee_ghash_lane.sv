@@ -225,15 +225,17 @@ module tlee_ghash_lane
       part_valid <= 1'b0;
     end else begin
       result_valid <= update_valid && writes(update_op);
-      part_valid <= update_valid && update_op.emit;
+      part_valid <= update_valid && (update_op.emit || update_op.emit_h4);
     end
   end
 
+  // emit alone sends the partial held before this slot, with emit_h4 times
+  // H^4, and emit_h4 alone sends the updated partial
   always_ff @(posedge clk) begin
     result_peer <= update_op.peer;
     result_word <= {update_h4, x_next};
     part_peer <= update_op.peer;
-    part_data <= update_op.emit_h4 ? product : update_x;
+    part_data <= update_op.emit_h4 ? (update_op.emit ? product : x_next) : update_x;
   end
 
   // write buffer

@@ -35,12 +35,11 @@ module tlee_ingress
   output logic [ROW_BITS-1:0]  pop_row,
   input  logic                 close_start,
   input  logic [PEER_BITS-1:0] close_peer,
-  output row_flags_t           close_flags [2],
+  output row_flags_t           close_flags,
   input  logic                 clear_valid,
   input  logic [PEER_BITS-1:0] clear_peer,
   output logic [PEERS-1:0]     rows_one,
   output logic [PEERS-1:0]     rows_two,
-  output logic [PEERS-1:0]     rows_three,
   output row_flags_t           head_flags [PEERS],
   output logic [PEERS-1:0]     peer_quiet,
   output logic [PEERS-1:0]     peer_settled,
@@ -863,11 +862,11 @@ module tlee_ingress
   logic [ROW_BITS-1:0] next_index [2];
   logic [ROW_BITS-1:0] next_value [2];
 
-  // three reads of next_row, each past a write still in its register
-  logic [ROW_BITS-1:0] link_from [3];
-  logic [ROW_BITS-1:0] link_to [3];
+  // two reads of next_row, each past a write still in its register
+  logic [ROW_BITS-1:0] link_from [2];
+  logic [ROW_BITS-1:0] link_to [2];
 
-  for (genvar j = 0; j < 3; j++) begin : g_link
+  for (genvar j = 0; j < 2; j++) begin : g_link
     always_comb begin
       link_to[j] = next_row[link_from[j]];
       for (int k = 0; k < 2; k++) begin
@@ -897,15 +896,14 @@ module tlee_ingress
   logic [ROW_BITS-1:0]  third_row;
   logic                 seq_second_valid;
   logic [PEER_BITS-1:0] seq_second_peer;
-  logic                 seq_second_far;
   logic [ROW_BITS-1:0]  seq_second_row;
   logic                 refresh_valid [2];
   logic [PEER_BITS-1:0] refresh_peer [2];
   row_flags_t           refresh_flags [2];
   row_flags_t           advance_flags;
   logic [ROW_BITS-1:0]  seq_row;
-  logic [ROW_BITS-1:0]  ahead_row [4];
-  logic [1:0]           ahead_taken;
+  logic [ROW_BITS-1:0]  ahead_row [3];
+  logic                 ahead_taken;
   logic [PEER_BITS-1:0] ahead_peer;
   logic [ROW_BITS-1:0]  seq_next;
   logic                 clear_late;
@@ -925,9 +923,8 @@ module tlee_ingress
   assign pop_row = first[pop_peer];
   assign link_from[0] = advance_row;
   assign link_from[1] = ahead_row[1];
-  assign link_from[2] = ahead_row[2];
-  assign seq_next = ahead_row[ahead_taken + 2'd1];
-  assign seq_second_row = seq_second_far ? ahead_row[3] : ahead_row[2];
+  assign seq_next = ahead_row[1];
+  assign seq_second_row = ahead_row[2];
   assign refresh_flags[0] = advance_flags;
   assign refresh_flags[1] = flags[seq_row];
 
@@ -1018,22 +1015,21 @@ module tlee_ingress
     third_peer <= advance_peer;
     third_row <= link_to[0];
     seq_second_peer <= pop_peer;
-    seq_second_far <= ahead_taken != 2'd0;
     advance_flags <= flags[advance_head];
     refresh_peer[0] <= advance_peer;
     refresh_peer[1] <= pop_peer;
     seq_row <= seq_next;
   end
 
-  // A close's prefetch walks its peer's list from the second row, one row
-  // per cycle, ahead of the close's reserved beats.
+  // A close's prefetch finds its peer's second and third rows ahead of the
+  // last beat's pop, which takes its next head and second row from them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ahead_taken <= '0;
+      ahead_taken <= 1'b0;
     end else if (close_start) begin
-      ahead_taken <= '0;
+      ahead_taken <= 1'b0;
     end else if (pop_valid && pop_seq) begin
-      ahead_taken <= ahead_taken + 2'd1;
+      ahead_taken <= 1'b1;
     end
   end
 
@@ -1044,33 +1040,29 @@ module tlee_ingress
       ahead_row[1] <= second[close_peer];
     end
     ahead_row[2] <= link_to[1];
-    ahead_row[3] <= link_to[2];
   end
 
-  // Flags of the closing peer's second and third rows, for the reserved
-  // beats. Each flag bit selects by its own copy of the row, because one
-  // row register would drive the selects of all five.
-  logic [ROW_BITS-1:0] close_select [2][5];
+  // Flags of the closing peer's second row, for its F1 beat. Each flag bit
+  // selects by its own copy of the row, because one row register would
+  // drive the selects of all five.
+  logic [ROW_BITS-1:0] close_select [5];
 
   always_ff @(posedge clk) begin
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
       if (close_start) begin
-        close_select[0][bit_index] <= second[close_peer];
+        close_select[bit_index] <= second[close_peer];
       end
-      close_select[1][bit_index] <= link_to[1];
     end
   end
 
-  for (genvar k = 0; k < 2; k++) begin : g_close_flags
-    for (genvar f = 0; f < 5; f++) begin : g_bit
-      row_flags_t selected;
+  for (genvar f = 0; f < 5; f++) begin : g_close_flags
+    row_flags_t selected;
 
-      assign selected = flags[close_select[k][f]];
-      assign close_flags[k][f] = selected[f];
+    assign selected = flags[close_select[f]];
+    assign close_flags[f] = selected[f];
 
-      select_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking || !close_seen)
-        close_select[k][f] === ahead_row[k + 1]);
-    end
+    select_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking || !close_seen)
+      close_select[f] === ahead_row[1]);
   end
 
   always_ff @(posedge clk) begin
@@ -1121,7 +1113,6 @@ module tlee_ingress
   for (genvar p = 0; p < PEERS; p++) begin : g_count
     assign rows_one[p] = count[p] != 8'd0;
     assign rows_two[p] = count[p] >= 8'd2;
-    assign rows_three[p] = count[p] >= 8'd3;
   end
 
   // checks
@@ -1132,7 +1123,7 @@ module tlee_ingress
     b_accept && b_st.has_private |-> b_st.private_flags.odd == !b_st.parity);
   pop_from_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) pop_valid |-> count[pop_peer] != 8'd0);
   popped_flags_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    pop_valid && !(pop_seq && ahead_taken != 2'd0)
+    pop_valid
     && !(advance_valid && advance_peer == pop_peer)
     && !(refresh_valid[0] && refresh_peer[0] == pop_peer)
     && !(refresh_valid[1] && refresh_peer[1] == pop_peer)
@@ -1162,9 +1153,9 @@ module tlee_ingress
     pop_valid && !pop_seq && rows_two[pop_peer] && !(seq_second_valid && seq_second_peer == pop_peer)
     |-> second[pop_peer] == pop_link);
   seq_pops_per_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    pop_valid && pop_seq |-> ahead_taken < 2'd2);
+    pop_valid && pop_seq |-> !ahead_taken);
   close_rows_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    pop_valid && pop_seq |-> pop_peer == ahead_peer && pop_row == ahead_row[ahead_taken]);
+    pop_valid && pop_seq |-> pop_peer == ahead_peer && pop_row == ahead_row[0]);
   decoded_peers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     pub_hot[0] == (pub_valid[0] ? PEERS'(1) << pub_peer[0] : '0) && pub_hot[1] == (pub_valid[1] ? PEERS'(1) << pub_peer[1] : '0));
   written_peers_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)

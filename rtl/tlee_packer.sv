@@ -7,9 +7,8 @@ module tlee_packer
   // row lists
   input  logic [PEERS-1:0]     rows_one,
   input  logic [PEERS-1:0]     rows_two,
-  input  logic [PEERS-1:0]     rows_three,
   input  row_flags_t           head_flags [PEERS],
-  input  row_flags_t           close_flags [2],
+  input  row_flags_t           close_flags,
   input  logic [PEERS-1:0]     peer_quiet,
   input  logic [PEERS-1:0]     peer_settled,
   input  logic                 tag_out,
@@ -95,7 +94,6 @@ module tlee_packer
     PICK_NONE,
     PICK_DATA,
     PICK_FIRST,
-    PICK_SECOND,
     PICK_FLUSH,
     PICK_TAG,
     PICK_MASK
@@ -156,7 +154,7 @@ module tlee_packer
   logic                 i_credit;
   logic                 i_more;
   logic                 i_close;
-  logic [1:0]           i_rows;
+  logic                 i_rows;
   logic [3:0]           recent_valid;
   logic [PEER_BITS-1:0] recent_peer [4];
 
@@ -191,10 +189,10 @@ module tlee_packer
         ends = hf.even_last | hf.odd_last;
         blocked = closing[p] & (closing_cb[p] | ends);
         elig_plain[p] <= base & !hf.close_before & pair_ok & !blocked & !ends;
-        elig_close[p] <= base & !hf.close_before & pair_ok & !blocked & ends & (rows_three[p] | peer_quiet[p]);
-        // A spare close has only one row behind its last, so its F2 beat is
-        // a flush. It is taken only in a cycle that nothing else can use.
-        elig_spare[p] <= base & !hf.close_before & pair_ok & !blocked & ends & rows_two[p];
+        elig_close[p] <= base & !hf.close_before & pair_ok & !blocked & ends & (rows_two[p] | peer_quiet[p]);
+        // A spare close has no row behind its last, so its F1 beat is a
+        // flush. It is taken only in a cycle that nothing else can use.
+        elig_spare[p] <= base & !hf.close_before & pair_ok & !blocked & ends;
         elig_flush[p] <= base & hf.close_before & !closing[p];
       end
     end
@@ -202,13 +200,11 @@ module tlee_packer
 
   // reservations of a close, tag queue, holes
   logic                 res_first;
-  logic                 res_second;
   logic                 res_first_q;
-  logic                 res_second_q;
   logic                 res_new;
   logic [PEER_BITS-1:0] res_peer;
   logic                 res_pair;
-  logic [1:0]           res_more;
+  logic                 res_more;
   logic [1:0]           res_last;
   logic [$clog2(CLOSE_GAP)-1:0] close_gap;
   logic [1:0]           hole_pend;
@@ -234,10 +230,9 @@ module tlee_packer
   logic                 pick_close;
   logic                 pick_hole;
   logic                 first_now;
-  logic                 second_now;
 
   // Tag and mask beats use mask_mem at egress, so they issue at least
-  // TAG_GAP cycles apart.
+  // TAG_GAP cycles apart, which leaves its write buffer a free cycle.
   logic tag_waiting;
   logic [4:0] tag_stall;
   logic [1:0] tag_gap;
@@ -248,7 +243,7 @@ module tlee_packer
   // A ready tag gives way to data beats and closes for up to TAG_HOLD
   // cycles, or until the tag queue is nearly full. Ready tags are then kept
   // for cycles that no close can use, such as the free cycle inside a close
-  // whose F1 and F2 straddle a calendar turnover, and for cycles that would
+  // whose F1 comes after a calendar turnover, and for cycles that would
   // otherwise take a spare close.
   logic [$clog2(TAG_HOLD+1)-1:0] tag_held;
   logic                          tag_urgent;
@@ -260,9 +255,18 @@ module tlee_packer
   // A close's reservations and gap start from the issue register, so that
   // they wait for no choice of this cycle.
   assign res_first = res_first_q | res_new;
-  assign res_second = res_second_q | (res_new & (i_pick == PICK_DATA));
   assign first_now = res_first & (pair != res_pair);
-  assign second_now = res_second & !res_first & (pair == res_pair);
+
+  // An urgent tag also gives way, once, when the next cycle serves the other
+  // pair and that pair had no candidate in its last cycle. The tag can then
+  // take that cycle instead of leaving it to a spare close, since the tag
+  // gap would keep it out.
+  logic [1:0] pair_starved;
+  logic       tag_deferred;
+  logic       tag_defer;
+
+  assign tag_defer = tag_urgent & credit_any & !tag_deferred & CALENDAR_SERVES[cal_next]
+                   & (pair_next != pair) & pair_starved[pair_next];
 
   // Candidates with a credit, spare closes and candidates without a credit
   // are chosen side by side, and the credit flag picks between them last.
@@ -320,12 +324,12 @@ module tlee_packer
     pick_close = 1'b0;
     pick_hole = 1'b0;
     if (serves) begin
-      if (first_now || second_now) begin
-        pick = first_now ? PICK_FIRST : PICK_SECOND;
+      if (first_now) begin
+        pick = PICK_FIRST;
         pick_peer = res_peer;
-        pick_more = first_now ? res_more[0] : res_more[1];
+        pick_more = res_more;
         pick_credit = pick_more & credit_available;
-      end else if (tag_ok && (tag_urgent || !credit_any)) begin
+      end else if (tag_ok && ((tag_urgent && !tag_defer) || !credit_any)) begin
         pick = PICK_TAG;
         pick_peer = tq_peer[tq_head];
         pick_credit = 1'b1;
@@ -355,7 +359,8 @@ module tlee_packer
       i_pick <= PICK_NONE;
       rr_above <= {{(PEERS-1){1'b1}}, 1'b0};
       res_first_q <= 1'b0;
-      res_second_q <= 1'b0;
+      pair_starved <= '0;
+      tag_deferred <= 1'b0;
       close_gap <= '0;
       tag_held <= '0;
       hole_pend <= '0;
@@ -384,7 +389,15 @@ module tlee_packer
         close_gap <= close_gap - 1'b1;
       end
       res_first_q <= res_first & (pick != PICK_FIRST);
-      res_second_q <= res_second & (pick != PICK_SECOND);
+
+      if (serves) begin
+        pair_starved[pair] <= !credit_any;
+      end
+      if (pick == PICK_TAG) begin
+        tag_deferred <= 1'b0;
+      end else if (serves && !first_now && tag_ok && tag_defer) begin
+        tag_deferred <= 1'b1;
+      end
 
       if (hole_req) begin
         hole_pend <= 2'b11;
@@ -417,19 +430,19 @@ module tlee_packer
     i_close <= pick_close;
   end
 
-  // rows behind the close's last one, looked up from the issue register,
-  // since appends after the choice only add to them
-  assign i_rows = {rows_three[flags_peer], rows_two[flags_peer]};
+  // a row behind the close's last one, looked up from the issue register,
+  // since appends after the choice only add to it
+  assign i_rows = rows_two[flags_peer];
 
   // the close's own fields come from the issue register, a cycle later
   logic [PEER_BITS-1:0] res_peer_q;
   logic                 res_pair_q;
-  logic [1:0]           res_more_q;
+  logic                 res_more_q;
 
   assign res_new = i_valid & i_close;
   assign res_peer = res_new ? i_peer : res_peer_q;
   assign res_pair = res_new ? i_pair : res_pair_q;
-  assign res_more = res_new ? (i_pick == PICK_DATA ? i_rows : 2'b00) : res_more_q;
+  assign res_more = res_new ? (i_pick == PICK_DATA && i_rows) : res_more_q;
 
   // closes from the issue register on whose tag has not left egress, each
   // with S in the egress queue
@@ -452,7 +465,7 @@ module tlee_packer
 
   assign tq_count_next = tq_count + ($clog2(TAG_QUEUE)+1)'(res_new) - ($clog2(TAG_QUEUE)+1)'(pick == PICK_TAG);
   assign close_ok_next = !res_new & (close_gap <= $bits(close_gap)'(1))
-                       & !(res_first & (pick != PICK_FIRST)) & !(res_second & (pick != PICK_SECOND))
+                       & !(res_first & (pick != PICK_FIRST))
                        & (tq_count + ($clog2(TAG_QUEUE)+1)'(res_new) < ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE))
                        & (s_pending < ($clog2(S_QUEUE)+1)'(S_QUEUE - 2));
 
@@ -483,7 +496,7 @@ module tlee_packer
     if (res_new) begin
       res_peer_q <= i_peer;
       res_pair_q <= i_pair;
-      res_more_q <= (i_pick == PICK_DATA) ? i_rows : 2'b00;
+      res_more_q <= i_pick == PICK_DATA && i_rows;
     end
   end
 
@@ -549,25 +562,14 @@ module tlee_packer
   logic        closing_n;
   logic        closing_cb_n;
   logic        next_started_n;
+  logic        emit_replaced;
 
-  // A reserved beat takes the closing peer's rows after the last one, as
-  // the list's prefetch found them. A pop that another reserved beat may
-  // follow at once takes its next head from that prefetch too, which is
-  // known only for rows that were staged when the close began.
-  logic res_taken;
-  logic reserved;
-
-  assign reserved = i_pick == PICK_FIRST || i_pick == PICK_SECOND;
-  assign rf = reserved ? close_flags[res_taken] : head_flags[flags_peer];
+  // The F1 beat takes the closing peer's row after the last one, as the
+  // list's prefetch found it. The last beat's pop takes its next head from
+  // that prefetch too, which is known only for a row that was staged when
+  // the close began.
+  assign rf = (i_pick == PICK_FIRST) ? close_flags : head_flags[flags_peer];
   assign close_start = i_valid & i_close;
-
-  always_ff @(posedge clk) begin
-    if (close_start) begin
-      res_taken <= 1'b0;
-    end else if (i_valid && reserved && do_data) begin
-      res_taken <= 1'b1;
-    end
-  end
 
   // The write to forward is matched to the issued peer a cycle ahead, and
   // the lookup takes its own copies of the peer and of the written state.
@@ -598,7 +600,7 @@ module tlee_packer
 
   assign rf_window_end = rf.even_last | rf.odd_last | rf.close_before;
   assign rf_fits = !ls.started | (ls.next_part[1] == i_pair);
-  assign sequence_beat = (i_pick == PICK_DATA && i_close) || i_pick == PICK_FIRST || i_pick == PICK_SECOND || i_pick == PICK_FLUSH;
+  assign sequence_beat = (i_pick == PICK_DATA && i_close) || i_pick == PICK_FIRST || i_pick == PICK_FLUSH;
 
   always_comb begin
     do_data = 1'b0;
@@ -606,7 +608,7 @@ module tlee_packer
     if (i_valid) begin
       if (i_pick == PICK_DATA) begin
         do_data = 1'b1;
-      end else if (i_pick == PICK_FIRST || i_pick == PICK_SECOND) begin
+      end else if (i_pick == PICK_FIRST) begin
         do_data = i_more & i_credit & !rf_window_end & rf_fits;
         refund = i_credit & !do_data;
       end else if (i_pick == PICK_FLUSH) begin
@@ -638,6 +640,7 @@ module tlee_packer
     closing_cb_n = ls.closing_cb;
     next_started_n = ls.next_started;
     last_n = (i_pick == PICK_DATA) ? 2'd0 : res_last;
+    emit_replaced = 1'b0;
 
     if (i_valid) begin
       if (do_data) begin
@@ -675,11 +678,33 @@ module tlee_packer
                 end
               end
               last_n = q;
+              // The closing window's slots in this beat carry its lanes of
+              // weight 1 and 2, which leave updated, with no H^4.
+              for (int e = 0; e <= h; e++) begin
+                if (b.data[e]) begin
+                  emit_replaced = emit_replaced | b.emit[e];
+                  b.emit[e] = 1'b0;
+                  b.emit_h4[e] = 1'b1;
+                  lane_n[{i_pair, 1'(e)}] = LANE_CLEAN;
+                end
+              end
               started_n = 1'b0;
               closing_n = 1'b1;
               closing_cb_n = 1'b0;
             end
           end else if (sequence_beat && lane_n[q] == LANE_CLOSING) begin
+            b.slot[h] = 1'b1;
+            b.kind[h] = KIND_FLUSH;
+            b.lane[h] = LANE_CLEAR;
+            b.emit[h] = 1'b1;
+            b.emit_h4[h] = heavy(last_n, q);
+            lane_n[q] = LANE_CLEAN;
+          end
+        end
+        // a half that the last beat leaves empty flushes its lane
+        for (int h = 0; h < 2; h++) begin
+          q = {i_pair, 1'(h)};
+          if (sequence_beat && !b.slot[h] && lane_n[q] == LANE_CLOSING) begin
             b.slot[h] = 1'b1;
             b.kind[h] = KIND_FLUSH;
             b.lane[h] = LANE_CLEAR;
@@ -715,7 +740,7 @@ module tlee_packer
             lane_n[q] = LANE_CLEAN;
           end
         end
-      end else if (i_pick == PICK_FIRST || i_pick == PICK_SECOND) begin
+      end else if (i_pick == PICK_FIRST) begin
         b.valid = 1'b1;
         for (int h = 0; h < 2; h++) begin
           q = {i_pair, 1'(h)};
@@ -770,8 +795,7 @@ module tlee_packer
       for (int p = 0; p < PEERS; p++) begin
         pop_hot[p] <= do_pop & issued_hot[p];
       end
-      pop_seq <= do_pop && ((i_pick == PICK_DATA && i_close && i_rows[0])
-                            || (reserved && !res_taken && res_more[1]));
+      pop_seq <= do_pop && i_pick == PICK_DATA && i_close && i_rows;
       clear_valid <= i_valid && i_pick == PICK_FLUSH && (rf.even || rf.odd);
       credit_refund <= refund;
       pw_valid <= i_valid;
@@ -939,7 +963,7 @@ module tlee_packer
   always_ff @(posedge clk) begin
     if (pick_close) begin
       reserved_age <= '0;
-    end else if (res_first || res_second) begin
+    end else if (res_first) begin
       reserved_age <= reserved_age + 3'd1;
     end
   end
@@ -998,11 +1022,12 @@ module tlee_packer
   emit_only_in_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     b.valid && (|b.emit) |-> sequence_beat);
   close_emptied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    i_valid && i_pick == PICK_SECOND |-> lane_n[0] != LANE_CLOSING && lane_n[1] != LANE_CLOSING
-                                      && lane_n[2] != LANE_CLOSING && lane_n[3] != LANE_CLOSING);
-  flush_close_emptied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    i_valid && i_pick == PICK_FIRST && !res_second |-> lane_n[0] != LANE_CLOSING && lane_n[1] != LANE_CLOSING
-                                                    && lane_n[2] != LANE_CLOSING && lane_n[3] != LANE_CLOSING);
+    i_valid && i_pick == PICK_FIRST |-> lane_n[0] != LANE_CLOSING && lane_n[1] != LANE_CLOSING
+                                     && lane_n[2] != LANE_CLOSING && lane_n[3] != LANE_CLOSING);
+  last_beat_emptied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    do_data && (|b.ends) |-> lane_n[{i_pair, 1'b0}] != LANE_CLOSING && lane_n[{i_pair, 1'b1}] != LANE_CLOSING);
+  one_emission_per_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    !emit_replaced);
   close_only_when_chosen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     b.valid && b.close |-> i_close);
   one_end_per_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
@@ -1014,16 +1039,16 @@ module tlee_packer
   close_ok_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     close_ok_hot == {PEERS{close_ok}});
   close_ok_right: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    close_ok |-> close_gap == '0 && !res_first && !res_second
+    close_ok |-> close_gap == '0 && !res_first
                  && tq_count < ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE) && s_pending < ($clog2(S_QUEUE)+1)'(S_QUEUE));
   close_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     pick_close |-> since_close >= 3'(CLOSE_GAP));
   tag_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     tq_count <= ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE));
   tag_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    tag_stall < 5'(TAG_HOLD + CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL));
+    tag_stall < 5'(TAG_HOLD + CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL + 1));
   reserved_cycles_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    res_first || res_second |-> reserved_age < 3'(CLOSE_SPAN));
+    res_first |-> reserved_age < 3'(CLOSE_SPAN));
   new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     i_valid && (|b.slot) |-> ring_free);
 

@@ -133,7 +133,9 @@ package tlee_pkg;
     return result;
   endfunction
 
-  // cycles from a close's last beat to its F2 beat, at worst over the period
+  // Cycles from a close's last beat to the next cycle that serves its pair
+  // after its F1 beat, at worst over the period. Every partial of the close
+  // reaches the top within this span, and finalization collects over it.
   function automatic int close_span();
     int worst;
     int first;
@@ -196,12 +198,13 @@ package tlee_pkg;
   localparam int SIDE_REUSE = CLOSE_SPAN + 3;
   localparam int SIDE_GAP = (SIDE_REUSE + FINAL_SIDES - 1) / FINAL_SIDES;
   localparam int CLOSE_GAP = SIDE_GAP > FINAL_PRODUCTS ? SIDE_GAP : FINAL_PRODUCTS;
-  localparam int TAG_QUEUE = 8;
+  localparam int TAG_QUEUE = 16;
   localparam int COUNT_BITS = 17;
 
   // A tag beat reads mask_mem two cycles before egress and a tag or mask
-  // beat writes it at egress, so they issue at least TAG_GAP cycles apart.
-  localparam int TAG_GAP = 3;
+  // beat writes it at egress through a one-entry buffer, so they issue at
+  // least TAG_GAP cycles apart.
+  localparam int TAG_GAP = 2;
 
   // the longest that a ready tag gives way to data beats and closes
   localparam int TAG_HOLD = 16;

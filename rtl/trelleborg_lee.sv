@@ -155,12 +155,11 @@ module trelleborg_lee
   logic [PEER_BITS-1:0] clear_peer;
   logic [PEERS-1:0]     rows_one;
   logic [PEERS-1:0]     rows_two;
-  logic [PEERS-1:0]     rows_three;
   row_flags_t           head_flags [PEERS];
   logic                 pop_seq;
   logic                 close_start;
   logic [PEER_BITS-1:0] closing_peer;
-  row_flags_t           close_flags [2];
+  row_flags_t           close_flags;
   logic [PEERS-1:0]     peer_quiet;
   logic [PEERS-1:0]     peer_settled;
   logic                 tag_out;
@@ -199,7 +198,6 @@ module trelleborg_lee
     .clear_peer         (clear_peer),
     .rows_one           (rows_one),
     .rows_two           (rows_two),
-    .rows_three         (rows_three),
     .head_flags         (head_flags),
     .peer_quiet         (peer_quiet),
     .peer_settled       (peer_settled),
@@ -231,7 +229,6 @@ module trelleborg_lee
     .rst_n             (core_rst_n),
     .rows_one          (rows_one),
     .rows_two          (rows_two),
-    .rows_three        (rows_three),
     .head_flags        (head_flags),
     .close_flags       (close_flags),
     .peer_quiet        (peer_quiet),
