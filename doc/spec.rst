@@ -84,37 +84,63 @@ Close sequence
 ~~~~~~~~~~~~~~
 
 Lanes flush lazily: a lane's partial leaves the partition when the peer's next
-slot reaches that partition, whichever window that slot belongs to. The packer
-marks each slot's lane operation: step, restart (first slot of a window in
-that lane), or clear (a flush slot), and whether the old partial is emitted.
+slot reaches that partition, whichever window that slot belongs to, or with
+the window's last beat. The packer marks each slot's lane operation: step,
+restart (first slot of a window in that lane), or clear (a flush slot), and
+what the slot emits, as two flags.
+
+.. list-table:: Emission flags of a slot
+   :header-rows: 1
+
+   * - ``emit``
+     - ``emit_h4``
+     - Partial sent to the top
+   * - 0
+     - 0
+     - none
+   * - 1
+     - 0
+     - the partial held before this slot
+   * - 1
+     - 1
+     - the partial held before this slot, times H^4
+   * - 0
+     - 1
+     - the partial after this slot's own update
 
 When the beat that holds a window's last data slot issues in cycle t on pair
-P, the packer commits the same peer to the next two cycles that serve the
-other pair and then P again (F1 and F2). If the last data slot is in half 0,
-half 1 of the last beat carries either the next window's first slot, which
-restarts its lane and emits the old partial, or a flush slot for that lane.
-A half of F1 or F2 carries the next window's data if that slot is staged,
-fits the partition, is not the next window's last slot and a credit is held.
-Otherwise it is a flush slot if its lane still holds a partial of the closing
-window, and empty if not. A beat with flush slots only is not sent at egress,
-and a credit taken for it is returned. In a straddle beat the next window's
-first slot restarts its lane, so F2's half for that partition carries no lane
-operation.
+P, the window's slots in that beat are the lanes of weight 1 and 2, and they
+emit their updated partials, which need no H^4. If the last data slot is in
+half 0, half 1 of the last beat carries either the next window's first slot,
+which restarts its lane and emits the old partial times H^4 (weight 4), or a
+flush slot for that lane. A half that the last beat leaves empty while its
+lane holds a partial of the window carries a flush slot. Every lane of pair P
+is then clean.
+
+The packer commits the same peer to the next cycle that serves the other pair
+(F1), whose two lanes hold the rest of the window's partials. A half of F1
+carries the next window's data if that slot is staged, fits the partition, is
+not the next window's last slot and a credit is held. Otherwise it is a flush
+slot if its lane still holds a partial of the closing window, and empty if
+not. A beat with flush slots only is not sent at egress, and a credit taken
+for it is returned.
 
 This order puts the partial of weight 4 (the lane whose last block lies three
-positions before the window's end) on the last beat or on F1, never on F2.
-It reaches the top by ``PARTIAL_CYCLE`` + ``CLOSE_SPAN`` - 1, the cycle
-before its product's operand is loaded (assertion ``weight4_before_read``).
+positions before the window's end) on the last beat or on F1. It reaches the
+top by ``PARTIAL_CYCLE`` + ``CLOSE_SPAN`` - 1, the cycle before its product's
+operand is loaded (assertion ``weight4_before_read``).
 
-The close span, from t to F2, follows from the calendar: 3 cycles at 5 and 7
-units, 4 at 6 and 5 at 4 (``CLOSE_SPAN``). Closes start at least
-``CLOSE_GAP`` cycles apart (3 at 7 units, derived under Finalization). No
-close starts while another close's F1 or F2 is pending, while the tag queue
-already holds ``TAG_QUEUE`` (8) closes whose tags have not issued, or while
-``S_QUEUE`` - 2 (30) closes are counted from their issue to their tag at
-egress. The peak workload closes a window every 4 cycles, so a close
-that is deferred by a cycle can catch up. The packer starts a close when the
-peer has two more rows staged after the last one, so that F1 and F2 carry
+F1 follows the last beat by one cycle, or by two when the calendar's
+turnover gives pair P two cycles in a row. The close span ``CLOSE_SPAN``
+runs from t to the next cycle after F1 that serves P again, over which
+finalization collects: 3 cycles at 5 and 7 units, 4 at 6 and 5 at 4. Closes
+start at least ``CLOSE_GAP`` cycles apart (3 at 7 units, derived under
+Finalization). No close starts while another close's F1 is pending, while
+the tag queue already holds ``TAG_QUEUE`` (16) closes whose tags have not
+issued, or while ``S_QUEUE`` - 2 (30) closes are counted from their issue to
+their tag at egress. The peak workload closes a window every 4 cycles, so a
+close that is deferred by a cycle can catch up. The packer starts a close
+when the peer has another row staged after the last one, so that F1 carries
 data; with only the last row staged it starts the close in a cycle that
 nothing else can use, or after the peer has been quiet for ``HALF_ROW_WAIT``
 cycles. A deferred close holds back only its own peer.
@@ -125,8 +151,11 @@ that S is ready when it reaches egress. S waits at egress in a queue of ``S_QUEU
 close order, which is the order in which tags issue. In the ring the tag
 slot encrypts ``J0`` of the peer's next window, whose keystream is that
 window's tag mask. The tag reads its own mask from ``mask_mem`` two cycles
-before egress and writes the next one at egress, so tag and mask beats issue
-at least ``TAG_GAP`` (3) cycles apart. At egress the slot carries
+before egress and writes the next one at egress. A write that meets a read
+waits a cycle in a one-entry buffer, and tag and mask beats issue at least
+``TAG_GAP`` (2) cycles apart, so the buffer is empty again before the next
+write. No tag reads the peer whose mask waits in the buffer, since a peer's
+tags are a whole window apart. At egress the slot carries
 ``T = mask xor S``. A peer's first window after enable gets its mask from a
 mask slot issued in its own beat before the peer's first data slot, which
 also sets the peer's ``ctr_mem`` word to the window before window 0. A mask
@@ -147,7 +176,7 @@ Finalization
 Each close leaves a record (peer, last partition, lanes and slot count) in
 ``RECORD_CYCLE``. Records wait in a queue of 16 until the close's partials
 reach the top, ``PARTIAL_CYCLE`` cycles after the close, over the
-``CLOSE_SPAN`` + 1 cycles from its last beat to F2. At a close every 3 cycles
+``CLOSE_SPAN`` + 1 cycles from its last beat. At a close every 3 cycles
 at most 13 records wait.
 
 Two collection sides take closes in turn. A side is loaded with its record,
@@ -235,11 +264,14 @@ rule gives for that ring length (a constant function in ``tlee_pkg``).
 Each cycle the packer issues, for the pair that the cycle serves, in this
 order of priority:
 
-1. a reserved F1 or F2 beat;
-2. the oldest ready tag beat, if it has waited ready at the head of the
-   tag queue for ``TAG_HOLD`` (16) cycles, counted from the later of its
-   becoming ready and the issue of the tag before it, if the tag queue holds ``TAG_QUEUE`` - 2 (6) closes or more, or if
-   no data beat or close of item 5 can issue;
+1. a reserved F1 beat;
+2. the oldest ready tag beat, if it is urgent or if no data beat or close
+   of item 5 can issue. A tag is urgent once it has waited ready at the head
+   of the tag queue for ``TAG_HOLD`` (16) cycles, counted from the later of
+   its becoming ready and the issue of the tag before it, or while the tag
+   queue holds ``TAG_QUEUE`` - 2 (14) closes or more. An urgent tag still
+   gives way once, when the next cycle serves the other pair and that pair
+   had no data beat or close of item 5 in its last cycle;
 3. a beat for a key write's empty position;
 4. a mask beat;
 5. a data beat or a close of a peer, chosen round robin, whose next beat goes
@@ -248,10 +280,13 @@ order of priority:
 
 A beat that is sent at egress takes a credit at issue. A ready tag gives way
 to data beats and closes for a while, so that ready tags are at hand for the
-cycles that no close can use. Such a cycle lies inside a close whose F1 and
-F2 straddle a turnover of the calendar (a close at cycle 12 or 13 leaves
-cycle 14 free). A ready tag also goes before a spare close, whose F2 would
-be a flush.
+cycles that no close can use. Such a cycle lies inside a close whose F1
+comes after a turnover of the calendar (a close at cycle 13 leaves cycle 14
+free, and one at 27 leaves cycle 0). A ready tag also goes before a spare
+close, whose F1 would be a flush. A peer's beats mostly alternate between
+the pairs, so the staged rows can come to favour one pair.
+The pair that runs short then has cycles with nothing but tags to issue, and
+the one-time deferral of an urgent tag keeps a tag for such a cycle.
 
 A peer that issued in one of the last four cycles is not chosen for a data
 beat. Without that rule a peer could issue at 13 and again at 14, both on
