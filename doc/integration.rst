@@ -234,8 +234,10 @@ the partition's input ports. The constants are those of ``tlee_pkg``.
    * - ``slot_emit``, ``slot_emit_h4``
      - in
      - 0
-     - Emit the lane's old partial on the partial bus, multiplied by H^4
-       when ``slot_emit_h4`` is set.
+     - What the slot sends on the partial bus. ``slot_emit`` alone sends
+       the lane's partial from before this slot's operation, with
+       ``slot_emit_h4`` that partial times H^4, and ``slot_emit_h4``
+       alone the partial after this slot's own operation.
    * - ``slot_cb[127:0]``
      - in
      - 0
@@ -255,11 +257,12 @@ the partition's input ports. The constants are those of ``tlee_pkg``.
    * - ``part_valid``, ``part_peer[5:0]``
      - out
      - ``PART_PARTIAL_LATENCY`` (31)
-     - A partial for the peer, for a slot with ``slot_emit`` set.
+     - A partial for the peer, for a slot with ``slot_emit`` or
+       ``slot_emit_h4`` set.
    * - ``part_data[127:0]``
      - out
      - ``PART_PARTIAL_LATENCY`` (31)
-     - The lane's partial before this slot's operation.
+     - The partial that the slot's emission flags select.
    * - ``kl_valid``
      - in
      - any

@@ -87,7 +87,11 @@ Lanes flush lazily: a lane's partial leaves the partition when the peer's next
 slot reaches that partition, whichever window that slot belongs to, or with
 the window's last beat. The packer marks each slot's lane operation: step,
 restart (first slot of a window in that lane), or clear (a flush slot), and
-what the slot emits, as two flags.
+what the slot emits, as two flags. For each peer and lane it keeps whether
+the lane is clean, holds the open window's partial, or holds a partial of the
+closing window that has not been sent. Only a restart or a flush of a lane in
+the last state emits the old partial, and the close's record lists the lanes
+that the window used, so a lane whose partial has left is never sent again.
 
 .. list-table:: Emission flags of a slot
    :header-rows: 1
@@ -109,16 +113,17 @@ what the slot emits, as two flags.
      - the partial after this slot's own update
 
 When the beat that holds a window's last data slot issues in cycle t on pair
-P, the window's slots in that beat are the lanes of weight 1 and 2, and they
-emit their updated partials, which need no H^4. If the last data slot is in
-half 0, half 1 of the last beat carries either the next window's first slot,
-which restarts its lane and emits the old partial times H^4 (weight 4), or a
-flush slot for that lane. A half that the last beat leaves empty while its
+P, the window's slots in that beat emit their updated partials, which need no
+H^4: the lane of weight 1, and that of weight 2 when the last slot is in half
+1. If the last data slot is in half 0, half 1 of the last beat carries either
+the next window's first slot, which restarts its lane and emits the old
+partial times H^4 (weight 4), or a flush slot for that lane. A half that the last beat leaves empty while its
 lane holds a partial of the window carries a flush slot. Every lane of pair P
 is then clean.
 
 The packer commits the same peer to the next cycle that serves the other pair
-(F1), whose two lanes hold the rest of the window's partials. A half of F1
+(F1), whose two lanes hold the rest of the window's partials. A partial
+leaves with H^4 exactly when its weight is 3 or 4. A half of F1
 carries the next window's data if that slot is staged, fits the partition, is
 not the next window's last slot and a credit is held. Otherwise it is a flush
 slot if its lane still holds a partial of the closing window, and empty if
@@ -130,10 +135,43 @@ positions before the window's end) on the last beat or on F1. It reaches the
 top by ``PARTIAL_CYCLE`` + ``CLOSE_SPAN`` - 1, the cycle before its product's
 operand is loaded (assertion ``weight4_before_read``).
 
-F1 follows the last beat by one cycle, or by two when the calendar's
-turnover gives pair P two cycles in a row. The close span ``CLOSE_SPAN``
-runs from t to the next cycle after F1 that serves P again, over which
-finalization collects: 3 cycles at 5 and 7 units, 4 at 6 and 5 at 4. Closes
+At 7 units F1 follows the last beat by one cycle, or by two when the
+calendar's turnover gives pair P two cycles in a row. The close span
+``CLOSE_SPAN`` runs from t to the next cycle after F1 that serves P again,
+at worst over the calendar, and finalization collects over it. The table
+gives these figures for each size, from the calendar function in
+``tlee_pkg``.
+
+.. list-table:: Close timing by size, in cycles
+   :header-rows: 1
+
+   * - ``UNITS``
+     - F1 after the last beat, at most
+     - ``CLOSE_SPAN``
+     - ``CLOSE_GAP``
+     - ``TAG_WAIT``
+   * - 7
+     - 2
+     - 3
+     - 3
+     - 18
+   * - 6
+     - 3
+     - 4
+     - 4
+     - 19
+   * - 5
+     - 2
+     - 3
+     - 3
+     - 18
+   * - 4
+     - 3
+     - 5
+     - 4
+     - 20
+
+Closes
 start at least ``CLOSE_GAP`` cycles apart (3 at 7 units, derived under
 Finalization). No close starts while another close's F1 is pending, while
 the tag queue already holds ``TAG_QUEUE`` (16) closes whose tags have not
@@ -143,7 +181,7 @@ close that is deferred by a cycle can catch up. The packer starts a close
 when the peer has another row staged after the last one, so that F1 carries
 data; with only the last row staged it starts the close in a cycle that
 nothing else can use, or after the peer has been quiet for ``HALF_ROW_WAIT``
-cycles. A deferred close holds back only its own peer.
+(128) cycles. A deferred close holds back only its own peer.
 
 The tag beat carries the tag in half 0 and nothing in half 1. It may issue,
 on either pair, from ``TAG_WAIT`` + 1 cycles after its close's last beat, so
@@ -174,8 +212,8 @@ Finalization
 ~~~~~~~~~~~~
 
 Each close leaves a record (peer, last partition, lanes and slot count) in
-``RECORD_CYCLE``. Records wait in a queue of 16 until the close's partials
-reach the top, ``PARTIAL_CYCLE`` cycles after the close, over the
+``RECORD_CYCLE`` (7). Records wait in a queue of 16 until the close's partials
+reach the top, ``PARTIAL_CYCLE`` (44) cycles after the close, over the
 ``CLOSE_SPAN`` + 1 cycles from its last beat. At a close every 3 cycles
 at most 13 records wait.
 
@@ -189,7 +227,8 @@ does not use stays zero, so windows of one to three slots need no other
 case: with one slot S is ``L H xor X_d H^2``.
 
 The three products enter the multiplier in consecutive cycles from
-``FRAME_CYCLE``, the first cycle after the longest close span.
+``FRAME_CYCLE`` (48 at 7 units), the first cycle after the longest close
+span.
 
 .. list-table:: Products of one close
    :header-rows: 1
@@ -213,7 +252,9 @@ so its first stage holds only the products of the pieces and their
 recombination into the three 127-bit products of the halves. The second stage
 combines and reduces them. The products are added as they leave the product
 register, and S is in the egress queue by ``FINAL_S_CYCLE``, which is
-``FRAME_CYCLE`` + 11.
+``FRAME_CYCLE`` + 11. A tag may therefore issue ``TAG_WAIT`` =
+``FINAL_S_CYCLE`` - ``EGRESS_LATENCY`` + 3 cycles after its close (18 at 7
+units), so that S is ready two cycles before the tag reaches egress.
 
 A side is in use from its load to its last product read, ``CLOSE_SPAN`` + 4
 cycles. It may be loaded for its next close in the cycle of that last read,
@@ -257,9 +298,10 @@ A partition takes a slot only when unit 0's ring position is free. The
 packer follows a fixed calendar in which each cycle serves one pair, so that
 no pair takes a burst of slots that its ``acc_mem`` port could not absorb. At
 7 units the calendar has a period of 28 cycles: pair {0,1} takes cycles 0, 2,
-.., 12, 15, 17, .. 27 and pair {2,3} takes the rest. For fewer units each
-pair enters at most once every slot interval, at the cycles that the same
-rule gives for that ring length (a constant function in ``tlee_pkg``).
+.., 12, 15, 17, .. 27 and pair {2,3} takes the rest. For fewer units the
+calendar follows from the same rule for that ring length (a constant
+function in ``tlee_pkg``), and at 4 and 6 units a pair also enters in two
+adjacent cycles once a period.
 
 Each cycle the packer issues, for the pair that the cycle serves, in this
 order of priority:
