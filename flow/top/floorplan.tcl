@@ -9,8 +9,8 @@ swap_scan_flops scan_en
 
 # The partitions stack down the west side and the east strip takes the
 # rest of the width. Above the partitions a band holds the ingress and
-# egress and lets the north buses turn east. Each partition may drop by one
-# alignment step, so every channel leaves room for that.
+# egress and lets the north buses turn east. Each partition, the first one
+# too, may drop by one alignment step, so the stack leaves room for that.
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 set part [$db findMaster $part_master]
@@ -21,7 +21,7 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 set core_width [expr {$part_width + $east_strip}]
-set core_height [expr {$north_band + $part_count * $part_height + ($part_count - 1) * ($channel + $align_y)}]
+set core_height [expr {$north_band + $part_count * ($part_height + $align_y) + ($part_count - 1) * $channel}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
