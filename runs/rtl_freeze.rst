@@ -60,3 +60,13 @@ Changes after freeze
      - The gate-level crossings run on the top's final netlist stopped on
        ``load_overrun`` during its scan pass
        (``runs/signoff_trelleborg_lee.rst``).
+   * - 189dee1
+     - A close reserves F1 only: the last beat's slots send their updated
+       lane partials (a fourth emission code in the partition's GHASH
+       lane), ``mask_mem`` writes through a one-entry buffer so that tag
+       and mask beats issue two cycles apart, the tag queue holds 16
+       closes, and an urgent tag gives way once to the other pair's short
+       cycle. Ingress drops the prefetch of a close's third row.
+     - The workload run failed its rate check at 967 beats per 1000 cycles
+       (``runs/close_rate.rst``); it gives 1000 at seed 1 after the change
+       (``runs/close_f1.rst``).
