@@ -316,11 +316,13 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        and F1 and F2 flush only lanes that still hold a partial. The bound
        is stated as the cycle before the operand is loaded.
      - Assertion ``weight4_before_read`` (``tlee_final``).
-       ``+test=windows``, case "peer 3 alone: windows whose last slot is
-       even, with the closing transaction 0 to 27 cycles late"
-       (``lone_close_sweep``). It counts the closes with the last slot even
-       and only its own row staged at each of those four calendar cycles,
-       and fails if one of them is not met.
+       ``+test=windows``, case "peer 3 alone: lone closes with the last
+       slot in half 0, then in half 1, at calendar cycles 12, 13, 26 and
+       27" (``lone_close_sweep``). Since F2 was dropped, the bench takes the
+       calendar phase from a close whose F1 leaves 2 cycles after its last
+       beat (13 or 27). It counts the closes with only their own row staged,
+       for each half of the last slot at each of the four cycles, and fails
+       if one of the eight is not met.
    * - DR-27
      - ``TAG_HOLD`` was counted from a tag's readiness in the specification
        and from the later of its readiness and the previous tag's issue in

@@ -313,15 +313,20 @@ module tlee_tb;
   typedef struct {
     int peer;
     longint seen;
-    logic [3:1] after;
+    logic [4:1] after;
   } close_watch_t;
 
   close_watch_t close_watches [$];
+  close_watch_t early_watches [$];
   bit calendar_known = 0;
   longint calendar_origin = 0;
   int calendar_agreed = 0;
+  int calendar_late = 0;
   bit sweeping = 0;
-  int sweep_closes [CALENDAR];
+  // lone closes by half of the last slot and calendar cycle
+  int sweep_closes [2][CALENDAR];
+  int sweep_last_cycle = -1;
+  int sweep_last_half = -1;
 
   // per-cycle work
 
@@ -411,6 +416,7 @@ module tlee_tb;
     absorb = 0;
     credit_hold = 0;
     close_watches.delete();
+    early_watches.delete();
     calendar_known = 0;
     core_up = 0;
     core_reset_seen = 1;
@@ -570,9 +576,9 @@ module tlee_tb;
       endcase
     end
     if (kind[0] == LAST || kind[1] == LAST) begin
-      close_watches.push_back('{peer, cycle, 3'b000});
-      if (sweeping && kind[0] == LAST && kind[1] == EMPTY)
-        count_sweep_close(peer);
+      close_watches.push_back('{peer, cycle, 4'b0000});
+      if (sweeping)
+        count_sweep_close(peer, kind[1] == LAST ? 1 : 0, kind[1]);
     end
   endtask
 
@@ -580,36 +586,56 @@ module tlee_tb;
     return int'(((issue - calendar_origin) % CALENDAR + CALENDAR) % CALENDAR);
   endfunction
 
-  // Beats of a close's peer 1 to 3 cycles after its last beat are its F1 and F2, since the
-  // peer has no tag pending and is not chosen again for data within 4 cycles. F2 three cycles
-  // after the last beat marks a close at calendar cycle 12 or 13, or 14 cycles later. The two
-  // pairs look alike at the ports, so the first such close decides which half is which.
-  function automatic void judge_close(close_watch_t watch);
+  // Within 4 cycles of a close's last beat its peer can only send F1, and only with data in it.
+  // F1 leaves 2 cycles after the last beat at calendar cycle 13 or 27 and 1 cycle after it
+  // elsewhere. The pairs look alike at the ports, so the first close with F1 at 2 cycles sets
+  // the phase modulo 14.
+  function automatic void judge_phase(close_watch_t watch);
     longint issue;
     int phase;
     issue = watch.seen - LATENCY;
-    if (!calendar_known && (watch.after == 3'b101 || watch.after == 3'b110)) begin
-      calendar_origin = issue - (watch.after == 3'b101 ? 12 : 13);
-      calendar_known = 1;
-      note($sformatf("calendar phase from a close of peer %0d: issue cycle %0d is calendar cycle %0d",
-                     watch.peer, issue, calendar_cycle(issue)));
-    end
-    if (!calendar_known || watch.after == 3'b000)
-      return;
     phase = calendar_cycle(issue) % (CALENDAR / 2);
-    if (watch.after[3] && phase != 12 && phase != 13)
-      fail($sformatf("peer %0d: beat 3 cycles after a close at calendar cycle %0d", watch.peer,
-                     calendar_cycle(issue)));
-    else if ((phase == 12 && watch.after[2]) || (phase == 13 && watch.after[1]))
-      fail($sformatf("peer %0d: close at calendar cycle %0d is followed by beats at %b", watch.peer,
-                     calendar_cycle(issue), watch.after));
-    else
+    if ((phase == 13 && watch.after[1]) || (phase != 13 && watch.after[2]))
+      fail($sformatf("peer %0d: close at calendar cycle %0d has its F1 %0d cycles after its last beat",
+                     watch.peer, calendar_cycle(issue), watch.after[1] ? 1 : 2));
+    else begin
       calendar_agreed++;
+      calendar_late += watch.after[2];
+    end
+  endfunction
+
+  // closes seen before the phase is known are judged once it is
+  function automatic void judge_close(close_watch_t watch);
+    longint issue;
+    issue = watch.seen - LATENCY;
+    if (fault == "beat" && watch.after != 4'b0000) begin
+      fault_count++;
+      if (fault_count == 20)
+        watch.after[3] = 1'b1;
+    end
+    if (watch.after[4:3] != 2'b00 || watch.after[2:1] == 2'b11)
+      fail($sformatf("peer %0d: beats at %b cycles (bits 4 to 1) after a close, where only one F1 may be",
+                     watch.peer, watch.after));
+    if (watch.after == 4'b0000)
+      return;
+    if (!calendar_known && watch.after == 4'b0010) begin
+      // +fault=phase puts the phase one cycle off
+      calendar_origin = issue - 13 + (fault == "phase" ? 1 : 0);
+      calendar_known = 1;
+      note($sformatf("calendar phase from a close of peer %0d: issue cycle %0d is calendar cycle %0d, %0d earlier closes to judge",
+                     watch.peer, issue, calendar_cycle(issue), early_watches.size()));
+      while (early_watches.size() > 0)
+        judge_phase(early_watches.pop_front());
+    end
+    if (calendar_known)
+      judge_phase(watch);
+    else
+      early_watches.push_back(watch);
   endfunction
 
   task automatic watch_closes(bit issued);
     close_watch_t watch;
-    while (close_watches.size() > 0 && cycle - close_watches[0].seen > 3)
+    while (close_watches.size() > 0 && cycle - close_watches[0].seen > 4)
       judge_close(close_watches.pop_front());
     foreach (close_watches[i]) begin
       watch = close_watches[i];
@@ -620,16 +646,20 @@ module tlee_tb;
     end
   endtask
 
-  // a close with its last slot even, a flush in half 1, a lane of weight 4 and no other slot in the block
-  function automatic void count_sweep_close(int peer);
+  // a lane of every weight, nothing else in the block, and half 1 flushed after a last slot in half 0
+  function automatic void count_sweep_close(int peer, int half, logic [1:0] other);
     int phase;
     if (!calendar_known || board[peer].untagged.size() == 0 || board[peer].untagged[$].slots < 4)
+      return;
+    if (half == 0 && other != EMPTY)
       return;
     foreach (board[p])
       if (board[p].expected.size() > 0)
         return;
     phase = calendar_cycle(cycle - LATENCY);
-    sweep_closes[phase]++;
+    sweep_closes[half][phase]++;
+    sweep_last_cycle = phase;
+    sweep_last_half = half;
   endfunction
 
   task automatic drive_credit();
@@ -1556,23 +1586,55 @@ module tlee_tb;
     end
   endtask
 
-  // calendar cycles of the closes whose F1 and F2 straddle a turnover
+  // last beats whose F1 follows a turnover (13, 27), and the cycles before them
   localparam int STRADDLE [4] = '{12, 13, 26, 27};
 
-  // With nothing else staged, a peer's last row waits for the peer's quiet time, so the delay
-  // before the closing transaction sets the cycle of the close. One row or two ahead of it flip
-  // the pair of the last beat, so each straddle cycle is met at one of two adjacent delays.
+  function automatic bit sweep_half_met(int half);
+    foreach (STRADDLE[i])
+      if (sweep_closes[half][STRADDLE[i]] == 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // distance from a predicted close to the nearest unmet cycle
+  function automatic int sweep_distance(int half, int predicted);
+    int best = CALENDAR;
+    int distance;
+    foreach (STRADDLE[i])
+      if (sweep_closes[half][STRADDLE[i]] == 0) begin
+        distance = ((predicted - STRADDLE[i]) % CALENDAR + CALENDAR) % CALENDAR;
+        distance = distance < CALENDAR - distance ? distance : CALENDAR - distance;
+        best = distance < best ? distance : best;
+      end
+    return best;
+  endfunction
+
+  // With nothing else in the block, the calendar cycle at which the peer's two transactions start
+  // sets the cycle of its close, and the longer variant puts a row ahead of the closing one. Each
+  // trial takes the untried start whose close, at the offset seen in the variant's last trial, is
+  // nearest to a cycle still unmet.
   task automatic lone_close_sweep(int peer);
-    int delays;
+    int limit;
     int first;
+    int next_half;
     int unsigned window;
     int waited;
+    int trials;
+    int pick_variant;
+    int pick_start;
+    int pick_distance;
+    int distance;
+    bit tried [2][CALENDAR];
+    int offset [2];
+    bit calibrated [2];
+    bit trace;
+    trace = $test$plusargs("trace_sweep");
     if (SLOT_INTERVAL != 2) begin
       fail("the straddle closes are defined for the 28-cycle calendar at 7 round units");
       return;
     end
 
-    // back-to-back windows carry data in F1 and F2
+    // back-to-back windows carry data in F1
     if (!calendar_known) begin
       for (int round = 0; round < 4 && !calendar_known; round++) begin
         add_list(peer, '{7, 1, 0,  8, 1, 0,  9, 1, 0,  10, 1, 0,  11, 1, 0,  12, 1, 0});
@@ -1582,36 +1644,74 @@ module tlee_tb;
       drain();
     end
     if (!calendar_known) begin
-      fail("no close showed its F2 three cycles after its last beat, so the calendar phase is unknown");
+      fail("no close showed its F1 two cycles after its last beat, so the calendar phase is unknown");
       return;
     end
 
-    delays = fault == "sweep" ? 3 : CALENDAR;
+    // +fault=sweep allows 3 trials a half, too few for four cycles
+    limit = fault == "sweep" ? 3 : 2 * CALENDAR;
     sweeping = 1;
-    for (int delay = 0; delay < delays; delay++) begin
-      first = (board[peer].last_half == 0 ? 1 : 2) + 2 * (delay % 2);
-      while (calendar_cycle(cycle) != 0)
-        wait_cycles(1);
-      window = board[peer].next_window;
-      add_list(peer, '{first, 0, 0,  3, 1, delay - delay % 2});
-      wait_traffic_quiet();
-      waited = 0;
-      while (board[peer].next_window == window) begin
-        wait_cycles(1);
-        if (++waited > 2000)
-          abort($sformatf("peer %0d: window %0d never ended", peer, window));
+    for (int half = 0; half < 2; half++) begin
+      foreach (tried[v, c])
+        tried[v][c] = 0;
+      offset = '{0, 0};
+      calibrated = '{0, 0};
+      trials = 0;
+      while (!sweep_half_met(half) && trials < limit) begin
+        pick_variant = -1;
+        pick_distance = CALENDAR + 1;
+        for (int v = 0; v < 2; v++)
+          for (int c = 0; c < CALENDAR; c++) begin
+            if (tried[v][c])
+              continue;
+            distance = sweep_distance(half, c + (calibrated[v] ? offset[v] : offset[1 - v]));
+            if (distance < pick_distance) begin
+              pick_distance = distance;
+              pick_variant = v;
+              pick_start = c;
+            end
+          end
+        if (pick_variant < 0)
+          break;
+        tried[pick_variant][pick_start] = 1;
+        trials++;
+
+        // a window of 4 to 7 slots whose last slot is in this half
+        next_half = board[peer].last_half == 0 ? 1 : 0;
+        first = ((half - next_half + 2) % 2 == 0 ? 2 : 1) + 2 * pick_variant;
+        while (calendar_cycle(cycle) != pick_start)
+          wait_cycles(1);
+        window = board[peer].next_window;
+        sweep_last_cycle = -1;
+        add_list(peer, '{first, 0, 0,  3, 1, 0});
+        wait_traffic_quiet();
+        waited = 0;
+        while (board[peer].next_window == window) begin
+          wait_cycles(1);
+          if (++waited > 2000)
+            abort($sformatf("peer %0d: window %0d never ended", peer, window));
+        end
+        if (sweep_last_cycle >= 0 && sweep_last_half == half) begin
+          offset[pick_variant] = sweep_last_cycle - pick_start;
+          calibrated[pick_variant] = 1;
+        end
+        if (trace)
+          note($sformatf("sweep half %0d trial %0d: %0d slots from calendar cycle %0d, lone close at %0d in half %0d",
+                         half, trials, first + 3, pick_start, sweep_last_cycle, sweep_last_half));
       end
+      $display("lone closes with the last slot in half %0d at calendar cycles 12, 13, 26 and 27: %0d, %0d, %0d, %0d (%0d trials)",
+               half, sweep_closes[half][12], sweep_closes[half][13], sweep_closes[half][26], sweep_closes[half][27],
+               trials);
     end
     drain();
     sweeping = 0;
 
-    $display("closes with the last slot even and only its own row staged at calendar cycles 12, 13, 26 and 27: %0d, %0d, %0d, %0d",
-             sweep_closes[12], sweep_closes[13], sweep_closes[26], sweep_closes[27]);
-    $display("%0d closes agreed with the calendar phase", calendar_agreed);
-    foreach (STRADDLE[i])
-      if (sweep_closes[STRADDLE[i]] == 0)
-        fail($sformatf("no close with the last slot even and only its own row staged at calendar cycle %0d",
-                       STRADDLE[i]));
+    $display("%0d closes agreed with the calendar phase, %0d of them with F1 two cycles after the last beat",
+             calendar_agreed, calendar_late);
+    for (int half = 0; half < 2; half++)
+      foreach (STRADDLE[i])
+        if (sweep_closes[half][STRADDLE[i]] == 0)
+          fail($sformatf("no lone close with the last slot in half %0d at calendar cycle %0d", half, STRADDLE[i]));
   endtask
 
   logic [15:0] zero_reads [$] = '{16'h000, 16'h01c, CMD, 16'h042, 16'h044, 16'h0fc, 16'hfffc};
@@ -1772,7 +1872,7 @@ module tlee_tb;
     wait_traffic_quiet();
     drain();
 
-    note("peer 3 alone: windows whose last slot is even, with the closing transaction 0 to 27 cycles late");
+    note("peer 3 alone: lone closes with the last slot in half 0, then in half 1, at calendar cycles 12, 13, 26 and 27");
     lone_close_sweep(3);
 
     check_registers();
@@ -2330,6 +2430,8 @@ module tlee_tb;
     $display("%0d cycles, %0d beats, %0d data slots, %0d tags", cycle, beats, data_slots, tag_beats);
     $display("%0d data slots before the tag of the window before them, %0d windows ended at their tag",
              straddles, tag_ends);
+    $display("%0d closes with a visible F1 agreed with the calendar phase, %0d of them F1 two cycles after the last beat, %0d not judged",
+             calendar_agreed, calendar_late, early_watches.size());
     if (errors == 0)
       $display("BENCH PASS");
     else

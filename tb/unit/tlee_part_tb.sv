@@ -217,6 +217,13 @@ module tlee_part_tb;
   int fips_cycle = -1;
   int mask14_cycle = -1;
   int tag14_cycle = -1;
+  int update14_cycle = -1;
+  logic [127:0] update14_partial;
+  // partials checked by emission code and lane operation
+  int code_checked [4];
+  int updated_checked [4];
+  logic [1:0] expect_part_code [HISTORY];
+  logic [1:0] expect_part_lane [HISTORY];
 
   task automatic fail(input string text);
     errors++;
@@ -290,10 +297,13 @@ module tlee_part_tb;
     expect_out_kind[out_at] = slot.kind;
     expect_out_data[out_at] = result;
 
+    // emission codes {emit, emit_h4}: 10 held partial, 11 held partial times H^4, 01 updated partial
     if (slot.emit) begin
       expect_part[part_at] = 1'b1;
       expect_part_peer[part_at] = peer_id[index];
       expect_part_data[part_at] = slot.emit_h4 ? gf_multiply(peer_x[index], peer_h4[index]) : peer_x[index];
+      expect_part_code[part_at] = {slot.emit, slot.emit_h4};
+      expect_part_lane[part_at] = slot.lane;
     end
 
     case (slot.lane)
@@ -302,6 +312,15 @@ module tlee_part_tb;
       LANE_CLEAR: peer_x[index] = '0;
       default: ;
     endcase
+
+    if (!slot.emit && slot.emit_h4) begin
+      if (slot.lane == LANE_NONE) fail("bench: updated partial asked of a slot with no lane operation");
+      expect_part[part_at] = 1'b1;
+      expect_part_peer[part_at] = peer_id[index];
+      expect_part_data[part_at] = peer_x[index];
+      expect_part_code[part_at] = 2'b01;
+      expect_part_lane[part_at] = slot.lane;
+    end
 
     issued[cycle % HISTORY] = 1'b1;
     last_issue = cycle;
@@ -324,8 +343,10 @@ module tlee_part_tb;
     slot.kind = pick < 7 ? KIND_DATA : (pick < 9 ? KIND_MASK : KIND_FLUSH);
     pick = $urandom_range(9);
     slot.lane = pick < 5 ? LANE_STEP : (pick < 7 ? LANE_RESTART : (pick < 8 ? LANE_CLEAR : LANE_NONE));
-    slot.emit = $urandom_range(3) == 0;
-    slot.emit_h4 = 1'($urandom_range(1));
+    // updated partial only with a lane operation
+    pick = $urandom_range(7);
+    {slot.emit, slot.emit_h4} = pick < 4 ? 2'b00 : (pick == 4 ? 2'b10 : (pick == 5 ? 2'b11 : 2'b01));
+    if (slot.lane == LANE_NONE && {slot.emit, slot.emit_h4} == 2'b01) slot.emit_h4 = 1'b0;
     slot.block = {$urandom, $urandom, $urandom, $urandom};
     slot.text_fixed = 1'b0;
     slot.text = '0;
@@ -352,6 +373,8 @@ module tlee_part_tb;
                        part_data, expect_part_peer[at], expect_part_data[at]));
       end
       partials_checked++;
+      code_checked[expect_part_code[at]]++;
+      if (expect_part_code[at] == 2'b01) updated_checked[expect_part_lane[at]]++;
       expect_part[at] = 1'b0;
     end else if (part_valid !== 1'b0) begin
       fail("part_valid without an emit");
@@ -437,7 +460,7 @@ module tlee_part_tb;
     slot = '{peer_index: 1, kind: KIND_DATA, lane: LANE_RESTART, emit: 1'b0, emit_h4: 1'b0,
              block: {96'd0, 32'd2} ^ peer_keys[1][0], text_fixed: 1'b1, text: '0};
     directed.push_back(slot);
-    slot = '{peer_index: 1, kind: KIND_DATA, lane: LANE_STEP, emit: 1'b0, emit_h4: 1'b0,
+    slot = '{peer_index: 1, kind: KIND_DATA, lane: LANE_STEP, emit: 1'b0, emit_h4: 1'b1,
              block: {96'd0, 32'd3} ^ peer_keys[1][0], text_fixed: 1'b1,
              text: encrypt({96'd0, 32'd3}, peer_keys[1]) ^ {64'd0, 64'd128}};
     directed.push_back(slot);
@@ -496,6 +519,7 @@ module tlee_part_tb;
       if (cycle == fips_cycle) fips_seen = out_data;
       if (cycle == mask14_cycle) mask14_seen = out_data;
       if (cycle == tag14_cycle) tag14_partial = part_seen[cycle % HISTORY];
+      if (cycle == update14_cycle) update14_partial = part_seen[cycle % HISTORY];
 
       text_data = text_scheduled[cycle % HISTORY] ? text_value[cycle % HISTORY] : {$urandom, $urandom, $urandom, $urandom};
       text_scheduled[cycle % HISTORY] = 1'b0;
@@ -537,6 +561,7 @@ module tlee_part_tb;
             if (slot.peer_index == 0) fips_cycle = cycle + PART_LATENCY;
             if (slot.peer_index == 1 && slot.kind == KIND_MASK) mask14_cycle = cycle + PART_LATENCY;
             if (slot.peer_index == 1 && slot.emit) tag14_cycle = cycle + PART_PARTIAL_LATENCY;
+            if (slot.peer_index == 1 && !slot.emit && slot.emit_h4) update14_cycle = cycle + PART_PARTIAL_LATENCY;
           end else begin
             slot = random_slot();
           end
@@ -548,6 +573,9 @@ module tlee_part_tb;
 
     if (fips_seen !== FIPS_CIPHER) fail($sformatf("FIPS-197 C.3 block: %h", fips_seen));
     if ((tag14_partial ^ mask14_seen) !== GCM14_TAG) fail($sformatf("GCM test case 14 tag: %h", tag14_partial ^ mask14_seen));
+    // the length block's step emits C1 H xor L
+    if (update14_partial !== (gf_multiply(GCM14_CIPHER, GCM14_H) ^ {64'd0, 64'd128}))
+      fail($sformatf("GCM test case 14 updated partial: %h", update14_partial));
     for (int at = 0; at < HISTORY; at++) begin
       if (expect_out[at] || expect_part[at]) fail("output missing at the end");
     end
@@ -561,6 +589,12 @@ module tlee_part_tb;
     if (UNITS == 7 && (bypass_hits[0] == 0 || bypass_hits[1] == 0 || bypass_hits[2] == 0 || bypass_hits[3] == 0)) begin
       fail("a bypass path was not taken");
     end
+    $display("partials checked by emission code: held %0d, held times H^4 %0d, updated %0d (after a step %0d, restart %0d, clear %0d)",
+             code_checked[2], code_checked[3], code_checked[1], updated_checked[LANE_STEP],
+             updated_checked[LANE_RESTART], updated_checked[LANE_CLEAR]);
+    if (code_checked[1] == 0 || code_checked[2] == 0 || code_checked[3] == 0 ||
+        updated_checked[LANE_STEP] == 0 || updated_checked[LANE_RESTART] == 0 || updated_checked[LANE_CLEAR] == 0)
+      fail("an emission code or an updated partial after a lane operation was not checked");
     $display("units %0d: %0d slots, %0d outputs and %0d partials checked, %0d + %0d key loads, %0d errors",
              UNITS, slots_sent, outputs_checked, partials_checked, loads_done, late_loads_done, errors);
     if (errors != 0) $fatal(1, "FAIL");
