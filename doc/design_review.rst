@@ -287,7 +287,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - minor
      - S no longer goes to the memory. It waits at egress in a queue in
        close order, and ``mask_mem`` holds masks only.
-     - Assertion ``one_mask_access`` (``tlee_egress``).
+     - Assertions ``held_mask_free`` and ``held_mask_not_read``
+       (``tlee_egress``), which replaced ``one_mask_access`` when the mask
+       write got its buffer (DR-30).
    * - DR-25
      - The change to a close every 3 cycles (two collection sides loaded
        again in their last product cycle, ``CLOSE_GAP`` derived per
@@ -352,6 +354,81 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        which a synchronized reset of three cycles gives.
      - ``+test=resets``, ``+test=crossings`` (resets at their minimum
        length from a random start).
+   * - DR-30
+     - A close reserves F1 only: the window's slots in its last beat send
+       their updated partials with a fourth emission code, ``mask_mem``
+       writes through a one-entry buffer so that tag and mask beats may
+       issue two cycles apart, the tag queue holds 16 closes, and an urgent
+       tag gives way once to the other pair's short cycle. This changes the
+       architecture, so it was reviewed as the earlier changes were. DR-31
+       to DR-36 are the findings.
+     - none
+     - None needed beyond DR-31 to DR-36.
+     - Assertions ``close_emptied``, ``last_beat_emptied`` and
+       ``one_emission_per_slot`` (``tlee_packer``), ``weight4_before_read``
+       and ``partials_complete`` (``tlee_final``), ``held_mask_free`` and
+       ``held_mask_not_read`` (``tlee_egress``). ``+test=workload`` (1000
+       beats per 1000 cycles at seed 1), ``+test=windows``. Partition unit
+       bench, all four emission codes.
+   * - DR-31
+     - As written, the specification let a restart or a flush emit a lane's
+       old partial whenever the peer's next slot reached it. The last beat's
+       lanes keep their updated partial in ``acc_mem`` after sending it, so
+       a later restart (a straddle beat, data in F1, or the flush beats of a
+       window that ends at its tag) would send it again into another close.
+     - serious
+     - The RTL already keeps a state per peer and lane (clean, open, closing
+       and unsent) and emits the old partial only from the last state, and
+       the close's record lists the lanes that the window used. The
+       specification now states both.
+     - Assertions ``one_emission_per_slot`` and ``partials_complete``.
+       ``+test=windows`` (windows of 1 to 16 slots, straddle beats, idle
+       closes). The three cases of the finding are not yet directed cases
+       of their own.
+   * - DR-32
+     - The partition's port table in the integration notes still gave the
+       old meaning of ``slot_emit`` and ``slot_emit_h4``, and the models
+       still reserved F2.
+     - moderate
+     - The port table gives the four codes. The models were brought to the
+       new sequence (see the Models document).
+     - Partition unit bench (each code drawn and checked, and code 01 after
+       each lane operation).
+   * - DR-33
+     - The specification said that at fewer units each pair enters at most
+       once every slot interval, which no calendar of those sizes can do,
+       and gave F1's distance only for 7 units.
+     - moderate
+     - The specification gives the close timing of each size, from the
+       calendar function, and says that at 4 and 6 units a pair enters in
+       two adjacent cycles once a period.
+     - Document change only. The rate at 4 to 6 units was not run again
+       after the change.
+   * - DR-34
+     - The last beat was said to hold the lanes of weight 1 and 2, which is
+       wrong when the last slot is in half 0 (weight 1 and 4), so a reader
+       would apply H^4 to weight 2 on F1.
+     - minor
+     - The specification gives the weights of the last beat for each half
+       and says that a partial takes H^4 exactly at weights 3 and 4, as the
+       RTL does.
+     - ``+test=windows`` (last slot in both halves, every tag checked).
+   * - DR-35
+     - The urgent tag's deferral can hand its cycle to a close, whose F1
+       then takes the short pair's cycle, so the tag issues two cycles late
+       on the well-supplied pair.
+     - minor
+     - None. It costs no more than a deferral, and the workload run meets
+       its rate at seed 1. At seeds 5 and 6 one cycle in 10,000 is lost
+       through the same deferral rule (``runs/close_f1.rst``).
+     - ``+test=workload``; assertion ``tag_wait_bounded``.
+   * - DR-36
+     - Numbers that verification needs were missing: ``TAG_WAIT``,
+       ``PARTIAL_CYCLE``, ``RECORD_CYCLE``, ``FRAME_CYCLE`` and
+       ``HALF_ROW_WAIT``.
+     - minor
+     - The specification gives them.
+     - Document change only.
 
 The review of these changes checked and found sound the GHASH algebra for
 windows of 1 to 16 slots at every rotation (1,280 random cases against a
@@ -378,3 +455,13 @@ collision at 4 to 7 units), the spacing of one peer's slots in one partition,
 the ``acc_mem`` port and its write buffer, the lane rotation and straddle
 beats for windows of 1 to 5 slots, the GCM algebra (200 random cases against
 a standard implementation), the credit loop and the memory count.
+
+The review of the F1-only close (DR-30) read the requirements, the
+specification and the interface, and no RTL or testbench. It checked and
+found sound the weights and powers of H for windows of 1 to 6 slots with the
+last slot in either half at every rotation, split half beats and straddle
+beats, the timing of the partial of weight 4 in all 28 calendar phases at 7
+units, finalization's two sides at closes 3 apart, F1 with and without data,
+``mask_mem`` at a tag gap of 2 at every size, the bounds of tag waits and of
+the tag and S queues, and the credit loop and the 32-cycle bound, which the
+change leaves alone. It ran no simulation.
