@@ -328,7 +328,10 @@ free, and one at 27 leaves cycle 0). A ready tag also goes before a spare
 close, whose F1 would be a flush. A peer's beats mostly alternate between
 the pairs, so the staged rows can come to favour one pair.
 The pair that runs short then has cycles with nothing but tags to issue, and
-the one-time deferral of an urgent tag keeps a tag for such a cycle.
+the one-time deferral of an urgent tag keeps a tag for such a cycle. A
+ready tag at the head of the queue with a credit at hand therefore issues
+within ``TAG_HOLD`` + ``CLOSE_SPAN`` + ``TAG_GAP`` + ``SLOT_INTERVAL`` + 1
+cycles (24 at 7 units), which assertion ``tag_wait_bounded`` checks.
 
 A peer that issued in one of the last four cycles is not chosen for a data
 beat. Without that rule a peer could issue at 13 and again at 14, both on
