@@ -5,7 +5,7 @@ Two Murphi models check the window protocol and the GHASH lane pipeline before
 their RTL. The window model follows every peer's slots, flushes, partials and
 tags as messages, and the lane model follows one partition's ``acc_mem``
 pipeline cycle by cycle. Both are checked with Rumur, whose C output is built
-with ``cc -O2 -mcx16`` and run on eight pinned threads. ``make model`` runs
+with ``cc -O2 -mcx16`` and run on four pinned threads. ``make model`` runs
 them outside CI, together with one deliberately broken variant per rule that
 must fail.
 
@@ -32,14 +32,17 @@ from reset and only competes for staging, credits, flush cycles and tags.
        disable, enable and disable at transaction boundaries, dropped beats
    * - packer
      - slot parity, rotation fixed by a window's first slot, beats on one
-       pair, priority of F1 and F2, tags, mask beats and data, one closing
-       window per peer, split beats, windows ending at their tags
+       pair, priority of F1, tags, mask beats and data, one closing window
+       per peer, split beats, windows ending at their tags
    * - lanes
      - per peer and partition the window and last block held, step, restart
-       and clear, partials emitted at the next slot or flush
+       and clear, partials sent updated by the last beat, or held by the
+       next slot or a flush, with H^4 where the packer applies it
    * - finalization
-     - each partial is checked for its window, its blocks and the weight that
-       the packer gives it, and S is ready once every lane has arrived
+     - each partial is checked for its window, its blocks, its power of H
+       and the weight that the packer gives it, every partial of a close
+       must have been sent by its F1 beat, and S is ready once every lane
+       has arrived
    * - egress
      - credits taken at issue, beats in issue order, a receiver that checks
        data order, kinds last and tag, and which window each tag belongs to
@@ -78,26 +81,42 @@ block must never go four cycles without a beat until it has drained.
      - modulo 2^32
 
 Five slots is the smallest window in which a lane takes a second block, so
-that steps and rotation are both checked. The model leaves out:
+that steps and rotation are both checked. It also ends in half 0, so the
+last beat's empty half and a lane of weight 4 on the last beat's pair are
+both reached. The model leaves out:
 
-- the 28-cycle calendar itself and the close gap of 3 cycles,
-  which is replaced by the rule that no close starts while another close's
-  F1 or F2 is pending (the same rule under the real calendar);
-- latencies: a tag is ready once its partials have arrived, and the tag wait
-  and the 44-cycle egress latency are not modelled;
+- the 28-cycle calendar itself and the close gap of 3 cycles, which is
+  replaced by the rule that no close starts while another close's F1 is
+  pending;
+- latencies: a tag is ready once its partials have arrived and its F1 has
+  issued, and the tag wait and the 44-cycle egress latency are not
+  modelled. Because ``TAG_WAIT`` + 1 is 19 cycles and F1 comes at most two
+  cycles after the last beat, a tag never goes before its F1 in the block;
+- when the packer starts a close. The model lets any close start once its
+  last slot can issue, with or without a row behind it, so normal and spare
+  closes are both covered;
+- the tag queue of ``TAG_QUEUE`` closes, ``TAG_HOLD`` and the urgent tag's
+  deferral. A ready tag goes before masks and data;
+- ``mask_mem``, its write buffer and ``TAG_GAP``, because the model has no
+  egress timing;
 - keystream, counters and key loads, which the reference model and the lane
   model cover;
 - peer 1 with windows of more than one slot, commands or multi-beat
-  transactions. With two-slot windows the run exceeded seven minutes.
+  transactions. With two-slot windows the run had passed 28 million states
+  in 335 s with its queue still growing, and was stopped.
 
 Lane model
 ----------
 
 The model holds one partition on the pair {0,1} calendar, which is the pair
 {2,3} calendar shifted by 14 cycles. Every calendar position may bring a step,
-a restart or a clear of either peer, with or without the H^4 product, or
-may stay empty. The only guarantee taken from the packer is that a peer never
-has lane operations on one partition in consecutive cycles.
+a restart or a clear of either peer, or may stay empty. A restart or clear of
+a lane that holds a partial sends that partial, with or without H^4. A step,
+or a restart of a clean lane, may send its updated partial (``emit`` 0 and
+``emit_h4`` 1), after which the lane is clean, as it is after the last beat.
+The partial sent is checked against the one that the flags select. The only
+guarantee taken from the packer is that a peer never has lane operations on
+one partition in consecutive cycles.
 
 .. list-table:: Pipeline, in cycles after the slot's read of ``acc_mem``
    :header-rows: 1
@@ -115,7 +134,8 @@ has lane operations on one partition in consecutive cycles.
    * - 3
      - multiplication by H^4 (H^4 from the read word)
    * - 4
-     - update with the ciphertext, partial formed
+     - update with the ciphertext, partial formed from the merged word, its
+       product or the updated word
    * - 5
      - result register, first cycle in which the word can be written
 
@@ -142,7 +162,9 @@ within 14 cycles.
 
 Two peers give every combination of matching and non-matching bypass
 sources, because each source holds either the merging peer or the other one.
-Three peers ran past 15 minutes and were cut.
+Three peers ran past 15 minutes and were cut. Because a step may end a lane
+with its updated partial, the state space is about three times what it is
+without that code.
 
 Results
 -------
@@ -153,71 +175,114 @@ Results
    * - Run
      - Result
      - States
+     - Rules fired
      - Time (s)
    * - ``window``
      - pass
-     - 12,637,046
-     - 172
+     - 7,007,362
+     - 25,506,306
+     - 127
    * - ``lane``
      - pass
-     - 6,734,520
-     - 31
+     - 21,903,336
+     - 74,452,680
+     - 137
    * - ``window-TURNOVER_RULE``
      - one peer on a partition in consecutive cycles
-     - 2,922
+     - 1,525
+     - 2,835
      - 0
    * - ``window-SPLIT_BEATS``
      - no beat for many cycles before the block drained
-     - 26,375
+     - 5,725
+     - 11,256
      - 0
    * - ``window-FLUSH_HALVES``
-     - no beat for many cycles before the block drained
-     - 1,190,142
-     - 8
+     - partial left after F1
+     - 33,490
+     - 74,796
+     - 0
+   * - ``window-LAST_BEAT_EMITS``
+     - partial left after F1
+     - 317
+     - 558
+     - 0
+   * - ``window-EMPTY_HALF_FLUSH``
+     - partial left after F1
+     - 40,858
+     - 97,456
+     - 1
+   * - ``window-UPDATED_WITHOUT_H4``
+     - partial with the wrong power of H
+     - 38
+     - 52
+     - 0
    * - ``lane-TURNOVER_RULE``
      - lane value wrong when used
-     - 1,249,712
-     - 4
+     - 6,947,626
+     - 18,166,749
+     - 36
    * - ``lane-UPDATE_BYPASS``
      - lane value wrong when used
-     - 1,499
+     - 416
+     - 474
      - 0
    * - ``lane-WRITTEN_BYPASS``
      - lane value wrong when used
-     - 1,689
+     - 6,099
+     - 7,362
      - 0
    * - ``lane-OLDER_FIRST``
      - lane value wrong when used
-     - 3,441,428
-     - 10
+     - 9,757,845
+     - 26,098,473
+     - 51
+   * - ``lane-UPDATED_PARTIAL``
+     - partial sent is not the one its flags select
+     - 56
+     - 63
+     - 0
 
 A broken run is named after the switch it turns off. The switches are the
-turnover rule, split beats, flushes beside data in F1 and F2, the update-stage
-bypass, the written-word bypass, and writing the buffer before the result
-register. The whole ``make model`` takes four to six minutes on eight threads.
-State counts of failing runs vary from run to run, because the threads reach
-the error in a different order. Lowering the progress bound to three idle
-cycles, or the H^4 load bound to 13 cycles, makes the passing runs fail.
+turnover rule, split beats, flushes beside data in F1, the updated partials
+of the last beat, the flush of the last beat's empty half, the updated
+partial sent without H^4, the update-stage bypass, the written-word bypass,
+writing the buffer before the result register, and the lane's selection of
+the updated partial. With ``LAST_BEAT_EMITS`` off, the last beat keeps its
+lanes for a flush beat on its own pair after F1, which no close reserves,
+and with ``UPDATED_PARTIAL`` off the lane sends the held partial times H^4
+for ``emit_h4`` alone. The whole ``make model`` takes about eight and a half
+minutes on four threads. State counts of failing runs vary from run to run,
+because the threads reach the error in a different order. Lowering the
+progress bound to three idle cycles, or the H^4 load bound to 13 cycles,
+makes the passing runs fail.
 
 Counterexamples
 ---------------
 
 Each counterexample became a test of the reference model (``test_`` names,
 run by ``python3 -m pytest model/tests``) or a testbench scenario (names in
-``tests/cases/protocol_counterexamples.json``), and most became both.
+``tests/cases/protocol_counterexamples.json``), and most became both. The
+reference model raises an error when a close still has a partial to send
+after its F1 beat.
 
 Same peer at the calendar turnover
   The calendar serves {2,3} in cycles 13 and 14 (and {0,1} in 27 and 0). A
-  peer's last beat of window w issues in cycle 13 on {2,3}, and its next
-  window's first beat is staged. F1 falls in cycle 15 and F2 in 16, so cycle
-  14 is free, and the next window's first beat may go to either pair. It
-  issues in cycle 14 on {2,3}. Its restart in partition 2 must emit window
-  w's partial, whose last step entered the lane one cycle earlier and is
-  still in the two-cycle loop, so the partial misses that block. Both models
-  find it. The fix is the rule that a peer never issues on the pair that took
-  its beat in the previous cycle. Tests: reference model
-  ``test_same_peer_never_meets_a_partition_in_consecutive_cycles`` and the
-  bench scenario ``turnover_next_window``.
+  peer's slot 0 of a two-slot window leaves alone in half 0 in cycle 13, on
+  partition 2, and the window's last slot is staged for cycle 14. Without
+  the turnover rule the last beat issues in cycle 14 with the last slot in
+  half 1, and its empty half 0 flushes partition 2. That flush sends the
+  partial one cycle after the lane took slot 0, while slot 0 is still in the
+  two-cycle loop, so the lane value is wrong. The flush beat of a window
+  that ends at its tag would fail in the same way one cycle after the
+  window's last beat on the same pair. The last beat leaves its pair's lanes
+  clean, so a next window's first beat in cycle 14 restarts a clean lane
+  and sends nothing. The fix is the rule that a peer never issues
+  on the pair that took its beat in the previous cycle. Tests: reference
+  model ``test_last_beat_at_the_turnover`` and
+  ``test_same_peer_never_meets_a_partition_in_consecutive_cycles``. The
+  testbench scenario ``turnover_next_window`` runs windows back to back
+  through the turnover but sends no lone slot 0 in cycle 13.
 
 Two closes in one beat
   Slots 2m and 2m+1 of a peer each end a one-slot window and are staged
@@ -228,13 +293,29 @@ Two closes in one beat
   ``two_closes_in_one_beat``.
 
 Flush beside data
-  A one-slot window closes from half 0 of pair P. The next window's first
-  slot is odd and is staged after F1, so F2 carries it in half 1. If F2
-  leaves half 0 empty, the closing window's only lane keeps its partial until
-  the next window's slot 4 positions on, which is that window's last slot and
-  waits for the tag. Every half of F1 and F2 that carries no data is a flush
-  slot. Tests: ``test_reserved_beat_flushes_the_half_without_data`` and
-  ``flush_beside_data``.
+  A four-slot window ends in half 1 of pair P, so its lanes of weight 3 and
+  4 lie on the other pair. The next window's first slot goes in half 0 of
+  F1, and its second slot is that window's last and waits for the tag. If
+  F1 leaves half 1 empty, the lane of weight 3 keeps its partial until that
+  last slot, and finalization has no partial from it in its close span.
+  Every half of F1 that carries no data is a flush slot. Test:
+  ``test_reserved_beat_flushes_the_half_without_data``. The testbench
+  scenario ``flush_beside_data`` was written for a second reserved beat,
+  which the block does not have.
+
+Empty half of the last beat
+  A half that the last beat leaves empty can hold a lane of the window. A
+  five-slot window ends in half 0 with its lane of weight 4 in half 1, and a
+  two-slot window whose slot 0 left alone ends in half 1 with its lane of
+  weight 2 in half 0. F1 serves the other pair, so the last beat flushes
+  that half. Test of the five-slot case:
+  ``test_last_beat_sends_updated_partials_and_flushes_its_empty_half``.
+
+Lanes kept by the last beat
+  If the last beat does not send the updated partials of its own slots,
+  their lanes keep them on pair P, which F1 does not serve, and
+  finalization misses them. Test:
+  ``test_lanes_left_by_the_last_beat_are_caught_at_f1``.
 
 Second window ending at its tag
   A first version ended every idle or disable close at the tag. A window
@@ -258,18 +339,28 @@ Lane bypasses and write order
 Decisions
 ---------
 
-The specification left these open, and the models assume them:
+The models assume these rules, which the specification gives:
 
 - A peer never issues on the pair that took its beat in the previous cycle.
 - The packer may send one slot of a staged pair when the other is held.
-- F1 and F2 put data in a half only if its slot is staged, fits that
+- The last beat sends the updated partials of its slots of the closing
+  window, and flushes a half without data whose lane holds a partial of the
+  window. F1 puts data in a half only if its slot is staged, fits that
   partition, is not the next window's last slot and a credit is held. Every
-  other half is a flush slot.
+  other half of F1 is a flush slot.
 - An idle or disable close marks the window's last slot as kind last while it
   is staged. Otherwise the window ends at its tag, with one flush beat on the
-  current pair and one in the next cycle that serves the other pair, counted
+  current pair and F1 in the next cycle that serves the other pair, counted
   as a close. A peer has at most one window waiting to end at its tag.
-- No close starts while another close's F1 or F2 is pending.
+- No close starts while another close's F1 is pending.
 - An enable waits until the peer is idle, and slot numbering restarts at 0.
 - The lane pipeline, its bypass order and its write order are as in the
   pipeline table above.
+
+Two more were decided for the models, because the specification implies
+them without stating them:
+
+- Every partial of a close has been sent once its F1 beat has issued, since
+  finalization collects only over the close span.
+- No tag issues before its own close's F1, since it waits ``TAG_WAIT`` + 1
+  cycles from the last beat.

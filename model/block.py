@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 from . import aes
 from .gf128 import mul, to_bytes, to_int
-from .lanes import LANES, emitted, lane_of, weight
+from .lanes import LANES, emitted, heavy, lane_of, weight
 
 ROUNDS = 14
 RING_CYCLES = 2 * ROUNDS
@@ -27,6 +27,9 @@ EMPTY, DATA, LAST, TAG = 0, 1, 2, 3
 
 # lane operations
 STEP, RESTART, CLEAR = "step", "restart", "clear"
+
+# partial that a lane operation sends to finalization
+HELD, UPDATED = "held", "updated"
 
 
 def pair_calendar():
@@ -110,9 +113,10 @@ class Beat:
 
 
 class Block:
-    def __init__(self, credits=MIN_CREDITS, tag_wait=TAG_WAIT, turnover_rule=True):
+    def __init__(self, credits=MIN_CREDITS, tag_wait=TAG_WAIT, turnover_rule=True, last_beat_emits=True):
         self.calendar = pair_calendar()
         self.turnover_rule = turnover_rule
+        self.last_beat_emits = last_beat_emits
         self.tag_wait = tag_wait
         self.peers = [Peer(p) for p in range(PEERS)]
         self.round_keys = [[bytes(16)] * (ROUNDS + 1) for _ in range(PEERS)]
@@ -267,21 +271,27 @@ class Block:
         self.counter_trace.append((peer, self.round_keys[peer][0], iv, counter))
         return to_int(aes.encrypt_block(counter_block(iv, counter), self.round_keys[peer]))
 
-    def _lane(self, part, peer, operation, block, emit):
+    def _lane(self, part, peer, operation, block, emit=None):
         self.lane_trace.append((self.cycle, part, peer.number, operation, emit))
         word = self.acc[part][peer.number]
         closing = peer.closing
-        if emit:
-            h4 = word["h4"]
+        if emit == HELD:
             lane_weight = closing.weights[part]
-            closing.partials[part] = (emitted(word["x"], lane_weight, h4), lane_weight)
-            closing.last_flush = self.cycle
+            closing.partials[part] = (emitted(word["x"], lane_weight, word["h4"]), lane_weight)
         if operation == STEP:
             word["x"] = mul(word["x"], word["h4"]) ^ block
         elif operation == RESTART:
             word["x"] = block
         elif operation == CLEAR:
             word["x"] = 0
+        if emit == UPDATED:
+            # the last beat's lanes have weight 1 or 2 and leave without H^4
+            lane_weight = closing.weights[part]
+            if heavy(lane_weight):
+                raise AssertionError(f"updated partial of peer {peer.number} lane {part} has weight {lane_weight}")
+            closing.partials[part] = (word["x"], lane_weight)
+        if emit:
+            closing.last_flush = self.cycle
 
     def _finalize(self, peer):
         closing = peer.closing
@@ -316,17 +326,11 @@ class Block:
             cycle += 1
         return cycle
 
-    def _close_slots(self, pair, cycle, ends_at_tag):
-        if cycle < self.last_close + CLOSE_SPACING:
+    def _close_slot(self, pair, cycle):
+        """Cycle of the close's F1 beat, or None while a close may not start."""
+        if cycle < self.last_close + CLOSE_SPACING or self.reserved:
             return None
-        first = self._next_cycle_of(1 - pair, cycle)
-        if ends_at_tag:
-            chosen = [first]
-        else:
-            chosen = [first, self._next_cycle_of(pair, first)]
-        if any(c in self.reserved for c in chosen):
-            return None
-        return chosen
+        return self._next_cycle_of(1 - pair, cycle)
 
     def _blocked(self, peer, pair):
         # a peer's next op on a partition needs the result of its previous one,
@@ -368,35 +372,47 @@ class Block:
         return halves
 
     def _issue(self, peer, pair, halves, label):
+        # The beat with a window's last slot starts its close first, because its
+        # slots of that window send their updated partials.
+        ending = None
+        for half, slot in enumerate(halves):
+            if isinstance(slot, Slot):
+                if slot.index == 0:
+                    peer.rotation[slot.window] = 2 * pair + half
+                if slot.last:
+                    ending = slot
+        if ending is not None:
+            self._start_close(peer, ending.window, ending.index + 1)
+
         beat_halves = []
         sent = False
         for half in (0, 1):
             part = 2 * pair + half
             slot = halves[half]
+            owner = peer.lane_owner[part]
+            holds = peer.closing is not None and owner == peer.closing.window
             if isinstance(slot, Slot):
                 peer.staged.popleft()
                 self.staged_count[half] -= 1
-                if slot.index == 0:
-                    peer.rotation[slot.window] = part
                 block = slot.text ^ self._keystream(peer.number, slot.window, slot.index + 2)
-                owner = peer.lane_owner[part]
-                emit = peer.closing is not None and owner == peer.closing.window
-                if owner is not None and owner != slot.window and not emit:
+                if ending is not None and slot.window == ending.window:
+                    emit = UPDATED if self.last_beat_emits else None
+                elif holds:
+                    emit = HELD
+                elif owner is not None and owner != slot.window:
                     raise AssertionError(f"lane {part} of peer {peer.number} still holds window {owner}")
+                else:
+                    emit = None
                 operation = RESTART if slot.index < LANES else STEP
                 self._lane(part, peer, operation, block, emit)
-                peer.lane_owner[part] = slot.window
+                peer.lane_owner[part] = None if emit == UPDATED else slot.window
                 beat_halves.append((LAST if slot.last else DATA, block, slot))
                 sent = True
-                if slot.last:
-                    self._start_close(peer, slot.window, slot.index + 1)
-            elif slot == "flush":
-                owner = peer.lane_owner[part]
-                if peer.closing is not None and owner == peer.closing.window:
-                    self._lane(part, peer, CLEAR, 0, True)
-                    peer.lane_owner[part] = None
-                beat_halves.append((EMPTY, 0, None))
             else:
+                # a reserved beat, or the last beat, flushes a half without data
+                if holds and (slot == "flush" or (ending is not None and self.last_beat_emits)):
+                    self._lane(part, peer, CLEAR, 0, HELD)
+                    peer.lane_owner[part] = None
                 beat_halves.append((EMPTY, 0, None))
         if peer.closing is not None:
             self._finalize(peer)
@@ -420,7 +436,11 @@ class Block:
         for half in (0, 1):
             if halves[half] is None:
                 halves[half] = "flush"
-        return self._issue(peer, pair, halves, "flush")
+        beat = self._issue(peer, pair, halves, "flush")
+        closing = peer.closing
+        if closing is not None and len(closing.partials) < len(closing.weights):
+            raise AssertionError(f"peer {peer_number} window {closing.window}: partial left after F1")
+        return beat
 
     def _issue_tag(self, peer):
         closing = peer.closing
@@ -479,13 +499,12 @@ class Block:
 
             window = self._pending_tag_end(peer)
             if window is not None:
-                chosen = self._close_slots(pair, cycle, True)
-                if chosen is None:
+                first = self._close_slot(pair, cycle)
+                if first is None:
                     continue
                 self._start_close(peer, window, peer.tag_ended[window])
                 self.last_close = cycle
-                for reserved in chosen:
-                    self.reserved[reserved] = number
+                self.reserved[first] = number
                 self._issue(peer, pair, ["flush", "flush"], "flush")
                 self.round_robin = number + 1
                 return
@@ -497,12 +516,11 @@ class Block:
                 continue
             closes = any(isinstance(slot, Slot) and slot.last for slot in halves)
             if closes:
-                chosen = self._close_slots(pair, cycle, False)
-                if chosen is None:
+                first = self._close_slot(pair, cycle)
+                if first is None:
                     continue
                 self.last_close = cycle
-                for reserved in chosen:
-                    self.reserved[reserved] = number
+                self.reserved[first] = number
             self._issue(peer, pair, halves, "data")
             self.round_robin = number + 1
             return

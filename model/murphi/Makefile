@@ -2,12 +2,14 @@ BUILD ?= $(abspath ../../build/model/murphi)
 RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
-THREADS ?= 8
-CPUS ?= 0-7
+THREADS ?= 4
+CPUS ?= 0-3
 
 MODELS := window lane
 BROKEN := window-TURNOVER_RULE window-SPLIT_BEATS window-FLUSH_HALVES \
-          lane-TURNOVER_RULE lane-UPDATE_BYPASS lane-WRITTEN_BYPASS lane-OLDER_FIRST
+          window-LAST_BEAT_EMITS window-EMPTY_HALF_FLUSH window-UPDATED_WITHOUT_H4 \
+          lane-TURNOVER_RULE lane-UPDATE_BYPASS lane-WRITTEN_BYPASS lane-OLDER_FIRST \
+          lane-UPDATED_PARTIAL
 
 .PHONY: model pass broken clean
 .SECONDARY:

@@ -10,6 +10,7 @@ const
   UPDATE_BYPASS: true;
   WRITTEN_BYPASS: true;
   OLDER_FIRST: true;
+  UPDATED_PARTIAL: true;
 
 type
   peer_t: 0..PEERS-1;
@@ -142,6 +143,8 @@ var
   data: word_t;
   x_stored: value_t;
   x_next: value_t;
+  sent: value_t;
+  sent_h4: boolean;
   next_result: entry_t;
   next_held: entry_t;
   next_written: entry_t;
@@ -176,10 +179,26 @@ begin
     if update.op = LANE_STEP | update.emit then
       assert same(update.x, update.expect) "lane value wrong when used";
     endif;
-    if update.op = LANE_STEP | update.emit_h4 then
+    if update.op = LANE_STEP | (update.emit & update.emit_h4) then
       assert update.hv = update.h "H^4 of another key";
     endif;
     x_next := update.next;
+
+    -- partial sent, as the flags select it
+    if update.emit | update.emit_h4 then
+      if update.emit_h4 & !update.emit & UPDATED_PARTIAL then
+        sent := x_next;
+        sent_h4 := false;
+      else
+        sent := update.x;
+        sent_h4 := update.emit_h4;
+      endif;
+      if update.emit then
+        assert same(sent, update.expect) & sent_h4 = update.emit_h4 "partial sent is not the one its flags select";
+      else
+        assert same(sent, update.next) & !sent_h4 "partial sent is not the one its flags select";
+      endif;
+    endif;
   endif;
 
   -- merge stage, newest copy first
@@ -316,13 +335,14 @@ ruleset p: peer_t do
   end;
 end;
 
+-- A slot with emit_h4 alone sends its updated partial, which leaves the lane
+-- clean, since it is the window's last slot in that lane.
 ruleset p: peer_t; op: op_t; emit_h4: boolean do
   rule "slot"
     serves(cycle) & !blocked(p)
     & (TURNOVER_RULE -> !(fetch.valid & fetch.peer = p))
-    & (op = LANE_STEP -> (ghost[p].lane.kind = PART & ghost[p].lane.c < LANE_BLOCKS & !emit_h4))
+    & (op = LANE_STEP -> (ghost[p].lane.kind = PART & ghost[p].lane.c < LANE_BLOCKS))
     & (op = LANE_CLEAR -> ghost[p].lane.kind = PART)
-    & (ghost[p].lane.kind = ZERO -> !emit_h4)
   ==>
   var
     s: slot_t;
@@ -347,6 +367,9 @@ ruleset p: peer_t; op: op_t; emit_h4: boolean do
       s.next := zero();
     endswitch;
     ghost[p].lane := s.next;
+    if !s.emit & emit_h4 then
+      ghost[p].lane := zero();
+    endif;
     clock(s, false);
   end;
 end;

@@ -13,6 +13,9 @@ const
   TURNOVER_RULE: true;
   SPLIT_BEATS: true;
   FLUSH_HALVES: true;
+  LAST_BEAT_EMITS: true;
+  EMPTY_HALF_FLUSH: true;
+  UPDATED_WITHOUT_H4: true;
 
 type
   peer_t: 0..PEERS-1;
@@ -60,6 +63,7 @@ type
     valid: boolean;
     w: window_t;
     n: count_t;
+    last: part_t;
     weight: array [part_t] of weight_t;
     got: array [part_t] of boolean;
   end;
@@ -94,8 +98,7 @@ var
   stalled: 0..STALL_LIMIT;
   pair: pair_t;
   repeat: boolean;
-  first_flush: flush_t;
-  second_flush: flush_t;
+  reservation: flush_t;
   staged_total: stage_t;
   credits: credit_t;
   fifo: array [0..CREDITS-1] of beat_t;
@@ -205,13 +208,15 @@ end;
 
 function reserved(): boolean;
 begin
-  return (first_flush.valid & first_flush.pair = pair)
-       | (!first_flush.valid & second_flush.valid & second_flush.pair = pair);
+  return reservation.valid & reservation.pair = pair;
 end;
 
+-- A tag waits TAG_WAIT + 1 cycles after its close's last beat, which in this
+-- model without latencies only keeps it behind its own F1.
 function tag_can_go(p: peer_t): boolean;
 begin
-  return tag_ready(p) & credits > 0 & !blocked(p);
+  return tag_ready(p) & credits > 0 & !blocked(p)
+       & !(reservation.valid & reservation.peer = p);
 end;
 
 function any_tag(): boolean;
@@ -238,14 +243,14 @@ function data_ready(p: peer_t): boolean;
 begin
   return !mask_pending[p] & !blocked(p) & credits > 0 & first_fits(p)
     & (SPLIT_BEATS | staged[p].slot[0].half = 1 | staged[p].count < 2 | second_fits(p))
-    & (closes(p) -> (!first_flush.valid & !second_flush.valid));
+    & (closes(p) -> !reservation.valid);
 end;
 
 function end_ready(p: peer_t): boolean;
 begin
   return !blocked(p) & tag_end[p].valid & !closing[p].valid
     & (staged[p].count = 0 | staged[p].slot[0].w != tag_end[p].w)
-    & !first_flush.valid & !second_flush.valid;
+    & !reservation.valid;
 end;
 
 -- the packer may hold a lone even slot for its odd partner
@@ -332,8 +337,14 @@ begin
   previous_op[q].peer := p;
 end;
 
+-- the packer applies H^4 by the lane's distance from the last partition
+function heavy(p: peer_t; q: part_t): boolean;
+begin
+  return (closing[p].last + 4 - q) % 4 >= 2;
+end;
+
 -- tag finalization takes a partial
-procedure emit(p: peer_t; q: part_t);
+procedure emit(p: peer_t; q: part_t; h4: boolean);
 var v: value_t;
 begin
   v := lane[q][p];
@@ -341,17 +352,23 @@ begin
   assert closing[p].weight[q] != 0 & !closing[p].got[q] "partial not expected";
   assert v.valid & v.w = closing[p].w "partial of another window";
   assert closing[p].n - v.j = closing[p].weight[q] "partial misses blocks or has the wrong weight";
+  assert h4 = (closing[p].weight[q] >= 3) "partial with the wrong power of H";
   closing[p].got[q] := true;
+end;
+
+procedure release(p: peer_t; q: part_t);
+begin
+  undefine lane[q][p];
+  lane[q][p].valid := false;
+  owner[p][q] := CLEAN;
 end;
 
 procedure flush(p: peer_t; q: part_t);
 begin
   if owner[p][q] = CLOSING then
     lane_op(p, q);
-    emit(p, q);
-    undefine lane[q][p];
-    lane[q][p].valid := false;
-    owner[p][q] := CLEAN;
+    emit(p, q, heavy(p, q));
+    release(p, q);
   endif;
 end;
 
@@ -362,6 +379,7 @@ begin
   closing[p].valid := true;
   closing[p].w := w;
   closing[p].n := n;
+  closing[p].last := (n - 1 + rotation[p].s) % 4;
   for q: part_t do
     closing[p].got[q] := false;
     closing[p].weight[q] := 0;
@@ -395,7 +413,7 @@ begin
   else
     assert s.j < 4 "restart past the first four blocks";
     if owner[p][q] = CLOSING then
-      emit(p, q);
+      emit(p, q, heavy(p, q));
     endif;
   endif;
   lane[q][p].valid := true;
@@ -437,13 +455,13 @@ begin
   last_issue[p].pair := pair;
 end;
 
--- a reserved beat flushes every half that carries no data
 procedure issue(p: peer_t; reserved_beat: boolean; take_second: boolean);
 var
   b: beat_t;
   s: slot_t;
   q: part_t;
   sent: boolean;
+  ends: boolean;
   used: array [half_t] of boolean;
   touched: array [part_t] of boolean;
 begin
@@ -452,6 +470,7 @@ begin
   endfor;
   b.peer := p;
   sent := false;
+  ends := false;
   used[0] := false;
   used[1] := false;
 
@@ -466,6 +485,7 @@ begin
     b.item[s.half].w := s.w;
     b.item[s.half].j := s.j;
     sent := true;
+    ends := s.last;
     if s.half = 0 & take_second then
       s := staged[p].slot[0];
       q := 2 * pair + 1;
@@ -476,13 +496,26 @@ begin
       b.item[1].kind := s.last ? LAST : DATA;
       b.item[1].w := s.w;
       b.item[1].j := s.j;
+      ends := ends | s.last;
     endif;
   endif;
 
+  -- last beat, lanes leave updated
+  if ends & LAST_BEAT_EMITS then
+    for h: half_t do
+      q := 2 * pair + h;
+      if used[h] & b.item[h].w = closing[p].w then
+        emit(p, q, !UPDATED_WITHOUT_H4);
+        release(p, q);
+      endif;
+    endfor;
+  endif;
+
+  -- halves without data flush their lanes
   for h: half_t do
     if !used[h] then
       b.item[h] := empty_item();
-      if reserved_beat & (FLUSH_HALVES | !sent) then
+      if (reserved_beat & (FLUSH_HALVES | !sent)) | (ends & EMPTY_HALF_FLUSH) then
         q := 2 * pair + h;
         if owner[p][q] = CLOSING then
           touched[q] := true;
@@ -649,10 +682,8 @@ begin
   stalled := 0;
   pair := 0;
   repeat := false;
-  undefine first_flush;
-  first_flush.valid := false;
-  undefine second_flush;
-  second_flush.valid := false;
+  undefine reservation;
+  reservation.valid := false;
   staged_total := 0;
   credits := CREDITS;
   undefine fifo;
@@ -742,24 +773,22 @@ end;
 
 -- the packer's issue, then the ingress, egress and calendar of the cycle
 
+-- finalization collects a close's partials only up to its F1 beat
 rule "reserved beat"
   !settled & reserved()
 ==>
 var p: peer_t; second: boolean;
 begin
-  if first_flush.valid then
-    p := first_flush.peer;
-    undefine first_flush;
-    first_flush.valid := false;
-  else
-    p := second_flush.peer;
-    undefine second_flush;
-    second_flush.valid := false;
-  endif;
+  p := reservation.peer;
+  undefine reservation;
+  reservation.valid := false;
   assert closing[p].valid "reserved beat with no close";
   assert !blocked(p) "reserved beat follows its own beat on the pair";
   second := credits > 0 & first_fits(p) & second_fits(p);
   issue(p, true, second);
+  for q: part_t do
+    assert owner[p][q] != CLOSING "partial left after F1";
+  endfor;
   moved := true;
   settled := true;
 end;
@@ -817,12 +846,9 @@ ruleset p: peer_t do
   ==>
   begin
     if closes(p) then
-      first_flush.valid := true;
-      first_flush.peer := p;
-      first_flush.pair := 1 - pair;
-      second_flush.valid := true;
-      second_flush.peer := p;
-      second_flush.pair := pair;
+      reservation.valid := true;
+      reservation.peer := p;
+      reservation.pair := 1 - pair;
     endif;
     issue(p, false, second_fits(p));
     moved := true;
@@ -835,9 +861,9 @@ ruleset p: peer_t do
   ==>
   var keep: array [part_t] of boolean;
   begin
-    first_flush.valid := true;
-    first_flush.peer := p;
-    first_flush.pair := 1 - pair;
+    reservation.valid := true;
+    reservation.peer := p;
+    reservation.pair := 1 - pair;
     start_close(p, tag_end[p].w, tag_end[p].n);
     for q: part_t do
       keep[q] := owner[p][q] = CLOSING & q / 2 = pair;

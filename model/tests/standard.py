@@ -1,7 +1,10 @@
+import random
+
 from cryptography.exceptions import InvalidTag
 from cryptography.hazmat.primitives.ciphers.aead import AESGCM
 
-from model.block import window_iv
+from model import firmware
+from model.block import Block, window_iv
 from model.gf128 import to_bytes, to_int
 from model.receiver import split_windows
 
@@ -43,3 +46,23 @@ def check_block(scenario, block):
         if received:
             raise AssertionError(f"peer {peer}: {len(received)} windows more than sent")
     return checked
+
+
+def enabled_block(peer, seed, credits=48):
+    rng = random.Random(seed)
+    key = rng.randbytes(32)
+    iv = rng.randbytes(12)
+    block = Block(credits=credits)
+    firmware.apply(block, firmware.load_commands(peer, key, iv))
+    block.command(firmware.ENABLE, peer)
+    return block, key, iv
+
+
+def verify(block, peer, key, iv, texts):
+    windows = split_windows(block.egress)[peer]
+    plain = b""
+    for number, window in enumerate(windows):
+        sealed = b"".join(to_bytes(c) for c in window.blocks) + to_bytes(window.tag)
+        plain += AESGCM(key).decrypt(window_nonce(iv, number), sealed, None)
+    assert plain == b"".join(to_bytes(t) for t in texts)
+    return windows

@@ -4,12 +4,12 @@ from collections import Counter
 import pytest
 from cryptography.exceptions import InvalidTag
 from cryptography.hazmat.primitives.ciphers.aead import AESGCM
-from standard import check_block, window_nonce
+from standard import check_block, enabled_block, verify, window_nonce
 
 from model import aes, firmware, scenario
 from model.gf128 import to_bytes, to_int
 from model.lanes import ghash_by_positions
-from model.block import DATA, LAST, TAG, Block, pair_calendar
+from model.block import CLEAR, DATA, HELD, LAST, RESTART, TAG, Block, pair_calendar
 from model.receiver import split_windows
 
 
@@ -107,27 +107,43 @@ def test_no_counter_block_repeats():
     assert len(block.counter_trace) == len(set(block.counter_trace))
 
 
+def closest_meeting(block):
+    """Fewest cycles between two lane operations of one peer on one partition."""
+    last = {}
+    distances = Counter()
+    for cycle, part, peer, _, _ in block.lane_trace:
+        if (part, peer) in last:
+            distances[cycle - last[part, peer]] += 1
+        last[part, peer] = cycle
+    return min(distances)
+
+
 def test_same_peer_never_meets_a_partition_in_consecutive_cycles():
-    """The calendar serves one pair in two consecutive cycles twice a period.
+    _, block = run(6, peers=3, transactions=14, max_slots=6, credits=10)
+    assert closest_meeting(block) >= 2
 
-    Without the turnover rule, a peer's next-window beat or flush beat then
-    reaches a partition one cycle after that peer's last step there, and must
-    emit a partial that the two-cycle lane loop has not finished.
+
+@pytest.mark.parametrize("turnover_rule", [True, False])
+def test_last_beat_at_the_turnover(turnover_rule):
+    """The calendar serves pair {2,3} in cycles 13 and 14.
+
+    A peer's slot 0 leaves alone in half 0 in cycle 13, and its window's last
+    slot is staged for cycle 14. Without the turnover rule the last beat
+    issues in cycle 14 and flushes half 0, so partition 2 sends the partial
+    one cycle after it took slot 0, before the two-cycle lane loop is done.
     """
-    def closest(block):
-        last = {}
-        distances = Counter()
-        for cycle, part, peer, _, _ in block.lane_trace:
-            if (part, peer) in last:
-                distances[cycle - last[part, peer]] += 1
-            last[part, peer] = cycle
-        return min(distances)
+    block, key, iv = enabled_block(7, 4)
+    block.turnover_rule = turnover_rule
+    block.offer(7, 0b01, True, False, (41, 0), not_before=28 + 13)
+    block.offer(7, 0b01, True, True, (42, 0), not_before=28 + 14)
+    block.run(300)
 
-    options = dict(peers=3, transactions=14, max_slots=6, credits=10)
-    _, with_rule = run(6, **options)
-    _, without_rule = run(6, turnover_rule=False, **options)
-    assert closest(with_rule) >= 2
-    assert closest(without_rule) == 1
+    verify(block, 7, key, iv, [41, 42])
+    trace = [(cycle, part, operation, emit) for cycle, part, peer, operation, emit in block.lane_trace if peer == 7]
+    if turnover_rule:
+        assert closest_meeting(block) >= 2
+    else:
+        assert trace[:2] == [(41, 2, RESTART, None), (42, 2, CLEAR, HELD)]
 
 
 def directed(commands, beats, credits=48):

@@ -1,32 +1,11 @@
 import random
 
-from cryptography.hazmat.primitives.ciphers.aead import AESGCM
-from standard import window_nonce
+import pytest
+
+from standard import enabled_block, verify
 
 from model import firmware
-from model.block import DATA, EMPTY, LAST, Block
-from model.gf128 import to_bytes
-from model.receiver import split_windows
-
-
-def enabled_block(peer, seed, credits=48):
-    rng = random.Random(seed)
-    key = rng.randbytes(32)
-    iv = rng.randbytes(12)
-    block = Block(credits=credits)
-    firmware.apply(block, firmware.load_commands(peer, key, iv))
-    block.command(firmware.ENABLE, peer)
-    return block, key, iv
-
-
-def verify(block, peer, key, iv, texts):
-    windows = split_windows(block.egress)[peer]
-    plain = b""
-    for number, window in enumerate(windows):
-        sealed = b"".join(to_bytes(c) for c in window.blocks) + to_bytes(window.tag)
-        plain += AESGCM(key).decrypt(window_nonce(iv, number), sealed, None)
-    assert plain == b"".join(to_bytes(t) for t in texts)
-    return windows
+from model.block import CLEAR, DATA, EMPTY, HELD, LAST, RESTART, STEP, UPDATED, Block
 
 
 def test_two_one_slot_windows_in_one_beat():
@@ -50,27 +29,64 @@ def test_two_one_slot_windows_in_one_beat():
 
 
 def test_reserved_beat_flushes_the_half_without_data():
-    """The closing window's only lane sits in the half that F2 leaves empty.
+    """F1 carries the next window's first slot in one half and flushes the other.
 
-    A one-slot window closes from half 0. The next window's first slot is odd
-    and is staged after F1, so F2 carries it in half 1 and must flush half 0;
-    that lane would otherwise keep its partial until the next window's last
-    slot, which waits for this tag.
+    A four-slot window ends in half 1, so its lanes of weight 3 and 4 are on
+    the pair that F1 serves. The next window's first slot is staged and goes
+    in half 0 of F1, but its second slot is that window's last and waits for
+    the tag. If F1 left half 1 empty, the lane of weight 3 would keep its
+    partial until that last slot, which never leaves.
     """
     block, key, iv = enabled_block(9, 2)
-    block.offer(9, 0b01, True, True, (21, 0))
-    while not any(beat.label == "data" for beat in block.issued):
+    block.offer(9, 0b11, True, False, (21, 22))
+    block.offer(9, 0b11, True, True, (23, 24))
+    block.offer(9, 0b01, True, False, (25, 0))
+    block.offer(9, 0b01, True, True, (26, 0))
+    while not block.reserved:
         block.step()
-    f1, f2 = sorted(block.reserved)
-    block.offer(9, 0b01, True, False, (22, 0), not_before=f2)
-    block.offer(9, 0b01, True, True, (23, 0), not_before=f2 + 1)
-    block.run(400)
+    (f1,) = block.reserved
+    block.run(300)
 
-    second = next(beat for beat in block.issued if beat.cycle == f2)
-    kinds = [(k, slot is not None) for k, _, slot in second.halves]
-    assert kinds == [(EMPTY, False), (DATA, True)]
-    windows = verify(block, 9, key, iv, [21, 22, 23])
-    assert [len(window.blocks) for window in windows] == [1, 2]
+    beat = next(beat for beat in block.issued if beat.cycle == f1)
+    assert beat.label == "flush"
+    assert [(kind, slot is not None) for kind, _, slot in beat.halves] == [(DATA, True), (EMPTY, False)]
+    assert [(part, operation, emit) for cycle, part, peer, operation, emit in block.lane_trace
+            if cycle == f1] == [(2 * beat.pair, RESTART, HELD), (2 * beat.pair + 1, CLEAR, HELD)]
+    windows = verify(block, 9, key, iv, [21, 22, 23, 24, 25, 26])
+    assert [len(window.blocks) for window in windows] == [4, 2]
+
+
+def test_last_beat_sends_updated_partials_and_flushes_its_empty_half():
+    """A five-slot window ends in half 0, with its lane of weight 4 in half 1.
+
+    The last slot steps its lane and sends the updated partial, and half 1,
+    which carries no data, flushes the lane of weight 4, so F1 only has the
+    other pair's two lanes left.
+    """
+    block, key, iv = enabled_block(9, 3)
+    block.offer(9, 0b11, True, False, (51, 52))
+    block.offer(9, 0b11, True, False, (53, 54))
+    block.offer(9, 0b01, True, True, (55, 0))
+    block.run(300)
+
+    last = next(beat for beat in block.issued if any(kind == LAST for kind, _, _ in beat.halves))
+    assert [kind for kind, _, _ in last.halves] == [LAST, EMPTY]
+    assert [(part, operation, emit) for cycle, part, peer, operation, emit in block.lane_trace
+            if cycle == last.cycle] == [(2 * last.pair, STEP, UPDATED), (2 * last.pair + 1, CLEAR, HELD)]
+    windows = verify(block, 9, key, iv, [51, 52, 53, 54, 55])
+    assert [len(window.blocks) for window in windows] == [5]
+
+
+def test_lanes_left_by_the_last_beat_are_caught_at_f1():
+    """A last beat that keeps its own lanes leaves two partials that F1 cannot reach."""
+    block = Block(last_beat_emits=False)
+    rng = random.Random(5)
+    firmware.apply(block, firmware.load_commands(9, rng.randbytes(32), rng.randbytes(12)))
+    block.command(firmware.ENABLE, 9)
+    block.offer(9, 0b11, True, False, (61, 62))
+    block.offer(9, 0b11, True, True, (63, 64))
+    with pytest.raises(AssertionError, match="partial left after F1"):
+        block.run(100)
 
 
 def test_idle_close_then_disable_keeps_one_window_ending_at_its_tag():
