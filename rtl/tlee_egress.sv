@@ -146,7 +146,8 @@ module tlee_egress
   held_mask_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     !(mask_write && tag_read && held_valid));
   held_mask_not_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    !(tag_read && held_valid && held_peer == at_read.peer));
+    !(tag_read && mask_write && at_read.peer == at_out.peer)
+    && !(tag_read && held_valid && held_peer == at_read.peer));
 
   // S queue
   localparam int S_BITS = $clog2(S_QUEUE);
