@@ -110,7 +110,8 @@ that the window used, so a lane whose partial has left is never sent again.
      - the partial held before this slot, times H^4
    * - 0
      - 1
-     - the partial after this slot's own update
+     - the partial after this slot's own step, restart or clear (a slot
+       with no lane operation sends nothing)
 
 When the beat that holds a window's last data slot issues in cycle t on pair
 P, the window's slots in that beat emit their updated partials, which need no
@@ -334,9 +335,10 @@ within ``TAG_HOLD`` + ``CLOSE_SPAN`` + ``TAG_GAP`` + ``SLOT_INTERVAL`` + 1
 cycles (24 at 7 units), which assertion ``tag_wait_bounded`` checks.
 
 A peer that issued in one of the last four cycles is not chosen for a data
-beat. Without that rule a peer could issue at 13 and again at 14, both on
-pair {2,3}, and a restart in a partition one cycle after the same peer's last
-step would emit its partial before the step had reached ``acc_mem``.
+beat. Without that rule a peer could send a lone slot in half 0 at 13 and
+its window's last slot alone in half 1 at 14, both on pair {2,3}. The last
+beat's flush of its empty half 0 would then reach that partition one cycle
+after the slot, before the slot's step had reached ``acc_mem``.
 
 Pipeline
 --------
