@@ -96,3 +96,62 @@ rate alone. The figures in ``runs/signoff.csv`` are the same as the second
 run's: setup +23.0 ps at SS, hold +9.6 ps at FF, 45,709 placed cells. Every
 gate-level run other than the workload passes on both netlists from every
 start.
+
+Fourth whole run, on the F1-only close
+--------------------------------------
+
+The fourth whole run (``signoff run signoff/tlee_part.toml --record``, 10
+threads) ran on commit a91c2c8, the RTL of the close with F1 only
+(``runs/close_f1.rst``) and its new layout. The partition's lane now has
+the fourth emission code, and its netlist grew from 41,353 to 41,575
+synthesized cells, so the floorplan took one more row (145.10 x 203.31 um
+core, 61.91%). It took 26 minutes.
+
+Every check passed its own items, the function group too, for the first
+time: all six bench runs (the workload at 1000 beats per 1000 cycles),
+coverage (241 of 241 lines and 55 of 55 branches), mutants (29 of 30 and 18
+of 20 caught), the gate-level runs of every bench run on the synthesized and
+final netlists from every start, power on the workload's activity and IR
+drop. The verdict was ``SIGNOFF FAIL`` only because six rows of the pending
+list (bench, coverage, mutants, gatesim, power and IR, written for both
+levels) had nothing under them at this level::
+
+  FAIL  mutants      2 of 3 items passed, 1409 s
+          fail pending/*: nothing fails under the pending row *:mutants: remove the row
+  figures: bench_beats_per_kcycle=1000 ... power_mw=97.968 period_ns=0.709
+           setup_slack_ns=0.012561 hold_slack_ns=0.005528 timed_endpoints=30518
+
+.. list-table:: Figures, third run (cd41c9b) and fourth run (a91c2c8)
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+     - Fourth run
+   * - Setup slack (func, SS)
+     - +23.0 ps
+     - +12.6 ps
+   * - Hold slack (FF)
+     - +9.6 ps
+     - +5.5 ps
+   * - Synthesized cells
+     - 41,353
+     - 41,575
+   * - Power on the workload (TT, SRAMs estimated)
+     - not run
+     - 97.97 mW
+   * - IR drop at the workload's power (limit 0.8%)
+     - not run
+     - VDD 0.527%, VSS 0.498%
+   * - Bench run time, six runs
+     - 42 s
+     - 41.8 s
+
+The two mutants that survived are ``test_enable`` of the lane's write-buffer
+clock gate inverted (the buffer's registers then load in every cycle), and
+``rst_n`` stuck high in the reset of the lane's ``merge_valid``. The second
+changes nothing once a reset lasts two cycles, because ``merge_valid``
+follows ``fetch_valid``, which the reset clears; the first needs a case
+that holds a word in the buffer while the next slot's update is not valid.
+Neither has a better test yet.
+
+The pending rows now name the top alone where it still fails.
