@@ -154,10 +154,10 @@ ci:
 ci-model:
 	python3 -m pytest model/tests
 
-# coverage from RTL freeze on; mutants once every bench run passes
+# coverage from RTL freeze on, and mutants since every bench run passes
 ci-function:
-	signoff run -j $(THREADS) signoff/tlee_part.toml --only lock,design,bench,coverage --out build/signoff_ci/tlee_part
-	signoff run -j $(THREADS) signoff/trelleborg_lee.toml --only lock,design,bench,coverage --out build/signoff_ci/trelleborg_lee
+	signoff run -j $(THREADS) signoff/tlee_part.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/tlee_part
+	signoff run -j $(THREADS) signoff/trelleborg_lee.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/trelleborg_lee
 
 ci-flow: route
 
