@@ -58,3 +58,11 @@ trelleborg_lee-cts-13,trelleborg_lee,cts,-99.1,-13984.1,1.8,,,19820,96cadaf
 trelleborg_lee-groute-13,trelleborg_lee,groute,-74.4,-5270.4,1.9,57,,21470,96cadaf
 trelleborg_lee-route-13,trelleborg_lee,route,-56.4,-5497.8,9.3,,0,21470,96cadaf
 trelleborg_lee-eco-4,trelleborg_lee,eco,-21.7,-2392.6,9.5,,0,21510,96cadaf
+tlee_part-cts-3,tlee_part,cts,16.5,0.0,8.1,,,18708,a8759a0
+tlee_part-groute-2,tlee_part,groute,8.0,0.0,8.5,0,,18771,a8759a0
+tlee_part-route-3,tlee_part,route,7.6,0.0,2.1,,0,18771,a8759a0
+tlee_part-signoff-2,tlee_part,signoff,12.6,0.0,5.5,,0,18771,a91c2c8
+trelleborg_lee-cts-14,trelleborg_lee,cts,-157.0,-25981.8,2.0,,,19835,a8759a0
+trelleborg_lee-groute-14,trelleborg_lee,groute,-78.5,-3874.9,1.6,,,21489,a8759a0
+trelleborg_lee-route-14,trelleborg_lee,route,-68.5,-4304.6,4.8,,0,21489,a8759a0
+trelleborg_lee-eco-5,trelleborg_lee,eco,-17.9,-132.1,4.8,,0,21557,a8759a0
