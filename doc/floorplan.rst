@@ -6,8 +6,8 @@ its abstract is placed four times down the west side of the top
 ``trelleborg_lee``. The top's own logic, the spine and the top memories lie
 in a strip along the east edge. Every size below is derived from the
 netlist by the flow's floorplan stage, so the figures move with synthesis.
-The figures given here are those of the partition netlist of 41,353 cells
-(6,875 flops) and the top netlist of 102,780 cells (24,590 flops).
+The figures given here are those of the partition netlist of 41,575 cells
+(6,875 flops) and the top netlist of 106,583 cells (26,980 flops).
 
 Partition
 ---------
@@ -27,19 +27,19 @@ under 62%. A margin of 1.08 um (four rows) lies between core and die.
    * - Item
      - Value
    * - standard cells with scan flops
-     - 6,853 um2
+     - 6,876 um2
    * - macros, 7 x 16.72 x 84.0 plus 33.25 x 46.8
      - 11,388 um2
-   * - core, (6,853 + 11,388) / 0.62
-     - 29,420 um2
-   * - core width, the square root of 29,420 / 1.4
-     - 144.99 um (2,685 sites)
+   * - core, (6,876 + 11,388) / 0.62
+     - 29,458 um2
+   * - core width, the square root of 29,458 / 1.4
+     - 145.10 um (2,687 sites)
    * - core height, 1.4 times the width
-     - 203.04 um (752 rows)
+     - 203.31 um (753 rows)
    * - die
-     - 147.15 x 205.20 um
+     - 147.26 x 205.47 um
    * - starting utilization
-     - 61.96%
+     - 61.91%
 
 At the cell estimate of the plan (68,000 cells as placed) the same rule
 gives about 155 x 217 um.
@@ -141,24 +141,26 @@ Above ``u_part0`` a band of 45.36 um across the whole width holds the
 ingress and egress, the staging register files, and room for the north
 buses to turn east. Each partition's corner is put on a grid of 1.728 um in
 x and 2.16 um in y, which is common to the rows and all routing tracks, so
-its pins stay on the top's tracks. The channel between two partitions is
-4.32 um plus up to one grid step, and never more than 10 um.
+its pins stay on the top's tracks. Each partition, the first one too, may
+drop by one grid step, so the stack leaves one step for each. The channel
+between two partitions is 4.32 um plus up to one grid step, and never more
+than 10 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - core width, 147.15 + 85
-     - 232.20 um (4,300 sites)
-   * - core height, 45.36 + 4 x 205.20 + 3 x (4.32 + 2.16)
-     - 885.60 um (3,280 rows)
+   * - core width, 147.26 + 85
+     - 232.31 um (4,302 sites)
+   * - core height, 45.36 + 4 x (205.47 + 2.16) + 3 x 4.32
+     - 888.84 um (3,292 rows)
    * - die, with a core margin of 1.08 um
-     - 234.36 x 887.76 um, 3.79:1
+     - 234.47 x 891.00 um, 3.80:1
    * - channels between partitions, as placed
-     - 4.32 um
+     - 6.21 um
 
-The top netlist is twice the plan's estimate (108,292 cells against 54,000),
+The top netlist is twice the plan's estimate (106,583 cells against 54,000),
 so the strip is 25 um wider than planned, and the band holds the register
 files that would otherwise crowd the strip beside ``u_part0``. The extra
 10 um over the first layout went to the SRAMs' pin lanes below, without

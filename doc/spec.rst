@@ -371,9 +371,9 @@ with its keystream, ``PART_TEXT_OFFSET`` cycles after the slot.
 Spine
 ~~~~~
 
-The partitions lie 209.5 um apart (205.2 um of partition and a channel of
-4.32 um), and no stage of the spine spans more than two of these pitches,
-about 420 um. The slot and text buses run down one chain per half, with
+The partitions lie 211.7 um apart (205.47 um of partition and a channel of
+6.21 um), and no stage of the spine spans more than two of these pitches,
+about 423 um. The slot and text buses run down one chain per half, with
 each stage beside a partition. The chain of half 1 goes from the stage beside
 ``u_part1`` straight to the one beside ``u_part3``, so that ``u_part3`` is
 three stages down and two up. The stages of a ciphertext or partial line are
