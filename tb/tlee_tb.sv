@@ -1316,6 +1316,13 @@ module tlee_tb;
     hresetn = 1'b1;
   endtask
 
+  // a first access goes out while hresetn is still low, so that it meets the first cycle after the
+  // reset. After a scan shift it also waits out the 4 cycles in which the slave can still drive chain
+  // data, because a high ahb_hreadyout there would end the transfer with chain data.
+  task automatic wait_fabric_reset();
+    wait (hreset_low >= 3 && !fabric_shifted && scan_en === 1'b0);
+  endtask
+
   task automatic wait_core_up();
     int waited = 0;
     while (!core_up) begin
@@ -1342,7 +1349,7 @@ module tlee_tb;
         hresetn = 1'b1;
       end
       begin
-        wait (hreset_low >= 3);
+        wait_fabric_reset();
         ahb_read(ID, value);
         if (value !== 32'h7ee0_0001)
           fail($sformatf("ID reads %h in the first access after reset", value));
@@ -2250,7 +2257,7 @@ module tlee_tb;
       fork
         pulse_fabric_reset(4);
         begin
-          wait (hreset_low >= 3);
+          wait_fabric_reset();
           ahb_read(ENABLED_LO, value);
           while (value !== 32'h0000_0003) begin
             if (since_hreset > 20) begin
@@ -2275,7 +2282,7 @@ module tlee_tb;
     fork
       pulse_fabric_reset(4);
       begin
-        wait (hreset_low >= 3);
+        wait_fabric_reset();
         ahb_read(STATUS, value);
         if (value[0] !== 1'b1)
           fail($sformatf("STATUS reads %06b in the first access after hresetn, under a command", value[5:0]));
@@ -2333,7 +2340,7 @@ module tlee_tb;
     fork
       pulse_fabric_reset(4);
       begin
-        wait (hreset_low >= 3);
+        wait_fabric_reset();
         ahb_ops.push_back('{CMD, 1'b1, {18'd0, 6'd0, 4'd0, 4'(ENABLE)}, 3'd2});
         ahb_run();
       end
