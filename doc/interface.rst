@@ -398,5 +398,7 @@ Each reset must be held low for at least 4 cycles of its own clock.
 While ``scan_en`` is high, every output carries chain data and no transfer,
 so the link and the fabric must ignore ``ig_ready``, ``eg_valid`` and the
 AHB-Lite response. A shift is followed by both resets, each held low for at
-least 4 cycles of its clock after ``scan_en`` falls, and the outputs have
-their reset values from the fourth of those cycles on.
+least 4 rising edges of its clock after ``scan_en`` falls, and the outputs
+have their reset values after the fourth of those edges. No transfer may
+start on a port before that edge, because a transfer started earlier can
+complete with chain data.
