@@ -262,7 +262,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        ``hresetn`` rises. The integration notes state it.
      - ``+test=resets`` and the fabric unit bench check an access in the
        first cycle after ``hresetn``. ``+test=crossings`` writes ``CMD`` in
-       that cycle.
+       that cycle. ``+test=resets`` also addresses a ``CMD`` write to the
+       slave in reset behind another slave's data phase, which must start
+       nothing.
    * - DR-22
      - The ``hresetn`` row said every register but LOAD and CMD is cleared,
        yet busy must stay set, and the copied registers read zero until the

@@ -234,8 +234,10 @@ may not take effect, and read data is not defined. Only 32-bit accesses at the
 listed offsets are decoded, with the full address; other sizes, unaligned
 and unmapped addresses read zero and ignore writes. Every access completes with no wait state, except that
 ``ahb_hreadyout`` is low while the slave is in reset, including the two cycles
-of its reset synchronizer after ``hresetn`` rises. ``ahb_hburst`` and
-``ahb_hprot`` are not used.
+of its reset synchronizer after ``hresetn`` rises. An address phase that the
+slave samples in that time, with ``ahb_hready`` high from another slave's data
+phase, is refused. Its data phase waits for ``ahb_hreadyout``, and a write
+takes no effect. ``ahb_hburst`` and ``ahb_hprot`` are not used.
 
 Registers
 ~~~~~~~~~
