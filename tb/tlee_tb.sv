@@ -80,7 +80,10 @@ module tlee_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
 
-  assign ahb_hready = ahb_hreadyout;
+  // high while another slave on the segment ends its data phase
+  logic other_ready = 1'b0;
+
+  assign ahb_hready = ahb_hreadyout | other_ready;
 
   trelleborg_lee dut (
     .clk(clk),
@@ -999,6 +1002,7 @@ module tlee_tb;
   localparam int BUS_WAIT = 2;
   localparam int BUS_LOAD = 3;
   localparam int BUS_CHECK = 4;
+  localparam int BUS_REFUSED = 5;
 
   typedef struct packed {
     logic [3:0] target;
@@ -1027,6 +1031,7 @@ module tlee_tb;
         BUS_OPS: ahb_execute();
         BUS_WAIT: poll_status();
         BUS_CHECK: compare_registers();
+        BUS_REFUSED: refused_write();
         default: begin
           if (bus_kind == BUS_LOAD)
             queue_peer_keys(bus_peer);
@@ -1064,6 +1069,27 @@ module tlee_tb;
       fail("STATUS.cmd_overrun set");
     if (bus_status[2] && !expect_cmd_error)
       fail("STATUS.cmd_error set");
+  endtask
+
+  // Another slave's data phase ends with HREADY high while this slave is in reset, so a disable of
+  // bus_peer is addressed to it. The slave must refuse it, and the data phase waits for ahb_hreadyout.
+  task automatic refused_write();
+    @(negedge hclk);
+    other_ready = 1'b1;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= CMD;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    @(negedge hclk);
+    other_ready = 1'b0;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= {18'd0, 6'(bus_peer), 4'd0, 4'(DISABLE)};
+    while (ahb_hreadyout !== 1'b1)
+      @(negedge hclk);
+    @(negedge hclk);
   endtask
 
   // reads inside the bus process itself
@@ -1546,7 +1572,14 @@ module tlee_tb;
       fail("bench: peer 17's dropped transaction ended before its enable was written");
     traffic[17] = RANDOM;
     wait_cycles(1000);
+    drain();
 
+    // the packer takes a peer at most every fifth cycle, so each burst stacks up a dozen rows or more
+    note("a burst of 16 two-slot beats on each peer in turn");
+    for (int p = 0; p < PEERS; p++) begin
+      add(p, 32, 1);
+      wait_peer_quiet(p);
+    end
     drain();
     check_registers();
   endtask
@@ -2018,6 +2051,19 @@ module tlee_tb;
       end
     join
     wait_cycles(1000);
+
+    note("a disable addressed to the slave in fabric reset behind another slave's data phase, which must be refused");
+    fork
+      pulse_fabric_reset(4);
+      begin
+        wait (hreset_low >= 2 && ahb_hreadyout === 1'b0);
+        bus_peer = 0;
+        bus_call(BUS_REFUSED);
+      end
+    join
+    ahb_read(STATUS, value);
+    if (value[0] !== 1'b0)
+      fail("STATUS.busy is set after a CMD write that the slave refused in reset");
 
     note("both together");
     core_reset_in_traffic(1);
