@@ -110,3 +110,90 @@ items were mended in the configuration: the bumps as the only feed points of
 each supply net (``fed/VDD``, ``fed/VSS``), the AHB-Lite inputs that the
 slave does not read and its constant OKAY response, and a shift-mode reset
 crossing that matched nothing.
+
+Checks on the F1-only close
+---------------------------
+
+The RTL of the close with F1 only (``runs/close_f1.rst``) gave the top a new
+layout (``trelleborg_lee-eco-5``). No whole run was made on it. The
+sign-off command ran in three parts, each with its own output folder: the
+function checks at 8204105, the layout and timing checks without DRC and
+routing at bc05766, and the function checks again at 53c97fb, after the
+bench's two fixes below. The RTL is the same in all three.
+
+.. list-table:: Checks by part
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - bench, coverage
+     - pass: every run, the workload at 1000 beats per 1000 cycles; 1,974
+       of 1,976 lines and 695 of 699 branches
+   * - mutants
+     - open: 22 of 30 over all modules (73.3% against 85%) at 8204105; the
+       control draw passes at 18 of 20
+   * - gatesim
+     - open at 8204105: the crossings run on the final netlist fails from
+       every start (below)
+   * - size, structure, placement, equiv, crossings, grid, macros, rtl,
+       electrical, parasitics, corners, lvs, power
+     - pass
+   * - slack
+     - open: ``setup/func/SS: -0.003699 ns (at least 0),
+       u_egress.s_head[0]$_SDFFE_PP0P_/QN to
+       u_egress.eg_data[73]$_SDFF_PP0_/D; 9 of 56917 endpoints miss, by
+       0.01199 ns in all``
+   * - ir
+     - fail: ``drop/VDD: 3.4489 % (at most 1.6), 24.1 mV at
+       u_ctrblk.u_ctr_mem.u_macro (229.186, 858.624)``, VSS 2.0987%
+   * - drc, routing
+     - not run on this layout
+
+The setup misses are 3.7 ps at worst: three ``eg_data`` bits from the S
+queue's head pointer through its 32-entry select, the credit register at
+its north pin into the packer (-2.9 ps), and one stage of finalization's
+multiplier (-1.2 ps). Hold is +22.2 ps at SS and +8.5 ps at FF.
+
+The IR drop on the workload's activity is new, since the earlier runs could
+not judge it. The worst point is at the pins of ``ctr_mem``, which stands at
+the east edge in the north-east corner of the die. The project's own report
+(vector-less, 1.68% at 1.25 x on VDD) does not see it, so the difference is
+in the activity or in how the macro's pins are joined to the grid; neither
+was analysed.
+
+The gate-level crossings run on the final netlist stopped with ``ERROR ID
+reads 00000000 in the first access after reset`` right after a scan pass.
+The bench started the AHB read in the first ``hclk`` cycle after
+``scan_en`` fell, while the interface gives the fabric's outputs their reset
+values only after the fourth reset edge after a shift, and this chain order
+left ``ahb_hreadyout`` high in that window. The bench now waits for those
+edges (2d8f176), and the interface says that no transfer may start before
+them.
+
+The mutant survivors were studied one by one. Two got new checks and are
+caught at 53c97fb: a disable addressed to the slave while it is in reset
+behind another slave's data phase (18), and a burst of 16 beats on each
+peer at the end of the workload run, which fills a row list to 14 or more
+(24). The other six show nothing at the ports at 7 round units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test shows it
+   * - 2, ``we_forward[3]`` stuck at 0
+     - the event path always writes ``has_private`` as 0, and every reader
+       of the flag it forwards is gated by ``has_private``
+   * - 10, a bit of ``first_set64`` in the flush choice
+     - the choice stays a candidate, only not the lowest, and the order of
+       flushes without a credit is free
+   * - 11, bit 9 of ``hist_value[0]``
+     - the forward for a beat of the same peer three cycles back, which at
+       7 units only a tag reaches, and a tag uses only the window field
+   * - 23, ``hpow_mem1``'s clock inverted
+     - the behavioural model samples inputs that are stable half a cycle
+       early, so only timing would show it
+   * - 30, a reset value of ``next_part``
+     - read only after a data beat of the peer, which rewrites it
+   * - 31, a reset value of ``ev_above``
+     - changes only which peer the first event after reset picks
