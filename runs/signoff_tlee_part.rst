@@ -155,3 +155,15 @@ that holds a word in the buffer while the next slot's update is not valid.
 Neither has a better test yet.
 
 The pending rows now name the top alone where it still fails.
+
+Fifth whole run, signed off
+---------------------------
+
+The fifth whole run (``signoff run signoff/tlee_part.toml --record``, 6
+threads, about 40 minutes beside other runs) ran on commit 53c97fb, with
+the pending list's rows narrowed to the top and the bench's two fixes for
+the top (the AHB read after a scan pass, and the checks for two top mutant
+survivors). The partition's netlist and layout are those of the fourth run.
+It ended ``SIGNOFF PASS tlee_part: 27 passed``, with frozen, antenna,
+rebuilt, levels, goals, faults and record not applicable. Its figures are
+those of the fourth run, so ``runs/signoff.csv`` did not change.
