@@ -70,3 +70,8 @@ Changes after freeze
      - The workload run failed its rate check at 967 beats per 1000 cycles
        (``runs/close_rate.rst``); it gives 1000 at seed 1 after the change
        (``runs/close_f1.rst``).
+   * - 9c04e38
+     - Assertion ``held_mask_not_read`` (``tlee_egress``) also covers the
+       cycle in which a mask write is held back; the netlists do not change.
+     - A reading of the egress during the models' update found that the
+       assertion checked only the cycle after the write was buffered.
