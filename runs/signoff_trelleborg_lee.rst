@@ -130,14 +130,19 @@ bench's two fixes below. The RTL is the same in all three.
      - pass: every run, the workload at 1000 beats per 1000 cycles; 1,974
        of 1,976 lines and 695 of 699 branches
    * - mutants
-     - open: 22 of 30 over all modules (73.3% against 85%) at 8204105; the
-       control draw passes at 18 of 20
+     - open: 22 of 30 over all modules (73.3% against 85%) at 8204105, 24
+       of 30 (80%) at 53c97fb; the control draw passes at 18 of 20
    * - gatesim
-     - open at 8204105: the crossings run on the final netlist fails from
-       every start (below)
+     - open at 8204105, where the crossings run on the final netlist failed
+       from every start (below); pass at 53c97fb, every run on both
+       netlists from every start
    * - size, structure, placement, equiv, crossings, grid, macros, rtl,
-       electrical, parasitics, corners, lvs, power
+       electrical, parasitics, corners, lvs, exceptions, clocks,
+       constrained, sdc
      - pass
+   * - power
+     - pass: 599.4 mW at TT on the workload run's activity, each partition
+       at the 97.97 mW of its own run, SRAMs at their estimated 2.5 mW
    * - slack
      - open: ``setup/func/SS: -0.003699 ns (at least 0),
        u_egress.s_head[0]$_SDFFE_PP0P_/QN to
@@ -146,6 +151,9 @@ bench's two fixes below. The RTL is the same in all three.
    * - ir
      - fail: ``drop/VDD: 3.4489 % (at most 1.6), 24.1 mV at
        u_ctrblk.u_ctr_mem.u_macro (229.186, 858.624)``, VSS 2.0987%
+   * - levels, goals
+     - not judged: levels read the partition's report from before its
+       signed-off run, and the layout part had no bench figure for goals
    * - drc, routing
      - not run on this layout
 
