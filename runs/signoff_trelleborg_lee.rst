@@ -165,9 +165,13 @@ multiplier (-1.2 ps). Hold is +22.2 ps at SS and +8.5 ps at FF.
 The IR drop on the workload's activity is new, since the earlier runs could
 not judge it. The worst point is at the pins of ``ctr_mem``, which stands at
 the east edge in the north-east corner of the die. The project's own report
-(vector-less, 1.68% at 1.25 x on VDD) does not see it, so the difference is
-in the activity or in how the macro's pins are joined to the grid; neither
-was analysed.
+(vector-less, 1.68% at 1.25 x on VDD) does not see it. The voltage list of
+the run shows 3,861 M1 nodes under the 1.6% share, all in the north-east
+corner, with standard cells at up to 2.3% and ``ctr_mem``'s supply node at
+3.45%. The bump list puts the nearest VDD bump about 40 um from that node
+(215.7, 826.5 um), because the bump nearest the corner is VSS. Whether the
+mesh there or the macro's hookup limits the drop was not analysed, and no
+fix was tried.
 
 The gate-level crossings run on the final netlist stopped with ``ERROR ID
 reads 00000000 in the first access after reset`` right after a scan pass.
