@@ -197,15 +197,43 @@ peer at the end of the workload run, which fills a row list to 14 or more
      - the event path always writes ``has_private`` as 0, and every reader
        of the flag it forwards is gated by ``has_private``
    * - 10, a bit of ``first_set64`` in the flush choice
-     - the choice stays a candidate, only not the lowest, and the order of
-       flushes without a credit is free
+     - when the round robin wraps, the flush chosen without a credit is
+       another candidate of the same group of eight, so only the order of
+       peers changes, and that order is free
    * - 11, bit 9 of ``hist_value[0]``
      - the forward for a beat of the same peer three cycles back, which at
-       7 units only a tag reaches, and a tag uses only the window field
+       7 units only a tag reaches (data and flush beats of a peer are at
+       least 6 cycles apart, F1 at most 2 after its close), and a tag uses
+       only the window field
    * - 23, ``hpow_mem1``'s clock inverted
-     - the behavioural model samples inputs that are stable half a cycle
-       early, so only timing would show it
-   * - 30, a reset value of ``next_part``
-     - read only after a data beat of the peer, which rewrites it
+     - every input of the macro comes from a ``clk`` register, so the
+       falling edge samples what the next rising edge would. The read data
+       only settles half a cycle early, and ``power3`` takes it two rising
+       edges after the read, with no other read in between since closes
+       are at least 3 cycles apart
+   * - 30, the reset value of peer 21's ``next_part``
+     - read only once the peer has started a window or by a flush close,
+       and both follow a data beat of the peer, which rewrites it
    * - 31, a reset value of ``ev_above``
-     - changes only which peer the first event after reset picks
+     - changes only which of two peers that ask together the first event
+       after reset serves, so only the order of peers changes
+
+A second look at the six found no input sequence that changes anything
+the interface fixes. Every output was hashed in every cycle (the ingress,
+egress and scan outputs on ``clk``, the AHB-Lite outputs on ``hclk``) in the
+six runs, with each of the six mutants on and with none, and all 36 hashes
+agree with their run's own. Mutants 10 and 31 are not reached by the runs,
+but a directed sequence reaches each of them, and the bench passes both
+outcomes:
+
+- 10: peers 10, 8 and 9 end a two-slot transaction in consecutive cycles
+  while credit returns are held. Their idle closes are flushed without a
+  credit, and the mutant chooses 9 before 8, so their tags leave as 10, 9,
+  8 instead of 10, 8, 9.
+- 31: peers 60 and 61 end a two-slot transaction in consecutive cycles, and
+  a beat of peer 60 with no slot is taken 257 cycles after its own. Both
+  idle closes then ask in the same cycle, and the mutant sends 61's tag
+  before 60's.
+
+The interleaving of peers is free (Interface, section Ordering), so neither
+can be caught by a test at 7 round units.
