@@ -186,13 +186,22 @@ $(TOP)/route.odb: $(call keyed,top-route,flow/top/route.tcl flow/common/route.tc
 $(TOP)/eco.odb: $(call keyed,top-eco,flow/top/eco.tcl flow/common/eco.tcl $(TOP_LATE) $(TOP)/route.odb)
 	$(stage)
 
-$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco.odb)
+# further rounds, each on the wires of the one before
+$(TOP)/eco2.odb: $(call keyed,top-eco2,flow/top/eco2.tcl flow/common/eco.tcl $(TOP_LATE) $(TOP)/eco.odb)
+	$(stage)
+
+$(TOP)/eco3.odb: $(call keyed,top-eco3,flow/top/eco3.tcl flow/common/eco.tcl $(TOP_LATE) $(TOP)/eco2.odb)
+	$(stage)
+
+$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco3.odb)
 	$(stage)
 
 $(TOP)/cts.def: $(TOP)/cts.odb
 $(TOP)/groute.def: $(TOP)/groute.odb
 $(TOP)/route.def: $(TOP)/route.odb
 $(TOP)/eco.def: $(TOP)/eco.odb
+$(TOP)/eco2.def: $(TOP)/eco2.odb
+$(TOP)/eco3.def: $(TOP)/eco3.odb
 $(TOP)/final.def: $(TOP)/final.odb
 
 top-groute: $(TOP)/groute.odb
@@ -259,4 +268,4 @@ clean-top:
 
 # the top's bump feed points for sign-off, from the grid stage's list
 bump-sources: $(TOP)/grid.odb
-	python3 flow/top/bump_sources.py $(TOP)/bumps.csv signoff/trelleborg_lee_bumps.toml
+	python3 flow/top/bump_sources.py $(TOP)/bumps.csv flow/top/settings.tcl $(TOP)/grid.def signoff/trelleborg_lee_bumps.toml

@@ -2,7 +2,7 @@ source flow/common/corners.tcl
 source flow/common/report.tcl
 source flow/common/chains.tcl
 
-read_db $out/route.odb
+read_db $out/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl
@@ -23,7 +23,7 @@ global_route -start_incremental
 foreach port $setup_held_low {
   set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 foreach port $setup_held_low {
   unset_case_analysis [get_ports $port]
 }
@@ -65,10 +65,10 @@ if {[check_scan_chains $scan_chains]} {
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $out/reports/eco_drc.rpt
+  -output_drc $out/reports/${eco_output}_drc.rpt
 
-write_db $out/eco.odb
-write_def $out/eco.def
+write_db $out/$eco_output.odb
+write_def $out/$eco_output.def
 write_verilog -remove_cells $physical_cells $out/last.v
 
 set violations [drt::detailed_route_num_drvs]
@@ -77,4 +77,4 @@ if {$violations} {
 }
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-stage_report eco
+stage_report $eco_output
