@@ -91,6 +91,18 @@ def main():
     lines.append("level all holds the registers of the top and of the four instances together")
     lines.append("")
 
+    lines.append("Port budgets count from the top's register nearest its own mean clock arrival, ps")
+    lines.append(f"{'mode':6} {'corner':6} {'clock':6} {'top mean':>8}  register")
+    for (mode, corner), figures in sessions.items():
+        for clock in ("clk", "hclk"):
+            name = f"port_reference_{clock}"
+            if name not in figures:
+                failures.append(f"{mode} {corner}: no port reference for {clock}")
+                continue
+            register, mean = figures[name].split()
+            lines.append(f"{mode:6} {corner:6} {clock:6} {mean:>8}  {register}")
+    lines.append("")
+
     if failures:
         lines.append("FAIL")
         lines.extend(f"  {failure}" for failure in failures)

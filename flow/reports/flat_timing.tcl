@@ -39,18 +39,6 @@ foreach part $parts {
   read_spef -path $part $part_spef
 }
 
-# Sign-off's modes hold scan_en by case analysis, which the flow's
-# variable would lift.
-set ::env(TLEE_SCAN_FREE) 0
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
-# The top's constraints name only its own macros' typical views. The
-# partition's round-key macros take the same 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
-
 set figures [open $out.figures w]
 proc figure {name value} {
   global figures
@@ -59,6 +47,65 @@ proc figure {name value} {
 proc ps {value} {
   format %.1f $value
 }
+
+# Sign-off's modes hold scan_en by case analysis, which the flow's
+# variable would lift.
+set ::env(TLEE_SCAN_FREE) 0
+set ::clock_tree_built 1
+
+# The ports' budgets count from the top's register nearest the mean clock
+# arrival, as at the top's own sign-off, where each partition is a block.
+# Flat, the mean would take in the partitions' registers, and the ports
+# would be timed against a register inside u_part2.
+proc top_port_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[regexp {^u_part\d/} [get_full_name $pin]]} {
+      continue
+    }
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set ranked [lmap entry $arrivals {list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]}]
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  figure port_reference_$clock "$nearest [ps $mean]"
+  return [list -clock $clock -reference_pin [get_pins $nearest]]
+}
+
+set file [open $sdc]
+set constraints [read $file]
+close $file
+set replaced [regsub -all {\[at_mean_arrival (\w+)\]} $constraints {[top_port_reference \1]} constraints]
+if {$replaced != 2} {
+  puts "error: $sdc has $replaced port references where 2 were expected"
+  exit 1
+}
+set file [open $out.sdc w]
+puts $file $constraints
+close $file
+read_sdc $out.sdc
+set_propagated_clock [all_clocks]
+
+# The top's constraints name only its own macros' typical views. The
+# partition's round-key macros take the same 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
 
 figure mode $mode
 figure corner $corner
