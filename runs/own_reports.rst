@@ -163,3 +163,68 @@ the workload run. The latency on the netlists: it was measured on the RTL
 only. Current density in the grid, and the drop at each of a partition's
 pins in place, since the analysis joins an instance to the top's grid at
 one node.
+
+On the layout after the third repair round
+------------------------------------------
+
+The reports were run again at commit 1a50f66 on the partition's final
+database and the top's after the third round of repair on its routed wires
+(``trelleborg_lee-eco3-1``), four threads::
+
+    make -f flow/reports.mk report-flat-timing report-ir report-slvt report-floorplan
+
+Flat timing first read -38.0 ps at SS on the ``eg_data`` outputs. Its
+worst path was timed against ``u_part2``'s ``state_q[86]``, the register
+nearest the mean clock arrival over all 54,021 registers of ``clk``, which
+lies 0.4 ps from that mean but 5 ps after the mean of the top's own 26,489.
+The top's sign-off reads the ports' budgets against its own registers only,
+since a partition is a block there. The flat session now reads the
+constraints with each port reference taken from the top's own registers
+(``u_egress.s_queue[28][48]`` for ``clk`` at SS), and the miss fell to
+-8.9 ps.
+
+.. list-table:: Figures at 1a50f66
+   :header-rows: 1
+
+   * - Report
+     - Figure
+     - Limit
+     - Result
+   * - Flat timing, setup at SS (func)
+     - -8.9 ps at 4 endpoints, TNS -19.6 ps
+     - 0
+     - missed
+   * - Flat timing, setup at FF (func), shift mode
+     - +84.0 ps; +89.6 ps and +358.6 ps
+     - 0
+     - met
+   * - Flat timing, hold at SS and FF
+     - +19.9 ps, +9.3 ps
+     - 0
+     - met
+   * - IR drop at 1.25 x, worst instance in place (``u_part3``, VSS)
+     - 1.69% (0.70% top at its pins, 0.65% its own, times 1.25)
+     - 3%
+     - met (estimate)
+   * - IR drop at 1.25 x, the top's own (VDD)
+     - 1.68%
+     - 3%
+     - met (estimate)
+   * - Starting utilization, channels
+     - 61.91%; 6.21 um each
+     - 62%; 10 um
+     - met
+   * - SLVT share, partition and top (final)
+     - 8.8%, 14.7%
+     - 28%
+     - met
+
+The four setup misses are the core reset into ``u_part0`` and ``u_part3``
+from the top's synchronizers (-8.9 and -7.4 ps to ``out_valid``, 7 buffers
+at the top and 4 gates inside, which the top's sign-off times against the
+partition's view and passes) and ``eg_data[150]`` and ``eg_data[136]``
+(-1.9 and -1.4 ps, which sign-off reads at +16 ps against its own
+extraction). The IR report keeps vector-less activity at half the clock
+rate and 2.5 mW for each SRAM, as the requirements assume, with M8 and M9
+at 0.34 and 0.36 ohm a square from the extraction rules; sign-off's own
+run counts each SRAM at Liberty's power plus 2.5 mW.

@@ -66,3 +66,6 @@ trelleborg_lee-cts-14,trelleborg_lee,cts,-157.0,-25981.8,2.0,,,19835,a8759a0
 trelleborg_lee-groute-14,trelleborg_lee,groute,-78.5,-3874.9,1.6,,,21489,a8759a0
 trelleborg_lee-route-14,trelleborg_lee,route,-68.5,-4304.6,4.8,,0,21489,a8759a0
 trelleborg_lee-eco-5,trelleborg_lee,eco,-17.9,-132.1,4.8,,0,21557,a8759a0
+trelleborg_lee-eco2-1,trelleborg_lee,eco,-7.8,-8.5,4.8,,0,21567,912658f
+trelleborg_lee-eco3-1,trelleborg_lee,eco,-1.9,-1.9,4.7,,0,21568,912658f
+trelleborg_lee-signoff-slack-3,trelleborg_lee,signoff,1.0,0.0,10.9,,,21568,912658f
