@@ -228,3 +228,9 @@ extraction). The IR report keeps vector-less activity at half the clock
 rate and 2.5 mW for each SRAM, as the requirements assume, with M8 and M9
 at 0.34 and 0.36 ohm a square from the extraction rules; sign-off's own
 run counts each SRAM at Liberty's power plus 2.5 mW.
+
+The new port reference was seen to fail once on a bad input: a copy of the
+functional constraints with the ``hclk`` reference written out as a plain
+``-clock hclk`` stopped the flat session with::
+
+  error: sdc/trelleborg_lee_func.sdc has 1 port references where 2 were expected
