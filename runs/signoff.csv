@@ -15,15 +15,21 @@ tlee_part,setup_slack_ns,0.012561
 tlee_part,synth_cells,41575
 tlee_part,timed_endpoints,30518
 tlee_part,wire_length_um,357705
-trelleborg_lee,cell_area_um2,21629.5
-trelleborg_lee,core_area_um2,205636
-trelleborg_lee,die_area_um2,208055
+trelleborg_lee,beat_rate_vs_ideal,1
+trelleborg_lee,bench_beats_per_kcycle,1000
+trelleborg_lee,bench_slot_interval,2
+trelleborg_lee,bench_steady_end_ns,50038
+trelleborg_lee,bench_steady_start_ns,42947
+trelleborg_lee,cell_area_um2,21568.5
+trelleborg_lee,core_area_um2,206485
+trelleborg_lee,die_area_um2,208911
 trelleborg_lee,excepted_endpoints,2476
 trelleborg_lee,exceptions,18
-trelleborg_lee,hold_slack_ns,0.010395
+trelleborg_lee,hold_slack_ns,0.010938
 trelleborg_lee,max_delays_ns,0.709
 trelleborg_lee,period_ns,0.709
-trelleborg_lee,setup_slack_ns,-0.01196
-trelleborg_lee,synth_cells,108292
-trelleborg_lee,timed_endpoints,113622
-trelleborg_lee,wire_length_um,2.07418e+06
+trelleborg_lee,power_mw,599.371
+trelleborg_lee,setup_slack_ns,0.000975
+trelleborg_lee,synth_cells,106583
+trelleborg_lee,timed_endpoints,114446
+trelleborg_lee,wire_length_um,2.07432e+06
