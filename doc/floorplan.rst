@@ -438,15 +438,21 @@ named in ``tools/``.
      - ``flow/LEVEL/groute.tcl``
      - global routes and repair on them (``groute.odb``, ``groute.guide``)
    * - route
-     - ``flow/part/route.tcl``
-     - fill and detailed routes of the partition (``route.odb``)
+     - ``flow/LEVEL/route.tcl``
+     - fill and detailed routes (``route.odb``)
+   * - eco, eco2, eco3
+     - ``flow/top/eco.tcl``, ``eco2.tcl``, ``eco3.tcl``
+     - three rounds of repair on the top's extracted wires, each routing
+       again only the nets of the cells that it changed (``eco.odb``,
+       ``eco2.odb``, ``eco3.odb``)
    * - final
-     - ``flow/part/finish.tcl``
-     - checks, netlist, abstract, constraints and parasitics of the partition
-       (``final.odb``)
+     - ``flow/LEVEL/finish.tcl``
+     - checks, netlist, constraints and parasitics, and at the partition
+       its abstract (``final.odb``)
 
-``LEVEL`` is ``part`` or ``top``. The top stops at global routing until its
-timing is nearly met. The settings of each level, arranged by stage, are in
+``LEVEL`` is ``part`` or ``top``. Each repair round after the first
+aims 5 ps past zero, because a round's own rerouting takes back part of what
+it repaired. The settings of each level, arranged by stage, are in
 ``flow/LEVEL/settings.tcl``. At the top, setup is repaired with ``scan_en``
 held low, as sign-off's functional mode holds it, and hold with it free, so
 that the shift paths are repaired too. ``flow/part/views.tcl`` writes the

@@ -1,6 +1,71 @@
 Sign-off run of the top
 =======================
 
+Whole run on the layout after the third repair round
+----------------------------------------------------
+
+The top's whole sign-off run (``signoff run signoff/trelleborg_lee.toml
+--record``, 10 threads) ran at commit e4ef08b on the layout after the third
+round of repair on the routed wires (``trelleborg_lee-eco3-1``,
+``runs/trelleborg_lee_eco_rounds.rst``), with the bump feed points on every
+strap under each pad. It took 2 hours 10 minutes, and the verdict was
+``SIGNOFF OPEN``: 27 checks pass, and mutants and IR drop are open, both on
+the pending list. The figures are in ``runs/signoff.csv``.
+
+.. list-table:: Checks of the run at e4ef08b
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, placement, bench, equiv, coverage,
+       crossings, grid, gatesim, rtl, electrical, parasitics, slack,
+       corners, macros, power, exceptions, constrained, clocks, sdc, lvs,
+       routing, drc, levels, goals
+     - pass (27 in all)
+   * - slack
+     - pass: ``setup/func/SS: 0.000975 ns``, the credit register at the
+       egress pins to the packer; hold +10.9 ps at FF; every mode and
+       corner passes
+   * - bench, goals, gatesim
+     - pass: the workload at 1000 beats per 1000 cycles; every run on both
+       netlists from every start
+   * - coverage
+     - pass: 1,974 of 1,976 lines, 695 of 699 branches
+   * - power
+     - pass: 599.4 mW at TT on the workload's activity
+   * - drc, routing
+     - pass: no judged marker on 432 of the die's 2,160 windows; no router
+       violation, open or short
+   * - levels
+     - pass: the partition's last whole run (53c97fb) passes
+   * - mutants
+     - open: 24 of 30 over all modules (80% against 85%); control logic
+       18 of 20 passes. The survivors are the six of the runs below
+   * - ir
+     - open: ``drop/VDD: 3.1579 % (at most 1.6), 22.1 mV at
+       u_ctrblk.u_ctr_mem.u_macro``; ``drop/VSS: 1.569 %`` passes
+
+IR drop on the top
+~~~~~~~~~~~~~~~~~~
+
+Sign-off counts each SRAM at the power that its Liberty view gives on the
+workload plus the 2.5 mW of the locked ``[power]`` table, which it adds.
+Each register file thus counts 10.3 mW (7.7 mW of Liberty's internal power)
+and each 64x256 SRAM 6.6 mW, where the requirements assume 2.5 mW per SRAM
+macro for IR analysis. The five register files stand in the north band and
+give 51 mW of its 63 mW. ``u_ctr_mem`` alone gives 10.2 of the 11 mW in the
+north-east corner, whose own bump is VSS, and the drop at its pins is
+8 mV over that of the cells beside it, through its M4 rails and the single
+cuts to three M5 straps. On the earlier feed points (one strap per bump,
+left over from the die before the core height change) the run of the
+earlier layout read 3.45% on VDD and 2.10% on VSS. With a point on each
+strap that lies wholly under the pad (two of VDD or three of VSS, since the
+mesh stands 1 um west of the bumps' centres) this run reads 3.16% and
+1.57%. The item stays open with a reason that starts with ``limit:``. The
+project's own report, with 2.5 mW per SRAM and a vector-less activity,
+reads 1.34% on the top's VDD at 1.0 x (``runs/own_reports.rst``).
+
+
 The top's whole sign-off run (``signoff run signoff/trelleborg_lee.toml
 --record``, 10 threads) ran to its end on commit 9ba6213, on the layout of
 the RTL frozen at 6196125 after the repair on the routed wires
