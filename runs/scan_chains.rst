@@ -278,3 +278,13 @@ again. The stitcher and the chain check are shared with it, and chains
 that start and end at ports are stitched by the same steps as before. The
 functional bench passes 7 of its 8 runs on the changed RTL, as before (the
 workload's rate is open).
+
+After the top's repair rounds
+-----------------------------
+
+The shift simulation ran again on the top's final netlist after the third
+round of repair on its routed wires (``make scan-shift-top``, at 569373b).
+The chains are those of the earlier layout, and every round checks them
+before it routes::
+
+  scan shift: 5 of 5 chains passed, 13752 cycles
