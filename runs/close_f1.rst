@@ -127,3 +127,23 @@ specification for the new sequence.
 
 Not run in this record: the rate at ``UNITS`` 4 to 6, gate-level simulation,
 coverage and mutants (those are in the sign-off runs that follow).
+
+Runs at 4 to 6 units
+--------------------
+
+The bench's six runs were built as the sign-off command builds them, on
+copies of the RTL at 569373b with ``UNITS`` set to 4, 5 and 6 in
+``tlee_pkg`` (outside the repository), and run at their sign-off seeds.
+Every run but the ordering run at 6 units stopped at its error limit, and
+every error was one of the bench's two checks on when F1 follows a
+window-closing beat, whose rule (2 cycles at calendar cycles 13 and 27,
+else 1) is that of the 14-cycle calendar at 7 units::
+
+  ERROR peer 3: close at calendar cycle 3 has its F1 2 cycles after its last beat
+  ERROR peer 0: beats at 0100 cycles (bits 4 to 1) after a close, where only one F1 may be
+
+No slot, tag or assertion error was printed before the runs stopped. The
+workload run printed 464, 666 and 666 beats per 1000 cycles at 4, 5 and 6
+units (slot intervals 4, 3 and 3) up to that point, which is no steady-state
+figure. The rate and the remaining checks at those sizes are therefore not
+judged, since the bench's F1 rule holds only at 7 units.
