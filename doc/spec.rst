@@ -184,6 +184,12 @@ data; with only the last row staged it starts the close in a cycle that
 nothing else can use, or after the peer has been quiet for ``HALF_ROW_WAIT``
 (128) cycles. A deferred close holds back only its own peer.
 
+The ingress raises the closes of the idle timer and of disables, and the
+events of its own staging rows, one a cycle for a peer that no write in
+flight touches. It chooses among the asking peers round robin, taking the
+first above the peer it served last and else the lowest. After a core reset
+the search starts above peer 0.
+
 The tag beat carries the tag in half 0 and nothing in half 1. It may issue,
 on either pair, from ``TAG_WAIT`` + 1 cycles after its close's last beat, so
 that S is ready when it reaches egress. S waits at egress in a queue of ``S_QUEUE`` entries, in
@@ -320,6 +326,12 @@ order of priority:
 5. a data beat or a close of a peer, chosen round robin, whose next beat goes
    to this pair, that holds a credit and whose slots are staged;
 6. a spare close.
+
+The round robin of item 5 takes the first candidate above the peer of the
+last data or flush beat that issued two or more cycles before, and else the
+lowest candidate. After a core reset it starts above peer 0. While no credit
+is at hand, item 5 takes only the flush beats of windows that end at their
+tag, which egress does not send, in the same round robin.
 
 A beat that is sent at egress takes a credit at issue. A ready tag gives way
 to data beats and closes for a while, so that ready tags are at hand for the
