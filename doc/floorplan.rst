@@ -445,6 +445,11 @@ named in ``tools/``.
      - three rounds of repair on the top's extracted wires, each routing
        again only the nets of the cells that it changed (``eco.odb``,
        ``eco2.odb``, ``eco3.odb``)
+   * - eco4
+     - ``flow/top/eco4.tcl``
+     - super-low threshold for the start registers of the paths that flat
+       timing across the hierarchy finds short, with no wire changed
+       (``eco4.odb``)
    * - final
      - ``flow/LEVEL/finish.tcl``
      - checks, netlist, constraints and parasitics, and at the partition

@@ -193,7 +193,11 @@ $(TOP)/eco2.odb: $(call keyed,top-eco2,flow/top/eco2.tcl flow/common/eco.tcl $(T
 $(TOP)/eco3.odb: $(call keyed,top-eco3,flow/top/eco3.tcl flow/common/eco.tcl $(TOP_LATE) $(TOP)/eco2.odb)
 	$(stage)
 
-$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco3.odb)
+# threshold swaps on paths that flat timing across the hierarchy shows
+$(TOP)/eco4.odb: $(call keyed,top-eco4,flow/top/eco4.tcl $(TOP_LATE) $(TOP)/eco3.odb)
+	$(stage)
+
+$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco4.odb)
 	$(stage)
 
 $(TOP)/cts.def: $(TOP)/cts.odb
@@ -202,6 +206,7 @@ $(TOP)/route.def: $(TOP)/route.odb
 $(TOP)/eco.def: $(TOP)/eco.odb
 $(TOP)/eco2.def: $(TOP)/eco2.odb
 $(TOP)/eco3.def: $(TOP)/eco3.odb
+$(TOP)/eco4.def: $(TOP)/eco4.odb
 $(TOP)/final.def: $(TOP)/final.odb
 
 top-groute: $(TOP)/groute.odb

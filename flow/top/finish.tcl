@@ -1,3 +1,3 @@
 source flow/top/settings.tcl
-set finish_from eco3
+set finish_from eco4
 source flow/common/finish.tcl
