@@ -234,3 +234,58 @@ functional constraints with the ``hclk`` reference written out as a plain
 ``-clock hclk`` stopped the flat session with::
 
   error: sdc/trelleborg_lee_func.sdc has 1 port references where 2 were expected
+
+After the threshold swap
+------------------------
+
+A fourth round on the routed top (``flow/top/eco4.tcl``, commit f6003ba)
+gives the super-low threshold to the start registers of the six paths above:
+the four partitions' reset synchronizers and the ``eg_data[150]`` and
+``eg_data[136]`` registers. Every other cell of those paths already had it.
+A swap between threshold flavours keeps each cell's outline and pins, and
+the round's routing check found no violation. The reports ran again on the
+new final database, four threads::
+
+    make -k -f flow/reports.mk reports
+
+.. list-table:: Flat timing at SS in the functional mode
+   :header-rows: 1
+
+   * - Paths
+     - 912658f
+     - f6003ba
+   * - into ``u_part0`` to ``u_part3``, worst
+     - -8.9 ps (``u_part0``)
+     - +36.2 ps (``u_part0``)
+   * - the design as a whole
+     - -8.9 ps, TNS -19.6 ps
+     - -36.0 ps, TNS -676.4 ps
+   * - port reference for ``clk``
+     - ``u_egress.s_queue[28][48]``
+     - ``u_ingress.last_time[10][2]``
+
+The reset paths into the partitions now pass by 36 ps or more. The miss
+moved to the ``eg_data`` outputs, from a change of the port reference and
+not of the paths. The register nearest the mean clock arrival of the top's
+own registers is another one after the swap, since the new flops' clock
+pins shift the arrivals by hundredths of a picosecond and many registers
+lie that close to the mean. The old reference shares 50.3 ps of clock path
+with the egress output registers, and the new one 18.4 ps. The worst path,
+``u_egress.eg_data[171]`` to its pin, then reads -36.0 ps. Sign-off's own
+run on the same layout (``--only slack``) takes ``u_ingress.flags[9][1]``
+as reference and reads +18.6 ps on that path, with setup +0.975 ps and hold
++10.9 ps over the design as before the swap.
+
+The cause lies in the layout. The egress output registers stand 36 ps after
+the mean clock arrival, and as far as 300 um south of their pins on the
+north edge, so each path to a pin takes about 310 ps. How much of that the
+budget of 355 ps leaves depends on the clock path that the port reference
+shares with them. Holding the egress output registers near their pins is
+the fix, and needs room in the north band that its register files now take.
+
+Hold (+19.9 ps at SS, +9.3 ps at FF) and the shift mode are unchanged. IR
+drop (top VDD 1.68% at 1.25 x, worst instance ``u_part3`` VSS 1.69%),
+utilization (61.91%), channels (6.21 um), SLVT share (8.8% and 14.7%),
+latency (30 cycles) and rate (1000) read as before. The scan shift through
+the top's five chains, the four-state run and equivalence of the last
+netlist to the RTL pass on the new netlists.
