@@ -328,8 +328,8 @@ order of priority:
 6. a spare close.
 
 The round robin of item 5 takes the first candidate above the peer of the
-last data or flush beat that issued two or more cycles before, and else the
-lowest candidate. After a core reset it starts above peer 0. While no credit
+last beat that item 5 issued two or more cycles before, and else the lowest
+candidate. After a core reset it starts above peer 0. While no credit
 is at hand, item 5 takes only the flush beats of windows that end at their
 tag, which egress does not send, in the same round robin.
 
