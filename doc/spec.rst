@@ -327,11 +327,11 @@ order of priority:
    to this pair, that holds a credit and whose slots are staged;
 6. a spare close.
 
-The round robin of item 5 takes the first candidate above the peer of the
-last beat that item 5 issued two or more cycles before, and else the lowest
-candidate. After a core reset it starts above peer 0. While no credit
-is at hand, item 5 takes only the flush beats of windows that end at their
-tag, which egress does not send, in the same round robin.
+The round robin of items 5 and 6 takes the first candidate above the peer
+of the last beat that either item issued two or more cycles before, and else
+the lowest candidate. After a core reset it starts above peer 0. While no
+credit is at hand, item 5 takes only the flush beats of windows that end at
+their tag, which egress does not send, in the same round robin.
 
 A beat that is sent at egress takes a credit at issue. A ready tag gives way
 to data beats and closes for a while, so that ready tags are at hand for the
