@@ -309,8 +309,9 @@ no pair takes a burst of slots that its ``acc_mem`` port could not absorb. At
 calendar follows from the same rule for that ring length (a constant
 function in ``tlee_pkg``), and at 4 and 6 units a pair also enters in two
 adjacent cycles once a period. The calendar stands at cycle 0 in the first
-cycle after the core reset's synchronizer releases the packer, so its phase
-at the pins follows the synchronizer's two or three cycles (Core reset).
+cycle after the core reset's synchronizer releases the packer. Seen from
+the pins, its phase therefore depends on the cycle in which that
+synchronizer takes the rising edge of ``rst_n`` (Core reset).
 
 Each cycle the packer issues, for the pair that the cycle serves, in this
 order of priority:
