@@ -187,7 +187,7 @@ nothing else can use, or after the peer has been quiet for ``HALF_ROW_WAIT``
 The ingress raises the closes of the idle timer and of disables, and the
 events of its own staging rows, one a cycle for a peer that no write in
 flight touches. It chooses among the asking peers round robin, taking the
-first above the peer it served last and else the lowest. After a core reset
+first above the peer it chose last and else the lowest. After a core reset
 the search starts above peer 0.
 
 The tag beat carries the tag in half 0 and nothing in half 1. It may issue,
