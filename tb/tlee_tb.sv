@@ -265,6 +265,7 @@ module tlee_tb;
   longint dropped_beats = 0;
   longint accepted_slots = 0;
   bit first_ready_transfer = 0;
+  longint zero_taken [PEERS];
 
   // core reset and egress monitor
 
@@ -281,6 +282,10 @@ module tlee_tb;
   longint data_slots = 0;
   logic ready_early = 1'b0;
   int fault_count = 0;
+
+  // tags of the watched peers, in the order in which they leave
+  bit order_watched [PEERS];
+  int tag_order [$];
 
   // credit model, which runs LATENCY cycles behind at the issue of each beat
 
@@ -437,6 +442,7 @@ module tlee_tb;
     // a beat with no slot is dropped, so it does not end the peer's idle time
     if (ig_slots == 2'b00) begin
       expect_ingress_error = 1;
+      zero_taken[peer] = cycle;
       return;
     end
     board[peer].note_beat(cycle);
@@ -575,6 +581,8 @@ module tlee_tb;
           if (fault == "tag" && tag_beats == 20)
             slot[127] = !slot[127];
           check(board[peer].tag_slot(cycle, slot));
+          if (order_watched[peer])
+            tag_order.push_back(peer);
         end
       endcase
     end
@@ -1480,15 +1488,35 @@ module tlee_tb;
     longint expected;
     realtime start_ns;
     plan_t plan;
+    int order [$];
     power_up(8);
     for (int p = 0; p < PEERS - 1; p++)
       load_peer(p);
     note("keys of 63 peers loaded");
 
+    // Peers 60 and 61 end a transaction a cycle apart. A beat of peer 60 with no slot, taken 257
+    // cycles after its own, holds its idle close back a cycle, so that the two closes ask in the
+    // same cycle.
+    note("idle closes of peers 60 and 61 in one cycle, the first events after reset");
+    enable_peer(60);
+    enable_peer(61);
+    watch_tags('{60, 61});
+    add(60, 2, 0);
+    add_zero_beat(60, 256);
+    wait_cycles(1);
+    add(61, 2, 0);
+    wait_traffic_quiet();
+    if (board[61].transactions[$].end_cycle != board[60].transactions[$].end_cycle + 1
+        || zero_taken[60] != board[60].transactions[$].end_cycle + 257)
+      fail("bench: peers 60 and 61 did not end a cycle apart with the empty beat 257 cycles after peer 60's");
+    round_robin_order(0, '{60, 61}, order);
+    check_tag_order("ingress round robin after a core reset", order);
+
     // peers take turns at ingress, so that none of them waits long enough for an idle close
     round_robin = 1;
     for (int p = 0; p < PEERS - 1; p++) begin
-      enable_peer(p);
+      if (!enabled_state[p])
+        enable_peer(p);
       traffic[p] = WORKLOAD;
     end
     wait_cycles(500);
@@ -1624,6 +1652,62 @@ module tlee_tb;
       if (++waited > 40000)
         abort("ingress never finished its planned transactions");
     end
+  endtask
+
+  // peers that wait together, in the order in which a round robin serves them: each turn takes
+  // the first peer above the one served last, and else the lowest
+  function automatic void round_robin_order(int last, int waiting [$], ref int order [$]);
+    int left [$];
+    int index;
+    left = waiting;
+    left.sort();
+    while (left.size() > 0) begin
+      index = 0;
+      foreach (left[i])
+        if (left[i] > last) begin
+          index = i;
+          break;
+        end
+      last = left[index];
+      order.push_back(last);
+      left.delete(index);
+    end
+  endfunction
+
+  function automatic string peer_list(int peers [$]);
+    string text = "";
+    foreach (peers[i])
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", peers[i])};
+    return text;
+  endfunction
+
+  function automatic void watch_tags(int peers [$]);
+    tag_order.delete();
+    foreach (peers[i])
+      order_watched[peers[i]] = 1;
+  endfunction
+
+  // a tag of each watched peer, in the order that the rule gives
+  task automatic check_tag_order(string rule, int expected [$]);
+    int waited = 0;
+    while (tag_order.size() < expected.size() && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (peer_list(tag_order) != peer_list(expected))
+      fail($sformatf("%s: tags left in the order %s, expected %s", rule, peer_list(tag_order), peer_list(expected)));
+    else
+      note($sformatf("%s: tags left in the order %s", rule, peer_list(tag_order)));
+    foreach (order_watched[p])
+      order_watched[p] = 0;
+  endtask
+
+  // a beat with no slot, offered gap cycles after the peer's last beat
+  task automatic add_zero_beat(int peer, int gap);
+    plan_t plan;
+    plan = make_plan(0, 0, gap);
+    plan.zero_only = 1;
+    plans[peer].push_back(plan);
   endtask
 
   // last beats whose F1 follows a turnover (13, 27), and the cycles before them
@@ -1923,6 +2007,8 @@ module tlee_tb;
     longint beat_count;
     longint cycle_count;
     int low_run;
+    int order [$];
+    longint staged;
     link_credits = 0;
     power_up(8);
     for (int p = 0; p < 8; p++)
@@ -1930,7 +2016,35 @@ module tlee_tb;
     for (int p = 0; p < 8; p++)
       enable_peer(p);
 
+    // Peers 2, 0 and 1 end a transaction a cycle apart on the only three credits, and the link
+    // holds their returns. Their idle closes are then flushes with no credit at hand, and their
+    // tags leave in close order once the credits come back.
+    note("idle closes of peers 2, 0 and 1 a cycle apart, flushed with no credit at hand");
+    owed += 3;
+    while (owed > 0)
+      wait_cycles(1);
+    credit_hold = 1;
+    watch_tags('{2, 0, 1});
+    add(2, 2, 0);
+    wait_cycles(1);
+    add(0, 2, 0);
+    wait_cycles(1);
+    add(1, 2, 0);
+    wait_traffic_quiet();
+    if (board[0].transactions[$].end_cycle != board[2].transactions[$].end_cycle + 1
+        || board[1].transactions[$].end_cycle != board[2].transactions[$].end_cycle + 2)
+      fail("bench: peers 2, 0 and 1 did not end their transactions a cycle apart");
+    wait_cycles(int'(IDLE_CLOSE_MAX) + 32);
+    if (model_credits != 0)
+      fail($sformatf("bench: %0d credits at hand while the idle closes flush, expected none", model_credits));
+    absorb = 3;
+    credit_hold = 0;
+    order.push_back(2);
+    round_robin_order(2, '{0, 1}, order);
+    check_tag_order("packer round robin of flushes without a credit", order);
+
     note("staging full with no credits");
+    staged = accepted_slots;
     for (int p = 0; p < 8; p++)
       add_fixed(p, 2, 48);
     low_run = 0;
@@ -1938,9 +2052,10 @@ module tlee_tb;
       wait_cycles(1);
       low_run = ig_ready === 1'b0 ? low_run + 1 : 0;
     end
-    $display("staging: %0d slots accepted with no credits", accepted_slots);
-    if (low_run < 300 || accepted_slots > 256 || accepted_slots < 254)
-      fail($sformatf("staging took %0d slots with no credits, expected 256 and then ig_ready low", accepted_slots));
+    staged = accepted_slots - staged;
+    $display("staging: %0d slots accepted with no credits", staged);
+    if (low_run < 300 || staged > 256 || staged < 254)
+      fail($sformatf("staging took %0d slots with no credits, expected 256 and then ig_ready low", staged));
     owed += int'(MIN_CREDITS);
     wait_traffic_quiet();
 
@@ -2468,6 +2583,8 @@ module tlee_tb;
       ready_at[p] = 0;
       in_transaction[p] = 0;
       transaction_kept[p] = 0;
+      zero_taken[p] = 0;
+      order_watched[p] = 0;
       peer_key[p] = '0;
       peer_keys[p] = '0;
       peer_iv[p] = '0;
