@@ -302,3 +302,24 @@ outcomes:
 
 The interleaving of peers is free (Interface, section Ordering), so neither
 can be caught by a test at 7 round units.
+
+The specification now fixes both orders (sections Close sequence and Issue
+calendar), and the bench checks them. The credits run closes peers 2, 0 and
+1 by the idle timer a cycle apart while the link holds its credit returns.
+This is the case of peers 10, 8 and 9 above, moved to the group of peers 0
+to 7, which the run loads. The three closes are flushed with no credit at
+hand, and their tags must leave as 2, 0, 1. The workload run makes the idle
+closes of peers 60 and 61 the first events after reset, and 60's tag must
+leave first. Each check was run on a copy of the RTL with its mutant put in
+by hand: bit 0 of ``chosen`` stuck at 0 in the ``member_first`` step of
+``first_set64``, in the flush choice only (10), and bit 60 of
+``ev_above``'s reset value inverted (31). Each failed its own run, and the
+other five runs passed::
+
+  [5509.994 ns] ERROR packer round robin of flushes without a credit: tags left in the order 2 1 0, expected 2 0 1
+  [39231.452 ns] ERROR ingress round robin after a core reset: tags left in the order 61 60, expected 60 61
+
+The credits run is 350 cycles longer (17,204 cycles). The workload run's
+steady state starts about 310 cycles later, and the whole run is 487 cycles
+shorter (82,665), since the random traffic after the check draws other
+values. The mutant check was not run again.
