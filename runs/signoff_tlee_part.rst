@@ -167,3 +167,34 @@ survivors). The partition's netlist and layout are those of the fourth run.
 It ended ``SIGNOFF PASS tlee_part: 27 passed``, with frozen, antenna,
 rebuilt, levels, goals, faults and record not applicable. Its figures are
 those of the fourth run, so ``runs/signoff.csv`` did not change.
+
+Function checks with the order checks
+-------------------------------------
+
+The bench's checks of the two round robins (commit 92cb971) change the
+credits and workload runs that the partition shares with the top. The
+function checks ran again on commit 0821883 (``signoff run
+signoff/tlee_part.toml --only bench,coverage,mutants,gatesim``, 4 threads,
+beside the top's whole run). The partition's netlist and layout are those of
+the fifth run, so its other checks stand.
+
+.. list-table:: Function checks at 0821883
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - pass, every run at every instance; the workload at 1000 beats per
+       1000 cycles; the six runs took 38.0 s of simulation
+   * - coverage
+     - pass, 100% of lines and of branches
+   * - mutants
+     - pass, 29 of 30 over all modules (96.7%) and 18 of 20 in control
+       logic (90%)
+   * - gatesim
+     - pass, every run on both netlists from every start
+
+The survivors are the write-buffer clock gate's ``test_enable`` inverted
+(as before), ``rst_n`` stuck high in the reset of ``merge_valid`` (as
+before), and, in the control draw, ``operation.lane != LANE_NONE`` stuck at
+1 in the lane's ``access``.
