@@ -194,7 +194,7 @@ the fifth run, so its other checks stand.
    * - gatesim
      - pass, every run on both netlists from every start
 
-The survivors are the write-buffer clock gate's ``test_enable`` inverted
-(as before), ``rst_n`` stuck high in the reset of ``merge_valid`` (as
-before), and, in the control draw, ``operation.lane != LANE_NONE`` stuck at
-1 in the lane's ``access``.
+The survivors are those of the fifth run: the write-buffer clock gate's
+``test_enable`` inverted, ``rst_n`` stuck high in the reset of
+``merge_valid``, and, in the control draw, ``operation.lane != LANE_NONE``
+stuck at 1 in the lane's ``access``.
