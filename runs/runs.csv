@@ -71,3 +71,4 @@ trelleborg_lee-eco3-1,trelleborg_lee,eco,-1.9,-1.9,4.7,,0,21568,912658f
 trelleborg_lee-signoff-slack-3,trelleborg_lee,signoff,1.0,0.0,10.9,,,21568,912658f
 trelleborg_lee-signoff-2,trelleborg_lee,signoff,1.0,0.0,10.9,,0,21568,e4ef08b
 trelleborg_lee-eco4-1,trelleborg_lee,eco,-1.9,-1.9,4.7,,0,21568,f6003ba
+trelleborg_lee-signoff-3,trelleborg_lee,signoff,1.0,0.0,10.9,,0,21568,a224557

@@ -28,7 +28,7 @@ trelleborg_lee,exceptions,18
 trelleborg_lee,hold_slack_ns,0.010938
 trelleborg_lee,max_delays_ns,0.709
 trelleborg_lee,period_ns,0.709
-trelleborg_lee,power_mw,599.371
+trelleborg_lee,power_mw,599.374
 trelleborg_lee,setup_slack_ns,0.000975
 trelleborg_lee,synth_cells,106583
 trelleborg_lee,timed_endpoints,114446

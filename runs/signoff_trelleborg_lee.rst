@@ -1,6 +1,73 @@
 Sign-off run of the top
 =======================
 
+Whole run on the layout after the threshold swap
+------------------------------------------------
+
+The top's whole sign-off run (``signoff run signoff/trelleborg_lee.toml
+--record``, 10 threads) ran at commit a224557 on the layout after the
+fourth round (``trelleborg_lee-eco4-1``), which gives the super-low
+threshold to the partitions' reset synchronizers and two ``eg_data``
+registers (``runs/own_reports.rst``). Its bench was that of e4ef08b, since
+the order checks below came later. It took 2 hours 30 minutes beside other
+runs, and the verdict was ``SIGNOFF OPEN``: 27 checks pass, and mutants and
+IR drop are open, both on the pending list. The figures in
+``runs/signoff.csv`` are those of the run before, but for power (599.374
+against 599.371 mW).
+
+.. list-table:: Checks of the run at a224557
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +0.975 ps at SS, hold +10.9 ps at FF, as before the swap
+   * - drc, routing, lvs
+     - pass: no judged marker on 432 windows; no router violation, open
+       or short; the GDS traced to every cell's pins
+   * - bench, coverage, gatesim, power, goals
+     - pass: 1000 beats per 1000 cycles; 1,974 of 1,976 lines and 695 of
+       699 branches; every run on both netlists from every start;
+       599.4 mW
+   * - mutants
+     - open: 24 of 30 (80%), with the bench before the order checks
+   * - ir
+     - open: ``drop/VDD: 3.1579 % (at most 1.6)`` at ``u_ctr_mem``, as
+       before (``limit:`` row); VSS passes
+
+Function checks with the order checks
+-------------------------------------
+
+The bench's checks of the two round robins (commit 92cb971, below) were
+run at commit 0821883 with ``signoff run signoff/trelleborg_lee.toml --only
+bench,coverage,mutants,gatesim`` (4 threads). The RTL and the netlists are
+those of the whole run above.
+
+.. list-table:: Function checks at 0821883
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - pass, the workload at 1000 beats per 1000 cycles
+   * - coverage
+     - pass
+   * - gatesim
+     - pass, every run on both netlists from every start
+   * - mutants
+     - 26 of 30 over all modules (86.7% against 85%) and 17 of 20 in
+       control logic (85% against 70%). The check itself failed on the
+       pending row, which nothing failed under any more, and the row was
+       then removed
+
+Survivors 10 and 31 are caught by the credits and workload runs. Survivors
+2, 11, 23 and 30 remain, for the reasons in the table below. The control
+draw has a new survivor, ``u_ingress.in_txn[27]`` stuck at 0, which the
+workload run's random traffic caught before and no longer reaches, since
+the order check moved that run's random draws. The flag marks a peer inside
+a transaction, and with it held low an idle timer or a disable would act
+inside the transaction.
+
 Whole run on the layout after the third repair round
 ----------------------------------------------------
 
