@@ -1616,7 +1616,64 @@ module tlee_tb;
       wait_peer_quiet(p);
     end
     drain();
+
+    note("every peer: a transaction held open past the idle time while its disable is written");
+    gap_and_disable_in_transaction();
     check_registers();
+  endtask
+
+  // Each peer's last beat is held back until all 64 disables have been written, which takes longer
+  // than the idle time. The window must stay open through the gap, every peer must still read as
+  // enabled, and each transaction must leave whole in one window that ends at its last slot.
+  task automatic gap_and_disable_in_transaction();
+    plan_t plan;
+    logic [31:0] value;
+    int unsigned windows [PEERS];
+    longint start_cycle;
+    int waited = 0;
+
+    // first beats, with each last beat held until the disables are written
+    plan = make_plan(4, 0);
+    plan.beat_gap = int'(watchdog_cycles);
+    for (int p = 0; p < PEERS; p++) begin
+      if (!enabled_state[p])
+        fail($sformatf("bench: peer %0d is not enabled before its transaction", p));
+      windows[p] = board[p].next_window;
+      plans[p].push_back(plan);
+    end
+    for (int p = 0; p < PEERS; p++) begin
+      while (!in_transaction[p]) begin
+        wait_cycles(1);
+        if (++waited > 2000)
+          abort($sformatf("peer %0d never started its transaction", p));
+      end
+    end
+    start_cycle = cycle;
+
+    // disables inside the transactions
+    for (int p = 0; p < PEERS; p++) begin
+      disable_peer(p);
+      if (!command_in_transaction)
+        fail($sformatf("bench: peer %0d's transaction ended before its disable was written", p));
+    end
+    for (int i = 0; i < 2; i++) begin
+      ahb_read(ENABLED_LO + 16'(4 * i), value);
+      if (value !== '1)
+        fail($sformatf("ENABLED word %0d reads %h inside the transactions, where every disable waits for ig_last", i, value));
+    end
+    if (cycle - start_cycle <= IDLE_CLOSE_MAX)
+      fail($sformatf("bench: the transactions were held open for only %0d cycles", cycle - start_cycle));
+    $display("transactions held open for %0d cycles while 64 disables were written", cycle - start_cycle);
+
+    // last beats
+    foreach (next_beat_at[p])
+      next_beat_at[p] = cycle;
+    wait_traffic_quiet();
+    drain();
+    for (int p = 0; p < PEERS; p++)
+      if (board[p].next_window != windows[p] + 1)
+        fail($sformatf("peer %0d: a transaction with an idle gap and a disable inside it made %0d windows, expected 1",
+                       p, board[p].next_window - windows[p]));
   endtask
 
   task automatic add(int peer, int slots, bit close, int gap = 0);
