@@ -323,3 +323,50 @@ The credits run is 350 cycles longer (17,204 cycles). The workload run's
 steady state starts about 310 cycles later, and the whole run is 487 cycles
 shorter (82,665), since the random traffic after the check draws other
 values. The mutant check was not run again.
+
+The control mutant ``u_ingress.in_txn[27]`` stuck at 0 was caught by the
+workload run's random traffic until the order checks moved its draws, and
+then survived. With the flag low the ingress treats the peer as always
+between transactions, so an idle timer or a disable can close the window in
+the middle of a transaction (Interface, sections Windows and Peer enable).
+The workload run now ends with a directed case for every peer. Each of the
+64 peers sends the first beat of a four-slot transaction, and the last beats
+are held back while the 64 disables are written in turn, which keeps every
+transaction open for at least 1,945 cycles. Both ``ENABLED`` words must then
+read all ones, and once the last beats have gone, each transaction must have
+left whole in one window that ends at its last slot. The case comes after
+all of the run's random traffic, so the earlier draws and the steady state's
+1000 beats per 1000 cycles are unchanged. Every run passes on the RTL.
+
+The case was run on a copy of the RTL with ``in_txn[27]`` held at 0 by hand
+and the RTL's assertions off, as in the mutant runs. The workload run failed
+in the case, and the other five runs passed::
+
+  [58758.021 ns] ERROR peer 27: tag ends window 105 inside a transaction
+  [59934.400 ns] ERROR ENABLED word 0 reads f7ffffff inside the transactions, where every disable waits for ig_last
+  [62112.300 ns] ERROR drain: peer 27: 2 accepted slots never left
+
+The first error came 347 cycles into the case, long before peer 27's
+disable was written (about 30 cycles a peer), so the idle timer had closed
+the window. With the assertions on, the ingress's ``early_lookup_right``
+stops the workload run earlier, at 57,051 ns.
+
+.. list-table:: Cost of the case
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - workload run, cycles
+     - 82,665
+     - 85,019
+   * - six runs one at a time, fastest of three, s
+     - 30.3
+     - 30.6
+   * - six runs in the sign-off command's bench check, s
+     - 39.5
+     - 41.0
+
+The sign-off figure adds up the walltimes of runs that share the machine
+four at a time, so it is higher than the sum of the runs alone. The
+sign-off command's mutant check was not run.
