@@ -437,3 +437,33 @@ stops the workload run earlier, at 57,051 ns.
 The sign-off figure adds up the walltimes of runs that share the machine
 four at a time, so it is higher than the sum of the runs alone. The
 sign-off command's mutant check was not run.
+
+Function checks with the transaction case
+-----------------------------------------
+
+The function checks ran again at commit afe66e5, which holds both new bench
+cases (``signoff run signoff/trelleborg_lee.toml --only
+bench,coverage,mutants,gatesim``, 6 threads, beside the CI run).
+
+.. list-table:: Function checks at afe66e5
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - pass, the workload at 1000 beats per 1000 cycles; the six runs took
+       37.2 s of simulation
+   * - coverage
+     - pass, 1,974 of 1,976 lines and 695 of 699 branches
+   * - gatesim
+     - pass, every run on both netlists from every start
+   * - mutants
+     - pass, 26 of 30 over all modules (86.7% against 85%) and 18 of 20 in
+       control logic (90%)
+
+``u_ingress.in_txn[27]`` stuck at 0 is caught again, now by the workload
+run's transaction case. The survivors over all modules are 2, 11, 23 and
+30 of the table above, and in control logic the two of the earlier runs
+(``line_valid`` cleared stuck at 0, and ``serves`` stuck at 0 in
+``tag_deferred``). The CI run at the same commit gave the same figures at
+both levels.
