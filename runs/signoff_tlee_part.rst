@@ -198,3 +198,35 @@ The survivors are those of the fifth run: the write-buffer clock gate's
 ``test_enable`` inverted, ``rst_n`` stuck high in the reset of
 ``merge_valid``, and, in the control draw, ``operation.lane != LANE_NONE``
 stuck at 1 in the lane's ``access``.
+
+Sixth whole run, with the bench as it stands
+--------------------------------------------
+
+The sixth whole run (``signoff run signoff/tlee_part.toml --record``, 10
+threads, 35 minutes) ran at commit b03b1c3, with both of the bench's new
+cases (the round robins' order, and a transaction held open past the idle
+time for every peer). The partition's netlist and layout are those of the
+fourth run. It ended ``SIGNOFF PASS tlee_part: 27 passed``, with frozen,
+antenna, rebuilt, levels, goals, faults and record not applicable.
+
+.. list-table:: Figures that moved
+   :header-rows: 1
+
+   * - Figure
+     - Fifth run (53c97fb)
+     - Sixth run (b03b1c3)
+   * - Power on the workload's activity
+     - 97.97 mW
+     - 98.02 mW
+   * - Steady state of the workload run
+     - 42,947 to 50,038 ns
+     - 43,166 to 50,256 ns
+   * - Bench, six runs
+     - 41.8 s
+     - 40 s, beside no other run
+
+Setup (+12.6 ps at SS), hold (+5.5 ps at FF), IR drop (0.53% on VDD),
+coverage (100% of lines and branches) and mutants (29 of 30, and 18 of 20
+in control logic) read as in the fifth run. The top's power check counts
+each partition at the power of its own last run, so the top's whole run at
+a224557 counted 97.97 mW for each, 0.05 mW under this run's figure.
