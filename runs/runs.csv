@@ -72,3 +72,4 @@ trelleborg_lee-signoff-slack-3,trelleborg_lee,signoff,1.0,0.0,10.9,,,21568,91265
 trelleborg_lee-signoff-2,trelleborg_lee,signoff,1.0,0.0,10.9,,0,21568,e4ef08b
 trelleborg_lee-eco4-1,trelleborg_lee,eco,-1.9,-1.9,4.7,,0,21568,f6003ba
 trelleborg_lee-signoff-3,trelleborg_lee,signoff,1.0,0.0,10.9,,0,21568,a224557
+tlee_part-signoff-3,tlee_part,signoff,12.6,0.0,5.5,,0,18771,b03b1c3
