@@ -207,7 +207,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - Enable and disable take effect at the peer's transaction boundaries.
        A transaction is accepted whole or dropped whole.
      - ``+test=workload`` disables a peer in mid-transaction and enables one
-       in the middle of a dropped transaction.
+       in the middle of a dropped transaction. At its end every peer holds a
+       transaction open past the idle time while its disable is written,
+       and must read as enabled until its last beat.
    * - DR-16
      - Tag and mask beats were allowed in one cycle of every four only, and
        reserved F1 and F2 beats come first. With closes at one every 4
