@@ -226,8 +226,9 @@ module tlee_egress
     eg_data <= {data_next[1], data_next[0]};
   end
 
-  // credits: a credit seen in one cycle can be taken in the next
+  // credits: a credit seen in one cycle can be taken two cycles later
   logic       credit_port;
+  logic       credit_near;
   logic       credit_in;
   logic       credit_held;
   logic       ready_seen;
@@ -251,8 +252,21 @@ module tlee_egress
   end
 
   // A credit counts once ig_ready has risen after reset. ready_seen already
-  // includes ig_ready of the cycle in which the credit came.
-  assign credit_in = credit_port & ready_seen;
+  // includes ig_ready of the cycle in which the credit came. The port
+  // register stands at its pin on the north edge and the packer about
+  // 500 um south, so the credit takes a second register near the packer
+  // before it reaches the issue choice. After the port register alone the
+  // path missed setup by 157 ps after the clock tree and 71 ps after
+  // repair at placement.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_near <= 1'b0;
+    end else begin
+      credit_near <= credit_port & ready_seen;
+    end
+  end
+
+  assign credit_in = credit_near;
 
   // The packer's flag is a register from the count before this cycle's
   // take, ORed with the port register's credit. The count keeps its sum and

@@ -31,7 +31,9 @@ package tlee_pkg;
   // block timing and credits
   localparam int EGRESS_LATENCY = 44;
   localparam int CREDIT_RETURN = 3;
-  localparam int MIN_CREDITS = EGRESS_LATENCY + 1 + CREDIT_RETURN;
+  // a credit seen on eg_credit in cycle t is taken at the earliest in t + 2
+  localparam int CREDIT_SEEN = 2;
+  localparam int MIN_CREDITS = EGRESS_LATENCY + CREDIT_SEEN + CREDIT_RETURN;
 
   // Scan chains. A core chain passes the same chain of every partition and
   // then the top's own clk flops, so the top has one for each partition chain.
