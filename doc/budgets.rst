@@ -225,14 +225,16 @@ Credit loop
      - Cycles
    * - issue to egress (``EGRESS_LATENCY``)
      - 44
-   * - credit seen to the issue that takes it
-     - 1
+   * - credit seen to the issue that takes it (``CREDIT_SEEN``)
+     - 2
    * - credit return after the beat (``CREDIT_RETURN``)
      - 3
    * - loop, and credits for one beat per cycle (``MIN_CREDITS``)
-     - 48
+     - 49
 
-With 47 credits the block sends 47/48 = 0.979 beat per cycle.
+With 48 credits the block sends 48/49 = 0.980 beat per cycle. The credit
+takes two registers on its way in, one at its pin on the north edge and one
+near the packer, because the two stand about 500 um apart.
 
 Slot to ciphertext
 ------------------

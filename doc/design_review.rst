@@ -125,10 +125,10 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - Issue to egress takes about 45 cycles and the credit return about 3.
        With 16 credits the block sends 16/48 = 0.33 beat per cycle.
      - moderate
-     - The loop is derived (44 + 1 + 3 = 48) and the specification requires
-       the port controller to advertise at least 48 credits.
-     - ``+test=workload`` grants exactly 48 credits and requires one beat per
-       cycle, then checks 47/48 with one credit fewer.
+     - The loop is derived (44 + 2 + 3 = 49) and the specification requires
+       the port controller to advertise at least 49 credits.
+     - ``+test=workload`` grants exactly 49 credits and requires one beat per
+       cycle, then checks 48/49 with one credit fewer.
    * - DR-9
      - Table S-boxes take 850 to 1,000 cells each, so a round unit is about
        15,000 cells and a 7-unit partition about 130,000, over the 110,000
@@ -439,8 +439,9 @@ windows of 1 to 16 slots at every rotation (1,280 random cases against a
 direct GHASH), finalization's timeline at 7 units in all 28 calendar phases,
 the queue bounds, starvation and deadlock of tags, masks and closes, the
 spine's equal round trips and issue order, the key-load acknowledge, the
-region boundaries at a reset skew of up to two cycles, the credit loop of 48,
-and the scan chains' clock domains. It ran no simulation of the RTL and did
+region boundaries at a reset skew of up to two cycles, the credit loop
+(48 cycles then, 49 since the credit return took a second register) and
+the scan chains' clock domains. It ran no simulation of the RTL and did
 not check timing after the changes.
 
 The first review also checked, and found sound, the GHASH combination

@@ -88,10 +88,10 @@ Credits
 
 The block consumes an egress credit when it issues a beat, and the beat
 leaves egress 44 cycles later. A credit seen on ``eg_credit`` in cycle t can
-be taken by an issue in cycle t + 1. The port controller returns each credit
-3 cycles after the beat that used it, so a credit goes round in 48 cycles and
-the port controller must advertise at least 48 credits. With fewer credits
-the block sends at most credits / 48 beats per cycle. The count holds at most
+be taken by an issue in cycle t + 2. The port controller returns each credit
+3 cycles after the beat that used it, so a credit goes round in 49 cycles and
+the port controller must advertise at least 49 credits. With fewer credits
+the block sends at most credits / 49 beats per cycle. The count holds at most
 255 credits, and a credit returned beyond that is lost and sets
 ``STATUS.credit_overflow``.
 

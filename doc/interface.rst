@@ -199,12 +199,12 @@ Latency and credits
 
 A beat leaves egress exactly 44 cycles after the packer issues it, and the
 packer issues a beat only while it holds a credit. A credit seen on
-``eg_credit`` in cycle t can be taken by an issue in cycle t + 1. If the port
-controller returns each credit r cycles after the beat that used it, a credit
-goes round in 45 + r cycles, so one beat per cycle needs at least 45 + r
-credits. The port controller returns each credit 3 cycles after its beat, so
-it must advertise at least 48 credits. With fewer, the block sends at most
-credits / 48 beats per cycle.
+``eg_credit`` in cycle t can be taken by an issue in cycle t + 2, and not
+earlier. If the port controller returns each credit r cycles after the beat
+that used it, a credit goes round in 46 + r cycles, so one beat per cycle
+needs at least 46 + r credits. The port controller returns each credit 3
+cycles after its beat, so it must advertise at least 49 credits. With fewer,
+the block sends at most credits / 49 beats per cycle.
 
 The block sustains one beat per cycle at 7 round units (two slots per cycle,
 361 Gb/s at 1.41 GHz) with all 64 peers active, every slot filled and

@@ -75,7 +75,7 @@ block must never go four cycles without a beat until it has drained.
      - 256
    * - credits
      - 1
-     - 48 or more
+     - 49 or more
    * - window numbers kept
      - modulo 2
      - modulo 2^32
