@@ -28,18 +28,6 @@ global_connect
 # legal placement
 estimate_parasitics -placement
 repair_design
-
-# A level may repair setup here, on ideal clocks and the placement's wire
-# estimate, with the ports of setup_held_low held low as while spreading.
-if {[info exists place_repair_setup] && $place_repair_setup} {
-  foreach port $setup_held_low {
-    set_case_analysis 0 [get_ports $port]
-  }
-  repair_timing -setup -setup_margin $setup_margin
-  foreach port $setup_held_low {
-    unset_case_analysis [get_ports $port]
-  }
-}
 detailed_placement
 check_placement
 

@@ -126,12 +126,6 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* DHL* DLL*}
 # are spread and setup is repaired. Hold is repaired with it free.
 set setup_held_low {scan_en}
 
-# Setup is repaired once at placement too. Without it the placed top read
-# -362.7 ps, on the core reset's fanout of 24,000 registers and on deep
-# logic that only timing repair buffers; one repair there on that layout
-# gave -71.3 ps (the credit return), then -57.0 ps inside the ingress.
-set place_repair_setup 1
-
 # timing corners from the clock tree on, each with the partition's own view
 set corners {slow SS fast FF}
 set block_corner_libs [list slow $part_views/tlee_part_slow.lib fast $part_views/tlee_part_fast.lib]
