@@ -9,7 +9,8 @@ module tlee_tb;
   localparam int PEERS = 64;
   localparam int LATENCY = 44;
   localparam longint CREDIT_DELAY = 3;
-  localparam longint MIN_CREDITS = 48;
+  localparam int CREDIT_SEEN = 2;
+  localparam longint MIN_CREDITS = LATENCY + CREDIT_SEEN + CREDIT_DELAY;
   localparam int CHAINS = 21;
   localparam int SLOT_INTERVAL = (14 + tlee_pkg::UNITS - 1) / tlee_pkg::UNITS;
   localparam real HCLK_NS = 1.428;
@@ -501,11 +502,11 @@ module tlee_tb;
     if (counted)
       owed--;
 
-    // issue that this beat had, against the credits seen up to the cycle before it
+    // issue that this beat had, against the credits seen up to CREDIT_SEEN cycles before it
     issued = eg_valid === 1'b1;
     watch_closes(issued);
     credit_history.push_back(counted);
-    if (credit_history.size() > LATENCY) begin
+    if (credit_history.size() > LATENCY + CREDIT_SEEN - 1) begin
       bit credit = credit_history.pop_front();
       if (issued && model_credits == 0)
         fail("egress beat without a credit");
