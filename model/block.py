@@ -13,7 +13,8 @@ WINDOW_TRANSACTIONS = 16
 BANK_SLOTS = 128
 EGRESS_LATENCY = 44
 CREDIT_RETURN = 3
-MIN_CREDITS = EGRESS_LATENCY + 1 + CREDIT_RETURN
+CREDIT_SEEN = 2
+MIN_CREDITS = EGRESS_LATENCY + CREDIT_SEEN + CREDIT_RETURN
 IDLE_CLOSE_CYCLES = 256
 CLOSE_SPACING = 3
 CREDIT_LIMIT = 255
@@ -534,7 +535,7 @@ class Block:
             self.egress.append(beat)
             if self.link_returns_credits:
                 self.credit_returns.append(self.cycle + CREDIT_RETURN)
-        while self.credit_returns and self.credit_returns[0] < self.cycle:
+        while self.credit_returns and self.credit_returns[0] + CREDIT_SEEN <= self.cycle:
             self.credit_returns.popleft()
             if self.credits == CREDIT_LIMIT:
                 self.status["credit_overflow"] = 1

@@ -4,7 +4,7 @@ from cryptography.exceptions import InvalidTag
 from cryptography.hazmat.primitives.ciphers.aead import AESGCM
 
 from model import firmware
-from model.block import Block, window_iv
+from model.block import MIN_CREDITS, Block, window_iv
 from model.gf128 import to_bytes, to_int
 from model.receiver import split_windows
 
@@ -48,7 +48,7 @@ def check_block(scenario, block):
     return checked
 
 
-def enabled_block(peer, seed, credits=48):
+def enabled_block(peer, seed, credits=MIN_CREDITS):
     rng = random.Random(seed)
     key = rng.randbytes(32)
     iv = rng.randbytes(12)

@@ -9,12 +9,12 @@ from standard import check_block, enabled_block, verify, window_nonce
 from model import aes, firmware, scenario
 from model.gf128 import to_bytes, to_int
 from model.lanes import ghash_by_positions
-from model.block import CLEAR, DATA, HELD, LAST, RESTART, TAG, Block, pair_calendar
+from model.block import CLEAR, DATA, HELD, LAST, MIN_CREDITS, RESTART, TAG, Block, pair_calendar
 from model.receiver import split_windows
 
 
 def run(seed, **options):
-    credits = options.pop("credits", 48)
+    credits = options.pop("credits", MIN_CREDITS)
     turnover_rule = options.pop("turnover_rule", True)
     case = scenario.generate(seed, **options)
     return case, scenario.simulate(case, credits=credits, turnover_rule=turnover_rule)
@@ -146,7 +146,7 @@ def test_last_beat_at_the_turnover(turnover_rule):
         assert trace[:2] == [(41, 2, RESTART, None), (42, 2, CLEAR, HELD)]
 
 
-def directed(commands, beats, credits=48):
+def directed(commands, beats, credits=MIN_CREDITS):
     block = Block(credits=credits)
     for command in commands:
         block.command(*command)
@@ -225,8 +225,8 @@ def test_credits_bound_the_beats_in_flight():
     case, block = run(15, peers=4, transactions=12, credits=3)
     check_block(case, block)
     sent = sorted(beat.cycle for beat in block.issued if beat.sent)
-    for index in range(3, len(sent)):
-        assert sent[index] - sent[index - 3] >= 48
+    gaps = [sent[index] - sent[index - 3] for index in range(3, len(sent))]
+    assert min(gaps) == 49
 
 
 def test_enable_needs_a_fresh_iv():

@@ -5,7 +5,7 @@ import pytest
 from standard import enabled_block, verify
 
 from model import firmware
-from model.block import CLEAR, DATA, EMPTY, HELD, LAST, RESTART, STEP, UPDATED, Block
+from model.block import CLEAR, DATA, EMPTY, HELD, LAST, MIN_CREDITS, RESTART, STEP, UPDATED, Block
 
 
 def test_two_one_slot_windows_in_one_beat():
@@ -19,7 +19,7 @@ def test_two_one_slot_windows_in_one_beat():
     block.offer(4, 0b01, True, True, (12, 0))
     block.run(6)
     assert len(block.peers[4].staged) == 2
-    block.credits = 48
+    block.credits = MIN_CREDITS
     block.run(200)
 
     windows = verify(block, 4, key, iv, [11, 12])
@@ -107,7 +107,7 @@ def test_idle_close_then_disable_keeps_one_window_ending_at_its_tag():
     block.run(2)
     assert block.peers[6].staged[-1].last
     block.offer(6, 0b11, True, False, (35, 36))
-    block.credits = 48
+    block.credits = MIN_CREDITS
     block.run(300)
 
     windows = verify(block, 6, key, iv, [31, 32, 33, 34])
