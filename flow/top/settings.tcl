@@ -138,6 +138,10 @@ set clock_max_skew 25
 set setup_margin 0
 set hold_margin 8
 
+# ECO rounds take hold buffers off failing input port paths whose hold
+# slack is at least this
+set eco_hold_spare 20
+
 # global routing
 set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
