@@ -4,74 +4,11 @@ source flow/common/chains.tcl
 
 read_db $out/$eco_input.odb
 set ::clock_tree_built 1
+read_sdc $sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-
-# The port budgets count from the top's register nearest the mean clock
-# arrival. Here the budgets' own pick fell on an SRAM's clock pin, which
-# sign-off's pick leaves out, and the repairs stalled on eg_data outputs
-# that sign-off reads 17 to 22 ps positive. The rounds take the register
-# nearest the mean late arrival among the top's own, leaving out macros,
-# the partitions and clock gates. With both corners loaded the late
-# arrival is the slow corner's. Later rounds keep the first round's
-# register, since a new pick moved the budgets by up to 20 ps between
-# rounds.
-proc top_port_reference {clock} {
-  global out eco_input
-  set record $out/eco_port_reference_$clock.txt
-  if {$eco_input ne "route"} {
-    set file [open $record]
-    set nearest [string trim [read $file]]
-    close $file
-    puts "eco: ports on $clock count from $nearest, as in the first round"
-    return [list -clock $clock -reference_pin [get_pins $nearest]]
-  }
-  set block [ord::get_db_block]
-  set_propagated_clock [all_clocks]
-  set arrivals {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    if {[regexp {^u_part\d/} $name]} {
-      continue
-    }
-    set cell [$pin instance]
-    set inst [$block findInst [get_full_name $cell]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} {
-      continue
-    }
-    set late [get_property $pin arrival_max_rise]
-    if {[string is double -strict $late]} {
-      lappend arrivals [list $name $late]
-    }
-  }
-  if {![llength $arrivals]} {
-    error "eco: no register of the top is clocked by $clock"
-  }
-  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
-  set ranked [lmap entry $arrivals {list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]}]
-  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
-  puts "eco: ports on $clock count from $nearest, mean arrival [format %.1f $mean] ps"
-  set file [open $record w]
-  puts $file $nearest
-  close $file
-  return [list -clock $clock -reference_pin [get_pins $nearest]]
-}
-
-set file [open $sdc]
-set constraints [read $file]
-close $file
-if {[regsub -all {\[at_mean_arrival (\w+)\]} $constraints {[top_port_reference \1]} constraints] != 2} {
-  error "eco: $sdc does not name the two port references"
-}
-set file [open $out/${eco_output}_ports.sdc w]
-puts $file $constraints
-close $file
-read_sdc $out/${eco_output}_ports.sdc
 
 # where every cell stands before the repair
 set block [ord::get_db_block]
@@ -123,6 +60,14 @@ if {[llength $spare_buffers]} {
   remove_buffers {*}$spare_buffers
 }
 
+# The egress outputs are left out of this repair. Their budgets count from
+# the register that the budgets' pick finds nearest the mean clock arrival,
+# and the flow's pick differs from sign-off's: against it the outputs read
+# down to -26.7 ps where sign-off reads 17 to 22 ps positive, and the
+# repair, which works from the worst endpoint, stopped there and left the
+# misses inside the units. Sign-off times the outputs.
+set egress_outputs [get_ports {eg_valid eg_peer* eg_kind* eg_data*}]
+set_false_path -setup -to $egress_outputs
 foreach port $setup_held_low {
   set_case_analysis 0 [get_ports $port]
 }
@@ -130,6 +75,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 foreach port $setup_held_low {
   unset_case_analysis [get_ports $port]
 }
+unset_path_exceptions -setup -to $egress_outputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
