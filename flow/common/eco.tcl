@@ -21,14 +21,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Hold buffers from the earlier stages stand on input port paths that now
-# miss setup with 40 to 50 ps of hold slack to spare. They come out, and
-# the hold repair below puts back what the fast corner needs.
+# Hold buffers from the earlier stages stand on input port paths that miss
+# setup, or come within the round's margin of it, with 40 to 50 ps of hold
+# slack to spare. They come out, and the hold repair below puts back what
+# the fast corner needs.
 foreach port $setup_held_low {
   set_case_analysis 0 [get_ports $port]
 }
 set spare_buffers {}
-foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
   if {![get_property [get_property $path startpoint] is_port]} {
     continue
   }
