@@ -75,3 +75,13 @@ Changes after freeze
        cycle in which a mask write is held back; the netlists do not change.
      - A reading of the egress during the models' update found that the
        assertion checked only the cycle after the write was buffered.
+   * - 07fef48
+     - The credit return takes a second register (``credit_near``) by the
+       packer, so a credit seen in cycle t is taken at the earliest in
+       t + 2 and the credit loop is 49 cycles (``MIN_CREDITS``). The
+       interface, the testbench's link and credit models and the reference
+       model follow.
+     - The top's timing at placement and after the clock tree missed on
+       the credit register at its pin to the packer's issue choice 500 um
+       south: -157.0 ps after the clock tree and -71.3 ps after a repair at
+       placement (``runs/trelleborg_lee_credit_stage.rst``).
