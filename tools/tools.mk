@@ -31,3 +31,4 @@ timing_views = $(foreach corner,SS TT FF,VIEW_NETLIST=$(1) VIEW_DIR=$(2) VIEW_CO
 scan_shift = $(SIM) --timescale 1ns/1ps --top $(1) -f $(2) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 
 include tools/equiv.mk
+include tools/mutant_equiv.mk
