@@ -215,7 +215,9 @@ stage along the whole spine. No other cell enters these columns.
 The rest of the top's logic is placed freely at a density of 0.62, with
 ``scan_en`` held low as in the functional mode and the placer's timing
 weights raised (a largest net weight of 20 over the worst half of the
-endpoints). The top's units need about 18,800 um2 of cells, more than the
+endpoints). Setup is then repaired once on ideal clocks, since the core
+reset's fanout and the deep logic of the packer and ingress miss by up to
+190 ps before timing repair. The top's units need about 18,800 um2 of cells, more than the
 north band and the strip beside ``u_part0`` hold, so they extend down the
 strip. As placed, the egress fills the strip beside ``u_part0``, the
 finalization lies beside the upper half of ``u_part1``, and the ingress and
@@ -428,7 +430,8 @@ named in ``tools/``.
        ``tlee_part.lef``
    * - placed
      - ``flow/LEVEL/place.tcl``
-     - placement, scan chains, reports and the drop estimate (``placed.odb``,
+     - placement, scan chains, reports and the drop estimate, and at the
+       top a setup repair on ideal clocks after them (``placed.odb``,
        ``last.v``)
    * - cts
      - ``flow/LEVEL/cts.tcl``
@@ -443,8 +446,9 @@ named in ``tools/``.
    * - eco, eco2, eco3
      - ``flow/top/eco.tcl``, ``eco2.tcl``, ``eco3.tcl``
      - three rounds of repair on the top's extracted wires, each routing
-       again only the nets of the cells that it changed (``eco.odb``,
-       ``eco2.odb``, ``eco3.odb``)
+       again only the nets of the cells that it changed, after taking spare
+       hold buffers off input port paths (``eco.odb``, ``eco2.odb``,
+       ``eco3.odb``)
    * - eco4
      - ``flow/top/eco4.tcl``
      - super-low threshold for the start registers of the paths that flat
@@ -456,8 +460,12 @@ named in ``tools/``.
        its abstract (``final.odb``)
 
 ``LEVEL`` is ``part`` or ``top``. Each repair round after the first
-aims 5 ps past zero, because a round's own rerouting takes back part of what
-it repaired. The settings of each level, arranged by stage, are in
+aims 12 ps past zero, because a round's own rerouting takes back part of
+what it repaired and sign-off reads the input ports up to 8.5 ps worse than
+the flow. The rounds leave the ``eg_data`` outputs out of their setup
+repair: the flow's pick of the ports' reference reads them 20 to 40 ps
+worse than sign-off's does, and the repair, which works from the worst
+endpoint, stopped on them. Sign-off times them. The settings of each level, arranged by stage, are in
 ``flow/LEVEL/settings.tcl``. At the top, setup is repaired with ``scan_en``
 held low, as sign-off's functional mode holds it, and hold with it free, so
 that the shift paths are repaired too. ``flow/part/views.tcl`` writes the

@@ -289,3 +289,44 @@ utilization (61.91%), channels (6.21 um), SLVT share (8.8% and 14.7%),
 latency (30 cycles) and rate (1000) read as before. The scan shift through
 the top's five chains, the four-state run and equivalence of the last
 netlist to the RTL pass on the new netlists.
+
+After the credit return's second register
+-----------------------------------------
+
+The top was laid out again from its new netlist, with repair at placement
+and the repair rounds of commit 140ba49
+(``runs/trelleborg_lee_credit_stage.rst``). The reports ran on the new
+final database, four threads::
+
+    make reports
+
+.. list-table:: Flat timing at SS in the functional mode
+   :header-rows: 1
+
+   * - Paths
+     - f6003ba
+     - 140ba49
+   * - into or out of ``u_part0`` to ``u_part3``, worst
+     - +36.2 ps
+     - +23.7 ps (``part_scan_link[1][1]`` into ``u_part1``)
+   * - the design as a whole
+     - -36.0 ps, TNS -676.4 ps
+     - -33.4 ps, TNS -85.2 ps
+   * - port reference for ``clk``
+     - ``u_ingress.last_time[10][2]``
+     - ``u_ctrblk.x_block[61]``
+
+The misses are the ``eg_data`` outputs alone again, ``eg_data[132]`` at
+-33.4 ps and ``eg_data[199]`` at -18.8 ps, against a reference that shares
+little clock path with their registers. Sign-off's own timing of the same
+layout (``signoff run --only slack``) reads +5.1 ps over the design at SS,
+with the ``eg_data`` outputs positive. Hold (+19.9 ps at SS, +9.3 ps at FF)
+and the shift mode pass.
+
+IR drop in place with the vector-less activity reads 1.69% on the top's
+VDD at 1.25 x and 1.69% on ``u_part3``'s VSS, the worst instance, against
+3%. Utilization (61.91%) and channels (6.21 um) are unchanged. The SLVT
+share is 8.8% in the partition and 13.7% at the top (14.7% before). Every
+one of the 20,688 slots of the bench's six runs leaves 30 cycles after it
+enters, and the workload run gives 1000 beats per 1000 cycles on 49
+credits.

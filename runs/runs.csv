@@ -73,12 +73,15 @@ trelleborg_lee-signoff-2,trelleborg_lee,signoff,1.0,0.0,10.9,,0,21568,e4ef08b
 trelleborg_lee-eco4-1,trelleborg_lee,eco,-1.9,-1.9,4.7,,0,21568,f6003ba
 trelleborg_lee-signoff-3,trelleborg_lee,signoff,1.0,0.0,10.9,,0,21568,a224557
 tlee_part-signoff-3,tlee_part,signoff,12.6,0.0,5.5,,0,18771,b03b1c3
-trelleborg_lee-place-17,trelleborg_lee,placed,-189.1,-61480.6,-5.8,,,148197,5aca6ea
-trelleborg_lee-place-repaired-1,trelleborg_lee,placed,0.0,0.0,,,,148197,5aca6ea
-trelleborg_lee-cts-15,trelleborg_lee,cts,-41.3,-1314.7,8.1,,,19798,5aca6ea
-trelleborg_lee-groute-15,trelleborg_lee,groute,-45.6,-3888.6,0.9,62,,21301,5aca6ea
-trelleborg_lee-route-15,trelleborg_lee,route,-68.5,-6154.6,2.5,,0,21301,5aca6ea
-trelleborg_lee-eco-6,trelleborg_lee,eco,-35.4,-149.2,2.5,,0,21368,5aca6ea
-trelleborg_lee-eco2-2,trelleborg_lee,eco,-35.4,-100.9,2.5,,0,21377,5aca6ea
-trelleborg_lee-eco3-2,trelleborg_lee,eco,-35.2,-98.5,2.5,,0,21378,5aca6ea
-trelleborg_lee-eco4-2,trelleborg_lee,eco,-35.2,-98.5,2.5,,0,21378,5aca6ea
+trelleborg_lee-place-17,trelleborg_lee,placed,-189.1,-61480.6,-5.8,,,148197,140ba49
+trelleborg_lee-place-repaired-1,trelleborg_lee,placed,0.0,0.0,,,,148197,140ba49
+trelleborg_lee-cts-15,trelleborg_lee,cts,-41.3,-1314.7,8.1,,,19798,140ba49
+trelleborg_lee-groute-15,trelleborg_lee,groute,-45.6,-3888.6,0.9,62,,21301,140ba49
+trelleborg_lee-route-15,trelleborg_lee,route,-68.5,-6154.6,2.5,,0,21301,140ba49
+trelleborg_lee-eco-6,trelleborg_lee,eco,-35.4,-149.2,2.5,,0,21368,140ba49
+trelleborg_lee-eco2-2,trelleborg_lee,eco,-35.0,-96.6,2.4,,0,21377,140ba49
+trelleborg_lee-eco3-2,trelleborg_lee,eco,-34.9,-95.7,2.4,,0,21377,140ba49
+trelleborg_lee-eco4-2,trelleborg_lee,eco,-34.9,-95.8,2.4,,0,21377,140ba49
+trelleborg_lee-signoff-slack-4,trelleborg_lee,signoff,5.1,0.0,9.5,,,21377,140ba49
+trelleborg_lee-signoff-4,trelleborg_lee,signoff,5.1,0.0,9.5,,0,21377,3dbaac7
+tlee_part-signoff-4,tlee_part,signoff,12.6,0.0,5.5,,0,18771,a55d542

@@ -230,3 +230,20 @@ coverage (100% of lines and branches) and mutants (29 of 30, and 18 of 20
 in control logic) read as in the fifth run. The top's power check counts
 each partition at the power of its own last run, so the top's whole run at
 a224557 counted 97.97 mW for each, 0.05 mW under this run's figure.
+
+Seventh whole run, with the credit return's second register
+-----------------------------------------------------------
+
+The seventh whole run (``signoff run signoff/tlee_part.toml --record``, 6
+threads, about 35 minutes) ran at commit a55d542, on the top's RTL with the
+credit return's second register and the bench and link model of the
+49-credit loop (``runs/trelleborg_lee_credit_stage.rst``). The partition's
+netlist and layout are those of the fourth run, unchanged byte for byte. It
+ended ``SIGNOFF PASS tlee_part: 27 passed``, with frozen, antenna, rebuilt,
+levels, goals, faults and record not applicable.
+
+Every figure reads as in the sixth run: setup +12.6 ps at SS, hold +5.5 ps
+at FF, power 98.02 mW, IR drop 0.53% on VDD, coverage 100%, mutants 29 of
+30 and 18 of 20 in control logic with the same three survivors, and 1000
+beats per 1000 cycles over the same steady state. The bench's six runs took
+38.7 s of simulation.

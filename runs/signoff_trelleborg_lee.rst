@@ -1,6 +1,53 @@
 Sign-off run of the top
 =======================
 
+Whole run with the credit return's second register
+--------------------------------------------------
+
+The top's whole sign-off run (``signoff run signoff/trelleborg_lee.toml
+--record``, 10 threads) ran at commit 3dbaac7, on the new RTL and layout
+(``trelleborg_lee-eco4-2``, ``runs/trelleborg_lee_credit_stage.rst``).
+It took 2 hours 35 minutes beside other runs, and the verdict was
+``SIGNOFF FAIL trelleborg_lee: 27 passed; failed: mutants; open: ir``.
+The mutants' pending row was written while the run went on, after the
+mutants check had run, so that check counted as failed rather than open.
+The figures are in ``runs/signoff.csv``.
+
+.. list-table:: Checks of the run at 3dbaac7
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +5.1 ps at SS (+0.975 ps on the layout before), hold
+       +9.5 ps at FF
+   * - drc, routing, lvs
+     - pass: no judged marker on 432 windows; no router violation, open
+       or short; the GDS traced to every cell's pins
+   * - bench, coverage, gatesim, power
+     - pass: 1000 beats per 1000 cycles on 49 credits, the six runs in
+       41 s; every run on both netlists from every start; 597.1 mW
+   * - mutants
+     - fail: 25 of 30 over all modules (83.3% against 85%) and 18 of 20
+       in control logic; now under a ``tool:`` row
+   * - ir
+     - open: ``drop/VDD: 3.1874 % (at most 1.6)`` at ``u_ctr_mem``, as
+       before (``limit:`` row); VSS passes
+
+The mutants are those of the run at afe66e5 but for survivor 25
+(``rtl/tlee_packer.sv:675``, bit 0 of the lane state held low after a
+close marks the current lanes closing). That run proved it equivalent;
+this one, and a run of bench and mutants alone at the same commit
+(``--only bench,mutants``, 4 threads), leave it undecided, so it counts as
+a survivor. Every lane state that the packer writes is 0, 1 or 2, and the
+lanes the close touches become 2, so the bit is low already and no test
+can catch the change. The project's own comparison of the packer with the
+survivor against the RTL from reset (``make mutant-equiv``,
+``tools/README.rst``) ended undecided at its budget when run by hand, while
+its control copy, with bit 1 held low, was found different. The other
+survivors are those of afe66e5 (2, 11, 23, 30, and 96 and 98 in control
+logic).
+
 Whole run on the layout after the threshold swap
 ------------------------------------------------
 
