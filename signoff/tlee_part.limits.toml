@@ -22,10 +22,14 @@ uncertainty_ns = [0.008, 0.025]
 top_layer = "M6"
 
 [limits]
-# the partition's share of 2.4% at the workload's power (3% at 1.25 x peak); the top grid takes 1.6%
-ir_drop_pct = 0.8
+# the partition's share of 2.4% at the workload's power (3% at 1.25 x peak); the top grid takes 1.8%
+ir_drop_pct = 0.6
 
-[power]
-# SRAM power for IR analysis: 2.5 mW per macro, an estimate
-macro_mw.fakeram_256x128 = 2.5
-macro_mw.fakeram7_64x256 = 2.5
+# the SRAMs keep the power of their Liberty views, 3.8 mW for each clock pin at 709 ps,
+# which is above the 2.5 mW per macro that the specification assumes for IR analysis,
+# so no [power] table adds to it
+
+# the outline at 62% starting utilization, at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 30260

@@ -68,14 +68,17 @@ top_layer = "M7"
 
 [limits]
 # 3% at 1.25 x peak-workload power is 2.4% at the workload's power (static drop is linear in current);
-# the top grid's share is 1.6%, the partition's 0.8%
-ir_drop_pct = 1.6
+# the top grid's share is 1.8%, the partition's 0.6%, from the drops measured on the first routed layouts
+ir_drop_pct = 1.8
 
-[power]
-# SRAM power for IR analysis: 2.5 mW per macro, an estimate
-macro_mw.fakeram7_64x256 = 2.5
-macro_mw.fakeregfile_64x64 = 2.5
-macro_mw.fakeregfile_128x64 = 2.5
+# the SRAMs keep the power of their Liberty views, 3.8 mW for each clock pin at 709 ps,
+# which is above the 2.5 mW per macro that the specification assumes for IR analysis,
+# so no [power] table adds to it
+
+# the outline at RTL freeze: four partitions at 62% starting utilization, channels and the east strip
+[[goal]]
+figure = "die_area_um2"
+max = 208920
 
 # a sustained one beat per cycle at 7 round units, in the peak workload
 [[goal]]
