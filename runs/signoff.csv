@@ -10,7 +10,7 @@ tlee_part,excepted_endpoints,0
 tlee_part,exceptions,2
 tlee_part,hold_slack_ns,0.005528
 tlee_part,period_ns,0.709
-tlee_part,power_mw,98.0172
+tlee_part,power_mw,78.0172
 tlee_part,setup_slack_ns,0.012561
 tlee_part,synth_cells,41575
 tlee_part,timed_endpoints,30518

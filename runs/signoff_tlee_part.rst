@@ -247,3 +247,47 @@ at FF, power 98.02 mW, IR drop 0.53% on VDD, coverage 100%, mutants 29 of
 30 and 18 of 20 in control logic with the same three survivors, and 1000
 beats per 1000 cycles over the same steady state. The bench's six runs took
 38.7 s of simulation.
+
+Eighth whole run, under the new limits
+--------------------------------------
+
+The limits of both levels changed. The ``[power]`` table that added
+2.5 mW to each SRAM's Liberty power is gone, so each SRAM counts at its
+Liberty power, and the partition's share of the IR budget is 0.6% (from
+0.8%). A goal holds the outline to 30,260 um2. The eighth whole run
+(``signoff run signoff/tlee_part.toml --record``, 6 threads, 39 minutes
+beside the top's own runs) ran at commit 8b56e72 on the netlist and layout
+of the fourth run, unchanged. It ended ``SIGNOFF PASS tlee_part: 28
+passed``, with frozen, antenna, rebuilt, levels, faults and record not
+applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh run (a55d542)
+     - Eighth run (8b56e72)
+   * - power on the workload
+     - 98.02 mW
+     - 78.02 mW
+   * - IR drop, VDD and VSS
+     - 0.53% (at most 0.8)
+     - 0.527% and 0.498% (at most 0.6), at ``clkbuf_4_12__f_clk``
+   * - die area
+     - not judged
+     - 30,257 um2 (at most 30,260)
+   * - setup at SS, hold
+     - +12.6 ps, +5.5 ps at FF
+     - +12.6 ps, +5.5 ps at FF
+   * - mutants
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - bench
+     - 38.7 s
+     - 44 s
+
+The drop did not fall with the power, since its worst point is a clock
+buffer whose current Liberty gives alike in both runs, and the SRAMs sit
+away from it. The bench's runs took 44 s beside the top's IR and layout
+runs, and sign-off notes that over 40 s slows its gate-level and mutant
+runs; they still ended in time.
