@@ -85,3 +85,4 @@ trelleborg_lee-eco4-2,trelleborg_lee,eco,-34.9,-95.8,2.4,,0,21377,140ba49
 trelleborg_lee-signoff-slack-4,trelleborg_lee,signoff,5.1,0.0,9.5,,,21377,140ba49
 trelleborg_lee-signoff-4,trelleborg_lee,signoff,5.1,0.0,9.5,,0,21377,3dbaac7
 tlee_part-signoff-4,tlee_part,signoff,12.6,0.0,5.5,,0,18771,a55d542
+tlee_part-signoff-5,tlee_part,signoff,12.6,0.0,5.5,,0,18771,8b56e72
