@@ -74,27 +74,36 @@ report-flat-timing: $(FLAT_FIGURES)
 	python3 flow/reports/flat_summary.py --dir $(FLAT)/$(FLAT_TOP_STAGE) --top "$(FLAT_TOP_ORIGIN)" \
 	  --part "$(PART_LAYOUT)/final.v, extracted parasitics $(PART_LAYOUT)/final.spef" --report $(REPORTS)/flat_timing.txt
 
-# static IR drop of the partition and of the top, each instance in place
+# Static IR drop of each partition instance in place. The sign-off runs of
+# both levels give the drop on the workload's power, and the project's own
+# analysis the same with every SRAM at 2.5 mW.
+TOP_SIGNOFF ?= build/signoff/trelleborg_lee
+PART_SIGNOFF ?= build/signoff/tlee_part
 IR := $(REPORTS)/ir/$(TOP_STAGE)
-IR_TOP_SPEF := $(if $(filter final,$(TOP_STAGE)),$(TOP_LAYOUT)/final.spef)
 
-$(IR)/tlee_part.figures: flow/reports/ir_drop.tcl flow/reports/libraries.tcl sdc/tlee_part_func.sdc \
-    $(PART_LAYOUT)/final.odb $(PART_LAYOUT)/final.spef
+$(IR)/pins.txt: flow/reports/ir_pins.tcl flow/reports/libraries.tcl $(TOP_LAYOUT)/$(TOP_STAGE).odb
 	@mkdir -p $(@D)
-	IR_LEVEL=part IR_DB=$(PART_LAYOUT)/final.odb IR_SPEF=$(PART_LAYOUT)/final.spef IR_OUT=$(@D)/tlee_part \
+	IR_DB=$(TOP_LAYOUT)/$(TOP_STAGE).odb IR_OUT=$@ \
+	  $(REPORT_PNR) $< > $(@D)/pins.log 2>&1 || { tail -n 20 $(@D)/pins.log; exit 1; }
+
+# a missing power table is reported by the analysis itself
+$(IR)/tlee_part.figures: flow/reports/ir_drop.tcl flow/reports/libraries.tcl $(PART_LAYOUT)/final.odb $(wildcard $(PART_SIGNOFF)/power/instances.tsv)
+	@mkdir -p $(@D)
+	IR_LEVEL=part IR_DB=$(PART_LAYOUT)/final.odb IR_POWER=$(PART_SIGNOFF)/power/instances.tsv IR_OUT=$(@D)/tlee_part \
 	  $(REPORT_PNR) $< > $(@D)/tlee_part.log 2>&1 || { tail -n 20 $(@D)/tlee_part.log; exit 1; }
 
-$(IR)/trelleborg_lee.figures: flow/reports/ir_drop.tcl flow/reports/libraries.tcl sdc/trelleborg_lee_func.sdc \
-    $(TOP_LAYOUT)/$(TOP_STAGE).odb $(IR_TOP_SPEF) $(TOP_LAYOUT)/bumps_VDD.src $(TOP_LAYOUT)/bumps_VSS.src \
-    $(PART_LAYOUT)/handoff/tlee_part_typical.lib $(IR)/tlee_part.figures
-	IR_LEVEL=top IR_DB=$(TOP_LAYOUT)/$(TOP_STAGE).odb IR_SPEF=$(IR_TOP_SPEF) IR_OUT=$(@D)/trelleborg_lee \
-	  IR_PART_POWER=$(IR)/tlee_part.figures IR_PART_VIEW=$(PART_LAYOUT)/handoff/tlee_part_typical.lib \
+$(IR)/trelleborg_lee.figures: flow/reports/ir_drop.tcl flow/reports/libraries.tcl $(TOP_LAYOUT)/$(TOP_STAGE).odb \
+    $(TOP_LAYOUT)/bumps_VDD.src $(TOP_LAYOUT)/bumps_VSS.src $(wildcard $(TOP_SIGNOFF)/power/instances.tsv) \
+    $(IR)/tlee_part.figures
+	IR_LEVEL=top IR_DB=$(TOP_LAYOUT)/$(TOP_STAGE).odb IR_POWER=$(TOP_SIGNOFF)/power/instances.tsv \
+	  IR_OUT=$(@D)/trelleborg_lee IR_PART_POWER=$(IR)/tlee_part.figures \
 	  IR_BUMPS_VDD=$(TOP_LAYOUT)/bumps_VDD.src IR_BUMPS_VSS=$(TOP_LAYOUT)/bumps_VSS.src \
 	  $(REPORT_PNR) $< > $(@D)/trelleborg_lee.log 2>&1 || { tail -n 20 $(@D)/trelleborg_lee.log; exit 1; }
 
-report-ir: $(IR)/tlee_part.figures $(IR)/trelleborg_lee.figures
-	python3 flow/reports/ir_summary.py --dir $(IR) --part-db $(PART_LAYOUT)/final.odb \
-	  --top-db $(TOP_LAYOUT)/$(TOP_STAGE).odb --report $(REPORTS)/ir_drop.txt
+report-ir: $(IR)/pins.txt $(IR)/tlee_part.figures $(IR)/trelleborg_lee.figures
+	python3 flow/reports/ir_summary.py --top-signoff $(TOP_SIGNOFF) --part-signoff $(PART_SIGNOFF) \
+	  --pins $(IR)/pins.txt --estimate $(IR) --top-db $(TOP_LAYOUT)/$(TOP_STAGE).odb \
+	  --part-db $(PART_LAYOUT)/final.odb --report $(REPORTS)/ir_drop.txt
 
 # Starting utilization and channels are the floorplan check's own items,
 # read from its output on the partition's floorplan and the placed top.

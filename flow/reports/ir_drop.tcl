@@ -3,18 +3,9 @@ source flow/reports/libraries.tcl
 set level $::env(IR_LEVEL)
 set database $::env(IR_DB)
 set out $::env(IR_OUT)
-set sram_mw 2.5
-set supply_v 0.70
+set power_table $::env(IR_POWER)
 require_file $database "database"
-
-# Power at the typical corner (0.70 V), as sign-off takes it
-read_corner_libraries TT
-if {$level eq "top"} {
-  set part_power_file $::env(IR_PART_POWER)
-  require_file $part_power_file "partition power"
-  require_file $::env(IR_PART_VIEW) "partition timing view"
-  read_liberty $::env(IR_PART_VIEW)
-}
+require_file $power_table "instance power"
 read_db $database
 
 set figures [open $out.figures w]
@@ -23,40 +14,25 @@ proc figure {name value} {
   puts $figures "$name $value"
 }
 
-set design [dict get {part tlee_part top trelleborg_lee} $level]
-set ::env(TLEE_SCAN_FREE) 0
-set ::clock_tree_built 1
-read_sdc sdc/${design}_func.sdc
-
-# The top has extracted parasitics only once it is routed
-if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
-  require_file $::env(IR_SPEF) "parasitics"
-  read_spef $::env(IR_SPEF)
-  figure parasitics "extracted"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  figure parasitics "estimated from the placement"
+# each instance's power on the workload, as the sign-off power check gives it
+set powers [dict create]
+set file [open $power_table]
+gets $file
+while {[gets $file line] >= 0} {
+  set fields [split $line "\t"]
+  dict set powers [lindex $fields 0] [lindex $fields 5]
 }
-set_propagated_clock [all_clocks]
-
-# The platform gives M8 and M9 no resistance, which stops the analysis.
-# They take the extraction rules' values.
-if {$level eq "top"} {
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
+close $file
+if {[dict size $powers] == 0} {
+  puts "error: $power_table holds no instance"
+  exit 1
 }
+figure power_table $power_table
 
-# No final netlist has passed the workload yet, so activity is
-# vectorless: half the clock rate on every net, the rate at which the
-# round units toggle at peak.
-set_power_activity -input -activity 0.5
-set_power_activity -global -activity 0.5
-figure activity "vectorless 0.5"
-
-# SRAMs at the estimate, each partition instance at its own figure
 set part_w 0.0
 if {$level eq "top"} {
+  set part_power_file $::env(IR_PART_POWER)
+  require_file $part_power_file "partition power"
   set file [open $part_power_file]
   set found [regexp {own_power_w (\S+)} [read $file] -> part_w]
   close $file
@@ -65,47 +41,75 @@ if {$level eq "top"} {
     exit 1
   }
 }
+
+# Every SRAM draws the specification's 2.5 mW in place of its Liberty power,
+# and each partition instance the power of the partition's own analysis.
+set sram_w 2.5e-3
+set own_w 0.0
+set liberty_sram_w 0.0
 set sram_count 0
 set part_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[$master getName] eq "tlee_part"} {
+    set watts $part_w
+    incr part_count
+  } elseif {[$master isBlock]} {
+    if {[dict exists $powers $name]} {
+      set liberty_sram_w [expr {$liberty_sram_w + [dict get $powers $name]}]
+    }
+    set watts $sram_w
+    set own_w [expr {$own_w + $watts}]
+    incr sram_count
+  } elseif {[dict exists $powers $name]} {
+    set watts [dict get $powers $name]
+    set own_w [expr {$own_w + $watts}]
+  } else {
     continue
   }
-  if {[$master getName] eq "tlee_part"} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $part_w
-    incr part_count
-  } else {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$sram_mw * 1e-3}]
-    incr sram_count
-  }
+  dict unset powers $name
+  set_pdnsim_inst_power -inst [$inst getName] -power $watts
 }
 
-# The level's own power, with the SRAMs' Liberty power replaced by the
-# estimate. The partition views carry no power.
-report_power > $out.power.rpt
-set file [open $out.power.rpt]
-set text [read $file]
-close $file
-regexp {\nMacro\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> macro_w
-regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total_w
-set own_w [expr {$total_w - $macro_w + $sram_count * $sram_mw * 1e-3}]
+# a table of another netlist leaves instances with power unplaced
+set unplaced 0
+dict for {name watts} $powers {
+  if {$watts > 0} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  puts "error: $unplaced instances of $power_table that draw power are not in $database"
+  exit 1
+}
 figure own_power_w [format %.6f $own_w]
 figure power_w [format %.6f [expr {$own_w + $part_count * $part_w}]]
+figure liberty_sram_w [format %.6f $liberty_sram_w]
 figure sram_count $sram_count
 figure part_count $part_count
 
-# The partition is fed on its M6 straps, where the top's M7 joins them,
-# and the top at its bumps.
+# The platform gives M8 and M9 no resistance, which stops the analysis.
+# They take the extraction rules' values.
+if {$level eq "top"} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Power at the typical corner (0.70 V), as sign-off takes it. The partition
+# is fed on its M6 straps, where the top's M7 joins them, and the top at
+# its bumps.
+set supply_v 0.70
 figure supply_v $supply_v
+set_pdnsim_net_voltage -net VDD -voltage $supply_v
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
   if {$level eq "part"} {
-    set sources {-source_type STRAPS}
+    analyze_power_grid -net $net -source_type STRAPS -voltage_file $out.$net.csv
   } else {
     set bumps $::env(IR_BUMPS_$net)
     require_file $bumps "$net bumps"
-    set sources [list -vsrc $bumps]
+    analyze_power_grid -net $net -vsrc $bumps -voltage_file $out.$net.csv
   }
-  analyze_power_grid -net $net {*}$sources -voltage_file $out.$net.csv
 }
 close $figures
