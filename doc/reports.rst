@@ -20,6 +20,7 @@ is missing or cannot be read. The rules are in ``flow/reports.mk``.
      - ``report-flat-timing``
      - ``flat_timing.txt``
    * - Static IR drop of each partition instance in place, and of the top
+       with every SRAM at 2.5 mW
      - 3% at 1.25 x peak power
      - ``report-ir``
      - ``ir_drop.txt``
@@ -76,24 +77,74 @@ sign-off counts from the top's own registers.
 IR drop in place
 ----------------
 
-Static drop is linear in current, so the drop is computed at the power of
-the workload and multiplied by 1.25. The partition is analysed alone on its
-final database, fed on its M6 straps, and the top on its own database, fed
-at the bump pads that the grid stage writes (16 um squares on the 50 um
-array). At the top each partition instance draws the power of the
-partition's own analysis, and every SRAM draws 2.5 mW in place of its
-Liberty power, an estimate. The drop of an instance in place is the top's
-drop at the node where the instance joins the top's grid, as the voltage
-file gives it, plus the partition's own worst drop. It is held to 3% of the
-supply on VDD and on VSS, and so is the top's own worst drop. The platform
-gives M8 and M9 no resistance, so they take the extraction rules' 8.4 and
-8.9 mohm.
+The drop of an instance in place is the top's drop at the instance's supply
+pins plus the partition's own worst drop. Static drop is linear in current,
+so both are read at the workload's power, and their sum times 1.25 is held
+to 3% of the supply (21 mV at 0.70 V) on VDD and on VSS for each of
+``u_part0`` to ``u_part3``.
 
-Power is taken at the typical corner (0.70 V), as sign-off takes it. The
-workload's activity is not available until a final netlist passes the
-workload run, so every net toggles at half the clock rate, which is the
-rate of the round units at peak and more than the rest of the block sees.
-The report marks that activity and the SRAM power as estimates.
+Both drops are taken from sign-off. The top's run (``TOP_SIGNOFF``, default
+``build/signoff/trelleborg_lee``) gives the voltage of every supply pin and
+the current in every segment of the grid, in ``ir/VDD.voltage.csv``,
+``ir/VDD.current.csv`` and the same files for VSS. The partition's run
+(``PART_SIGNOFF``, default ``build/signoff/tlee_part``) gives its own drop,
+fed on its M6 straps, and the report takes the worst pin of each net. Each
+run takes its power from its power check, on the workload run at the
+typical corner with the activity of every pin, and each SRAM at its Liberty
+power. At the top every instance draws the power of the partition's own
+run. The report prints the power checks' lines, and its figures are
+estimates, because the SRAMs have typical-only abstract models.
+
+The top's analysis gives an instance one node in the voltage file. The
+solver ties that node to a terminal at the centre of each of the
+instance's pin shapes, so the terminals take its voltage, while the
+current reaches the pins through the top's vias all along each strap. The
+report reads the nodes where the vias land instead. The supply pin shapes
+of each instance, the partition's M6 straps, are placed by the instance's
+location and orientation in the top's database (``flow/reports/ir_pins.tcl``),
+and every node of the current file on them is collected. Along a strap the
+direction of each segment's current follows from Kirchhoff's current law
+at its nodes, and each node's voltage follows from the terminal's voltage
+and the drops of the segments between (M6 at the database's 0.380 ohm a
+square). Where both directions fit, the report keeps the one in which the
+voltage returns to the instance's voltage at the next terminal, and of two
+mirror images the one in which the larger share of the via current flows
+towards the instance. The worst and the mean drop over the landing nodes
+are reported for each instance and net. Two checks hold the reading to the run's own
+solution: the voltage along each strap must return to the instance's
+voltage at the next terminal within 50 uV, and the current entering an
+instance's pins must match its power within 2%.
+
+.. list-table:: Columns of the report
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - worst, mean
+     - the top's drop at the nodes where its vias land on the instance's pins
+   * - own
+     - the partition's worst drop in its own run
+   * - sum
+     - worst plus own, at the workload's power
+   * - x 1.25
+     - the sum at 1.25 times the power, against the limit
+
+A second set of tables gives the same figures with every SRAM at 2.5 mW,
+the specification's estimate. The project's own grid analysis
+(``flow/reports/ir_drop.tcl``) repeats both levels with the power of every
+instance from the sign-off power checks' tables (``power/instances.tsv``),
+with each SRAM set to 2.5 mW and each partition instance at the
+partition's total from this analysis. The partition is fed on its M6
+straps and the top at the bump pads that the grid stage writes (16 um
+squares on the 50 um array). The platform gives M8 and M9 no resistance,
+so they take the extraction rules' 8.4 and 8.9 mohm per um. This analysis
+writes no current file, so its tables read the instance's one node in the
+voltage file at the pins. They also give the top's own worst drop, held to
+the same 3%.
+
+The report fails when a figure exceeds 3%, and when it cannot judge: an
+input is missing or unreadable, an instance has no node of the top's grid
+over its pins, or a strap does not close or balance as above.
 
 Utilization and channels
 ------------------------
