@@ -138,8 +138,8 @@ partition's total from this analysis. The partition is fed on its M6
 straps and the top at the bump pads that the grid stage writes (16 um
 squares on the 50 um array). The platform gives M8 and M9 no resistance,
 so they take the extraction rules' 8.4 and 8.9 mohm per um. This analysis
-writes no current file, so its tables read the instance's one node in the
-voltage file at the pins. They also give the top's own worst drop, held to
+writes no voltages over the pins, so its tables read the instance's one
+node in the voltage file. They also give the top's own worst drop, held to
 the same 3%.
 
 The report fails when a figure exceeds 3%, and when it cannot judge: an

@@ -260,8 +260,8 @@ def pin_voltages(shapes, edges, base, ohms, normal):
     return {node: voltages[node] for node in landings}, len(voltages), via_in, against, closure
 
 
-def in_place_signoff(top_run, part_run, pins_file, lines, failures):
-    instances, pins, ohms = read_pins(pins_file)
+def in_place_signoff(top_run, part_run, placed, lines, failures):
+    pins_file, instances, pins, ohms = placed
     top_report = read_run(top_run)
     part_report = read_run(part_run)
     supply = run_supply(top_report)
@@ -346,7 +346,6 @@ def in_place_signoff(top_run, part_run, pins_file, lines, failures):
                 f"{100 * figure['node'] / supply:.2f}%")
     lines.append("")
     lines.extend(instance_tables(results, own, supply, failures, "sign-off"))
-    return instances
 
 
 def instance_tables(results, own, supply, failures, label):
@@ -434,11 +433,25 @@ def main():
         "",
     ]
     failures = []
+    unreadable = (OSError, IndexError, KeyError, ValueError, InputError)
     try:
-        instances = in_place_signoff(args.top_signoff, args.part_signoff, args.pins, lines, failures)
-        in_place_estimate(args.estimate, instances, args.top_db, args.part_db, lines, failures)
-    except (OSError, IndexError, KeyError, ValueError, InputError) as error:
+        placed = (args.pins, *read_pins(args.pins))
+    except unreadable as error:
+        placed = None
         failures.append(f"cannot judge: {error}")
+
+    # each part is judged even when the other cannot be
+    if placed:
+        try:
+            in_place_signoff(args.top_signoff, args.part_signoff, placed, lines, failures)
+        except unreadable as error:
+            failures.append(f"cannot judge the sign-off drop: {error}")
+            lines.append("")
+        try:
+            in_place_estimate(args.estimate, placed[1], args.top_db, args.part_db, lines, failures)
+        except unreadable as error:
+            failures.append(f"cannot judge the estimate: {error}")
+            lines.append("")
 
     if failures:
         lines.append("FAIL")
