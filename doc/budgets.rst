@@ -136,11 +136,13 @@ IR drop
    * - limit at the workload's power, 3.0 / 1.25
      - 2.4%
    * - top grid, bumps to the partition pins and the top's cells
-     - 1.6%
+     - 1.8%
    * - inside a partition
-     - 0.8%
-   * - SRAM power, estimate
+     - 0.6%
+   * - SRAM power, the specification's estimate
      - 2.5 mW per macro
+   * - SRAM power in sign-off, Liberty's at 709 ps
+     - 3.8 mW for each clock pin
    * - partition SRAMs, 7 key macros and ``acc_mem``
      - 20 mW
    * - top SRAMs (9)
@@ -149,7 +151,9 @@ IR drop
      - 102.5 mW
 
 Static drop is linear in current, so the limit at 1.25 times the peak power
-is 2.4% at the workload's power. The top's drop at an instance's pins and the
+is 2.4% at the workload's power. The split between the top's grid and a
+partition follows the drops measured on the first routed layouts, in which
+the partition read about 0.5% and the top's north band about 2%. The top's drop at an instance's pins and the
 partition's own drop add, and their sum is held to 2.4% for each instance in
 place.
 
