@@ -352,6 +352,67 @@ if {$stage eq "placed"} {
   check {$on_chain == [llength $flops]} "[llength $flops] scan flops, $on_chain on chains"
 }
 
+# Utilization of the top's own rows by segment, the north band and the
+# strip beside each partition, and where each unit's named cells sit.
+# These are figures for the floorplan's description, not checks.
+if {$level eq "top" && $stage eq "placed"} {
+  set parts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $part_master} {
+      lappend parts [list [$inst getName] [$inst getBBox]]
+    }
+  }
+  set parts [lsort -index 0 $parts]
+  set part_east [[lindex $parts 0 1] xMax]
+  set segments [list [list "north band" [$core xMin] [[lindex $parts 0 1] yMax] [$core xMax] [$core yMax]]]
+  foreach entry $parts {
+    lassign $entry name box
+    lappend segments [list "beside $name" $part_east [$box yMin] [$core xMax] [$box yMax]]
+  }
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  foreach segment $segments {
+    lassign $segment label west south east north
+    set free [expr {double($east - $west) * ($north - $south)}]
+    foreach box $macro_boxes {
+      set overlap_x [expr {min($east, [$box xMax]) - max($west, [$box xMin])}]
+      set overlap_y [expr {min($north, [$box yMax]) - max($south, [$box yMin])}]
+      if {$overlap_x > 0 && $overlap_y > 0} {
+        set free [expr {$free - double($overlap_x) * $overlap_y}]
+      }
+    }
+    set used 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= $west && $x < $east && $y >= $south && $y < $north} {
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+    puts [format "info  utilization %-14s %6.1f%% of %8.0f um2 free of macros" $label [expr {100.0 * $used / $free}] [expr {$free / 1e6}]]
+  }
+  set units [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(u_[a-z]+)\.} [$inst getName] -> unit] && ![[$inst getMaster] isBlock]} {
+      lassign [$inst getLocation] x y
+      dict lappend units $unit $y
+    }
+  }
+  foreach unit [lsort [dict keys $units]] {
+    set ys [lsort -integer [dict get $units $unit]]
+    set count [llength $ys]
+    puts [format "info  unit %-12s %6d named cells, y %5.0f to %5.0f um, median %5.0f um" $unit $count \
+      [um [lindex $ys [expr {$count / 10}]]] [um [lindex $ys [expr {9 * $count / 10}]]] [um [lindex $ys [expr {$count / 2}]]]]
+  }
+}
+
 if {$failures} {
   puts "check_floorplan: $level $stage, $failures failed"
   exit 1
