@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/reports.mk
 include tb/four_state.mk
 include tb/ring_bound.mk
+include tb/bench.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:

@@ -1497,14 +1497,16 @@ module tlee_tb;
 
     // Peers 60 and 61 end a transaction a cycle apart. A beat of peer 60 with no slot, taken 257
     // cycles after its own, holds its idle close back a cycle, so that the two closes ask in the
-    // same cycle.
+    // same cycle. The plans are added at falling edges. Added at a rising edge, peer 61's plan
+    // could meet peer 60's in the driver's first choice, whose random pick then set the order.
     note("idle closes of peers 60 and 61 in one cycle, the first events after reset");
     enable_peer(60);
     enable_peer(61);
     watch_tags('{60, 61});
+    @(negedge clk);
     add(60, 2, 0);
     add_zero_beat(60, 256);
-    wait_cycles(1);
+    @(negedge clk);
     add(61, 2, 0);
     wait_traffic_quiet();
     if (board[61].transactions[$].end_cycle != board[60].transactions[$].end_cycle + 1
