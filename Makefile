@@ -7,7 +7,7 @@ include tb/bench.mk
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff part-handoff signoff \
-        model test ci ci-model ci-function ci-flow ci-early ci-equiv ci-floorplan scan-shift scan-shift-part \
+        model test ci ci-model ci-function ci-units ci-flow ci-early ci-equiv ci-floorplan scan-shift scan-shift-part \
         scan-shift-top FORCE
 
 LEVELS := tlee_part trelleborg_lee
@@ -136,7 +136,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # CI, one step after another; a step whose inputs are missing fails
-CI_ALL_STEPS := model function flow early equiv floorplan
+CI_ALL_STEPS := model function units flow early equiv floorplan
 CI_STEPS ?= $(CI_ALL_STEPS)
 
 test: ci
@@ -159,6 +159,9 @@ ci-model:
 ci-function:
 	signoff run -j $(THREADS) signoff/tlee_part.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/tlee_part
 	signoff run -j $(THREADS) signoff/trelleborg_lee.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/trelleborg_lee
+
+# the smaller sizes that the specification accepts, from a sized copy of the package
+ci-units: bench-units
 
 ci-flow: route
 

@@ -1,9 +1,13 @@
+comma := ,
 BENCH_DIR ?= build/bench
 BENCH_FILES := $(strip $(file < tb/tlee_tb.f))
 BENCH_SEEDS ?= 1-10
 BENCH_JOBS ?= 4
+BENCH_UNITS ?= 4 5 6
+BENCH_UNIT_RUNS ?= +test=workload,+seed=1,+cycles=2000
 
-.PHONY: bench-seeds
+.PHONY: bench-seeds bench-units
+.PRECIOUS: $(BENCH_DIR)/units%/tlee_pkg.sv $(BENCH_DIR)/units%/files.f
 
 # The bench is built as sign-off builds it. Its runs take a seventh of the
 # time that the simulator's own build of it takes, which matters at 60 runs.
@@ -15,7 +19,31 @@ build_bench = mkdir -p $(1) && verilator --binary --timing -j $(BENCH_JOBS) --ti
 $(BENCH_DIR)/units7/obj/tlee_tb: tb/tlee_tb.f $(BENCH_FILES)
 	$(call build_bench,$(BENCH_DIR)/units7,tb/tlee_tb.f)
 
+# the package at another size, and a file list that takes it in place of rtl/'s
+$(BENCH_DIR)/units%/tlee_pkg.sv: rtl/tlee_pkg.sv
+	mkdir -p $(@D)
+	sed 's/^\(  localparam int UNITS = \)[0-9]*;$$/\1$*;/' $< > $@
+	grep -q '^  localparam int UNITS = $*;$$' $@
+
+$(BENCH_DIR)/units%/files.f: tb/tlee_tb.f $(BENCH_DIR)/units%/tlee_pkg.sv
+	sed 's|^rtl/tlee_pkg.sv$$|$(BENCH_DIR)/units$*/tlee_pkg.sv|' $< > $@
+	grep -q '^$(BENCH_DIR)/units$*/tlee_pkg.sv$$' $@
+
+$(BENCH_DIR)/units%/obj/tlee_tb: $(BENCH_DIR)/units%/files.f $(BENCH_FILES)
+	$(call build_bench,$(BENCH_DIR)/units$*,$<)
+
 # the design's runs at every seed; passes only when all of them pass
 bench-seeds: $(BENCH_DIR)/units7/obj/tlee_tb tb/bench_seeds.py
 	python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $< \
 	  --seeds $(BENCH_SEEDS) --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/seeds
+
+# short workload runs at the accepted smaller sizes, each held to its own ideal rate
+bench-units: $(foreach units,$(BENCH_UNITS),$(BENCH_DIR)/units$(units)/obj/tlee_tb) tb/bench_seeds.py
+	@failed=; \
+	for units in $(BENCH_UNITS); do \
+	  echo "== $$units round units"; \
+	  python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $(BENCH_DIR)/units$$units/obj/tlee_tb \
+	    --seeds 1 --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/units$$units/runs \
+	    $(foreach run,$(BENCH_UNIT_RUNS),--run "$(subst $(comma), ,$(run))") || failed="$$failed $$units"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-units: failed at$$failed round units"; exit 1; fi

@@ -315,9 +315,10 @@ module tlee_tb;
   longint measure_accepted = 0;
   longint measure_not_ready = 0;
 
-  // calendar phase seen at egress
+  // issue calendar, from the round units as the specification derives it
 
-  localparam int CALENDAR = 28;
+  localparam int RING_STAGES = 2 * tlee_pkg::UNITS;
+  localparam int CALENDAR = RING_STAGES * SLOT_INTERVAL;
 
   typedef struct {
     int peer;
@@ -326,11 +327,16 @@ module tlee_tb;
   } close_watch_t;
 
   close_watch_t close_watches [$];
-  close_watch_t early_watches [$];
+  int f1_after [CALENDAR];
+  int f1_longest = 0;
+  int phase_symmetry = 0;
+  bit phase_open [CALENDAR];
+  int phases_open = 0;
   bit calendar_known = 0;
   longint calendar_origin = 0;
   int calendar_agreed = 0;
   int calendar_late = 0;
+  int calendar_unseen = 0;
   bit sweeping = 0;
   // lone closes by half of the last slot and calendar cycle
   int sweep_closes [2][CALENDAR];
@@ -425,8 +431,7 @@ module tlee_tb;
     absorb = 0;
     credit_hold = 0;
     close_watches.delete();
-    early_watches.delete();
-    calendar_known = 0;
+    open_phases();
     core_up = 0;
     core_reset_seen = 1;
   endtask
@@ -598,51 +603,111 @@ module tlee_tb;
     return int'(((issue - calendar_origin) % CALENDAR + CALENDAR) % CALENDAR);
   endfunction
 
-  // Within 4 cycles of a close's last beat its peer can only send F1, and only with data in it.
-  // F1 leaves 2 cycles after the last beat at calendar cycle 13 or 27 and 1 cycle after it
-  // elsewhere. The pairs look alike at the ports, so the first close with F1 at 2 cycles sets
-  // the phase modulo 14.
-  function automatic void judge_phase(close_watch_t watch);
-    longint issue;
-    int phase;
-    issue = watch.seen - LATENCY;
-    phase = calendar_cycle(issue) % (CALENDAR / 2);
-    if ((phase == 13 && watch.after[1]) || (phase != 13 && watch.after[2]))
-      fail($sformatf("peer %0d: close at calendar cycle %0d has its F1 %0d cycles after its last beat",
-                     watch.peer, calendar_cycle(issue), watch.after[1] ? 1 : 2));
-    else begin
-      calendar_agreed++;
-      calendar_late += watch.after[2];
-    end
+  // Pair 0 enters where its slot in the interval is 0 and pair 1 half an interval away. Where the
+  // interval divides the ring, the entry moves back a cycle with each lap of the ring.
+  function automatic int serving_pair(int calendar);
+    int slot;
+    if (RING_STAGES % SLOT_INTERVAL == 0)
+      slot = (calendar % RING_STAGES - (calendar / RING_STAGES) % SLOT_INTERVAL + SLOT_INTERVAL) % SLOT_INTERVAL;
+    else
+      slot = calendar % SLOT_INTERVAL;
+    if (slot == 0)
+      return 0;
+    if (RING_STAGES % SLOT_INTERVAL == 0 ? (slot + SLOT_INTERVAL / 2) % SLOT_INTERVAL == 0 : slot == SLOT_INTERVAL / 2)
+      return 1;
+    return -1;
   endfunction
 
-  // closes seen before the phase is known are judged once it is
+  // cycles from a last beat to its F1, the next cycle that serves the other pair
+  function automatic void derive_calendar();
+    int pair;
+    bit same;
+    foreach (f1_after[c]) begin
+      f1_after[c] = 0;
+      pair = serving_pair(c);
+      if (pair < 0)
+        continue;
+      for (int step = 1; step <= CALENDAR; step++)
+        if (serving_pair((c + step) % CALENDAR) == 1 - pair) begin
+          f1_after[c] = step;
+          break;
+        end
+      f1_longest = f1_after[c] > f1_longest ? f1_after[c] : f1_longest;
+    end
+
+    // shifts of the calendar that no F1 gap tells apart
+    phase_symmetry = 0;
+    for (int shift = 0; shift < CALENDAR; shift++) begin
+      same = 1;
+      foreach (f1_after[c])
+        same &= f1_after[c] == f1_after[(c + shift) % CALENDAR];
+      phase_symmetry += same;
+    end
+    open_phases();
+  endfunction
+
+  function automatic void open_phases();
+    foreach (phase_open[o])
+      phase_open[o] = 1;
+    phases_open = CALENDAR;
+    calendar_known = 0;
+  endfunction
+
+  // Within 4 cycles of a close's last beat its peer can only send F1, and only with data in it.
+  // The pairs look alike at the ports, so the phase is kept as the set of calendar origins that
+  // agree with the F1 gap of every close since the core reset. It is known once that set is as
+  // small as the calendar's own symmetry allows.
   function automatic void judge_close(close_watch_t watch);
     longint issue;
+    int gap;
+    int left;
     issue = watch.seen - LATENCY;
     if (fault == "beat" && watch.after != 4'b0000) begin
       fault_count++;
       if (fault_count == 20)
         watch.after[3] = 1'b1;
     end
-    if (watch.after[4:3] != 2'b00 || watch.after[2:1] == 2'b11)
+    if ($countones(watch.after) > 1 || (watch.after >> f1_longest) != 4'b0000) begin
       fail($sformatf("peer %0d: beats at %b cycles (bits 4 to 1) after a close, where only one F1 may be",
                      watch.peer, watch.after));
-    if (watch.after == 4'b0000)
       return;
-    if (!calendar_known && watch.after == 4'b0010) begin
-      // +fault=phase puts the phase one cycle off
-      calendar_origin = issue - 13 + (fault == "phase" ? 1 : 0);
-      calendar_known = 1;
-      note($sformatf("calendar phase from a close of peer %0d: issue cycle %0d is calendar cycle %0d, %0d earlier closes to judge",
-                     watch.peer, issue, calendar_cycle(issue), early_watches.size()));
-      while (early_watches.size() > 0)
-        judge_phase(early_watches.pop_front());
     end
-    if (calendar_known)
-      judge_phase(watch);
-    else
-      early_watches.push_back(watch);
+    if (watch.after == 4'b0000) begin
+      calendar_unseen++;
+      return;
+    end
+    gap = 1;
+    while (!watch.after[gap])
+      gap++;
+
+    // +fault=phase judges closes a cycle late once the phase is known
+    if (fault == "phase" && calendar_known)
+      issue++;
+    left = 0;
+    foreach (phase_open[o])
+      if (phase_open[o]) begin
+        phase_open[o] = f1_after[((issue - o) % CALENDAR + CALENDAR) % CALENDAR] == gap;
+        left += phase_open[o];
+      end
+    if (left == 0) begin
+      fail($sformatf("peer %0d: close at issue cycle %0d has its F1 %0d cycles after its last beat, which no calendar phase gives with the closes before it",
+                     watch.peer, issue, gap));
+      open_phases();
+      return;
+    end
+    phases_open = left;
+    calendar_agreed++;
+    calendar_late += gap > 1;
+    if (!calendar_known && phases_open == phase_symmetry) begin
+      calendar_known = 1;
+      foreach (phase_open[o])
+        if (phase_open[o]) begin
+          calendar_origin = o;
+          break;
+        end
+      note($sformatf("calendar phase from a close of peer %0d: issue cycle %0d is calendar cycle %0d, after %0d closes",
+                     watch.peer, issue, calendar_cycle(issue), calendar_agreed));
+    end
   endfunction
 
   task automatic watch_closes(bit issued);
@@ -1550,11 +1615,14 @@ module tlee_tb;
     if (per_kcycle < longint'(2000 / SLOT_INTERVAL))
       fail($sformatf("sustained rate %0d beats per 1000 cycles is below %0d", per_kcycle, 2000 / SLOT_INTERVAL));
 
+    // below 7 units the calendar, not the credits, sets the rate
     note("one credit short of the loop");
     absorb = 1;
     wait_cycles(200);
     measure(3000, beat_count, cycle_count);
     expected = (link_credits - 1) * 1000 / MIN_CREDITS;
+    if (expected > 2000 / SLOT_INTERVAL)
+      expected = 2000 / SLOT_INTERVAL;
     per_kcycle = beat_count * 1000 / cycle_count;
     $display("with %0d credits: %0d beats per 1000 cycles, expected %0d", link_credits - 1, per_kcycle, expected);
     if (beat_count > (cycle_count * (link_credits - 1) + MIN_CREDITS - 1) / MIN_CREDITS + 1
@@ -1770,12 +1838,39 @@ module tlee_tb;
     plans[peer].push_back(plan);
   endtask
 
-  // last beats whose F1 follows a turnover (13, 27), and the cycles before them
-  localparam int STRADDLE [4] = '{12, 13, 26, 27};
+  // last beats whose F1 is more than a cycle away (13 and 27 at 7 units), and the served cycles
+  // before them
+  int straddle_cycles [$];
+
+  function automatic void find_straddles();
+    bit straddle [CALENDAR];
+    int earlier;
+    foreach (straddle[c])
+      straddle[c] = 0;
+    foreach (f1_after[c])
+      if (f1_after[c] > 1) begin
+        straddle[c] = 1;
+        earlier = (c + CALENDAR - 1) % CALENDAR;
+        while (f1_after[earlier] == 0)
+          earlier = (earlier + CALENDAR - 1) % CALENDAR;
+        straddle[earlier] = 1;
+      end
+    straddle_cycles.delete();
+    foreach (straddle[c])
+      if (straddle[c])
+        straddle_cycles.push_back(c);
+  endfunction
+
+  function automatic string straddle_counts(int half);
+    string text = "";
+    foreach (straddle_cycles[i])
+      text = {text, i == 0 ? "" : ", ", $sformatf("%0d at %0d", sweep_closes[half][straddle_cycles[i]], straddle_cycles[i])};
+    return text;
+  endfunction
 
   function automatic bit sweep_half_met(int half);
-    foreach (STRADDLE[i])
-      if (sweep_closes[half][STRADDLE[i]] == 0)
+    foreach (straddle_cycles[i])
+      if (sweep_closes[half][straddle_cycles[i]] == 0)
         return 0;
     return 1;
   endfunction
@@ -1784,9 +1879,9 @@ module tlee_tb;
   function automatic int sweep_distance(int half, int predicted);
     int best = CALENDAR;
     int distance;
-    foreach (STRADDLE[i])
-      if (sweep_closes[half][STRADDLE[i]] == 0) begin
-        distance = ((predicted - STRADDLE[i]) % CALENDAR + CALENDAR) % CALENDAR;
+    foreach (straddle_cycles[i])
+      if (sweep_closes[half][straddle_cycles[i]] == 0) begin
+        distance = ((predicted - straddle_cycles[i]) % CALENDAR + CALENDAR) % CALENDAR;
         distance = distance < CALENDAR - distance ? distance : CALENDAR - distance;
         best = distance < best ? distance : best;
       end
@@ -1813,10 +1908,7 @@ module tlee_tb;
     bit calibrated [2];
     bit trace;
     trace = $test$plusargs("trace_sweep");
-    if (SLOT_INTERVAL != 2) begin
-      fail("the straddle closes are defined for the 28-cycle calendar at 7 round units");
-      return;
-    end
+    find_straddles();
 
     // back-to-back windows carry data in F1
     if (!calendar_known) begin
@@ -1828,7 +1920,7 @@ module tlee_tb;
       drain();
     end
     if (!calendar_known) begin
-      fail("no close showed its F1 two cycles after its last beat, so the calendar phase is unknown");
+      fail($sformatf("the calendar phase is unknown after %0d closes", calendar_agreed));
       return;
     end
 
@@ -1883,19 +1975,18 @@ module tlee_tb;
           note($sformatf("sweep half %0d trial %0d: %0d slots from calendar cycle %0d, lone close at %0d in half %0d",
                          half, trials, first + 3, pick_start, sweep_last_cycle, sweep_last_half));
       end
-      $display("lone closes with the last slot in half %0d at calendar cycles 12, 13, 26 and 27: %0d, %0d, %0d, %0d (%0d trials)",
-               half, sweep_closes[half][12], sweep_closes[half][13], sweep_closes[half][26], sweep_closes[half][27],
-               trials);
+      $display("lone closes with the last slot in half %0d by calendar cycle: %s (%0d trials)",
+               half, straddle_counts(half), trials);
     end
     drain();
     sweeping = 0;
 
-    $display("%0d closes agreed with the calendar phase, %0d of them with F1 two cycles after the last beat",
+    $display("%0d closes agreed with the calendar phase, %0d of them with F1 more than a cycle after the last beat",
              calendar_agreed, calendar_late);
     for (int half = 0; half < 2; half++)
-      foreach (STRADDLE[i])
-        if (sweep_closes[half][STRADDLE[i]] == 0)
-          fail($sformatf("no lone close with the last slot in half %0d at calendar cycle %0d", half, STRADDLE[i]));
+      foreach (straddle_cycles[i])
+        if (sweep_closes[half][straddle_cycles[i]] == 0)
+          fail($sformatf("no lone close with the last slot in half %0d at calendar cycle %0d", half, straddle_cycles[i]));
   endtask
 
   logic [15:0] zero_reads [$] = '{16'h000, 16'h01c, CMD, 16'h042, 16'h044, 16'h0fc, 16'hfffc};
@@ -2624,6 +2715,7 @@ module tlee_tb;
     void'($value$plusargs("cycles=%d", steady_cycles));
     void'($value$plusargs("credits=%d", link_credits));
     random_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
+    derive_calendar();
     for (int p = 0; p < PEERS; p++) begin
       board[p] = new(p);
       enabled_state[p] = 0;
@@ -2660,8 +2752,8 @@ module tlee_tb;
     $display("%0d cycles, %0d beats, %0d data slots, %0d tags", cycle, beats, data_slots, tag_beats);
     $display("%0d data slots before the tag of the window before them, %0d windows ended at their tag",
              straddles, tag_ends);
-    $display("%0d closes with a visible F1 agreed with the calendar phase, %0d of them F1 two cycles after the last beat, %0d not judged",
-             calendar_agreed, calendar_late, early_watches.size());
+    $display("%0d closes with a visible F1 agreed with the calendar phase, %0d of them F1 more than a cycle after the last beat, %0d without a visible F1",
+             calendar_agreed, calendar_late, calendar_unseen);
     if (errors == 0)
       $display("BENCH PASS");
     else
