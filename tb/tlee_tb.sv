@@ -126,6 +126,7 @@ module tlee_tb;
   string fault = "";
   int seed = 1;
   real period_ns = 0.709;
+  real clock_stretch = 1.0;
   int steady_cycles = 10000;
   longint link_credits = MIN_CREDITS;
   longint watchdog_cycles = 50000;
@@ -139,8 +140,8 @@ module tlee_tb;
     high_ps = int'(period_ns * 500.0);
     low_ps = int'(period_ns * 1000.0) - high_ps;
     forever begin
-      #(high_ps * 1ps) clk = 1'b1;
-      #(low_ps * 1ps) clk = 1'b0;
+      #(high_ps * clock_stretch * 1ps) clk = 1'b1;
+      #(low_ps * clock_stretch * 1ps) clk = 1'b0;
     end
   end
 
@@ -366,7 +367,7 @@ module tlee_tb;
   end
 
   always @(posedge clk) begin
-    #(period_ns / 4.0 * 1ns);
+    #(period_ns * clock_stretch / 4.0 * 1ns);
     ready_early = ig_ready;
   end
 
@@ -1287,6 +1288,18 @@ module tlee_tb;
     bus_call(BUS_LOAD);
   endtask
 
+  // Keys load before any traffic with the core clock at a quarter of its rate. A command waits
+  // mostly on the fabric side, so the load needs half the core cycles, and core cycles are what
+  // the simulation spends its time on.
+  task automatic load_peers(int first, int count);
+    @(posedge clk);
+    clock_stretch = 4.0;
+    for (int p = first; p < first + count; p++)
+      load_peer(p);
+    @(posedge clk);
+    clock_stretch = 1.0;
+  endtask
+
   function automatic void queue_peer_keys(int peer);
     new_key(peer);
     new_iv(peer);
@@ -1556,8 +1569,7 @@ module tlee_tb;
     plan_t plan;
     int order [$];
     power_up(8);
-    for (int p = 0; p < PEERS - 1; p++)
-      load_peer(p);
+    load_peers(0, PEERS - 1);
     note("keys of 63 peers loaded");
 
     // Peers 60 and 61 end a transaction a cycle apart. A beat of peer 60 with no slot, taken 257
@@ -1997,8 +2009,7 @@ module tlee_tb;
     longint beat_count;
     longint start_cycle;
     power_up(8);
-    for (int p = 0; p < 8; p++)
-      load_peer(p);
+    load_peers(0, 8);
     for (int p = 0; p < 7; p++)
       enable_peer(p);
     late_valid = 1;
@@ -2162,8 +2173,7 @@ module tlee_tb;
     longint staged;
     link_credits = 0;
     power_up(8);
-    for (int p = 0; p < 8; p++)
-      load_peer(p);
+    load_peers(0, 8);
     for (int p = 0; p < 8; p++)
       enable_peer(p);
 
@@ -2452,8 +2462,7 @@ module tlee_tb;
     logic [31:0] value;
     ahb_burst = 1;
     power_up(8);
-    for (int p = 0; p < 4; p++)
-      load_peer(p);
+    load_peers(0, 4);
     for (int p = 0; p < 4; p++)
       enable_peer(p);
     command(DISABLE, 0, 5, '0, 0);
