@@ -160,8 +160,13 @@ ci-function:
 	signoff run -j $(THREADS) signoff/tlee_part.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/tlee_part
 	signoff run -j $(THREADS) signoff/trelleborg_lee.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/trelleborg_lee
 
-# the smaller sizes that the specification accepts, from a sized copy of the package
-ci-units: bench-units
+# the smaller sizes that the specification accepts, from a sized copy of the
+# package, and the survivors that a run there catches; both run when one fails
+ci-units:
+	@status=0; \
+	$(MAKE) --no-print-directory bench-units || status=1; \
+	$(MAKE) --no-print-directory bench-survivors || status=1; \
+	exit $$status
 
 ci-flow: route
 

@@ -4,10 +4,10 @@ BENCH_FILES := $(strip $(file < tb/tlee_tb.f))
 BENCH_SEEDS ?= 1-10
 BENCH_JOBS ?= 4
 BENCH_UNITS ?= 4 5 6
-BENCH_UNIT_RUNS ?= +test=workload,+seed=1,+cycles=2000
+BENCH_UNIT_RUNS ?= +test=workload,+seed=1,+cycles=2000 +test=windows,+seed=1
 
-.PHONY: bench-seeds bench-units
-.PRECIOUS: $(BENCH_DIR)/units%/tlee_pkg.sv $(BENCH_DIR)/units%/files.f
+.PHONY: bench-seeds bench-units bench-survivors
+.PRECIOUS: $(BENCH_DIR)/units%/tlee_pkg.sv $(BENCH_DIR)/units%/files.f $(BENCH_DIR)/survivor%/files.f
 
 # The bench is built as sign-off builds it. Its runs take a seventh of the
 # time that the simulator's own build of it takes, which matters at 60 runs.
@@ -37,7 +37,8 @@ bench-seeds: $(BENCH_DIR)/units7/obj/tlee_tb tb/bench_seeds.py
 	python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $< \
 	  --seeds $(BENCH_SEEDS) --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/seeds
 
-# short workload runs at the accepted smaller sizes, each held to its own ideal rate
+# short workload runs at the accepted smaller sizes, each held to its own
+# ideal rate, and the windows run with its sweep of lone closes
 bench-units: $(foreach units,$(BENCH_UNITS),$(BENCH_DIR)/units$(units)/obj/tlee_tb) tb/bench_seeds.py
 	@failed=; \
 	for units in $(BENCH_UNITS); do \
@@ -47,3 +48,31 @@ bench-units: $(foreach units,$(BENCH_UNITS),$(BENCH_DIR)/units$(units)/obj/tlee_
 	    $(foreach run,$(BENCH_UNIT_RUNS),--run "$(subst $(comma), ,$(run))") || failed="$$failed $$units"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-units: failed at$$failed round units"; exit 1; fi
+
+# Sign-off's survivors as patches on a copy of rtl/, at a size where a
+# peer's beats can come three cycles apart. Each must fail the short runs,
+# which pass on the RTL at that size.
+SURVIVORS ?= 11
+SURVIVOR_UNITS ?= 6
+
+$(BENCH_DIR)/survivor%/files.f: tests/cases/survivor%.patch $(BENCH_DIR)/units$(SURVIVOR_UNITS)/tlee_pkg.sv tb/tlee_tb.f
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $<
+	cp $(BENCH_DIR)/units$(SURVIVOR_UNITS)/tlee_pkg.sv $(@D)/rtl/tlee_pkg.sv
+	sed 's|^rtl/|$(@D)/rtl/|' tb/tlee_tb.f > $@
+
+$(BENCH_DIR)/survivor%/obj/tlee_tb: $(BENCH_DIR)/survivor%/files.f $(filter tb/%,$(BENCH_FILES))
+	$(call build_bench,$(BENCH_DIR)/survivor$*,$<)
+
+bench-survivors: $(foreach number,$(SURVIVORS),$(BENCH_DIR)/survivor$(number)/obj/tlee_tb) tb/bench_seeds.py
+	@missed=; \
+	for number in $(SURVIVORS); do \
+	  echo "== survivor $$number at $(SURVIVOR_UNITS) round units"; \
+	  if python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $(BENCH_DIR)/survivor$$number/obj/tlee_tb \
+	    --seeds 1 --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/survivor$$number/runs \
+	    $(foreach run,$(BENCH_UNIT_RUNS),--run "$(subst $(comma), ,$(run))"); then missed="$$missed $$number"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "bench-survivors: not caught:$$missed"; exit 1; fi; \
+	echo "bench-survivors: every survivor caught"
