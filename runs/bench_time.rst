@@ -105,3 +105,18 @@ a time, with a build of four threads beside them):
 
 Every check of the runs is kept, and all six pass. The workload's steady
 state, its figures and the power window are as before.
+
+The sign-off command's bench check then ran on the new bench (``signoff run
+-j 4 signoff/trelleborg_lee.toml --only bench --out build/signoff_bench``,
+on the bench of 525bed0, beside other work)::
+
+  PASS  bench        10 of 10 items passed, 136 s
+  figures: bench_beats_per_kcycle=1000 bench_slot_interval=2 bench_steady_start_ns=80083 bench_steady_end_ns=87173
+
+Its ``rtl_simulation_s``, the sum of the six runs' walltimes four at a
+time, is 31.1 s, against 41.0 s in the whole run at 3dbaac7. The check of
+the applied periods still reads 0.709 ns for ``clk`` and 1.428 ns for
+``hclk``.
+
+Not run: gate-level runs and mutants on the new bench, whose runs repeat
+these and should shrink alike.

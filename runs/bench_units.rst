@@ -1,0 +1,211 @@
+Top: the bench at 4, 5 and 6 round units
+========================================
+
+The specification accepts 4 to 7 round units. The bench's check of when F1
+follows a window's last beat held the rule of the 28-cycle calendar at 7
+units (2 cycles after a last beat at calendar cycle 13 or 27, else 1), so
+every run stopped at its first close below 7 units (``runs/close_f1.rst``).
+
+Rule from the calendar
+----------------------
+
+The bench now builds the calendar from ``tlee_pkg::UNITS`` by the
+specification's rule: the ring has ``2 UNITS`` stages, a partition takes a
+slot every ``ceil(14 / UNITS)`` cycles, pair {0,1} enters where its slot in
+that interval is 0 and pair {2,3} half an interval away, and where the
+interval divides the ring the entry moves back a cycle with each lap. For
+each calendar cycle that serves a pair, F1 follows at the next cycle that
+serves the other pair. The bench's calendar matches the package's function
+at 4 to 7 units, and its largest F1 gaps (3, 2, 3 and 2 cycles at 4, 5, 6
+and 7 units) are those of the specification's table.
+
+The pairs look alike at the ports, so the phase is kept as the set of
+calendar origins that agree with the F1 gap of every close seen since the
+core reset. It is known once that set is as small as the calendar's own
+symmetry allows (two origins at 7 units, 14 cycles apart). A close whose
+gap no remaining origin gives fails. The sweep of lone closes in the
+windows run takes its target cycles from the same table: the last beats
+whose F1 is more than a cycle away and the served cycles before them, which
+are 12, 13, 26 and 27 at 7 units as before. The credit-short case of the
+workload run now expects the smaller of the credit loop's rate and the
+size's issue rate, ``2000 / ceil(14 / UNITS)`` beats per 1000 cycles.
+
+The checks were seen to fail on a wrong rule: the old rule gave the errors
+of ``runs/close_f1.rst`` at every smaller size, and ``+fault=phase``, which
+now judges closes a cycle late once the phase is known, still fails the
+workload run.
+
+Sizes
+-----
+
+``make bench-units`` writes the package with ``UNITS`` replaced into the
+build folder, checks that the line was replaced (a package whose line did
+not match was seen to stop the target), builds the bench with it in place
+of ``rtl/tlee_pkg.sv`` and runs the workload run for 2000 steady-state
+cycles and the windows run at each size. ``make ci`` calls it as its
+``units`` step.
+
+.. list-table:: Workload run, seed 1, 2000 cycles of steady state
+   :header-rows: 1
+
+   * - ``UNITS``
+     - Ideal, beats per 1000 cycles
+     - Steady state
+     - 48 credits
+     - Closes judged
+     - Verdict
+   * - 6
+     - 666
+     - 667
+     - 666
+     - 2,037
+     - pass
+   * - 5
+     - 666
+     - 666
+     - 666
+     - 1,990
+     - pass
+   * - 4
+     - 500
+     - 470
+     - 478
+     - 1,106
+     - fail
+
+No slot, tag, order or assertion error was printed at any size.
+
+Rate at 4 units
+---------------
+
+At 4 units the workload run gives 470 beats per 1000 cycles against 500::
+
+  steady state: 940 beats with 1217 data slots and 202 tags in 2000 cycles
+  ERROR sustained rate 470 beats per 1000 cycles is below 500
+  ERROR with 48 credits the rate is 478 beats per 1000 cycles, expected 500
+
+Debug prints on the packer, in a copy of the bench outside the repository,
+counted its cycles in the steady state. Every served cycle issued a beat,
+but 58 of the 201 F1 beats carried flush slots only and were not sent at
+egress, which accounts for the whole loss. All 58 belonged to closes that
+the packer started for a quiet peer, one without a row staged behind its
+last, after ``HALF_ROW_WAIT`` (128) cycles without an accepted beat. The
+other 144 closes had a row behind and an F1 with data.
+
+.. list-table:: Closes in the steady state at 4 units
+   :header-rows: 1
+
+   * - Close
+     - Count
+     - F1
+   * - with a row behind its last
+     - 144
+     - data (143 in the window)
+   * - quiet peer, no row behind
+     - 58
+     - flush slots only, not sent
+   * - spare
+     - 0
+     -
+
+Staging refused beats (``ig_ready`` low) in 1,322 of the 2,000 cycles, so
+the ingress was not short of traffic. At 4 units the block moves about 750
+data slots per 1000 cycles, about 12 for each of 64 peers, and a peer of the
+peak workload gets a transaction of 1 to 4 slots in about every 220 cycles.
+That is longer than the fixed ``HALF_ROW_WAIT`` of 128 cycles, which the
+specification gives for every size, so many closes start with no row
+behind. At 7 units a peer's transactions come about 110 cycles apart, and
+such closes are rare. This is the design's close rule, not the bench's
+traffic, and it stays a listed miss: the ``units`` step of ``make ci``
+fails at 4 units, as ``signoff/pending`` states under ``bench-units``.
+
+Survivor 11
+-----------
+
+Survivor 11 of sign-off's mutant draw at 3dbaac7 inverts bit 9 of
+``hist_value[0]`` where it moves into ``hist_value[1]``
+(``rtl/tlee_ctrblk.sv:281``), the forward of a peer's counter word from
+three cycles back. Bit 9 is bit 9 of the slot count. At 7 units F1 follows
+the last beat by at most two cycles and a peer's other data beats are at
+least six cycles apart, so no data beat reads that forward. At 4 and 6
+units F1 can follow three cycles after the last beat. When the last beat
+carries the next window's first slot in half 1, F1 carries its second,
+whose counter block comes from that forward.
+
+``make bench-survivors`` applies the mutation from
+``tests/cases/survivor11.patch`` to a copy of ``rtl/`` in the build folder,
+with the package at 6 units, and runs the same runs as ``make
+bench-units``. The target passes when they fail. On the mutant::
+
+  ERROR peer 22: window 29 slot 2 decrypts to 9feeb55fca7f3b6d12267f21d7fcbb6a, sent d64759dba51ecf632fbd21c83f724227
+  bench-survivors: every survivor caught
+
+On the RTL at 6 units the workload run passes (table above), so that run
+catches survivor 11. ``make ci`` runs both targets in its ``units`` step.
+
+The run could not be added to the sign-off configuration. ``UNITS`` is a
+``localparam`` of ``tlee_pkg`` that takes no define, a bench of the sign-off
+command may not override parameters, and a second ``tlee_pkg`` in an extra
+bench's files is a duplicate that the simulator ignores with a ``MODDUP``
+warning, keeping the design's own. An extra bench run at another size
+therefore needs the package to take its size from a define, which is an RTL
+change.
+
+Survivors 23 and 30 were not run at another size, because the reasons
+that sign-off's record gives for them hold at every size. Survivor 30
+changes the reset value of peer 21's ``next_part``, which the packer reads
+only while the peer's ``started`` bit is set, and the write that sets
+``started`` also writes ``next_part``. Survivor 23 clocks ``hpow_mem1`` on
+the falling edge, so its read data settles half a cycle early, and
+``power3`` takes it two rising edges after the read. Closes are at least
+``CLOSE_GAP`` cycles apart, 3 or 4 at every size, so no other read comes
+in between.
+
+Windows run at other sizes
+--------------------------
+
+``make bench-units`` also runs the windows run, whose sweep looks for a
+lone close (a window of 4 to 7 slots with nothing else in the block) with
+its last slot in each half at each target cycle. At 5 units it passes, with
+a close at each of the 20 target cycles in both halves. At 4 and 6 units it
+fails on two target cycles in a half, which no trial reached while every
+other target cycle of that half was reached two to nine times:
+
+.. list-table:: Target cycles that the sweep did not reach
+   :header-rows: 1
+
+   * - ``UNITS``
+     - Half 0
+     - Half 1
+     - Trials a half
+     - A pair enters twice in a row at
+   * - 6
+     - none
+     - 0, 12
+     - 28, 72
+     - 35 and 0, 11 and 12
+   * - 4
+     - 0, 16
+     - 15, 31
+     - 64, 64
+     - 31 and 0, 15 and 16
+
+::
+
+  lone closes with the last slot in half 1 by calendar cycle: 0 at 0, 3 at 2, 3 at 3, 4 at 5, ... 0 at 12, 3 at 13, ... (72 trials)
+  ERROR no lone close with the last slot in half 1 at calendar cycle 0
+  ERROR no lone close with the last slot in half 1 at calendar cycle 12
+
+Every missed cycle is one of the two in which a pair enters twice in a
+row, which 4 and 6 units have and whose second cycle is no target at 7
+units. A peer that issued in the four cycles before is not chosen, so
+whether its last beat takes the first or the second of the two cycles
+follows from when its beat before went, and some of these cases may not
+occur at all. If so, the bench's target is too wide; if not, the packer
+refuses a legal close. Which of the two holds was not found, so both runs
+stay in the target and fail there, listed under ``bench-units`` in
+``signoff/pending``. Survivor 11 also fails the windows run at 6 units
+(``window 4 slot 2 decrypts to ...``).
+
+Not run: the resets, credits, ordering and crossings runs at 4 to 6 units,
+gate-level runs and mutants at those sizes.
