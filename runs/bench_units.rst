@@ -134,14 +134,18 @@ whose counter block comes from that forward.
 
 ``make bench-survivors`` applies the mutation from
 ``tests/cases/survivor11.patch`` to a copy of ``rtl/`` in the build folder,
-with the package at 6 units, and runs the same runs as ``make
-bench-units``. The target passes when they fail. On the mutant::
+with the package at 6 units, and runs the short workload run of ``make
+bench-units``. The target passes when it fails. The windows run is left
+out, since it fails at 6 units on the RTL as well (below). On the mutant::
 
   ERROR peer 22: window 29 slot 2 decrypts to 9feeb55fca7f3b6d12267f21d7fcbb6a, sent d64759dba51ecf632fbd21c83f724227
   bench-survivors: every survivor caught
 
 On the RTL at 6 units the workload run passes (table above), so that run
-catches survivor 11. ``make ci`` runs both targets in its ``units`` step.
+catches survivor 11. The target's own test was seen to fail: with the
+RTL's binary at 6 units in place of the mutant's, the run passes and the
+target reports survivor 11 as not caught. ``make ci`` runs both targets in
+its ``units`` step.
 
 The run could not be added to the sign-off configuration. ``UNITS`` is a
 ``localparam`` of ``tlee_pkg`` that takes no define, a bench of the sign-off

@@ -50,10 +50,12 @@ bench-units: $(foreach units,$(BENCH_UNITS),$(BENCH_DIR)/units$(units)/obj/tlee_
 	if [ -n "$$failed" ]; then echo "bench-units: failed at$$failed round units"; exit 1; fi
 
 # Sign-off's survivors as patches on a copy of rtl/, at a size where a
-# peer's beats can come three cycles apart. Each must fail the short runs,
-# which pass on the RTL at that size.
+# peer's beats can come three cycles apart. Each must fail a run that
+# passes on the RTL at that size, so the windows run, which fails there on
+# the RTL too, is left out.
 SURVIVORS ?= 11
 SURVIVOR_UNITS ?= 6
+SURVIVOR_RUNS ?= +test=workload,+seed=1,+cycles=2000
 
 $(BENCH_DIR)/survivor%/files.f: tests/cases/survivor%.patch $(BENCH_DIR)/units$(SURVIVOR_UNITS)/tlee_pkg.sv tb/tlee_tb.f
 	rm -rf $(@D)
@@ -72,7 +74,7 @@ bench-survivors: $(foreach number,$(SURVIVORS),$(BENCH_DIR)/survivor$(number)/ob
 	  echo "== survivor $$number at $(SURVIVOR_UNITS) round units"; \
 	  if python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $(BENCH_DIR)/survivor$$number/obj/tlee_tb \
 	    --seeds 1 --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/survivor$$number/runs \
-	    $(foreach run,$(BENCH_UNIT_RUNS),--run "$(subst $(comma), ,$(run))"); then missed="$$missed $$number"; fi; \
+	    $(foreach run,$(SURVIVOR_RUNS),--run "$(subst $(comma), ,$(run))"); then missed="$$missed $$number"; fi; \
 	done; \
 	if [ -n "$$missed" ]; then echo "bench-survivors: not caught:$$missed"; exit 1; fi; \
 	echo "bench-survivors: every survivor caught"
