@@ -138,5 +138,12 @@ cycle. A debug copy of seed 9 built by the simulator's own build gave 1000,
 because its traffic differs from that of the sign-off build.
 
 The sign-off command's own bench check passes on the new bench at seed 1
-(``runs/bench_time.rst``). Not run: gate-level runs, coverage and mutants on
-it.
+(``runs/bench_time.rst``), and so does its coverage check (``--only
+coverage``, 4 threads): 1,979 of 1,981 lines and 697 of 701 branches, as
+before. Gate-level runs were not run on the new bench.
+
+The mutant check (``--only mutants``, 4 threads, 1,174 s) gives 25 of 30
+over all modules and 18 of 20 in control logic, with the survivors of the
+run at 3dbaac7 (2, 11, 23, 25, 30, 96 and 98), so the new bench loses no
+catch. Survivor 11 is caught at 6 round units outside the sign-off command
+(``runs/bench_units.rst``).
