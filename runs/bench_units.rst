@@ -39,8 +39,8 @@ Sizes
 -----
 
 ``make bench-units`` writes the package with ``UNITS`` replaced into the
-build folder, checks that the line was replaced (a package whose line did
-not match was seen to stop the target), builds the bench with it in place
+build folder, checks that the line was replaced (the same two commands on a
+copy whose line did not match stopped with exit 1), builds the bench with it in place
 of ``rtl/tlee_pkg.sv`` and runs the workload run for 2000 steady-state
 cycles and the windows run at each size. ``make ci`` calls it as its
 ``units`` step.
@@ -58,7 +58,7 @@ cycles and the windows run at each size. ``make ci`` calls it as its
      - 666
      - 667
      - 666
-     - 2,037
+     - 2,042
      - pass
    * - 5
      - 666
