@@ -1,0 +1,80 @@
+comma := ,
+BENCH_DIR ?= build/bench
+BENCH_FILES := $(strip $(file < tb/tlee_tb.f))
+BENCH_SEEDS ?= 1-10
+BENCH_JOBS ?= 4
+BENCH_UNITS ?= 4 5 6
+BENCH_UNIT_RUNS ?= +test=workload,+seed=1,+cycles=2000 +test=windows,+seed=1
+
+.PHONY: bench-seeds bench-units bench-survivors
+.PRECIOUS: $(BENCH_DIR)/units%/tlee_pkg.sv $(BENCH_DIR)/units%/files.f $(BENCH_DIR)/survivor%/files.f
+
+# The bench is built as sign-off builds it. Its runs take a seventh of the
+# time that the simulator's own build of it takes, which matters at 60 runs.
+# $(call build_bench,DIR,FILE_LIST)
+build_bench = mkdir -p $(1) && verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal \
+  --top-module tlee_tb -f $(2) --Mdir $(1)/obj -o tlee_tb > $(1)/build.log 2>&1 \
+  || { tail -n 20 $(1)/build.log; exit 1; }
+
+$(BENCH_DIR)/units7/obj/tlee_tb: tb/tlee_tb.f $(BENCH_FILES)
+	$(call build_bench,$(BENCH_DIR)/units7,tb/tlee_tb.f)
+
+# the package at another size, and a file list that takes it in place of rtl/'s
+$(BENCH_DIR)/units%/tlee_pkg.sv: rtl/tlee_pkg.sv
+	mkdir -p $(@D)
+	sed 's/^\(  localparam int UNITS = \)[0-9]*;$$/\1$*;/' $< > $@
+	grep -q '^  localparam int UNITS = $*;$$' $@
+
+$(BENCH_DIR)/units%/files.f: tb/tlee_tb.f $(BENCH_DIR)/units%/tlee_pkg.sv
+	sed 's|^rtl/tlee_pkg.sv$$|$(BENCH_DIR)/units$*/tlee_pkg.sv|' $< > $@
+	grep -q '^$(BENCH_DIR)/units$*/tlee_pkg.sv$$' $@
+
+$(BENCH_DIR)/units%/obj/tlee_tb: $(BENCH_DIR)/units%/files.f $(BENCH_FILES)
+	$(call build_bench,$(BENCH_DIR)/units$*,$<)
+
+# the design's runs at every seed; passes only when all of them pass
+bench-seeds: $(BENCH_DIR)/units7/obj/tlee_tb tb/bench_seeds.py
+	python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $< \
+	  --seeds $(BENCH_SEEDS) --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/seeds
+
+# short workload runs at the accepted smaller sizes, each held to its own
+# ideal rate, and the windows run with its sweep of lone closes
+bench-units: $(foreach units,$(BENCH_UNITS),$(BENCH_DIR)/units$(units)/obj/tlee_tb) tb/bench_seeds.py
+	@failed=; \
+	for units in $(BENCH_UNITS); do \
+	  echo "== $$units round units"; \
+	  python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $(BENCH_DIR)/units$$units/obj/tlee_tb \
+	    --seeds 1 --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/units$$units/runs \
+	    $(foreach run,$(BENCH_UNIT_RUNS),--run "$(subst $(comma), ,$(run))") || failed="$$failed $$units"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-units: failed at$$failed round units"; exit 1; fi
+
+# Sign-off's survivors as patches on a copy of rtl/, at a size where a
+# peer's beats can come three cycles apart. Each must fail a run that
+# passes on the RTL at that size, so the windows run, which fails there on
+# the RTL too, is left out.
+SURVIVORS ?= 11
+SURVIVOR_UNITS ?= 6
+SURVIVOR_RUNS ?= +test=workload,+seed=1,+cycles=2000
+
+$(BENCH_DIR)/survivor%/files.f: tests/cases/survivor%.patch $(BENCH_DIR)/units$(SURVIVOR_UNITS)/tlee_pkg.sv tb/tlee_tb.f
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $<
+	cp $(BENCH_DIR)/units$(SURVIVOR_UNITS)/tlee_pkg.sv $(@D)/rtl/tlee_pkg.sv
+	sed 's|^rtl/|$(@D)/rtl/|' tb/tlee_tb.f > $@
+
+$(BENCH_DIR)/survivor%/obj/tlee_tb: $(BENCH_DIR)/survivor%/files.f $(filter tb/%,$(BENCH_FILES))
+	$(call build_bench,$(BENCH_DIR)/survivor$*,$<)
+
+bench-survivors: $(foreach number,$(SURVIVORS),$(BENCH_DIR)/survivor$(number)/obj/tlee_tb) tb/bench_seeds.py
+	@missed=; \
+	for number in $(SURVIVORS); do \
+	  echo "== survivor $$number at $(SURVIVOR_UNITS) round units"; \
+	  if python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $(BENCH_DIR)/survivor$$number/obj/tlee_tb \
+	    --seeds 1 --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/survivor$$number/runs \
+	    $(foreach run,$(SURVIVOR_RUNS),--run "$(subst $(comma), ,$(run))"); then missed="$$missed $$number"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "bench-survivors: not caught:$$missed"; exit 1; fi; \
+	echo "bench-survivors: every survivor caught"
