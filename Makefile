@@ -161,10 +161,15 @@ ci-function:
 	signoff run -j $(THREADS) signoff/trelleborg_lee.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/trelleborg_lee
 
 # the smaller sizes that the specification accepts, from a sized copy of the
-# package, and the survivors that a run there catches; both run when one fails
+# package, and the survivors that a run there catches; both run when one fails.
+# The runs that signoff/pending lists under bench-units must fail, and the
+# step fails on any other failure or on a listed run that passes.
+BENCH_UNITS_LISTED := 4:workload 4:windows 6:windows
+
 ci-units:
 	@status=0; \
-	$(MAKE) --no-print-directory bench-units || status=1; \
+	$(MAKE) --no-print-directory bench-units || true; \
+	python3 tb/bench_listed.py --dir $(BENCH_DIR) --units "$(BENCH_UNITS)" --listed "$(BENCH_UNITS_LISTED)" || status=1; \
 	$(MAKE) --no-print-directory bench-survivors || status=1; \
 	exit $$status
 

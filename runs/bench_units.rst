@@ -213,3 +213,17 @@ stay in the target and fail there, listed under ``bench-units`` in
 
 Not run: the resets, credits, ordering and crossings runs at 4 to 6 units,
 gate-level runs and mutants at those sizes.
+
+Listed misses in CI
+-------------------
+
+CI's ``ci-units`` step runs the sizes and the survivor, and judges the
+verdicts of the sizes against the runs that ``bench-units`` lists in
+``signoff/pending`` (``BENCH_UNITS_LISTED`` in the Makefile: the workload
+and windows runs at 4 units and the windows run at 6). The step fails on a
+run that fails unlisted, on a listed run that passes and on a size without
+a summary. ``tb/bench_listed.py`` was run on the summaries of the runs above:
+with the three listed it passes (``3 runs pass, 3 fail as listed``); with
+``4:windows`` left off the list it fails (``4:windows fails and is not
+listed``); with ``5:workload`` added it fails (``5:workload is listed as a
+miss but passes``); and on a folder without summaries it fails.
