@@ -1,7 +1,11 @@
 package tlee_pkg;
 
   // size
+`ifdef TLEE_UNITS
+  localparam int UNITS = `TLEE_UNITS;
+`else
   localparam int UNITS = 7;
+`endif
   localparam int ROUNDS = 14;
   localparam int SLOT_INTERVAL = (ROUNDS + UNITS - 1) / UNITS;
   localparam int RING_STAGES = 2 * UNITS;
