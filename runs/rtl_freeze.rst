@@ -85,3 +85,13 @@ Changes after freeze
        the credit register at its pin to the packer's issue choice 500 um
        south: -157.0 ps after the clock tree and -71.3 ps after a repair at
        placement (``runs/trelleborg_lee_credit_stage.rst``).
+   * - d13da25
+     - ``UNITS`` in the package may be given by the define ``TLEE_UNITS``,
+       7 without it, so that a bench can elaborate the design at the
+       smaller sizes that the specification accepts. The synthesized
+       netlists of both levels are unchanged byte for byte.
+     - Mutant survivor 11 of the top's sign-off draw (the forward of
+       ``hist_value`` for a beat of the same peer three cycles back) is
+       reached only at 6 units, where the workload run catches it
+       (``runs/bench_units.rst``); the sign-off configuration runs a bench
+       at another size only through a define.
