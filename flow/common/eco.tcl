@@ -61,14 +61,6 @@ if {[llength $spare_buffers]} {
   remove_buffers {*}$spare_buffers
 }
 
-# The egress outputs are left out of this repair. Their budgets count from
-# the register that the budgets' pick finds nearest the mean clock arrival,
-# and the flow's pick differs from sign-off's: against it the outputs read
-# down to -26.7 ps where sign-off reads 17 to 22 ps positive, and the
-# repair, which works from the worst endpoint, stopped there and left the
-# misses inside the units. Sign-off times the outputs.
-set egress_outputs [get_ports {eg_valid eg_peer* eg_kind* eg_data*}]
-set_false_path -setup -to $egress_outputs
 foreach port $setup_held_low {
   set_case_analysis 0 [get_ports $port]
 }
@@ -76,8 +68,44 @@ repair_timing -setup -setup_margin $eco_setup_margin
 foreach port $setup_held_low {
   unset_case_analysis [get_ports $port]
 }
-unset_path_exceptions -setup -to $egress_outputs
 repair_timing -hold -hold_margin $hold_margin
+
+# Input port paths come out of hold repair with more hold than sign-off
+# asks: the flow reads them up to 10 ps better in setup and up to 15 ps
+# worse in hold at the fast corner, since its port reference is another
+# register near the mean. Where such a path is within the round's setup
+# margin, its last hold buffer comes out if the endpoint keeps
+# eco_trim_hold of hold after losing the buffer's fast delay.
+if {[info exists eco_trim_hold]} {
+  set trimmed {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    if {![get_property [get_property $path startpoint] is_port]} {
+      continue
+    }
+    set last ""
+    foreach point [get_property $path points] {
+      if {[regexp {^(hold\d+)/Y$} [get_full_name [get_property $point pin]] -> buffer]} {
+        set last $buffer
+      }
+    }
+    if {$last ne "" && [get_property [get_property $path endpoint] slack_min] - $eco_trim_buffer >= $eco_trim_hold} {
+      lappend trimmed $last
+    }
+  }
+  set trimmed [lsort -unique $trimmed]
+  foreach buffer $trimmed {
+    foreach iterm [[$block findInst $buffer] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend spare_nets [$net getName]
+      }
+    }
+  }
+  if {[llength $trimmed]} {
+    remove_buffers {*}$trimmed
+  }
+  puts "eco: [llength $trimmed] hold buffers trimmed from input port paths"
+}
 detailed_placement
 check_placement
 

@@ -8,9 +8,8 @@ source flow/common/chains.tcl
 # partition's inputs against its timing view, and the flat report reads its
 # cells. Flat timing at SS put the core reset of u_part0 and u_part3 8.9 and
 # 7.4 ps short, from each partition's reset synchronizer through the top's
-# buffers and the partition's input buffer to out_valid, and two eg_data
-# outputs 1.9 and 1.4 ps short. On each of these paths every cell but the
-# start flop is already of the super-low threshold. The start flops take
+# buffers and the partition's input buffer to out_valid. On each of these
+# paths every cell but the start flop is already of the super-low threshold. The start flops take
 # that threshold here. A swap between threshold flavours keeps the cell's
 # outline and pins, so no wire changes; the round then checks placement,
 # routing and the chains as the earlier rounds do.
@@ -21,8 +20,6 @@ set vt_swaps {
   g_reset[1].u_part_reset_sync.data_out$_DFF_P_
   g_reset[2].u_part_reset_sync.data_out$_DFF_P_
   g_reset[3].u_part_reset_sync.data_out$_DFF_P_
-  u_egress.eg_data[150]$_SDFF_PP0_
-  u_egress.eg_data[136]$_SDFF_PP0_
 }
 
 read_db $out/$eco_input.odb

@@ -22,8 +22,8 @@ set bump_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set bump_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set half [expr {$mesh_pitch / 2}]
 set mesh_spacing [expr {$half - $mesh_width}]
-set m9_offset [expr {fmod($bump_x - $half / 2 - $mesh_width / 2 - $core_west + $mesh_pitch, $mesh_pitch)}]
-set m8_offset [expr {fmod($bump_y - $half / 2 - $mesh_width / 2 - $core_south + $mesh_pitch, $mesh_pitch)}]
+set m9_offset [expr {fmod($bump_x - $half / 2 - $core_west + $mesh_pitch, $mesh_pitch)}]
+set m8_offset [expr {fmod($bump_y - $half / 2 - $core_south + $mesh_pitch, $mesh_pitch)}]
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -52,6 +52,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # partitions: the M7 straps join their M6 supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $part_master -halo $keepout
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Register files: their own M5 straps, close enough that each M4 rail of
+# the macro gets a cut every strap pitch, and M7 straps over each, since
+# the core's M7 pitch is wider than a register file. Crossed by the core's
+# three M5 straps only, the rails left the north-east register file 8 mV
+# above the cells beside it.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $dense_macros -halo [expr {$keepout / 2}]
+add_pdn_stripe -grid register_files -layer M5 {*}$strap_macro_m5
+add_pdn_stripe -grid register_files -layer M7 {*}$strap_macro_m7
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 # memories: the M5 straps cross their M4 supply pins
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo $keepout

@@ -11,6 +11,7 @@ set core_west [expr {[$core xMin] / double($dbu)}]
 set core_east [expr {[$core xMax] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 set site_width [expr {[[[$db findMaster $tap_cell] getSite] getWidth] / double($dbu)}]
+set tap_width [expr {[[$db findMaster $tap_cell] getWidth] / double($dbu)}]
 
 # instances of a master whose names match a pattern, in name order
 proc find_macros {master_name pattern} {
@@ -80,7 +81,10 @@ set band_south [expr {[[[dict get $parts 0] getBBox] yMax] / double($dbu) + 2 * 
 # Register files in a row along the south of the north band, from the east
 # edge west, each with its pins west towards a gap of logic and a lane kept
 # free of cells. They sit right above u_part0, so that no short row is left
-# between them.
+# between them. The lanes are hard blockages up to the end caps of the
+# rows beside each register file: with the egress output registers on the
+# north edge, repair put 74 cells in a soft lane and detailed routing left
+# three violations at a pin there.
 set x $core_east
 foreach entry $band_macros {
   foreach inst [find_macros {*}$entry] {
@@ -89,9 +93,8 @@ foreach entry $band_macros {
     set y [expr {ceil($band_south / $macro_grid) * $macro_grid}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
     set height [expr {[$master getHeight] / double($dbu)}]
-    set lane [odb::dbBlockage_create $block [expr {round(($x - $pin_lane) * $dbu)}] [expr {round($y * $dbu)}] \
-      [expr {round($x * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
-    $lane setSoft
+    odb::dbBlockage_create $block [expr {round(($x - $pin_lane) * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round(($x - $keepout - $tap_width - $site_width) * $dbu)}] [expr {round(($y + $height) * $dbu)}]
     set x [expr {$x - $band_gap}]
   }
 }
@@ -164,6 +167,22 @@ foreach entry $port_registers {
   if {$count == 0} {
     error "macros: no register matches $pattern for port $port"
   }
+}
+
+# egress output registers along the north edge
+set strip [odb::dbRegion_create $block egress_outputs]
+$strip setRegionType INCLUSIVE
+odb::dbBox_create $strip [$core xMin] [expr {[$core yMax] - round($edge_strip * $dbu)}] [$core xMax] [$core yMax]
+set held 0
+foreach inst [$block getInsts] {
+  if {[regexp $edge_registers [$inst getName]]} {
+    $strip addInst $inst
+    incr held
+  }
+}
+puts "macros: $held egress output registers held along the north edge"
+if {$held != 267} {
+  error "macros: found $held egress output registers, expected 267"
 }
 
 # keep-out rows and taps

@@ -75,6 +75,13 @@ set port_registers {
 }
 set port_box_size 8.0
 
+# The egress output registers are held in a strip along the north edge,
+# over their pins. Placed beside the egress queue, up to 300 um from their
+# pins, their slack followed whichever register a timer took as the ports'
+# clock reference (flat -33.4 ps, sign-off +5.1 ps).
+set edge_registers {^u_egress\.eg_(?:valid|peer|kind|data)(?:\\?\[\d+\\?\])?\$_}
+set edge_strip 5.4
+
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -84,6 +91,9 @@ set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513}
 set strap_m7 {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0}
+set dense_macros {fakeregfile_64x64 fakeregfile_128x64}
+set strap_macro_m5 {-width 0.12 -spacing 0.15 -pitch 0.54 -offset 1.0}
+set strap_macro_m7 {-width 0.544 -spacing 1.1 -pitch 3.288 -offset 1.0}
 set mesh_width 2.0
 set mesh_pitch 6.25
 set bump_pitch 50.0
