@@ -227,3 +227,29 @@ with the three listed it passes (``3 runs pass, 3 fail as listed``); with
 ``4:windows`` left off the list it fails (``4:windows fails and is not
 listed``); with ``5:workload`` added it fails (``5:workload is listed as a
 miss but passes``); and on a folder without summaries it fails.
+
+Survivor 11 in sign-off
+-----------------------
+
+With ``UNITS`` open to the define ``TLEE_UNITS`` (d13da25), the top's
+configuration took the workload run at 6 units as an ``[[extra_bench]]``
+with ``defines = ["TLEE_UNITS=6"]`` (3757795), and ``signoff run
+signoff/trelleborg_lee.toml --only bench,coverage,mutants`` ran on it with
+4 threads. Bench and coverage passed. The mutants check stopped with an
+error before it drew a mutant::
+
+  error run: with no mutant on, run test=workload,seed=1,cycles=2000 of
+  tlee_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after:
+  [76249.051 ns] ERROR peer 0: close at issue cycle 27336 has its F1 1
+  cycles after its last beat, which no calendar phase gives with the
+  closes before it
+
+The command builds the extra bench with ``-DTLEE_UNITS=6``, so the bench
+and its copy of the package are at 6 units, but the design under test is
+the netlist that the command draws its mutants from, which it reads from
+the RTL at the design's own size of 7. The bench then judges a 7-unit
+calendar by the 6-unit rule. A bench at another size can therefore not
+count for the mutants check, and the extra bench was taken out again.
+Survivor 11 stays a survivor of sign-off's draw, caught by the project's
+own ``make bench-survivors``; the top's mutants row in ``signoff/pending``
+says so.

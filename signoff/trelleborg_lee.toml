@@ -131,16 +131,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops in the layout flow, and the top's own flops are stitched into the chains that the RTL wires through the partitions, between u_part0 and scan_out"
 
-# The workload at 6 round units, where a peer's beats can come three
-# cycles apart: it reaches the forward of a beat three cycles back, which
-# the runs at 7 units never do (runs/bench_units.rst).
-[[extra_bench]]
-top = "tlee_tb"
-files = ["tb/tlee_tb_ref.sv", "tb/tlee_tb_peer.sv", "tb/tlee_tb.sv"]
-defines = ["TLEE_UNITS=6"]
-plusargs = ["+test=workload +seed=1 +cycles=2000"]
-timescale = "1ns/1ps"
-
 # power over the workload's steady state, which its run marks
 [power]
 from_ns = "steady_start_ns"
