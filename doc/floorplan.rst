@@ -184,8 +184,20 @@ spine passes over the memories on M5 and M7.
 
 The channels between the partitions, and 5 um beyond the partitions' pin
 edge, are kept free of cells by soft blockages, because repair buffers at a
-channel's mouth took the tracks that the pins beside it need. The
-``eg_credit`` port register is held in an 8 um box at its pin.
+channel's mouth took the tracks that the pins beside it need. The lanes
+beside the register files are hard blockages up to the end caps of their
+rows, since repair put 74 cells into a soft lane there once the egress
+output registers moved north, and detailed routing then left three
+violations at a register file's pin.
+
+The ``eg_credit`` port register is held in an 8 um box at its pin. The
+egress output registers (``eg_valid``, ``eg_peer``, ``eg_kind``,
+``eg_data``, 267 flops) are held in a strip 5.4 um deep along the whole
+north edge, so that each sits below its pin. Placed beside the egress queue
+they stood up to 300 um from their pins, and their slack followed whichever
+register a timer took as the ports' clock reference (flat timing -33.4 ps,
+the flow -34.9 ps, sign-off +5.1 ps on the same layout). The wire now lies
+on the register's input, inside one clock cycle.
 
 .. list-table:: Top memories
    :header-rows: 1
@@ -223,8 +235,81 @@ strip. As placed, the egress fills the strip beside ``u_part0``, the
 finalization lies beside the upper half of ``u_part1``, and the ingress and
 packer, with their per-peer state, lie beside ``u_part2``. Regions and
 placement clusters for the units, a higher density, a taller north band and
-a row of port registers along the north edge all placed worse, as recorded
-in ``runs/``.
+a row of all ingress and egress port registers along the north edge placed
+worse, as recorded in ``runs/``.
+
+The placed top's rows are used as the table shows (the floorplan check's
+figures on the layout of edba81b; cells counted where they stand, macros
+taken out of the area). The strip beside ``u_part3`` stays nearly empty,
+because every unit talks to the north edge, to the staging register files
+in the band or to ``u_part0``'s spine stage, and the placer draws them
+north. The north band is mostly the area above ``u_part0``, west of the
+strip, which only the staging register files, their lanes and the egress
+output registers use.
+
+.. list-table:: Use of the top's rows, placed
+   :header-rows: 1
+
+   * - Segment
+     - Area free of macros
+     - Cells
+   * - north band, whole width
+     - 9,619 um2
+     - 7.2%
+   * - strip beside ``u_part0``
+     - 11,118 um2
+     - 38.0%
+   * - strip beside ``u_part1``
+     - 17,342 um2
+     - 32.8%
+   * - strip beside ``u_part2``
+     - 17,342 um2
+     - 46.1%
+   * - strip beside ``u_part3``
+     - 17,342 um2
+     - 1.9%
+
+.. list-table:: Where the units' named cells stand, placed (y from the south edge)
+   :header-rows: 1
+
+   * - Unit
+     - Middle 80% of its cells
+     - Median
+     - Beside
+   * - ``u_ctrblk``
+     - 632 to 849 um
+     - 827 um
+     - ``u_part0``, under ``ctr_mem`` and ``iv_mem``
+   * - ``u_egress``
+     - 645 to 816 um
+     - 738 um
+     - ``u_part0``, by ``mask_mem``
+   * - ``u_final``
+     - 486 to 619 um
+     - 536 um
+     - ``u_part1``, by the ``hpow`` SRAMs
+   * - ``u_fabric``
+     - 343 to 671 um
+     - 571 um
+     - ``u_part1`` and ``u_part2``
+   * - ``u_ingress``
+     - 231 to 467 um
+     - 324 um
+     - ``u_part2``
+   * - ``u_packer``
+     - 306 to 448 um
+     - 331 um
+     - ``u_part2``
+   * - ``u_spine``
+     - 192 to 796 um
+     - 557 um
+     - every partition, its stages held in columns
+
+The empty strip beside ``u_part3`` was not used to shorten the long paths
+of the finalization, the egress queue or the packer. With the egress
+output registers at the north edge the top meets setup by 16.1 ps in
+sign-off, and the earlier attempts to order the units by regions placed
+worse; moving a unit south would lengthen its path to the north edge.
 
 Pins
 ~~~~
@@ -243,8 +328,8 @@ Power grid
 The supply enters only at the bumps, which lie on a 50 um pitch over the
 whole outline with VDD and VSS alternating in both directions. The array
 holds as many bumps as have their 16 um pads inside the die, centred, which
-at the present outline gives 5 columns from x = 17.18 um and 18 rows from
-y = 18.88 um. M8 and M9 carry power only and form a mesh under the bumps.
+at the present outline gives 5 columns from x = 17.24 um and 18 rows from
+y = 20.50 um. M8 and M9 carry power only and form a mesh under the bumps.
 M7 straps join it to the partitions' M6 straps and to the top's own M5 and
 M6 straps.
 
@@ -283,17 +368,34 @@ M6 straps.
      - straps for the top's cells and memories
      - 0.12 um, 0.288 um
      - 2.7 um
+   * - M5, over each register file
+     - straps crossing the macro's M4 rails
+     - 0.12 um
+     - 0.54 um
    * - M7
      - vertical straps over the whole die
      - 0.544 um
      - 10.8 um
+   * - M7, over each register file
+     - straps from the macro's M6 to the mesh
+     - 0.544 um
+     - 3.288 um
    * - M8, M9
      - mesh under the bumps
      - 2.0 um
      - 6.25 um
 
 The mesh is laid so that a strap of each net runs under every bump, 1.56 um
-either side of the bump's centre. The vias between M6 and M7 are cut on a
+either side of the bump's centre. The grid tool's strap offset places a
+strap's centre line, not its edge, and the straps stood 1 um west and
+south of these places until the layout of edba81b.
+
+Each register file has its own M5 straps, so that every M4 rail of the
+macro has a cut to M5 every 0.54 um, where the core's straps at 2.7 um
+crossed a rail three times. Its own M7 straps join those to the mesh,
+since the core's M7 pitch of 10.8 um is wider than the 8.36 um macro. The
+north-east register file ``u_ctr_mem`` was the worst point of the top's
+drop, 8 mV above the cells beside it. The vias between M6 and M7 are cut on a
 pitch of 0.078 um and those between M8 and M9 on 0.114 um, because the
 default arrays break the deck's cut spacing. The grid stage writes the feed
 points (``bumps.csv``, four points a bump along the strap of its net, within
