@@ -5,7 +5,7 @@ include tb/ring_bound.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff part-handoff signoff \
+.PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff part-handoff check-routed signoff \
         model test ci ci-model ci-function ci-flow ci-early ci-equiv ci-floorplan scan-shift scan-shift-part \
         scan-shift-top FORCE
 
@@ -79,7 +79,7 @@ equiv-last: $(addprefix equiv-last-,$(LEVELS))
 
 # layout, through the physical flow
 export SOURCES_tlee_part SOURCES_trelleborg_lee FLOW_OUT
-place route gds handoff part-handoff: synth | $(FLOW_MK)
+place route gds handoff part-handoff check-routed: synth | $(FLOW_MK)
 	$(MAKE) -f $(FLOW_MK) $@
 
 $(FLOW_MK):
@@ -93,6 +93,7 @@ signoff: gds
 	signoff run -j $(THREADS) signoff/tlee_part.toml || echo tlee_part >> build/signoff.failed
 	signoff run -j $(THREADS) signoff/trelleborg_lee.toml || echo trelleborg_lee >> build/signoff.failed
 	$(MAKE) --no-print-directory reports || echo reports >> build/signoff.failed
+	$(MAKE) --no-print-directory check-routed || echo check-routed >> build/signoff.failed
 	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> build/signoff.failed
 	$(MAKE) --no-print-directory four-state || echo four-state >> build/signoff.failed
 	$(MAKE) --no-print-directory ring-bound || echo ring-bound >> build/signoff.failed

@@ -82,7 +82,9 @@ if {$stage eq "floorplan"} {
     [format "aspect %.3f, height over width" $aspect]
 }
 
-if {$stage eq "placed"} {
+# Pins are fixed from the pins stage on. The routed stage reads them from
+# the final DEF, the one that is handed off.
+if {$stage in {placed routed}} {
   set die_west [$die xMin]
   set die_east [$die xMax]
   set die_south [$die yMin]
@@ -141,28 +143,39 @@ if {$stage eq "placed"} {
     }
     check {$order_faults == 0} "east pins in spine order, north to south, $order_faults out of order"
   } else {
-    set last_x $die_west
-    set order_faults 0
+    set ports {}
     set view [open $pin_view]
     foreach line [split [read $view] \n] {
       if {[regexp {^\d+,(\S+)$} $line -> port]} {
-        set bterm [$block findBTerm $port]
-        if {$bterm eq "NULL" || [[$bterm getBBox] xMin] <= $last_x} {
-          incr order_faults
-        } else {
-          set last_x [[$bterm getBBox] xMin]
-        }
+        lappend ports $port
       }
     }
     close $view
-    check {$order_faults == 0} "north pins in the port controller's order, $order_faults out of order"
+    set missing {}
+    set order_faults {}
+    set previous ""
+    foreach port $ports {
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} {
+        lappend missing $port
+        continue
+      }
+      set x [[$bterm getBBox] xCenter]
+      if {$previous ne "" && $x <= $previous_x} {
+        lappend order_faults [format "%s at x %.3f um is not east of %s at x %.3f um" $port [um $x] $previous [um $previous_x]]
+      }
+      set previous $port
+      set previous_x $x
+    }
+    check {[llength $ports] && ![llength $missing] && ![llength $order_faults]} \
+      [format "north pins in the port controller's order, west to east, %d in the view, %d missing, %d out of order%s" \
+        [llength $ports] [llength $missing] [llength $order_faults] \
+        [expr {[llength $order_faults] ? " ([join [lrange $order_faults 0 1] {; }])" : ""}]]
   }
 
-  # routing layers, pins and supply
+  # pin layers
   set layer_faults {}
   set top_number [[[$block getTech] findLayer $target(top_layer)] getRoutingLevel]
-  check {[lindex [split $signal_layers -] 1] eq $target(top_layer) && [lindex [split $clock_layers -] 1] eq $target(top_layer)} \
-    "routing layers $signal_layers, clock $clock_layers"
   foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
@@ -173,6 +186,13 @@ if {$stage eq "placed"} {
       }
     }
   }
+  check {![llength $layer_faults]} "signal pins at or under $target(top_layer), [llength $layer_faults] above"
+}
+
+if {$stage eq "placed"} {
+  # routing layers and supply
+  check {[lindex [split $signal_layers -] 1] eq $target(top_layer) && [lindex [split $clock_layers -] 1] eq $target(top_layer)} \
+    "routing layers $signal_layers, clock $clock_layers"
   set supply_layers {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -190,7 +210,6 @@ if {$stage eq "placed"} {
       }
     }
   }
-  check {![llength $layer_faults]} "signal pins at or under $target(top_layer), [llength $layer_faults] above"
   if {$level eq "part"} {
     check {"M7" ni $supply_layers && "M8" ni $supply_layers && "M9" ni $supply_layers} "supply on [lsort $supply_layers]"
   } else {

@@ -13,7 +13,7 @@ export PART_OUT = $(PART)
 TOP := $(FLOW_OUT)/trelleborg_lee
 PART_VIEWS := $(foreach view,slow typical fast,$(PART)/tlee_part_$(view).lib)
 
-.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute top-route top-gds bump-sources views check-floorplan pictures clean-part clean-top
+.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute top-route top-gds bump-sources views check-floorplan check-routed pictures clean-part clean-top
 .DELETE_ON_ERROR:
 
 place: $(PART)/placed.odb $(TOP)/placed.odb
@@ -231,6 +231,14 @@ check-floorplan: $(PART)/floorplan.def $(PART)/placed.def $(TOP)/floorplan.def $
 	CHECK_LEVEL=part CHECK_STAGE=placed CHECK_DEF=$(PART)/placed.def $(PNR) flow/check_floorplan.tcl
 	CHECK_LEVEL=top CHECK_STAGE=floorplan CHECK_DEF=$(TOP)/floorplan.def $(PNR) flow/check_floorplan.tcl
 	CHECK_LEVEL=top CHECK_STAGE=placed CHECK_DEF=$(TOP)/placed.def $(PNR) flow/check_floorplan.tcl
+
+# The routed layouts' pins: sides, the partition's spine order, and the
+# top's north edge against the port controller's view, which must be what
+# flow/pin_order.tcl writes.
+check-routed: $(PART)/final.def $(TOP)/final.def
+	tclsh flow/pin_order.tcl | cmp - views/port_controller_pins.csv
+	CHECK_LEVEL=part CHECK_STAGE=routed CHECK_DEF=$(PART)/final.def $(PNR) flow/check_floorplan.tcl
+	CHECK_LEVEL=top CHECK_STAGE=routed CHECK_DEF=$(TOP)/final.def $(PNR) flow/check_floorplan.tcl
 
 # placement pictures for runs/, with few colours to keep them small
 pictures: runs/tlee_part_placed.png runs/trelleborg_lee_placed.png
