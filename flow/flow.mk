@@ -13,13 +13,13 @@ export PART_OUT = $(PART)
 TOP := $(FLOW_OUT)/trelleborg_lee
 PART_VIEWS := $(foreach view,slow typical fast,$(PART)/tlee_part_$(view).lib)
 
-.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute top-route top-gds bump-sources views check-floorplan check-routed pictures clean-part clean-top
+.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute top-route top-gds top-handoff bump-sources views check-floorplan check-routed pictures clean-part clean-top
 .DELETE_ON_ERROR:
 
 place: $(PART)/placed.odb $(TOP)/placed.odb
 route: place part-route top-route
 gds: route part-gds top-gds
-handoff: gds part-handoff
+handoff: gds part-handoff top-handoff check-routed
 part: $(PART)/placed.odb
 top: $(TOP)/placed.odb
 
@@ -119,12 +119,33 @@ $(PART)/final.gds: $(call keyed,part-gds,flow/common/gds.py $(PART)/final.odb)
 
 part-gds: $(PART)/final.gds
 
+# Parasitics of each corner and constraints of each mode, for both levels.
+# The kit has one set of extraction rules, so the three corners' files
+# hold the same extraction of the routed database.
+level_handoff_files = $(foreach corner,slow typical fast,$(FLOW_OUT)/$(1)/handoff/$(1)_$(corner).spef) \
+  $(foreach mode,func shift,$(FLOW_OUT)/$(1)/handoff/$(1)_$(mode).sdc)
+
+define level_handoff
+$(FLOW_OUT)/$(2)/final.spef: $(FLOW_OUT)/$(2)/final.odb
+
+$(foreach corner,slow typical fast,$(FLOW_OUT)/$(2)/handoff/$(2)_$(corner).spef): $(call keyed,$(1)-handoff-spef,$(FLOW_OUT)/$(2)/final.spef)
+	@mkdir -p $$(@D)
+	cp $(FLOW_OUT)/$(2)/final.spef $$@
+endef
+
+define mode_handoff
+$(FLOW_OUT)/$(2)/handoff/$(2)_$(3).sdc: $(call keyed,$(1)-handoff-sdc-$(3),flow/common/mode_sdc.tcl flow/$(1)/settings.tcl \
+    flow/common/corners.tcl sdc/$(2)_$(3).sdc $(4) $(FLOW_OUT)/$(2)/final.odb $(FLOW_OUT)/$(2)/final.spef)
+	@mkdir -p $$(@D)
+	MODE_LEVEL=$(1) MODE=$(3) MODE_SDC=$$@ $(PNR) flow/common/mode_sdc.tcl > $$(basename $$@).log 2>&1 || { tail -n 30 $$(basename $$@).log; exit 1; }
+endef
+
 # hand-off: layout, abstract, netlist, parasitics, constraints, and the
 # timing views of the routed partition, one corner a session
 HANDOFF := $(PART)/handoff
 HANDOFF_VIEWS := $(foreach view,slow typical fast,$(HANDOFF)/tlee_part_$(view).lib)
-HANDOFF_COPIES := $(foreach kind,lef v spef sdc,$(HANDOFF)/tlee_part.$(kind))
-HANDOFF_FILES := $(HANDOFF)/tlee_part.gds $(HANDOFF_COPIES) $(HANDOFF_VIEWS)
+HANDOFF_COPIES := $(foreach kind,lef v,$(HANDOFF)/tlee_part.$(kind))
+HANDOFF_FILES := $(HANDOFF)/tlee_part.gds $(HANDOFF_COPIES) $(HANDOFF_VIEWS) $(call level_handoff_files,tlee_part)
 
 define final_view
 $(HANDOFF)/tlee_part_$(1).lib: $(call keyed,part-view-final-$(1),flow/part/views.tcl $(PART_COMMON) sdc/tlee_part_func.sdc $(PART)/final.odb)
@@ -142,7 +163,10 @@ $(HANDOFF)/tlee_part.$(1): $(call keyed,part-handoff-$(1),$(PART)/final.odb)
 	@mkdir -p $$(@D)
 	cp $(PART)/final.$(1) $$@
 endef
-$(foreach kind,lef v spef sdc,$(eval $(call handoff_copy,$(kind))))
+$(foreach kind,lef v,$(eval $(call handoff_copy,$(kind))))
+
+$(eval $(call level_handoff,part,tlee_part))
+$(foreach mode,func shift,$(eval $(call mode_handoff,part,tlee_part,$(mode),)))
 
 part-handoff: $(HANDOFF_FILES)
 
@@ -220,6 +244,34 @@ $(TOP)/final.gds: $(call keyed,top-gds,flow/common/gds.py $(TOP)/final.odb $(HAN
 	  -rd allow_empty='fake.*' -rd out=$@ -r flow/common/gds.py > $(TOP)/gds.log 2>&1 || { tail -n 20 $(TOP)/gds.log; exit 1; }
 
 top-gds: $(TOP)/final.gds
+
+# hand-off of the top, as the partition's. Its timing views take the
+# partition's view of the same corner.
+TOP_HANDOFF := $(TOP)/handoff
+TOP_HANDOFF_FILES := $(foreach kind,gds lef v,$(TOP_HANDOFF)/trelleborg_lee.$(kind)) \
+  $(foreach view,slow typical fast,$(TOP_HANDOFF)/trelleborg_lee_$(view).lib) $(call level_handoff_files,trelleborg_lee)
+
+$(TOP)/final.lef $(TOP)/final.v: $(TOP)/final.odb
+
+define top_handoff_copy
+$(TOP_HANDOFF)/trelleborg_lee.$(1): $(call keyed,top-handoff-$(1),$(TOP)/final.$(1))
+	@mkdir -p $$(@D)
+	cp $(TOP)/final.$(1) $$@
+endef
+$(foreach kind,gds lef v,$(eval $(call top_handoff_copy,$(kind))))
+
+$(eval $(call level_handoff,top,trelleborg_lee))
+$(foreach mode,func shift,$(eval $(call mode_handoff,top,trelleborg_lee,$(mode),$(HANDOFF)/tlee_part_slow.lib $(HANDOFF)/tlee_part_fast.lib)))
+
+define top_view
+$(TOP_HANDOFF)/trelleborg_lee_$(1).lib: $(call keyed,top-view-final-$(1),flow/top/views.tcl $(TOP_COMMON) sdc/trelleborg_lee_func.sdc \
+    $(HANDOFF)/tlee_part_$(1).lib $(TOP)/final.odb $(TOP_HANDOFF)/trelleborg_lee_$(1).spef)
+	@mkdir -p $$(@D)
+	VIEW=$(1) VIEW_DIR=$$(@D) $(PNR) flow/top/views.tcl > $$(basename $$@).log 2>&1 || { tail -n 30 $$(basename $$@).log; exit 1; }
+endef
+$(foreach view,slow typical fast,$(eval $(call top_view,$(view))))
+
+top-handoff: $(TOP_HANDOFF_FILES)
 
 # the north-edge pin order of the port controller
 views/port_controller_pins.csv: flow/pin_order.tcl

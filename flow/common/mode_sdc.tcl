@@ -1,0 +1,18 @@
+set level $::env(MODE_LEVEL)
+set mode $::env(MODE)
+source flow/$level/settings.tcl
+source flow/common/corners.tcl
+
+read_db $out/final.odb
+set ::clock_tree_built 1
+source $platform/setRC.tcl
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $out/final.spef
+}
+
+# The mode as sign-off reads it, with scan_en held. The port delays are
+# written against the register that the sign-off helper picks on this
+# layout, so the file needs no helper.
+set ::env(TLEE_SCAN_FREE) 0
+read_sdc sdc/${design}_$mode.sdc
+write_sdc $::env(MODE_SDC)
