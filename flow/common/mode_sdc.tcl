@@ -16,3 +16,13 @@ foreach corner [dict keys $corners] {
 set ::env(TLEE_SCAN_FREE) 0
 read_sdc sdc/${design}_$mode.sdc
 write_sdc $::env(MODE_SDC)
+
+# write_sdc names the loaded corner's library in every driving cell. The
+# name is taken out, so that the file reads at any corner.
+set file [open $::env(MODE_SDC)]
+set text [read $file]
+close $file
+regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+set file [open $::env(MODE_SDC) w]
+puts -nonewline $file $text
+close $file
