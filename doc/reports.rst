@@ -179,3 +179,23 @@ verdict.
 The rate is read from the workload run's ``FIGURE beats_per_kcycle`` and
 ``FIGURE slot_interval``. At 7 round units the slot interval is 2 cycles
 and the target is 1000 beats per 1000 cycles.
+
+Hand-off read-back
+------------------
+
+``report-handoff`` reads the top's hand-off as a chip team would, and is
+not one of the six reports. It needs ``make handoff`` first and fails when
+a view is missing or cannot be read.
+
+The abstract and the three timing views are read around a wrapper whose
+ports are those of the hand-off netlist, each tied to the pin of the same
+name. The pins of the LEF and of the views must agree. The wrapper's ports
+take the functional budgets of the Constraints document, counted from the
+clock edge at the block's registers, because the clocks stay ideal and the
+views' clock insertion is not added. The worst setup and hold slack of
+each port group is given at each corner.
+
+The hand-off netlists of both levels are then linked flat, with each
+level's parasitics of the corner and the top's functional constraints from
+the hand-off, at the slow and the fast corner. The GDS is read by KLayout
+for its top cell, outline, layers and the four partition instances.

@@ -6,7 +6,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
 
-.PHONY: reports report-flat-timing report-ir report-floorplan report-slvt report-latency report-throughput
+.PHONY: reports report-flat-timing report-ir report-floorplan report-slvt report-latency report-throughput report-handoff
 
 REPORTS := build/reports
 
@@ -147,3 +147,23 @@ report-latency: $(LATENCY)/runs.txt
 # the sustained rate, from the same workload run
 report-throughput: $(LATENCY)/runs.txt
 	python3 flow/reports/throughput.py --log $(LATENCY)/workload.log --report $(REPORTS)/throughput.txt
+
+# The top's hand-off read back as a user reads it: the abstract and the
+# timing views around a wrapper at every corner, the netlists with the
+# parasitics flat, and the GDS. It is not one of the reports above, and
+# needs the hand-off built first.
+READBACK := $(REPORTS)/handoff
+TOP_HANDOFF_DIR := $(TOP_LAYOUT)/handoff
+PART_HANDOFF_DIR := $(PART_LAYOUT)/handoff
+
+report-handoff:
+	@mkdir -p $(READBACK)
+	HANDOFF_DIR=$(TOP_HANDOFF_DIR) READBACK_OUT=$(READBACK)/ports \
+	  $(REPORT_PNR) flow/reports/handoff_ports.tcl > $(READBACK)/ports.log 2>&1 || { tail -n 20 $(READBACK)/ports.log; exit 1; }
+	for corner in slow fast; do \
+	  HANDOFF_DIR=$(TOP_HANDOFF_DIR) PART_HANDOFF_DIR=$(PART_HANDOFF_DIR) READBACK_CORNER=$$corner READBACK_OUT=$(READBACK)/flat_$$corner \
+	    $(REPORT_PNR) flow/reports/handoff_flat.tcl > $(READBACK)/flat_$$corner.log 2>&1 || { tail -n 20 $(READBACK)/flat_$$corner.log; exit 1; }; \
+	done
+	klayout -b -rd gds=$(TOP_HANDOFF_DIR)/trelleborg_lee.gds -rd part_cell=tlee_part -rd out=$(READBACK)/gds.figures \
+	  -r flow/reports/handoff_gds.py > $(READBACK)/gds.log 2>&1 || { tail -n 20 $(READBACK)/gds.log; exit 1; }
+	cat $(READBACK)/ports.figures $(READBACK)/flat_slow.figures $(READBACK)/flat_fast.figures $(READBACK)/gds.figures > $(READBACK)/readback.txt
