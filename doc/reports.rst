@@ -187,13 +187,14 @@ Hand-off read-back
 not one of the six reports. It needs ``make handoff`` first and fails when
 a view is missing or cannot be read.
 
-The abstract and the three timing views are read around a wrapper whose
-ports are those of the hand-off netlist, each tied to the pin of the same
-name. The pins of the LEF and of the views must agree. The wrapper's ports
-take the functional budgets of the Constraints document, counted from the
-clock edge at the block's registers, because the clocks stay ideal and the
-views' clock insertion is not added. The worst setup and hold slack of
-each port group is given at each corner.
+The abstract and each timing view are read around a wrapper whose ports
+are those of the hand-off netlist, each tied to the pin of the same name,
+one corner a session, in the router and in OpenROAD. The pins of the LEF
+and of the views must agree. The wrapper's ports take the functional
+budgets of the Constraints document, counted from the clock edge at the
+block's registers, because the clocks stay ideal and the views' clock
+insertion is not added. The worst setup and hold slack of each port group
+is given at each corner.
 
 The hand-off netlists of both levels are then linked flat, with each
 level's parasitics of the corner and the top's functional constraints from

@@ -148,22 +148,31 @@ report-latency: $(LATENCY)/runs.txt
 report-throughput: $(LATENCY)/runs.txt
 	python3 flow/reports/throughput.py --log $(LATENCY)/workload.log --report $(REPORTS)/throughput.txt
 
-# The top's hand-off read back as a user reads it: the abstract and the
-# timing views around a wrapper at every corner, the netlists with the
-# parasitics flat, and the GDS. It is not one of the reports above, and
-# needs the hand-off built first.
+# The top's hand-off read back as a user reads it: the abstract and each
+# timing view around a wrapper, in the router and in OpenROAD, one corner a
+# session; the netlists with the parasitics flat; and the GDS. It is not one
+# of the reports above, and needs the hand-off built first.
 READBACK := $(REPORTS)/handoff
 TOP_HANDOFF_DIR := $(TOP_LAYOUT)/handoff
 PART_HANDOFF_DIR := $(PART_LAYOUT)/handoff
+OPEN_TIMER := openroad -threads $(REPORT_THREADS) -no_splash -exit
 
 report-handoff:
 	@mkdir -p $(READBACK)
-	HANDOFF_DIR=$(TOP_HANDOFF_DIR) READBACK_OUT=$(READBACK)/ports \
-	  $(REPORT_PNR) flow/reports/handoff_ports.tcl > $(READBACK)/ports.log 2>&1 || { tail -n 20 $(READBACK)/ports.log; exit 1; }
+	for corner in slow typical fast; do \
+	  for timer in router open; do \
+	    if [ $$timer = router ]; then run="$(REPORT_PNR)"; else run="$(OPEN_TIMER)"; fi; \
+	    HANDOFF_DIR=$(TOP_HANDOFF_DIR) READBACK_CORNER=$$corner READBACK_OUT=$(READBACK)/ports_$${timer}_$$corner \
+	      $$run flow/reports/handoff_ports.tcl > $(READBACK)/ports_$${timer}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(READBACK)/ports_$${timer}_$$corner.log; exit 1; }; \
+	  done; \
+	done
 	for corner in slow fast; do \
 	  HANDOFF_DIR=$(TOP_HANDOFF_DIR) PART_HANDOFF_DIR=$(PART_HANDOFF_DIR) READBACK_CORNER=$$corner READBACK_OUT=$(READBACK)/flat_$$corner \
 	    $(REPORT_PNR) flow/reports/handoff_flat.tcl > $(READBACK)/flat_$$corner.log 2>&1 || { tail -n 20 $(READBACK)/flat_$$corner.log; exit 1; }; \
 	done
 	klayout -b -rd gds=$(TOP_HANDOFF_DIR)/trelleborg_lee.gds -rd part_cell=tlee_part -rd out=$(READBACK)/gds.figures \
 	  -r flow/reports/handoff_gds.py > $(READBACK)/gds.log 2>&1 || { tail -n 20 $(READBACK)/gds.log; exit 1; }
-	cat $(READBACK)/ports.figures $(READBACK)/flat_slow.figures $(READBACK)/flat_fast.figures $(READBACK)/gds.figures > $(READBACK)/readback.txt
+	for file in $(READBACK)/ports_*.figures $(READBACK)/flat_*.figures $(READBACK)/gds.figures; do \
+	  echo "== $$(basename $$file .figures)"; cat $$file; \
+	done > $(READBACK)/readback.txt

@@ -2,13 +2,12 @@ source flow/reports/libraries.tcl
 
 set views $::env(HANDOFF_DIR)
 set out $::env(READBACK_OUT)
+set corner $::env(READBACK_CORNER)
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set design trelleborg_lee
-set corners {slow SS typical TT fast FF}
 require_file $views/$design.lef "abstract"
 require_file $views/$design.v "netlist"
-dict for {corner kit_corner} $corners {
-  require_file $views/${design}_$corner.lib "$corner timing view"
-}
+require_file $views/${design}_$corner.lib "$corner timing view"
 
 set figures [open $out.figures w]
 proc figure {name value} {
@@ -56,18 +55,17 @@ puts $wrapper "endmodule"
 close $wrapper
 figure netlist_ports [llength $ports]
 
-define_corners {*}[dict keys $corners]
-dict for {corner kit_corner} $corners {
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz
-  read_liberty -corner $corner $views/${design}_$corner.lib
-}
+# One corner a session. With the three views loaded as corners of one
+# session, OpenROAD read the typical and fast arcs wrongly.
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz
+read_liberty $views/${design}_$corner.lib
 read_verilog $out.v
 link_design handoff_user
 
 # pins of the timing view against the abstract
 set lib_pins [lmap pin [get_pins u_lee/*] {get_property $pin name}]
 set only_lef [lmap pin $lef_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
-set only_lib [lmap pin $lib_pins {expr {$pin in $lef_pins ? [continue] : $pin}}]
+set only_lib [lmap pin $lib_pins {expr {$pin in $lef_pins || $pin in $supply_pins ? [continue] : $pin}}]
 figure view_pins [llength $lib_pins]
 figure pins_only_in_lef "[llength $only_lef] [lrange $only_lef 0 4]"
 figure pins_only_in_view "[llength $only_lib] [lrange $only_lib 0 4]"
@@ -102,27 +100,23 @@ dict for {group spec} $groups {
   }
 }
 
-# worst slack of each group, setup and hold, at each corner
+# worst slack of each group, setup and hold
+figure corner $corner
 dict for {group spec} $groups {
   lassign $spec clock budget side names
   set direction [expr {$side eq "in" ? "-from" : "-to"}]
-  dict for {corner kit_corner} $corners {
-    set row {}
-    foreach delay {max min} {
-      set paths [find_timing_paths -path_delay $delay $direction [get_ports $names] -corner $corner \
-        -group_path_count 1 -endpoint_path_count 1]
-      if {[llength $paths]} {
-        set path [lindex $paths 0]
-        set pin [expr {$side eq "in" ? [get_property $path startpoint] : [get_property $path endpoint]}]
-        lappend row [format "%.1f" [get_property $path slack]] [get_full_name $pin]
-      } else {
-        lappend row none -
-      }
+  set row {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay $direction [get_ports $names] -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      set pin [expr {$side eq "in" ? [get_property $path startpoint] : [get_property $path endpoint]}]
+      lappend row [format "%.1f" [get_property $path slack]] [get_full_name $pin]
+    } else {
+      lappend row none -
     }
-    figure port_${group}_$corner $row
   }
+  figure port_$group $row
 }
-dict for {corner kit_corner} $corners {
-  figure worst_${corner} [format "setup %.1f hold %.1f" [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
+figure worst [format "setup %.1f hold %.1f" [worst_slack -max] [worst_slack -min]]
 close $figures
