@@ -478,4 +478,10 @@ placed layouts and the settings to the targets of this document: starting
 utilization and aspect, pin sides and order, routing layers, macro
 orientation, keep-outs, channel width, and the scan chains with their
 clocks, the partitions that each passes and its longest hop. It runs in CI
-as ``make -f flow/flow.mk check-floorplan``.
+as ``make -f flow/flow.mk check-floorplan``. Its routed stage reads each
+level's final DEF for the pin sides, the pin order and the pin layers, and
+``make check-routed`` runs it after comparing the committed pin-order view
+with what ``flow/pin_order.tcl`` writes. ``make handoff`` and ``make
+signoff`` run it. ``make handoff`` also writes the views of both levels
+into ``handoff/`` beside each level's layout (Integration notes, section
+Hand-off views).
