@@ -650,7 +650,11 @@ driving cells and the derates, because the chip's own drivers and derates
 stand for them. ``scan_en`` is left free, so that the views hold the shift
 arcs too. The views leave out the exceptions between ``clk`` and ``hclk``,
 whose paths stay inside the block. Their ``area`` is the cells' area
-(102,908 um2), not the outline, which the abstract gives.
+(102,908 um2), not the outline, which the abstract gives. Each view must be
+read in a session of its own corner. OpenROAD, with all three loaded as
+corners of one session, read the typical and fast arcs wrongly (hold
+-98.5 ps at FF on ``eg_peer[1]``, against +61.3 ps with the fast view
+alone).
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same extraction. The constraint files are written from the routed layout
