@@ -296,7 +296,7 @@ two partitions, and returns from ``u_part0`` through a quarter of the top's
 ``clk`` flops to ``scan_out[k]``. Chain 4 runs through the ``hclk`` flops
 from ``scan_in[4]`` and back. All scan ports are on the south edge.
 
-.. list-table:: Chain lengths, traced on the final netlists
+.. list-table:: Chain lengths, traced on the final netlists of 3dbaac7 (``make scan-shift``)
    :header-rows: 1
 
    * - Chain
