@@ -61,6 +61,12 @@ Views
    * - ``report-handoff``
      - 66 s
 
+A fresh clone at f25ca8c, with an empty build folder, ran ``make
+THREADS=4 part-handoff`` (synthesis of both levels and the partition's flow,
+4 min 32 s) and then ``make THREADS=4 handoff`` (the top's flow, its views
+and the routed pin check, 21 min 19 s), both without a fault. Its final
+netlists of both levels equal those of 3dbaac7 byte for byte.
+
 The first flat reading at FF stopped, because the written constraints named
 the slow corner's library in every ``set_driving_cell``. The constraints
 step now takes the library's name out (191f273), and both corners read.
