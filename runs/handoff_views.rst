@@ -237,4 +237,5 @@ The merged GDS was not run through DRC or LVS here, which sign-off does on
 ``final.gds``. The shift-mode constraints were written but not read back
 in a timer, and flat timing was read at SS and FF only. The partition's own
 views were read only through the flat netlist and as the top's flow uses
-them. The tool's warnings of these runs are in ``tools/logs/handoff_views.txt``.
+them. ``make ci`` was not run, although its early step builds
+``part-handoff``, which the fresh clone built. The tool's warnings of these runs are in ``tools/logs/handoff_views.txt``.
