@@ -19,6 +19,10 @@ is missing or cannot be read. The rules are in ``flow/reports.mk``.
      - slack >= 0
      - ``report-flat-timing``
      - ``flat_timing.txt``
+   * - Port paths as the flow, flat timing and sign-off read them, SS and FF
+     - slack >= 0 in all three
+     - ``report-port-timing``
+     - ``port_timing.txt``
    * - Static IR drop of each partition instance in place, and of the top
        with every SRAM at 2.5 mW
      - 3% at 1.25 x peak power
@@ -41,7 +45,7 @@ is missing or cannot be read. The rules are in ``flow/reports.mk``.
      - ``report-throughput``
      - ``throughput.txt``
 
-The target ``reports`` runs all six and lists those that failed. Make reads
+The target ``reports`` runs all seven and lists those that failed. Make reads
 the rules with ``-f flow/reports.mk`` or from a makefile that includes them. The layouts are
 read from ``LAYOUT_DIR`` (default ``build/pnr``). ``TOP_STAGE`` names the
 stage of the top that the reports read, ``final`` once the top is routed
@@ -73,6 +77,22 @@ together, with its spread as the skew. Clock gates and macros are not
 counted as registers. Note that the port budgets of the top then count
 from the mean arrival over every register, the partitions' included, while
 sign-off counts from the top's own registers.
+
+Port paths
+----------
+
+The block's ports are taken in groups (the ingress data, the other
+ingress inputs, ``eg_credit``, the AHB-Lite inputs, ``ig_ready``, the
+egress data, the other egress outputs and the AHB-Lite outputs), and the
+worst setup slack at SS and hold slack at FF of the paths that start or
+end at each group are read three ways: by the flow on the routed top
+(``flow/reports/port_slack.tcl``, with the flow's corners and extraction),
+by the flat timing sessions above, and from the ``sta.tsv`` of the top's
+last sign-off run (``PORT_SIGNOFF``, default ``build/signoff/trelleborg_lee``)
+in the functional mode. The report gives the three figures and their
+spread, and the register that each timer takes as the ports' clock
+reference. It fails when any figure is negative and when a group has no
+figure in one of the three.
 
 IR drop in place
 ----------------

@@ -6,7 +6,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
 
-.PHONY: reports report-flat-timing report-ir report-floorplan report-slvt report-latency report-throughput report-handoff
+.PHONY: reports report-flat-timing report-ir report-floorplan report-slvt report-latency report-throughput report-handoff report-port-timing
 
 REPORTS := build/reports
 
@@ -25,7 +25,7 @@ TOP_STAGE ?= final
 FLAT_TOP_STAGE ?= $(TOP_STAGE)
 
 # each report, failing or not, then the count
-REPORT_TARGETS := report-flat-timing report-ir report-floorplan report-slvt report-latency report-throughput
+REPORT_TARGETS := report-flat-timing report-port-timing report-ir report-floorplan report-slvt report-latency report-throughput
 
 reports:
 	@failed=; \
@@ -36,7 +36,7 @@ reports:
 	echo "reports: all passed"
 
 # the heavy sessions, one at a time
-.NOTPARALLEL: report-flat-timing report-ir
+.NOTPARALLEL: report-flat-timing report-port-timing report-ir
 
 # netlist and parasitics of a top that is not routed, from its database
 FLAT := $(REPORTS)/flat
@@ -79,6 +79,23 @@ report-flat-timing: $(FLAT_FIGURES)
 # analysis the same with every SRAM at 2.5 mW.
 TOP_SIGNOFF ?= build/signoff/trelleborg_lee
 PART_SIGNOFF ?= build/signoff/tlee_part
+# Port paths as the flow's repair rounds, flat timing and the top's
+# sign-off read them, from the last whole or timing run of the top.
+PORTS := $(REPORTS)/ports
+PORT_SIGNOFF ?= build/signoff/trelleborg_lee
+
+$(PORTS)/flow.SS.figures: flow/reports/port_slack.tcl flow/reports/port_groups.tcl sdc/trelleborg_lee_func.sdc \
+    $(TOP_LAYOUT)/final.odb
+	@mkdir -p $(@D)
+	PORT_DB=$(TOP_LAYOUT)/final.odb PORT_OUT=$(PORTS)/flow FLOW_OUT=$(LAYOUT_DIR) \
+	  TOP_NETLIST=build/synth/trelleborg_lee/trelleborg_lee.v \
+	  $(REPORT_PNR) $< > $(PORTS)/flow.log 2>&1 || { tail -n 20 $(PORTS)/flow.log; exit 1; }
+
+report-port-timing: $(PORTS)/flow.SS.figures $(FLAT_FIGURES)
+	python3 flow/reports/port_summary.py --flow $(PORTS)/flow.CORNER.figures \
+	  --flat $(FLAT)/$(FLAT_TOP_STAGE)/func_CORNER.figures \
+	  --signoff $(PORT_SIGNOFF)/timing/func/CORNER/sta.tsv --report $(REPORTS)/port_timing.txt
+
 IR := $(REPORTS)/ir/$(TOP_STAGE)
 
 $(IR)/pins.txt: flow/reports/ir_pins.tcl flow/reports/libraries.tcl $(TOP_LAYOUT)/$(TOP_STAGE).odb

@@ -122,6 +122,10 @@ figure hold_tns_ps [ps [total_negative_slack -min]]
 figure setup_worst_ps [ps [worst_slack -max]]
 figure hold_worst_ps [ps [worst_slack -min]]
 
+# paths from and to the block's ports
+source flow/reports/port_groups.tcl
+port_group_slacks figure
+
 # paths that enter or leave a partition instance
 set boundary {}
 foreach part $parts {
