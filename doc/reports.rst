@@ -90,8 +90,7 @@ end at each group are read three ways: by the flow on the routed top
 by the flat timing sessions above, and from the ``sta.tsv`` of the top's
 last sign-off run (``PORT_SIGNOFF``, default ``build/signoff/trelleborg_lee``)
 in the functional mode. The report gives the three figures and their
-spread, and the register that each timer takes as the ports' clock
-reference. It fails when any figure is negative and when a group has no
+spread. It fails when any figure is negative and when a group has no
 figure in one of the three.
 
 IR drop in place
