@@ -239,3 +239,29 @@ in a timer, and flat timing was read at SS and FF only. The partition's own
 views were read only through the flat netlist and as the top's flow uses
 them. ``make ci`` was not run, although its early step builds
 ``part-handoff``, which the fresh clone built. The tool's warnings of these runs are in ``tools/logs/handoff_views.txt``.
+
+Read back on the layout of edba81b
+----------------------------------
+
+``make -f flow/flow.mk handoff`` and ``make -f flow/reports.mk
+report-handoff`` (4 threads) ran again on the top's layout of edba81b, with
+the egress output registers at the north edge and the new grid. The
+partition's views were unchanged, and no layout stage ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Gave
+   * - LEF against the Liberty views
+     - 234.468 x 891.000 um, 648 signal pins and VDD, VSS; no pin in only
+       one of them
+   * - ports through the top's views, worst setup and hold
+     - SS 114.3 ps (``ig_ready``) and 148.2 ps, TT 168.0 and 110.4 ps, FF
+       198.0 and 86.4 ps; the router's own reading of the same views
+       110.4 and 144.3 ps at SS
+   * - flat, hand-off netlists and SPEF
+     - 329,774 cells; setup +5.7 ps at SS, hold +6.4 ps at FF
+   * - GDS in the layout viewer
+     - top cell ``trelleborg_lee``, 0 to 234.468 x 891.000 um, 44 layers,
+       four ``tlee_part`` instances R0 at the partitions' places
