@@ -86,3 +86,13 @@ trelleborg_lee-signoff-slack-4,trelleborg_lee,signoff,5.1,0.0,9.5,,,21377,140ba4
 trelleborg_lee-signoff-4,trelleborg_lee,signoff,5.1,0.0,9.5,,0,21377,3dbaac7
 tlee_part-signoff-4,tlee_part,signoff,12.6,0.0,5.5,,0,18771,a55d542
 tlee_part-signoff-5,tlee_part,signoff,12.6,0.0,5.5,,0,18771,8b56e72
+trelleborg_lee-place-16,trelleborg_lee,placed,-10.1,-84.6,-5.7,,,148184,edba81b
+trelleborg_lee-cts-16,trelleborg_lee,cts,-71.3,-9303.3,6.9,,,19797,edba81b
+trelleborg_lee-groute-16,trelleborg_lee,groute,-58.8,-292.8,3.2,56,,21708,edba81b
+trelleborg_lee-route-16,trelleborg_lee,route,-64.0,-625.3,-3.7,,0,21708,edba81b
+trelleborg_lee-eco-7,trelleborg_lee,eco,-4.9,-9.3,4.8,,0,21785,edba81b
+trelleborg_lee-eco2-3,trelleborg_lee,eco,-2.0,-2.0,4.8,,0,21788,edba81b
+trelleborg_lee-eco3-3,trelleborg_lee,eco,0.0,0.0,4.8,,0,21789,edba81b
+trelleborg_lee-eco4-3,trelleborg_lee,eco,0.0,0.0,4.8,,0,21789,edba81b
+trelleborg_lee-signoff-slack-5,trelleborg_lee,signoff,16.1,0.0,9.9,,,21789,edba81b
+trelleborg_lee-signoff-5,trelleborg_lee,signoff,16.1,0.0,9.9,,0,21789,a5eab17

@@ -1,6 +1,63 @@
 Sign-off run of the top
 =======================
 
+Whole run on the layout with the register files' straps and the egress strip
+----------------------------------------------------------------------------
+
+The top's whole sign-off run (``signoff run signoff/trelleborg_lee.toml
+--record``, 10 threads) ran at commit a5eab17 under the new limits, on the
+layout that ``make gds`` built from the flow of edba81b: each register file
+with its own M5 and M7 straps, the M8 and M9 mesh on the bumps' centres,
+the egress output registers along the north edge and the repair rounds
+timing the egress outputs (``runs/trelleborg_lee_ir_ports.rst``). It took
+2 hours 56 minutes beside CI and the project's own runs. The verdict was
+``SIGNOFF FAIL trelleborg_lee (not signed off): 27 passed; failed: levels;
+open: mutants``. The figures are in ``runs/signoff.csv``.
+
+.. list-table:: Checks of the run at a5eab17
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +16.1 ps at SS (+5.1 ps at 3dbaac7), hold +25.7 ps at SS
+       and +9.9 ps at FF; shift mode +142.8 ps at SS
+   * - ir
+     - pass: VDD 1.598% (11.2 mV at ``u_ctr_mem``), VSS 1.172%, against
+       1.8% (VDD 2.446% on the layout of 3dbaac7 under the same limits)
+   * - power
+     - pass: 500.0 mW on the workload at TT, each SRAM at its Liberty power
+       and each partition at the 78.02 mW of its own run (597.1 mW at
+       3dbaac7, with 2.5 mW added to each SRAM)
+   * - drc, routing, lvs
+     - pass: 258 rules on 432 of 2160 windows, no router violation, open or
+       short in 149,382 signal nets; the GDS traced to every cell's pins
+   * - equiv, crossings, gatesim
+     - pass: 302 outputs and 26,981 registers proved equal to the
+       synthesized netlist; every run on both netlists from every start
+   * - bench, coverage
+     - pass: 1000 beats per 1000 cycles on 49 credits; 99.9% of lines,
+       99.4% of branches
+   * - goals
+     - pass: outline 208,911 um2 (at most 208,920), 1000 beats per 1000
+       cycles
+   * - mutants
+     - open under the ``tool:`` row: 25 of 30 over all modules (83.3%
+       against 85%), 3 proved equivalent, and 18 of 20 in control logic;
+       the survivors are 2, 11, 23, 25 and 30, as at 3dbaac7
+   * - levels
+     - fail: ``build/signoff/tlee_part/report.json says PASS, but changed
+       since: rtl/tlee_pkg.sv``
+
+The levels check failed because the partition's whole run at 8b56e72 came
+before d13da25, which lets ``UNITS`` come from a define. The package is in
+the partition's file list, so the check finds the partition's run older
+than its RTL, although both synthesized netlists were unchanged byte for
+byte by that edit. The partition's whole run was started again at the
+present commit; its record and a run of this check alone follow in
+``runs/signoff_tlee_part.rst``.
+
+
 Whole run with the credit return's second register
 --------------------------------------------------
 
