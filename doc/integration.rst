@@ -9,9 +9,9 @@ and registers is defined in the Interface document. These notes give what
 the surrounding chip, the port controller and firmware must do, and what the
 hand-off views contain.
 
-The figures of the layout are those of the routed top at commit 3dbaac7
-(layout ``trelleborg_lee-eco4-2``) with its four instances of the routed
-partition. The design is not signed off, and the open items are listed at
+The figures of the layout are those of the routed top at commit a5eab17
+(the flow of edba81b) with its four instances of the routed partition,
+except where a table names the earlier layout of 3dbaac7. The design is not signed off, and the open items are listed at
 the end.
 
 Clocks
@@ -47,7 +47,7 @@ insertion delay from the pin to the registers as their clock tree path, and
 the chip's clock tree must balance the block's registers with that delay
 counted in.
 
-.. list-table:: Clock insertion and shortest period, from the timing views
+.. list-table:: Clock insertion and shortest period, from the timing views of the layout of 3dbaac7
    :header-rows: 1
 
    * - Corner
@@ -72,9 +72,12 @@ counted in.
      - 556 ps
 
 The insertion is the early and the late delay of a rising edge with a
-transition of 0 ps at the pin. Flat timing of the top with its
-partitions reads a skew of 31.2 ps over all 54,022 ``clk`` registers at SS,
-with arrivals from 493 to 524 ps (``make report-flat-timing`` at 3dbaac7).
+transition of 0 ps at the pin. The views of the layout of a5eab17 give
+``clk`` 518 to 601 ps at SS, 407 to 473 ps at TT and 345 to 403 ps at FF,
+and ``hclk`` 330 to 353 ps at SS. Flat timing of the top with its
+partitions reads a skew of 65.0 ps over all 54,022 ``clk`` registers at SS,
+with arrivals from 533.8 to 598.9 ps (``make report-flat-timing`` at
+a5eab17).
 
 Resets
 ------
@@ -296,7 +299,7 @@ two partitions, and returns from ``u_part0`` through a quarter of the top's
 ``clk`` flops to ``scan_out[k]``. Chain 4 runs through the ``hclk`` flops
 from ``scan_in[4]`` and back. All scan ports are on the south edge.
 
-.. list-table:: Chain lengths, traced on the final netlists of 3dbaac7 (``make scan-shift``)
+.. list-table:: Chain lengths, traced on the final netlists of a5eab17 (``make scan-shift``)
    :header-rows: 1
 
    * - Chain
@@ -533,20 +536,21 @@ net.
      - VSS
 
 The M8 and M9 mesh has straps 2.0 um wide on a pitch of 6.25 um, so that a
-strap of each net runs under every bump. The straps stand about 1 um west
-and south of the bumps' centres, so a pad covers two VDD or three VSS
-straps. The grid stage lists four points a bump (``bumps.csv``), and
-sign-off feeds the grid at points on every strap of the bump's net under
-its pad.
+strap of each net runs under every bump, 1.5625 um either side of the
+bump's centre, and a pad covers two straps of its net. Each register file
+has its own M5 straps (0.54 um pair pitch) over its M4 rails and M7 straps
+(3.288 um pair pitch) up to the mesh. The grid stage lists four points a
+bump (``bumps.csv``), and sign-off feeds the grid at points on every strap
+of the bump's net under its pad.
 
 Power and IR drop
 -----------------
 
-The top's whole sign-off run at 3dbaac7 gives 597.1 mW at the typical
-corner on the workload's activity, with each partition instance at the
-power of its own run and each SRAM at its Liberty power plus 2.5 mW. The
-partition's eighth whole run (8b56e72, every SRAM at its Liberty power)
-gives 78.02 mW for one instance. The SRAM figures rest on the kit's abstract
+The top's whole sign-off run at a5eab17 gives 500.0 mW at the typical
+corner on the workload's activity (the peak workload of the bench's
+workload run, one beat per cycle), with each partition instance at the
+78.02 mW of the partition's own whole run at 8b56e72 and every SRAM at its
+Liberty power. The SRAM figures rest on the kit's abstract
 views and are estimates, and the requirements assume 2.5 mW per SRAM macro.
 
 Static IR drop is held to 3% of the supply at 1.25 times the peak workload's
@@ -780,36 +784,28 @@ their figures:
    * - Item
      - Figure
      - Bearing on integration
-   * - top's static IR drop (``limit:`` row)
-     - 3.19% on VDD at ``u_ctr_mem`` against the top's 1.6% share, at
-       3dbaac7, with each SRAM at its Liberty power plus 2.5 mW
-     - the north-east corner draws most from its bumps, and the figure
-       rests on estimated SRAM power
    * - top's mutants (``tool:`` row)
      - 25 of 30 (83.3% against 85%), 18 of 20 in control logic
-     - none on the layout, one survivor that sign-off leaves undecided
-   * - flat timing across the hierarchy (``report-flat-timing``)
-     - setup at SS -33.4 ps on ``eg_data[132]`` and -18.8 ps on
-       ``eg_data[199]`` (TNS -85.2 ps); paths into and out of the
-       partitions pass (+23.7 ps)
-     - the egress outputs' timing depends on which register stands for the
-       mean clock arrival; sign-off reads them positive
+     - none on the layout; one survivor that sign-off leaves undecided, and
+       one that only a run at 6 round units catches
+   * - the workload's rate at every seed (``bench-seeds``)
+     - 999 beats per 1000 cycles at 2 of the seeds 1 to 10
+     - one cycle in 10,000 can go unused at egress under the peak workload
+   * - the rate and the windows runs at 4 and 6 round units
+       (``bench-units``)
+     - 470 of 500 beats per 1000 cycles at 4 units; lone closes missing at
+       some cycles at 4 and 6 units
+     - the block is judged at 7 round units; the smaller sizes are not
+       qualified
 
 The project's overview lists further known weaknesses (section What is
 closed and what is open). Those that bear on integration are:
 
-- The egress output registers stand up to 300 um south of their pins, so
-  the output timing of ``eg_data`` follows how much clock path they share
-  with the port reference.
 - A beat with ``ig_slots`` zero and ``ig_last`` merges transactions, so a
-  window can outgrow its slot count (Design review, DR-20).
+  window can outgrow its slot count (Design review, DR-20). The transaction
+  layer must send no such beat until the fix is in the design.
 - A scan shift writes the memories, so keys, IVs and hash powers must be
   loaded again after scan test.
-- The M8 and M9 straps stand about 1 um west and south of where the grid
-  script means them, so a bump's pad covers two VDD or three VSS straps.
-  The feed points follow the straps as drawn.
-- The IR figures of the project's own analysis rest on a vector-less
-  activity and on the SRAMs' estimated 2.5 mW, and join each partition to
-  the top's grid at one node.
-- The design is judged at 7 round units only. At 4 to 6 units the bench
-  stops on its rule for when F1 follows a window-closing beat.
+- The flow, flat timing and sign-off read the port paths 5 to 48 ps apart,
+  since each takes another register as the ports' clock reference; all
+  three read every port group positive.
