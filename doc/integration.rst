@@ -568,56 +568,55 @@ top. The drops of the two levels add, so the Budgets document shares the
      - Sum at 1.25 x
      - Sum at 1.25 x, SRAMs at 2.5 mW
    * - ``u_part0`` VDD
-     - 0.97%
+     - 0.68%
      - 0.53%
-     - 1.88%
+     - 1.52%
      - 0.76%
    * - ``u_part0`` VSS
-     - 0.80%
+     - 0.73%
      - 0.50%
-     - 1.62%
-     - 0.70%
+     - 1.54%
+     - 0.71%
    * - ``u_part1`` VDD
-     - 0.93%
+     - 0.67%
      - 0.53%
-     - 1.82%
+     - 1.49%
      - 0.76%
    * - ``u_part1`` VSS
-     - 0.78%
+     - 0.71%
      - 0.50%
-     - 1.60%
-     - 0.70%
+     - 1.52%
+     - 0.71%
    * - ``u_part2`` VDD
-     - 0.89%
+     - 0.64%
      - 0.53%
-     - 1.77%
+     - 1.46%
      - 0.76%
    * - ``u_part2`` VSS
-     - 0.77%
-     - 0.50%
-     - 1.58%
      - 0.70%
+     - 0.50%
+     - 1.50%
+     - 0.71%
    * - ``u_part3`` VDD
-     - 0.84%
+     - 0.59%
      - 0.53%
-     - 1.70%
+     - 1.40%
      - 0.76%
    * - ``u_part3`` VSS
-     - 0.80%
+     - 0.72%
      - 0.50%
-     - 1.62%
-     - 0.76%
+     - 1.52%
+     - 0.78%
 
-The figures come from ``make report-ir`` at commit 68494c3, which reads the
-top's whole sign-off run at 3dbaac7 where the top's vias land on each
-instance's pins and adds the partition's own drop from its run at 8b56e72
-(run record IR drop in place: sign-off at the pins). The last column repeats the reading in the
-project's own analysis with every SRAM at 2.5 mW. Every instance passes. The
-top's own drop does not: its sign-off run reads 3.19% on VDD at
-``u_ctr_mem``'s pins in the north-east corner at the workload's power,
-against the 1.6% share of that run's limits, while VSS passes. With 2.5 mW
-per SRAM the project's analysis reads the top's own drop at 0.58% on VDD
-and 0.88% on VSS at 1.25 x.
+The figures come from ``make report-ir`` at a5eab17, which reads the top's
+whole sign-off run at a5eab17 where the top's vias land on each instance's
+pins and adds the partition's own worst drop from its run at d1768d3 (run
+record IR drop in place: sign-off at the pins). The last column repeats the
+reading in the project's own analysis with every SRAM at 2.5 mW. Every
+instance passes. The top's own drop in sign-off is 1.598% on VDD (at
+``u_ctr_mem``) and 1.172% on VSS at the workload's power, against its 1.8%
+share; with 2.5 mW per SRAM the project's analysis reads it at 0.62% on VDD
+and 0.59% on VSS at 1.25 x.
 
 Hand-off views
 --------------

@@ -330,3 +330,53 @@ share is 8.8% in the partition and 13.7% at the top (14.7% before). Every
 one of the 20,688 slots of the bench's six runs leaves 30 cycles after it
 enters, and the workload run gives 1000 beats per 1000 cycles on 49
 credits.
+
+On the layout of a5eab17
+------------------------
+
+The reports ran again on the top's layout built from the flow of edba81b,
+with the egress output registers at the north edge and the register files'
+own straps, and on the sign-off runs of both levels (top a5eab17,
+partition d1768d3): ``make -f flow/reports.mk report-flat-timing
+report-port-timing report-ir report-floorplan report-slvt report-latency
+report-throughput`` (4 threads). Every one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Layout of 3dbaac7
+     - Layout of edba81b (a5eab17)
+   * - flat timing, func setup at SS, hold at FF
+     - -33.4 ps on ``eg_data[132]``, +9.3 ps
+     - +5.7 ps, +7.5 ps
+   * - flat timing, shift setup at SS and FF
+     - +169.1 ps, +393.3 ps
+     - +129.4 ps, +376.7 ps
+   * - flat skew over all ``clk`` registers at SS
+     - 31.2 ps
+     - 65.0 ps, arrivals 533.8 to 598.9 ps
+   * - port paths, worst of flow, flat and sign-off
+     - no report
+     - +0.2 ps (flow, ``ig_data`` setup), every group positive
+   * - IR in place, worst instance at 1.25 x (sign-off's drop)
+     - 1.88% (``u_part0`` VDD)
+     - 1.54% (``u_part0`` VSS)
+   * - IR in place with every SRAM at 2.5 mW
+     - 0.76%
+     - 0.78%
+   * - SLVT share, partition and top
+     - 8.8%, 13.7%
+     - 8.8%, 23.2%
+   * - latency
+     - 30 cycles over 20,688 slots
+     - 30 cycles over 20,801 slots
+   * - rate
+     - 1000 beats per 1000 cycles
+     - 1000 beats per 1000 cycles
+
+The flat skew doubled because the egress output registers along the north
+edge, up to 230 um from the egress logic, take the latest arrivals; the
+top's sign-off clock checks pass. The scan shift simulation (5 of 5 chains
+at the top, 4 of 4 in the partition), the four-state run and the ring bound
+also passed on this layout.

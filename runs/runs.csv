@@ -96,3 +96,4 @@ trelleborg_lee-eco3-3,trelleborg_lee,eco,0.0,0.0,4.8,,0,21789,edba81b
 trelleborg_lee-eco4-3,trelleborg_lee,eco,0.0,0.0,4.8,,0,21789,edba81b
 trelleborg_lee-signoff-slack-5,trelleborg_lee,signoff,16.1,0.0,9.9,,,21789,edba81b
 trelleborg_lee-signoff-5,trelleborg_lee,signoff,16.1,0.0,9.9,,0,21789,a5eab17
+tlee_part-signoff-6,tlee_part,signoff,12.6,0.0,5.5,,0,18771,d1768d3

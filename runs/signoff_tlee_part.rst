@@ -291,3 +291,20 @@ buffer whose current Liberty gives alike in both runs, and the SRAMs sit
 away from it. The bench's runs took 44 s beside the top's IR and layout
 runs, and sign-off notes that over 40 s slows its gate-level and mutant
 runs; they still ended in time.
+
+Ninth whole run, after the package's define
+-------------------------------------------
+
+Commit d13da25 lets ``UNITS`` come from the define ``TLEE_UNITS``, with 7
+without it. Both synthesized netlists stayed the same byte for byte, but
+the package is in the partition's file list, so the top's levels check
+found the eighth run older than the partition's RTL and failed. The ninth
+whole run (``signoff run signoff/tlee_part.toml --record``, 10 threads,
+21 minutes) ran at commit d1768d3 on the same netlist and layout and ended
+``SIGNOFF PASS tlee_part: 28 passed``. The figures read as in the eighth
+run, with IR drop 0.001 point higher: setup +12.6 ps at SS, hold +5.5 ps at
+FF, power 78.02 mW, IR drop 0.528% on VDD and 0.499% on VSS, outline
+30,257 um2, coverage 100%,
+mutants 29 of 30 and 18 of 20 with the same three survivors, and 1000
+beats per 1000 cycles. The top's levels check alone (``signoff run
+signoff/trelleborg_lee.toml --only levels``) then passed.
