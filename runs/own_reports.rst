@@ -375,8 +375,8 @@ report-throughput`` (4 threads). Every one passed.
      - 1000 beats per 1000 cycles
      - 1000 beats per 1000 cycles
 
-The flat skew doubled because the egress output registers along the north
-edge, up to 230 um from the egress logic, take the latest arrivals; the
-top's sign-off clock checks pass. The scan shift simulation (5 of 5 chains
+The flat skew doubled. The top's own registers span 552.4 to 598.9 ps at
+SS; which registers take the latest arrivals was not examined. The top's
+sign-off clock checks pass. The scan shift simulation (5 of 5 chains
 at the top, 4 of 4 in the partition), the four-state run and the ring bound
 also passed on this layout.
