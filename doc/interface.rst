@@ -81,8 +81,17 @@ Ingress
 A beat is transferred in a cycle with ``ig_valid`` and ``ig_ready`` both high.
 A transaction is one or more beats of one peer, ending with ``ig_last``; beats
 of different peers may interleave freely, and a peer's transactions follow one
-another. A transaction holds at most 4,096 slots. A beat with ``ig_slots``
-equal to zero is dropped whole and sets ``STATUS.ingress_error``.
+another. A transaction holds at most 4,096 slots.
+
+A beat with ``ig_slots`` equal to zero carries no slot and sets
+``STATUS.ingress_error``. Its data is dropped, and the beat has no other
+effect unless it carries ``ig_last``. That ``ig_last`` still ends the peer's
+transaction, together with ``ig_close``, as on any last beat. A transaction
+layer that ends its transactions with such beats would otherwise run them
+into one transaction that never ends, whose window never closes. A
+transaction therefore starts at its first beat with a slot, or at its last
+beat if none of its beats has a slot, and is taken or dropped by the enable
+state at that beat (see `Peer enable`_).
 
 ``ig_ready`` is low while the core is in reset and during initialization after
 it. It also falls when staging cannot take another beat. Staging holds 256
@@ -102,10 +111,23 @@ transactions, at most 16 of them, and is closed:
 - after a transaction with ``ig_close``;
 - after its 16th transaction;
 - when the peer is disabled (at the transaction boundary, see `Peer enable`_);
-- when the peer has had no accepted beat for 256 cycles while at a
-  transaction boundary with at least one slot in the open window (idle close).
+- when the peer is at a transaction boundary with at least one slot in the
+  open window, in a cycle that lies a whole multiple of 256 cycles after the
+  peer's last accepted beat with a slot (idle close). Beats without a slot
+  do not restart this count.
 
-Every window therefore holds at least one data slot. Window w of a peer
+A transaction counts toward the 16 if it ends while the open window holds at
+least one data slot. One that ends while the window holds none can only be a
+transaction without a slot of its own. It is not counted and its
+``ig_close`` is ignored, so it changes nothing. Every window therefore holds
+at least one data slot, at most 16 transactions and at most 65,536 slots.
+
+A transaction whose last beat has no slot closes the window in the same
+cases as any other. The window then has no new slot to end on, and is
+closed as an idle close closes it. It may then end at its tag (see
+`Ordering`_).
+
+Window w of a peer
 (w = 0, 1, 2, ... since the peer was enabled) is encrypted and authenticated
 as one GCM message with no additional authenticated data:
 
@@ -178,8 +200,9 @@ Guaranteed:
 
 - A peer's data slots leave in the order in which they were accepted, with
   the slots of dropped beats left out.
-- A window ends at its slot of kind ``last``. A window closed by disable or by
-  the idle timer may instead end at its tag, with no ``last`` slot.
+- A window ends at its slot of kind ``last``. A window closed by disable, by
+  the idle timer or by a last beat without a slot may instead end at its
+  tag, with no ``last`` slot.
 - A peer's tags leave in window order, each after its window's last data slot.
   A tag belongs to the peer's oldest window that has no tag yet; if that
   window has not ended, the tag ends it.

@@ -190,6 +190,24 @@ flight touches. It chooses among the asking peers round robin, taking the
 first above the peer it chose last and else the lowest. After a core reset
 the search starts above peer 0.
 
+A last beat without a slot takes no staging row, but it ends its
+transaction in the peer's state as any last beat does, and the transaction
+is counted if the open window holds a slot. When that beat ends the window,
+it sets the peer's owed close, the flag that the idle timer sets. The idle
+close's event then closes the window, and a beat of the peer that comes
+first ends the window ahead of its own slots, as after an idle close. The
+decision stage gains only the forwarding of that flag and the count's enable,
+and the close takes no path of its own.
+
+Every ``ig_last`` thus ends a transaction, and a window holds at most 16.
+Within the interface's bound of 4,096 slots a transaction, a window holds at
+most 65,536 slots. The 17-bit slot count in ``ctr_mem`` gives data slot n the
+counter value n + 1, so it is exact up to 131,070 slots. The block does not
+check the 4,096-slot bound. A transaction layer that breaks it, for example
+by never sending ``ig_last``, can still carry a window past 131,070 slots and
+wrap the count, and assertion ``window_slots_bounded`` (``tlee_ctrblk``)
+flags a window past 65,536 slots in simulation.
+
 The tag beat carries the tag in half 0 and nothing in half 1. It may issue,
 on either pair, from ``TAG_WAIT`` + 1 cycles after its close's last beat, so
 that S is ready when it reaches egress. S waits at egress in a queue of ``S_QUEUE`` entries, in
@@ -209,8 +227,9 @@ beat is not sent at egress.
 A peer holds at most one closing window. The beat with the next window's last
 data slot waits until the closing window's tag has issued, and no beat ends
 two windows: a row that holds one window's last slot and a one-slot next
-window issues as two beats. An idle or disable close marks the window's last
-slot as kind last while it is still staged. If that slot has already left,
+window issues as two beats. An idle or disable close, or one that a last
+beat without a slot asks for, marks the window's last slot as kind last
+while it is still staged. If that slot has already left,
 the window ends at its tag, its lanes are flushed by a flush beat on each
 pair after the previous window's tag, and the next window's data waits for
 that tag.
