@@ -417,6 +417,11 @@ module tlee_ctrblk
     && window_upd == match_upd && window_hist[0] == match_hist[0] && window_hist[1] == match_hist[1]
     && match_hist[0] == (hist_valid[0] && hist_peer[0] == beat_m.peer)
     && match_hist[1] == (hist_valid[1] && hist_peer[1] == beat_m.peer));
+  // a window holds at most 16 transactions of at most 4,096 slots
+  localparam int WINDOW_SLOTS = WINDOW_TRANSACTIONS * 4096;
+
+  window_slots_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    next_write && !beat_m.mask |-> next_value.count <= COUNT_BITS'(WINDOW_SLOTS));
   read_during_init: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) reads(beat) |-> init_done);
 
 endmodule

@@ -93,23 +93,24 @@ module tlee_ingress
 
   logic [PEERS-1:0]     in_hot;
 
-  // A beat with slots is flagged a cycle ahead, once for the beat's own
-  // decisions and once for the 64 decoded writes.
+  // A beat with slots is flagged a cycle ahead for the beat's own
+  // decisions. The 64 decoded writes take their own flag, which also covers
+  // a last beat with no slot, since that beat ends its transaction.
   logic                 in_taken;
-  logic                 in_taken_hot;
+  logic                 in_write_hot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
       in_valid <= 1'b0;
       in_taken <= 1'b0;
-      in_taken_hot <= 1'b0;
+      in_write_hot <= 1'b0;
       in_hot <= '0;
     end else begin
       port_valid <= ig_valid & ig_ready;
       in_valid <= port_valid;
       in_taken <= port_valid & (port_slots != 2'b00);
-      in_taken_hot <= port_valid & (port_slots != 2'b00);
+      in_write_hot <= port_valid & ((port_slots != 2'b00) | port_last);
       for (int p = 0; p < PEERS; p++) begin
         in_hot[p] <= port_valid && port_peer == PEER_BITS'(p);
       end
@@ -157,6 +158,7 @@ module tlee_ingress
   logic [PEERS-1:0]     wb_hot;
   logic [PEERS-1:0]     we_hot;
   logic                 wb_accept;
+  logic                 wb_owe;
   logic [PEER_BITS-1:0] wb_peer;
   peer_t                wb_state;
   logic [7:0]           wb_time;
@@ -269,13 +271,16 @@ module tlee_ingress
     end
     if (in_from_beat) begin
       b_st = wb_forward;
-      b_owed = b_owed & !wb_accept;
+      b_owed = (b_owed & !wb_accept) | wb_owe;
     end
   end
 
   assign b_want = in_want;
 
   logic                b_zero;
+  logic                b_zero_last;
+  logic                b_window_used;
+  logic                b_counted;
   logic                b_enabled;
   logic                b_accept;
   logic                b_drop;
@@ -308,6 +313,7 @@ module tlee_ingress
   peer_t               b_next;
 
   assign b_zero = in_valid & (in_slots == 2'b00);
+  assign b_zero_last = b_zero & in_last;
   assign b_enabled = b_st.in_txn ? b_st.txn_en : b_want;
   assign b_accept = in_taken & b_enabled;
   assign b_drop = in_taken & !b_enabled;
@@ -317,6 +323,14 @@ module tlee_ingress
   assign b_window_end = in_last & (in_close | (b_count_base == 4'(WINDOW_TRANSACTIONS - 1)) | !b_want);
   assign b_first_last = !b_two & b_window_end;
   assign b_second_last = b_two & b_window_end;
+
+  // A last beat with no slot still ends its transaction, which counts only
+  // in a window that holds a slot. If it ends the window, the close is owed
+  // as an idle close is, so that the event path closes the window without a
+  // new slot and no window runs past 16 transactions.
+  assign b_window_used = b_st.win_open & !b_close_first;
+  assign b_counted = b_zero_last & b_enabled & b_window_used;
+
   assign b_first_data = in_slots[0] ? in_data[127:0] : in_data[255:128];
   assign b_second_data = in_data[255:128];
 
@@ -463,6 +477,8 @@ module tlee_ingress
         b_next.private_row = b_keep_row;
         b_next.private_flags = b_keep_flags;
       end
+    end
+    if (b_accept || b_counted) begin
       if (in_last) begin
         b_next.txn_count = b_window_end ? 4'd0 : b_count_base + 4'd1;
       end else begin
@@ -644,16 +660,18 @@ module tlee_ingress
     if (!rst_n) begin
       wb_valid <= 1'b0;
       wb_accept <= 1'b0;
+      wb_owe <= 1'b0;
       we_valid <= 1'b0;
       we_close <= 1'b0;
       wb_hot <= '0;
       we_hot <= '0;
     end else begin
-      wb_valid <= b_accept | b_drop;
+      wb_valid <= b_accept | b_drop | b_zero_last;
       wb_accept <= b_accept;
+      wb_owe <= b_counted & b_window_end;
       we_valid <= e_act;
       we_close <= e_act & ev_close;
-      wb_hot <= in_hot & {PEERS{in_taken_hot}};
+      wb_hot <= in_hot & {PEERS{in_write_hot}};
       for (int p = 0; p < PEERS; p++) begin
         we_hot[p] <= e_act & ev_hot[p];
       end
@@ -665,7 +683,7 @@ module tlee_ingress
       in_from_beat <= 1'b0;
       in_from_event <= 1'b0;
     end else begin
-      in_from_beat <= in_taken & (in_peer == port_peer);
+      in_from_beat <= (in_taken | b_zero_last) & (in_peer == port_peer);
       in_from_event <= e_act & (ev_peer == port_peer);
     end
   end
@@ -714,7 +732,8 @@ module tlee_ingress
     assign st_next = hit_beat ? wb_state : (hit_event ? we_state : state[p]);
     assign state_next[p] = st_next;
     assign owed_kept = owed[p] & !(hit_beat & wb_accept) & !(hit_event & we_close);
-    assign owed_next[p] = owed_kept | (idle_hit & !(hit_beat & wb_accept) & st_next.win_open & !st_next.in_txn);
+    assign owed_next[p] = owed_kept | (hit_beat & wb_owe)
+                        | (idle_hit & !(hit_beat & wb_accept) & st_next.win_open & !st_next.in_txn);
     assign idle_hit = last_time[p] == now_copy[p / 8];
     assign quiet_hit = last_time[p] == now_copy[p / 8] - 8'(HALF_ROW_WAIT);
     assign quiet_next = (quiet[p] | quiet_hit) & !(hit_beat & wb_accept);
@@ -757,6 +776,10 @@ module tlee_ingress
     wants_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
       ev_close_want[p] == (win_open[p] & !in_txn[p] & (owed[p] | !want[p]))
       && ev_seal_want[p] == (has_private[p] & (private_flags[p].odd | quiet[p] | (!want[p] & !in_txn[p]))));
+    empty_window_uncounted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+      !win_open[p] |-> txn_count[p] == 4'd0);
+    zero_close_owed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+      hit_beat && wb_owe |-> owed_next[p] && st_next.win_open && !st_next.in_txn);
   end
 
   always_comb begin
@@ -1167,7 +1190,10 @@ module tlee_ingress
   end
 
   beat_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    in_taken == (in_valid & !b_zero) && in_taken_hot == in_taken);
+    in_taken == (in_valid & !b_zero) && in_write_hot == (in_taken | b_zero_last));
+  zero_last_ends: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    b_zero_last |-> !b_next.in_txn && b_next.win_open == b_st.win_open && b_next.parity == b_st.parity
+                    && b_next.has_private == b_st.has_private);
   forward_matched: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     in_from_beat == (wb_valid && wb_peer == in_peer) && in_from_event == (we_valid && we_peer == in_peer)
     && wb_forward === wb_state && we_forward === we_state);
