@@ -247,14 +247,23 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - As DR-17: the enable has no effect without a fresh IV.
      - As DR-17.
    * - DR-20
-     - A beat with ``ig_slots`` zero is dropped with its ``ig_last``. A
-       transaction layer that ends transactions that way makes one endless
-       transaction, so the window never closes and its 17-bit count wraps
+     - A beat with ``ig_slots`` zero was dropped with its ``ig_last``. A
+       transaction layer that ended transactions that way made one endless
+       transaction, so the window never closed and its 17-bit count wrapped
        past 2^17 slots.
      - moderate
-     - None yet. It needs a transaction layer that breaks the interface's
-       rules (ig_slots never zero, at most 4,096 slots a transaction).
-     - Open, listed in the README.
+     - A zero-slot beat still carries no slot, but its ``ig_last`` ends the
+       transaction, with its ``ig_close``, and the transaction counts if the
+       window holds a slot. A window that it ends is closed through the
+       idle close's owed flag and event, without a new slot, and may end at
+       its tag. A window then holds at most 16 transactions and, within the
+       4,096-slot bound, 65,536 slots. Only a transaction past that bound,
+       which the block does not check, can still wrap the count.
+     - Assertions ``empty_window_uncounted``, ``zero_close_owed`` and
+       ``zero_last_ends`` (``tlee_ingress``) and ``window_slots_bounded``
+       (``tlee_ctrblk``). The zero-slot cases of ``+test=windows`` and
+       ``+test=workload`` still follow the old rule and fail. A directed
+       case and the reference model's rule are not yet written.
    * - DR-21
      - AMBA asks a slave to drive HREADYOUT high during reset, and the
        slave drives it low.

@@ -85,3 +85,14 @@ Changes after freeze
        the credit register at its pin to the packer's issue choice 500 um
        south: -157.0 ps after the clock tree and -71.3 ps after a repair at
        placement (``runs/trelleborg_lee_credit_stage.rst``).
+   * - a9c69b9
+     - A zero-slot last beat ends its transaction in the ingress and counts
+       it if the window holds a slot. A window that it ends sets the
+       peer's owed close, and the idle close's event closes it. Three
+       assertions for the rule in ``tlee_ingress`` and one on a window's
+       slot count in ``tlee_ctrblk``. The synthesized top has 106,715 cells
+       (107,093 before).
+     - Review finding DR-20: a zero-slot beat was dropped with its
+       ``ig_last``, so a transaction layer that ended transactions that way
+       made one window that never closed, whose 17-bit slot count wraps
+       (run record "Top: a zero-slot last beat ends its transaction").
