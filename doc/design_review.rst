@@ -258,7 +258,8 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        idle close's owed flag and event, without a new slot, and may end at
        its tag. A window then holds at most 16 transactions and, within the
        4,096-slot bound, 65,536 slots. Only a transaction past that bound,
-       which the block does not check, can still wrap the count.
+       which the block does not check, can still wrap the count. The fix was
+       reviewed in the round of DR-37 to DR-42.
      - Assertions ``empty_window_uncounted``, ``zero_close_owed`` and
        ``zero_last_ends`` (``tlee_ingress``) and ``window_slots_bounded``
        (``tlee_ctrblk``). The zero-slot cases of ``+test=windows`` and
@@ -442,6 +443,121 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - minor
      - The specification gives them.
      - Document change only.
+   * - DR-37
+     - The new assertions do not see a missing close. In a copy of
+       ``tlee_ingress`` whose owed close from a zero-slot beat is never set,
+       peer 11 sends a one-slot transaction and then 17 zero-slot last
+       beats, and its window stays open with 18 transactions. Zero-slot
+       closes with ``ig_close`` are lost the same way. None of the four new
+       assertions fires, and ``+test=windows`` passes on that copy while it
+       fails on the RTL. ``zero_close_owed`` holds by construction while
+       ``b_counted`` asks for an open window, since ``owed_next`` contains
+       the term that it checks, and ``zero_last_ends`` restates the
+       assignments of ``b_next``.
+     - moderate
+     - Check the outcome. An open window at a transaction boundary with no
+       close owed has counted at least one transaction (``win_open &&
+       !in_txn && !owed |-> txn_count != 0`` for each peer). Bound to
+       ``tlee_ingress`` in simulation, this fired at once on the copy above
+       and held on the six sign-off runs and the directed runs of DR-38.
+     - Open.
+   * - DR-38
+     - The testbench and the reference model still drop a zero-slot beat
+       whole, although the requirements put the model before the RTL. In
+       ``+test=windows`` the RTL ends peer 5's window 0 at a zero-slot
+       ``ig_last`` with ``ig_close``, the bench continues the transaction,
+       and every later slot of the peer fails to decrypt. In
+       ``+test=ordering`` the case of beats without a slot that must not
+       hold off the idle close now closes peer 0's window as its 16th
+       transaction, 14 cycles after the first of its 320 zero-slot last
+       beats. The run still passes, so the case no longer tells the idle
+       close from the close by count. In ``+test=workload`` the zero-slot
+       beat of peer 60 at 39,180 ns is not counted, since the idle close is
+       already owed. It only writes the
+       peer's unchanged state, and that write keeps the event search off
+       the peer for a second cycle. The run record gives the transaction
+       count as the cause. The bench also times the idle close from a
+       transaction's end. A zero-slot last beat 255 cycles after its
+       transaction's slot beat has the close owed 3 cycles after it, and
+       one cycle later it would wait 256 cycles more.
+     - moderate
+     - The reference model and the bench's ingress model and receiver
+       follow the interface's rule, written by someone other than the RTL's
+       author, and the failing runs stay in until then. The workload case
+       allows for the cycle of the new write. The ordering case tests the
+       idle close with zero-slot beats that carry no ``ig_last``, and a case
+       of its own sends them with ``ig_last`` for the 16th transaction.
+       A directed case closes windows by zero-slot beats after even and odd
+       slot counts, back to back, with the last slot private and published.
+       The run record's cause of the workload failure is corrected.
+     - Open. A copy of the bench whose ingress model follows the rule, and
+       whose receiver fails a window that goes on after a zero-slot close,
+       passed ``+test=windows`` and a directed run of 54 zero-slot closes on
+       four peers at seeds 1 to 4, also with 6 and with 2 credits. It failed
+       on the copy of DR-37.
+   * - DR-39
+     - The change has no layout timing. Its synthesis puts the ingress's
+       decision stage (``cand``) at +8.9 ps with ideal clocks and no wire
+       load, down from +140.6 ps. Before the change the ingress already read
+       -34.5 ps after the clock tree (run record "Top: the credit return's
+       second register and repair at placement"). The unit thus has little
+       room for the wires and clock skew that placement adds, and a path at
+       +8.9 ps before them is likely to miss. It is not shown to fail,
+       because no layout has been run since, and the README's timing and
+       sign-off figures are those of 3dbaac7.
+     - moderate
+     - Run the top's layout on the change before it is taken as done. If
+       the decision stage misses, give the parity and staging data selects a
+       copy of the forward select ``in_from_beat`` of their own, as
+       ``wb_forward`` already copies ``wb_state``.
+     - Open. The top's layout and sign-off runs.
+   * - DR-40
+     - The specification says that a close asked for by a last beat without
+       a slot marks the window's last slot as kind last while it is still
+       staged, and that such a beat takes no staging row. The RTL marks the
+       slot only while it is in the peer's unpublished row. In a directed
+       run of the ingress, peer 9 sends a two-slot beat without ``ig_last``
+       at an even slot count, which publishes its row, and then a zero-slot
+       last beat with ``ig_close``. The close takes a marker row with
+       ``close_before``, and the window ends at its tag while its last slot
+       is still staged. The sentence was already inexact for idle and
+       disable closes, but a zero-slot close makes the case common, and 28
+       windows of the directed bench run of DR-38 ended at their tags.
+     - minor
+     - The specification (section Close sequence) and the Models document
+       (section Decisions) state that a close marks the last slot only in
+       the unpublished row, and otherwise takes a marker row and ends the
+       window at its tag. The window model's ``end_window`` is checked
+       against that.
+     - Open.
+   * - DR-41
+     - The specification calls the result of a transaction past 4,096 slots
+       a wrapped count, but it reuses keystream. A transaction layer that
+       loses one ``ig_last`` and sends 131,073 slots in one transaction
+       gives slot 131,072 of the window the counter value 1, which is J0, so
+       that slot is encrypted with the window's tag mask. Slot 131,073 takes
+       counter value 2, the keystream of slot 1. Only a simulation assertion
+       reports it.
+     - minor
+     - The interface states that counter blocks repeat from slot 131,072 of
+       a window when the bound is broken. A sticky status bit, set where
+       ``window_slots_bounded`` fires, would let firmware see the fault.
+     - Open.
+   * - DR-42
+     - Neither the interface nor the integration notes (section Transaction
+       layer) say whether the transaction layer may send a beat with
+       ``ig_slots`` zero. A transaction layer that ends every transaction
+       that way, which DR-20 now supports, sets
+       ``STATUS.ingress_error`` in its first transaction and again after
+       every clear-errors command. Firmware cannot tell a fault from normal
+       use, and a testbench cannot tell whether its random traffic may
+       contain such beats.
+     - minor
+     - The interface states whether zero-slot beats are allowed. If they
+       are, ``ingress_error`` is described as a record that one was seen,
+       and the integration notes say how a transaction layer may end a
+       transaction with one.
+     - Open.
 
 The review of these changes checked and found sound the GHASH algebra for
 windows of 1 to 16 slots at every rotation (1,280 random cases against a
@@ -479,3 +595,27 @@ units, finalization's two sides at closes 3 apart, F1 with and without data,
 ``mask_mem`` at a tag gap of 2 at every size, the bounds of tag waits and of
 the tag and S queues, and the credit loop and the 32-cycle bound, which the
 change leaves alone. It ran no simulation.
+
+The review of the zero-slot rule (DR-20) read the requirements, the
+interface (sections Ingress, Windows, Ordering and Peer enable), the
+specification (section Close sequence), the changes to ``tlee_ingress`` and
+``tlee_ctrblk``, and the run record "Top: a zero-slot last beat ends its
+transaction". DR-37 to DR-42 are its findings. It worked through cycle by
+cycle, and then simulated, a zero-slot last beat with and without
+``ig_close``, as the 16th transaction, at the end of a transaction begun
+with slots, as a transaction of its own, on a disabled peer, on a peer
+disabled inside an enabled transaction, in an empty window, after an idle
+close still owed and after one already done, and several back to back. It
+found the rule and the RTL sound in each. Every window keeps a data slot and
+at most 16 transactions. A slot beat of the same peer 0 to 4 cycles behind a
+closing zero-slot beat ends the window ahead of its own slots, through the
+forwarded owed flag, or finds the window already closed by the event. The
+idle close's new timing after a long transaction, the reset of the new
+registers, the 17-bit count (exact to 131,070 slots, against at most 65,536
+within the interface's bound) and the order of tags and data at egress were
+also found sound. The simulations, none of them kept, were the six sign-off
+runs on the RTL (windows and workload fail as recorded, the others pass, and
+no assertion fires), the four-state run, a directed run of the ingress
+alone, and the copy of the bench of DR-38. The review ran no synthesis,
+layout, gate-level run, coverage or mutants, and did not run the protocol
+models or the reference model's tests again.
