@@ -95,3 +95,14 @@ Changes after freeze
        reached only at 6 units, where the workload run catches it
        (``runs/bench_units.rst``); the sign-off configuration runs a bench
        at another size only through a define.
+   * - a9c69b9
+     - A zero-slot last beat ends its transaction in the ingress and counts
+       it if the window holds a slot. A window that it ends sets the
+       peer's owed close, and the idle close's event closes it. Three
+       assertions for the rule in ``tlee_ingress`` and one on a window's
+       slot count in ``tlee_ctrblk``. The synthesized top has 106,715 cells
+       (107,093 before).
+     - Review finding DR-20: a zero-slot beat was dropped with its
+       ``ig_last``, so a transaction layer that ended transactions that way
+       made one window that never closed, whose 17-bit slot count wraps
+       (run record "Top: a zero-slot last beat ends its transaction").
