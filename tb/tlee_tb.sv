@@ -446,13 +446,26 @@ module tlee_tb;
     if (reset_low == 0 && !core_up && since_reset > 0)
       first_ready_transfer = 1;
 
-    // a beat with no slot is dropped, so it does not end the peer's idle time
+    // A beat with no slot is dropped and leaves the idle time running, but its ig_last still
+    // ends the transaction, or is a transaction of its own.
     if (ig_slots == 2'b00) begin
       expect_ingress_error = 1;
       zero_taken[peer] = cycle;
+      if (!ig_last)
+        return;
+      if (!in_transaction[peer]) begin
+        if (changing[peer])
+          fail($sformatf("bench: peer %0d sent a last beat without a slot during its command", peer));
+        transaction_kept[peer] = enabled_state[peer];
+        if (transaction_kept[peer])
+          board[peer].start_transaction();
+      end
+      in_transaction[peer] = 0;
+      if (transaction_kept[peer])
+        board[peer].end_transaction(cycle, ig_close, 1);
       return;
     end
-    board[peer].note_beat(cycle);
+    board[peer].slot_beat(cycle);
     first = !in_transaction[peer];
     if (first) begin
       if (changing[peer])
@@ -467,8 +480,7 @@ module tlee_tb;
     end else begin
       for (int half = 0; half < 2; half++) begin
         if (ig_slots[half]) begin
-          board[peer].push_slot(ig_data[128*half +: 128], first, ig_last && (half == 1 || !ig_slots[1]));
-          first = 0;
+          board[peer].push_slot(ig_data[128*half +: 128], cycle);
           accepted_slots++;
         end
       end
@@ -476,7 +488,7 @@ module tlee_tb;
     if (ig_last) begin
       in_transaction[peer] = 0;
       if (transaction_kept[peer])
-        board[peer].end_transaction(cycle, ig_close);
+        board[peer].end_transaction(cycle, ig_close, 0);
     end
   endtask
 
@@ -907,12 +919,12 @@ module tlee_tb;
       data = {random128(), random128()};
       if (plan.zero_only) begin
         offer_zero = 1;
-        offer_first = 0;
+        offer_first = plan.zero_last;
         offer_slots = 0;
         offer_last = 1;
         ig_slots <= 2'b00;
-        ig_last <= 1'b1;
-        ig_close <= 1'b0;
+        ig_last <= plan.zero_last;
+        ig_close <= plan.close;
       end else if (plan.zero_beat == sent_beats[peer] && !zero_sent[peer]) begin
         offer_zero = 1;
         offer_first = 0;
@@ -968,8 +980,12 @@ module tlee_tb;
   task automatic drain(int limit = 3000);
     int waited = 0;
     stop_traffic();
-    if (fault == "extra")
-      board[0].push_slot('0, 1, 1);
+    if (fault == "extra") begin
+      expected_slot_t extra;
+      extra.text = '0;
+      extra.transaction = -1;
+      board[0].expected.push_back(extra);
+    end
     while (!traffic_quiet()) begin
       wait_cycles(1);
       if (++waited > limit)
@@ -1572,23 +1588,25 @@ module tlee_tb;
     load_peers(0, PEERS - 1);
     note("keys of 63 peers loaded");
 
-    // Peers 60 and 61 end a transaction a cycle apart. A beat of peer 60 with no slot, taken 257
-    // cycles after its own, holds its idle close back a cycle, so that the two closes ask in the
-    // same cycle. The plans are added at falling edges. Added at a rising edge, peer 61's plan
-    // could meet peer 60's in the driver's first choice, whose random pick then set the order.
+    // Peers 60 and 61 end a transaction two cycles apart. A last beat of peer 60 with no slot,
+    // taken 257 cycles after its own, comes after the idle close and is not counted, but it still
+    // writes the peer's state, as any last beat does. That write holds the close's event back two
+    // cycles, so that the two closes ask in the same cycle. The plans are added at falling edges.
+    // Added at a rising edge, peer 61's plan could meet peer 60's in the driver's first choice,
+    // whose random pick then set the order.
     note("idle closes of peers 60 and 61 in one cycle, the first events after reset");
     enable_peer(60);
     enable_peer(61);
     watch_tags('{60, 61});
     @(negedge clk);
     add(60, 2, 0);
-    add_zero_beat(60, 256);
-    @(negedge clk);
+    add_zero_beats(60, 1, 1, 0, 256);
+    repeat (2) @(negedge clk);
     add(61, 2, 0);
     wait_traffic_quiet();
-    if (board[61].transactions[$].end_cycle != board[60].transactions[$].end_cycle + 1
-        || zero_taken[60] != board[60].transactions[$].end_cycle + 257)
-      fail("bench: peers 60 and 61 did not end a cycle apart with the empty beat 257 cycles after peer 60's");
+    if (board[61].transactions[0].end_cycle != board[60].transactions[0].end_cycle + 2
+        || zero_taken[60] != board[60].transactions[0].end_cycle + 257)
+      fail("bench: peers 60 and 61 did not end two cycles apart with the empty beat 257 cycles after peer 60's");
     round_robin_order(0, '{60, 61}, order);
     check_tag_order("ingress round robin after a core reset", order);
 
@@ -1776,6 +1794,18 @@ module tlee_tb;
       add(peer, list[i], list[i+1] != 0, list[i+2]);
   endtask
 
+  // beats with no slot between transactions, the first gap cycles after the peer's last beat
+  task automatic add_zero_beats(int peer, int count, bit last, bit close = 0, int gap = 0);
+    plan_t plan;
+    plan = make_plan(0, close, gap);
+    plan.zero_only = 1;
+    plan.zero_last = last;
+    repeat (count) begin
+      plans[peer].push_back(plan);
+      plan.gap = 0;
+    end
+  endtask
+
   task automatic wait_peer_quiet(int peer);
     int waited = 0;
     while (driving[peer] || plans[peer].size() > 0 || traffic[peer] == FIXED) begin
@@ -1840,14 +1870,6 @@ module tlee_tb;
       note($sformatf("%s: tags left in the order %s", rule, peer_list(tag_order)));
     foreach (order_watched[p])
       order_watched[p] = 0;
-  endtask
-
-  // a beat with no slot, offered gap cycles after the peer's last beat
-  task automatic add_zero_beat(int peer, int gap);
-    plan_t plan;
-    plan = make_plan(0, 0, gap);
-    plan.zero_only = 1;
-    plans[peer].push_back(plan);
   endtask
 
   // last beats whose F1 is more than a cycle away (13 and 27 at 7 units), and the served cycles
@@ -2035,7 +2057,9 @@ module tlee_tb;
     note("idle closes, after an even and after an odd slot count, each followed by a new window");
     add_list(4, '{2, 0, 0,  1, 0, 0,  3, 0, 0,  2, 1, 600,  3, 0, 0,  2, 1, 400,  2, 0, 400});
 
-    note("ig_slots = 0 inside a transaction, with ig_last and ig_close, and before a first beat");
+    // The beat with ig_last and ig_close ends the second transaction and its window, and the
+    // slot that the driver sends after it makes a transaction of its own.
+    note("ig_slots = 0 inside a transaction, with ig_last and ig_close after two slots, and before a first beat");
     plan = make_plan(4, 0);
     plan.zero_beat = 1;
     plans[5].push_back(plan);
@@ -2449,15 +2473,6 @@ module tlee_tb;
     plans[peer].push_back(plan);
   endtask
 
-  // beats with no slot, each with ig_last and outside any transaction
-  task automatic add_zero_beats(int peer, int count);
-    plan_t plan;
-    plan = make_plan(0, 0);
-    plan.zero_only = 1;
-    repeat (count)
-      plans[peer].push_back(plan);
-  endtask
-
   task automatic test_ordering();
     logic [31:0] value;
     ahb_burst = 1;
@@ -2495,15 +2510,27 @@ module tlee_tb;
     drain();
     check_registers();
 
-    note("beats with no slot after an odd and an even slot count, which must not hold off the idle close");
+    // Without ig_last such beats belong to no transaction, so the peers stay at a boundary.
+    note("beats with no slot and no ig_last after an odd and an even slot count, which must not hold off the idle close");
     add(0, 3, 0);
-    add_zero_beats(0, 320);
+    add_zero_beats(0, 320, 0);
     add(0, 2, 1);
     wait_peer_quiet(0);
     add(1, 3, 0);
     add(1, 1, 0);
-    add_zero_beats(1, 320);
+    add_zero_beats(1, 320, 0);
     add(1, 1, 1);
+    wait_traffic_quiet();
+    drain();
+
+    note("last beats with no slot up to the 16th transaction, after an odd and an even slot count, then in the empty window");
+    add(2, 3, 0);
+    add_zero_beats(2, 40, 1);
+    add(2, 2, 1);
+    add(3, 3, 0);
+    add(3, 1, 0);
+    add_zero_beats(3, 40, 1);
+    add(3, 1, 1);
     wait_traffic_quiet();
     drain();
 
