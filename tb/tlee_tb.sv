@@ -232,6 +232,7 @@ module tlee_tb;
     bit zero_last;
     bit stray_close;
     bit zero_only;
+    bit zero_tail;
   } plan_t;
 
   plan_t plans [PEERS][$];
@@ -775,6 +776,7 @@ module tlee_tb;
     plan.zero_last = 0;
     plan.stray_close = 0;
     plan.zero_only = 0;
+    plan.zero_tail = 0;
     case (traffic[peer])
       WORKLOAD: begin
         case (random_below(8))
@@ -826,6 +828,7 @@ module tlee_tb;
     plan.zero_last = 0;
     plan.stray_close = 0;
     plan.zero_only = 0;
+    plan.zero_tail = 0;
     return plan;
   endfunction
 
@@ -925,6 +928,14 @@ module tlee_tb;
         ig_slots <= 2'b00;
         ig_last <= plan.zero_last;
         ig_close <= plan.close;
+      end else if (plan.zero_tail && remaining == 0) begin
+        offer_zero = 1;
+        offer_first = 0;
+        offer_slots = 0;
+        offer_last = 1;
+        ig_slots <= 2'b00;
+        ig_last <= 1'b1;
+        ig_close <= plan.close;
       end else if (plan.zero_beat == sent_beats[peer] && !zero_sent[peer]) begin
         offer_zero = 1;
         offer_first = 0;
@@ -937,7 +948,7 @@ module tlee_tb;
         offer_zero = 0;
         offer_first = sent_beats[peer] == 0;
         offer_slots = (plan.single || remaining == 1) ? 1 : 2;
-        offer_last = remaining == offer_slots;
+        offer_last = remaining == offer_slots && !plan.zero_tail;
         ig_slots <= offer_slots == 2 ? 2'b11 : (plan.high ? 2'b10 : 2'b01);
         ig_last <= offer_last;
         ig_close <= offer_last ? plan.close : plan.stray_close;
@@ -1806,6 +1817,16 @@ module tlee_tb;
     end
   endtask
 
+  // a transaction whose ig_last comes on a beat of its own with no slot, its beats beat_gap
+  // cycles apart
+  task automatic add_zero_tail(int peer, int slots, bit close, int beat_gap = 0, int gap = 0);
+    plan_t plan;
+    plan = make_plan(slots, close, gap);
+    plan.zero_tail = 1;
+    plan.beat_gap = beat_gap;
+    plans[peer].push_back(plan);
+  endtask
+
   task automatic wait_peer_quiet(int peer);
     int waited = 0;
     while (driving[peer] || plans[peer].size() > 0 || traffic[peer] == FIXED) begin
@@ -2023,6 +2044,78 @@ module tlee_tb;
           fail($sformatf("no lone close with the last slot in half %0d at calendar cycle %0d", half, straddle_cycles[i]));
   endtask
 
+  // Windows closed by last beats without a slot on peers 0 to 3 at once, each peer from an even
+  // slot count. The receiver tells from the peer's slot count and the time since its last slot
+  // whether the window must end at a slot of kind last or at its tag.
+  task automatic zero_slot_closes();
+    longint closes_last = 0;
+    longint closes_tag = 0;
+    longint ignored = 0;
+    for (int p = 0; p < 4; p++) begin
+      closes_last -= board[p].zero_close_last;
+      closes_tag -= board[p].zero_close_tag;
+      ignored -= board[p].zero_ignored;
+      if (board[p].accepted % 2 == 1)
+        add(p, 1, 1);
+    end
+
+    note("peer 0: ig_close on beats without a slot after 1 to 4 slots, back to back, and in an empty window");
+    add_zero_tail(0, 3, 1);
+    add_zero_tail(0, 2, 1);
+    add_zero_tail(0, 1, 1);
+    add_zero_tail(0, 4, 1);
+    add(0, 1, 0);
+    add_zero_beats(0, 1, 1, 1);
+    add_zero_beats(0, 2, 1, 1);
+    add(0, 1, 0);
+    add_zero_beats(0, 1, 1, 1);
+    add(0, 2, 1);
+
+    note("peer 1: the 16th transaction without a slot, with and without ig_close, and a 16th that ends on one");
+    add(1, 1, 0);
+    add_zero_beats(1, 15, 1);
+    add(1, 3, 0);
+    add_zero_beats(1, 14, 1);
+    add_zero_beats(1, 1, 1, 1);
+    repeat (15)
+      add(1, 1, 0);
+    add_zero_tail(1, 2, 0);
+    add(1, 2, 1);
+
+    note("peer 2: closes 180 and 90 cycles after a lone even slot, and ig_last without a slot 200 and 270 cycles after the last slot");
+    add(2, 1, 0);
+    add_zero_beats(2, 1, 1, 1, 180);
+    add(2, 1, 0);
+    add(2, 1, 0);
+    add_zero_beats(2, 1, 1, 1, 90);
+    add_zero_tail(2, 2, 0, 200);
+    add(2, 1, 0, 100);
+    add_zero_tail(2, 2, 0, 270);
+    add(2, 1, 1, 130);
+
+    note("peer 3: transactions ended by beats without a slot and no ig_close, and such beats without ig_last");
+    repeat (3)
+      add_zero_tail(3, 2, 0);
+    add(3, 1, 1);
+    add_zero_tail(3, 3, 0);
+    add_zero_beats(3, 3, 0, 1);
+    add_zero_beats(3, 1, 1);
+    add_zero_beats(3, 1, 1, 1);
+    add(3, 2, 1);
+
+    wait_traffic_quiet();
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      closes_last += board[p].zero_close_last;
+      closes_tag += board[p].zero_close_tag;
+      ignored += board[p].zero_ignored;
+    end
+    $display("closes by beats without a slot: %0d at a slot of kind last, %0d at the tag, %0d such beats ignored in an empty window",
+             closes_last, closes_tag, ignored);
+    if (closes_last != 6 || closes_tag != 6 || ignored != 2)
+      fail("bench: the closes by beats without a slot were not the 6 at kind last, 6 at the tag and 2 ignored that the case sends");
+  endtask
+
   logic [15:0] zero_reads [$] = '{16'h000, 16'h01c, CMD, 16'h042, 16'h044, 16'h0fc, 16'hfffc};
 
   task automatic test_windows();
@@ -2090,6 +2183,10 @@ module tlee_tb;
     clear_errors();
     check_registers();
     late_valid = 0;
+
+    zero_slot_closes();
+    check_registers();
+    clear_errors();
 
     note("one-slot transactions only, at full rate");
     start_peers(0, 7, SINGLE, 20);
