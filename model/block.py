@@ -16,6 +16,7 @@ CREDIT_RETURN = 3
 CREDIT_SEEN = 2
 MIN_CREDITS = EGRESS_LATENCY + CREDIT_SEEN + CREDIT_RETURN
 IDLE_CLOSE_CYCLES = 256
+HALF_ROW_WAIT = 128
 CLOSE_SPACING = 3
 CREDIT_LIMIT = 255
 
@@ -185,7 +186,7 @@ class Block:
             peer.pending = None
             if peer.enabled:
                 peer.enabled = False
-                self._close_at_tag(peer)
+                self._close_by_event(peer)
         elif peer.pending == "enable" and (peer.enabled or not peer.iv_loaded):
             # an enable without a fresh IV would restart the window sequence on a used IV
             peer.pending = None
@@ -203,20 +204,33 @@ class Block:
             peer.lane_owner = [None] * PARTS
             peer.mask_pending = True
 
-    def _close_at_tag(self, peer):
-        """Idle or disable close of the open window.
+    def _unpublished(self, peer):
+        """Whether the peer's last slot waits in its half-filled staging row.
 
-        While the window's last slot is staged it becomes kind last. Once all
-        of its slots have issued, the window ends at its tag instead, so a
-        peer never has two windows waiting to end at their tags.
+        A row holds an even slot and the odd one after it, and a row with its
+        even slot alone is published once the peer has sent no slot for
+        HALF_ROW_WAIT cycles.
+        """
+        return (bool(peer.staged) and peer.staged[-1].k % 2 == 0
+                and self.cycle - peer.last_accept < HALF_ROW_WAIT)
+
+    def _close_by_event(self, peer):
+        """Close of the open window by the idle timer, a disable or a last beat without a slot.
+
+        The window's last slot becomes kind last while it waits in the peer's
+        unpublished row. Otherwise the close takes a row of its own and the
+        window ends at its tag, behind any earlier window that does. Once all
+        of the window's slots have issued, it can only end at its tag.
         """
         if not peer.window_slots:
             return
         if peer.staged:
             assert peer.staged[-1].window == peer.window
-            peer.staged[-1].last = True
         else:
             assert not peer.tag_ended
+        if self._unpublished(peer):
+            peer.staged[-1].last = True
+        else:
             peer.tag_ended[peer.window] = peer.window_slots
         peer.window += 1
         peer.window_transactions = 0
@@ -226,7 +240,19 @@ class Block:
         peer = self.peers[peer_number]
         self._apply_pending(peer)
         if slots == 0:
+            # the beat carries nothing, but its ig_last still ends the
+            # transaction, or is a transaction of its own
             self.status["ingress_error"] = 1
+            if not last:
+                return
+            if not peer.in_transaction:
+                peer.dropping = not peer.enabled
+            if not peer.dropping and peer.window_slots:
+                peer.window_transactions += 1
+                if close or peer.window_transactions == WINDOW_TRANSACTIONS:
+                    self._close_by_event(peer)
+            peer.in_transaction = False
+            self._apply_pending(peer)
             return
         if not peer.in_transaction:
             peer.in_transaction = True
@@ -259,11 +285,14 @@ class Block:
         if self.offers and self.offers[0][0] <= self.cycle and self._ready():
             _, peer, slots, last, close, texts = self.offers.popleft()
             self._accept(peer, slots, last, close, texts)
+        # the idle close comes a whole multiple of the idle time after the
+        # peer's last beat with a slot, at a transaction boundary
         for peer in self.peers:
             self._apply_pending(peer)
+            idle = self.cycle - peer.last_accept
             if (peer.enabled and not peer.in_transaction and peer.window_slots
-                    and self.cycle - peer.last_accept >= IDLE_CLOSE_CYCLES):
-                self._close_at_tag(peer)
+                    and idle > 0 and idle % IDLE_CLOSE_CYCLES == 0):
+                self._close_by_event(peer)
 
     # keystream and lanes
 

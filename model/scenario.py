@@ -22,20 +22,27 @@ class Scenario:
     beats: list = field(default_factory=list)
 
 
-def _transaction_beats(rng, slots, close):
+def _transaction_beats(rng, slots, close, zero_last=False):
     beats = []
     remaining = slots
     while remaining:
         count = 2 if remaining >= 2 and rng.random() < 0.8 else 1
         mask = 0b11 if count == 2 else rng.choice((0b01, 0b10))
         remaining -= count
-        beats.append([mask, remaining == 0, close and remaining == 0])
+        ends = remaining == 0 and not zero_last
+        beats.append([mask, ends, close and ends])
+    if zero_last:
+        beats.append([0b00, True, close])
     return beats
 
 
 def generate(seed, peers=6, transactions=24, max_slots=5, close_rate=0.3,
-             pauses=0, rekey=False, one_slot=False):
-    """A random scenario: loads, enables and interleaved traffic of several peers."""
+             pauses=0, rekey=False, one_slot=False, zero_rate=0.0):
+    """A random scenario: loads, enables and interleaved traffic of several peers.
+
+    With zero_rate, that share of the transactions ends on a beat without a
+    slot, and half of those have no slot at all.
+    """
     rng = random.Random(seed)
     scenario = Scenario(seed)
     numbers = rng.sample(range(64), peers)
@@ -69,7 +76,10 @@ def generate(seed, peers=6, transactions=24, max_slots=5, close_rate=0.3,
                 time += 100
             slots = 1 if one_slot else rng.randint(1, max_slots)
             close = rng.random() < close_rate
-            for mask, last, closes in _transaction_beats(rng, slots, close):
+            zero_last = zero_rate > 0 and rng.random() < zero_rate
+            if zero_last and rng.random() < 0.5:
+                slots = 0
+            for mask, last, closes in _transaction_beats(rng, slots, close, zero_last):
                 texts = (rng.getrandbits(128), rng.getrandbits(128))
                 for half in (0, 1):
                     if mask >> half & 1:

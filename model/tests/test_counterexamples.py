@@ -5,7 +5,7 @@ import pytest
 from standard import enabled_block, verify
 
 from model import firmware
-from model.block import CLEAR, DATA, EMPTY, HELD, LAST, MIN_CREDITS, RESTART, STEP, UPDATED, Block
+from model.block import CLEAR, DATA, EMPTY, HELD, LAST, MIN_CREDITS, RESTART, STEP, TAG, UPDATED, Block
 
 
 def test_two_one_slot_windows_in_one_beat():
@@ -92,8 +92,9 @@ def test_lanes_left_by_the_last_beat_are_caught_at_f1():
 def test_idle_close_then_disable_keeps_one_window_ending_at_its_tag():
     """The first window ends at its tag while no credit is left for the tag.
 
-    The next window is closed by disable with its slots still staged, so its
-    last slot becomes kind last instead of a second window ending at a tag.
+    The next window is closed by disable while its one slot waits unpublished
+    in half 0, so that slot becomes kind last instead of a second window
+    ending at a tag.
     """
     block, key, iv = enabled_block(6, 3, credits=1)
     block.offer(6, 0b11, True, False, (31, 32))
@@ -101,7 +102,7 @@ def test_idle_close_then_disable_keeps_one_window_ending_at_its_tag():
     block.run(300)
     assert 0 in block.peers[6].tag_ended and block.credits == 0
 
-    block.offer(6, 0b11, True, False, (33, 34))
+    block.offer(6, 0b01, True, False, (33, 0))
     block.run(3)
     block.command(firmware.DISABLE, 6)
     block.run(2)
@@ -110,6 +111,33 @@ def test_idle_close_then_disable_keeps_one_window_ending_at_its_tag():
     block.credits = MIN_CREDITS
     block.run(300)
 
-    windows = verify(block, 6, key, iv, [31, 32, 33, 34])
-    assert [(len(w.blocks), w.tag_ended) for w in windows] == [(2, True), (2, False)]
+    windows = verify(block, 6, key, iv, [31, 32, 33])
+    assert [(len(w.blocks), w.tag_ended) for w in windows] == [(2, True), (1, False)]
     assert block.dropped == 1 and block.peers[6].idle
+
+
+def test_disable_after_a_published_row_ends_behind_the_first_tag():
+    """As above, but the second window's slots fill a row, which is published.
+
+    The disable then cannot mark the last slot, so the second window also ends
+    at its tag. Its slots wait for the first tag and its own tag follows them.
+    """
+    block, key, iv = enabled_block(6, 3, credits=1)
+    block.offer(6, 0b11, True, False, (31, 32))
+    block.link_returns_credits = False
+    block.run(300)
+
+    block.offer(6, 0b11, True, False, (33, 34))
+    block.run(3)
+    block.command(firmware.DISABLE, 6)
+    block.run(2)
+    assert sorted(block.peers[6].tag_ended) == [0, 1]
+    assert not any(slot.last for slot in block.peers[6].staged)
+    block.credits = MIN_CREDITS
+    block.run(300)
+
+    windows = verify(block, 6, key, iv, [31, 32, 33, 34])
+    assert [(len(w.blocks), w.tag_ended) for w in windows] == [(2, True), (2, True)]
+    kinds = [kind for beat in block.egress for kind, _, _ in beat.halves if kind != EMPTY]
+    assert kinds == [DATA, DATA, TAG, DATA, DATA, TAG]
+    assert block.peers[6].idle
