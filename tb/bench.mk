@@ -6,8 +6,9 @@ BENCH_JOBS ?= 4
 BENCH_UNITS ?= 4 5 6
 BENCH_UNIT_RUNS ?= +test=workload,+seed=1,+cycles=2000 +test=windows,+seed=1
 
-.PHONY: bench-seeds bench-units bench-survivors
-.PRECIOUS: $(BENCH_DIR)/units%/tlee_pkg.sv $(BENCH_DIR)/units%/files.f $(BENCH_DIR)/survivor%/files.f
+.PHONY: bench-seeds bench-units bench-survivors bench-patched
+.PRECIOUS: $(BENCH_DIR)/units%/tlee_pkg.sv $(BENCH_DIR)/units%/files.f $(BENCH_DIR)/survivor%/files.f \
+  $(BENCH_DIR)/patched-%/files.f
 
 # The bench is built as sign-off builds it. Its runs take a seventh of the
 # time that the simulator's own build of it takes, which matters at 60 runs.
@@ -78,3 +79,23 @@ bench-survivors: $(foreach number,$(SURVIVORS),$(BENCH_DIR)/survivor$(number)/ob
 	done; \
 	if [ -n "$$missed" ]; then echo "bench-survivors: not caught:$$missed"; exit 1; fi; \
 	echo "bench-survivors: every survivor caught"
+
+# A broken copy of rtl/ from a patch in tests/cases, on which the six runs must
+# fail: make bench-patched PATCH=zero_close_lost
+PATCH ?= zero_close_lost
+
+$(BENCH_DIR)/patched-%/files.f: tests/cases/%.patch tb/tlee_tb.f
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $<
+	sed 's|^rtl/|$(@D)/rtl/|' tb/tlee_tb.f > $@
+
+$(BENCH_DIR)/patched-%/obj/tlee_tb: $(BENCH_DIR)/patched-%/files.f $(filter tb/%,$(BENCH_FILES))
+	$(call build_bench,$(BENCH_DIR)/patched-$*,$<)
+
+bench-patched: $(BENCH_DIR)/patched-$(PATCH)/obj/tlee_tb tb/bench_seeds.py
+	@if python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $< \
+	  --seeds 1 --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/patched-$(PATCH)/runs; then \
+	  echo "bench-patched: $(PATCH) not caught"; exit 1; fi; \
+	echo "bench-patched: $(PATCH) caught"
