@@ -262,9 +262,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        reviewed in the round of DR-37 to DR-42.
      - Assertions ``empty_window_uncounted``, ``zero_close_owed`` and
        ``zero_last_ends`` (``tlee_ingress``) and ``window_slots_bounded``
-       (``tlee_ctrblk``). The zero-slot cases of ``+test=windows`` and
-       ``+test=workload`` still follow the old rule and fail. A directed
-       case and the reference model's rule are not yet written.
+       (``tlee_ctrblk``). The zero-slot cases of ``+test=windows``,
+       ``+test=ordering`` and ``+test=workload`` and the reference model's
+       tests, as DR-38 gives them.
    * - DR-21
      - AMBA asks a slave to drive HREADYOUT high during reset, and the
        slave drives it low.
@@ -490,11 +490,15 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        A directed case closes windows by zero-slot beats after even and odd
        slot counts, back to back, with the last slot private and published.
        The run record's cause of the workload failure is corrected.
-     - Open. A copy of the bench whose ingress model follows the rule, and
-       whose receiver fails a window that goes on after a zero-slot close,
-       passed ``+test=windows`` and a directed run of 54 zero-slot closes on
-       four peers at seeds 1 to 4, also with 6 and with 2 credits. It failed
-       on the copy of DR-37.
+     - Fixed. ``+test=windows`` closes windows by zero-slot beats on peers 0
+       to 3 (6 ending at kind last, 6 at the tag, 2 beats ignored in an
+       empty window), and its receiver fails a window that goes on after
+       such a close. ``+test=ordering`` has both cases, and the workload's
+       order case passes at seeds 1 to 10. The reference model's tests of
+       the rule fail on a copy of the model that drops zero-slot last beats.
+       The windows and ordering runs fail on the copy of DR-37 (``make
+       bench-patched``). Run record "Top: the bench and the reference model
+       on the zero-slot rule".
    * - DR-39
      - The change has no layout timing. Its synthesis puts the ingress's
        decision stage (``cand``) at +8.9 ps with ideal clocks and no wire

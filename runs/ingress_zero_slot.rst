@@ -74,11 +74,14 @@ already been published. The bench still continues the transaction, so its
 window count falls behind and every later slot of peer 5 fails to decrypt.
 
 The workload case sends a zero-slot beat of peer 60 so that peer 60's idle
-close is held back one cycle and asks together with peer 61's. The beat now
-writes peer 60's transaction count, which keeps the event search off the
-peer for a second cycle. With debug prints in a copy of the RTL, peer 61
-asked alone at 39,181 ns and was chosen first, where before both asked in
-that cycle and the round robin took peer 60.
+close is held back one cycle and asks together with peer 61's. The beat
+comes after peer 60's idle close is owed, so it is not counted, but it now
+writes the peer's state, unchanged, as any last beat does, and that write
+keeps the event search off the peer for a second cycle. With debug prints
+in a copy of the RTL, peer 61 asked alone at 39,181 ns and was chosen
+first, where before both asked in that cycle and the round robin took peer
+60. The bench's cases were brought to the rule afterwards (run record
+"Top: the bench and the reference model on the zero-slot rule").
 
 A copy of the bench whose ingress model ends a transaction at a zero-slot
 ``ig_last``, and lets a window so closed end at its tag, passed the windows
