@@ -92,6 +92,7 @@ Commands
   signoff run signoff/trelleborg_lee.toml --only bench --out build/signoff_bench -j 4
   signoff run signoff/tlee_part.toml --only bench --out build/signoff_bench_part -j 4
   make bench-patched PATCH=zero_close_lost
+  make bench-patched PATCH=zero_slot_dropped
   make ci-units
   python3 -m pytest model/tests
   make model
@@ -194,6 +195,13 @@ errors, among them::
 The last line is from the ordering run. No assertion of the RTL fires on
 the copy, as DR-37 found.
 
+``make bench-patched PATCH=zero_slot_dropped`` takes the ingress back to
+its state before DR-20, in which a zero-slot beat is dropped with its
+``ig_last``. The same two runs fail, the windows run with 15 errors and
+the ordering run with the same line as above. The workload's order case
+passes there too, but only because peer 60's close then asks alone a
+cycle before peer 61's.
+
 The reference model's 51 tests pass. On the copy of the model that drops
 zero-slot last beats (``tests/cases/model_zero_slot_dropped.patch``), 6 of
 them fail: the close after two slots, both closes of an unpublished slot,
@@ -227,9 +235,8 @@ at 6 units. The directed case gives 6, 6 and 2 at 4, 5 and 6 units as at 7.
 Not run
 -------
 
-Gate-level runs, coverage and mutants on the new bench, the copy of the
-RTL from before DR-20 against the new bench, and a trace of the 4-unit
-workload's lost cycles.
+Gate-level runs, coverage and mutants on the new bench, and a trace of the
+4-unit workload's lost cycles.
 
 The receiver's end kind for a zero-slot close rests on the specification's
 row rule, which the interface leaves free: kind last only in the
