@@ -778,8 +778,8 @@ module tlee_ingress
       && ev_seal_want[p] == (has_private[p] & (private_flags[p].odd | quiet[p] | (!want[p] & !in_txn[p]))));
     empty_window_uncounted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
       !win_open[p] |-> txn_count[p] == 4'd0);
-    zero_close_owed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-      hit_beat && wb_owe |-> owed_next[p] && st_next.win_open && !st_next.in_txn);
+    open_window_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+      win_open[p] && !in_txn[p] && !owed[p] |-> txn_count[p] != 4'd0);
   end
 
   always_comb begin
