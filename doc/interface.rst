@@ -83,15 +83,20 @@ A transaction is one or more beats of one peer, ending with ``ig_last``; beats
 of different peers may interleave freely, and a peer's transactions follow one
 another. A transaction holds at most 4,096 slots.
 
-A beat with ``ig_slots`` equal to zero carries no slot and sets
-``STATUS.ingress_error``. Its data is dropped, and the beat has no other
-effect unless it carries ``ig_last``. That ``ig_last`` still ends the peer's
-transaction, together with ``ig_close``, as on any last beat. A transaction
-layer that ends its transactions with such beats would otherwise run them
-into one transaction that never ends, whose window never closes. A
-transaction therefore starts at its first beat with a slot, or at its last
-beat if none of its beats has a slot, and is taken or dropped by the enable
-state at that beat (see `Peer enable`_).
+The transaction layer may send a beat with ``ig_slots`` equal to zero, with
+or without ``ig_last``. Such a beat carries no slot, and its data is dropped.
+Without ``ig_last`` it has no effect on the peer. With ``ig_last`` it ends the
+peer's transaction, together with ``ig_close``, as any last beat does, so a
+transaction can end after its last slot has been sent. A transaction
+therefore starts at its first beat with a slot, or at its last beat if none
+of its beats has a slot, and is taken or dropped by the enable state at that
+beat (see `Peer enable`_).
+
+Every accepted beat with ``ig_slots`` equal to zero sets
+``STATUS.ingress_error``, whatever its peer, enable state or ``ig_last``. The
+bit only records that such a beat was seen since the last clear-errors
+command. It is not a fault, and it stays set while the transaction layer
+ends transactions this way.
 
 ``ig_ready`` is low while the core is in reset and during initialization after
 it. It also falls when staging cannot take another beat. Staging holds 256
@@ -121,6 +126,13 @@ least one data slot. One that ends while the window holds none can only be a
 transaction without a slot of its own. It is not counted and its
 ``ig_close`` is ignored, so it changes nothing. Every window therefore holds
 at least one data slot, at most 16 transactions and at most 65,536 slots.
+
+The block does not check the bound of 4,096 slots a transaction. A
+transaction layer that breaks it (by losing an ``ig_last``, say) can carry a
+window past 131,070 data slots, and the window's counter blocks then repeat.
+Data slot i takes the counter value (i + 1) modulo 2^17, so slot 131,072 is
+encrypted with the keystream of ``J0_w``, which is the window's tag mask,
+and slot 131,073 with the keystream of slot 1. No status bit reports it.
 
 A transaction whose last beat has no slot closes the window in the same
 cases as any other. The window then has no new slot to end on, and is
@@ -312,7 +324,8 @@ Registers
 ``STATUS[0]`` is set by a ``CMD`` write and clears when the core has finished
 the command. A ``CMD`` or ``LOAD`` write while busy is ignored and sets
 cmd_overrun, so the buffer stays stable under a command in flight. Bits 1
-to 4 are sticky and cleared by the clear-errors command. core_ready is set
+to 4 are sticky and cleared by the clear-errors command. ingress_error
+records a beat without a slot, which is allowed (see `Ingress`_). core_ready is set
 while the core is out of reset and initialized. Registers at 0x024 to 0x03C
 are copied from the core about every 16 ``hclk`` cycles, so they lag the core
 by at most 32 ``hclk`` cycles.

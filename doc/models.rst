@@ -348,10 +348,13 @@ The models assume these rules, which the specification gives:
   window. F1 puts data in a half only if its slot is staged, fits that
   partition, is not the next window's last slot and a credit is held. Every
   other half of F1 is a flush slot.
-- An idle or disable close marks the window's last slot as kind last while it
-  is staged. Otherwise the window ends at its tag, with one flush beat on the
-  current pair and F1 in the next cycle that serves the other pair, counted
-  as a close. A peer has at most one window waiting to end at its tag.
+- A close that no data slot carries (idle, disable, or a last beat without
+  a slot) marks the window's last slot as kind last only while that slot is
+  in the peer's unpublished staging row. Otherwise the close takes a marker
+  row and the window ends at its tag, even with its last slot still staged,
+  with one flush beat on the current pair and F1 in the next cycle that
+  serves the other pair, counted as a close. A peer has at most one window
+  waiting to end at its tag.
 - No close starts while another close's F1 is pending.
 - An enable waits until the peer is idle, and slot numbering restarts at 0.
 - The lane pipeline, its bypass order and its write order are as in the

@@ -204,9 +204,10 @@ Within the interface's bound of 4,096 slots a transaction, a window holds at
 most 65,536 slots. The 17-bit slot count in ``ctr_mem`` gives data slot n the
 counter value n + 1, so it is exact up to 131,070 slots. The block does not
 check the 4,096-slot bound. A transaction layer that breaks it, for example
-by never sending ``ig_last``, can still carry a window past 131,070 slots and
-wrap the count, and assertion ``window_slots_bounded`` (``tlee_ctrblk``)
-flags a window past 65,536 slots in simulation.
+by never sending ``ig_last``, can still carry a window past 131,070 slots,
+whose counter blocks then repeat (Interface, section Windows). Assertion
+``window_slots_bounded`` (``tlee_ctrblk``) flags a window past 65,536 slots
+in simulation.
 
 The tag beat carries the tag in half 0 and nothing in half 1. It may issue,
 on either pair, from ``TAG_WAIT`` + 1 cycles after its close's last beat, so
@@ -227,12 +228,23 @@ beat is not sent at egress.
 A peer holds at most one closing window. The beat with the next window's last
 data slot waits until the closing window's tag has issued, and no beat ends
 two windows: a row that holds one window's last slot and a one-slot next
-window issues as two beats. An idle or disable close, or one that a last
-beat without a slot asks for, marks the window's last slot as kind last
-while it is still staged. If that slot has already left,
-the window ends at its tag, its lanes are flushed by a flush beat on each
-pair after the previous window's tag, and the next window's data waits for
-that tag.
+window issues as two beats.
+
+The ingress hands a peer's staging rows to the packer in order, but keeps
+the newest row back (unpublished) while it holds only an even slot, until
+the odd slot arrives, the peer has been quiet for ``HALF_ROW_WAIT`` cycles
+or the peer is disabled at a transaction boundary. A row that a beat cannot
+publish in its own cycle also stays back until an event publishes it.
+
+A close that no data slot carries (an idle or disable close, or one that a
+last beat without a slot asks for) marks the window's last slot as kind
+last only while that slot is in the peer's unpublished row, and the row is
+then published. Otherwise the close takes a marker row, flagged
+``close_before``. That is the event's own empty row, or the first row of a
+beat of the peer that comes before the event. The window then ends at its
+tag, even if its last slot is still staged. Its lanes are flushed by a
+flush beat on each pair after the previous window's tag, and the next
+window's data waits for that tag.
 
 Finalization
 ~~~~~~~~~~~~
