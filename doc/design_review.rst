@@ -260,7 +260,7 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        4,096-slot bound, 65,536 slots. Only a transaction past that bound,
        which the block does not check, can still wrap the count. The fix was
        reviewed in the round of DR-37 to DR-42.
-     - Assertions ``empty_window_uncounted``, ``zero_close_owed`` and
+     - Assertions ``empty_window_uncounted``, ``open_window_counted`` and
        ``zero_last_ends`` (``tlee_ingress``) and ``window_slots_bounded``
        (``tlee_ctrblk``). The zero-slot cases of ``+test=windows`` and
        ``+test=workload`` still follow the old rule and fail. A directed
@@ -460,7 +460,11 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        !in_txn && !owed |-> txn_count != 0`` for each peer). Bound to
        ``tlee_ingress`` in simulation, this fired at once on the copy above
        and held on the six sign-off runs and the directed runs of DR-38.
-     - Open.
+     - Assertion ``open_window_counted`` (``tlee_ingress``), in place of
+       ``zero_close_owed``. In a directed run of the ingress alone it fired
+       on the copy above, for the 16th transaction and for ``ig_close``,
+       and held on the RTL. It held on the six sign-off runs, of which
+       windows and workload still fail as DR-38 gives. Closed.
    * - DR-38
      - The testbench and the reference model still drop a zero-slot beat
        whole, although the requirements put the model before the RTL. In
@@ -529,7 +533,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        the unpublished row, and otherwise takes a marker row and ends the
        window at its tag. The window model's ``end_window`` is checked
        against that.
-     - Open.
+     - Document change, checked against the beat and event paths of
+       ``tlee_ingress`` by reading. Closed for the documents. The window
+       model's ``end_window`` is not yet checked against it.
    * - DR-41
      - The specification calls the result of a transaction past 4,096 slots
        a wrapped count, but it reuses keystream. A transaction layer that
@@ -541,8 +547,10 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - minor
      - The interface states that counter blocks repeat from slot 131,072 of
        a window when the bound is broken. A sticky status bit, set where
-       ``window_slots_bounded`` fires, would let firmware see the fault.
-     - Open.
+       ``window_slots_bounded`` fires, would let firmware see the fault. It
+       was not added, because it would be a new register after freeze with
+       no failing test behind it.
+     - Document change only. Closed.
    * - DR-42
      - Neither the interface nor the integration notes (section Transaction
        layer) say whether the transaction layer may send a beat with
@@ -557,7 +565,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        are, ``ingress_error`` is described as a record that one was seen,
        and the integration notes say how a transaction layer may end a
        transaction with one.
-     - Open.
+     - The interface allows them, with or without ``ig_last``, and gives
+       ``ingress_error`` as that record. Closed for the interface, and open
+       for the integration notes (section Transaction layer).
 
 The review of these changes checked and found sound the GHASH algebra for
 windows of 1 to 16 slots at every rotation (1,280 random cases against a

@@ -20,7 +20,9 @@ beat of the peer that comes first ends the window before its own row, as
 after an idle close. Four assertions were added: ``empty_window_uncounted``,
 ``zero_close_owed`` and ``zero_last_ends`` in ``tlee_ingress``, and
 ``window_slots_bounded`` in ``tlee_ctrblk``, which flags a window past 65,536
-slots. Each was seen to fail on a broken copy of the RTL.
+slots. Each was seen to fail on a broken copy of the RTL. Review finding
+DR-37 later replaced ``zero_close_owed``, which holds by construction, with
+``open_window_counted`` (run record "RTL freeze").
 
 A directed simulation of the ingress alone, not kept in the project, passed its
 30 checks on the new RTL, and 16 of them failed on the old one: a close by
@@ -74,11 +76,13 @@ already been published. The bench still continues the transaction, so its
 window count falls behind and every later slot of peer 5 fails to decrypt.
 
 The workload case sends a zero-slot beat of peer 60 so that peer 60's idle
-close is held back one cycle and asks together with peer 61's. The beat now
-writes peer 60's transaction count, which keeps the event search off the
-peer for a second cycle. With debug prints in a copy of the RTL, peer 61
-asked alone at 39,181 ns and was chosen first, where before both asked in
-that cycle and the round robin took peer 60.
+close is held back one cycle and asks together with peer 61's. The beat at
+39,180 ns is not counted, because peer 60's idle close is already owed, so
+the transaction count does not change. The beat still writes the peer's
+state, unchanged, and that write keeps the event search off the peer for a
+second cycle. With debug prints in a copy of the RTL, peer 61 asked alone at
+39,181 ns and was chosen first, where before both asked in that cycle and
+the round robin took peer 60.
 
 A copy of the bench whose ingress model ends a transaction at a zero-slot
 ``ig_last``, and lets a window so closed end at its tag, passed the windows

@@ -106,3 +106,19 @@ Changes after freeze
        ``ig_last``, so a transaction layer that ended transactions that way
        made one window that never closed, whose 17-bit slot count wraps
        (run record "Top: a zero-slot last beat ends its transaction").
+   * - d56872b
+     - Assertion ``open_window_counted`` in ``tlee_ingress`` takes the
+       place of ``zero_close_owed``. For each peer, an open window at a
+       transaction boundary with no close owed must have counted a
+       transaction. The synthesized top keeps 106,715 cells and 26,982
+       flops, and the equivalence checker proved it equal to the RTL.
+     - Review finding DR-37: ``zero_close_owed`` held by construction, so
+       no assertion saw a zero-slot close that was never owed. A directed
+       run of the ingress alone in the simulator, not kept in the project,
+       sends peer 11 a one-slot transaction and 17 zero-slot last beats,
+       and peers 12 and 13 a zero-slot last beat with ``ig_close`` after
+       their slots. On a copy of the RTL whose zero-slot beat never sets
+       the owed close, the assertion fired for all three peers (first for
+       peer 11, 4 cycles after the last beat of its 16th transaction was
+       accepted). It held on the RTL, and on the six sign-off bench runs,
+       of which windows and workload still fail on the bench's old rule.
