@@ -134,3 +134,40 @@ placement").
 
 Not run: the layout flow, gate-level runs, coverage and mutants on the new
 RTL.
+
+Layout trial
+------------
+
+The top's synthesis of this branch (106,715 cells) ran through the top's
+flow of edba81b as a trial, by hand into a folder of its own, with the
+partition's layout unchanged. It was stopped during the second repair
+round on the routed wires, to give memory to the top's whole sign-off run
+beside it. The functional mode's setup, as the flow reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before this change (edba81b)
+     - With this change
+   * - placement, before and after its repair
+     - -230.1 ps, -10.1 ps
+     - -309.5 ps, -92.0 ps (``ig_valid`` to ``u_ingress.ig_ready``)
+   * - after the clock tree
+     - -71.3 ps, TNS -9,303 ps
+     - -154.5 ps, TNS -17,354 ps
+   * - global route
+     - -58.8 ps, TNS -293 ps
+     - -105.6 ps, TNS -39,927 ps
+   * - after routing
+     - -64.0 ps, TNS -625 ps
+     - -109.4 ps, TNS -25,917 ps
+   * - after the first repair round
+     - -4.9 ps, TNS -9.3 ps
+     - -60.5 ps, TNS -22,639 ps
+
+The ingress's decision stage, which the change made deeper (DR-39), misses
+by up to 92 ps after repair at placement, and the rounds on the routed
+wires do not close it. The change needs timing work in the RTL before it
+can be laid out, for example the copy of the forward select that DR-39
+proposes.
