@@ -518,7 +518,11 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        the decision stage misses, give the parity and staging data selects a
        copy of the forward select ``in_from_beat`` of their own, as
        ``wb_forward`` already copies ``wb_state``.
-     - Open. The top's layout and sign-off runs.
+     - Open. A layout trial of the change missed setup by 92.0 ps after
+       the repair at placement (``ig_valid`` to ``u_ingress.ig_ready``) and
+       by 60.5 ps after the first repair round on the routed wires (run
+       record "Top: a zero-slot last beat ends its transaction", section
+       Layout trial).
    * - DR-40
      - The specification says that a close asked for by a last beat without
        a slot marks the window's last slot as kind last while it is still
