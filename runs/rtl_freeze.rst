@@ -95,3 +95,30 @@ Changes after freeze
        reached only at 6 units, where the workload run catches it
        (``runs/bench_units.rst``); the sign-off configuration runs a bench
        at another size only through a define.
+   * - a9c69b9
+     - A zero-slot last beat ends its transaction in the ingress and counts
+       it if the window holds a slot. A window that it ends sets the
+       peer's owed close, and the idle close's event closes it. Three
+       assertions for the rule in ``tlee_ingress`` and one on a window's
+       slot count in ``tlee_ctrblk``. The synthesized top has 106,715 cells
+       (107,093 before).
+     - Review finding DR-20: a zero-slot beat was dropped with its
+       ``ig_last``, so a transaction layer that ended transactions that way
+       made one window that never closed, whose 17-bit slot count wraps
+       (run record "Top: a zero-slot last beat ends its transaction").
+   * - d56872b
+     - Assertion ``open_window_counted`` in ``tlee_ingress`` takes the
+       place of ``zero_close_owed``. For each peer, an open window at a
+       transaction boundary with no close owed must have counted a
+       transaction. The synthesized top keeps 106,715 cells and 26,982
+       flops, and the equivalence checker proved it equal to the RTL.
+     - Review finding DR-37: ``zero_close_owed`` held by construction, so
+       no assertion saw a zero-slot close that was never owed. A directed
+       run of the ingress alone in the simulator, not kept in the project,
+       sends peer 11 a one-slot transaction and 17 zero-slot last beats,
+       and peers 12 and 13 a zero-slot last beat with ``ig_close`` after
+       their slots. On a copy of the RTL whose zero-slot beat never sets
+       the owed close, the assertion fired for all three peers (first for
+       peer 11, 4 cycles after the last beat of its 16th transaction was
+       accepted). It held on the RTL, and on the six sign-off bench runs,
+       of which windows and workload still fail on the bench's old rule.
