@@ -259,6 +259,12 @@ module tlee_ingress
   // out to every peer.
   logic  in_from_beat;
   logic  in_from_event;
+  // The staging data takes the peer's parity through copies of the two
+  // selects, so that its 256 multiplexers load neither the decision's
+  // parity nor its selects (DR-39).
+  logic  in_from_beat_data;
+  logic  in_from_event_data;
+  logic  data_parity;
   peer_t wb_forward;
   peer_t we_forward;
 
@@ -564,33 +570,86 @@ module tlee_ingress
   logic [PEERS-1:0] two_rows_risk;
   logic             two_rows_any;
   logic [1:0]       pending;
-  logic [7:0]       pool_total;
+  logic [1:0]       pending_beats;
+  logic             pending_event;
+  logic [3:0]       room_pools;
+  logic [3:0]       room_total;
+  logic [3:0]       pool_total;
   logic [5:1]       total_at_least;
   logic [5:1]       pool_at_least [2];
   logic             room_one;
   logic             room_two;
 
+  // The risk is registered from the values that the arrays take, as the
+  // event wants are, so that its OR over 64 peers stays off the ready
+  // flag's path (DR-39).
+  logic [PEERS-1:0] two_rows_risk_next;
+  logic [PEERS-1:0] quiet_next_all;
+
   for (genvar p = 0; p < PEERS; p++) begin : g_risk
     assign two_rows_risk[p] = parity[p] & (!has_private[p] | quiet[p] | !want[p]);
+    assign two_rows_risk_next[p] = state_next[p].parity
+                                 & (!state_next[p].has_private | quiet_next_all[p] | !want_next[p]);
   end
 
-  assign two_rows_any = |two_rows_risk;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      two_rows_any <= 1'b0;
+    end else begin
+      two_rows_any <= |two_rows_risk_next;
+    end
+  end
+
+  risk_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    two_rows_any == |two_rows_risk);
 
   // every threshold is compared at once, and the rows still to be taken
-  // pick the comparison
+  // pick the comparison. No threshold is above 5, so each pool's count
+  // enters the total saturated at 5: the ready flag, which stands at its
+  // pin, 440 um from the pools, then waits for no carry chain (DR-39).
+  function automatic logic [2:0] up_to_five(input logic [6:0] count);
+    return (count >= 7'd5) ? 3'd5 : count[2:0];
+  endfunction
+
   assign pending = 2'(in_valid) + 2'(port_valid) + 2'(ev_valid & ev_close);
-  assign pool_total = 8'(pool_count[0]) + 8'(pool_count[1]);
+  assign pool_total = 4'(up_to_five(pool_count[0])) + 4'(up_to_five(pool_count[1]));
 
   for (genvar j = 1; j <= 5; j++) begin : g_level
-    assign total_at_least[j] = pool_total >= 8'(j);
+    assign total_at_least[j] = pool_total >= 4'(j);
     assign pool_at_least[0][j] = pool_count[0] >= 7'(j);
     assign pool_at_least[1][j] = pool_count[1] >= 7'(j);
   end
 
-  assign room_one = two_rows_any ? (pool_at_least[0][pending + 3'd1] & pool_at_least[1][pending + 3'd1])
-                                 : total_at_least[pending + 3'd1];
-  assign room_two = two_rows_any ? (pool_at_least[0][pending + 3'd2] & pool_at_least[1][pending + 3'd2])
-                                 : total_at_least[pending + 3'd2];
+  totals_saturated: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    total_at_least == {8'(pool_count[0]) + 8'(pool_count[1]) >= 8'd5, 8'(pool_count[0]) + 8'(pool_count[1]) >= 8'd4,
+                       8'(pool_count[0]) + 8'(pool_count[1]) >= 8'd3, 8'(pool_count[0]) + 8'(pool_count[1]) >= 8'd2,
+                       8'(pool_count[0]) + 8'(pool_count[1]) >= 8'd1});
+
+  // The beats in the port and beat registers pick the thresholds; the
+  // marker row of an event and the two-row risk, each an OR over 64 peers,
+  // select among the results last, and the accepted beat after them. Each
+  // room bit is {two, one} for {no event, event}.
+  assign pending_beats = 2'(in_valid) + 2'(port_valid);
+  assign pending_event = ev_valid & ev_close;
+
+  for (genvar e = 0; e < 2; e++) begin : g_room
+    for (genvar n = 1; n <= 2; n++) begin : g_need
+      assign room_pools[2 * e + n - 1] = pool_at_least[0][pending_beats + 3'(e + n)]
+                                       & pool_at_least[1][pending_beats + 3'(e + n)];
+      assign room_total[2 * e + n - 1] = total_at_least[pending_beats + 3'(e + n)];
+    end
+  end
+
+  assign room_one = pending_event ? (two_rows_any ? room_pools[2] : room_total[2])
+                                  : (two_rows_any ? room_pools[0] : room_total[0]);
+  assign room_two = pending_event ? (two_rows_any ? room_pools[3] : room_total[3])
+                                  : (two_rows_any ? room_pools[1] : room_total[1]);
+
+  rooms_as_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    room_one == (two_rows_any ? (pool_at_least[0][pending + 3'd1] & pool_at_least[1][pending + 3'd1])
+                              : total_at_least[pending + 3'd1])
+    && room_two == (two_rows_any ? (pool_at_least[0][pending + 3'd2] & pool_at_least[1][pending + 3'd2])
+                                 : total_at_least[pending + 3'd2]));
 
   // the beat at the port in this cycle is the last input
   always_ff @(posedge clk) begin
@@ -682,9 +741,13 @@ module tlee_ingress
     if (!rst_n) begin
       in_from_beat <= 1'b0;
       in_from_event <= 1'b0;
+      in_from_beat_data <= 1'b0;
+      in_from_event_data <= 1'b0;
     end else begin
       in_from_beat <= (in_taken | b_zero_last) & (in_peer == port_peer);
       in_from_event <= e_act & (ev_peer == port_peer);
+      in_from_beat_data <= (in_taken | b_zero_last) & (in_peer == port_peer);
+      in_from_event_data <= e_act & (ev_peer == port_peer);
     end
   end
 
@@ -737,6 +800,7 @@ module tlee_ingress
     assign idle_hit = last_time[p] == now_copy[p / 8];
     assign quiet_hit = last_time[p] == now_copy[p / 8] - 8'(HALF_ROW_WAIT);
     assign quiet_next = (quiet[p] | quiet_hit) & !(hit_beat & wb_accept);
+    assign quiet_next_all[p] = quiet_next;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -828,9 +892,16 @@ module tlee_ingress
   always_ff @(posedge clk) begin
     stage_write_row[0] <= b_even_row;
     stage_write_row[1] <= b_odd_row;
-    stage_write_data[0] <= b_st.parity ? b_second_data : b_first_data;
-    stage_write_data[1] <= b_st.parity ? b_first_data : b_second_data;
+    stage_write_data[0] <= data_parity ? b_second_data : b_first_data;
+    stage_write_data[1] <= data_parity ? b_first_data : b_second_data;
   end
+
+  assign data_parity = in_from_beat_data ? wb_forward.parity
+                     : (in_from_event_data ? we_forward.parity : in_state.parity);
+
+  data_selects_copied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    in_from_beat_data == in_from_beat && in_from_event_data == in_from_event
+    && (!in_valid || data_parity == b_st.parity));
 
   // Row lists: published rows in order, one list per peer, with the flags
   // of each head row beside them.
