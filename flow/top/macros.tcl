@@ -145,10 +145,72 @@ foreach inst [$block getInsts] {
 }
 puts "macros: $held spine registers held beside their partitions"
 
-# Port registers with nothing before them are held in a box at their pin's
-# edge, because the placer otherwise draws them towards their loads.
+# Combinational cells on the paths from an input port to a set of
+# registers' D pins, up to a depth: those reached forwards from the port's
+# net and backwards from the D pins. Registers, macros and blocks end a walk.
+proc is_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  return [expr {![regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
+}
+
+proc cells_on_port_paths {block port registers depth} {
+  set forward [dict create]
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_gate $inst] || [dict exists $forward [$inst getName]]} continue
+        dict set forward [$inst getName] $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set backward [dict create]
+  set nets {}
+  foreach register $registers {
+    lappend nets [[$register findITerm D] getNet]
+  }
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![is_gate $inst] || [dict exists $backward [$inst getName]]} continue
+        dict set backward [$inst getName] $inst
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ni {POWER GROUND}} {
+            lappend next [$in getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set cells {}
+  dict for {name inst} $forward {
+    if {[dict exists $backward $name]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Port registers are held in a box at their pin's edge, because the placer
+# otherwise draws them towards their loads. Where an input port reaches
+# such a register through logic, the cells on those paths are held there
+# too, so that the late input does not travel to the logic and back.
 foreach entry $port_registers {
-  lassign $entry port pattern
+  lassign $entry port pattern from_port
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set half [expr {round($port_box_size * $dbu / 2)}]
@@ -157,15 +219,25 @@ foreach entry $port_registers {
   set region [odb::dbRegion_create $block port_$port]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $box_x $box_y [expr {$box_x + 2 * $half}] [$core yMax]
-  set count 0
+  set registers {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
       $region addInst $inst
-      incr count
+      lappend registers $inst
     }
   }
-  if {$count == 0} {
+  if {[llength $registers] == 0} {
     error "macros: no register matches $pattern for port $port"
+  }
+  if {$from_port ne ""} {
+    set gates [cells_on_port_paths $block $from_port $registers $port_path_depth]
+    if {[llength $gates] == 0 || [llength $gates] > $port_path_cells} {
+      error "macros: [llength $gates] cells between $from_port and $pattern, expected 1 to $port_path_cells"
+    }
+    foreach gate $gates {
+      $region addInst $gate
+    }
+    puts "macros: [llength $gates] cells between $from_port and $pattern held with them at $port"
   }
 }
 

@@ -69,11 +69,19 @@ set spine_stages {
 }
 
 # port registers held at their pins on the north edge: the credit register
-# was placed 500 um from its pin and missed by 303 ps
+# was placed 500 um from its pin and missed by 303 ps, and the ready flag
+# 460 um from its pin, so that the path from ig_valid spent 266 ps in wire
+# buffers and missed by 92 ps after repair at placement. Held there alone,
+# its gates from ig_valid stayed 400 um south and the path missed by 161 ps,
+# so they are held with it.
 set port_registers {
   {eg_credit u_egress.credit_port*}
+  {ig_ready u_ingress.ig_ready$_* ig_valid}
 }
 set port_box_size 8.0
+# the ready flag's gates from ig_valid, at most this deep and this many
+set port_path_depth 10
+set port_path_cells 40
 
 # The egress output registers are held in a strip along the north edge,
 # over their pins. Placed beside the egress queue, up to 300 um from their
