@@ -518,11 +518,20 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        the decision stage misses, give the parity and staging data selects a
        copy of the forward select ``in_from_beat`` of their own, as
        ``wb_forward`` already copies ``wb_state``.
-     - Open. A layout trial of the change missed setup by 92.0 ps after
-       the repair at placement (``ig_valid`` to ``u_ingress.ig_ready``) and
-       by 60.5 ps after the first repair round on the routed wires (run
-       record "Top: a zero-slot last beat ends its transaction", section
-       Layout trial).
+     - A layout trial of the change missed setup by 92.0 ps after the
+       repair at placement (``ig_valid`` to ``u_ingress.ig_ready``) and by
+       60.5 ps after the first repair round on the routed wires. Its worst
+       path was the ready flag's, placed 460 um from its pin, and the
+       decision stage lost about 130 ps in synthesis where the parity net
+       also selected the staging data. Fixed at ad16141 and 43ed0b4: the
+       staging data takes the parity through copies of the forward
+       selects, the ready flag's total saturates each pool's count at 5,
+       its two 64-peer terms select last and the two-row risk is
+       registered, and the flow holds the flag and its gates from
+       ``ig_valid`` at the pin. Four assertions, each seen to fail on a
+       broken copy in ``tests/cases``. Status and figures in the run record
+       "Top: a zero-slot last beat ends its transaction", section Timing
+       work.
    * - DR-40
      - The specification says that a close asked for by a last beat without
        a slot marks the window's last slot as kind last while it is still

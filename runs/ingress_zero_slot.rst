@@ -171,3 +171,161 @@ by up to 92 ps after repair at placement, and the rounds on the routed
 wires do not close it. The change needs timing work in the RTL before it
 can be laid out, for example the copy of the forward select that DR-39
 proposes.
+
+Timing work (DR-39)
+-------------------
+
+The worst path of the layout trial above was not in the decision stage.
+It ran from ``ig_valid``, whose input delay leaves 364 ps of the cycle,
+through the accepted beat's AND gate and four levels of the ready flag's
+threshold logic, to ``u_ingress.ig_ready``, which the placer had put 460 um
+south of its pin on the north edge: 266 ps of the path were wire buffers.
+The repair at placement took that miss as out of reach and stopped early,
+which left the rest of the top under-repaired (TNS -6,189 ps after it,
+against -85 ps at edba81b); the ingress's decision stage itself lost about
+130 ps in synthesis, since the peer's parity net also selected the staging
+data. The reading in the section above is corrected by this one.
+
+The changes (RTL at ad16141, reason DR-39; flow at 43ed0b4):
+
+- Copies of the two forward selects (``in_from_beat_data``,
+  ``in_from_event_data``) pick the parity for the 256 staging data
+  multiplexers, so the decision's parity net no longer carries them.
+- The ready flag's total is formed from each pool's count saturated at 5,
+  since no threshold exceeds 5, which takes an 8-bit carry chain off its
+  path. The beats in the port and beat registers pick the thresholds, and
+  the event's marker row and the two-row risk select among the results
+  last. The risk (an OR over 64 peers) is registered from the values that
+  the arrays take, as the event wants already are.
+- The flow holds the ready flag in a box at its pin, with the gates
+  between ``ig_valid`` and it, found by walking the netlist forwards from
+  the port and backwards from the flag's D pin (4 or 5 gates).
+
+Four assertions check the changes: ``data_selects_copied``,
+``totals_saturated``, ``rooms_as_pending`` and ``risk_registered``. Each was
+seen to fail on a copy of the RTL of ad16141 broken for it, kept in
+``tests/cases`` and run with ``make bench-patched PATCH=NAME``, which
+passes only if a run fails; the six runs at seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Broken copy
+     - Runs failed, with the assertion
+   * - ``data_select_copy_stale``
+     - the copy of ``in_from_beat`` leaves out the zero-slot last beat
+     - workload, windows and ordering, each on ``data_selects_copied``
+   * - ``totals_unsaturated``
+     - each count enters the total as its three low bits
+     - all six, each on ``totals_saturated``
+   * - ``room_event_ignored``
+     - ``room_one`` ignores the event's marker row
+     - workload and credits, each on ``rooms_as_pending``
+   * - ``risk_without_quiet``
+     - the registered risk leaves out the quiet flag
+     - all six, each on ``risk_registered``
+
+Synthesis estimates of the ingress's endpoints by group (slow corner,
+ideal clocks, no wires; timed with a script that is not kept), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - a5eab17
+     - a9c69b9 (zero-slot rule)
+     - ad16141
+   * - ``cand``
+     - +114.6
+     - -23.5
+     - +92.1
+   * - ``cand_count``
+     - +137.0
+     - -9.8
+     - +124.6
+   * - ``pool_count``
+     - +123.2
+     - +1.0
+     - +83.1
+   * - ``wb_state``
+     - +147.9
+     - +17.0
+     - +142.8
+   * - ``pub_flags``
+     - +156.2
+     - +118.7
+     - +177.7
+   * - ``in_state``
+     - +120.0
+     - +91.6
+     - +111.2
+   * - ``stage_write_data``
+     - +243.2
+     - +188.4
+     - +179.0
+   * - ``ig_ready``
+     - +88.2
+     - +96.2
+     - +106.2
+   * - ``ev_*``
+     - +103.3
+     - +109.4
+     - +105.4
+
+The commit message of ad16141 gives +90.6 ps for ``cand`` and +110.0 ps for
+the ready flag; those are of the netlist one step before the registered
+risk, and the table gives the final netlist's.
+
+Layout trials, each the top's flow of the day by hand on the partition's
+layout of a5eab17, at 8 threads; the functional mode's setup as the flow
+reads it, after the repair at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - After repair at placement
+     - What limited it
+   * - ready flag boxed at its pin alone
+     - -160.7 ps
+     - its gates from ``ig_valid`` stayed 400 um south, so the input went
+       south and back
+   * - and its gates from ``ig_valid`` with it
+     - -55.6 ps, TNS -4,581 ps, 214 ends
+     - the ready flag's threshold logic from ``pool_count`` (an 8-bit carry
+       chain, -49.3 ps) now crossed the 440 um north
+   * - and the saturated totals
+     - -33.9 ps, TNS -2,181 ps, 179 ends
+     - ``ev_hot`` to the ready flag (-2.1 ps) and the repair's pace
+   * - and the late selects
+     - -41.0 ps, TNS -204 ps, 35 ends
+     - the two-row risk's OR over 64 peers to the ready flag
+   * - and the registered risk (final)
+     - -24.9 ps, TNS -725 ps, 87 ends
+     - the packer's issue choice; the ready flag's paths at +1.0 ps
+       (``pool_count``) and -1.5 ps (``ev_hot``)
+
+The final trial through every stage, against the layout of edba81b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - edba81b
+     - ad16141 and 43ed0b4
+   * - after the clock tree
+     - -71.3 ps, TNS -9,303 ps
+     - -58.9 ps, TNS -8,152 ps
+   * - global route
+     - -58.8 ps, TNS -293 ps
+     - -32.9 ps, TNS -47 ps
+   * - after routing
+     - -64.0 ps, TNS -625 ps
+     - -55.2 ps, TNS -419 ps
+   * - after the first repair round
+     - -4.9 ps, TNS -9.3 ps
+     - -5.1 ps, TNS -9.8 ps
+   * - final
+     - 0.0 ps; hold +4.8 ps at FF; 145,545 cells; SLVT 23.2%
+     - -3.5 ps, TNS -6.2 ps; hold +6.9 ps at FF; 145,897 cells; SLVT 19.6%

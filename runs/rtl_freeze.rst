@@ -122,3 +122,18 @@ Changes after freeze
        peer 11, 4 cycles after the last beat of its 16th transaction was
        accepted). It held on the RTL, and on the six sign-off bench runs,
        of which windows and workload still fail on the bench's old rule.
+   * - ad16141
+     - In ``tlee_ingress``: copies of the two forward selects pick the
+       parity for the staging data; the ready flag's total takes each
+       pool's count saturated at 5; the event's marker row and the two-row
+       risk select among precomputed thresholds last; the two-row risk is
+       registered from the arrays' next values. Four assertions
+       (``data_selects_copied``, ``totals_saturated``, ``rooms_as_pending``,
+       ``risk_registered``), each seen to fail on a broken copy in
+       ``tests/cases``. The synthesized top has 106,271 cells and 26,985 flops, and the
+       equivalence checker proved it equal to the RTL.
+     - Review finding DR-39 and the layout trial of a9c69b9: setup missed
+       by 92.0 ps after repair at placement on ``ig_valid`` to the ready
+       flag, and the decision stage's synthesis estimate fell to -23.5 ps
+       (run record "Top: a zero-slot last beat ends its transaction",
+       section Timing work).
