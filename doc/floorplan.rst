@@ -199,6 +199,19 @@ register a timer took as the ports' clock reference (flat timing -33.4 ps,
 the flow -34.9 ps, sign-off +5.1 ps on the same layout). The wire now lies
 on the register's input, inside one clock cycle.
 
+The ingress ready flag (``u_ingress.ig_ready``) is held in an 8 um box at
+its pin too, with the gates between ``ig_valid`` and it, which the
+floorplan script finds by walking the netlist forwards from the port and
+backwards from the flag's D pin (4 gates on the netlist of ad16141). The
+middle 80% of the ingress's cells lie 435 to 674 um south of its pins.
+Placed among them, 460 um from its pin, the flag took
+``ig_valid`` through 266 ps of wire buffers and missed by 92 ps after the
+repair at placement; boxed alone, its gates stayed south and the input went
+south and back (-160.7 ps). Now the input's path is short and the wire lies
+on the flag's other inputs, which come from registers; the RTL keeps their
+logic shallow (run record "Top: a zero-slot last beat ends its
+transaction", section Timing work).
+
 .. list-table:: Top memories
    :header-rows: 1
 
@@ -239,8 +252,8 @@ a row of all ingress and egress port registers along the north edge placed
 worse, as recorded in ``runs/``.
 
 The placed top's rows are used as the table shows (the floorplan check's
-figures on the layout of edba81b; cells counted where they stand, macros
-taken out of the area). The strip beside ``u_part3`` stays nearly empty,
+figures on the layout of the flow of 43ed0b4 and the RTL of ad16141; cells
+counted where they stand, macros taken out of the area). The strip beside ``u_part3`` stays nearly empty,
 because every unit talks to the north edge, to the staging register files
 in the band or to ``u_part0``'s spine stage, and the placer draws them
 north. The north band is mostly the area above ``u_part0``, west of the
@@ -255,19 +268,19 @@ output registers use.
      - Cells
    * - north band, whole width
      - 9,619 um2
-     - 7.2%
+     - 8.4%
    * - strip beside ``u_part0``
      - 11,118 um2
-     - 38.0%
+     - 36.6%
    * - strip beside ``u_part1``
      - 17,342 um2
-     - 32.8%
+     - 31.8%
    * - strip beside ``u_part2``
      - 17,342 um2
-     - 46.1%
+     - 44.2%
    * - strip beside ``u_part3``
      - 17,342 um2
-     - 1.9%
+     - 3.5%
 
 .. list-table:: Where the units' named cells stand, placed (y from the south edge)
    :header-rows: 1
@@ -277,32 +290,32 @@ output registers use.
      - Median
      - Beside
    * - ``u_ctrblk``
-     - 632 to 849 um
-     - 827 um
+     - 634 to 850 um
+     - 806 um
      - ``u_part0``, under ``ctr_mem`` and ``iv_mem``
    * - ``u_egress``
-     - 645 to 816 um
-     - 738 um
+     - 640 to 836 um
+     - 749 um
      - ``u_part0``, by ``mask_mem``
    * - ``u_final``
-     - 486 to 619 um
-     - 536 um
+     - 481 to 614 um
+     - 533 um
      - ``u_part1``, by the ``hpow`` SRAMs
    * - ``u_fabric``
-     - 343 to 671 um
-     - 571 um
+     - 338 to 708 um
+     - 577 um
      - ``u_part1`` and ``u_part2``
    * - ``u_ingress``
-     - 231 to 467 um
-     - 324 um
+     - 217 to 456 um
+     - 332 um
      - ``u_part2``
    * - ``u_packer``
-     - 306 to 448 um
-     - 331 um
+     - 283 to 439 um
+     - 318 um
      - ``u_part2``
    * - ``u_spine``
-     - 192 to 796 um
-     - 557 um
+     - 188 to 789 um
+     - 552 um
      - every partition, its stages held in columns
 
 The empty strip beside ``u_part3`` was not used to shorten the long paths

@@ -325,7 +325,23 @@ The final trial through every stage, against the layout of edba81b:
      - -55.2 ps, TNS -419 ps
    * - after the first repair round
      - -4.9 ps, TNS -9.3 ps
+     - -5.1 ps, TNS -5.2 ps
+   * - after the second
+     - -2.0 ps, TNS -2.0 ps
      - -5.1 ps, TNS -9.8 ps
    * - final
      - 0.0 ps; hold +4.8 ps at FF; 145,545 cells; SLVT 23.2%
      - -3.5 ps, TNS -6.2 ps; hold +6.9 ps at FF; 145,897 cells; SLVT 19.6%
+
+The commit message of 43ed0b4 gives TNS -9.8 ps for the first round; that
+is the second round's figure. ``make gds`` at 43ed0b4 rebuilt the same
+layout: its final DEF and netlist equal the trial's byte for byte.
+
+Sign-off's timing check on that layout (``signoff run ... --only timing``
+with the trial's folder as ``flow``, 3 threads; stopped after the slack
+and corners checks had passed, 36 of 36 and 11 of 11, since the whole run
+repeats them): setup +5.0 ps at SS in the functional mode
+(``ig_data[236]`` into ``u_ingress.port_data[236]``, an input path across
+the 440 um from the pins), +92.1 ps at TT, +124.7 ps at FF; hold +27.7 ps
+at SS, +15.6 ps at TT and +10.3 ps at FF; the shift mode +123.5 ps at SS.
+At a5eab17 setup read +16.1 ps at SS and hold +9.9 ps at FF.

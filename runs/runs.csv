@@ -97,3 +97,12 @@ trelleborg_lee-eco4-3,trelleborg_lee,eco,0.0,0.0,4.8,,0,21789,edba81b
 trelleborg_lee-signoff-slack-5,trelleborg_lee,signoff,16.1,0.0,9.9,,,21789,edba81b
 trelleborg_lee-signoff-5,trelleborg_lee,signoff,16.1,0.0,9.9,,0,21789,a5eab17
 tlee_part-signoff-6,tlee_part,signoff,12.6,0.0,5.5,,0,18771,d1768d3
+trelleborg_lee-place-17,trelleborg_lee,placed,-24.9,-725.5,-5.7,,,148078,43ed0b4
+trelleborg_lee-cts-17,trelleborg_lee,cts,-58.9,-8151.6,2.3,,,19904,43ed0b4
+trelleborg_lee-groute-17,trelleborg_lee,groute,-32.9,-46.9,4.1,49,,21571,43ed0b4
+trelleborg_lee-route-17,trelleborg_lee,route,-55.2,-419.4,7.1,,0,21571,43ed0b4
+trelleborg_lee-eco-8,trelleborg_lee,eco,-5.1,-5.2,7.1,,0,21639,43ed0b4
+trelleborg_lee-eco2-4,trelleborg_lee,eco,-5.1,-9.8,6.9,,0,21788,43ed0b4
+trelleborg_lee-eco3-4,trelleborg_lee,eco,-3.5,-6.2,6.9,,0,21788,43ed0b4
+trelleborg_lee-eco4-4,trelleborg_lee,eco,-3.5,-6.2,6.9,,0,21788,43ed0b4
+trelleborg_lee-signoff-slack-6,trelleborg_lee,signoff,5.0,0.0,10.3,,,21788,43ed0b4

@@ -308,3 +308,19 @@ FF, power 78.02 mW, IR drop 0.528% on VDD and 0.499% on VSS, outline
 mutants 29 of 30 and 18 of 20 with the same three survivors, and 1000
 beats per 1000 cycles. The top's levels check alone (``signoff run
 signoff/trelleborg_lee.toml --only levels``) then passed.
+
+Tenth whole run, after the zero-slot rule and DR-39
+---------------------------------------------------
+
+The partition's RTL, netlist and layout are unchanged since the ninth run,
+but its bench builds the whole design, whose ingress took the zero-slot
+rule (DR-20, merged at 693f12d) and the timing work of DR-39 (ad16141), and
+whose bench and reference model follow the rule. The tenth whole run
+(``signoff run signoff/tlee_part.toml --record``, 4 threads, 48 minutes
+beside the top's layout and a timing run) at commit 43ed0b4 ended
+``SIGNOFF PASS tlee_part: 28 passed``. Every figure reads as in the ninth
+run: setup +12.6 ps at SS, hold +5.5 ps at FF, power 78.02 mW, IR drop
+0.528% on VDD and 0.499% on VSS (at ``clkbuf_4_12__f_clk``), outline
+30,257 um2, coverage 100% of lines and branches, mutants 29 of 30 and 18
+of 20 with the same three survivors (9, 98 and 102), 1000 beats per 1000
+cycles; the bench's runs took 35.8 s. ``runs/signoff.csv`` did not change.
