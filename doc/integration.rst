@@ -206,10 +206,12 @@ next transaction boundary, so a transaction left unfinished keeps the peer
 from going idle. Beats of a disabled peer are dropped and counted in
 ``DROPPED``. A peer is sent again only once its bit in ``ENABLED_LO`` or
 ``ENABLED_HI`` is set, because a transaction that starts before the enable
-takes effect is dropped whole. A beat with ``ig_slots`` zero is dropped
-whole, its ``ig_last`` with it, so a transaction that ends on such a beat
-runs on into the next one. The transaction layer must never send
-``ig_slots`` zero, and at most 4,096 slots in a transaction.
+takes effect is dropped whole. A beat with ``ig_slots`` zero carries no
+slot; with ``ig_last`` (and ``ig_close``) it ends the peer's transaction as
+any last beat does, so a transaction may end after its last slot was sent
+(Interface, section Ingress). Such beats set ``STATUS.ingress_error``, which
+only records that one was seen. The transaction layer must send at most
+4,096 slots in a transaction.
 
 Firmware
 --------
@@ -299,7 +301,7 @@ two partitions, and returns from ``u_part0`` through a quarter of the top's
 ``clk`` flops to ``scan_out[k]``. Chain 4 runs through the ``hclk`` flops
 from ``scan_in[4]`` and back. All scan ports are on the south edge.
 
-.. list-table:: Chain lengths, traced on the final netlists of a5eab17 (``make scan-shift``)
+.. list-table:: Chain lengths, traced on the final netlists of 43ed0b4 (``make scan-shift``)
    :header-rows: 1
 
    * - Chain
@@ -308,20 +310,20 @@ from ``scan_in[4]`` and back. All scan ports are on the south edge.
      - Inverting
    * - 0
      - ``clk``
-     - 13,497
-     - no
+     - 13,498
+     - yes
    * - 1
      - ``clk``
-     - 13,496
-     - yes
+     - 13,497
+     - no
    * - 2
      - ``clk``
-     - 13,496
-     - yes
+     - 13,497
+     - no
    * - 3
      - ``clk``
-     - 13,492
-     - yes
+     - 13,493
+     - no
    * - 4
      - ``hclk``
      - 500
@@ -333,7 +335,7 @@ simulation of the final netlists traced it. A chain's length follows the
 top's placement by a flop or so.
 
 Both clocks shift at 100 MHz, so a full load of the longest chain takes
-13,497 cycles (135 us). ``scan_en`` is high for shift and low for the
+13,498 cycles (135 us). ``scan_en`` is high for shift and low for the
 functional mode, and sign-off times each mode with it held constant. The
 layout flow closes ``scan_en`` to every flop as an input that changes 50 ps
 after an edge of ``clk`` or ``hclk`` at their functional periods. A change
@@ -800,9 +802,6 @@ their figures:
 The project's overview lists further known weaknesses (section What is
 closed and what is open). Those that bear on integration are:
 
-- A beat with ``ig_slots`` zero and ``ig_last`` merges transactions, so a
-  window can outgrow its slot count (Design review, DR-20). The transaction
-  layer must send no such beat until the fix is in the design.
 - A scan shift writes the memories, so keys, IVs and hash powers must be
   loaded again after scan test.
 - The flow, flat timing and sign-off read the port paths 5 to 48 ps apart,

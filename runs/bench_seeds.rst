@@ -147,3 +147,20 @@ over all modules and 18 of 20 in control logic, with the survivors of the
 run at 3dbaac7 (2, 11, 23, 25, 30, 96 and 98), so the new bench loses no
 catch. Survivor 11 is caught at 6 round units outside the sign-off command
 (``runs/bench_units.rst``).
+
+At 43ed0b4, with the zero-slot rule and its bench
+-------------------------------------------------
+
+``make bench-seeds`` (3 jobs, beside the top's whole sign-off run) on the
+RTL of ad16141 and the bench that follows the zero-slot rule: 59 of the 60
+runs pass in 113 s (335 s of runs). The one failure is the workload run at
+seed 4::
+
+  failed: workload seed 4: [87155.598 ns] ERROR sustained rate 999 beats per 1000 cycles is below 1000
+  59 of 60 runs passed, 113 s on 3 jobs, 335 s of runs
+  beats per 1000 cycles by seed: 1:1000 2:1000 3:1000 4:999 5:1000 6:1000 7:1000 8:1000 9:1000 10:1000
+
+Seed 9 now gives 1000, since the zero-slot cases move the random traffic
+that follows them. The lost beat at seed 4 was not traced again; the
+listed miss (``signoff/pending``, bench-seeds) keeps the cause found at
+seed 8.

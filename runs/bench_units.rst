@@ -253,3 +253,15 @@ count for the mutants check, and the extra bench was taken out again.
 Survivor 11 stays a survivor of sign-off's draw, caught by the project's
 own ``make bench-survivors``; the top's mutants row in ``signoff/pending``
 says so.
+
+At 43ed0b4, with the zero-slot rule and its bench
+-------------------------------------------------
+
+``make ci-units`` (2 jobs) on the RTL of ad16141: the workload run at 4
+round units gives 460 beats per 1000 cycles (470 before the zero-slot
+cases, which move the traffic after the order case; the 460 was not traced
+close by close), and the windows runs at 4 and 6 units fail on a missing
+lone close, as listed. The runs at 5 units and the workload run at 6 units
+pass (667 and 666 beats per 1000 cycles), and survivor 11 is caught at 6
+units (``bench-survivors: every survivor caught``). The step passed:
+``bench-units: 3 runs pass, 3 fail as listed``.
