@@ -265,3 +265,30 @@ partition's views were unchanged, and no layout stage ran again.
    * - GDS in the layout viewer
      - top cell ``trelleborg_lee``, 0 to 234.468 x 891.000 um, 44 layers,
        four ``tlee_part`` instances R0 at the partitions' places
+
+Read back on the layout of 43ed0b4
+----------------------------------
+
+``make handoff`` and ``make -f flow/reports.mk report-handoff`` (4 threads)
+ran on the top's layout of 43ed0b4 (the RTL of ad16141, with the ingress
+ready flag held at its pin). The partition's views were unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Gave
+   * - LEF against the Liberty views
+     - 234.468 x 891.000 um, 648 signal pins and VDD, VSS; no pin in only
+       one of them
+   * - ports through the top's views, worst setup and hold (the router's
+       reading)
+     - SS 105.8 and 121.4 ps, TT 181.5 and 85.4 ps, FF 214.5 and 70.8 ps;
+       OpenROAD read each corner within 5 ps of them (SS 101.2 and
+       116.8 ps, worst setup on ``ig_data[236]``)
+   * - flat, hand-off netlists and SPEF
+     - 330,126 cells; setup +1.5 ps at SS (``ig_data[236]``), hold +9.3 ps
+       at FF
+   * - GDS in the layout viewer
+     - top cell ``trelleborg_lee``, 0 to 234.468 x 891.000 um, 44 layers,
+       four ``tlee_part`` instances R0 at the partitions' places

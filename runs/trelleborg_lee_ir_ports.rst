@@ -151,6 +151,69 @@ the least setup of the three on the ingress inputs, ``eg_credit`` and the
 egress outputs, so the repair rounds leave margin there that sign-off sees;
 on the AHB-Lite inputs and on ``ig_ready`` it does not.
 
+Port paths on the layout of 43ed0b4
+-----------------------------------
+
+With the ingress ready flag and its gates from ``ig_valid`` at the pin and
+the ingress changes of ad16141 (run record "Top: a zero-slot last beat ends
+its transaction", section Timing work), ``make -f flow/reports.mk
+report-port-timing`` against the top's whole sign-off run at 773a0c7
+gives::
+
+  group            check      flow     flat  sign-off  spread
+  in_ig_data       setup      -3.5      2.5       5.0     8.5
+  in_ig_data       hold       23.4     17.6      16.6     6.8
+  in_ig_control    setup       7.4     13.4      15.6     8.2
+  in_ig_control    hold       36.7     31.0      30.5     6.2
+  in_eg_credit     setup      17.3     23.3      24.8     7.5
+  in_eg_credit     hold       21.6     15.9      15.0     6.6
+  in_ahb           setup      88.7     93.9      85.3     8.6
+  in_ahb           hold       53.8     54.2      53.5     0.7
+  out_ig_ready     setup     190.4    163.5     216.9    53.4
+  out_ig_ready     hold       42.5     48.7      64.0    21.5
+  out_eg_data      setup      54.3     27.4      80.3    52.9
+  out_eg_data      hold       28.2     34.3      50.5    22.3
+  out_eg_control   setup     134.9    108.0     165.3    57.3
+  out_eg_control   hold       37.6     43.8      60.0    22.4
+  out_ahb          setup     137.6    157.5     181.4    43.8
+  out_ahb          hold      102.2    100.8     125.3    24.5
+
+  FAIL
+
+The report fails: the flow's own reading of ``ig_data`` into
+``u_ingress.port_data`` is -3.5 ps at SS, where flat timing reads +2.5 ps
+and sign-off +5.0 ps. The port data registers stand about 440 um south of
+their pins, so the input's 364 ps after its budget carry the whole wire.
+The miss is listed in ``signoff/pending`` (report-port-timing). A fix that
+follows from it, not yet run: hold ``port_data`` (whose only load is
+``in_data``, with no logic between) at the north edge, so that the wire
+moves to a path from a register.
+
+On the inputs the three timers now agree within 9 ps (21 ps on the layout
+of edba81b). Two causes were measured with a flat session of the project's
+own (a probe script, not kept) on this layout at SS:
+
+- The port reference register. Flat timing takes the top's register
+  nearest the top's own mean (``u_final.s_data[46]``, 515.5 ps), sign-off
+  ``u_packer.idle_state[51][0]`` (522.2 ps in its run). Timed flat against
+  each, the ports moved by 0.4 to 1.8 ps (``eg_data[67]`` +27.4 and
+  +29.2 ps, ``ig_data[236]`` +2.5 and +2.8 ps).
+- The parasitics. With sign-off's own extraction of the top
+  (``parasitics/SS.spef`` of its timing run) in place of the flow's, flat
+  timing reads ``ig_data[236]`` +5.0 ps, as sign-off does (+4.98 ps), and
+  ``eg_data[67]`` +31.0 ps.
+
+On the outputs sign-off still reads about 50 ps more setup than flat
+timing with its own parasitics (+80.3 against +31.0 ps on ``eg_data[67]``).
+Flat timing, like the flow, times an output against the reference
+register's clock path at the early derate (486.0 ps, with 23.0 ps of
+reconvergence credit over five shared tree stages) and takes the 25 ps of
+setup uncertainty. Sign-off's description says that port budgets count
+from the mean clock arrival at the registers (its run gives 522.2 ps). How
+its output check takes that arrival was not traced: counted as a fixed
+522.2 ps with no uncertainty, it would give about 38 ps of the 49 ps, and
+the rest is not explained.
+
 Not run or not shown here
 -------------------------
 
