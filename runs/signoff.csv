@@ -20,16 +20,16 @@ trelleborg_lee,bench_beats_per_kcycle,1000
 trelleborg_lee,bench_slot_interval,2
 trelleborg_lee,bench_steady_end_ns,87173
 trelleborg_lee,bench_steady_start_ns,80083
-trelleborg_lee,cell_area_um2,21789.3
+trelleborg_lee,cell_area_um2,21788.1
 trelleborg_lee,core_area_um2,206485
 trelleborg_lee,die_area_um2,208911
 trelleborg_lee,excepted_endpoints,2476
 trelleborg_lee,exceptions,18
-trelleborg_lee,hold_slack_ns,0.009865
+trelleborg_lee,hold_slack_ns,0.010344
 trelleborg_lee,max_delays_ns,0.709
 trelleborg_lee,period_ns,0.709
-trelleborg_lee,power_mw,499.983
-trelleborg_lee,setup_slack_ns,0.016063
-trelleborg_lee,synth_cells,107093
-trelleborg_lee,timed_endpoints,114450
-trelleborg_lee,wire_length_um,2.09167e+06
+trelleborg_lee,power_mw,498.633
+trelleborg_lee,setup_slack_ns,0.00498
+trelleborg_lee,synth_cells,106271
+trelleborg_lee,timed_endpoints,114466
+trelleborg_lee,wire_length_um,2.0252e+06
