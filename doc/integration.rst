@@ -9,10 +9,11 @@ and registers is defined in the Interface document. These notes give what
 the surrounding chip, the port controller and firmware must do, and what the
 hand-off views contain.
 
-The figures of the layout are those of the routed top at commit a5eab17
-(the flow of edba81b) with its four instances of the routed partition,
-except where a table names the earlier layout of 3dbaac7. The design is not signed off, and the open items are listed at
-the end.
+The figures of the layout are those of the routed top at commit 773a0c7
+(the RTL of ad16141 and the flow of 43ed0b4) with its four instances of the
+routed partition, except where a table names an earlier layout. Both
+levels end ``SIGNOFF PASS`` in their whole sign-off runs; release 1.0 has
+not been run, and the open items are listed at the end.
 
 Clocks
 ------
@@ -72,12 +73,13 @@ counted in.
      - 556 ps
 
 The insertion is the early and the late delay of a rising edge with a
-transition of 0 ps at the pin. The views of the layout of a5eab17 give
-``clk`` 518 to 601 ps at SS, 407 to 473 ps at TT and 345 to 403 ps at FF,
-and ``hclk`` 330 to 353 ps at SS. Flat timing of the top with its
-partitions reads a skew of 65.0 ps over all 54,022 ``clk`` registers at SS,
-with arrivals from 533.8 to 598.9 ps (``make report-flat-timing`` at
-a5eab17).
+transition of 0 ps at the pin. The views of the layout of 773a0c7 give
+``clk`` 478 to 542 ps at SS, 377 to 430 ps at TT and 317 to 375 ps at FF,
+and ``hclk`` 405 to 434 ps at SS (read from the rising tables' first entry
+of each view's clock tree paths). Flat timing of the top with its
+partitions reads a skew of 42.5 ps over all 54,026 ``clk`` registers at SS,
+with arrivals from 500.0 to 542.5 ps (``make report-flat-timing`` at
+773a0c7).
 
 Resets
 ------
@@ -548,10 +550,10 @@ of the bump's net under its pad.
 Power and IR drop
 -----------------
 
-The top's whole sign-off run at a5eab17 gives 500.0 mW at the typical
+The top's whole sign-off run at 773a0c7 gives 498.6 mW at the typical
 corner on the workload's activity (the peak workload of the bench's
 workload run, one beat per cycle), with each partition instance at the
-78.02 mW of the partition's own whole run at 8b56e72 and every SRAM at its
+78.02 mW of the partition's own whole run at 43ed0b4 and every SRAM at its
 Liberty power. The SRAM figures rest on the kit's abstract
 views and are estimates, and the requirements assume 2.5 mW per SRAM macro.
 
@@ -572,7 +574,7 @@ top. The drops of the two levels add, so the Budgets document shares the
    * - ``u_part0`` VDD
      - 0.68%
      - 0.53%
-     - 1.52%
+     - 1.51%
      - 0.76%
    * - ``u_part0`` VSS
      - 0.73%
@@ -580,19 +582,19 @@ top. The drops of the two levels add, so the Budgets document shares the
      - 1.54%
      - 0.71%
    * - ``u_part1`` VDD
-     - 0.67%
+     - 0.66%
      - 0.53%
-     - 1.49%
+     - 1.48%
      - 0.76%
    * - ``u_part1`` VSS
      - 0.71%
      - 0.50%
-     - 1.52%
+     - 1.51%
      - 0.71%
    * - ``u_part2`` VDD
-     - 0.64%
+     - 0.63%
      - 0.53%
-     - 1.46%
+     - 1.45%
      - 0.76%
    * - ``u_part2`` VSS
      - 0.70%
@@ -610,15 +612,15 @@ top. The drops of the two levels add, so the Budgets document shares the
      - 1.52%
      - 0.78%
 
-The figures come from ``make report-ir`` at a5eab17, which reads the top's
-whole sign-off run at a5eab17 where the top's vias land on each instance's
-pins and adds the partition's own worst drop from its run at d1768d3 (run
+The figures come from ``make report-ir`` at 773a0c7, which reads the top's
+whole sign-off run at 773a0c7 where the top's vias land on each instance's
+pins and adds the partition's own worst drop from its run at 43ed0b4 (run
 record IR drop in place: sign-off at the pins). The last column repeats the
 reading in the project's own analysis with every SRAM at 2.5 mW. Every
-instance passes. The top's own drop in sign-off is 1.598% on VDD (at
-``u_ctr_mem``) and 1.172% on VSS at the workload's power, against its 1.8%
-share; with 2.5 mW per SRAM the project's analysis reads it at 0.62% on VDD
-and 0.59% on VSS at 1.25 x.
+instance passes. The top's own drop in sign-off is 1.602% on VDD (at
+``u_ctr_mem``) and 1.141% on VSS at the workload's power, against its 1.8%
+share; with 2.5 mW per SRAM the project's analysis reads it at 0.47% on VDD
+and 0.68% on VSS at 1.25 x.
 
 Hand-off views
 --------------
@@ -776,8 +778,8 @@ them are placed beside the partition's east edge.
 Open items
 ----------
 
-The design is not signed off. These items stand in ``signoff/pending`` with
-their figures:
+Both levels end ``SIGNOFF PASS`` in their whole sign-off runs. These items
+stand in ``signoff/pending`` with their figures:
 
 .. list-table::
    :header-rows: 1
@@ -785,16 +787,17 @@ their figures:
    * - Item
      - Figure
      - Bearing on integration
-   * - top's mutants (``tool:`` row)
-     - 25 of 30 (83.3% against 85%), 18 of 20 in control logic
-     - none on the layout; one survivor that sign-off leaves undecided, and
-       one that only a run at 6 round units catches
+   * - the project's port report (``report-port-timing``)
+     - the flow's own reading of the ingress data inputs is -3.5 ps at SS,
+       where sign-off reads +5.0 ps and flat timing +2.5 ps
+     - the ingress inputs have the least setup margin of the block's ports
+       at SS; their budget (320 ps into the 709 ps cycle) must be kept
    * - the workload's rate at every seed (``bench-seeds``)
-     - 999 beats per 1000 cycles at 2 of the seeds 1 to 10
+     - 999 beats per 1000 cycles at 1 of the seeds 1 to 10
      - one cycle in 10,000 can go unused at egress under the peak workload
    * - the rate and the windows runs at 4 and 6 round units
        (``bench-units``)
-     - 470 of 500 beats per 1000 cycles at 4 units; lone closes missing at
+     - 460 of 500 beats per 1000 cycles at 4 units; lone closes missing at
        some cycles at 4 and 6 units
      - the block is judged at 7 round units; the smaller sizes are not
        qualified
@@ -804,6 +807,6 @@ closed and what is open). Those that bear on integration are:
 
 - A scan shift writes the memories, so keys, IVs and hash powers must be
   loaded again after scan test.
-- The flow, flat timing and sign-off read the port paths 5 to 48 ps apart,
-  since each takes another register as the ports' clock reference; all
-  three read every port group positive.
+- The flow, flat timing and sign-off read the input port paths up to 9 ps
+  apart and the outputs up to 57 ps apart; sign-off and flat timing read
+  every port group positive.

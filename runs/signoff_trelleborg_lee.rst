@@ -1,6 +1,74 @@
 Sign-off run of the top
 =======================
 
+Whole run with the zero-slot rule and the ready flag at its pin
+---------------------------------------------------------------
+
+The top's whole sign-off run (``signoff run signoff/trelleborg_lee.toml
+--record``, 10 threads) ran at commit 773a0c7, after the partition's tenth
+whole run had passed at 43ed0b4, on the layout that ``make gds`` built from
+the RTL of ad16141 (the zero-slot rule of DR-20 and the timing work of
+DR-39) and the flow of 43ed0b4 (the ready flag and its gates from
+``ig_valid`` held at the pin). It took 2 hours 12 minutes beside the
+project's own reports, bench runs and CI steps at 2 to 4 threads. The
+verdict was ``SIGNOFF PASS trelleborg_lee: 29 passed; not applicable:
+frozen, antenna, rebuilt, faults, record``. The figures are in
+``runs/signoff.csv``.
+
+.. list-table:: Checks of the run at 773a0c7
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +5.0 ps at SS (``ig_data[236]`` into
+       ``u_ingress.port_data[236]``; +16.1 ps at a5eab17), +92.1 ps at TT,
+       +124.7 ps at FF; hold +27.7 ps at SS, +15.6 ps at TT and +10.3 ps at
+       FF (+9.9 ps); shift mode +123.5 ps at SS
+   * - ir
+     - pass: VDD 1.602% (11.2 mV at ``u_ctrblk.u_ctr_mem``), VSS 1.141%,
+       against 1.8% (1.598% and 1.172% at a5eab17)
+   * - power
+     - pass: 498.6 mW on the workload at TT (500.0 mW), of which the
+       macros 367.0 mW, each partition at the 78.02 mW of its own run
+   * - drc, routing, lvs
+     - pass: 258 rules, no router violation, open or short in 149,522
+       signal nets; the GDS traced to every cell's pins
+   * - equiv, crossings, gatesim
+     - pass: 302 outputs and 26,985 registers proved equal to the
+       synthesized netlist; 758 crossings; every run on both netlists from
+       every start
+   * - bench, coverage
+     - pass: 1000 beats per 1000 cycles on 49 credits, the runs in 31.1 s;
+       100% of lines, 99.6% of branches (716 of 719)
+   * - mutants
+     - pass: 26 of 30 over all modules (86.7% against 85%), 4 proved
+       equivalent, and 18 of 20 in control logic (90%); the survivors are
+       2, 11, 23 and 30, and 96 and 98 in control logic
+   * - levels, goals
+     - pass: the partition's run says PASS; outline 208,911 um2 (at most
+       208,920), 1000 beats per 1000 cycles
+   * - clocks, electrical, sdc, constrained, exceptions, corners,
+       parasitics, macros, grid, placement, structure, rtl, size, design,
+       lock
+     - pass; clock skew 39.8 ps, port skew 23.2 ps, clock slew 29.0 ps,
+       clock arrival 522.2 ps (``clk``) and 452.0 ps (``hclk``) at SS
+
+Survivor 25 (the packer's lane state, bit 0 held low after a close marks
+the current lanes closing), which the whole runs at 3dbaac7 and a5eab17
+left undecided, was proved equivalent in this run and replaced by the
+draw, so the mutants check passed and its ``tool:`` row in
+``signoff/pending`` was removed during the run, once the check had
+reported that nothing failed under it. The draw is otherwise that of
+a5eab17: survivor 2 now names line 754 of the ingress, since the RTL above
+it grew, and the same expression.
+
+Setup at SS fell from +16.1 to +5.0 ps. The worst path is now an ingress
+data input: the port data registers stand about 440 um south of their pins.
+The flow's own reading of the same group is -3.5 ps, which fails the
+project's port report (listed; ``runs/trelleborg_lee_ir_ports.rst``).
+
+
 Whole run on the layout with the register files' straps and the egress strip
 ----------------------------------------------------------------------------
 
