@@ -202,7 +202,7 @@ on the register's input, inside one clock cycle.
 The ingress ready flag (``u_ingress.ig_ready``) is held in an 8 um box at
 its pin too, with the gates between ``ig_valid`` and it, which the
 floorplan script finds by walking the netlist forwards from the port and
-backwards from the flag's D pin (4 gates on the netlist of ad16141). The
+backwards from the flag's D pin (5 gates on the netlist of ad16141). The
 middle 80% of the ingress's cells lie 435 to 674 um south of its pins.
 Placed among them, 460 um from its pin, the flag took
 ``ig_valid`` through 266 ps of wire buffers and missed by 92 ps after the
@@ -320,9 +320,10 @@ output registers use.
 
 The empty strip beside ``u_part3`` was not used to shorten the long paths
 of the finalization, the egress queue or the packer. With the egress
-output registers at the north edge the top meets setup by 16.1 ps in
-sign-off, and the earlier attempts to order the units by regions placed
-worse; moving a unit south would lengthen its path to the north edge.
+output registers at the north edge the top met setup by 16.1 ps in
+sign-off at a5eab17, and by 5.0 ps at 773a0c7, where the ingress data
+inputs bind; the earlier attempts to order the units by regions placed
+worse, and moving a unit south would lengthen its path to the north edge.
 
 Pins
 ~~~~
