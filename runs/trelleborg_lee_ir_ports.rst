@@ -184,10 +184,22 @@ The report fails: the flow's own reading of ``ig_data`` into
 ``u_ingress.port_data`` is -3.5 ps at SS, where flat timing reads +2.5 ps
 and sign-off +5.0 ps. The port data registers stand about 440 um south of
 their pins, so the input's 364 ps after its budget carry the whole wire.
-The miss is listed in ``signoff/pending`` (report-port-timing). A fix that
-follows from it, not yet run: hold ``port_data`` (whose only load is
-``in_data``, with no logic between) at the north edge, so that the wire
-moves to a path from a register.
+The miss is listed in ``signoff/pending`` (report-port-timing).
+
+One attempt was made, as a trial of the flow by hand (branch
+``portdata-work``, not in the flow): the 256 ``port_data`` registers, whose
+only load is ``in_data`` with no logic between, held in the egress strip at
+the north edge, so that the wire would lie on a path from a register. The
+repair at placement then ended at +13.5 ps with no miss (-24.9 ps before),
+and -39.3 ps after the clock tree (-58.9 ps), but global route read
+-224.4 ps, TNS -62,274 ps (-32.9 ps, TNS -47 ps before), on the spine's
+stage registers (``text_stage[1][2]`` to ``text_stage[1][4]``,
+``down_slot``, ``g_up[2].out_line``): the wire grew by 7% (2.48 against
+2.31 Mum), global route's overflow from 49 to 80 edges, and the repair
+rounds on the routed wires ended at -34.3 ps, TNS -8,034 ps, with 152,742
+cells (145,897). The attempt was dropped. The data wires from the pins to
+the ingress are as long either way; held at the pins, the registers moved
+the repair buffers and the detours into the spine's columns.
 
 On the inputs the three timers now agree within 9 ps (21 ps on the layout
 of edba81b). Two causes were measured with a flat session of the project's
