@@ -178,8 +178,8 @@ bounded by one core period (709 ps) and has no hold relation.
      - held stable from capture until the ``hclk`` copy takes it
 
 The status registers at 0x024 to 0x03C therefore lag the core by up to 32
-``hclk`` cycles. After ``hresetn`` alone they read zero until the first
-copy, within 16 ``hclk`` cycles.
+``hclk`` cycles. After ``hresetn`` alone they read zero, except
+``STATUS[0]``, until the first copy, within 16 ``hclk`` cycles.
 
 Credits
 -------
@@ -205,8 +205,8 @@ The transaction layer offers beats of whole transactions and may interleave
 peers freely. It must stop sending a peer, after that peer's ``ig_last``,
 before firmware disables the peer. A disable takes effect only at the peer's
 next transaction boundary, so a transaction left unfinished keeps the peer
-from going idle. Beats of a disabled peer are dropped and counted in
-``DROPPED``. A peer is sent again only once its bit in ``ENABLED_LO`` or
+from going idle. Beats of a disabled peer are dropped, and those with a slot
+are counted in ``DROPPED``. A peer is sent again only once its bit in ``ENABLED_LO`` or
 ``ENABLED_HI`` is set, because a transaction that starts before the enable
 takes effect is dropped whole. A beat with ``ig_slots`` zero carries no
 slot; with ``ig_last`` (and ``ig_close``) it ends the peer's transaction as

@@ -79,6 +79,7 @@ Ingress
        Ignored without ``ig_last``.
 
 A beat is transferred in a cycle with ``ig_valid`` and ``ig_ready`` both high.
+A beat that is not taken may be withdrawn or changed.
 A transaction is one or more beats of one peer, ending with ``ig_last``; beats
 of different peers may interleave freely, and a peer's transactions follow one
 another. A transaction holds at most 4,096 slots.
@@ -119,7 +120,8 @@ transactions, at most 16 of them, and is closed:
 - when the peer is at a transaction boundary with at least one slot in the
   open window, in a cycle that lies a whole multiple of 256 cycles after the
   peer's last accepted beat with a slot (idle close). Beats without a slot
-  do not restart this count.
+  do not restart this count. A beat with a slot taken in that cycle joins
+  the open window.
 
 A transaction counts toward the 16 if it ends while the open window holds at
 least one data slot. One that ends while the window holds none can only be a
@@ -201,7 +203,8 @@ Egress
 
 The block sends a beat only while it holds a credit, and each beat takes one.
 The credit count is zero after ``rst_n`` and counts up to 255; a credit
-returned at 255 is lost and sets ``STATUS.credit_overflow``. ``eg_credit`` is
+returned at 255 is lost and sets ``STATUS.credit_overflow``, unless an
+issue takes a credit in the cycle in which it is counted. ``eg_credit`` is
 ignored while the core is in reset and until ``ig_ready`` first rises after it,
 so the port controller re-advertises its credits after the same reset.
 
@@ -226,7 +229,8 @@ Free:
 - The interleaving of peers, and when each peer's beats leave.
 - How slots pair into beats. A beat may hold one slot with the other empty,
   in either half; a peer's slots alternate between halves 0 and 1 in their
-  order, counting only data slots.
+  order, counting only data slots. The alternation runs on across a disable
+  and an enable, and ``rst_n`` restarts it.
 - How many of the next window's data slots precede a tag.
 
 Latency and credits
@@ -292,8 +296,9 @@ Registers
    * - 0x020
      - ``CMD``
      - W
-     - Starts a command: ``[3:0]`` target, ``[7:4]`` round (1 to 14),
-       ``[13:8]`` peer. Not cleared by either reset. Reads return zero.
+     - Starts a command: ``[3:0]`` target, ``[7:4]`` round (1 to 14), used
+       by target 0 only, ``[13:8]`` peer. Bits 31:14 are ignored. Not
+       cleared by either reset. Reads return zero.
    * - 0x024
      - ``STATUS``
      - R
@@ -311,7 +316,7 @@ Registers
    * - 0x038
      - ``DROPPED``
      - R
-     - Beats dropped for disabled peers, modulo 2^32.
+     - Beats with a slot dropped for disabled peers, modulo 2^32.
    * - 0x03C
      - ``CREDITS``
      - R
@@ -366,7 +371,8 @@ round key, H or one of its powers) has its first byte in bits 127:120 of its
 field, and the IV has its first byte in ``LOAD[95:88]``. Round key r is
 words 4r to 4r+3 of the AES-256 key schedule, word 4r first.
 
-Other targets set cmd_error without setting busy. Clear-errors clears bits
+Other targets set cmd_error without setting busy. A round key command with
+round 0 or 15 sets cmd_error without setting busy. Clear-errors clears bits
 1 to 4. Loads are for disabled, idle peers: a load to a
 peer with traffic is carried out, and corrupts that peer's ciphertext or tags.
 A load never disturbs another peer's traffic. A load takes up to about 200
@@ -387,10 +393,12 @@ restarts the window sequence at w = 0, this keeps an IV from being used
 twice, also when a command is carried out again after ``rst_n``.
 
 Disabling a peer lets its staged slots leave, closes its open window with a
-tag, drops its later beats (counted in ``DROPPED``) and then sets its idle bit.
+tag, drops its later beats (those with a slot counted in ``DROPPED``) and then sets its idle bit.
 Enabling a peer restarts its window sequence at w = 0 and computes its first
 window's tag mask with its current key and IV before its first data slot. An
-enable command for a peer that is not idle stays busy until it is.
+enable command for a peer that is not idle stays busy until it is. Of an
+enable and a disable of one peer that both wait for its next transaction
+boundary, the later one stands, and the enable uses up the loaded IV.
 
 Resets
 ------
@@ -402,8 +410,11 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - Every ``clk`` register is cleared: all peers disabled, staging empty,
-       open windows and slots in flight discarded, credit count zero, error
-       bits clear. Egress stops at once. Keys, IVs and hash powers in the
+       open windows and slots in flight discarded, credit count zero,
+       ``credit_overflow`` and ``ingress_error`` clear, and ``cmd_overrun``
+       and ``cmd_error`` are kept. ``eg_valid`` and ``ig_ready`` are low
+       from the third rising ``clk`` edge after ``rst_n`` falls, which
+       passes a two-flop synchronizer. Keys, IVs and hash powers in the
        memories are kept. After the reset, ``ig_ready`` rises after
        initialization, at most 80 ``clk`` cycles after ``rst_n`` rises. A
        command in progress on the AHB side completes after initialization.
@@ -420,8 +431,10 @@ Resets
 
 ``STATUS[0]`` falls only once a status copy taken after the command has
 arrived, so the registers at 0x024 to 0x03C already show the command's
-effect when busy reads 0. After ``hresetn`` alone they read zero until the
-first copy, within 16 ``hclk`` cycles.
+effect when busy reads 0. An enable or disable that waits for the peer's
+transaction boundary completes at once, and ``ENABLED`` shows it from that
+boundary. After ``hresetn`` alone they read zero, except ``STATUS[0]``,
+until the first copy, within 16 ``hclk`` cycles.
 
 A command that ``rst_n`` cuts short in the core is carried out again from
 the held fields after initialization, so a memory word can be written twice

@@ -51,8 +51,9 @@ keystream XOR and one GHASH lane. ``UNITS`` and every derived constant are in
 Slot streams and lanes
 ----------------------
 
-Each enabled peer's accepted slots are numbered k = 0, 1, 2, ... in order
-(data slots only). Slot k has parity k mod 2: even slots go to staging bank 0
+Each peer's accepted slots are numbered k = 0, 1, 2, ... in order (data
+slots only). The numbering runs on across a disable and an enable, and
+``rst_n`` restarts it. Slot k has parity k mod 2: even slots go to staging bank 0
 and travel in half 0 of a beat, odd slots to bank 1 and half 1. A beat carries
 slots 2m and 2m+1 of one peer, or one of them with the other half empty.
 
