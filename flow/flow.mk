@@ -13,7 +13,7 @@ export PART_OUT = $(PART)
 TOP := $(FLOW_OUT)/trelleborg_lee
 PART_VIEWS := $(foreach view,slow typical fast,$(PART)/tlee_part_$(view).lib)
 
-.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute top-route top-gds top-handoff bump-sources views check-floorplan check-routed pictures clean-part clean-top
+.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute top-route top-gds top-handoff bump-sources views check-floorplan check-routed check-layout check-layout-faults pictures clean-part clean-top
 .DELETE_ON_ERROR:
 
 place: $(PART)/placed.odb $(TOP)/placed.odb
@@ -291,6 +291,67 @@ check-routed: $(PART)/final.def $(TOP)/final.def
 	tclsh flow/pin_order.tcl | cmp - views/port_controller_pins.csv
 	CHECK_LEVEL=part CHECK_STAGE=routed CHECK_DEF=$(PART)/final.def $(PNR) flow/check_floorplan.tcl
 	CHECK_LEVEL=top CHECK_STAGE=routed CHECK_DEF=$(TOP)/final.def $(PNR) flow/check_floorplan.tcl
+
+# The final database of each level, in each mode, as sign-off reads it:
+# queries of the constraints that match nothing, unrouted nets, open supply
+# pins and grids, illegal macros, unconstrained endpoints, and slack that
+# signoff/pending does not list. Every session runs, and the target fails
+# at the end.
+CHECKS := $(FLOW_OUT)/checks
+
+check-layout: $(PART)/final.odb $(TOP)/final.odb
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/failed
+	@for level in part top; do \
+	  for mode in func shift; do \
+	    CHECK_LEVEL=$$level CHECK_MODE=$$mode $(PNR) flow/check_layout.tcl > $(CHECKS)/$${level}_$$mode.log 2>&1 \
+	      || echo $${level}_$$mode >> $(CHECKS)/failed; \
+	    grep -E '^(ok|FAIL) |^check_layout: |^Error' $(CHECKS)/$${level}_$$mode.log || tail -n 20 $(CHECKS)/$${level}_$$mode.log; \
+	  done; \
+	done
+	@if [ -s $(CHECKS)/failed ]; then echo "check-layout: failed:" $$(cat $(CHECKS)/failed); exit 1; fi
+
+# Each check of check-layout on a copy of the partition with one fault,
+# which must fail on that check, and the clean partition, which must pass.
+FAULTS := $(FLOW_OUT)/faults
+PART_SDC := sdc/tlee_part_func.sdc
+
+# $(call expect,CASE,CHECK,SETTINGS), with CHECK empty for a clean pass
+expect = if CHECK_LEVEL=part CHECK_MODE=func $(3) $(PNR) flow/check_layout.tcl > $(FAULTS)/$(1).log 2>&1; \
+  then result=passed; else result=failed; fi; \
+  if [ -z "$(2)" ] && [ $$result = passed ]; then echo "$(1): passed"; \
+  elif [ -n "$(2)" ] && [ $$result = failed ] && grep -q '^FAIL  $(2):' $(FAULTS)/$(1).log; then \
+    echo "$(1): $(2) failed:"; grep '^FAIL ' $(FAULTS)/$(1).log | cut -c 1-200; \
+  else echo "$(1): $$result, expected $(if $(2),$(2) to fail,a pass)"; echo $(1) >> $(FAULTS)/missed; fi
+
+check-layout-faults: $(PART)/final.odb flow/check_layout.tcl flow/layout_faults.tcl
+	rm -rf $(FAULTS)
+	mkdir -p $(FAULTS)
+	for fault in unrouted supply macro; do \
+	  FAULT=$$fault FAULT_DB=$(PART)/final.odb FAULT_OUT=$(FAULTS)/$$fault.odb $(PNR) flow/layout_faults.tcl \
+	    > $(FAULTS)/make_$$fault.log 2>&1 || { tail -n 20 $(FAULTS)/make_$$fault.log; exit 1; }; \
+	  grep '^fault: ' $(FAULTS)/make_$$fault.log; \
+	  cp $(PART)/final.spef $(FAULTS)/$$fault.spef; \
+	done
+	sed 's/-period 709 /-period 509 /' $(PART_SDC) > $(FAULTS)/setup.sdc
+	sed 's/-hold 8 /-hold 58 /' $(PART_SDC) > $(FAULTS)/hold.sdc
+	grep -v set_output_delay $(PART_SDC) > $(FAULTS)/endpoints.sdc
+	sed 's/text_data\*/text_date*/' $(PART_SDC) > $(FAULTS)/constraints.sdc
+	for fault in setup hold endpoints constraints; do ! cmp -s $(PART_SDC) $(FAULTS)/$$fault.sdc; done
+	grep -v '^flow-tlee_part-' signoff/pending > $(FAULTS)/pending
+	echo 'flow-tlee_part-func-setup -50.0 a row below which the slack of setup.sdc lies' > $(FAULTS)/pending_below
+	echo 'flow-tlee_part-func-hold -1.0 a row on a slack that is met' > $(FAULTS)/pending_met
+	@$(call expect,clean,,CHECK_PENDING=$(FAULTS)/pending)
+	@$(call expect,unrouted,routing,CHECK_DB=$(FAULTS)/unrouted.odb CHECK_PENDING=$(FAULTS)/pending)
+	@$(call expect,supply,supply,CHECK_DB=$(FAULTS)/supply.odb CHECK_PENDING=$(FAULTS)/pending)
+	@$(call expect,macro,macros,CHECK_DB=$(FAULTS)/macro.odb CHECK_PENDING=$(FAULTS)/pending)
+	@$(call expect,setup,setup,CHECK_SDC=$(FAULTS)/setup.sdc CHECK_PENDING=$(FAULTS)/pending)
+	@$(call expect,setup_below_row,setup,CHECK_SDC=$(FAULTS)/setup.sdc CHECK_PENDING=$(FAULTS)/pending_below)
+	@$(call expect,hold,hold,CHECK_SDC=$(FAULTS)/hold.sdc CHECK_PENDING=$(FAULTS)/pending)
+	@$(call expect,hold_met_but_listed,hold,CHECK_PENDING=$(FAULTS)/pending_met)
+	@$(call expect,endpoints,endpoints,CHECK_SDC=$(FAULTS)/endpoints.sdc CHECK_PENDING=$(FAULTS)/pending)
+	@$(call expect,constraints,constraints,CHECK_SDC=$(FAULTS)/constraints.sdc CHECK_PENDING=$(FAULTS)/pending)
+	@if [ -s $(FAULTS)/missed ]; then echo "check-layout-faults: not as expected:" $$(cat $(FAULTS)/missed); exit 1; fi
+	@echo "check-layout-faults: every fault failed its check"
 
 # placement pictures for runs/, with few colours to keep them small
 pictures: runs/tlee_part_placed.png runs/trelleborg_lee_placed.png
