@@ -111,8 +111,10 @@ if {$mode eq "func"} {
   check supply {![llength $open_pins]} "[llength $open_pins] supply pins not on a net of their kind[first $open_pins]"
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
-      set connected [expr {![catch {check_power_grid -net [$net getName]} result] && $result}]
-      check supply {$connected} "[$net getName] shapes connected"
+      # The top's supply nets have no ports, because the bumps feed them.
+      set options [expr {[llength [$net getBTerms]] ? {} : {-dont_require_terminals}}]
+      set connected [expr {![catch {check_power_grid -net [$net getName] {*}$options} result] && $result}]
+      check supply {$connected} "[$net getName] grid in one piece"
     }
   }
 
@@ -152,8 +154,33 @@ if {$mode eq "func"} {
 # every endpoint timed
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
-set unconstrained [string trim [sta::redirect_string_end]]
-check endpoints {$unconstrained eq ""} "$mode mode, [expr {$unconstrained eq "" ? "none unconstrained" : [lindex [split $unconstrained \n] 0]}]"
+set report [split [sta::redirect_string_end] \n]
+
+# The timer also lists inputs that drive nothing (AHB-Lite's hburst, hprot
+# and htrans[0], which the slave ignores) and endpoints that only a
+# set_max_delay bounds (the reset synchronizers' first flops). These are
+# counted apart when a path to the endpoint is found with its slack.
+set unconstrained {}
+set untimed 0
+set bounded 0
+foreach line [lrange $report 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set object [expr {$bterm ne "NULL" ? [get_ports -quiet $pattern] : [get_pins -quiet $pattern]}]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} {
+    incr untimed
+  } elseif {[llength $object] && [llength [find_timing_paths -to $object -path_delay max]]} {
+    incr bounded
+  } else {
+    lappend unconstrained $name
+  }
+}
+check endpoints {![llength $unconstrained]} \
+  "$mode mode, [llength $unconstrained] unconstrained[first $unconstrained], besides $untimed inputs without loads and $bounded endpoints bounded by path delay alone"
 
 # Slack on the extracted wires, against the pending rows named
 # flow-LEVEL-MODE-setup and flow-LEVEL-MODE-hold, whose first word is the
@@ -179,8 +206,9 @@ foreach {kind direction} {setup max hold min} {
   foreach corner [dict keys $corners] {
     lappend worst [worst_slack -$direction -corner $corner]
   }
-  set slack [tcl::mathfunc::min {*}$worst]
-  set corner [lindex [dict keys $corners] [lsearch -exact $worst $slack]]
+  set least [tcl::mathfunc::min {*}$worst]
+  set corner [lindex [dict keys $corners] [lsearch -exact $worst $least]]
+  set slack [expr {round(10 * $least) / 10.0}]
   set text [format "%s mode, worst %.1f ps at %s" $mode $slack $corner]
   if {[dict exists $accepted $kind]} {
     set floor [dict get $accepted $kind]

@@ -326,7 +326,7 @@ expect = if CHECK_LEVEL=part CHECK_MODE=func $(3) $(PNR) flow/check_layout.tcl >
 check-layout-faults: $(PART)/final.odb flow/check_layout.tcl flow/layout_faults.tcl
 	rm -rf $(FAULTS)
 	mkdir -p $(FAULTS)
-	for fault in unrouted supply macro; do \
+	for fault in unrouted supply grid macro; do \
 	  FAULT=$$fault FAULT_DB=$(PART)/final.odb FAULT_OUT=$(FAULTS)/$$fault.odb $(PNR) flow/layout_faults.tcl \
 	    > $(FAULTS)/make_$$fault.log 2>&1 || { tail -n 20 $(FAULTS)/make_$$fault.log; exit 1; }; \
 	  grep '^fault: ' $(FAULTS)/make_$$fault.log; \
@@ -343,6 +343,7 @@ check-layout-faults: $(PART)/final.odb flow/check_layout.tcl flow/layout_faults.
 	@$(call expect,clean,,CHECK_PENDING=$(FAULTS)/pending)
 	@$(call expect,unrouted,routing,CHECK_DB=$(FAULTS)/unrouted.odb CHECK_PENDING=$(FAULTS)/pending)
 	@$(call expect,supply,supply,CHECK_DB=$(FAULTS)/supply.odb CHECK_PENDING=$(FAULTS)/pending)
+	@$(call expect,grid,supply,CHECK_DB=$(FAULTS)/grid.odb CHECK_PENDING=$(FAULTS)/pending)
 	@$(call expect,macro,macros,CHECK_DB=$(FAULTS)/macro.odb CHECK_PENDING=$(FAULTS)/pending)
 	@$(call expect,setup,setup,CHECK_SDC=$(FAULTS)/setup.sdc CHECK_PENDING=$(FAULTS)/pending)
 	@$(call expect,setup_below_row,setup,CHECK_SDC=$(FAULTS)/setup.sdc CHECK_PENDING=$(FAULTS)/pending_below)

@@ -26,6 +26,27 @@ switch $fault {
       }
     }
   }
+  grid {
+    set net [$block findNet VDD]
+    foreach swire [$net getSWires] {
+      set straps [lmap box [$swire getWires] {expr {![$box isVia] && [[$box getTechLayer] getName] eq "M5" ? $box : [continue]}}]
+      if {[llength $straps]} {
+        set strap [lindex $straps 0]
+        break
+      }
+    }
+    set vias 0
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box xMin] >= [$strap xMin] && [$box xMax] <= [$strap xMax] \
+            && [$box yMin] >= [$strap yMin] && [$box yMax] <= [$strap yMax]} {
+          odb::dbSBox_destroy $box
+          incr vias
+        }
+      }
+    }
+    puts "fault: $vias vias of a VDD strap on M5 removed"
+  }
   macro {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
