@@ -6,7 +6,8 @@ include tb/bench.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff part-handoff check-routed signoff \
+.PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff part-handoff check-routed \
+        check-layout check-layout-faults signoff \
         model test ci ci-model ci-function ci-units ci-flow ci-early ci-equiv ci-floorplan scan-shift scan-shift-part \
         scan-shift-top FORCE
 
@@ -80,7 +81,7 @@ equiv-last: $(addprefix equiv-last-,$(LEVELS))
 
 # layout, through the physical flow
 export SOURCES_tlee_part SOURCES_trelleborg_lee FLOW_OUT
-place route gds handoff part-handoff check-routed: synth | $(FLOW_MK)
+place route gds handoff part-handoff check-routed check-layout check-layout-faults: synth | $(FLOW_MK)
 	$(MAKE) -f $(FLOW_MK) $@
 
 $(FLOW_MK):
@@ -174,7 +175,9 @@ ci-units:
 	$(MAKE) --no-print-directory bench-survivors || status=1; \
 	exit $$status
 
-ci-flow: route
+# both levels through the final database that sign-off reads, the top
+# after its repair rounds, then the checks on each
+ci-flow: check-layout
 
 # placed layout where the flow exists, else the synthesized netlist. The
 # top is judged with the routed partition's hand-off views, whose scan
