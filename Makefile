@@ -164,9 +164,12 @@ ci-function:
 
 # the smaller sizes that the specification accepts, from a sized copy of the
 # package, and the survivors that a run there catches; both run when one fails.
-# The runs that signoff/pending lists under bench-units must fail, and the
-# step fails on any other failure or on a listed run that passes.
-BENCH_UNITS_LISTED := 4:workload 4:windows 6:windows
+# The runs that signoff/pending lists under bench-units must fail on their
+# own check alone, with the figure no worse than given here, as
+# UNITS:RUN:FIGURE:LIMIT. The step fails on any other failure, on a worse
+# figure and on a listed run that passes.
+BENCH_UNITS_LISTED := 4:workload:beats_per_kcycle:460 4:workload:one_credit_short_beats_per_kcycle:469 \
+  4:windows:lone_closes_missing:4 6:windows:lone_closes_missing:2
 
 ci-units:
 	@status=0; \

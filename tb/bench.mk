@@ -6,7 +6,7 @@ BENCH_JOBS ?= 4
 BENCH_UNITS ?= 4 5 6
 BENCH_UNIT_RUNS ?= +test=workload,+seed=1,+cycles=2000 +test=windows,+seed=1
 
-.PHONY: bench-seeds bench-units bench-survivors bench-patched
+.PHONY: bench-seeds bench-units bench-survivors bench-patched bench-listed-faults
 .PRECIOUS: $(BENCH_DIR)/units%/tlee_pkg.sv $(BENCH_DIR)/units%/files.f $(BENCH_DIR)/survivor%/files.f \
   $(BENCH_DIR)/patched-%/files.f
 
@@ -49,6 +49,39 @@ bench-units: $(foreach units,$(BENCH_UNITS),$(BENCH_DIR)/units$(units)/obj/tlee_
 	    $(foreach run,$(BENCH_UNIT_RUNS),--run "$(subst $(comma), ,$(run))") || failed="$$failed $$units"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-units: failed at$$failed round units"; exit 1; fi
+
+# The judge of the listed runs on copies of the last bench-units runs, each
+# with one fault that it must refuse: another check failing in the 4-unit
+# workload run, a lower rate there, and one more lone close missing at 6
+# units. The copy without a fault must pass.
+LISTED_FAULTS := $(BENCH_DIR)/listed_faults
+LISTED_CASES := clean other_error lower_rate lone_close
+
+bench-listed-faults: tb/bench_listed.py
+	rm -rf $(LISTED_FAULTS)
+	for case in $(LISTED_CASES); do \
+	  for units in $(BENCH_UNITS); do \
+	    mkdir -p $(LISTED_FAULTS)/$$case/units$$units; \
+	    cp -r $(BENCH_DIR)/units$$units/runs $(LISTED_FAULTS)/$$case/units$$units/runs; \
+	  done; \
+	done
+	sed -i 's/^BENCH FAIL$$/[0.000 ns] ERROR peer 5: tag shares its beat with another slot\nBENCH FAIL/' \
+	  $(LISTED_FAULTS)/other_error/units4/runs/workload.1.log
+	awk '$$1 == "FIGURE" && $$2 == "beats_per_kcycle" {$$3 -= 10} {print}' $(LISTED_FAULTS)/lower_rate/units4/runs/workload.1.log \
+	  > $(LISTED_FAULTS)/lower_rate/workload.1.log && mv $(LISTED_FAULTS)/lower_rate/workload.1.log $(LISTED_FAULTS)/lower_rate/units4/runs/
+	awk '!done && /^lone closes with the last slot in half / {done = sub(/: [1-9][0-9]* at /, ": 0 at ") || sub(/, [1-9][0-9]* at /, ", 0 at ")} {print}' \
+	  $(LISTED_FAULTS)/lone_close/units6/runs/windows.1.log > $(LISTED_FAULTS)/lone_close/windows.1.log \
+	  && mv $(LISTED_FAULTS)/lone_close/windows.1.log $(LISTED_FAULTS)/lone_close/units6/runs/
+	@missed=; \
+	for case in $(LISTED_CASES); do \
+	  echo "== $$case"; \
+	  if python3 tb/bench_listed.py --dir $(LISTED_FAULTS)/$$case --units "$(BENCH_UNITS)" --listed "$(BENCH_UNITS_LISTED)"; then \
+	    result=passed; else result=failed; fi; \
+	  expected=failed; [ $$case != clean ] || expected=passed; \
+	  [ $$result = $$expected ] || missed="$$missed $$case"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "bench-listed-faults: not as expected:$$missed"; exit 1; fi; \
+	echo "bench-listed-faults: every fault refused, the clean copy passed"
 
 # Sign-off's survivors as patches on a copy of rtl/, at a size where a
 # peer's beats can come three cycles apart. Each must fail a run that
