@@ -108,3 +108,4 @@ trelleborg_lee-eco4-4,trelleborg_lee,eco,-3.5,-6.2,6.9,,0,21788,43ed0b4
 trelleborg_lee-signoff-slack-6,trelleborg_lee,signoff,5.0,0.0,10.3,,,21788,43ed0b4
 trelleborg_lee-signoff-6,trelleborg_lee,signoff,5.0,0.0,10.3,,0,21788,773a0c7
 tlee_part-signoff-7,tlee_part,signoff,12.6,0.0,5.5,,0,18771,43ed0b4
+trelleborg_lee-final-10,trelleborg_lee,final,-3.5,-6.2,6.9,,0,21788,4a2e703
