@@ -565,8 +565,10 @@ module tlee_ingress
   // The ready flag leaves room for the beats in the port and beat registers,
   // a marker row already chosen, and the beat accepted while the flag is
   // computed. A beat takes two rows only for a peer at an odd slot without a
-  // private row, which follows a seal, so both pools need room only while
-  // some peer is in that state or may be sealed into it.
+  // private row, which follows an event that publishes that row: a seal of a
+  // quiet or disabled peer, or the close of a disabled peer or of an owed
+  // window. Both pools need room while some peer is in that state or has
+  // such an event to come.
   logic [PEERS-1:0] two_rows_risk;
   logic             two_rows_any;
   logic [1:0]       pending;
@@ -587,9 +589,9 @@ module tlee_ingress
   logic [PEERS-1:0] quiet_next_all;
 
   for (genvar p = 0; p < PEERS; p++) begin : g_risk
-    assign two_rows_risk[p] = parity[p] & (!has_private[p] | quiet[p] | !want[p]);
+    assign two_rows_risk[p] = parity[p] & (!has_private[p] | quiet[p] | !want[p] | owed[p]);
     assign two_rows_risk_next[p] = state_next[p].parity
-                                 & (!state_next[p].has_private | quiet_next_all[p] | !want_next[p]);
+                                 & (!state_next[p].has_private | quiet_next_all[p] | !want_next[p] | owed_next[p]);
   end
 
   always_ff @(posedge clk) begin
@@ -602,6 +604,11 @@ module tlee_ingress
 
   risk_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     two_rows_any == |two_rows_risk);
+
+  // a beat that takes two rows was admitted, and counted in the registers
+  // after it, while both pools had to keep room
+  two_row_beat_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    b_accept && b_need == 2'd2 |-> $past(two_rows_any, 1) && $past(two_rows_any, 2) && $past(two_rows_any, 3));
 
   // every threshold is compared at once, and the rows still to be taken
   // pick the comparison. No threshold is above 5, so each pool's count
