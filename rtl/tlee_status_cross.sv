@@ -146,6 +146,10 @@ module tlee_status_cross (
   end
 
   // checks
-  held_snapshot: assert property (@(posedge clk) snapshot_ack && $past(snapshot_ack) |-> $stable(captured));
+  // The capture clock runs on every edge in shift, and $past sees the shift
+  // for a cycle after scan_en falls. The enable takes its own $past, since
+  // the four-state simulator infers no clock for one inside disable iff.
+  held_snapshot: assert property (@(posedge clk)
+    scan_en === 1'b0 && $past(scan_en) === 1'b0 && snapshot_ack && $past(snapshot_ack) |-> $stable(captured));
 
 endmodule
