@@ -658,12 +658,17 @@ module tlee_ingress
     && room_two == (two_rows_any ? (pool_at_least[0][pending + 3'd2] & pool_at_least[1][pending + 3'd2])
                                  : total_at_least[pending + 3'd2]));
 
+  // A refused marker close holds the ready flag low until it has its row
+  // (marker_hold, below), so that the port and beat registers drain.
+  logic             marker_hold;
+  logic [PEERS-1:0] marker_peer;
+
   // the beat at the port in this cycle is the last input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ig_ready <= 1'b0;
     end else begin
-      ig_ready <= init_done & ((ig_valid & ig_ready) ? room_two : room_one);
+      ig_ready <= init_done & !marker_hold & ((ig_valid & ig_ready) ? room_two : room_one);
     end
   end
 
@@ -678,16 +683,65 @@ module tlee_ingress
   peer_t                e_next;
 
   assign e_st = state[ev_peer];
+  logic                 e_held;
+  logic                 drained;
+
   assign e_skip = (|(in_hot & ev_hot)) | (port_valid & (port_peer == ev_peer));
   assign e_marker = ev_close & !(|(has_private & ev_hot));
+  assign e_held = |(marker_peer & ev_hot);
+
+  // No beat is in the port or beat register, or accepted in this cycle, and
+  // the ready flag stays low in the next. The held close may then take any
+  // second candidate, because every later beat is admitted on the counts
+  // that its row has left.
+  assign drained = marker_hold & !ig_ready & !port_valid & !in_valid;
+
   // A marker row is the second candidate of a pool that the beat beside it
   // leaves alone, since no refill follows two rows taken from one pool. It
   // also leaves the pool enough rows for the beats that ig_ready admitted.
-  assign e_marker_low = (cand_count[0] == 2'd2) & (pool_count[0] >= 7'd6)
-                      & !(in_valid & (prefer_low | two_rows_any));
-  assign e_marker_high = (cand_count[1] == 2'd2) & (pool_count[1] >= 7'd6)
-                       & !(in_valid & (!prefer_low | two_rows_any));
-  assign e_act = ev_valid & !e_skip & (ev_close | ev_seal) & (!e_marker | e_marker_low | e_marker_high);
+  // While a close is held, only its own peer takes a marker row.
+  assign e_marker_low = (cand_count[0] == 2'd2)
+                      & (((pool_count[0] >= 7'd6) & !(in_valid & (prefer_low | two_rows_any))) | drained);
+  assign e_marker_high = (cand_count[1] == 2'd2)
+                       & (((pool_count[1] >= 7'd6) & !(in_valid & (!prefer_low | two_rows_any))) | drained);
+  assign e_act = ev_valid & !e_skip & (ev_close | ev_seal)
+               & (!e_marker | ((e_marker_low | e_marker_high) & (!marker_hold | e_held)));
+
+  // The first marker close that is refused with its peer clear of the beat
+  // registers is held until its window is closed, by its event or by a beat
+  // of the peer that was already admitted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_hold <= 1'b0;
+      marker_peer <= '0;
+    end else if (!marker_hold) begin
+      if (ev_valid && ev_close && e_marker && !e_skip && !e_act) begin
+        marker_hold <= 1'b1;
+        marker_peer <= ev_hot;
+      end
+    end else if ((e_act && ev_close && e_held) || !(|(ev_close_want & marker_peer))) begin
+      marker_hold <= 1'b0;
+      marker_peer <= '0;
+    end
+  end
+
+  // Once drained with a second candidate in either pool, the held close acts
+  // at its next pick. The round robin reaches it after at most the other 63
+  // peers, each once, since it asks in every cycle that it is not picked.
+  logic [6:0] marker_ready_age;
+
+  always @(posedge clk) begin
+    if (!marker_hold) begin
+      marker_ready_age <= '0;
+    end else if (drained && (cand_count[0] == 2'd2 || cand_count[1] == 2'd2) && marker_ready_age != 7'd127) begin
+      marker_ready_age <= marker_ready_age + 7'd1;
+    end
+  end
+
+  marker_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    marker_hold |-> marker_ready_age < 7'(PEERS));
+  marker_hold_peer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    marker_hold |-> $onehot(marker_peer));
 
   always_comb begin
     event_use = 2'b00;
