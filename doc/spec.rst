@@ -246,6 +246,28 @@ tag, even if its last slot is still staged. Its lanes are flushed by a
 flush beat on each pair after the previous window's tag, and the next
 window's data waits for that tag.
 
+The 128 staging rows are kept in two free pools of 64. A beat takes a row
+from the fuller pool, or one from each when its peer is at an odd slot with
+no unpublished row. Only an event that publishes a peer's unpublished row
+leaves it in that state: the seal of a quiet or disabled peer, or the close
+of a disabled peer or of a window whose close is owed. While some peer is
+in that state or has such an event to come, ``ig_ready`` admits a beat only
+when each pool has room for it, and otherwise when the two pools together
+have.
+
+A marker row is the second free row of a pool that keeps at least six free
+rows and that the beat in the decision stage leaves alone. A marker close
+that is refused while its peer has no beat in the port or beat register is
+held. ``ig_ready`` then stays low, and no other peer takes a marker row,
+until the held peer's window is closed. From the fourth cycle after the
+refusal both registers are empty, and the held close may take the second
+free row of either pool. Because it asks in every cycle and the round robin
+passes each other peer at most once, it acts within 64 cycles of the first
+such cycle in which a pool holds two free rows (assertion
+``marker_wait_bounded``). The ingress thus serves the close within 67 cycles
+of its refusal at every size, if a pool then holds two free rows. Otherwise
+the close also waits for staging reads to free them.
+
 Finalization
 ~~~~~~~~~~~~
 
