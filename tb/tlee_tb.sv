@@ -43,6 +43,8 @@ module tlee_tb;
   localparam int RANDOM = 2;
   localparam int SINGLE = 3;
   localparam int FIXED = 4;
+  localparam int WINDOW = 5;
+  localparam int PAIRS = 6;
 
   // ports
 
@@ -250,6 +252,7 @@ module tlee_tb;
   longint ready_at [PEERS];
   int idle_percent = 0;
   bit round_robin = 0;
+  bit whole_transactions = 0;
   int next_peer = 0;
   bit late_valid = 0;
   bit offering = 0;
@@ -811,6 +814,19 @@ module tlee_tb;
         if (--fixed_left[peer] == 0)
           traffic[peer] = NONE;
       end
+      WINDOW: begin
+        plan.slots = 6 - window_fill[peer];
+        plan.close = 1;
+        window_fill[peer] = 0;
+      end
+      PAIRS: begin
+        plan.slots = window_fill[peer] % 2 == 1 ? 1 : 2;
+        window_fill[peer] += plan.slots;
+        if (window_fill[peer] >= 6) begin
+          plan.close = 1;
+          window_fill[peer] = 0;
+        end
+      end
       default: ;
     endcase
     return plan;
@@ -900,7 +916,9 @@ module tlee_tb;
 
     if (count > 0) begin
       peer = candidates[random_below(count)];
-      if (round_robin) begin
+      if (whole_transactions && driving[offer_peer] && can_offer(offer_peer))
+        peer = offer_peer;
+      else if (round_robin) begin
         peer = candidates[0];
         foreach (candidates[i])
           if (i < count && candidates[i] >= next_peer) begin
@@ -1586,13 +1604,43 @@ module tlee_tb;
     cycle_count = measure_cycles;
   endtask
 
+  // Windows of 6 slots in three orders of arrival: the workload's own mix of transactions with
+  // the peers in turn, each window as one transaction of three beats with the peers in turn,
+  // and one-beat transactions, each from a peer chosen at random.
+  task automatic set_order(string name);
+    round_robin = name != "random";
+    whole_transactions = name == "windows";
+    idle_percent = 0;
+    for (int p = 0; p < PEERS; p++)
+      traffic[p] = name == "turns" ? WORKLOAD : (name == "random" ? PAIRS : WINDOW);
+  endtask
+
+  task automatic steady_order(string name, output longint per_kcycle);
+    longint beat_count;
+    longint cycle_count;
+    note($sformatf("steady state, arrival order %s", name));
+    measure(steady_cycles, beat_count, cycle_count);
+    per_kcycle = beat_count * 1000 / cycle_count;
+    $display("steady state, %s: %0d beats with %0d data slots and %0d tags in %0d cycles", name, beat_count,
+             measure_slots, measure_tags, cycle_count);
+    $display("ingress, %s: %0d beats taken, ig_ready low in %0d cycles", name, measure_accepted, measure_not_ready);
+    $display("FIGURE beats_per_kcycle_%s %0d", name, per_kcycle);
+    if (per_kcycle < longint'(2000 / SLOT_INTERVAL))
+      fail($sformatf("sustained rate %0d beats per 1000 cycles in arrival order %s is below %0d", per_kcycle, name,
+                     2000 / SLOT_INTERVAL));
+  endtask
+
+  string other_orders [$] = '{"windows", "random"};
+
   // the peak workload, then random closes and peer changes on all 64 peers
   task automatic test_workload();
     longint beat_count;
     longint cycle_count;
     longint per_kcycle;
+    longint worst;
     longint expected;
     realtime start_ns;
+    string order_alone;
     plan_t plan;
     int order [$];
     power_up(8);
@@ -1642,19 +1690,24 @@ module tlee_tb;
     traffic[PEERS - 1] = WORKLOAD;
     wait_cycles(1000);
 
-    note("steady state");
-    start_ns = $realtime;
-    measure(steady_cycles, beat_count, cycle_count);
-    per_kcycle = beat_count * 1000 / cycle_count;
-    $display("steady state: %0d beats with %0d data slots and %0d tags in %0d cycles", beat_count, measure_slots,
-             measure_tags, cycle_count);
-    $display("ingress: %0d beats taken, ig_ready low in %0d cycles", measure_accepted, measure_not_ready);
-    $display("FIGURE beats_per_kcycle %0d", per_kcycle);
     $display("FIGURE slot_interval %0d", SLOT_INTERVAL);
+
+    // +order=NAME measures that order alone and ends the test
+    if ($value$plusargs("order=%s", order_alone)) begin
+      if (order_alone != "turns" && order_alone != "windows" && order_alone != "random")
+        abort($sformatf("unknown arrival order %s", order_alone));
+      set_order(order_alone);
+      wait_cycles(1000);
+      steady_order(order_alone, worst);
+      $display("FIGURE beats_per_kcycle %0d", worst);
+      drain();
+      return;
+    end
+
+    start_ns = $realtime;
+    steady_order("turns", worst);
     $display("FIGURE steady_start_ns %0d", longint'(start_ns));
     $display("FIGURE steady_end_ns %0d", longint'($realtime));
-    if (per_kcycle < longint'(2000 / SLOT_INTERVAL))
-      fail($sformatf("sustained rate %0d beats per 1000 cycles is below %0d", per_kcycle, 2000 / SLOT_INTERVAL));
 
     // below 7 units the calendar, not the credits, sets the rate
     note("one credit short of the loop");
@@ -1672,8 +1725,17 @@ module tlee_tb;
                      link_credits - 1, per_kcycle, expected));
     owed++;
 
+    foreach (other_orders[i]) begin
+      set_order(other_orders[i]);
+      wait_cycles(1000);
+      steady_order(other_orders[i], per_kcycle);
+      worst = per_kcycle < worst ? per_kcycle : worst;
+    end
+    $display("FIGURE beats_per_kcycle %0d", worst);
+
     note("random transactions and closes on all peers");
     round_robin = 0;
+    whole_transactions = 0;
     idle_percent = 5;
     for (int p = 0; p < PEERS; p++) begin
       traffic[p] = RANDOM;
@@ -2826,7 +2888,7 @@ module tlee_tb;
   // the watchdog allows about twice the cycles that each test takes
   task automatic run_test();
     if (test == "workload")
-      watchdog_cycles = 160000 + 2 * longint'(steady_cycles);
+      watchdog_cycles = 164000 + 6 * longint'(steady_cycles);
     case (test)
       "workload": test_workload();
       "windows": test_windows();
