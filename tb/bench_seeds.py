@@ -55,8 +55,17 @@ def run_one(binary, entry, seed, period, directory, timeout):
         result, reason = "FAIL", f"no end within {timeout} s"
     seconds = time.monotonic() - start
     log.write_text(output)
+    # the workload prints a rate for each arrival order and then the worst of them, which
+    # sign-off reads
     figure = re.search(r"^FIGURE beats_per_kcycle (\d+)", output, re.M)
-    return name, seed, result, reason, seconds, figure[1] if figure else ""
+    orders = re.findall(r"^FIGURE beats_per_kcycle_(\w+) (\d+)", output, re.M)
+    rate = figure[1] if figure else ""
+    if orders:
+        worst = min(int(value) for _, value in orders)
+        if not figure or int(figure[1]) != worst:
+            result, reason = "FAIL", f"FIGURE beats_per_kcycle is {rate or 'missing'}, the worst order gives {worst}"
+        rate = f"{worst} (" + ", ".join(f"{order} {value}" for order, value in orders) + ")"
+    return name, seed, result, reason, seconds, rate
 
 
 def main():
@@ -104,7 +113,7 @@ def main():
     rates = [f"{seed}:{results[(name, seed)][3]}" for seed in seeds for name in names
              if results[(name, seed)][3]]
     if rates:
-        lines.append("beats per 1000 cycles by seed: " + " ".join(rates))
+        lines.append("beats per 1000 cycles by seed, the worst arrival order: " + " ".join(rates))
     summary = "\n".join(lines) + "\n"
     (args.dir / "summary.txt").write_text(summary)
     print(summary, end="")
