@@ -45,6 +45,7 @@ module tlee_tb;
   localparam int FIXED = 4;
   localparam int WINDOW = 5;
   localparam int PAIRS = 6;
+  localparam int CLOSING = 7;
 
   // ports
 
@@ -235,6 +236,7 @@ module tlee_tb;
     bit stray_close;
     bit zero_only;
     bit zero_tail;
+    logic [7:0] one_slot;
   } plan_t;
 
   plan_t plans [PEERS][$];
@@ -308,6 +310,7 @@ module tlee_tb;
   bit credit_hold = 0;
   bit credit_eager = 0;
   int return_jitter = 0;
+  longint credit_delay = CREDIT_DELAY;
   longint return_due [$];
 
   // rate windows
@@ -549,7 +552,7 @@ module tlee_tb;
     end
     beats++;
     if (reset_low < 3) begin
-      due = cycle + CREDIT_DELAY - 1;
+      due = cycle + credit_delay - 1;
       if (return_jitter > 0)
         due += longint'(random_below(return_jitter + 1));
       if (return_due.size() > 0 && return_due[$] > due)
@@ -780,6 +783,7 @@ module tlee_tb;
     plan.stray_close = 0;
     plan.zero_only = 0;
     plan.zero_tail = 0;
+    plan.one_slot = '0;
     case (traffic[peer])
       WORKLOAD: begin
         case (random_below(8))
@@ -819,6 +823,20 @@ module tlee_tb;
         plan.close = 1;
         window_fill[peer] = 0;
       end
+      CLOSING: begin
+        size = 1 + random_below(5);
+        plan.zero_tail = chance(33);
+        plan.close = plan.zero_tail;
+        plan.high = chance(30);
+        plan.one_slot = 8'(random_below(256));
+        plan.slots = 0;
+        for (int beat = 0; beat < size - plan.zero_tail; beat++)
+          plan.slots += plan.one_slot[beat] ? 1 : 2;
+        if (plan.slots == 0) begin
+          plan.zero_only = 1;
+          plan.zero_last = 1;
+        end
+      end
       PAIRS: begin
         plan.slots = window_fill[peer] % 2 == 1 ? 1 : 2;
         window_fill[peer] += plan.slots;
@@ -845,6 +863,7 @@ module tlee_tb;
     plan.stray_close = 0;
     plan.zero_only = 0;
     plan.zero_tail = 0;
+    plan.one_slot = '0;
     return plan;
   endfunction
 
@@ -965,7 +984,7 @@ module tlee_tb;
       end else begin
         offer_zero = 0;
         offer_first = sent_beats[peer] == 0;
-        offer_slots = (plan.single || remaining == 1) ? 1 : 2;
+        offer_slots = (plan.single || remaining == 1 || plan.one_slot[sent_beats[peer] % 8]) ? 1 : 2;
         offer_last = remaining == offer_slots && !plan.zero_tail;
         ig_slots <= offer_slots == 2 ? 2'b11 : (plan.high ? 2'b10 : 2'b01);
         ig_last <= offer_last;
@@ -2185,6 +2204,7 @@ module tlee_tb;
     logic [31:0] value;
     longint beat_count;
     longint start_cycle;
+    longint cycle_count;
     power_up(8);
     load_peers(0, 8);
     for (int p = 0; p < 7; p++)
@@ -2343,7 +2363,23 @@ module tlee_tb;
 
     note("peer 3 alone: lone closes with the last slot in half 0, then in half 1, at calendar cycles 12, 13, 26 and 27");
     lone_close_sweep(3);
+    check_registers();
 
+    // A core reset leaves every other peer at an even slot, so that with peers 0 and 1 busy
+    // ig_ready counts on the total of free rows. Staging runs within a few rows of full, so a
+    // close owed by a last beat without a slot meets beats that need a row from each pool.
+    note("a core reset, then peers 0 and 1 alone");
+    pulse_core_reset(4);
+    wait_core_up();
+    reload_peers(0, 2);
+    note("peers 0 and 1: 1 to 5 beats of one or two slots, a third ending in a last beat with no slot and ig_close, credits back a cycle after each beat");
+    credit_delay = 1;
+    start_peers(0, 2, CLOSING);
+    measure(3000, beat_count, cycle_count);
+    $display("two peers with staging near full: %0d beats in %0d cycles, ig_ready low in %0d", beat_count, cycle_count,
+             measure_not_ready);
+    drain();
+    credit_delay = CREDIT_DELAY;
     check_registers();
   endtask
 
