@@ -15,6 +15,10 @@ module tlee_tb;
   localparam int SLOT_INTERVAL = (14 + tlee_pkg::UNITS - 1) / tlee_pkg::UNITS;
   localparam real HCLK_NS = 1.428;
 
+  // A close that needs a marker row must be carried out within this many cycles of the point at
+  // which it falls due, whatever other peers send.
+  localparam longint CLOSE_WAIT_MAX = 1000;
+
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] DATA = 2'd1;
   localparam logic [1:0] LAST = 2'd2;
@@ -1810,9 +1814,129 @@ module tlee_tb;
     end
     drain();
 
+    closes_under_traffic();
+
     note("every peer: a transaction held open past the idle time while its disable is written");
     gap_and_disable_in_transaction();
     check_registers();
+  endtask
+
+  // Peers 0 to 23 keep ingress busy while peers 24 to 39 each send one transaction without
+  // ig_close and then stop. The windows of 24 to 31 wait for their idle close, and 32 to 39 are
+  // disabled 3 to 272 cycles after their last beat.
+  task automatic closes_under_traffic();
+    longint last_beat [PEERS];
+    bit finished [PEERS];
+    bit waiting;
+    int stuck [$];
+    int closed = 0;
+    longint longest = 0;
+    longint start_cycle;
+    longint start_beats;
+    longint waited;
+    logic [31:0] value;
+    int idle_before;
+
+    idle_before = idle_percent;
+    idle_percent = 0;
+    credit_delay = 1;
+    return_jitter = 3;
+    start_peers(0, 24, RANDOM, 10);
+    wait_cycles(500);
+    start_cycle = cycle;
+    start_beats = beats;
+
+    note("peers 24 to 31: a transaction of 1 to 3 beats without ig_close each, while 24 peers keep sending");
+    for (int p = 24; p < 32; p++)
+      add(p, 1 + random_below(6), 0);
+    for (int p = 24; p < 32; p++) begin
+      wait_peer_quiet(p);
+      last_beat[p] = board[p].transactions[$].end_cycle;
+      finished[p] = 0;
+    end
+    do begin
+      wait_cycles(1);
+      waiting = 0;
+      for (int p = 24; p < 32; p++) begin
+        if (finished[p])
+          continue;
+        if (board[p].outstanding() == "") begin
+          finished[p] = 1;
+          closed++;
+          longest = cycle - last_beat[p] > longest ? cycle - last_beat[p] : longest;
+        end else if (cycle - last_beat[p] > IDLE_CLOSE_MAX + CLOSE_WAIT_MAX) begin
+          finished[p] = 1;
+          fail($sformatf("peer %0d: no tag %0d cycles after its last beat, while 24 peers keep sending", p,
+                         cycle - last_beat[p]));
+        end else begin
+          waiting = 1;
+        end
+      end
+    end while (waiting);
+    $display("idle closes under traffic: %0d of 8 tags left, the last %0d cycles after its peer's last beat", closed, longest);
+
+    note("peers 32 to 39: a transaction of 1 to 3 beats each, then a disable 3 to 272 cycles after its last beat");
+    longest = 0;
+    for (int p = 32; p < 40; p++) begin
+      add(p, 1 + random_below(6), 0);
+      wait_peer_quiet(p);
+      wait_cycles(int'(board[p].transactions[$].end_cycle + 3 + random_below(270) - cycle));
+      board[p].disable_pending = 1;
+      begin_change(p);
+      command(DISABLE, 0, p, '0, 0, 0);
+      waited = cycle;
+      do
+        ahb_read(IDLE_LO + 16'(4 * (p / 32)), value);
+      while (!value[p % 32] && cycle - waited <= CLOSE_WAIT_MAX);
+      waited = cycle - waited;
+      if (!value[p % 32]) begin
+        fail($sformatf("peer %0d: not idle %0d cycles after its disable, while 24 peers keep sending", p, waited));
+        stuck.push_back(p);
+        continue;
+      end
+      longest = waited > longest ? waited : longest;
+      wait_command(0);
+      changing[p] = 0;
+      enabled_state[p] = 0;
+      check_enabled(p, 0);
+      load_iv(p);
+      enable_within(p);
+    end
+    $display("disables under traffic: %0d of 8 peers read idle, the last %0d cycles after its disable", 8 - stuck.size(), longest);
+    $display("peers 0 to 23 sent %0d beats in the %0d cycles of both cases", beats - start_beats, cycle - start_cycle);
+
+    // a peer that never read idle is enabled once the traffic has stopped
+    credit_delay = CREDIT_DELAY;
+    return_jitter = 0;
+    idle_percent = idle_before;
+    drain();
+    foreach (stuck[i]) begin
+      wait_idle(stuck[i]);
+      wait_command(0);
+      changing[stuck[i]] = 0;
+      enabled_state[stuck[i]] = 0;
+      load_iv(stuck[i]);
+      enable_within(stuck[i]);
+    end
+  endtask
+
+  // an enable whose command must end within CLOSE_WAIT_MAX cycles
+  task automatic enable_within(int peer);
+    logic [31:0] value;
+    longint start_cycle;
+    begin_change(peer);
+    command(ENABLE, 0, peer, '0, 0, 0);
+    start_cycle = cycle;
+    do
+      ahb_read(STATUS, value);
+    while (value[0] && cycle - start_cycle <= CLOSE_WAIT_MAX);
+    if (value[0])
+      abort($sformatf("peer %0d: its enable is still busy %0d cycles after the write", peer, cycle - start_cycle));
+    changing[peer] = 0;
+    enabled_state[peer] = 1;
+    iv_fresh[peer] = 0;
+    check_enabled(peer, 1);
+    check(board[peer].begin_epoch(peer_keys[peer], peer_power[peer][0], peer_iv[peer]));
   endtask
 
   // Each peer's last beat is held back until all 64 disables have been written, which takes longer
