@@ -70,7 +70,8 @@
       "+test=credits +seed=1",
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=ordering +seed=2",
-      "+test=crossings +seed=2 +verilator+rand+reset+2"
+      "+test=crossings +seed=2 +verilator+rand+reset+2",
+      "+test=scan +seed=3 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

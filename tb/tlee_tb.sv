@@ -2999,6 +2999,44 @@ module tlee_tb;
     check_registers();
   endtask
 
+  task automatic test_scan();
+    note("a shift of 40 clk cycles from power-on with random scan_in, then both resets");
+    scan_shift();
+    power_up(8);
+    scan_traffic();
+
+    // Staged beats still leave on the credits at hand, so the status that the snapshot copies
+    // changes during the shift although the ports take no transfer.
+    note("a shift of 40 clk cycles in traffic, with both resets high as a tester holds them, then both resets");
+    idle_percent = 100;
+    credit_hold = 1;
+    scan_shift();
+    idle_percent = 0;
+    power_up(8);
+    scan_traffic();
+    drain();
+    check_registers();
+  endtask
+
+  task automatic scan_traffic();
+    load_peers(0, 2);
+    for (int p = 0; p < 2; p++)
+      enable_peer(p);
+    start_peers(0, 2, RANDOM, 20);
+    wait_cycles(800);
+  endtask
+
+  task automatic scan_shift();
+    scan_en = 1'b1;
+    repeat (40) begin
+      @(negedge clk);
+      scan_in = CHAINS'(random64());
+    end
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    scan_en = 1'b0;
+  endtask
+
   // rst_n after a fresh IV makes the IV stale, so whatever cycle of the enable it meets, the
   // enable must end and leave the peer disabled
   task automatic enable_cut_by_reset(int delay, bit both);
@@ -3056,6 +3094,7 @@ module tlee_tb;
       "resets": test_resets();
       "ordering": test_ordering();
       "crossings": test_crossings();
+      "scan": test_scan();
       default: abort($sformatf("unknown test %s", test));
     endcase
   endtask
