@@ -15,6 +15,10 @@ module tlee_tb;
   localparam int SLOT_INTERVAL = (14 + tlee_pkg::UNITS - 1) / tlee_pkg::UNITS;
   localparam real HCLK_NS = 1.428;
 
+  // A close that needs a marker row must be carried out within this many cycles of the point at
+  // which it falls due, whatever other peers send.
+  localparam longint CLOSE_WAIT_MAX = 1000;
+
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] DATA = 2'd1;
   localparam logic [1:0] LAST = 2'd2;
@@ -43,6 +47,9 @@ module tlee_tb;
   localparam int RANDOM = 2;
   localparam int SINGLE = 3;
   localparam int FIXED = 4;
+  localparam int WINDOW = 5;
+  localparam int PAIRS = 6;
+  localparam int CLOSING = 7;
 
   // ports
 
@@ -233,6 +240,7 @@ module tlee_tb;
     bit stray_close;
     bit zero_only;
     bit zero_tail;
+    logic [7:0] one_slot;
   } plan_t;
 
   plan_t plans [PEERS][$];
@@ -250,6 +258,7 @@ module tlee_tb;
   longint ready_at [PEERS];
   int idle_percent = 0;
   bit round_robin = 0;
+  bit whole_transactions = 0;
   int next_peer = 0;
   bit late_valid = 0;
   bit offering = 0;
@@ -305,6 +314,7 @@ module tlee_tb;
   bit credit_hold = 0;
   bit credit_eager = 0;
   int return_jitter = 0;
+  longint credit_delay = CREDIT_DELAY;
   longint return_due [$];
 
   // rate windows
@@ -546,7 +556,7 @@ module tlee_tb;
     end
     beats++;
     if (reset_low < 3) begin
-      due = cycle + CREDIT_DELAY - 1;
+      due = cycle + credit_delay - 1;
       if (return_jitter > 0)
         due += longint'(random_below(return_jitter + 1));
       if (return_due.size() > 0 && return_due[$] > due)
@@ -777,6 +787,7 @@ module tlee_tb;
     plan.stray_close = 0;
     plan.zero_only = 0;
     plan.zero_tail = 0;
+    plan.one_slot = '0;
     case (traffic[peer])
       WORKLOAD: begin
         case (random_below(8))
@@ -811,6 +822,33 @@ module tlee_tb;
         if (--fixed_left[peer] == 0)
           traffic[peer] = NONE;
       end
+      WINDOW: begin
+        plan.slots = 6 - window_fill[peer];
+        plan.close = 1;
+        window_fill[peer] = 0;
+      end
+      CLOSING: begin
+        size = 1 + random_below(5);
+        plan.zero_tail = chance(33);
+        plan.close = plan.zero_tail;
+        plan.high = chance(30);
+        plan.one_slot = 8'(random_below(256));
+        plan.slots = 0;
+        for (int beat = 0; beat < size - plan.zero_tail; beat++)
+          plan.slots += plan.one_slot[beat] ? 1 : 2;
+        if (plan.slots == 0) begin
+          plan.zero_only = 1;
+          plan.zero_last = 1;
+        end
+      end
+      PAIRS: begin
+        plan.slots = window_fill[peer] % 2 == 1 ? 1 : 2;
+        window_fill[peer] += plan.slots;
+        if (window_fill[peer] >= 6) begin
+          plan.close = 1;
+          window_fill[peer] = 0;
+        end
+      end
       default: ;
     endcase
     return plan;
@@ -829,6 +867,7 @@ module tlee_tb;
     plan.stray_close = 0;
     plan.zero_only = 0;
     plan.zero_tail = 0;
+    plan.one_slot = '0;
     return plan;
   endfunction
 
@@ -900,7 +939,9 @@ module tlee_tb;
 
     if (count > 0) begin
       peer = candidates[random_below(count)];
-      if (round_robin) begin
+      if (whole_transactions && driving[offer_peer] && can_offer(offer_peer))
+        peer = offer_peer;
+      else if (round_robin) begin
         peer = candidates[0];
         foreach (candidates[i])
           if (i < count && candidates[i] >= next_peer) begin
@@ -947,7 +988,7 @@ module tlee_tb;
       end else begin
         offer_zero = 0;
         offer_first = sent_beats[peer] == 0;
-        offer_slots = (plan.single || remaining == 1) ? 1 : 2;
+        offer_slots = (plan.single || remaining == 1 || plan.one_slot[sent_beats[peer] % 8]) ? 1 : 2;
         offer_last = remaining == offer_slots && !plan.zero_tail;
         ig_slots <= offer_slots == 2 ? 2'b11 : (plan.high ? 2'b10 : 2'b01);
         ig_last <= offer_last;
@@ -1586,13 +1627,43 @@ module tlee_tb;
     cycle_count = measure_cycles;
   endtask
 
+  // Windows of 6 slots in three orders of arrival: the workload's own mix of transactions with
+  // the peers in turn, each window as one transaction of three beats with the peers in turn,
+  // and one-beat transactions, each from a peer chosen at random.
+  task automatic set_order(string name);
+    round_robin = name != "random";
+    whole_transactions = name == "windows";
+    idle_percent = 0;
+    for (int p = 0; p < PEERS; p++)
+      traffic[p] = name == "turns" ? WORKLOAD : (name == "random" ? PAIRS : WINDOW);
+  endtask
+
+  task automatic steady_order(string name, output longint per_kcycle);
+    longint beat_count;
+    longint cycle_count;
+    note($sformatf("steady state, arrival order %s", name));
+    measure(steady_cycles, beat_count, cycle_count);
+    per_kcycle = beat_count * 1000 / cycle_count;
+    $display("steady state, %s: %0d beats with %0d data slots and %0d tags in %0d cycles", name, beat_count,
+             measure_slots, measure_tags, cycle_count);
+    $display("ingress, %s: %0d beats taken, ig_ready low in %0d cycles", name, measure_accepted, measure_not_ready);
+    $display("FIGURE beats_per_kcycle_%s %0d", name, per_kcycle);
+    if (per_kcycle < longint'(2000 / SLOT_INTERVAL))
+      fail($sformatf("sustained rate %0d beats per 1000 cycles in arrival order %s is below %0d", per_kcycle, name,
+                     2000 / SLOT_INTERVAL));
+  endtask
+
+  string other_orders [$] = '{"windows", "random"};
+
   // the peak workload, then random closes and peer changes on all 64 peers
   task automatic test_workload();
     longint beat_count;
     longint cycle_count;
     longint per_kcycle;
+    longint worst;
     longint expected;
     realtime start_ns;
+    string order_alone;
     plan_t plan;
     int order [$];
     power_up(8);
@@ -1642,19 +1713,24 @@ module tlee_tb;
     traffic[PEERS - 1] = WORKLOAD;
     wait_cycles(1000);
 
-    note("steady state");
-    start_ns = $realtime;
-    measure(steady_cycles, beat_count, cycle_count);
-    per_kcycle = beat_count * 1000 / cycle_count;
-    $display("steady state: %0d beats with %0d data slots and %0d tags in %0d cycles", beat_count, measure_slots,
-             measure_tags, cycle_count);
-    $display("ingress: %0d beats taken, ig_ready low in %0d cycles", measure_accepted, measure_not_ready);
-    $display("FIGURE beats_per_kcycle %0d", per_kcycle);
     $display("FIGURE slot_interval %0d", SLOT_INTERVAL);
+
+    // +order=NAME measures that order alone and ends the test
+    if ($value$plusargs("order=%s", order_alone)) begin
+      if (order_alone != "turns" && order_alone != "windows" && order_alone != "random")
+        abort($sformatf("unknown arrival order %s", order_alone));
+      set_order(order_alone);
+      wait_cycles(1000);
+      steady_order(order_alone, worst);
+      $display("FIGURE beats_per_kcycle %0d", worst);
+      drain();
+      return;
+    end
+
+    start_ns = $realtime;
+    steady_order("turns", worst);
     $display("FIGURE steady_start_ns %0d", longint'(start_ns));
     $display("FIGURE steady_end_ns %0d", longint'($realtime));
-    if (per_kcycle < longint'(2000 / SLOT_INTERVAL))
-      fail($sformatf("sustained rate %0d beats per 1000 cycles is below %0d", per_kcycle, 2000 / SLOT_INTERVAL));
 
     // below 7 units the calendar, not the credits, sets the rate
     note("one credit short of the loop");
@@ -1672,8 +1748,17 @@ module tlee_tb;
                      link_credits - 1, per_kcycle, expected));
     owed++;
 
+    foreach (other_orders[i]) begin
+      set_order(other_orders[i]);
+      wait_cycles(1000);
+      steady_order(other_orders[i], per_kcycle);
+      worst = per_kcycle < worst ? per_kcycle : worst;
+    end
+    $display("FIGURE beats_per_kcycle %0d", worst);
+
     note("random transactions and closes on all peers");
     round_robin = 0;
+    whole_transactions = 0;
     idle_percent = 5;
     for (int p = 0; p < PEERS; p++) begin
       traffic[p] = RANDOM;
@@ -1729,9 +1814,129 @@ module tlee_tb;
     end
     drain();
 
+    closes_under_traffic();
+
     note("every peer: a transaction held open past the idle time while its disable is written");
     gap_and_disable_in_transaction();
     check_registers();
+  endtask
+
+  // Peers 0 to 23 keep ingress busy while peers 24 to 39 each send one transaction without
+  // ig_close and then stop. The windows of 24 to 31 wait for their idle close, and 32 to 39 are
+  // disabled 3 to 272 cycles after their last beat.
+  task automatic closes_under_traffic();
+    longint last_beat [PEERS];
+    bit finished [PEERS];
+    bit waiting;
+    int stuck [$];
+    int closed = 0;
+    longint longest = 0;
+    longint start_cycle;
+    longint start_beats;
+    longint waited;
+    logic [31:0] value;
+    int idle_before;
+
+    idle_before = idle_percent;
+    idle_percent = 0;
+    credit_delay = 1;
+    return_jitter = 3;
+    start_peers(0, 24, RANDOM, 10);
+    wait_cycles(500);
+    start_cycle = cycle;
+    start_beats = beats;
+
+    note("peers 24 to 31: a transaction of 1 to 3 beats without ig_close each, while 24 peers keep sending");
+    for (int p = 24; p < 32; p++)
+      add(p, 1 + random_below(6), 0);
+    for (int p = 24; p < 32; p++) begin
+      wait_peer_quiet(p);
+      last_beat[p] = board[p].transactions[$].end_cycle;
+      finished[p] = 0;
+    end
+    do begin
+      wait_cycles(1);
+      waiting = 0;
+      for (int p = 24; p < 32; p++) begin
+        if (finished[p])
+          continue;
+        if (board[p].outstanding() == "") begin
+          finished[p] = 1;
+          closed++;
+          longest = cycle - last_beat[p] > longest ? cycle - last_beat[p] : longest;
+        end else if (cycle - last_beat[p] > IDLE_CLOSE_MAX + CLOSE_WAIT_MAX) begin
+          finished[p] = 1;
+          fail($sformatf("peer %0d: no tag %0d cycles after its last beat, while 24 peers keep sending", p,
+                         cycle - last_beat[p]));
+        end else begin
+          waiting = 1;
+        end
+      end
+    end while (waiting);
+    $display("idle closes under traffic: %0d of 8 tags left, the last %0d cycles after its peer's last beat", closed, longest);
+
+    note("peers 32 to 39: a transaction of 1 to 3 beats each, then a disable 3 to 272 cycles after its last beat");
+    longest = 0;
+    for (int p = 32; p < 40; p++) begin
+      add(p, 1 + random_below(6), 0);
+      wait_peer_quiet(p);
+      wait_cycles(int'(board[p].transactions[$].end_cycle + 3 + random_below(270) - cycle));
+      board[p].disable_pending = 1;
+      begin_change(p);
+      command(DISABLE, 0, p, '0, 0, 0);
+      waited = cycle;
+      do
+        ahb_read(IDLE_LO + 16'(4 * (p / 32)), value);
+      while (!value[p % 32] && cycle - waited <= CLOSE_WAIT_MAX);
+      waited = cycle - waited;
+      if (!value[p % 32]) begin
+        fail($sformatf("peer %0d: not idle %0d cycles after its disable, while 24 peers keep sending", p, waited));
+        stuck.push_back(p);
+        continue;
+      end
+      longest = waited > longest ? waited : longest;
+      wait_command(0);
+      changing[p] = 0;
+      enabled_state[p] = 0;
+      check_enabled(p, 0);
+      load_iv(p);
+      enable_within(p);
+    end
+    $display("disables under traffic: %0d of 8 peers read idle, the last %0d cycles after its disable", 8 - stuck.size(), longest);
+    $display("peers 0 to 23 sent %0d beats in the %0d cycles of both cases", beats - start_beats, cycle - start_cycle);
+
+    // a peer that never read idle is enabled once the traffic has stopped
+    credit_delay = CREDIT_DELAY;
+    return_jitter = 0;
+    idle_percent = idle_before;
+    drain();
+    foreach (stuck[i]) begin
+      wait_idle(stuck[i]);
+      wait_command(0);
+      changing[stuck[i]] = 0;
+      enabled_state[stuck[i]] = 0;
+      load_iv(stuck[i]);
+      enable_within(stuck[i]);
+    end
+  endtask
+
+  // an enable whose command must end within CLOSE_WAIT_MAX cycles
+  task automatic enable_within(int peer);
+    logic [31:0] value;
+    longint start_cycle;
+    begin_change(peer);
+    command(ENABLE, 0, peer, '0, 0, 0);
+    start_cycle = cycle;
+    do
+      ahb_read(STATUS, value);
+    while (value[0] && cycle - start_cycle <= CLOSE_WAIT_MAX);
+    if (value[0])
+      abort($sformatf("peer %0d: its enable is still busy %0d cycles after the write", peer, cycle - start_cycle));
+    changing[peer] = 0;
+    enabled_state[peer] = 1;
+    iv_fresh[peer] = 0;
+    check_enabled(peer, 1);
+    check(board[peer].begin_epoch(peer_keys[peer], peer_power[peer][0], peer_iv[peer]));
   endtask
 
   // Each peer's last beat is held back until all 64 disables have been written, which takes longer
@@ -2123,6 +2328,7 @@ module tlee_tb;
     logic [31:0] value;
     longint beat_count;
     longint start_cycle;
+    longint cycle_count;
     power_up(8);
     load_peers(0, 8);
     for (int p = 0; p < 7; p++)
@@ -2281,7 +2487,23 @@ module tlee_tb;
 
     note("peer 3 alone: lone closes with the last slot in half 0, then in half 1, at calendar cycles 12, 13, 26 and 27");
     lone_close_sweep(3);
+    check_registers();
 
+    // A core reset leaves every other peer at an even slot, so that with peers 0 and 1 busy
+    // ig_ready counts on the total of free rows. Staging runs within a few rows of full, so a
+    // close owed by a last beat without a slot meets beats that need a row from each pool.
+    note("a core reset, then peers 0 and 1 alone");
+    pulse_core_reset(4);
+    wait_core_up();
+    reload_peers(0, 2);
+    note("peers 0 and 1: 1 to 5 beats of one or two slots, a third ending in a last beat with no slot and ig_close, credits back a cycle after each beat");
+    credit_delay = 1;
+    start_peers(0, 2, CLOSING);
+    measure(3000, beat_count, cycle_count);
+    $display("two peers with staging near full: %0d beats in %0d cycles, ig_ready low in %0d", beat_count, cycle_count,
+             measure_not_ready);
+    drain();
+    credit_delay = CREDIT_DELAY;
     check_registers();
   endtask
 
@@ -2777,6 +2999,44 @@ module tlee_tb;
     check_registers();
   endtask
 
+  task automatic test_scan();
+    note("a shift of 40 clk cycles from power-on with random scan_in, then both resets");
+    scan_shift();
+    power_up(8);
+    scan_traffic();
+
+    // Staged beats still leave on the credits at hand, so the status that the snapshot copies
+    // changes during the shift although the ports take no transfer.
+    note("a shift of 40 clk cycles in traffic, with both resets high as a tester holds them, then both resets");
+    idle_percent = 100;
+    credit_hold = 1;
+    scan_shift();
+    idle_percent = 0;
+    power_up(8);
+    scan_traffic();
+    drain();
+    check_registers();
+  endtask
+
+  task automatic scan_traffic();
+    load_peers(0, 2);
+    for (int p = 0; p < 2; p++)
+      enable_peer(p);
+    start_peers(0, 2, RANDOM, 20);
+    wait_cycles(800);
+  endtask
+
+  task automatic scan_shift();
+    scan_en = 1'b1;
+    repeat (40) begin
+      @(negedge clk);
+      scan_in = CHAINS'(random64());
+    end
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    scan_en = 1'b0;
+  endtask
+
   // rst_n after a fresh IV makes the IV stale, so whatever cycle of the enable it meets, the
   // enable must end and leave the peer disabled
   task automatic enable_cut_by_reset(int delay, bit both);
@@ -2826,7 +3086,7 @@ module tlee_tb;
   // the watchdog allows about twice the cycles that each test takes
   task automatic run_test();
     if (test == "workload")
-      watchdog_cycles = 160000 + 2 * longint'(steady_cycles);
+      watchdog_cycles = 164000 + 6 * longint'(steady_cycles);
     case (test)
       "workload": test_workload();
       "windows": test_windows();
@@ -2834,6 +3094,7 @@ module tlee_tb;
       "resets": test_resets();
       "ordering": test_ordering();
       "crossings": test_crossings();
+      "scan": test_scan();
       default: abort($sformatf("unknown test %s", test));
     endcase
   endtask
