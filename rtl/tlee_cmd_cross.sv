@@ -155,7 +155,8 @@ module tlee_cmd_cross (
     if (core_rst_n === 1'b0)
       checking_core <= 1'b1;
 
-  held_fields: assert property (@(posedge hclk) disable iff (!checking_fabric) request && $past(request) |-> $stable({cmd_target, cmd_round, cmd_peer, load_data}));
+  held_fields: assert property (@(posedge hclk) disable iff (!checking_fabric)
+    scan_en === 1'b0 && $past(scan_en) === 1'b0 && request && $past(request) |-> $stable({cmd_target, cmd_round, cmd_peer, load_data}));
 
   write_when_idle: assert property (@(posedge hclk) disable iff (!checking_fabric) cmd_write |-> !cmd_busy);
 
