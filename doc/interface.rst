@@ -327,8 +327,10 @@ Registers
      - 0x7EE0_0001.
 
 ``STATUS[0]`` is set by a ``CMD`` write and clears when the core has finished
-the command. A ``CMD`` or ``LOAD`` write while busy is ignored and sets
-cmd_overrun, so the buffer stays stable under a command in flight. Bits 1
+the command. It reads 1 for at least the 6 ``hclk`` cycles after the
+``CMD`` write's data phase, at any ratio of the two clocks. A ``CMD`` or
+``LOAD`` write while busy is ignored and sets cmd_overrun, so the buffer
+stays stable under a command in flight. Bits 1
 to 4 are sticky and cleared by the clear-errors command. ingress_error
 records a beat without a slot, which is allowed (see `Ingress`_). core_ready is set
 while the core is out of reset and initialized. Registers at 0x024 to 0x03C
