@@ -100,7 +100,8 @@ command. It is not a fault, and it stays set while the transaction layer
 ends transactions this way.
 
 ``ig_ready`` is low while the core is in reset and during initialization after
-it. It also falls when staging cannot take another beat. Staging holds 256
+it. It also falls when staging cannot take another beat, and while a
+window's close waits for a staging row of its own. Staging holds 256
 slots in 128 rows. A row holds one peer's even slot and the odd slot after
 it, so all 256 slots are usable when every row is full, and a peer whose
 staged slots end at an even slot leaves half of its last row unused.
