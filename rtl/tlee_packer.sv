@@ -158,6 +158,14 @@ module tlee_packer
   logic [3:0]           recent_valid;
   logic [PEER_BITS-1:0] recent_peer [4];
 
+  // A close with only its last row staged waits for the peer's next row,
+  // which lets F1 carry data, until the peer has been quiet for
+  // HALF_ROW_WAIT and then CLOSE_WAIT_EPOCHS more epochs, or is disabled.
+  localparam int CLOSE_WAIT_EPOCHS = 7;
+
+  logic [PEERS-1:0] close_waited;
+  logic [2:0]       quiet_epochs [PEERS];
+
   // Eligibility for the next cycle's pair leaves out the peers issued in
   // the last five cycles, whose head row the list is still moving on. The
   // one issued in this cycle is taken out below.
@@ -189,7 +197,7 @@ module tlee_packer
         ends = hf.even_last | hf.odd_last;
         blocked = closing[p] & (closing_cb[p] | ends);
         elig_plain[p] <= base & !hf.close_before & pair_ok & !blocked & !ends;
-        elig_close[p] <= base & !hf.close_before & pair_ok & !blocked & ends & (rows_two[p] | peer_quiet[p]);
+        elig_close[p] <= base & !hf.close_before & pair_ok & !blocked & ends & (rows_two[p] | close_waited[p]);
         // A spare close has no row behind its last, so its F1 beat is a
         // flush. It is taken only in a cycle that nothing else can use.
         elig_spare[p] <= base & !hf.close_before & pair_ok & !blocked & ends;
@@ -221,6 +229,7 @@ module tlee_packer
   logic [PEER_BITS-1:0] rr_pick;
   logic                 close_ok;
   logic [PEERS-1:0]     close_ok_hot;
+  logic [PEERS-1:0]     spare_ok_hot;
   logic                 tag_ok;
   logic                 mask_ok;
   pick_t                pick;
@@ -257,6 +266,19 @@ module tlee_packer
   assign res_first = res_first_q | res_new;
   assign first_now = res_first & (pair != res_pair);
 
+  // Spare closes wait for SPARE_WAIT serving cycles in a row without a data
+  // beat or close to issue. Under load the pairs run short for a cycle or
+  // two, and a spare close there takes a data close's F1 with flush slots.
+  localparam int SPARE_WAIT = 4;
+
+  logic [2:0] starved_run;
+  logic [2:0] starved_run_next;
+  logic [7:0] spare_ok_copy;
+
+  assign starved_run_next = !serves ? starved_run
+                          : credit_any ? 3'd0
+                          : (starved_run == 3'(SPARE_WAIT)) ? starved_run : starved_run + 3'd1;
+
   // An urgent tag also gives way, once, when the next cycle serves the other
   // pair and that pair had no candidate in its last cycle. The tag can then
   // take that cycle instead of leaving it to a spare close, since the tag
@@ -283,7 +305,7 @@ module tlee_packer
   logic                 credit_is_close;
 
   assign cand_credit = (elig_plain | ((elig_close | elig_flush) & close_ok_hot)) & ~issued_hot;
-  assign cand_spare = elig_spare & close_ok_hot & ~issued_hot;
+  assign cand_spare = elig_spare & close_ok_hot & spare_ok_hot & ~issued_hot;
   assign cand_flush = elig_flush & close_ok_hot & ~issued_hot;
   assign credit_any = |cand_credit;
 
@@ -360,6 +382,8 @@ module tlee_packer
       rr_above <= {{(PEERS-1){1'b1}}, 1'b0};
       res_first_q <= 1'b0;
       pair_starved <= '0;
+      starved_run <= '0;
+      spare_ok_copy <= '0;
       tag_deferred <= 1'b0;
       close_gap <= '0;
       tag_held <= '0;
@@ -393,6 +417,8 @@ module tlee_packer
       if (serves) begin
         pair_starved[pair] <= !credit_any;
       end
+      starved_run <= starved_run_next;
+      spare_ok_copy <= {8{starved_run_next == 3'(SPARE_WAIT)}};
       if (pick == PICK_TAG) begin
         tag_deferred <= 1'b0;
       end else if (serves && !first_now && tag_ok && tag_defer) begin
@@ -490,6 +516,7 @@ module tlee_packer
 
   for (genvar p = 0; p < PEERS; p++) begin : g_close_ok
     assign close_ok_hot[p] = close_ok_copy[p / 8] & !chosen_copy[p / 8];
+    assign spare_ok_hot[p] = spare_ok_copy[p / 8];
   end
 
   always_ff @(posedge clk) begin
@@ -943,6 +970,24 @@ module tlee_packer
         end else if (epoch_end[p / 16] && idle_state[p] != 2'd3) begin
           idle_state[p] <= idle_state[p] + 2'd1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_waited <= '0;
+      for (int p = 0; p < PEERS; p++) begin
+        quiet_epochs[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        if (!peer_quiet[p]) begin
+          quiet_epochs[p] <= '0;
+        end else if (epoch_end[p / 16] && quiet_epochs[p] != 3'(CLOSE_WAIT_EPOCHS)) begin
+          quiet_epochs[p] <= quiet_epochs[p] + 3'd1;
+        end
+        close_waited[p] <= peer_settled[p] | (peer_quiet[p] & quiet_epochs[p] == 3'(CLOSE_WAIT_EPOCHS));
       end
     end
   end
