@@ -180,9 +180,12 @@ issued, or while ``S_QUEUE`` - 2 (30) closes are counted from their issue to
 their tag at egress. The peak workload closes a window every 4 cycles, so a
 close that is deferred by a cycle can catch up. The packer starts a close
 when the peer has another row staged after the last one, so that F1 carries
-data; with only the last row staged it starts the close in a cycle that
-nothing else can use, or after the peer has been quiet for ``HALF_ROW_WAIT``
-(128) cycles. A deferred close holds back only its own peer.
+data. With only the last row staged, the close waits for the peer's next row.
+It starts without one when the peer is disabled and settled, as a spare
+close, or once the peer's quiet flag (``HALF_ROW_WAIT``, 128 cycles) has
+stood through seven ends of the packer's 64-cycle epoch, which makes the
+close eligible 386 to 450 cycles after the flag rises. A deferred close holds
+back only its own peer.
 
 The ingress raises the closes of the idle timer and of disables, and the
 events of its own staging rows, one a cycle for a peer that no write in
@@ -359,7 +362,8 @@ order of priority:
 4. a mask beat;
 5. a data beat or a close of a peer, chosen round robin, whose next beat goes
    to this pair, that holds a credit and whose slots are staged;
-6. a spare close.
+6. a spare close, once ``SPARE_WAIT`` (4) serving cycles in a row have had
+   no data beat or close of item 5.
 
 The round robin of items 5 and 6 takes the first candidate above the peer
 of the last beat that either item issued two or more cycles before, and else
@@ -372,8 +376,10 @@ to data beats and closes for a while, so that ready tags are at hand for the
 cycles that no close can use. Such a cycle lies inside a close whose F1
 comes after a turnover of the calendar (a close at cycle 13 leaves cycle 14
 free, and one at 27 leaves cycle 0). A ready tag also goes before a spare
-close, whose F1 would be a flush. A peer's beats mostly alternate between
-the pairs, so the staged rows can come to favour one pair.
+close, whose F1 would be a flush. Spare closes wait because under load a
+pair runs short for a cycle or two, and a spare close there would spend the
+other pair's next cycle on that flush. A peer's beats mostly alternate
+between the pairs, so the staged rows can come to favour one pair.
 The pair that runs short then has cycles with nothing but tags to issue, and
 the one-time deferral of an urgent tag keeps a tag for such a cycle. A
 ready tag at the head of the queue with a credit at hand therefore issues
