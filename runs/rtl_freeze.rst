@@ -137,3 +137,23 @@ Changes after freeze
        flag, and the decision stage's synthesis estimate fell to -23.5 ps
        (run record "Top: a zero-slot last beat ends its transaction",
        section Timing work).
+   * - 38cba83
+     - In ``tlee_ingress``: a peer with an owed close counts in the two-row
+       risk (93b09e8); a marker close that is refused with its peer clear
+       of the beat registers is held, ``ig_ready`` stays low and no other
+       peer takes a marker row until it acts, and once drained it may take
+       the second free row of either pool (06cd96d). In ``tlee_packer``: a
+       close with only its last row staged waits for the peer's next row,
+       to a bound, and a spare close waits for four starved serving cycles
+       (e2c3df1). In ``tlee_status_cross`` and ``tlee_cmd_cross``: the
+       assertions ``held_snapshot`` and ``held_fields`` are held off in
+       scan shift and the cycle after (c384a60, 1e0d41e). New assertions
+       ``two_row_beat_counted``, ``marker_wait_bounded`` and
+       ``marker_hold_peer``, the first two seen to fail on broken copies.
+       The synthesized top has 106,584 cells and 27,317 flops.
+     - Issue 21 and the bench's tests of its four faults, each of which
+       fails on 4a2e703: ``row_from_empty_pool`` in the windows run (item
+       1), no tag 1,265 cycles after the last beat while 24 peers send
+       (item 2), 881 beats per 1000 cycles in the three-beat windows order
+       (item 3), and ``held_fields`` and ``held_snapshot`` in the new scan
+       run (item 4).
