@@ -221,7 +221,10 @@ $(TOP)/eco3.odb: $(call keyed,top-eco3,flow/top/eco3.tcl flow/common/eco.tcl $(T
 $(TOP)/eco4.odb: $(call keyed,top-eco4,flow/top/eco4.tcl $(TOP_LATE) $(TOP)/eco3.odb)
 	$(stage)
 
-$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco4.odb)
+$(TOP)/eco5.odb: $(call keyed,top-eco5,flow/top/eco5.tcl $(TOP_LATE) $(TOP)/eco4.odb)
+	$(stage)
+
+$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco5.odb)
 	$(stage)
 
 $(TOP)/cts.def: $(TOP)/cts.odb
@@ -231,6 +234,7 @@ $(TOP)/eco.def: $(TOP)/eco.odb
 $(TOP)/eco2.def: $(TOP)/eco2.odb
 $(TOP)/eco3.def: $(TOP)/eco3.odb
 $(TOP)/eco4.def: $(TOP)/eco4.odb
+$(TOP)/eco5.def: $(TOP)/eco5.odb
 $(TOP)/final.def: $(TOP)/final.odb
 
 top-groute: $(TOP)/groute.odb

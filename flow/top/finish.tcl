@@ -1,3 +1,3 @@
 source flow/top/settings.tcl
-set finish_from eco4
+set finish_from eco5
 source flow/common/finish.tcl

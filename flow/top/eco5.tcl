@@ -1,0 +1,73 @@
+source flow/top/settings.tcl
+source flow/common/corners.tcl
+source flow/common/report.tcl
+source flow/common/chains.tcl
+
+# A fifth round, on the routed database of the fourth, for the paths that
+# the repairs of 38cba83 lengthened: the packer's choice into issued_hot,
+# the ingress's held marker close and event data into the pool counts and
+# staging writes, and egress data. The rounds before gave up at -16.9 ps on
+# them. Every flop that starts a path with negative functional setup slack
+# at SS takes the super-low threshold, in passes until no such flop of the
+# regular or low threshold is left. A swap keeps the cell's outline and
+# pins, so no wire changes.
+set eco_input eco4
+set eco_output eco5
+
+read_db $out/$eco_input.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set_case_analysis 0 [get_ports scan_en]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+for {set pass 1} {$pass <= 12} {incr pass} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max 0.0 -corner slow] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [get_property $pin instance]]
+    set inst [$block findInst $name]
+    set old_name [[$inst getMaster] getName]
+    if {![regsub {_(R|L)$} $old_name {_SL} new_name]} {
+      continue
+    }
+    set old [$inst getMaster]
+    set new [$db findMaster $new_name]
+    if {[$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+      error "eco: $new_name and $old_name differ in outline"
+    }
+    $inst swapMaster $new
+    puts "eco: pass $pass $name $old_name -> $new_name"
+    incr swapped
+  }
+  puts [format "eco: pass %d swapped %d, functional setup at SS %.1f ps" $pass $swapped [worst_slack -max -corner slow]]
+  if {$swapped == 0} {
+    break
+  }
+}
+unset_case_analysis [get_ports scan_en]
+
+check_placement
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $out/reports/${eco_output}_drc.rpt
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+  error "the swapped layout has $violations routing violations"
+}
+if {[check_scan_chains $scan_chains]} {
+  error "scan chains broken after the swap"
+}
+
+write_db $out/$eco_output.odb
+write_def $out/$eco_output.def
+write_verilog -remove_cells $physical_cells $out/last.v
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+stage_report $eco_output
