@@ -223,8 +223,8 @@ Every command is given in the same way. Firmware waits until ``STATUS[0]``
 uses, and writes ``CMD`` with the target in bits 3:0, the round in bits 7:4
 and the peer in bits 13:8. A ``CMD`` write while busy is ignored and sets
 ``cmd_overrun``. ``LOAD`` must also be written only while the slave is not
-busy, because the core side copies it during the command. A load takes up to
-about 200 ``clk`` cycles while traffic runs.
+busy, because the core side copies it during the command. The Interface
+document gives how long busy stays set for each load (section Commands).
 
 Keys, IVs and hash powers are loaded only into a disabled, idle peer. A load
 into a peer with traffic corrupts that peer's ciphertext or tags, although it

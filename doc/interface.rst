@@ -378,8 +378,40 @@ Other targets set cmd_error without setting busy. A round key command with
 round 0 or 15 sets cmd_error without setting busy. Clear-errors clears bits
 1 to 4. Loads are for disabled, idle peers: a load to a
 peer with traffic is carried out, and corrupts that peer's ciphertext or tags.
-A load never disturbs another peer's traffic. A load takes up to about 200
-``clk`` cycles while traffic runs.
+A load never disturbs another peer's traffic.
+
+Outside a core reset and the initialization after it, busy falls at most
+11 ``hclk`` cycles plus 13 + D ``clk`` cycles after the ``hclk`` edge that
+ends the ``CMD`` write's data phase, at any ratio of the two clocks. D is the core's own time for the command, given here at 7 round
+units.
+
+.. list-table:: Core time D of a command, in ``clk`` cycles
+   :header-rows: 1
+
+   * - Command
+     - D
+   * - H and H^2, H^3
+     - at most 3
+   * - IV and K0
+     - at most 11 + W
+   * - Round key r
+     - at most 23 + 2 ((r - 1) mod 7) + W
+   * - H^4
+     - at most 53 + W
+   * - Enable
+     - 1, or until the peer is idle
+   * - Disable, clear errors
+     - 0
+
+The hash-power memories are read once per close, so H to H^3 wait at most
+two cycles for a write. The IV, the round keys and H^4 are written in an
+issue cycle that the packer leaves empty on each pair (Specification,
+section Key writes). W is the number of cycles by which reserved F1 beats
+and tag beats of other peers delay the later of these two empty cycles, and
+it is 0 while none of them is pending. No bound on W follows from the
+design. Windows that close on one pair at the highest rate have as many F1
+beats and tags as the other pair has cycles, and each of them can go
+before the empty cycle.
 
 Peer enable
 -----------
