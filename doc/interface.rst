@@ -250,8 +250,47 @@ The block sustains one beat per cycle at 7 round units (two slots per cycle,
 361 Gb/s at 1.41 GHz) with all 64 peers active, every slot filled and
 windows closing at one every 4 cycles. Each window costs one tag beat
 (the tag and an empty slot). Windows can close at up to one every 3 cycles
-block-wide, and a tag may leave some cycles after its window's last data
-slot, behind beats of other peers.
+block-wide.
+
+A window is closed by its last beat, by the idle timer or at the
+transaction boundary of a disable. With credits at hand, its tag then
+leaves egress after these waits. A close without a data slot of its own
+first takes the peer's unpublished row or a marker row (Specification,
+section Close sequence). A close with no row of the peer staged behind its
+last one waits for the peer's next row, at most until 578 cycles after the
+peer's last beat, unless the peer is disabled. The close then waits for
+the peer's own rows staged before it, each of which leaves as a data beat,
+and for the packer's round robin. Once the packer has issued the close, the
+tag leaves egress within the time in the table. The tag is ready
+``TAG_WAIT`` + 1 cycles after the close (19 at 7 units). From then on, each
+of the at most 15 tags ahead of it in the queue, and then the tag itself,
+issues within the tag wait limit of the issue before, and a tag reaches
+egress 44 cycles after its issue.
+
+.. list-table:: Close issued to its tag at egress, in cycles, at most
+   :header-rows: 1
+
+   * - ``UNITS``
+     - 7
+     - 6
+     - 5
+     - 4
+   * - Tag wait limit
+     - 24
+     - 26
+     - 25
+     - 28
+   * - Close issued to tag at egress
+     - 447
+     - 480
+     - 463
+     - 513
+
+No bound on the time from a close to the packer's issue of it follows from
+the design. The round robin passes over a close in any cycle in which no
+close may start, such as the two cycles after another close, so other
+peers that close just before it in each round can keep it waiting for as
+long as they go on.
 
 AHB-Lite slave
 --------------
