@@ -223,8 +223,8 @@ Every command is given in the same way. Firmware waits until ``STATUS[0]``
 uses, and writes ``CMD`` with the target in bits 3:0, the round in bits 7:4
 and the peer in bits 13:8. A ``CMD`` write while busy is ignored and sets
 ``cmd_overrun``. ``LOAD`` must also be written only while the slave is not
-busy, because the core side copies it during the command. A load takes up to
-about 200 ``clk`` cycles while traffic runs.
+busy, because the core side copies it during the command. The Interface
+document gives how long busy stays set for each load (section Commands).
 
 Keys, IVs and hash powers are loaded only into a disabled, idle peer. A load
 into a peer with traffic corrupts that peer's ciphertext or tags, although it
@@ -268,7 +268,9 @@ peer's IV was loaded after its last enable and after the last ``rst_n``.
 Disable (target 6) is given after the transaction layer has stopped the peer.
 Firmware then polls the peer's bit in ``IDLE_LO`` or ``IDLE_HI``. The bit is
 set once the peer's staged slots have left and its open window has been
-closed with a tag.
+closed with a tag. The design gives no bound on that time while other peers
+send (Interface, section Latency and credits), so a time-out on the poll is
+a choice of the firmware.
 
 Re-keying a peer is a disable, a wait for its idle bit, a full key load (K1
 to K14, IV and K0, H to H^4) and an enable. After ``rst_n`` alone the keys
