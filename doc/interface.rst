@@ -421,8 +421,8 @@ A load never disturbs another peer's traffic.
 
 Outside a core reset and the initialization after it, busy falls at most
 11 ``hclk`` cycles plus 13 + D ``clk`` cycles after the ``hclk`` edge that
-ends the ``CMD`` write's data phase, at any ratio of the two clocks. D is the core's own time for the command, given here at 7 round
-units.
+ends the ``CMD`` write's data phase, at any ratio of the two clocks. D is
+the core's own time for the command, given here at 7 round units.
 
 .. list-table:: Core time D of a command, in ``clk`` cycles
    :header-rows: 1
