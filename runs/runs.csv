@@ -109,3 +109,12 @@ trelleborg_lee-signoff-slack-6,trelleborg_lee,signoff,5.0,0.0,10.3,,,21788,43ed0
 trelleborg_lee-signoff-6,trelleborg_lee,signoff,5.0,0.0,10.3,,0,21788,773a0c7
 tlee_part-signoff-7,tlee_part,signoff,12.6,0.0,5.5,,0,18771,43ed0b4
 trelleborg_lee-final-10,trelleborg_lee,final,-3.5,-6.2,6.9,,0,21788,4a2e703
+trelleborg_lee-cts-18,trelleborg_lee,cts,-74.2,-8530.9,1.0,,,20086,38cba83
+trelleborg_lee-groute-18,trelleborg_lee,groute,-84.2,-23105.4,3.2,,,21498,38cba83
+trelleborg_lee-route-18,trelleborg_lee,route,-60.8,-14403.1,2.8,,0,21498,38cba83
+trelleborg_lee-eco-9,trelleborg_lee,eco,-21.0,-3358.9,2.8,,0,21582,38cba83
+trelleborg_lee-eco2-5,trelleborg_lee,eco,-20.3,-578.3,8.2,,0,21933,38cba83
+trelleborg_lee-eco3-5,trelleborg_lee,eco,-16.9,-525.1,8.2,,0,21935,38cba83
+trelleborg_lee-eco4-5,trelleborg_lee,eco,-16.9,-525.1,8.2,,0,21935,38cba83
+trelleborg_lee-eco5-1,trelleborg_lee,eco,0.0,0.0,8.2,,0,21935,1ffc232
+trelleborg_lee-final-11,trelleborg_lee,final,0.0,0.0,8.2,,0,21935,1ffc232

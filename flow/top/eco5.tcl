@@ -53,6 +53,25 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 }
 unset_case_analysis [get_ports scan_en]
 
+# Sign-off's timing at SS on the layout of these passes read two paths
+# short that the flow's timer met: the core reset's synchronizer into
+# u_egress.credit_near (-4.7 ps) and u_ingress.ev_hot[24] into the ready
+# flag (-1.1 ps). The endpoint and the start flop take the super-low
+# threshold too.
+foreach name {u_egress.credit_near$_SDFF_PP0_ u_ingress.ev_hot[24]$_SDFF_PP0_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  set old [$inst getMaster]
+  set old_name [$old getName]
+  if {![regsub {_(R|L)$} $old_name {_SL} new_name]} {
+    error "eco: $name is $old_name, not of the regular or low threshold"
+  }
+  $inst swapMaster [$db findMaster $new_name]
+  puts "eco: $name $old_name -> $new_name"
+}
+
 check_placement
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
