@@ -164,3 +164,24 @@ Seed 9 now gives 1000, since the zero-slot cases move the random traffic
 that follows them. The lost beat at seed 4 was not traced again; the
 listed miss (``signoff/pending``, bench-seeds) keeps the cause found at
 seed 8.
+
+At 38cba83, with three arrival orders
+-------------------------------------
+
+The workload run measures three orders of 10,000 cycles each, and its
+``FIGURE beats_per_kcycle`` is the worst of them. ``make bench-seeds`` (4
+jobs, beside a sign-off run) on the RTL of 38cba83: 61 of the 70 runs pass
+in 78 s (291 s of runs). Every failure is the workload run, each on one
+order a few beats short::
+
+  beats per 1000 cycles by seed, the worst arrival order: 1:942 (turns 1000, windows 1000, random 942)
+  2:943 (turns 1000, windows 998, random 943) 3:945 (turns 1000, windows 999, random 945)
+  4:943 (turns 1000, windows 999, random 943) 5:936 (turns 1000, windows 999, random 936)
+  6:942 (turns 1000, windows 998, random 942) 7:941 (turns 1000, windows 999, random 941)
+  8:945 (turns 999, windows 999, random 945) 9:937 (turns 1000, windows 996, random 937)
+  10:947 (turns 999, windows 1000, random 947)
+
+The random order does not fail the run: its rate is judged by the goal
+figure and listed (``signoff/pending``, goals). The windows and turns
+orders lose one to four serving cycles in 10,000 in which one pair has
+nothing to issue, which was not traced further (listed, bench-seeds).

@@ -298,3 +298,35 @@ traced. It is listed with the rate (``bench-units`` in
    * - 6 units, windows
      - 2 of 48 lone-close targets missing
      - at most 2
+
+At 38cba83
+----------
+
+``make bench-units`` (seed 1, 4 jobs) with the three arrival orders of the
+workload run and the repairs of issue 21 (``runs/close_and_rate_repairs.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Workload: turns, windows, random
+     - Workload run
+     - Windows run
+   * - 4 units
+     - 500, 499, 379
+     - fails (windows order 499 of 500)
+     - fails (4 of 32 lone-close targets, now at calendar cycle 0)
+   * - 5 units
+     - 667, 666, 558
+     - passes
+     - passes
+   * - 6 units
+     - 666, 667, 562
+     - passes
+     - fails (2 of 48 lone-close targets)
+
+The rate one credit short of the loop at 4 units is 500, so that check
+passes and left the listing. ``BENCH_UNITS_LISTED`` now reads
+4:workload:beats_per_kcycle:379, 4:windows:lone_closes_missing:4 and
+6:windows:lone_closes_missing:2, and ``tb/bench_listed.py`` on these runs
+gives "3 runs pass, 3 fail as listed".
