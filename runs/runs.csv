@@ -116,5 +116,5 @@ trelleborg_lee-eco-9,trelleborg_lee,eco,-21.0,-3358.9,2.8,,0,21582,38cba83
 trelleborg_lee-eco2-5,trelleborg_lee,eco,-20.3,-578.3,8.2,,0,21933,38cba83
 trelleborg_lee-eco3-5,trelleborg_lee,eco,-16.9,-525.1,8.2,,0,21935,38cba83
 trelleborg_lee-eco4-5,trelleborg_lee,eco,-16.9,-525.1,8.2,,0,21935,38cba83
-trelleborg_lee-eco5-1,trelleborg_lee,eco,0.0,0.0,8.2,,0,21935,1ffc232
-trelleborg_lee-final-11,trelleborg_lee,final,0.0,0.0,8.2,,0,21935,1ffc232
+trelleborg_lee-eco5-1,trelleborg_lee,eco,0.0,0.0,8.2,,0,21935,ad22535
+trelleborg_lee-final-11,trelleborg_lee,final,0.0,0.0,8.2,,0,21935,ad22535
