@@ -780,8 +780,7 @@ them are placed beside the partition's east edge.
 Open items
 ----------
 
-Both levels end ``SIGNOFF PASS`` in their whole sign-off runs. These items
-stand in ``signoff/pending`` with their figures:
+These items stand in ``signoff/pending`` with their figures:
 
 .. list-table::
    :header-rows: 1
@@ -789,17 +788,17 @@ stand in ``signoff/pending`` with their figures:
    * - Item
      - Figure
      - Bearing on integration
-   * - the project's port report (``report-port-timing``)
-     - the flow's own reading of the ingress data inputs is -3.5 ps at SS,
-       where sign-off reads +5.0 ps and flat timing +2.5 ps
-     - the ingress inputs have the least setup margin of the block's ports
-       at SS; their budget (320 ps into the 709 ps cycle) must be kept
+   * - the sustained rate, the worst of three arrival orders (``goals``)
+     - 942 beats per 1000 cycles with each beat from a random peer; 1000
+       with peers in turn and with each window as one transaction
+     - traffic that leaves a peer idle for 256 cycles pays two unused issue
+       cycles for each idle close
    * - the workload's rate at every seed (``bench-seeds``)
-     - 999 beats per 1000 cycles at 1 of the seeds 1 to 10
-     - one cycle in 10,000 can go unused at egress under the peak workload
+     - 996 to 999 beats per 1000 cycles in one order at 9 of the seeds 1 to 10
+     - a few cycles in 10,000 can go unused at egress under the peak workload
    * - the rate and the windows runs at 4 and 6 round units
        (``bench-units``)
-     - 460 of 500 beats per 1000 cycles at 4 units; lone closes missing at
+     - 499 of 500 in the windows order at 4 units; lone closes missing at
        some cycles at 4 and 6 units
      - the block is judged at 7 round units; the smaller sizes are not
        qualified
