@@ -324,3 +324,17 @@ run: setup +12.6 ps at SS, hold +5.5 ps at FF, power 78.02 mW, IR drop
 30,257 um2, coverage 100% of lines and branches, mutants 29 of 30 and 18
 of 20 with the same three survivors (9, 98 and 102), 1000 beats per 1000
 cycles; the bench's runs took 35.8 s. ``runs/signoff.csv`` did not change.
+
+Eleventh whole run, on the repairs of issue 21
+----------------------------------------------
+
+The partition's RTL, netlist and layout are unchanged, and the layout was
+rebuilt on this machine with the same figures (setup +7.6 ps and hold
++2.1 ps in the flow). Its bench builds the whole design with the repairs of
+38cba83 and the bench's seven runs, with the rate in three arrival orders.
+The eleventh whole run (``signoff run signoff/tlee_part.toml --record``, 6
+threads, beside the top's layout) ended ``SIGNOFF PASS tlee_part: 28
+passed``, with setup +12.6 ps at SS, hold +5.5 ps at FF, power 78.02 mW and
+outline 30,257 um2 as before. The goal figure that it records,
+``bench_beats_per_kcycle``, is now the worst order's, 942 (1000 with peers
+in turn and with three-beat windows); the partition has no goal on it.
