@@ -259,6 +259,13 @@ module tlee_tb;
   int idle_percent = 0;
   bit round_robin = 0;
   bit whole_transactions = 0;
+  // random order with every peer active: a peer quiet this long goes first, and none with slots
+  // in its open window may go IDLE_CLOSE_CYCLES without a beat while the rate is measured
+  bit keep_active = 0;
+  localparam int QUIET_FIRST = 160;
+  localparam int IDLE_CLOSE_CYCLES = 256;
+  longint last_slot_at [PEERS];
+  int window_slots [PEERS];
   int next_peer = 0;
   bit late_valid = 0;
   bit offering = 0;
@@ -324,6 +331,7 @@ module tlee_tb;
   longint measure_cycles = 0;
   longint measure_tags = 0;
   longint measure_tag_ends = 0;
+  longint measure_quiet = 0;
   longint measure_slots = 0;
   longint measure_accepted = 0;
   longint measure_not_ready = 0;
@@ -897,6 +905,7 @@ module tlee_tb;
     int remaining;
     plan_t plan;
     logic [255:0] data;
+    bit closes;
 
     if (rst_n !== 1'b1) begin
       ig_valid <= 1'b0;
@@ -916,6 +925,7 @@ module tlee_tb;
 
     if (offering) begin
       peer = offer_peer;
+      closes = offer_last && plans[peer][0].close;
       if (offer_zero) begin
         zero_sent[peer] = 1;
         if (offer_last) begin
@@ -926,6 +936,8 @@ module tlee_tb;
       end else begin
         sent_slots[peer] += offer_slots;
         sent_beats[peer]++;
+        last_slot_at[peer] = cycle;
+        window_slots[peer] += offer_slots;
         next_beat_at[peer] = cycle + longint'(plans[peer][0].beat_gap);
         if (offer_last) begin
           driving[peer] = 0;
@@ -933,10 +945,14 @@ module tlee_tb;
           void'(plans[peer].pop_front());
         end
       end
+      if (closes)
+        window_slots[peer] = 0;
     end
 
     offering = 0;
     count = 0;
+    if (keep_active && measuring)
+      check_active();
     if (!chance(idle_percent)) begin
       for (int p = 0; p < PEERS; p++)
         if (can_offer(p))
@@ -945,6 +961,8 @@ module tlee_tb;
 
     if (count > 0) begin
       peer = candidates[random_below(count)];
+      if (keep_active && fault != "quiet")
+        peer = quiet_first(candidates, count, peer);
       if (whole_transactions && driving[offer_peer] && can_offer(offer_peer))
         peer = offer_peer;
       else if (round_robin) begin
@@ -1011,6 +1029,29 @@ module tlee_tb;
       ig_valid <= offering;
     end
   endtask
+
+  // the candidate quiet longest, if it has been quiet QUIET_FIRST cycles or more
+  function automatic int quiet_first(int candidates [PEERS], int count, int picked);
+    longint longest = QUIET_FIRST - 1;
+    for (int i = 0; i < count; i++)
+      if (cycle - last_slot_at[candidates[i]] > longest) begin
+        longest = cycle - last_slot_at[candidates[i]];
+        picked = candidates[i];
+      end
+    return picked;
+  endfunction
+
+  // An enabled peer at a transaction boundary with slots in its open window gets an idle close
+  // IDLE_CLOSE_CYCLES after its last beat with a slot, which the peak workload never allows.
+  function automatic void check_active();
+    for (int p = 0; p < PEERS; p++)
+      if (enabled_state[p] && !driving[p] && window_slots[p] > 0 && cycle - last_slot_at[p] >= IDLE_CLOSE_CYCLES) begin
+        if (measure_quiet++ == 0)
+          fail($sformatf("peer %0d went %0d cycles without a beat with slots in its open window while the rate was measured, which gives it an idle close",
+                         p, cycle - last_slot_at[p]));
+        window_slots[p] = 0;
+      end
+  endfunction
 
   function automatic bit traffic_quiet();
     foreach (driving[p])
@@ -1624,6 +1665,7 @@ module tlee_tb;
     measure_cycles = 0;
     measure_tags = 0;
     measure_tag_ends = 0;
+    measure_quiet = 0;
     measure_slots = 0;
     measure_accepted = 0;
     measure_not_ready = 0;
@@ -1636,41 +1678,40 @@ module tlee_tb;
 
   // Windows of 6 slots in three orders of arrival: the workload's own mix of transactions with
   // the peers in turn, each window as one transaction of three beats with the peers in turn,
-  // and one-beat transactions, each from a peer chosen at random.
+  // and one-beat transactions, each from a peer chosen at random among those that can send,
+  // except that a peer quiet QUIET_FIRST cycles goes first, so that all 64 stay active as the
+  // peak workload has them.
   task automatic set_order(string name);
     round_robin = name != "random";
     whole_transactions = name == "windows";
+    keep_active = name == "random";
     idle_percent = 0;
     for (int p = 0; p < PEERS; p++)
       traffic[p] = name == "turns" ? WORKLOAD : (name == "random" ? PAIRS : WINDOW);
   endtask
 
+  // Each order is measured over whole calendar periods: below 7 units a pair's slots do not
+  // come evenly over the calendar, and a span of part of a period holds a beat more or fewer
+  // by its phase alone.
   task automatic steady_order(string name, output longint per_kcycle);
     longint beat_count;
     longint cycle_count;
     note($sformatf("steady state, arrival order %s", name));
-    measure(steady_cycles, beat_count, cycle_count);
+    measure(steady_cycles / CALENDAR * CALENDAR, beat_count, cycle_count);
     per_kcycle = beat_count * 1000 / cycle_count;
-    $display("steady state, %s: %0d beats with %0d data slots and %0d tags in %0d cycles", name, beat_count,
-             measure_slots, measure_tags, cycle_count);
+    $display("steady state, %s: %0d beats with %0d data slots and %0d tags in %0d cycles (%0d calendar periods)", name,
+             beat_count, measure_slots, measure_tags, cycle_count, cycle_count / CALENDAR);
     $display("ingress, %s: %0d beats taken, ig_ready low in %0d cycles", name, measure_accepted, measure_not_ready);
     $display("FIGURE beats_per_kcycle_%s %0d", name, per_kcycle);
-
-    // A window that ends at its tag (an idle close) has its lanes flushed by a flush beat on each
-    // pair, and egress sends neither, since the next window's data follows the tag. Random arrival
-    // leaves a peer idle that long about once in 30 beats, so that order falls short by those
-    // beats. Its rate is judged by the goal figure, the worst order's, and is listed as a miss;
-    // failing this run on it would stop the gate-level runs and mutants from judging the design.
-    $display("%s: %0d windows ended at their tag, %0d beats per 1000 cycles with their flush beats", name,
-             measure_tag_ends, (beat_count + 2 * measure_tag_ends) * 1000 / cycle_count);
-    if (per_kcycle < longint'(2000 / SLOT_INTERVAL)) begin
-      if (name == "random")
-        note($sformatf("sustained rate %0d beats per 1000 cycles in arrival order %s is below %0d (listed)", per_kcycle,
-                       name, 2000 / SLOT_INTERVAL));
-      else
-        fail($sformatf("sustained rate %0d beats per 1000 cycles in arrival order %s is below %0d", per_kcycle, name,
-                       2000 / SLOT_INTERVAL));
-    end
+    if (measure_quiet > 1)
+      note($sformatf("%0d times in all a peer went %0d cycles without a beat with slots in its open window", measure_quiet,
+                     IDLE_CLOSE_CYCLES));
+    // a window that ends at its tag is an idle close, which no peer of the workload gets
+    if (measure_tag_ends != 0)
+      fail($sformatf("%0d windows ended at their tag in arrival order %s", measure_tag_ends, name));
+    if (per_kcycle < longint'(2000 / SLOT_INTERVAL))
+      fail($sformatf("sustained rate %0d beats per 1000 cycles in arrival order %s is below %0d", per_kcycle, name,
+                     2000 / SLOT_INTERVAL));
   endtask
 
   string other_orders [$] = '{"windows", "random"};
@@ -1779,6 +1820,7 @@ module tlee_tb;
     note("random transactions and closes on all peers");
     round_robin = 0;
     whole_transactions = 0;
+    keep_active = 0;
     idle_percent = 5;
     for (int p = 0; p < PEERS; p++) begin
       traffic[p] = RANDOM;
