@@ -788,17 +788,12 @@ These items stand in ``signoff/pending`` with their figures:
    * - Item
      - Figure
      - Bearing on integration
-   * - the sustained rate, the worst of three arrival orders (``goals``)
-     - 942 beats per 1000 cycles with each beat from a random peer; 1000
-       with peers in turn and with each window as one transaction
-     - traffic that leaves a peer idle for 256 cycles pays two unused issue
-       cycles for each idle close
    * - the workload's rate at every seed (``bench-seeds``)
-     - 996 to 999 beats per 1000 cycles in one order at 9 of the seeds 1 to 10
-     - a few cycles in 10,000 can go unused at egress under the peak workload
+     - 999 beats per 1000 cycles in one order at 6 of the seeds 1 to 10
+     - a cycle in 10,000 can go unused at egress under the peak workload
    * - the rate and the windows runs at 4 and 6 round units
        (``bench-units``)
-     - 499 of 500 in the windows order at 4 units; lone closes missing at
+     - 499 of 500 in the random order at 4 units; lone closes missing at
        some cycles at 4 and 6 units
      - the block is judged at 7 round units; the smaller sizes are not
        qualified

@@ -185,3 +185,26 @@ The random order does not fail the run: its rate is judged by the goal
 figure and listed (``signoff/pending``, goals). The windows and turns
 orders lose one to four serving cycles in 10,000 in which one pair has
 nothing to issue, which was not traced further (listed, bench-seeds).
+
+At 77be719, with every peer active in the random order
+------------------------------------------------------
+
+The random order now keeps all 64 peers active, as the peak workload does:
+a peer quiet for 160 cycles goes first, and the run fails if a peer with
+slots in its open window goes 256 cycles without a beat while the rate is
+measured. Each order is measured over whole calendar periods (9,996 cycles
+at 7 units). ``make bench-seeds`` (6 jobs) on the RTL of 38cba83: 64 of the
+70 runs pass in 50 s (260 s of runs)::
+
+  beats per 1000 cycles by seed, the worst arrival order: 1:1000 (turns 1000, windows 1000, random 1000)
+  2:1000 (turns 1000, windows 1000, random 1000) 3:999 (turns 1000, windows 999, random 1000)
+  4:999 (turns 1000, windows 999, random 1000) 5:999 (turns 1000, windows 999, random 1000)
+  6:1000 (turns 1000, windows 1000, random 1000) 7:999 (turns 1000, windows 999, random 1000)
+  8:999 (turns 999, windows 999, random 1000) 9:1000 (turns 1000, windows 1000, random 1000)
+  10:999 (turns 999, windows 1000, random 1000)
+
+The random order gives 1000 at every seed, with no window ended at its tag
+in its span. The six failures are the windows and turns orders one beat
+short (listed, bench-seeds). With the quiet-first pick turned off
+(``+fault=quiet``, seed 1) the run fails as it must: a peer went 339
+cycles without a beat (290 such peers in the span), and the rate was 941.

@@ -330,3 +330,34 @@ passes and left the listing. ``BENCH_UNITS_LISTED`` now reads
 4:workload:beats_per_kcycle:379, 4:windows:lone_closes_missing:4 and
 6:windows:lone_closes_missing:2, and ``tb/bench_listed.py`` on these runs
 gives "3 runs pass, 3 fail as listed".
+
+At 77be719, over whole calendar periods
+---------------------------------------
+
+``make bench-units`` (seed 1, 6 jobs) with the random order keeping every
+peer active and each order measured over whole calendar periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Workload: turns, windows, random
+     - Workload run
+     - Windows run
+   * - 4 units
+     - 500, 500, 499 (991 beats in 62 periods of 32 cycles)
+     - fails (random order 499 of 500)
+     - fails (4 of 32 lone-close targets)
+   * - 5 units
+     - 666, 666, 666
+     - passes
+     - passes
+   * - 6 units
+     - 666, 666, 666
+     - passes
+     - fails (2 of 48 lone-close targets)
+
+``BENCH_UNITS_LISTED`` now reads 4:workload:beats_per_kcycle:499 with the
+two windows runs as before; ``tb/bench_listed.py`` on these runs gives "3
+runs pass, 3 fail as listed", and ``make bench-listed-faults`` refuses each
+faulted copy (the lower rate, 489, among them) and passes the clean one.
