@@ -338,3 +338,21 @@ passed``, with setup +12.6 ps at SS, hold +5.5 ps at FF, power 78.02 mW and
 outline 30,257 um2 as before. The goal figure that it records,
 ``bench_beats_per_kcycle``, is now the worst order's, 942 (1000 with peers
 in turn and with three-beat windows); the partition has no goal on it.
+
+Twelfth whole run, with every peer active in the random order
+-------------------------------------------------------------
+
+The bench's random arrival order now keeps every peer active, and each
+order is measured over whole calendar periods (77be719, 54bc3cd); the RTL,
+netlist and layout are those of the eleventh run. The twelfth whole run
+(``signoff run -j 7 signoff/tlee_part.toml --record``, 16 minutes beside
+two 4-thread bench builds) at commit 54bc3cd ended ``SIGNOFF PASS
+tlee_part: 28 passed``. Setup +12.6 ps at SS, hold +5.5 ps at FF, IR drop
+0.527% on VDD and 0.499% on VSS, coverage 100% of 241 lines and 55
+branches and mutants 29 of 30 and 18 of 20 (survivors 9, 98 and 102) read
+as before. The figures that ``--record`` changed::
+
+  bench_beats_per_kcycle          942 -> 1000
+  bench_beats_per_kcycle_random   942 -> 1000
+  bench_steady_end_ns           87143 -> 87140
+  power_mw                    78.0207 -> 78.0219
