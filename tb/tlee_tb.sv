@@ -15,8 +15,9 @@ module tlee_tb;
   localparam int SLOT_INTERVAL = (14 + tlee_pkg::UNITS - 1) / tlee_pkg::UNITS;
   localparam real HCLK_NS = 1.428;
 
-  // A close that needs a marker row must be carried out within this many cycles of the point at
-  // which it falls due, whatever other peers send.
+  // A close must be carried out, and its tag leave egress, within this many cycles of the
+  // window's end, whatever other peers send. The design gives no such bound, so this one is the
+  // bench's own.
   localparam longint CLOSE_WAIT_MAX = 1000;
 
   localparam logic [1:0] EMPTY = 2'd0;
@@ -2001,6 +2002,168 @@ module tlee_tb;
     check(board[peer].begin_epoch(peer_keys[peer], peer_power[peer][0], peer_iv[peer]));
   endtask
 
+  // how a chosen peer of the closes run ends its window
+  localparam int BY_CLOSE = 0;
+  localparam int BY_IDLE = 1;
+  localparam int BY_DISABLE = 2;
+
+  // a late tag is waited for this long under traffic, so that the run can print how late it was
+  localparam longint CLOSE_WAIT_SEEN = 4 * CLOSE_WAIT_MAX;
+
+  // Peers 20 to 31 and 56 to 63 end a window each in every round, by ig_close on its last beat,
+  // by the idle time or by a disable, and then send nothing, while the other 44 peers offer a
+  // beat in every cycle and each credit comes back 1 to 4 cycles after its beat. Each tag must
+  // leave within CLOSE_WAIT_MAX cycles of its window's end: the last beat, the idle close 256
+  // cycles after it, or the disable's CMD write. Over three rounds each peer ends a window in
+  // each of the three ways.
+  task automatic test_closes();
+    string kinds [3] = '{"ig_close", "idle close", "disable"};
+    bit is_chosen [PEERS];
+    int chosen [$];
+    int ending [PEERS];
+    longint ended [PEERS];
+    longint waits [PEERS];
+    longint last_out [PEERS];
+    longint close_out = 0;
+    longint tag_out = 0;
+    int late [$];
+    longint worst [3] = '{0, 0, 0};
+    int counts [3] = '{0, 0, 0};
+    longint longest = 0;
+    int peer;
+
+    foreach (is_chosen[p]) begin
+      is_chosen[p] = (p >= 20 && p < 32) || p >= 56;
+      if (is_chosen[p])
+        chosen.push_back(p);
+    end
+    power_up(8);
+    load_peers(0, PEERS);
+    @(posedge clk);
+    clock_stretch = 4.0;
+    for (int p = 0; p < PEERS; p++)
+      enable_peer(p);
+    @(posedge clk);
+    clock_stretch = 1.0;
+    note("keys of 64 peers loaded and every peer enabled");
+
+    credit_delay = 1;
+    return_jitter = 3;
+    for (int p = 0; p < PEERS; p++)
+      if (!is_chosen[p]) begin
+        traffic[p] = RANDOM;
+        close_percent[p] = 30;
+      end
+    wait_cycles(500);
+
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("round %0d: 20 peers end a window each while 44 peers keep ingress busy", round + 1));
+      late.delete();
+      foreach (chosen[i]) begin
+        peer = chosen[i];
+        ending[peer] = (i + round) % 3;
+        ended[peer] = -1;
+        waits[peer] = -1;
+        last_out[peer] = -1;
+        add(peer, 1 + random_below(6), ending[peer] == BY_CLOSE);
+      end
+
+      fork
+        // disables, in turn, each 3 to 62 cycles after its peer's last beat or once the bus is free
+        begin
+          int p;
+          foreach (chosen[i]) begin
+            p = chosen[i];
+            if (ending[p] != BY_DISABLE)
+              continue;
+            wait_peer_quiet(p);
+            wait_cycles(int'(board[p].transactions[$].end_cycle + 3 + longint'(random_below(60)) - cycle));
+            board[p].disable_pending = 1;
+            begin_change(p);
+            command(DISABLE, 0, p, '0, 0, 0);
+            ended[p] = cycle;
+            wait_command(1);
+          end
+        end
+
+        // tags
+        begin
+          int p;
+          bit waiting;
+          do begin
+            wait_cycles(1);
+            waiting = 0;
+            foreach (chosen[i]) begin
+              p = chosen[i];
+              if (waits[p] >= 0)
+                continue;
+              if (ended[p] < 0 && ending[p] != BY_DISABLE && !driving[p] && plans[p].size() == 0)
+                ended[p] = ending[p] == BY_IDLE ? board[p].last_slot_cycle + IDLE_CLOSE : board[p].transactions[$].end_cycle;
+              if (ended[p] >= 0 && last_out[p] < 0 && board[p].expected.size() == 0)
+                last_out[p] = cycle;
+              if (ended[p] >= 0 && cycle >= ended[p] && board[p].outstanding() == "")
+                waits[p] = cycle - ended[p];
+              else if (ended[p] >= 0 && cycle - ended[p] > CLOSE_WAIT_SEEN)
+                waits[p] = cycle - ended[p];
+              else
+                waiting = 1;
+            end
+          end while (waiting);
+        end
+      join
+
+      foreach (chosen[i]) begin
+        peer = chosen[i];
+        counts[ending[peer]]++;
+        worst[ending[peer]] = waits[peer] > worst[ending[peer]] ? waits[peer] : worst[ending[peer]];
+        longest = waits[peer] > longest ? waits[peer] : longest;
+        if (ending[peer] == BY_CLOSE && waits[peer] <= CLOSE_WAIT_SEEN) begin
+          close_out = last_out[peer] - ended[peer] > close_out ? last_out[peer] - ended[peer] : close_out;
+          tag_out = ended[peer] + waits[peer] - last_out[peer] > tag_out ? ended[peer] + waits[peer] - last_out[peer] : tag_out;
+        end
+        if (waits[peer] > CLOSE_WAIT_SEEN) begin
+          fail($sformatf("peer %0d: no tag %0d cycles after its window ended by %s, while 44 peers keep sending",
+                         peer, waits[peer], kinds[ending[peer]]));
+          late.push_back(peer);
+        end else if (waits[peer] > CLOSE_WAIT_MAX) begin
+          fail($sformatf("peer %0d: tag %0d cycles after its window ended by %s, while 44 peers keep sending",
+                         peer, waits[peer], kinds[ending[peer]]));
+        end
+      end
+
+      // a tag that never came leaves once the other peers stop
+      if (late.size() > 0) begin
+        drain();
+        for (int p = 0; p < PEERS; p++)
+          if (!is_chosen[p])
+            traffic[p] = RANDOM;
+      end
+
+      foreach (chosen[i]) begin
+        peer = chosen[i];
+        if (ending[peer] != BY_DISABLE)
+          continue;
+        wait_idle(peer);
+        changing[peer] = 0;
+        enabled_state[peer] = 0;
+        load_iv(peer);
+        enable_within(peer);
+      end
+    end
+
+    for (int k = 0; k < 3; k++)
+      $display("close wait, %s: %0d windows, the longest %0d cycles from the window's end to its tag", kinds[k],
+               counts[k], worst[k]);
+    // the close of an ig_close window issues with the window's last slot, 44 cycles before it leaves
+    $display("close wait, ig_close: at most %0d cycles from the last beat to the window's last slot at egress, %0d from there to the tag",
+             close_out, tag_out);
+    $display("close wait at %0d round units: worst %0d cycles (ig_close %0d, idle close %0d, disable %0d), limit %0d",
+             tlee_pkg::UNITS, longest, worst[BY_CLOSE], worst[BY_IDLE], worst[BY_DISABLE], CLOSE_WAIT_MAX);
+    credit_delay = CREDIT_DELAY;
+    return_jitter = 0;
+    drain();
+  endtask
+
   // Each peer's last beat is held back until all 64 disables have been written, which takes longer
   // than the idle time. The window must stay open through the gap, every peer must still read as
   // enabled, and each transaction must leave whole in one window that ends at its last slot.
@@ -3149,6 +3312,8 @@ module tlee_tb;
   task automatic run_test();
     if (test == "workload")
       watchdog_cycles = 164000 + 6 * longint'(steady_cycles);
+    if (test == "closes")
+      watchdog_cycles = 150000;
     case (test)
       "workload": test_workload();
       "windows": test_windows();
@@ -3157,6 +3322,7 @@ module tlee_tb;
       "ordering": test_ordering();
       "crossings": test_crossings();
       "scan": test_scan();
+      "closes": test_closes();
       default: abort($sformatf("unknown test %s", test));
     endcase
   endtask
