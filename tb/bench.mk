@@ -86,10 +86,15 @@ bench-listed-faults: tb/bench_listed.py
 # Sign-off's survivors as patches on a copy of rtl/, at a size where a
 # peer's beats can come three cycles apart. Each must fail a run that
 # passes on the RTL at that size, so the windows run, which fails there on
-# the RTL too, is left out.
-SURVIVORS ?= 11
+# the RTL too, is left out. Survivors 94, 97 and 104 hold the close of one
+# quiet peer until other traffic stops, which only the closes run keeps up.
+# Survivor 99 is kept as a patch but left out of the list: it keeps the first
+# stage of egress's beat line through a core reset, and that stage's note is
+# empty once the synchronized reset has lasted three cycles, so no reset of
+# the 4 cycles that rst_n must last shows it at a port.
+SURVIVORS ?= 11 94 97 104
 SURVIVOR_UNITS ?= 6
-SURVIVOR_RUNS ?= +test=workload,+seed=1,+cycles=2000
+SURVIVOR_RUNS ?= +test=workload,+seed=1,+cycles=2000 +test=closes,+seed=1
 
 $(BENCH_DIR)/survivor%/files.f: tests/cases/survivor%.patch $(BENCH_DIR)/units$(SURVIVOR_UNITS)/tlee_pkg.sv tb/tlee_tb.f
 	rm -rf $(@D)
