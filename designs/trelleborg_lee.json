@@ -71,7 +71,8 @@
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=ordering +seed=2",
       "+test=crossings +seed=2 +verilator+rand+reset+2",
-      "+test=scan +seed=3 +verilator+rand+reset+2"
+      "+test=scan +seed=3 +verilator+rand+reset+2",
+      "+test=closes +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,7 +4,7 @@ BENCH_FILES := $(strip $(file < tb/tlee_tb.f))
 BENCH_SEEDS ?= 1-10
 BENCH_JOBS ?= 4
 BENCH_UNITS ?= 4 5 6
-BENCH_UNIT_RUNS ?= +test=workload,+seed=1,+cycles=2000 +test=windows,+seed=1
+BENCH_UNIT_RUNS ?= +test=workload,+seed=1,+cycles=2000 +test=windows,+seed=1 +test=closes,+seed=1
 
 .PHONY: bench-seeds bench-units bench-survivors bench-patched bench-listed-faults
 .PRECIOUS: $(BENCH_DIR)/units%/tlee_pkg.sv $(BENCH_DIR)/units%/files.f $(BENCH_DIR)/survivor%/files.f \
@@ -39,7 +39,8 @@ bench-seeds: $(BENCH_DIR)/units7/obj/tlee_tb tb/bench_seeds.py
 	  --seeds $(BENCH_SEEDS) --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/seeds
 
 # short workload runs at the accepted smaller sizes, each held to its own
-# ideal rate, and the windows run with its sweep of lone closes
+# ideal rate, the windows run with its sweep of lone closes, and the closes
+# run with its bound on the wait for a tag
 bench-units: $(foreach units,$(BENCH_UNITS),$(BENCH_DIR)/units$(units)/obj/tlee_tb) tb/bench_seeds.py
 	@failed=; \
 	for units in $(BENCH_UNITS); do \
