@@ -208,3 +208,11 @@ in its span. The six failures are the windows and turns orders one beat
 short (listed, bench-seeds). With the quiet-first pick turned off
 (``+fault=quiet``, seed 1) the run fails as it must: a peer went 339
 cycles without a beat (290 such peers in the span), and the rate was 941.
+
+With the closes run of tbs21, ``make bench-seeds`` (4 jobs) runs 80 runs
+and 74 pass in 69 s (267 s of runs): the six failures are those above, and
+the closes run passes at every seed at 7 round units (worst wait 703 to 853
+cycles against 1000). At 4, 5 and 6 units the closes run at seeds 1 to 10
+(``tb/bench_seeds.py --run +test=closes``, 3 jobs) passes at 3, 6 and 8
+seeds, with worst waits of 891 to 1200, 850 to 1225 and 816 to 1074 cycles
+(listed, bench-closes).

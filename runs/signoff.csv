@@ -20,19 +20,22 @@ tlee_part,timed_endpoints,30518
 tlee_part,wire_length_um,357705
 trelleborg_lee,beat_rate_vs_ideal,1
 trelleborg_lee,bench_beats_per_kcycle,1000
+trelleborg_lee,bench_beats_per_kcycle_random,1000
+trelleborg_lee,bench_beats_per_kcycle_turns,1000
+trelleborg_lee,bench_beats_per_kcycle_windows,1000
 trelleborg_lee,bench_slot_interval,2
-trelleborg_lee,bench_steady_end_ns,87173
-trelleborg_lee,bench_steady_start_ns,80083
-trelleborg_lee,cell_area_um2,21788.1
+trelleborg_lee,bench_steady_end_ns,87140
+trelleborg_lee,bench_steady_start_ns,80052
+trelleborg_lee,cell_area_um2,21934.8
 trelleborg_lee,core_area_um2,206485
 trelleborg_lee,die_area_um2,208911
 trelleborg_lee,excepted_endpoints,2476
 trelleborg_lee,exceptions,18
-trelleborg_lee,hold_slack_ns,0.010344
+trelleborg_lee,hold_slack_ns,0.007532
 trelleborg_lee,max_delays_ns,0.709
 trelleborg_lee,period_ns,0.709
-trelleborg_lee,power_mw,498.633
-trelleborg_lee,setup_slack_ns,0.00498
-trelleborg_lee,synth_cells,106271
-trelleborg_lee,timed_endpoints,114466
-trelleborg_lee,wire_length_um,2.0252e+06
+trelleborg_lee,power_mw,499.288
+trelleborg_lee,setup_slack_ns,0.000592
+trelleborg_lee,synth_cells,106584
+trelleborg_lee,timed_endpoints,115794
+trelleborg_lee,wire_length_um,2.06001e+06

@@ -1,6 +1,76 @@
 Sign-off run of the top
 =======================
 
+Whole run on the repairs of issue 21
+------------------------------------
+
+The top's whole sign-off run (``signoff run -j 9
+signoff/trelleborg_lee.toml --record``) ran at commit edf617f, after the
+partition's twelfth whole run had passed, on the layout that ``make gds``
+built from the RTL of 38cba83 and the flow of ad22535 (five repair rounds,
+the last a threshold swap of the start flops of every negative path). Its
+bench is that of 54bc3cd, with the random arrival order keeping every peer
+active. It took 80 minutes beside two 4-thread bench jobs, and ended
+``SIGNOFF PASS trelleborg_lee: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record``. The figures are in ``runs/signoff.csv``.
+
+.. list-table:: Checks of the run at edf617f
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +0.6 ps at SS (``u_egress.s_head[4]`` to
+       ``u_egress.eg_data[11]``; +5.0 ps at 773a0c7), +95.7 ps at TT,
+       +139.1 ps at FF; hold +27.0 ps at SS, +15.7 ps at TT and +7.5 ps at
+       FF (``u_packer.elig_flush[18]`` to a scan input); shift mode
+       +164.7 ps at SS
+   * - ir
+     - pass: VDD 1.617% (11.3 mV at ``u_ctrblk.u_ctr_mem``), VSS 1.160%,
+       against 1.8% (1.602% and 1.141% at 773a0c7)
+   * - power
+     - pass: 499.3 mW on the workload at TT (498.6 mW), of which the
+       macros 367.0 mW, each partition at the 78.02 mW of its own run
+   * - drc, routing, lvs
+     - pass: 258 rules, no router violation, open or short in 152,621
+       signal nets; the GDS traced to every cell's pins
+   * - equiv, crossings, gatesim
+     - pass: 302 outputs and 27,317 registers proved equal to the
+       synthesized netlist; 758 crossings; the seven runs on both netlists
+       from every start
+   * - bench, coverage
+     - pass: seven runs in 25.0 s, 1000 beats per 1000 cycles in each of
+       the three arrival orders; 99.95% of lines (2,031 of 2,032) and 99.5%
+       of branches (735 of 739), the uncovered ones in the packer
+   * - mutants
+     - pass: 26 of 30 over all modules (86.7% against 85%), 4 proved
+       equivalent, and 16 of 20 in control logic (80% against 70%); the
+       survivors are 2, 11, 23 and 30, and 94, 97, 99 and 104 in control
+       logic
+   * - levels, goals
+     - pass: the partition's run says PASS; outline 208,911 um2 (at most
+       208,920), 1000 beats per 1000 cycles, rate 1.0 of the ideal
+   * - clocks, electrical, sdc, constrained, exceptions, corners,
+       parasitics, macros, grid, placement, structure, rtl, size, design,
+       lock
+     - pass; clock skew 40.4 ps, port skew 21.5 ps, clock slew 32.0 ps,
+       clock arrival 527.3 ps (``clk``) and 421.6 ps (``hclk``) at SS;
+       106,584 synthesized cells and 148,269 placed
+
+The two partial runs on the same layout a few hours before (every check but
+mutants and gate-level runs, and those two alone, on the bench of 38cba83)
+gave the same slack, IR drop and mutant survivors; their goal check failed
+on the random order's 942, which the bench of 54bc3cd no longer gives,
+since that order now keeps every peer active.
+
+The control survivors 94, 97 and 104 are caught by the closes run that
+joined the bench at the merge of tbs21 (``make bench-survivors``, 6 round
+units: no tag for the quiet peer 4,001 cycles after its window ended), which
+came after this run. Survivor 99 (the first stage of egress's beat line
+keeping its valid bit through a core reset) has no test: a core reset of
+the 4 cycles that ``rst_n`` must last empties that stage's note, so no port
+shows it.
+
 Whole run with the zero-slot rule and the ready flag at its pin
 ---------------------------------------------------------------
 
