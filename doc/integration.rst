@@ -9,9 +9,10 @@ and registers is defined in the Interface document. These notes give what
 the surrounding chip, the port controller and firmware must do, and what the
 hand-off views contain.
 
-The figures of the layout are those of the routed top at commit 773a0c7
-(the RTL of ad16141 and the flow of 43ed0b4) with its four instances of the
-routed partition, except where a table names an earlier layout. Both
+The figures of the layout are those of the routed top that ``make gds``
+builds from the RTL of 38cba83 and the flow of ad22535, with its four
+instances of the routed partition (the partition's layout of 43ed0b4),
+signed off in the whole runs at edf617f. Both
 levels end ``SIGNOFF PASS`` in their whole sign-off runs; release 1.0 has
 not been run, and the open items are listed at the end.
 
@@ -48,7 +49,7 @@ insertion delay from the pin to the registers as their clock tree path, and
 the chip's clock tree must balance the block's registers with that delay
 counted in.
 
-.. list-table:: Clock insertion and shortest period, from the timing views of the layout of 3dbaac7
+.. list-table:: Clock insertion and shortest period, from the top's timing views (``make handoff``, layout of ad22535)
    :header-rows: 1
 
    * - Corner
@@ -57,29 +58,27 @@ counted in.
      - ``clk`` shortest period
      - ``hclk`` shortest period
    * - SS
-     - 471 to 524 ps
-     - 370 to 394 ps
-     - 666 ps
-     - 1,116 ps
+     - 485 to 545 ps
+     - 398 to 416 ps
+     - 669 ps
+     - 1,187 ps
    * - TT
-     - 369 to 425 ps
-     - 287 to 315 ps
-     - 481 ps
-     - 759 ps
+     - 387 to 440 ps
+     - 309 to 325 ps
+     - 494 ps
+     - 811 ps
    * - FF
-     - 312 to 374 ps
-     - 240 to 273 ps
-     - 397 ps
-     - 556 ps
+     - 330 to 385 ps
+     - 258 to 277 ps
+     - 428 ps
+     - 595 ps
 
-The insertion is the early and the late delay of a rising edge with a
-transition of 0 ps at the pin. The views of the layout of 773a0c7 give
-``clk`` 478 to 542 ps at SS, 377 to 430 ps at TT and 317 to 375 ps at FF,
-and ``hclk`` 405 to 434 ps at SS (read from the rising tables' first entry
-of each view's clock tree paths). Flat timing of the top with its
-partitions reads a skew of 42.5 ps over all 54,026 ``clk`` registers at SS,
-with arrivals from 500.0 to 542.5 ps (``make report-flat-timing`` at
-773a0c7).
+The insertion is the early and the late delay of a rising edge at the
+smallest transition of each view's clock tree path tables. Flat timing of
+the top with its partitions reads a skew of 42.6 ps over all 54,358
+``clk`` registers at SS, with arrivals from 504.0 to 546.7 ps, and 8.0 ps
+over the 500 ``hclk`` registers (``make report-flat-timing`` on the same
+layout).
 
 Resets
 ------
@@ -305,7 +304,7 @@ two partitions, and returns from ``u_part0`` through a quarter of the top's
 ``clk`` flops to ``scan_out[k]``. Chain 4 runs through the ``hclk`` flops
 from ``scan_in[4]`` and back. All scan ports are on the south edge.
 
-.. list-table:: Chain lengths, traced on the final netlists of 43ed0b4 (``make scan-shift``)
+.. list-table:: Chain lengths, traced on the final netlists of ad22535 (``make scan-shift``)
    :header-rows: 1
 
    * - Chain
@@ -314,20 +313,20 @@ from ``scan_in[4]`` and back. All scan ports are on the south edge.
      - Inverting
    * - 0
      - ``clk``
-     - 13,498
-     - yes
+     - 13,581
+     - no
    * - 1
      - ``clk``
-     - 13,497
-     - no
+     - 13,580
+     - yes
    * - 2
      - ``clk``
-     - 13,497
-     - no
+     - 13,580
+     - yes
    * - 3
      - ``clk``
-     - 13,493
-     - no
+     - 13,576
+     - yes
    * - 4
      - ``hclk``
      - 500
@@ -339,7 +338,7 @@ simulation of the final netlists traced it. A chain's length follows the
 top's placement by a flop or so.
 
 Both clocks shift at 100 MHz, so a full load of the longest chain takes
-13,498 cycles (135 us). ``scan_en`` is high for shift and low for the
+13,581 cycles (136 us). ``scan_en`` is high for shift and low for the
 functional mode, and sign-off times each mode with it held constant. The
 layout flow closes ``scan_en`` to every flop as an input that changes 50 ps
 after an edge of ``clk`` or ``hclk`` at their functional periods. A change
@@ -552,10 +551,10 @@ of the bump's net under its pad.
 Power and IR drop
 -----------------
 
-The top's whole sign-off run at 773a0c7 gives 498.6 mW at the typical
+The top's whole sign-off run at edf617f gives 499.3 mW at the typical
 corner on the workload's activity (the peak workload of the bench's
 workload run, one beat per cycle), with each partition instance at the
-78.02 mW of the partition's own whole run at 43ed0b4 and every SRAM at its
+78.02 mW of the partition's own whole run at edf617f and every SRAM at its
 Liberty power. The SRAM figures rest on the kit's abstract
 views and are estimates, and the requirements assume 2.5 mW per SRAM macro.
 
@@ -574,9 +573,9 @@ top. The drops of the two levels add, so the Budgets document shares the
      - Sum at 1.25 x
      - Sum at 1.25 x, SRAMs at 2.5 mW
    * - ``u_part0`` VDD
-     - 0.68%
+     - 0.69%
      - 0.53%
-     - 1.51%
+     - 1.52%
      - 0.76%
    * - ``u_part0`` VSS
      - 0.73%
@@ -601,7 +600,7 @@ top. The drops of the two levels add, so the Budgets document shares the
    * - ``u_part2`` VSS
      - 0.70%
      - 0.50%
-     - 1.50%
+     - 1.49%
      - 0.71%
    * - ``u_part3`` VDD
      - 0.59%
@@ -614,15 +613,15 @@ top. The drops of the two levels add, so the Budgets document shares the
      - 1.52%
      - 0.78%
 
-The figures come from ``make report-ir`` at 773a0c7, which reads the top's
-whole sign-off run at 773a0c7 where the top's vias land on each instance's
-pins and adds the partition's own worst drop from its run at 43ed0b4 (run
-record IR drop in place: sign-off at the pins). The last column repeats the
-reading in the project's own analysis with every SRAM at 2.5 mW. Every
-instance passes. The top's own drop in sign-off is 1.602% on VDD (at
-``u_ctr_mem``) and 1.141% on VSS at the workload's power, against its 1.8%
-share; with 2.5 mW per SRAM the project's analysis reads it at 0.47% on VDD
-and 0.68% on VSS at 1.25 x.
+The figures come from ``make report-ir`` on the whole sign-off runs at
+edf617f: the top's drop is read where its vias land on each instance's
+pins, and the partition's own worst drop is added (run record IR drop in
+place: sign-off at the pins). The last column repeats the reading in the
+project's own analysis with every SRAM at 2.5 mW. Every instance passes.
+The top's own drop in sign-off is 1.617% on VDD (at ``u_ctr_mem``) and
+1.160% on VSS at the workload's power, against its 1.8% share; with 2.5 mW
+per SRAM the project's analysis reads it at 0.48% on VDD and 0.73% on VSS
+at 1.25 x.
 
 Hand-off views
 --------------
@@ -797,12 +796,18 @@ These items stand in ``signoff/pending`` with their figures:
        some cycles at 4 and 6 units
      - the block is judged at 7 round units; the smaller sizes are not
        qualified
+   * - a tag's wait while other peers keep the ingress busy
+       (``bench-closes``)
+     - up to 853 cycles from a window's end at 7 units (limit 1,000); up to
+       1,200, 1,225 and 1,074 at 4, 5 and 6 units
+     - firmware that polls the idle bit after a disable must allow for a
+       wait with no stated bound (section Firmware)
 
 The project's overview lists further known weaknesses (section What is
 closed and what is open). Those that bear on integration are:
 
 - A scan shift writes the memories, so keys, IVs and hash powers must be
   loaded again after scan test.
-- The flow, flat timing and sign-off read the input port paths up to 9 ps
-  apart and the outputs up to 57 ps apart; sign-off and flat timing read
-  every port group positive.
+- The flow, flat timing and sign-off read the input port paths up to 6 ps
+  apart and the outputs up to 63 ps apart; all three read every port group
+  positive (``make report-port-timing`` on the layout of ad22535).
