@@ -71,6 +71,30 @@ keeping its valid bit through a core reset) has no test: a core reset of
 the 4 cycles that ``rst_n`` must last empties that stage's note, so no port
 shows it.
 
+Function checks with the closes run
+-----------------------------------
+
+After the merge of tbs21 the function checks ran again at commit a271194
+(``signoff run -j 6 signoff/trelleborg_lee.toml --only
+lock,design,bench,coverage,mutants --out build/signoff_fn_top``, 15 minutes
+beside two helpers' bench jobs), with the closes run as the eighth of the
+bench's runs.
+
+.. list-table:: Function checks at a271194
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - pass, eight runs in 33.2 s of simulation (25.0 s for seven at
+       edf617f), 1000 beats per 1000 cycles in each order
+   * - coverage
+     - pass, 2,031 of 2,032 lines and 735 of 739 branches, as at edf617f
+   * - mutants
+     - pass, 26 of 30 over all modules (4 proved equivalent) and 19 of 20
+       in control logic (95%, from 80%); 94, 97 and 104 are caught, and
+       the survivors are 2, 11, 23 and 30, and 99 in control logic
+
 Whole run with the zero-slot rule and the ready flag at its pin
 ---------------------------------------------------------------
 
