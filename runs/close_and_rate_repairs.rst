@@ -132,3 +132,44 @@ Sign-off's timing at SS on that layout read two more paths short (-4.7 ps
 from the core reset's synchronizer into ``u_egress.credit_near`` and -1.1 ps
 from ``u_ingress.ev_hot[24]`` into ``ig_ready``), whose flops the round now
 also swaps.
+
+Rate with every peer active, close waits and sign-off
+-----------------------------------------------------
+
+The random order above left peers idle, which the peak workload does not.
+From 54bc3cd a peer quiet for 160 cycles goes first, and the run fails when
+a peer with slots in its open window goes 256 cycles without a beat while
+the rate is measured; each order is measured over whole calendar periods.
+The goals row of ``signoff/pending`` was removed.
+
+.. list-table:: Beats per 1000 cycles at 54bc3cd on the RTL of 38cba83, whole calendar periods
+   :header-rows: 1
+
+   * - Order
+     - 7 units, seeds 1 to 10
+     - 4 units, seed 1
+     - 5 and 6 units, seed 1
+   * - peers in turn
+     - 999 to 1000
+     - 500
+     - 666
+   * - three-beat windows
+     - 999 to 1000
+     - 500
+     - 666
+   * - random peer a beat, every peer active
+     - 1000
+     - 499
+     - 666
+
+The closes run (merged from tbs21) keeps 44 peers busy while 20 others end
+windows by ``ig_close``, by the idle time and by a disable, and holds each
+tag to 1,000 cycles from its window's end. At 7 units the worst wait is 703
+to 853 cycles at seeds 1 to 10; at 4, 5 and 6 units it passes at 3, 6 and 8
+of those seeds, up to 1,200, 1,225 and 1,074 cycles, each on a window ended
+by ``ig_close`` whose last slot leaves egress up to 1,126 cycles after its
+last beat (listed, bench-closes). The packer's close start is still
+unbounded while other peers send.
+
+Both levels ended ``SIGNOFF PASS`` on this layout in their whole runs at
+edf617f (``runs/signoff_tlee_part.rst``, ``runs/signoff_trelleborg_lee.rst``).
