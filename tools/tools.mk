@@ -32,3 +32,4 @@ scan_shift = $(SIM) --timescale 1ns/1ps --top $(1) -f $(2) > $(3) 2>&1 || { tail
 
 include tools/equiv.mk
 include tools/mutant_equiv.mk
+include tools/survivor_equiv.mk
