@@ -9,7 +9,7 @@ include tb/bench.mk
 .PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff part-handoff check-routed \
         check-layout check-layout-faults signoff \
         model test ci ci-model ci-function ci-units ci-flow ci-early ci-equiv ci-floorplan scan-shift scan-shift-part \
-        scan-shift-top FORCE
+        scan-shift-top packer-note-check survivor99-miter FORCE
 
 LEVELS := tlee_part trelleborg_lee
 STAMPS := build/stamps
@@ -136,6 +136,25 @@ scan-shift-top: $(SCAN_CELLS) $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST) tb/scan/c
 
 model:
 	$(MAKE) -C model/murphi
+
+# The packer's note is empty once its reset has been low at two edges, which
+# survivor 99's proof takes as given. The one_edge task asks the same after
+# one edge and must fail.
+packer-note-check:
+	rm -rf build/mutants/note_note_empty build/mutants/note_one_edge
+	sby -f --prefix build/mutants/note tests/mutants/packer_note_empty.sby
+
+# Survivor 99 against egress as it is, in a miter that takes the packer's
+# empty note as given. The control copy of line_valid_reset.py must differ.
+MITER99 := build/mutants/miter99
+
+survivor99-miter:
+	rm -rf $(MITER99)
+	mkdir -p $(MITER99)
+	python3 tests/mutants/line_valid_reset.py rtl/tlee_egress.sv $(MITER99)/mutant.sv $(MITER99)/control.sv
+	python3 tests/mutants/egress_miter.py rtl/tlee_egress.sv $(MITER99)/mutant.sv $(MITER99)/pair_mutant.sv
+	python3 tests/mutants/egress_miter.py rtl/tlee_egress.sv $(MITER99)/control.sv $(MITER99)/pair_control.sv
+	sby -f --prefix $(MITER99)/run tests/mutants/egress_miter.sby
 
 # CI, one step after another; a step whose inputs are missing fails
 CI_ALL_STEPS := model function units flow early equiv floorplan
