@@ -113,3 +113,7 @@ of the rule (a three-bit age per peer, 54745fe; 109,322 cells) stalled at
 Not done: the ingress data inputs' placement on the trial layout, the
 trial's remaining sign-off checks, its mutants, and the Interface's close
 bound paragraph, which follows the RTL.
+
+The trial's changes to ``rtl/tlee_packer.sv`` and ``doc/spec.rst`` are kept
+as ``runs/trial_close_watch.patch``, written by ``git diff main...pack21``
+at 613acbf (apply with ``git apply``).
