@@ -64,6 +64,12 @@ The closes run (bench of a271194 on the trial's RTL, seeds 1 to 10):
    * - 5
      - 850 to 1,225 (4 seeds over)
      - 823 to 1,051 (2 seeds over)
+   * - 6
+     - 816 to 1,074 (2 seeds over)
+     - 786 to 975
+   * - 7
+     - 703 to 853
+     - 709 to 835
 
 The waits over the limit are windows ended by ``ig_close``, most of whose
 wait is the packer's deferral for the peer's next row, which the trial does
