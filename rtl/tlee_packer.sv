@@ -166,6 +166,10 @@ module tlee_packer
   logic [PEERS-1:0] close_waited;
   logic [2:0]       quiet_epochs [PEERS];
 
+  // the aged close that alone may start, see below
+  logic                 hold_valid;
+  logic [PEER_BITS-1:0] hold_peer;
+
   // Eligibility for the next cycle's pair leaves out the peers issued in
   // the last five cycles, whose head row the list is still moving on. The
   // one issued in this cycle is taken out below.
@@ -186,6 +190,7 @@ module tlee_packer
         logic       pair_ok;
         logic       ends;
         logic       blocked;
+        logic       allowed;
         row_flags_t hf;
         hf = head_flags[p];
         base = rows_one[p] & !prime[p]
@@ -196,12 +201,13 @@ module tlee_packer
         pair_ok = !started[p] | (next_part[p][1] == pair_next);
         ends = hf.even_last | hf.odd_last;
         blocked = closing[p] & (closing_cb[p] | ends);
+        allowed = !hold_valid | (hold_peer == PEER_BITS'(p));
         elig_plain[p] <= base & !hf.close_before & pair_ok & !blocked & !ends;
-        elig_close[p] <= base & !hf.close_before & pair_ok & !blocked & ends & (rows_two[p] | close_waited[p]);
+        elig_close[p] <= base & !hf.close_before & pair_ok & !blocked & ends & (rows_two[p] | close_waited[p]) & allowed;
         // A spare close has no row behind its last, so its F1 beat is a
         // flush. It is taken only in a cycle that nothing else can use.
-        elig_spare[p] <= base & !hf.close_before & pair_ok & !blocked & ends;
-        elig_flush[p] <= base & hf.close_before & !closing[p];
+        elig_spare[p] <= base & !hf.close_before & pair_ok & !blocked & ends & allowed;
+        elig_flush[p] <= base & hf.close_before & !closing[p] & allowed;
       end
     end
   end
@@ -394,8 +400,13 @@ module tlee_packer
       i_pick <= pick;
       hole_done <= 1'b0;
 
-      // the round robin moves on from the issue register, a cycle late
-      if (i_valid && (i_pick == PICK_DATA || i_pick == PICK_FLUSH)) begin
+      // the round robin moves on from the issue register, a cycle late, and
+      // stays at a held close
+      if (hold_valid) begin
+        for (int p = 0; p < PEERS; p++) begin
+          rr_above[p] <= p >= int'(hold_peer);
+        end
+      end else if (i_valid && (i_pick == PICK_DATA || i_pick == PICK_FLUSH)) begin
         for (int p = 0; p < PEERS; p++) begin
           rr_above[p] <= p > int'(i_peer);
         end
@@ -992,6 +1003,75 @@ module tlee_packer
     end
   end
 
+  // Close ageing. A close is due when its peer's head row ends the window
+  // and the close needs nothing more of its own peer. A close due through
+  // CLOSE_AGE_EPOCHS ends of the epoch is aged. Aged closes are held one at a
+  // time, in turn from the last one held. While a close is held, no other
+  // peer is eligible to close and the round robin starts at the held peer,
+  // so it starts in the first cycle of its pair in which a close may start.
+  localparam int CLOSE_AGE_EPOCHS = 7;
+
+  logic [PEERS-1:0] close_due;
+  logic [2:0]       close_age [PEERS];
+  logic [PEERS-1:0] close_aged;
+  logic [PEERS-1:0] hold_above;
+  logic [PEERS-1:0] hold_hot;
+  logic [PEERS-1:0] hold_next;
+  logic             hold_done;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      logic       ends;
+      row_flags_t hf;
+      hf = head_flags[p];
+      ends = hf.even_last | hf.odd_last;
+      close_due[p] = rows_one[p] & !prime[p] & !closing[p]
+                   & (hf.close_before | (ends & (rows_two[p] | close_waited[p])));
+      hold_hot[p] = hold_valid & (hold_peer == PEER_BITS'(p));
+    end
+  end
+
+  assign hold_done = i_valid & i_close & (i_peer == hold_peer);
+
+  for (genvar p = 0; p < PEERS; p++) begin : g_close_aged
+    assign close_aged[p] = close_age[p] == 3'(CLOSE_AGE_EPOCHS);
+  end
+  assign hold_next = close_aged & ~hold_hot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PEERS; p++) begin
+        close_age[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        if (!close_due[p] || (i_valid && i_close && i_peer == PEER_BITS'(p))) begin
+          close_age[p] <= '0;
+        end else if (epoch_end[p / 16] && close_age[p] != 3'(CLOSE_AGE_EPOCHS)) begin
+          close_age[p] <= close_age[p] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_peer <= '0;
+      hold_above <= '1;
+    end else if (!hold_valid || hold_done || !close_aged[hold_peer]) begin
+      logic [PEER_BITS-1:0] next;
+      next = (|(hold_next & hold_above)) ? first_set64(hold_next & hold_above) : first_set64(hold_next);
+      hold_valid <= |hold_next;
+      if (|hold_next) begin
+        hold_peer <= next;
+        for (int p = 0; p < PEERS; p++) begin
+          hold_above[p] <= p > int'(next);
+        end
+      end
+    end
+  end
+
   for (genvar p = 0; p < PEERS; p++) begin : g_idle
     assign peer_idle[p] = idle_state[p] == 2'd3;
   end
@@ -1023,6 +1103,53 @@ module tlee_packer
         tag_stall <= tag_stall + 5'd1;
       end else begin
         tag_stall <= '0;
+      end
+    end
+  end
+
+  // A held close starts within HOLD_LIMIT cycles with a credit, and a due
+  // close within CLOSE_LIMIT: its ageing and a hold of every peer. A hold
+  // waits out CLOSE_GAP and then loses cycles of its pair to at most
+  // HOLD_PREEMPTS tags, holes and mask beats.
+  function automatic int pair_gap();
+    int worst;
+    int pair;
+    worst = 0;
+    for (int cycle = 0; cycle < CALENDAR_PERIOD; cycle++) begin
+      pair = calendar_pair(cycle);
+      if (pair >= 0) begin
+        for (int step = 1; step <= CALENDAR_PERIOD; step++) begin
+          if (calendar_pair((cycle + step) % CALENDAR_PERIOD) == pair) begin
+            worst = (step > worst) ? step : worst;
+            break;
+          end
+        end
+      end
+    end
+    return worst;
+  endfunction
+
+  localparam int HOLD_PREEMPTS = 4;
+  localparam int HOLD_LIMIT = CLOSE_GAP + (HOLD_PREEMPTS + 1) * pair_gap() + 1;
+  localparam int CLOSE_LIMIT = 64 * CLOSE_AGE_EPOCHS + 2 + PEERS * HOLD_LIMIT;
+
+  logic [7:0]  hold_age;
+  logic [11:0] close_wait [PEERS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !hold_valid || hold_done || !close_aged[hold_peer]) begin
+      hold_age <= '0;
+    end else if (credit_available && hold_age != '1) begin
+      hold_age <= hold_age + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PEERS; p++) begin
+      if (!rst_n || !close_due[p] || (i_valid && i_close && i_peer == PEER_BITS'(p))) begin
+        close_wait[p] <= '0;
+      end else if (credit_available && close_wait[p] != '1) begin
+        close_wait[p] <= close_wait[p] + 12'd1;
       end
     end
   end
@@ -1094,6 +1221,12 @@ module tlee_packer
     tag_stall < 5'(TAG_HOLD + CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL + 1));
   reserved_cycles_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     res_first |-> reserved_age < 3'(CLOSE_SPAN));
+  hold_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    hold_age < 8'(HOLD_LIMIT));
+  for (genvar p = 0; p < PEERS; p++) begin : g_close_wait
+    close_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+      close_wait[p] < 12'(CLOSE_LIMIT));
+  end
   new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     i_valid && (|b.slot) |-> ring_free);
 
