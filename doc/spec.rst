@@ -188,6 +188,47 @@ stood through seven ends of the packer's 64-cycle epoch, which makes the
 close eligible 386 to 450 cycles after the flag rises. A deferred close holds
 back only its own peer.
 
+A close is due once it waits for nothing of its own peer: its head row ends
+the window and a row is staged behind it, the quiet or disabled condition
+above holds, or the head row is a marker row. The round robin can pass a due
+close in every cycle in which no close may start, so a close that stays due
+through seven ends of the epoch (at most 448 cycles) is aged. Aged closes
+are held one at a time, in turn from the peer held last. While a close is
+held, no other peer is eligible to close and the round robin starts at the
+held peer. The held close therefore starts in the first cycle of its pair
+in which a close may start and no tag, hole or mask beat comes first. A hold
+lasts at most ``HOLD_LIMIT`` = ``CLOSE_GAP`` + 5 G + 1 cycles with a credit,
+where G is the longest gap between two cycles that serve one pair. That
+covers the close before it and up to four tags, holes and mask beats on its
+pair. A due close waits for at most 63 other holds after it is aged, so it
+starts within ``CLOSE_LIMIT`` = 450 + 64 ``HOLD_LIMIT`` cycles with a credit
+(assertions ``hold_bounded`` and ``close_wait_bounded``), whatever the
+other peers send.
+
+.. list-table:: Close start bound by size, in cycles with a credit
+   :header-rows: 1
+
+   * - ``UNITS``
+     - G
+     - ``HOLD_LIMIT``
+     - ``CLOSE_LIMIT``
+   * - 7
+     - 3
+     - 19
+     - 1,666
+   * - 6
+     - 4
+     - 25
+     - 2,050
+   * - 5
+     - 3
+     - 19
+     - 1,666
+   * - 4
+     - 5
+     - 30
+     - 2,370
+
 The ingress raises the closes of the idle timer and of disables, and the
 events of its own staging rows, one a cycle for a peer that no write in
 flight touches. It chooses among the asking peers round robin, taking the
