@@ -166,9 +166,17 @@ module tlee_packer
   logic [PEERS-1:0] close_waited;
   logic [2:0]       quiet_epochs [PEERS];
 
-  // the aged close that alone may start, see below
-  logic                 hold_valid;
-  logic [PEER_BITS-1:0] hold_peer;
+  // The held close, which alone may start on its own pair, and the peer
+  // from which the watch goes on, as p >= that peer. At 6 and 7 units
+  // closes on the other pair go on, since they cannot keep every cycle of
+  // the held pair closed to a close. At 4 and 5 units they can.
+  localparam bit OTHER_PAIR_OPEN = UNITS >= 6;
+
+  logic             hold_valid;
+  logic             hold_pair;
+  logic             hold_paired;
+  logic [PEERS-1:0] watch_from;
+  logic [PEERS-1:0] watch_hot;
 
   // Eligibility for the next cycle's pair leaves out the peers issued in
   // the last five cycles, whose head row the list is still moving on. The
@@ -201,7 +209,7 @@ module tlee_packer
         pair_ok = !started[p] | (next_part[p][1] == pair_next);
         ends = hf.even_last | hf.odd_last;
         blocked = closing[p] & (closing_cb[p] | ends);
-        allowed = !hold_valid | (hold_peer == PEER_BITS'(p));
+        allowed = !hold_valid | watch_hot[p] | (OTHER_PAIR_OPEN & hold_paired & (pair_next != hold_pair));
         elig_plain[p] <= base & !hf.close_before & pair_ok & !blocked & !ends;
         elig_close[p] <= base & !hf.close_before & pair_ok & !blocked & ends & (rows_two[p] | close_waited[p]) & allowed;
         // A spare close has no row behind its last, so its F1 beat is a
@@ -403,9 +411,7 @@ module tlee_packer
       // the round robin moves on from the issue register, a cycle late, and
       // stays at a held close
       if (hold_valid) begin
-        for (int p = 0; p < PEERS; p++) begin
-          rr_above[p] <= p >= int'(hold_peer);
-        end
+        rr_above <= watch_from;
       end else if (i_valid && (i_pick == PICK_DATA || i_pick == PICK_FLUSH)) begin
         for (int p = 0; p < PEERS; p++) begin
           rr_above[p] <= p > int'(i_peer);
@@ -1003,21 +1009,22 @@ module tlee_packer
     end
   end
 
-  // Close ageing. A close is due when its peer's head row ends the window
-  // and the close needs nothing more of its own peer. A close due through
-  // CLOSE_AGE_EPOCHS ends of the epoch is aged. Aged closes are held one at a
-  // time, in turn from the last one held. While a close is held, no other
-  // peer is eligible to close and the round robin starts at the held peer,
-  // so it starts in the first cycle of its pair in which a close may start.
-  localparam int CLOSE_AGE_EPOCHS = 7;
+  // Close watch. A close is due when its peer's head row ends the window
+  // and the close needs nothing more of its own peer. One due close is
+  // watched at a time, and the watch moves on in turn to the next due peer
+  // above when that close starts or is no longer due. A close watched for
+  // WATCH_CYCLES is held: no other peer is eligible to close and the round
+  // robin starts at it, so it starts in the first cycle of its pair in
+  // which a close may start.
+  localparam int WATCH_CYCLES = 64;
 
-  logic [PEERS-1:0] close_due;
-  logic [2:0]       close_age [PEERS];
-  logic [PEERS-1:0] close_aged;
-  logic [PEERS-1:0] hold_above;
-  logic [PEERS-1:0] hold_hot;
-  logic [PEERS-1:0] hold_next;
-  logic             hold_done;
+  logic [PEERS-1:0]     close_due;
+  logic                 watch_valid;
+  logic [PEER_BITS-1:0] watch_peer;
+  logic [6:0]           watch_age;
+  logic                 watch_done;
+  logic                 watch_move;
+  logic [PEERS-1:0]     watch_next;
 
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
@@ -1027,48 +1034,42 @@ module tlee_packer
       ends = hf.even_last | hf.odd_last;
       close_due[p] = rows_one[p] & !prime[p] & !closing[p]
                    & (hf.close_before | (ends & (rows_two[p] | close_waited[p])));
-      hold_hot[p] = hold_valid & (hold_peer == PEER_BITS'(p));
+      watch_hot[p] = watch_valid & watch_from[p] & ((p == 0) || !watch_from[p == 0 ? 0 : p - 1]);
     end
   end
 
-  assign hold_done = i_valid & i_close & (i_peer == hold_peer);
-
-  for (genvar p = 0; p < PEERS; p++) begin : g_close_aged
-    assign close_aged[p] = close_age[p] == 3'(CLOSE_AGE_EPOCHS);
-  end
-  assign hold_next = close_aged & ~hold_hot;
+  assign watch_done = i_valid & i_close & (i_peer == watch_peer);
+  assign watch_move = !watch_valid | watch_done | !close_due[watch_peer];
+  assign watch_next = close_due & ~watch_hot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int p = 0; p < PEERS; p++) begin
-        close_age[p] <= '0;
+      watch_valid <= 1'b0;
+      watch_peer <= '0;
+      watch_from <= '1;
+      watch_age <= '0;
+      hold_valid <= 1'b0;
+      hold_pair <= 1'b0;
+      hold_paired <= 1'b0;
+    end else if (watch_move) begin
+      logic [PEER_BITS-1:0] next;
+      next = (|(watch_next & watch_from)) ? first_set64(watch_next & watch_from) : first_set64(watch_next);
+      watch_valid <= |watch_next;
+      watch_age <= '0;
+      hold_valid <= 1'b0;
+      if (|watch_next) begin
+        watch_peer <= next;
+        for (int p = 0; p < PEERS; p++) begin
+          watch_from[p] <= p >= int'(next);
+        end
       end
     end else begin
-      for (int p = 0; p < PEERS; p++) begin
-        if (!close_due[p] || (i_valid && i_close && i_peer == PEER_BITS'(p))) begin
-          close_age[p] <= '0;
-        end else if (epoch_end[p / 16] && close_age[p] != 3'(CLOSE_AGE_EPOCHS)) begin
-          close_age[p] <= close_age[p] + 3'd1;
-        end
+      hold_pair <= next_part[watch_peer][1];
+      hold_paired <= !head_flags[watch_peer].close_before;
+      if (watch_age != 7'(WATCH_CYCLES)) begin
+        watch_age <= watch_age + 7'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-      hold_peer <= '0;
-      hold_above <= '1;
-    end else if (!hold_valid || hold_done || !close_aged[hold_peer]) begin
-      logic [PEER_BITS-1:0] next;
-      next = (|(hold_next & hold_above)) ? first_set64(hold_next & hold_above) : first_set64(hold_next);
-      hold_valid <= |hold_next;
-      if (|hold_next) begin
-        hold_peer <= next;
-        for (int p = 0; p < PEERS; p++) begin
-          hold_above[p] <= p > int'(next);
-        end
-      end
+      hold_valid <= hold_valid | (watch_age == 7'(WATCH_CYCLES - 1));
     end
   end
 
@@ -1108,36 +1109,21 @@ module tlee_packer
   end
 
   // A held close starts within HOLD_LIMIT cycles with a credit, and a due
-  // close within CLOSE_LIMIT: its ageing and a hold of every peer. A hold
-  // waits out CLOSE_GAP and then loses cycles of its pair to at most
-  // HOLD_PREEMPTS tags, holes and mask beats.
-  function automatic int pair_gap();
-    int worst;
-    int pair;
-    worst = 0;
-    for (int cycle = 0; cycle < CALENDAR_PERIOD; cycle++) begin
-      pair = calendar_pair(cycle);
-      if (pair >= 0) begin
-        for (int step = 1; step <= CALENDAR_PERIOD; step++) begin
-          if (calendar_pair((cycle + step) % CALENDAR_PERIOD) == pair) begin
-            worst = (step > worst) ? step : worst;
-            break;
-          end
-        end
-      end
-    end
-    return worst;
-  endfunction
-
+  // close within CLOSE_LIMIT: a watch and hold of every peer. HOLD_DELAY is
+  // the longest that closes before the hold and on the other pair can keep
+  // a cycle of the held pair from starting a close, from the calendar, and a
+  // hold can lose such a cycle HOLD_PREEMPTS times to tags, holes and mask
+  // beats.
   localparam int HOLD_PREEMPTS = 4;
-  localparam int HOLD_LIMIT = CLOSE_GAP + (HOLD_PREEMPTS + 1) * pair_gap() + 1;
-  localparam int CLOSE_LIMIT = 64 * CLOSE_AGE_EPOCHS + 2 + PEERS * HOLD_LIMIT;
+  localparam int HOLD_DELAY = UNITS == 7 ? 8 : UNITS == 6 ? 12 : UNITS == 5 ? 4 : 7;
+  localparam int HOLD_LIMIT = (HOLD_PREEMPTS + 1) * HOLD_DELAY + 2;
+  localparam int CLOSE_LIMIT = PEERS * (WATCH_CYCLES + HOLD_LIMIT + 1);
 
   logic [7:0]  hold_age;
-  logic [11:0] close_wait [PEERS];
+  logic [12:0] close_wait [PEERS];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !hold_valid || hold_done || !close_aged[hold_peer]) begin
+    if (!rst_n || !hold_valid || watch_move) begin
       hold_age <= '0;
     end else if (credit_available && hold_age != '1) begin
       hold_age <= hold_age + 8'd1;
@@ -1149,7 +1135,7 @@ module tlee_packer
       if (!rst_n || !close_due[p] || (i_valid && i_close && i_peer == PEER_BITS'(p))) begin
         close_wait[p] <= '0;
       end else if (credit_available && close_wait[p] != '1) begin
-        close_wait[p] <= close_wait[p] + 12'd1;
+        close_wait[p] <= close_wait[p] + 13'd1;
       end
     end
   end
@@ -1221,11 +1207,13 @@ module tlee_packer
     tag_stall < 5'(TAG_HOLD + CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL + 1));
   reserved_cycles_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     res_first |-> reserved_age < 3'(CLOSE_SPAN));
+  watch_peer_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    watch_hot == (watch_valid ? PEERS'(1) << watch_peer : '0));
   hold_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     hold_age < 8'(HOLD_LIMIT));
   for (genvar p = 0; p < PEERS; p++) begin : g_close_wait
     close_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-      close_wait[p] < 12'(CLOSE_LIMIT));
+      close_wait[p] < 13'(CLOSE_LIMIT));
   end
   new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     i_valid && (|b.slot) |-> ring_free);
