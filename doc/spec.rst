@@ -186,48 +186,54 @@ It starts without one when the peer is disabled and settled, as a spare
 close, or once the peer's quiet flag (``HALF_ROW_WAIT``, 128 cycles) has
 stood through seven ends of the packer's 64-cycle epoch, which makes the
 close eligible 386 to 450 cycles after the flag rises. A deferred close holds
-back only its own peer.
+back only its own peer, except while it is held as below.
 
 A close is due once it waits for nothing of its own peer: its head row ends
 the window and a row is staged behind it, the quiet or disabled condition
 above holds, or the head row is a marker row. The round robin can pass a due
-close in every cycle in which no close may start, so a close that stays due
-through seven ends of the epoch (at most 448 cycles) is aged. Aged closes
-are held one at a time, in turn from the peer held last. While a close is
-held, no other peer is eligible to close and the round robin starts at the
-held peer. The held close therefore starts in the first cycle of its pair
-in which a close may start and no tag, hole or mask beat comes first. A hold
-lasts at most ``HOLD_LIMIT`` = ``CLOSE_GAP`` + 5 G + 1 cycles with a credit,
-where G is the longest gap between two cycles that serve one pair. That
-covers the close before it and up to four tags, holes and mask beats on its
-pair. A due close waits for at most 63 other holds after it is aged, so it
-starts within ``CLOSE_LIMIT`` = 450 + 64 ``HOLD_LIMIT`` cycles with a credit
-(assertions ``hold_bounded`` and ``close_wait_bounded``), whatever the
-other peers send.
+close in every cycle in which no close may start. One due close is
+therefore watched at a time, and the watch moves on in turn to the next due
+peer above when that close starts or is no longer due. A close watched for
+64 cycles is held until it starts. While it is held, the round robin starts
+at its peer and no other peer is eligible to close on its pair (on either
+pair for a marker row). At 4 and 5
+units no other peer is eligible to close at all, because there closes on
+the other pair, each ``CLOSE_GAP`` after the last, can fall just before
+every cycle of the held pair. At 6 and 7 units they cannot.
+
+Let D be the longest that the closes before a hold and, at 6 and 7 units,
+the closes on the other pair can keep the held pair's cycles from starting
+a close, found from the calendar. A tag, hole or mask beat that takes the
+held pair's cycle adds at most D, and the bound allows four of them. A hold
+thus lasts at most ``HOLD_LIMIT`` = 5 D + 2 cycles with a credit
+(assertion ``hold_bounded``). A due close is watched after at most 63 other
+watches, so it starts within ``CLOSE_LIMIT`` = 64 (64 + ``HOLD_LIMIT`` + 1)
+cycles with a credit, whatever the other peers send (assertion
+``close_wait_bounded``).
 
 .. list-table:: Close start bound by size, in cycles with a credit
    :header-rows: 1
 
    * - ``UNITS``
-     - G
+     - D
      - ``HOLD_LIMIT``
      - ``CLOSE_LIMIT``
    * - 7
-     - 3
-     - 19
-     - 1,666
+     - 8
+     - 42
+     - 6,848
    * - 6
-     - 4
-     - 25
-     - 2,050
+     - 12
+     - 62
+     - 8,128
    * - 5
-     - 3
-     - 19
-     - 1,666
+     - 4
+     - 22
+     - 5,568
    * - 4
-     - 5
-     - 30
-     - 2,370
+     - 7
+     - 37
+     - 6,528
 
 The ingress raises the closes of the idle timer and of disables, and the
 events of its own staging rows, one a cycle for a peer that no write in
