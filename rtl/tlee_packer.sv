@@ -1024,16 +1024,29 @@ module tlee_packer
   logic [6:0]           watch_age;
   logic                 watch_done;
   logic                 watch_move;
+  logic                 watch_moved;
   logic [PEERS-1:0]     watch_next;
+  logic                 next_valid;
+  logic [PEER_BITS-1:0] next_peer;
+
+  // the due flags are registered, since the row counts arrive late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_due <= '0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        logic       ends;
+        row_flags_t hf;
+        hf = head_flags[p];
+        ends = hf.even_last | hf.odd_last;
+        close_due[p] <= rows_one[p] & !prime[p] & !closing[p]
+                      & (hf.close_before | (ends & (rows_two[p] | close_waited[p])));
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
-      logic       ends;
-      row_flags_t hf;
-      hf = head_flags[p];
-      ends = hf.even_last | hf.odd_last;
-      close_due[p] = rows_one[p] & !prime[p] & !closing[p]
-                   & (hf.close_before | (ends & (rows_two[p] | close_waited[p])));
       watch_hot[p] = watch_valid & watch_from[p] & ((p == 0) || !watch_from[p == 0 ? 0 : p - 1]);
     end
   end
@@ -1042,9 +1055,24 @@ module tlee_packer
   assign watch_move = !watch_valid | watch_done | !close_due[watch_peer];
   assign watch_next = close_due & ~watch_hot;
 
+  // The next peer to watch is found a cycle ahead, so a move waits a cycle
+  // after the one before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= |watch_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_peer <= (|(watch_next & watch_from)) ? first_set64(watch_next & watch_from) : first_set64(watch_next);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       watch_valid <= 1'b0;
+      watch_moved <= 1'b0;
       watch_peer <= '0;
       watch_from <= '1;
       watch_age <= '0;
@@ -1052,18 +1080,20 @@ module tlee_packer
       hold_pair <= 1'b0;
       hold_paired <= 1'b0;
     end else if (watch_move) begin
-      logic [PEER_BITS-1:0] next;
-      next = (|(watch_next & watch_from)) ? first_set64(watch_next & watch_from) : first_set64(watch_next);
-      watch_valid <= |watch_next;
       watch_age <= '0;
       hold_valid <= 1'b0;
-      if (|watch_next) begin
-        watch_peer <= next;
-        for (int p = 0; p < PEERS; p++) begin
-          watch_from[p] <= p >= int'(next);
+      watch_moved <= !watch_moved;
+      if (!watch_moved) begin
+        watch_valid <= next_valid;
+        if (next_valid) begin
+          watch_peer <= next_peer;
+          for (int p = 0; p < PEERS; p++) begin
+            watch_from[p] <= p >= int'(next_peer);
+          end
         end
       end
     end else begin
+      watch_moved <= 1'b0;
       hold_pair <= next_part[watch_peer][1];
       hold_paired <= !head_flags[watch_peer].close_before;
       if (watch_age != 7'(WATCH_CYCLES)) begin
@@ -1117,10 +1147,10 @@ module tlee_packer
   localparam int HOLD_PREEMPTS = 4;
   localparam int HOLD_DELAY = UNITS == 7 ? 8 : UNITS == 6 ? 12 : UNITS == 5 ? 4 : 7;
   localparam int HOLD_LIMIT = (HOLD_PREEMPTS + 1) * HOLD_DELAY + 2;
-  localparam int CLOSE_LIMIT = PEERS * (WATCH_CYCLES + HOLD_LIMIT + 1);
+  localparam int CLOSE_LIMIT = PEERS * (WATCH_CYCLES + HOLD_LIMIT + 2);
 
   logic [7:0]  hold_age;
-  logic [12:0] close_wait [PEERS];
+  logic [13:0] close_wait [PEERS];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !hold_valid || watch_move) begin
@@ -1135,7 +1165,7 @@ module tlee_packer
       if (!rst_n || !close_due[p] || (i_valid && i_close && i_peer == PEER_BITS'(p))) begin
         close_wait[p] <= '0;
       end else if (credit_available && close_wait[p] != '1) begin
-        close_wait[p] <= close_wait[p] + 13'd1;
+        close_wait[p] <= close_wait[p] + 14'd1;
       end
     end
   end
@@ -1213,7 +1243,7 @@ module tlee_packer
     hold_age < 8'(HOLD_LIMIT));
   for (genvar p = 0; p < PEERS; p++) begin : g_close_wait
     close_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-      close_wait[p] < 13'(CLOSE_LIMIT));
+      close_wait[p] < 14'(CLOSE_LIMIT));
   end
   new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     i_valid && (|b.slot) |-> ring_free);
