@@ -207,9 +207,9 @@ a close, found from the calendar. A tag, hole or mask beat that takes the
 held pair's cycle adds at most D, and the bound allows four of them. A hold
 thus lasts at most ``HOLD_LIMIT`` = 5 D + 2 cycles with a credit
 (assertion ``hold_bounded``). A due close is watched after at most 63 other
-watches, so it starts within ``CLOSE_LIMIT`` = 64 (64 + ``HOLD_LIMIT`` + 1)
-cycles with a credit, whatever the other peers send (assertion
-``close_wait_bounded``).
+watches, each of which may begin a cycle late, so it starts within
+``CLOSE_LIMIT`` = 64 (64 + ``HOLD_LIMIT`` + 2) cycles with a credit,
+whatever the other peers send (assertion ``close_wait_bounded``).
 
 .. list-table:: Close start bound by size, in cycles with a credit
    :header-rows: 1
@@ -221,19 +221,19 @@ cycles with a credit, whatever the other peers send (assertion
    * - 7
      - 8
      - 42
-     - 6,848
+     - 6,912
    * - 6
      - 12
      - 62
-     - 8,128
+     - 8,192
    * - 5
      - 4
      - 22
-     - 5,568
+     - 5,632
    * - 4
      - 7
      - 37
-     - 6,528
+     - 6,592
 
 The ingress raises the closes of the idle timer and of disables, and the
 events of its own staging rows, one a cycle for a peer that no write in
