@@ -166,6 +166,18 @@ module tlee_packer
   logic [PEERS-1:0] close_waited;
   logic [2:0]       quiet_epochs [PEERS];
 
+  // The held close, which alone may start on its own pair, and the peer
+  // from which the watch goes on, as p >= that peer. At 6 and 7 units
+  // closes on the other pair go on, since they cannot keep every cycle of
+  // the held pair closed to a close. At 4 and 5 units they can.
+  localparam bit OTHER_PAIR_OPEN = UNITS >= 6;
+
+  logic             hold_valid;
+  logic             hold_pair;
+  logic             hold_paired;
+  logic [PEERS-1:0] watch_from;
+  logic [PEERS-1:0] watch_hot;
+
   // Eligibility for the next cycle's pair leaves out the peers issued in
   // the last five cycles, whose head row the list is still moving on. The
   // one issued in this cycle is taken out below.
@@ -186,6 +198,7 @@ module tlee_packer
         logic       pair_ok;
         logic       ends;
         logic       blocked;
+        logic       allowed;
         row_flags_t hf;
         hf = head_flags[p];
         base = rows_one[p] & !prime[p]
@@ -196,12 +209,13 @@ module tlee_packer
         pair_ok = !started[p] | (next_part[p][1] == pair_next);
         ends = hf.even_last | hf.odd_last;
         blocked = closing[p] & (closing_cb[p] | ends);
+        allowed = !hold_valid | watch_hot[p] | (OTHER_PAIR_OPEN & hold_paired & (pair_next != hold_pair));
         elig_plain[p] <= base & !hf.close_before & pair_ok & !blocked & !ends;
-        elig_close[p] <= base & !hf.close_before & pair_ok & !blocked & ends & (rows_two[p] | close_waited[p]);
+        elig_close[p] <= base & !hf.close_before & pair_ok & !blocked & ends & (rows_two[p] | close_waited[p]) & allowed;
         // A spare close has no row behind its last, so its F1 beat is a
         // flush. It is taken only in a cycle that nothing else can use.
-        elig_spare[p] <= base & !hf.close_before & pair_ok & !blocked & ends;
-        elig_flush[p] <= base & hf.close_before & !closing[p];
+        elig_spare[p] <= base & !hf.close_before & pair_ok & !blocked & ends & allowed;
+        elig_flush[p] <= base & hf.close_before & !closing[p] & allowed;
       end
     end
   end
@@ -394,8 +408,11 @@ module tlee_packer
       i_pick <= pick;
       hole_done <= 1'b0;
 
-      // the round robin moves on from the issue register, a cycle late
-      if (i_valid && (i_pick == PICK_DATA || i_pick == PICK_FLUSH)) begin
+      // the round robin moves on from the issue register, a cycle late, and
+      // stays at a held close
+      if (hold_valid) begin
+        rr_above <= watch_from;
+      end else if (i_valid && (i_pick == PICK_DATA || i_pick == PICK_FLUSH)) begin
         for (int p = 0; p < PEERS; p++) begin
           rr_above[p] <= p > int'(i_peer);
         end
@@ -992,6 +1009,100 @@ module tlee_packer
     end
   end
 
+  // Close watch. A close is due when its peer's head row ends the window
+  // and the close needs nothing more of its own peer. One due close is
+  // watched at a time, and the watch moves on in turn to the next due peer
+  // above when that close starts or is no longer due. A close watched for
+  // WATCH_CYCLES is held: no other peer is eligible to close and the round
+  // robin starts at it, so it starts in the first cycle of its pair in
+  // which a close may start.
+  localparam int WATCH_CYCLES = 64;
+
+  logic [PEERS-1:0]     close_due;
+  logic                 watch_valid;
+  logic [PEER_BITS-1:0] watch_peer;
+  logic [6:0]           watch_age;
+  logic                 watch_done;
+  logic                 watch_move;
+  logic                 watch_moved;
+  logic [PEERS-1:0]     watch_next;
+  logic                 next_valid;
+  logic [PEER_BITS-1:0] next_peer;
+
+  // the due flags are registered, since the row counts arrive late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_due <= '0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        logic       ends;
+        row_flags_t hf;
+        hf = head_flags[p];
+        ends = hf.even_last | hf.odd_last;
+        close_due[p] <= rows_one[p] & !prime[p] & !closing[p]
+                      & (hf.close_before | (ends & (rows_two[p] | close_waited[p])));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      watch_hot[p] = watch_valid & watch_from[p] & ((p == 0) || !watch_from[p == 0 ? 0 : p - 1]);
+    end
+  end
+
+  assign watch_done = i_valid & i_close & (i_peer == watch_peer);
+  assign watch_move = !watch_valid | watch_done | !close_due[watch_peer];
+  assign watch_next = close_due & ~watch_hot;
+
+  // The next peer to watch is found a cycle ahead, so a move waits a cycle
+  // after the one before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= |watch_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_peer <= (|(watch_next & watch_from)) ? first_set64(watch_next & watch_from) : first_set64(watch_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watch_valid <= 1'b0;
+      watch_moved <= 1'b0;
+      watch_peer <= '0;
+      watch_from <= '1;
+      watch_age <= '0;
+      hold_valid <= 1'b0;
+      hold_pair <= 1'b0;
+      hold_paired <= 1'b0;
+    end else if (watch_move) begin
+      watch_age <= '0;
+      hold_valid <= 1'b0;
+      watch_moved <= !watch_moved;
+      if (!watch_moved) begin
+        watch_valid <= next_valid;
+        if (next_valid) begin
+          watch_peer <= next_peer;
+          for (int p = 0; p < PEERS; p++) begin
+            watch_from[p] <= p >= int'(next_peer);
+          end
+        end
+      end
+    end else begin
+      watch_moved <= 1'b0;
+      hold_pair <= next_part[watch_peer][1];
+      hold_paired <= !head_flags[watch_peer].close_before;
+      if (watch_age != 7'(WATCH_CYCLES)) begin
+        watch_age <= watch_age + 7'd1;
+      end
+      hold_valid <= hold_valid | (watch_age == 7'(WATCH_CYCLES - 1));
+    end
+  end
+
   for (genvar p = 0; p < PEERS; p++) begin : g_idle
     assign peer_idle[p] = idle_state[p] == 2'd3;
   end
@@ -1023,6 +1134,38 @@ module tlee_packer
         tag_stall <= tag_stall + 5'd1;
       end else begin
         tag_stall <= '0;
+      end
+    end
+  end
+
+  // A held close starts within HOLD_LIMIT cycles with a credit, and a due
+  // close within CLOSE_LIMIT: a watch and hold of every peer. HOLD_DELAY is
+  // the longest that closes before the hold and on the other pair can keep
+  // a cycle of the held pair from starting a close, from the calendar, and a
+  // hold can lose such a cycle HOLD_PREEMPTS times to tags, holes and mask
+  // beats.
+  localparam int HOLD_PREEMPTS = 4;
+  localparam int HOLD_DELAY = UNITS == 7 ? 8 : UNITS == 6 ? 12 : UNITS == 5 ? 4 : 7;
+  localparam int HOLD_LIMIT = (HOLD_PREEMPTS + 1) * HOLD_DELAY + 2;
+  localparam int CLOSE_LIMIT = PEERS * (WATCH_CYCLES + HOLD_LIMIT + 2);
+
+  logic [7:0]  hold_age;
+  logic [13:0] close_wait [PEERS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !hold_valid || watch_move) begin
+      hold_age <= '0;
+    end else if (credit_available && hold_age != '1) begin
+      hold_age <= hold_age + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PEERS; p++) begin
+      if (!rst_n || !close_due[p] || (i_valid && i_close && i_peer == PEER_BITS'(p))) begin
+        close_wait[p] <= '0;
+      end else if (credit_available && close_wait[p] != '1) begin
+        close_wait[p] <= close_wait[p] + 14'd1;
       end
     end
   end
@@ -1094,6 +1237,14 @@ module tlee_packer
     tag_stall < 5'(TAG_HOLD + CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL + 1));
   reserved_cycles_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     res_first |-> reserved_age < 3'(CLOSE_SPAN));
+  watch_peer_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    watch_hot == (watch_valid ? PEERS'(1) << watch_peer : '0));
+  hold_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    hold_age < 8'(HOLD_LIMIT));
+  for (genvar p = 0; p < PEERS; p++) begin : g_close_wait
+    close_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+      close_wait[p] < 14'(CLOSE_LIMIT));
+  end
   new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     i_valid && (|b.slot) |-> ring_free);
 
