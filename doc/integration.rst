@@ -267,9 +267,11 @@ peer's IV was loaded after its last enable and after the last ``rst_n``.
 Disable (target 6) is given after the transaction layer has stopped the peer.
 Firmware then polls the peer's bit in ``IDLE_LO`` or ``IDLE_HI``. The bit is
 set once the peer's staged slots have left and its open window has been
-closed with a tag. The design gives no bound on that time while other peers
-send (Interface, section Latency and credits), so a time-out on the poll is
-a choice of the firmware.
+closed with a tag. Once the peer's staged slots have left, its close starts
+within ``CLOSE_LIMIT`` cycles with a credit at hand, 6,912 at 7 units, and
+its tag leaves within the time that the Interface gives (section Latency
+and credits). No bound is stated for the staged slots themselves while
+other peers send, so a time-out on the poll is a choice of the firmware.
 
 Re-keying a peer is a disable, a wait for its idle bit, a full key load (K1
 to K14, IV and K0, H to H^4) and an enable. After ``rst_n`` alone the keys

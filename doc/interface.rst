@@ -286,11 +286,24 @@ egress 44 cycles after its issue.
      - 463
      - 513
 
-No bound on the time from a close to the packer's issue of it follows from
-the design. The round robin passes over a close in any cycle in which no
-close may start, such as the two cycles after another close, so other
-peers that close just before it in each round can keep it waiting for as
-long as they go on.
+Once a close waits for nothing of its own peer, the packer issues it
+within ``CLOSE_LIMIT`` cycles in which a credit is at hand, whatever the
+other peers send (Specification, section Closes). The bound allows for
+every other peer's close to be watched and held first.
+
+.. list-table:: Close start bound, in cycles with a credit at hand
+   :header-rows: 1
+
+   * - ``UNITS``
+     - 7
+     - 6
+     - 5
+     - 4
+   * - ``CLOSE_LIMIT``
+     - 6,912
+     - 8,192
+     - 5,632
+     - 6,592
 
 AHB-Lite slave
 --------------
