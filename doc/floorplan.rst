@@ -565,11 +565,17 @@ named in ``tools/``.
        again only the nets of the cells that it changed, after taking spare
        hold buffers off input port paths (``eco.odb``, ``eco2.odb``,
        ``eco3.odb``)
-   * - eco4
-     - ``flow/top/eco4.tcl``
+   * - eco4, eco5
+     - ``flow/top/eco4.tcl``, ``eco5.tcl``
      - super-low threshold for the start registers of the paths that flat
-       timing across the hierarchy finds short, with no wire changed
-       (``eco4.odb``)
+       timing across the hierarchy finds short, and then for every register
+       that starts a path short of setup at SS, with no wire changed
+       (``eco4.odb``, ``eco5.odb``)
+   * - eco6
+     - ``flow/top/port_times.tcl``, ``eco6.tcl``
+     - input port paths timed one corner a session, and the hold buffers
+       that a path near setup can spare taken off it, last first, while its
+       hold at SS and FF keeps 10 ps (``eco6.odb``)
    * - final
      - ``flow/LEVEL/finish.tcl``
      - checks, netlist, constraints and parasitics, and at the partition
@@ -581,7 +587,11 @@ what it repaired and sign-off reads the input ports up to 8.5 ps worse than
 the flow. The rounds leave the ``eg_data`` outputs out of their setup
 repair: the flow's pick of the ports' reference reads them 20 to 40 ps
 worse than sign-off's does, and the repair, which works from the worst
-endpoint, stopped on them. Sign-off times them. The settings of each level, arranged by stage, are in
+endpoint, stopped on them. Sign-off times them. The stages before eco6
+repair hold with both corners loaded, where the ports' reference register
+is a compromise between the corners, so they can leave an input port path
+with far more hold than sign-off asks. Timed one corner at a time, the
+reference is the one that sign-off takes. The settings of each level, arranged by stage, are in
 ``flow/LEVEL/settings.tcl``. At the top, setup is repaired with ``scan_en``
 held low, as sign-off's functional mode holds it, and hold with it free, so
 that the shift paths are repaired too. ``flow/part/views.tcl`` writes the

@@ -224,7 +224,17 @@ $(TOP)/eco4.odb: $(call keyed,top-eco4,flow/top/eco4.tcl $(TOP_LATE) $(TOP)/eco3
 $(TOP)/eco5.odb: $(call keyed,top-eco5,flow/top/eco5.tcl $(TOP_LATE) $(TOP)/eco4.odb)
 	$(stage)
 
-$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco5.odb)
+# Input port paths timed one corner a session, as sign-off times them, and
+# the hold buffers that they can spare taken out
+$(TOP)/eco6.odb: $(call keyed,top-eco6,flow/top/eco6.tcl flow/top/port_times.tcl $(TOP_LATE) $(TOP)/eco5.odb)
+	@mkdir -p $(TOP)/reports
+	for corner in slow fast; do \
+	  PORT_STAGE=eco5 PORT_CORNER=$$corner $(PNR) flow/top/port_times.tcl > $(TOP)/eco5_ports_$$corner.log 2>&1 \
+	    || { tail -n 30 $(TOP)/eco5_ports_$$corner.log; exit 1; }; \
+	done
+	$(stage)
+
+$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco6.odb)
 	$(stage)
 
 $(TOP)/cts.def: $(TOP)/cts.odb
@@ -235,6 +245,7 @@ $(TOP)/eco2.def: $(TOP)/eco2.odb
 $(TOP)/eco3.def: $(TOP)/eco3.odb
 $(TOP)/eco4.def: $(TOP)/eco4.odb
 $(TOP)/eco5.def: $(TOP)/eco5.odb
+$(TOP)/eco6.def: $(TOP)/eco6.odb
 $(TOP)/final.def: $(TOP)/final.odb
 
 top-groute: $(TOP)/groute.odb

@@ -160,6 +160,12 @@ set hold_margin 8
 # slack is at least this
 set eco_hold_spare 20
 
+# The sixth ECO round takes hold buffers off input port paths that come
+# within port_setup_watch of setup at SS, while their hold at SS and FF
+# keeps port_hold_keep, both as sign-off times them, in ps.
+set port_setup_watch 25.0
+set port_hold_keep 10.0
+
 # global routing
 set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
