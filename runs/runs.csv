@@ -118,3 +118,5 @@ trelleborg_lee-eco3-5,trelleborg_lee,eco,-16.9,-525.1,8.2,,0,21935,38cba83
 trelleborg_lee-eco4-5,trelleborg_lee,eco,-16.9,-525.1,8.2,,0,21935,38cba83
 trelleborg_lee-eco5-1,trelleborg_lee,eco,0.0,0.0,8.2,,0,21935,ad22535
 trelleborg_lee-final-11,trelleborg_lee,final,0.0,0.0,8.2,,0,21935,ad22535
+trelleborg_lee-eco6-1,trelleborg_lee,eco,0.0,0.0,8.5,,0,21791,uncommitted
+trelleborg_lee-eco6-2,trelleborg_lee,eco,0.0,0.0,7.6,,0,21791,aea304c
