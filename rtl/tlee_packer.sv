@@ -317,8 +317,8 @@ module tlee_packer
   // close may start in it, its pair had a close candidate, and the other
   // pair had no plain candidate in its last cycle or a tag will be urgent.
   // The close's F1 then fills the other pair's next cycle. The flag is
-  // registered from the cycle before, one copy for each eight peers, and
-  // a close chosen in this cycle takes it back at the use. It stays off
+  // registered from the cycle before, one copy for each eight peers, and a
+  // close chosen in the cycle before leaves it off. It stays off
   // while a close is held, so that the other pair's closes keep their
   // place behind the held one. Below 7 units urgent tags that gave way
   // outwaited tag_wait_bounded.
@@ -331,7 +331,6 @@ module tlee_packer
   logic             urgent_next;
   logic             close_first_next;
   logic [7:0]       close_first_copy;
-  logic             close_first_tag;
   logic             close_first;
   logic [PEERS-1:0] plain_open;
 
@@ -565,7 +564,7 @@ module tlee_packer
   for (genvar p = 0; p < PEERS; p++) begin : g_close_ok
     assign close_ok_hot[p] = close_ok_copy[p / 8] & !chosen_copy[p / 8];
     assign spare_ok_hot[p] = spare_ok_copy[p / 8];
-    assign plain_open[p] = elig_plain[p] & !(close_first_copy[p / 8] & !chosen_copy[p / 8]);
+    assign plain_open[p] = elig_plain[p] & !close_first_copy[p / 8];
   end
 
   // close first: each pair's candidates as its last cycle saw them
@@ -578,21 +577,20 @@ module tlee_packer
                         | (tq_count_next >= ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE - 2)));
   assign close_first_next = FULL_RATE & CALENDAR_SERVES[cal_next] & !hold_valid & close_ok_next & close_seen_next
                           & (other_dry_next | urgent_next);
-  assign close_first = close_first_tag & !chosen_copy[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plain_dry <= '0;
       close_seen <= '0;
       close_first_copy <= '0;
-      close_first_tag <= 1'b0;
+      close_first <= 1'b0;
     end else begin
       if (serves) begin
         plain_dry[pair] <= plain_dry_now;
         close_seen[pair] <= close_seen_now;
       end
-      close_first_copy <= {8{close_first_next}};
-      close_first_tag <= close_first_next;
+      close_first_copy <= {8{close_first_next & !pick_close}};
+      close_first <= close_first_next & !pick_close;
     end
   end
 
