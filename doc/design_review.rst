@@ -585,6 +585,67 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - The interface allows them, with or without ``ig_last``, and gives
        ``ingress_error`` as that record. Closed for the interface, and open
        for the integration notes (section Transaction layer).
+   * - DR-43
+     - At 7 units a close is held on pair {0,1}, having been watched through
+       a 64-cycle credit stall (before the hold, a close-first cycle would
+       have started it). The tag queue holds 13 closes with a ready head.
+       Fourteen peers close two-slot windows whose last beat goes to {2,3},
+       so their F1 beats are their only beats on {0,1}, and no other peer
+       has a beat for {0,1}. Single rows of other peers reach {2,3} in the
+       cycle after each F1. With closes on {2,3} at calendar cycles 1, 5,
+       9, 14, 18, 22 and 26, each close raises the queue to 14, which makes
+       the head tag urgent. The tag gives way once in the next {2,3} cycle,
+       because {0,1} had only the F1 in its last cycle, and a single row
+       issues there. The tag then takes the next {0,1} cycle, which is the
+       first in which the held close may start (4, 8, 12, 17, 21 and 25).
+       Every other {0,1} cycle is an F1 beat, and cycle 0 is inside the
+       gap of the close at 26. Each tag brings the queue back to 13, so the
+       pattern repeats every 28 cycles. The held close loses six cycles a
+       period, where the bound allows four in all, and waits as long as
+       the other peers' closes and single rows last (about 200 cycles with
+       64 peers, against ``HOLD_LIMIT`` = 42). ``hold_bounded`` fails, and
+       ``CLOSE_LIMIT`` in both documents no longer follows. The RTL behaves
+       the same way (``tag_urgent`` from ``tq_count``, ``tag_defer`` from
+       ``pair_starved``, and ``close_first`` is off while ``hold_valid``
+       is set).
+     - moderate
+     - Open. A tag that is urgent only by the queue's count has no limit on
+       how often it recurs during a hold at 6 and 7 units, because closes
+       on the other pair go on. One option is that, while a close is held,
+       an urgent tag neither gives way nor takes a cycle of the held pair
+       in which the held close may start. ``HOLD_LIMIT`` and the tag wait
+       bound must then be derived again.
+     - None yet. The case needs a directed run with the credit stall, the
+       closers and the timed single rows, checking ``hold_bounded`` and
+       ``close_wait_bounded``.
+   * - DR-44
+     - Item 2 of the issue order lets an urgent tag give way when the other
+       pair "had no data beat or close of item 5 in its last cycle", and
+       item 6 counts serving cycles that "have had no data beat or close of
+       item 5". The RTL counts candidates, not issues (``pair_starved`` and
+       ``starved_run`` from ``credit_any``). Suppose {2,3}'s last cycle
+       carried a reserved F1 beat while another peer had a plain beat ready
+       for {2,3}, and in the next {0,1} cycle the head tag is urgent and
+       {0,1} has a candidate. Read as written, nothing of item 5 issued on
+       {2,3}, so the tag gives way. The RTL issues it, so a model built from
+       the specification issues some tags and spare closes in other cycles
+       than the block.
+     - minor
+     - Open. Both items should say that the pair had no candidate for
+       item 5 in that cycle, whatever issued.
+     - Document change only.
+   * - DR-45
+     - The memory table gives ``mask_mem`` one read and one write per tag or
+       mask beat, while section Close sequence and ``tlee_egress`` give a
+       read to tags only. With a tag at cycle c - 2 and a mask beat at c, a
+       mask read at c + 42 as in the table would hold the tag's write, and
+       a tag at c + 1, which the buffer rule allows, would read at c + 43
+       while the write is still held. A model built from the table reports
+       a ``held_mask_unread`` failure that the block does not have.
+     - minor
+     - Open. The table should give one read per tag beat and one write per
+       tag or mask beat.
+     - Document change only.
 
 The review of these changes checked and found sound the GHASH algebra for
 windows of 1 to 16 slots at every rotation (1,280 random cases against a
@@ -646,3 +707,32 @@ no assertion fires), the four-state run, a directed run of the ingress
 alone, and the copy of the bench of DR-38. The review ran no synthesis,
 layout, gate-level run, coverage or mutants, and did not run the protocol
 models or the reference model's tests again.
+
+The review of the close watch and hold, of back-to-back tags at 7 units
+through the mask write buffer and of close-first cycles read the
+requirements, the specification and the interface, and then the packer and
+egress RTL to test its findings against them. DR-43 to DR-45 are its
+findings. It worked the cases by hand, cycle by cycle. The buffer rule was
+found exact. A write is held in a tag's read cycle only if it comes from a
+tag or mask beat three cycles before the tag and is kept by a read in the
+cycle before or by a write already held. Because no tag issues into such a
+cycle, a read never meets a held write and a second entry is never needed.
+This holds at every calendar phase, since tags and mask beats take either
+pair. At most three tags issue back to back, a write is held for at most
+three cycles, and a peer's next tag reads its mask at least 18 cycles after
+the write. The tag wait bound was found
+to hold with close-first cycles. A close-first cycle always starts a close,
+because its candidate cannot leave in the cycle between, so with the F1
+beats and the one deferral an urgent tag issues within five cycles of
+becoming urgent, against eight allowed, also at the turnovers 13 to 14 and
+27 to 0. The interface's close-to-tag figures (447, 480, 463 and 513
+cycles) follow from it. The review also checked the arithmetic of
+``HOLD_LIMIT`` and ``CLOSE_LIMIT`` at every size, a case of D = 8 at 7
+units (a close at cycle 10 before the hold and closes on the other pair at
+13 and 16 leave cycle 19 as the first free one), a watch's turn in the RTL
+(at most 64 + ``HOLD_LIMIT`` + 2 cycles), and that close-first cycles leave
+plain beats the cycles between closes, so no data, tag or mask beat is
+starved by them. It did not find D at 4 to 6 units, or count the
+preemptions of a hold by holes, mask beats and tags urgent by count at those
+sizes, and it did not check the closes stopped by a full tag or S queue
+during a hold. It ran no simulation, synthesis or layout.
