@@ -51,6 +51,38 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     break
   }
 }
+
+# Paths still short after the start flops' swaps run through deep logic,
+# such as the packer's row lookup into beat_q, whose placement moves with
+# each change of the netlist. Every cell of regular or low threshold on
+# such a path takes the super-low threshold, in passes as above.
+for {set pass 1} {$pass <= 12} {incr pass} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max 0.0 -corner slow] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      set old [$inst getMaster]
+      if {[$old isBlock] || ![regsub {_(R|L)$} [$old getName] {_SL} new_name]} {
+        continue
+      }
+      set new [$db findMaster $new_name]
+      if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+        continue
+      }
+      $inst swapMaster $new
+      incr swapped
+    }
+  }
+  puts [format "eco: path pass %d swapped %d, functional setup at SS %.1f ps, hold at FF %.1f ps" $pass $swapped \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  if {$swapped == 0} {
+    break
+  }
+}
 unset_case_analysis [get_ports scan_en]
 
 # Sign-off's timing at SS on the layout of these passes read two paths
@@ -65,8 +97,11 @@ foreach name {u_egress.credit_near$_SDFF_PP0_ u_ingress.ev_hot[24]$_SDFF_PP0_} {
   }
   set old [$inst getMaster]
   set old_name [$old getName]
+  if {[string match *_SL $old_name]} {
+    continue
+  }
   if {![regsub {_(R|L)$} $old_name {_SL} new_name]} {
-    error "eco: $name is $old_name, not of the regular or low threshold"
+    error "eco: $name is $old_name, of no known threshold"
   }
   $inst swapMaster [$db findMaster $new_name]
   puts "eco: $name $old_name -> $new_name"

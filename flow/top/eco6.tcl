@@ -24,8 +24,8 @@ proc read_times {file} {
     if {$line eq ""} {
       continue
     }
-    lassign [split $line \t] port endpoint setup hold buffers cells
-    dict set times $endpoint [list $setup $hold $buffers $cells]
+    lassign [split $line \t] port endpoint setup hold buffers cells early
+    dict set times $endpoint [list $setup $hold $buffers $cells $early]
   }
   close $in
   return $times
@@ -36,11 +36,11 @@ set fast [read_times $out/reports/${eco_input}_ports_fast.tsv]
 set spare_buffers {}
 set faster_cells {}
 dict for {endpoint slow_times} $slow {
-  lassign $slow_times setup slow_hold slow_buffers cells
+  lassign $slow_times setup slow_hold slow_buffers cells slow_early
   if {![dict exists $fast $endpoint]} {
     error "eco: $endpoint timed at SS but not at FF"
   }
-  lassign [dict get $fast $endpoint] - fast_hold fast_buffers
+  lassign [dict get $fast $endpoint] - fast_hold fast_buffers - fast_early
   if {[dict keys $slow_buffers] ne [dict keys $fast_buffers]} {
     error "eco: $endpoint has other hold buffers at SS and FF"
   }
@@ -65,13 +65,30 @@ dict for {endpoint slow_times} $slow {
   lappend spare_buffers {*}$taken
 
   # A path that stays within the watch takes the super-low threshold on
-  # its cells, the endpoint's register too, if its hold at FF has twice
-  # the margin to give.
-  if {$setup + $gain < $port_setup_watch && $fast_hold >= 2 * $port_hold_keep} {
+  # its cells, the endpoint's register too, if its hold keeps the margin
+  # after each swapped cell on its early path loses port_swap_loss of its
+  # delay.
+  if {$setup + $gain < $port_setup_watch} {
+    set swaps {}
     foreach cell $cells {
       if {[lsearch -exact $taken $cell] < 0} {
-        lappend faster_cells $cell
+        lappend swaps $cell
       }
+    }
+    set slow_loss 0.0
+    set fast_loss 0.0
+    foreach {early_cell delay} $slow_early {
+      if {[lsearch -exact $swaps $early_cell] >= 0} {
+        set slow_loss [expr {$slow_loss + $port_swap_loss * $delay}]
+      }
+    }
+    foreach {early_cell delay} $fast_early {
+      if {[lsearch -exact $swaps $early_cell] >= 0} {
+        set fast_loss [expr {$fast_loss + $port_swap_loss * $delay}]
+      }
+    }
+    if {$slow_hold - $slow_loss >= $port_hold_keep && $fast_hold - $fast_loss >= $port_hold_keep} {
+      lappend faster_cells {*}$swaps
     }
   }
 }

@@ -15,26 +15,39 @@ source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set_case_analysis 0 [get_ports scan_en]
 
-# hold buffers on a path, each with its delay from the output before it
-proc hold_buffers {path} {
-  set buffers {}
+# cells on a path, each with its delay from the output before it
+proc cell_delays {path} {
+  set delays {}
   set previous ""
   foreach point [get_property $path points] {
-    set name [get_full_name [get_property $point pin]]
-    if {![regexp {/Y$} $name] && [get_property [get_property $point pin] is_port] == 0} {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {![regexp {/Y$} $name] && ![get_property $pin is_port]} {
       continue
     }
     set arrival [get_property $point arrival]
-    if {[regexp {^(hold\d+)/Y$} $name -> buffer] && $previous ne ""} {
-      lappend buffers $buffer [format %.2f [expr {$arrival - $previous}]]
+    if {$previous ne "" && ![get_property $pin is_port]} {
+      lappend delays [get_full_name [get_property $pin instance]] [format %.2f [expr {$arrival - $previous}]]
     }
     set previous $arrival
+  }
+  return $delays
+}
+
+# hold buffers on a path, each with its delay
+proc hold_buffers {path} {
+  set buffers {}
+  foreach {cell delay} [cell_delays $path] {
+    if {[regexp {^hold\d+$} $cell]} {
+      lappend buffers $cell $delay
+    }
   }
   return $buffers
 }
 
 # Every input port path near setup: its setup and hold slack at this
-# corner, its hold buffers and the cells of its late path. The slow session lists the paths within
+# corner, its hold buffers, the cells of its late path and the delays of
+# its early path. The slow session lists the paths within
 # port_setup_watch of setup; the fast one times the paths of that list.
 set candidates {}
 if {$port_corner eq "slow"} {
@@ -73,7 +86,7 @@ foreach {port endpoint} $candidates {
     }
   }
   puts $report [join [list $port $endpoint [format %.2f [get_property $late slack]] \
-    [format %.2f [get_property $early slack]] [hold_buffers $early] [lsort -unique $cells]] \t]
+    [format %.2f [get_property $early slack]] [hold_buffers $early] [lsort -unique $cells] [cell_delays $early]] \t]
 }
 close $report
 puts "port_times: [llength $candidates] paths of $port_corner timed"

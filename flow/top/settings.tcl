@@ -162,9 +162,12 @@ set eco_hold_spare 20
 
 # The sixth ECO round takes hold buffers off input port paths that come
 # within port_setup_watch of setup at SS, while their hold at SS and FF
-# keeps port_hold_keep, both as sign-off times them, in ps.
+# keeps port_hold_keep, both as sign-off times them, in ps. Paths that
+# stay near take the super-low threshold where hold allows.
 set port_setup_watch 25.0
 set port_hold_keep 10.0
+# share of a cell's delay that a swap to the super-low threshold may take
+set port_swap_loss 0.4
 
 # global routing
 set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
