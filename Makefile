@@ -187,7 +187,7 @@ ci-function:
 # own check alone, with the figure no worse than given here, as
 # UNITS:RUN:FIGURE:LIMIT. The step fails on any other failure, on a worse
 # figure and on a listed run that passes.
-BENCH_UNITS_LISTED := 4:workload:beats_per_kcycle:499 4:windows:lone_closes_missing:4 \
+BENCH_UNITS_LISTED := 4:workload:beats_per_kcycle:498 4:windows:lone_closes_missing:4 \
   6:windows:lone_closes_missing:2
 
 ci-units:

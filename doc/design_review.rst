@@ -216,8 +216,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        cycles, the close at cycle 26 has F2 at 29, a tag cycle, so 7 closes
        in 28 cycles get 6 tag cycles.
      - moderate
-     - The phase rule is gone. Tag and mask beats go on either pair, at least
-       ``TAG_GAP`` cycles apart.
+     - The phase rule is gone. Tag and mask beats go on either pair. A mask
+       beat issues at least ``TAG_GAP`` cycles after a tag or mask beat, and
+       so does a tag below 7 units.
      - ``+test=workload`` measures the rate at one close every 4 cycles.
    * - DR-17
      - An enable that the core had applied was carried out again after

@@ -568,14 +568,16 @@ named in ``tools/``.
    * - eco4, eco5
      - ``flow/top/eco4.tcl``, ``eco5.tcl``
      - super-low threshold for the start registers of the paths that flat
-       timing across the hierarchy finds short, and then for every register
-       that starts a path short of setup at SS, with no wire changed
-       (``eco4.odb``, ``eco5.odb``)
+       timing across the hierarchy finds short, then for every register
+       that starts a path short of setup at SS, and then for every cell of
+       a path still short, with no wire changed (``eco4.odb``,
+       ``eco5.odb``)
    * - eco6
      - ``flow/top/port_times.tcl``, ``eco6.tcl``
      - input port paths timed one corner a session, and the hold buffers
        that a path near setup can spare taken off it, last first, while its
-       hold at SS and FF keeps 10 ps (``eco6.odb``)
+       hold at SS and FF keeps 10 ps; a path still near setup takes the
+       super-low threshold where its hold allows (``eco6.odb``)
    * - final
      - ``flow/LEVEL/finish.tcl``
      - checks, netlist, constraints and parasitics, and at the partition

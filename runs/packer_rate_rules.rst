@@ -1,0 +1,127 @@
+Top: the packer's last lost beats at the peak workload
+======================================================
+
+On the RTL with the close watch (3d45cef) ``make bench-seeds`` passed 74 of
+80 runs. The workload run lost 15 beats over seeds 1 to 10, each one a
+serving cycle with nothing to issue, one beat short of 1000 in 9,996 cycles
+of one order. A copy of the packer with debug prints, outside the
+repository, traced all 15. Each ends in the same state: the pair that the
+cycle serves has no data candidate, and its ready tag is held off by
+``TAG_GAP`` because a tag issued in the cycle before. It often falls on the
+calendar's turnover, where one pair has cycles 13 and 14, or 27 and 0. Two
+ways lead there. An urgent tag takes a cycle in which its pair could have
+started a close, often after its one-time deferral was spent on the other
+pair's F1 cycle. Or the round robin picks a plain beat on the well-supplied
+pair while closes could start and the other pair has no plain candidate. In
+both the close whose F1 would have fed the short pair starts too late.
+
+Seed 3, three-beat windows order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Calendar cycle
+     - Pair
+     - Issued
+     - State
+   * - 23
+     - {0,1}
+     - plain beat, urgent tag deferred
+     - pair {2,3}'s last cycle was an F1
+   * - 24
+     - {2,3}
+     - urgent tag
+     - 9 close candidates, a close may start
+   * - 25
+     - {0,1}
+     - close of peer 21
+     - its only candidate
+   * - 26
+     - {2,3}
+     - F1
+     -
+   * - 27
+     - {0,1}
+     - tag
+     - nothing else
+   * - 0
+     - {0,1}
+     - nothing
+     - tag gap; 27 last rows waiting on that pair
+
+A close at 24 would have put its F1 at 25, peer 21's close at 27 and the
+tag at 0.
+
+At 7 units the packer now lets a tag follow a tag at once, unless egress's
+one-entry mask write buffer would still hold a write in the tag's read
+cycle, which it keeps in a register (``write_held``), and it serves closes
+first in a cycle when a close may start, its pair had a close candidate,
+no close is held, and the other pair had no plain candidate or a tag will
+be urgent (Specification, section Issue calendar). Both rules are kept to
+7 units. The flag is registered a cycle ahead. New assertions:
+``close_first_open`` and ``held_mask_unread``.
+
+.. list-table:: Lost beats over seeds 1 to 10, make bench-seeds (turns / windows / random)
+   :header-rows: 1
+
+   * - RTL
+     - Lost beats
+     - Runs passed
+   * - 3d45cef (close watch)
+     - 3 / 10 / 2
+     - 74 of 80
+   * - 1c6a70c (merged at 2697080)
+     - 0 / 0 / 0
+     - 80 of 80
+
+Rules tried first, seeds 1 to 10 unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Result
+   * - back-to-back tags alone
+     - 0 / 7 / 1
+   * - closes over plain beats when the other pair is dry
+     - 5 / 15 / 4
+   * - the same, and an urgent tag gives way to it
+     - 4 / 14 / 2
+   * - an urgent tag gives way to any close that may start
+     - 141 / 387 / 84
+   * - back-to-back tags and the rule above
+     - 1 (windows, seed 1)
+   * - back-to-back tags and a close preference decided in the cycle
+     - 1 (windows, seed 10); ``hold_bounded`` fired at seed 26
+   * - all three decided in the cycle
+     - 0, but it adds logic in front of the pick
+   * - registered flag without the urgency term
+     - 0, but ``hold_bounded`` fired at seed 15
+   * - registered flag, also during a hold
+     - 1 (windows, seed 3, over seeds 1 to 26)
+   * - both rules at every size
+     - ``tag_wait_bounded`` fired at 4 and 5 units
+   * - close-first at 7 units, back-to-back tags at every size
+     - 4-unit windows order 496 (498 without)
+
+The kept rule lost one beat in the random order at seed 36 of the seeds 11
+to 50, run in the debug copy: pair {2,3} had no candidate at all, and the
+tags at calendar cycles 11, 13 and 14 would need a second buffer entry.
+
+At smaller sizes ``make bench-units`` gives 666 in every order at 5 and 6
+units and 500, 498 and 500 at 4 (peers in turn, windows, random), the same
+as 3d45cef, whose close watch lowered the 4-unit figure from 499
+(BENCH_UNITS_LISTED now 498). The closes run's worst wait at 7 units over
+seeds 1 to 10 is 701 to 777 cycles (709 to 835 before), and at 4 units 891
+to 1,069, as before.
+
+Synthesis of the top gives 107,775 cells (107,551 before) and misses the
+clock by 16 ps in its estimate (22 ps before). The layout of this RTL
+(flow of 498e624) ends at -32.9 ps of functional setup at SS: the input
+ports into ``u_ingress.port_peer`` and ``port_valid``, whose registers stand
+400 um south of their pins beside the peer state that they select, the
+ingress ready flag, egress data, and the packer's row lookup into
+``beat_q``. The layout of 3d45cef's RTL, without these two rules, met
+sign-off's setup at +7.9 ps with the flow of 561037f; the paths are the same
+groups, each 30 to 70 ps worse after a placement that differs by 20 to 60
+um at these registers.
