@@ -356,3 +356,21 @@ as before. The figures that ``--record`` changed::
   bench_beats_per_kcycle_random   942 -> 1000
   bench_steady_end_ns           87143 -> 87140
   power_mw                    78.0207 -> 78.0219
+
+Thirteenth and fourteenth whole runs, on the packer's new rules
+---------------------------------------------------------------
+
+The partition's RTL, netlist and layout are those of the twelfth run; its
+bench builds the whole design, whose packer changed. The thirteenth run (at
+561037f, close watch) and the fourteenth (at 2697080, close watch,
+back-to-back tags and close-first cycles), each ``signoff run -j 7
+signoff/tlee_part.toml --record`` beside the top's flow, ended ``SIGNOFF
+PASS tlee_part: 28 passed`` in 15 minutes. Setup +12.6 ps, hold +5.5 ps,
+outline and cells read as before, and the bench gives 1000 in all three
+orders. The thirteenth run also brought the local build's partition GDS,
+rebuilt by ``make gds``, back under a judged run, which the top's
+``levels`` check needs. The figures that the fourteenth run changed::
+
+  bench_steady_start_ns   80052 -> 80070
+  bench_steady_end_ns     87140 -> 87158
+  power_mw              78.0219 -> 77.858
