@@ -103,6 +103,14 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# where every cell stands before the round
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -144,18 +152,43 @@ foreach name [lsort -unique $faster_cells] {
   incr swapped
 }
 puts "eco: $swapped cells on port paths take the super-low threshold"
-set touched 0
-foreach name [lsort -unique $spare_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+
+# Hold between registers, which the fifth round's swaps can shorten. Port
+# paths stay out of this repair, since a session of both corners reads
+# their hold against the compromise reference.
+set_false_path -hold -from [all_inputs]
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -from [all_inputs]
+detailed_placement
+check_placement
+
+# wires of the nets of new, moved or resized cells, and of the buffers' nets
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name [lsort -unique $spare_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr touched
 }
+set touched [dict size $touched]
 puts "eco: $touched nets routed again"
 global_route -end_incremental
 
