@@ -157,3 +157,25 @@ Changes after freeze
        (item 2), 881 beats per 1000 cycles in the three-beat windows order
        (item 3), and ``held_fields`` and ``held_snapshot`` in the new scan
        run (item 4).
+   * - 3d45cef
+     - In ``tlee_packer``: one due close is watched at a time, in turn, and
+       one watched for 64 cycles is held until it starts, with the round
+       robin starting at its peer and other peers' closes masked in the
+       eligibility registers (884a548, 2b4e59a). New assertions
+       ``hold_bounded`` and ``close_wait_bounded``, both seen to fail on a
+       copy whose held peer is kept ineligible. The synthesized top has
+       107,551 cells and 27,470 flops.
+     - The closes run: a tag whose close waited for other peers' traffic
+       (up to 1,225 cycles at 5 units) and no stated bound on a close's
+       start (Interface, section Latency and credits).
+   * - 2697080
+     - In ``tlee_packer``: at 7 units a tag may follow a tag at once unless
+       egress's mask write buffer would still hold a write in its read
+       cycle (``write_held``), and a cycle serves closes first when a close
+       may start, its pair had a close candidate, no close is held and the
+       other pair had no plain candidate or a tag will be urgent (83acd03,
+       1c6a70c). In ``tlee_egress``: assertion ``held_mask_unread``; in
+       ``tlee_packer``: ``close_first_open``. The synthesized top has
+       107,775 cells and 27,486 flops.
+     - ``make bench-seeds``: the workload run one beat short of 1000 in
+       9,996 cycles at 6 of the seeds 1 to 10 (74 of 80 runs passed).
