@@ -267,17 +267,10 @@ close order, which is the order in which tags issue. In the ring the tag
 slot encrypts ``J0`` of the peer's next window, whose keystream is that
 window's tag mask. The tag reads its own mask from ``mask_mem`` two cycles
 before egress and writes the next one at egress. A write that meets a read
-waits in a one-entry buffer until a cycle without a read, and a write that
-follows it at once takes its place as it leaves. A mask beat issues at least
-``TAG_GAP`` (2) cycles after a tag or mask beat, and so does a tag beat
-below 7 units. At 7 units a tag beat may follow another at once, unless the
-buffer would still hold a write in the tag's read cycle. The packer keeps
-that state a cycle ahead. The buffer is full in that cycle if a tag or mask
-beat issued three cycles before the tag and either a tag issued in the cycle
-before or the buffer was already full (assertion ``held_mask_unread`` in
-``tlee_egress``). Two or three tags can therefore issue back to back. No tag
-reads the peer whose mask waits in the buffer, since a peer's tags are a
-whole window apart. At egress the slot carries
+waits a cycle in a one-entry buffer, and tag and mask beats issue at least
+``TAG_GAP`` (2) cycles apart, so the buffer is empty again before the next
+write. No tag reads the peer whose mask waits in the buffer, since a peer's
+tags are a whole window apart. At egress the slot carries
 ``T = mask xor S``. A peer's first window after enable gets its mask from a
 mask slot issued in its own beat before the peer's first data slot, which
 also sets the peer's ``ctr_mem`` word to the window before window 0. A mask
@@ -434,30 +427,13 @@ order of priority:
    its becoming ready and the issue of the tag before it, or while the tag
    queue holds ``TAG_QUEUE`` - 2 (14) closes or more. An urgent tag still
    gives way once, when the next cycle serves the other pair and that pair
-   had no data beat or close of item 5 in its last cycle, and it gives way
-   in every cycle that serves closes first;
+   had no data beat or close of item 5 in its last cycle;
 3. a beat for a key write's empty position;
 4. a mask beat;
 5. a data beat or a close of a peer, chosen round robin, whose next beat goes
-   to this pair, that holds a credit and whose slots are staged. In a cycle
-   that serves closes first only closes are chosen;
+   to this pair, that holds a credit and whose slots are staged;
 6. a spare close, once ``SPARE_WAIT`` (4) serving cycles in a row have had
    no data beat or close of item 5.
-
-At 7 units a cycle serves closes first when a close may start in it, its
-pair had a close candidate in its last cycle, no close is held, and either
-the other pair had no plain data candidate in its last cycle or a ready tag
-will be urgent. The close's F1 then fills the other pair's next cycle with
-data, and an urgent tag does not take a cycle in which a close can start.
-The packer decides this a cycle ahead, from its registers, and a close
-chosen in the cycle before clears it. Assertion ``close_first_open`` checks
-that a close may start in every cycle that serves closes first. While a
-close is held, no cycle serves closes first, because the F1 beats and gaps
-of the other pair's closes would keep the held close's pair from starting
-it. At fewer units the calendar, not the order of issue, sets the rate, and
-no cycle serves closes first, since an urgent tag that gave way there could
-wait past the bound below. Back-to-back tags are also kept to 7 units,
-because at 4 units they lowered the rate.
 
 The round robin of items 5 and 6 takes the first candidate above the peer
 of the last beat that either item issued two or more cycles before, and else
@@ -475,10 +451,7 @@ pair runs short for a cycle or two, and a spare close there would spend the
 other pair's next cycle on that flush. A peer's beats mostly alternate
 between the pairs, so the staged rows can come to favour one pair.
 The pair that runs short then has cycles with nothing but tags to issue, and
-the one-time deferral of an urgent tag keeps a tag for such a cycle. Where
-that pair has two cycles in a row at the calendar's turnover, it needs two
-beats in them, which an F1 of the other pair's close and a tag, or two tags
-back to back, can supply. A
+the one-time deferral of an urgent tag keeps a tag for such a cycle. A
 ready tag at the head of the queue with a credit at hand therefore issues
 within ``TAG_HOLD`` + ``CLOSE_SPAN`` + ``TAG_GAP`` + ``SLOT_INTERVAL`` + 1
 cycles (24 at 7 units), which assertion ``tag_wait_bounded`` checks.
