@@ -267,11 +267,12 @@ peer's IV was loaded after its last enable and after the last ``rst_n``.
 Disable (target 6) is given after the transaction layer has stopped the peer.
 Firmware then polls the peer's bit in ``IDLE_LO`` or ``IDLE_HI``. The bit is
 set once the peer's staged slots have left and its open window has been
-closed with a tag. Once the peer's staged slots have left, its close starts
-within ``CLOSE_LIMIT`` cycles with a credit at hand, 6,912 at 7 units, and
-its tag leaves within the time that the Interface gives (section Latency
-and credits). No bound is stated for the staged slots themselves while
-other peers send, so a time-out on the poll is a choice of the firmware.
+closed with a tag. Once the peer's staged slots have left, its close
+starts within ``CLOSE_LIMIT`` cycles with a credit at hand, 6,912 at 7
+units, except in the traffic of design review finding DR-43, and its tag
+leaves within the time that the Interface gives (section Latency and
+credits). No bound is stated for the staged slots themselves while other
+peers send, so a time-out on the poll is a choice of the firmware.
 
 Re-keying a peer is a disable, a wait for its idle bit, a full key load (K1
 to K14, IV and K0, H to H^4) and an enable. After ``rst_n`` alone the keys
@@ -800,10 +801,10 @@ These items stand in ``signoff/pending`` with their figures:
        qualified
    * - a tag's wait while other peers keep the ingress busy
        (``bench-closes``)
-     - up to 853 cycles from a window's end at 7 units (limit 1,000); up to
-       1,200, 1,225 and 1,074 at 4, 5 and 6 units
-     - firmware that polls the idle bit after a disable must allow for a
-       wait with no stated bound (section Firmware)
+     - up to 835 cycles from a window's end at 7 units (limit 1,000); up to
+       1,069, 1,051 and 975 at 4, 5 and 6 units
+     - firmware that polls the idle bit after a disable must allow for the
+       wait that section Firmware gives
 
 The project's overview lists further known weaknesses (section What is
 closed and what is open). Those that bear on integration are:
