@@ -125,3 +125,9 @@ ingress ready flag, egress data, and the packer's row lookup into
 sign-off's setup at +7.9 ps with the flow of 561037f; the paths are the same
 groups, each 30 to 70 ps worse after a placement that differs by 20 to 60
 um at these registers.
+
+The rules were backed out of the design at 7386786, so that the top could
+be laid out and signed off on the close watch alone, whose layout with the
+same flow meets setup (functional setup 0.0 ps in the flow after its sixth
+ECO round, hold +9.9 ps). They stay on branch ``rate21`` until a layout of
+them meets timing.

@@ -179,3 +179,4 @@ Changes after freeze
        107,775 cells and 27,486 flops.
      - ``make bench-seeds``: the workload run one beat short of 1000 in
        9,996 cycles at 6 of the seeds 1 to 10 (74 of 80 runs passed).
+       Backed out at 7386786, since its layout missed setup by 32.9 ps.
