@@ -131,3 +131,34 @@ be laid out and signed off on the close watch alone, whose layout with the
 same flow meets setup (functional setup 0.0 ps in the flow after its sixth
 ECO round, hold +9.9 ps). They stay on branch ``rate21`` until a layout of
 them meets timing.
+
+Mend of DR-43 on the same branch
+--------------------------------
+
+Branch ``hold43`` (from the RTL of the rules above) bars a held close's
+cycles to urgent tags: while a close is held, an urgent tag neither gives
+way nor takes a cycle of the held pair in which the held close may start.
+The barred cycle is found a cycle ahead from the watch registers, and a new
+assertion, ``held_cycle_barred``, checks the rule. At 4 units it lowered
+the workload rate from 498 to 495 and raised the 4-unit closes waits to
+861 to 1,095, so it is kept to 6 and 7 units. On it ``make bench-seeds``
+passes 80 of 80 runs, ``make bench-units`` gives 498 at 4 units as before,
+and the closes run's worst waits are 701 to 777 cycles at 7 units and 891
+to 1,069 at 4, seed for seed as without it. ``HOLD_LIMIT`` and
+``CLOSE_LIMIT`` stay as they were; the four preemptions that they allow
+are still not derived, and D was not derived again at 4 to 6 units.
+
+A directed run near DR-43's traffic (a credit stall, 14 peers closing
+two-slot windows, 8 peers sending lone slots, one due close during the
+stall, the tag queue at 12 to 13) did not reach it: ``hold_bounded`` never
+fired on the RTL without the mend in about 120 runs, and the held close
+started 4 to 20 cycles after the credits came back. The run could not tell
+from the ports which close was held, so it was not kept, and DR-43 has no
+test. Synthesis, layout, coverage and mutants were not run on the branch's
+last commit.
+
+The RTL and specification changes of both branches, from the close watch's
+RTL (3d45cef), are kept as ``runs/trial_rate_rules.patch``, written by
+``git diff 3d45cef hold43 -- rtl doc/spec.rst`` (apply with ``git apply``).
+The branches also carry the Interface's and the design review's text for
+them.
