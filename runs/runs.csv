@@ -120,3 +120,6 @@ trelleborg_lee-eco5-1,trelleborg_lee,eco,0.0,0.0,8.2,,0,21935,ad22535
 trelleborg_lee-final-11,trelleborg_lee,final,0.0,0.0,8.2,,0,21935,ad22535
 trelleborg_lee-eco6-1,trelleborg_lee,eco,0.0,0.0,8.5,,0,21791,uncommitted
 trelleborg_lee-eco6-2,trelleborg_lee,eco,0.0,0.0,7.6,,0,21791,aea304c
+trelleborg_lee-eco6-3,trelleborg_lee,eco,-32.9,,6.5,,0,,a26c931
+trelleborg_lee-eco6-4,trelleborg_lee,eco,0.0,0.0,9.9,,0,21795,a26c931
+trelleborg_lee-final-12,trelleborg_lee,final,0.0,0.0,9.9,,0,21795,a26c931

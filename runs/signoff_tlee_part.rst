@@ -374,3 +374,14 @@ rebuilt by ``make gds``, back under a judged run, which the top's
   bench_steady_start_ns   80052 -> 80070
   bench_steady_end_ns     87140 -> 87158
   power_mw              78.0219 -> 77.858
+
+Fifteenth whole run, on the close watch's RTL
+---------------------------------------------
+
+The issue rules at 7 units were backed out after the fourteenth run
+(7386786), so the design's RTL is again that of the thirteenth run (3d45cef).
+The top's first whole run on it failed its ``levels`` check, since the
+partition's last run had read the RTL of the backed-out rules. The
+fifteenth run (``signoff run -j 12 signoff/tlee_part.toml --record``, 10
+minutes, at b194e9a) ended ``SIGNOFF PASS tlee_part: 28 passed`` with the
+thirteenth run's figures: setup +12.6 ps, hold +5.5 ps and power 77.99 mW.
