@@ -811,6 +811,6 @@ closed and what is open). Those that bear on integration are:
 
 - A scan shift writes the memories, so keys, IVs and hash powers must be
   loaded again after scan test.
-- The flow, flat timing and sign-off read the input port paths up to 6 ps
-  apart and the outputs up to 63 ps apart; all three read every port group
-  positive (``make report-port-timing`` on the layout of ad22535).
+- The flow, flat timing and sign-off read the input port paths up to 14 ps
+  apart and the outputs up to 59 ps apart; all three read every port group
+  positive (``make report-port-timing`` on the layout of a26c931).

@@ -380,3 +380,39 @@ SS; which registers take the latest arrivals was not examined. The top's
 sign-off clock checks pass. The scan shift simulation (5 of 5 chains
 at the top, 4 of 4 in the partition), the four-state run and the ring bound
 also passed on this layout.
+
+On the close watch's layout
+---------------------------
+
+The project's own checks ran on the layout of the close watch's RTL
+(3d45cef) with the flow of a26c931: ``make reports`` (IR drop in place read
+with the power and drop of the top's first whole run, the same layout),
+``make scan-shift``, ``make four-state``, ``make ring-bound``, ``make
+check-routed`` and ``make equiv-last``. Every one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Figure
+   * - flat timing, functional mode
+     - setup +3.9 ps at SS, hold +9.3 ps at FF; shift mode setup +28.0 ps
+   * - flat clock arrival, SS
+     - 496.8 to 551.5 ps over 54,511 registers (54.7 ps), 36.0 ps over the
+       top's own
+   * - port groups, worst spread of the three timers
+     - 13.7 ps on the inputs (``in_ig_control``: flow 20.4, flat 11.9,
+       sign-off 6.7 ps), 58.7 ps on the outputs
+   * - IR in place at 1.25 x
+     - 1.54% (``u_part0`` VSS); 0.78% with every SRAM at 2.5 mW
+   * - SLVT share, partition and top
+     - 8.8%, 15.0%
+   * - latency
+     - 30 cycles over 36,667 slots
+   * - rate
+     - 1000 beats per 1000 cycles
+   * - scan shift
+     - 4 of 4 chains in the partition, 5 of 5 at the top
+   * - four-state run, ring bound
+     - 305 core cycles with no unknown control output; 30 cycles in every
+       run
