@@ -1,6 +1,69 @@
 Sign-off run of the top
 =======================
 
+Whole runs on the close watch
+-----------------------------
+
+The top's layout was built by ``make gds`` from the RTL of 3d45cef (the
+packer's close watch) with the flow of a26c931, whose sixth repair round
+times the input port paths one corner a session
+(``runs/trelleborg_lee_port_trim.rst``). The flow read functional setup
+0.0 ps and hold +9.9 ps at FF. The first whole run (``signoff run -j 9
+signoff/trelleborg_lee.toml --record`` at 94721cd, 68 minutes) ended
+``SIGNOFF FAIL trelleborg_lee: 28 passed; failed: levels``::
+
+  fail tlee_part: build/signoff/tlee_part/report.json says PASS, but changed
+  since: rtl/tlee_pkg.sv, rtl/tlee_packer.sv, rtl/tlee_egress.sv
+
+The partition's last run (the fourteenth) had been made with the bench of
+the issue rules that were backed out after it. The partition ran again (its
+fifteenth whole run) on the current RTL, and then the top's second whole
+run (``signoff run -j 12 signoff/trelleborg_lee.toml --record`` at
+a943e25, 76 minutes) ended ``SIGNOFF PASS trelleborg_lee: 29 passed; not
+applicable: frozen, antenna, rebuilt, faults, record``. The layout is the same in both runs,
+and every other check of the first run passed with the figures below.
+
+.. list-table:: Checks of the whole runs on the close watch
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +6.7 ps at SS (``ig_valid`` into
+       ``u_ingress.port_valid``), +75.2 ps at TT, +117.4 ps at FF; hold
+       +27.3 ps at SS, +15.8 ps at TT and +9.6 ps at FF; shift mode
+       +42.2 ps at SS
+   * - ir
+     - pass: VDD 1.607% (11.3 mV at ``u_ctrblk.u_ctr_mem``), VSS 1.153%,
+       against 1.8%
+   * - power
+     - pass: 499.3 mW on the workload at TT, each partition at the 77.99 mW
+       of its fifteenth run (498.8 mW in the first run, at 77.86 mW each)
+   * - drc, routing, lvs
+     - pass: 258 rules, no router violation, open or short in 150,640
+       signal nets; the GDS traced to every cell's pins
+   * - equiv, crossings, gatesim
+     - pass: 302 outputs and 27,470 registers proved equal to the
+       synthesized netlist; 758 crossings; the eight runs on both netlists
+       from every start
+   * - bench, coverage
+     - pass: eight runs in 26.1 s, 1000 beats per 1000 cycles in each of
+       the three arrival orders; 99.95% of lines (2,094 of 2,095) and 99.5%
+       of branches (757 of 761), the uncovered ones in the packer
+   * - mutants
+     - pass: 26 of 30 over all modules (86.7% against 85%), 4 proved
+       equivalent, and 19 of 20 in control logic (95% against 70%); the
+       survivors are 2, 11, 23 and 30, and 99 in control logic
+   * - goals
+     - pass: outline 208,911 um2 (at most 208,920), 1000 beats per 1000
+       cycles, rate 1.0 of the ideal
+   * - clocks, electrical, sdc, constrained, exceptions, corners,
+       parasitics, macros, grid, placement, structure, rtl, size, design,
+       lock
+     - pass; clock skew 43.7 ps, port skew 29.5 ps, clock slew 29.1 ps,
+       clock arrival 532.2 ps (``clk``) and 430.1 ps (``hclk``) at SS;
+       107,538 synthesized cells and 146,285 placed
+
 Whole run on the repairs of issue 21
 ------------------------------------
 
