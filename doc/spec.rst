@@ -202,14 +202,26 @@ the other pair, each ``CLOSE_GAP`` after the last, can fall just before
 every cycle of the held pair. At 6 and 7 units they cannot.
 
 Let D be the longest that the closes before a hold and, at 6 and 7 units,
-the closes on the other pair can keep the held pair's cycles from starting
-a close, found from the calendar. A tag, hole or mask beat that takes the
-held pair's cycle adds at most D, and the bound allows four of them. A hold
-thus lasts at most ``HOLD_LIMIT`` = 5 D + 2 cycles with a credit
-(assertion ``hold_bounded``). A due close is watched after at most 63 other
-watches, each of which may begin a cycle late, so it starts within
-``CLOSE_LIMIT`` = 64 (64 + ``HOLD_LIMIT`` + 2) cycles with a credit,
-whatever the other peers send (assertion ``close_wait_bounded``).
+the closes on the other pair can keep the held pair's cycles from starting a
+close, found from the calendar. In a cycle of the held pair in which the
+held close may start, the reserved F1 beats of item 1 cannot issue, because
+no close may start while one is pending, and the round robin of item 5
+starts at the held peer. Only a tag, hole or mask beat can take such a
+cycle, and each adds at most D. At 6 and 7 units an urgent tag does not take
+it, and does not give way to the other pair while a close is held (section
+Issue calendar). Otherwise the other pair's closes could keep the tag queue
+at 14 closes, so that a tag urgent by its count took the held pair's open
+cycle again after each of them, for as long as those closes went on. Holes
+and mask beats come from firmware commands, which the key-load sequencer
+carries out one at a time. At 4 and 5 units no close but the held one starts
+during a hold, and tags still take such cycles, because barring them there
+lowered the rate at 4 units. The bound allows four of these preemptions, a
+figure that is not derived from the rules. A hold thus lasts at most
+``HOLD_LIMIT`` = 5 D + 2 cycles with a credit (assertion ``hold_bounded``).
+A due close is watched after at most 63 other watches, each of which may
+begin a cycle late, so it starts within ``CLOSE_LIMIT`` = 64 (64 +
+``HOLD_LIMIT`` + 2) cycles with a credit, whatever the other peers send
+(assertion ``close_wait_bounded``).
 
 .. list-table:: Close start bound by size, in cycles with a credit
    :header-rows: 1
@@ -267,10 +279,17 @@ close order, which is the order in which tags issue. In the ring the tag
 slot encrypts ``J0`` of the peer's next window, whose keystream is that
 window's tag mask. The tag reads its own mask from ``mask_mem`` two cycles
 before egress and writes the next one at egress. A write that meets a read
-waits a cycle in a one-entry buffer, and tag and mask beats issue at least
-``TAG_GAP`` (2) cycles apart, so the buffer is empty again before the next
-write. No tag reads the peer whose mask waits in the buffer, since a peer's
-tags are a whole window apart. At egress the slot carries
+waits in a one-entry buffer until a cycle without a read, and a write that
+follows it at once takes its place as it leaves. A mask beat issues at least
+``TAG_GAP`` (2) cycles after a tag or mask beat, and so does a tag beat
+below 7 units. At 7 units a tag beat may follow another at once, unless the
+buffer would still hold a write in the tag's read cycle. The packer keeps
+that state a cycle ahead. The buffer is full in that cycle if a tag or mask
+beat issued three cycles before the tag and either a tag issued in the cycle
+before or the buffer was already full (assertion ``held_mask_unread`` in
+``tlee_egress``). Two or three tags can therefore issue back to back. No tag
+reads the peer whose mask waits in the buffer, since a peer's tags are a
+whole window apart. At egress the slot carries
 ``T = mask xor S``. A peer's first window after enable gets its mask from a
 mask slot issued in its own beat before the peer's first data slot, which
 also sets the peer's ``ctr_mem`` word to the window before window 0. A mask
@@ -427,13 +446,41 @@ order of priority:
    its becoming ready and the issue of the tag before it, or while the tag
    queue holds ``TAG_QUEUE`` - 2 (14) closes or more. An urgent tag still
    gives way once, when the next cycle serves the other pair and that pair
-   had no data beat or close of item 5 in its last cycle;
+   had no candidate for item 5 in its last cycle, whatever issued there,
+   except while a close is held at 6 or 7 units. It also gives way in every
+   cycle that serves closes first and, while a close is held at 6 or 7
+   units, in every cycle of the held pair in which the held close may
+   start;
 3. a beat for a key write's empty position;
 4. a mask beat;
 5. a data beat or a close of a peer, chosen round robin, whose next beat goes
-   to this pair, that holds a credit and whose slots are staged;
+   to this pair, that holds a credit and whose slots are staged. In a cycle
+   that serves closes first only closes are chosen;
 6. a spare close, once ``SPARE_WAIT`` (4) serving cycles in a row have had
-   no data beat or close of item 5.
+   no candidate for item 5, whatever issued in them.
+
+At 7 units a cycle serves closes first when a close may start in it, its
+pair had a close candidate in its last cycle, no close is held, and either
+the other pair had no plain data candidate in its last cycle or a ready tag
+will be urgent. The close's F1 then fills the other pair's next cycle with
+data, and an urgent tag does not take a cycle in which a close can start.
+The packer decides this a cycle ahead, from its registers, and a close
+chosen in the cycle before clears it. Assertion ``close_first_open`` checks
+that a close may start in every cycle that serves closes first. While a
+close is held, no cycle serves closes first, because the F1 beats and gaps
+of the other pair's closes would keep the held close's pair from starting
+it. At fewer units the calendar, not the order of issue, sets the rate, and
+no cycle serves closes first, since an urgent tag that gave way there could
+wait past the bound below. Back-to-back tags are also kept to 7 units,
+because at 4 units they lowered the rate.
+
+At 6 and 7 units, while a close is held, the packer finds a cycle ahead,
+from its registers, whether the next cycle serves the held pair (either pair
+for a marker row) and whether a close may start in it. Such a cycle keeps
+out an urgent tag in the same register as a cycle that serves closes first
+(assertion ``held_cycle_barred``). No close may start while the tag queue
+holds ``TAG_QUEUE`` closes or the S queue is full, so in those cycles tags
+issue as before and neither queue overflows.
 
 The round robin of items 5 and 6 takes the first candidate above the peer
 of the last beat that either item issued two or more cycles before, and else
@@ -451,10 +498,18 @@ pair runs short for a cycle or two, and a spare close there would spend the
 other pair's next cycle on that flush. A peer's beats mostly alternate
 between the pairs, so the staged rows can come to favour one pair.
 The pair that runs short then has cycles with nothing but tags to issue, and
-the one-time deferral of an urgent tag keeps a tag for such a cycle. A
+the one-time deferral of an urgent tag keeps a tag for such a cycle. Where
+that pair has two cycles in a row at the calendar's turnover, it needs two
+beats in them, which an F1 of the other pair's close and a tag, or two tags
+back to back, can supply. A
 ready tag at the head of the queue with a credit at hand therefore issues
 within ``TAG_HOLD`` + ``CLOSE_SPAN`` + ``TAG_GAP`` + ``SLOT_INTERVAL`` + 1
-cycles (24 at 7 units), which assertion ``tag_wait_bounded`` checks.
+cycles (24 at 7 units), which assertion ``tag_wait_bounded`` checks. The
+last cycle is the one in which the tag gave way, or during a hold at 6 or 7
+units the held pair's cycle that it leaves to the held close, whose F1 then
+falls within ``CLOSE_SPAN``. A hole or mask beat that takes that cycle
+instead leaves the tag the other pair's next cycles, which during a hold
+carry no F1 of a later close, so the bound is the same with a hold.
 
 A peer that issued in one of the last four cycles is not chosen for a data
 beat. Without that rule a peer could send a lone slot in half 0 at 13 and
@@ -619,7 +674,8 @@ Memories
      - ``fakeram7_64x256``
      - 1
      - ``{128'd0, mask}``
-     - one read and one write per tag or mask beat
+     - one read per tag beat, one write per tag or mask beat, one-entry
+       write buffer
    * - staging
      - ``fakeregfile_128x64``
      - 4

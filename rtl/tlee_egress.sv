@@ -109,9 +109,9 @@ module tlee_egress
     mask_q <= mask_read_data[127:0];
   end
 
-  // A mask write that meets a tag's read waits a cycle in the write buffer.
-  // Tag and mask beats issue at least TAG_GAP (2) cycles apart, so the
-  // buffer is empty again before the next write.
+  // A mask write that meets a tag's read waits in the write buffer until a
+  // cycle without a read. The packer issues no tag whose read would meet a
+  // held write, so the buffer never needs a second entry.
   logic                 held_valid;
   logic [PEER_BITS-1:0] held_peer;
   logic [127:0]         held_mask;
@@ -143,6 +143,8 @@ module tlee_egress
     .read_data  (mask_read_data)
   );
 
+  held_mask_unread: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    !(tag_read && held_valid));
   held_mask_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     !(mask_write && tag_read && held_valid));
   held_mask_not_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)

@@ -254,14 +254,23 @@ module tlee_packer
   logic                 pick_hole;
   logic                 first_now;
 
-  // Tag and mask beats use mask_mem at egress, so they issue at least
-  // TAG_GAP cycles apart, which leaves its write buffer a free cycle.
+  // A mask beat issues TAG_GAP cycles after a tag or mask beat. At 7 units
+  // a tag may follow a tag at once, unless egress would still hold a mask
+  // write in its buffer when the tag reads mask_mem. The buffer is
+  // modelled here three cycles ahead: a write waits when it meets a read,
+  // and stays while writes follow back to back. Below 7 units tags keep
+  // TAG_GAP too, since the calendar sets the rate there, and back-to-back
+  // tags lost beats at 4 units.
+  localparam bit FULL_RATE = UNITS == 7;
+
   logic tag_waiting;
   logic [4:0] tag_stall;
   logic [1:0] tag_gap;
+  logic [1:0] mask_written;
+  logic       write_held;
 
   assign tag_waiting = (tq_count != '0) & tq_ready[tq_head];
-  assign tag_ok = tag_waiting & (tag_gap == 2'd0) & credit_available;
+  assign tag_ok = tag_waiting & (FULL_RATE ? !write_held : tag_gap == 2'd0) & credit_available;
 
   // A ready tag gives way to data beats and closes for up to TAG_HOLD
   // cycles, or until the tag queue is nearly full. Ready tags are then kept
@@ -294,15 +303,45 @@ module tlee_packer
                           : (starved_run == 3'(SPARE_WAIT)) ? starved_run : starved_run + 3'd1;
 
   // An urgent tag also gives way, once, when the next cycle serves the other
-  // pair and that pair had no candidate in its last cycle. The tag can then
-  // take that cycle instead of leaving it to a spare close, since the tag
-  // gap would keep it out.
+  // pair and that pair had no candidate in its last cycle, unless a close is
+  // held at 6 or 7 units. The tag can then take that cycle instead of leaving it to a spare
+  // close, since the tag gap would keep it out.
   logic [1:0] pair_starved;
   logic       tag_deferred;
   logic       tag_defer;
 
-  assign tag_defer = tag_urgent & credit_any & !tag_deferred & CALENDAR_SERVES[cal_next]
+  assign tag_defer = tag_urgent & credit_any & !tag_deferred & !(OTHER_PAIR_OPEN & hold_valid) & CALENDAR_SERVES[cal_next]
                    & (pair_next != pair) & pair_starved[pair_next];
+
+  // A cycle gives closes way over plain beats and an urgent tag when a
+  // close may start in it, its pair had a close candidate, and the other
+  // pair had no plain candidate in its last cycle or a tag will be urgent.
+  // The close's F1 then fills the other pair's next cycle. The flag is
+  // registered from the cycle before, one copy for each eight peers, and a
+  // close chosen in the cycle before leaves it off. It stays off
+  // while a close is held, so that the other pair's closes keep their
+  // place behind the held one. Below 7 units urgent tags that gave way
+  // outwaited tag_wait_bounded.
+  logic [1:0]       plain_dry;
+  logic [1:0]       close_seen;
+  logic             plain_dry_now;
+  logic             close_seen_now;
+  logic             other_dry_next;
+  logic             close_seen_next;
+  logic             urgent_next;
+  logic             close_first_next;
+  logic [7:0]       close_first_copy;
+  logic             close_first;
+  logic [PEERS-1:0] plain_open;
+
+  // At 6 and 7 units, while a close is held, an urgent tag neither gives way
+  // nor takes a cycle of the held pair in which the held close may start.
+  // Otherwise tags kept urgent by the other pair's closes could take every
+  // such cycle. Both kinds of cycle are registered together from the cycle
+  // before. At 4 and 5 units no close starts during a hold but the held one,
+  // and barring tags there lowered the rate at 4 units.
+  logic             hold_side_next;
+  logic             tag_barred;
 
   // Candidates with a credit, spare closes and candidates without a credit
   // are chosen side by side, and the credit flag picks between them last.
@@ -318,7 +357,7 @@ module tlee_packer
   logic                 credit_is_flush;
   logic                 credit_is_close;
 
-  assign cand_credit = (elig_plain | ((elig_close | elig_flush) & close_ok_hot)) & ~issued_hot;
+  assign cand_credit = (plain_open | ((elig_close | elig_flush) & close_ok_hot)) & ~issued_hot;
   assign cand_spare = elig_spare & close_ok_hot & spare_ok_hot & ~issued_hot;
   assign cand_flush = elig_flush & close_ok_hot & ~issued_hot;
   assign credit_any = |cand_credit;
@@ -339,7 +378,7 @@ module tlee_packer
   logic             credit_close_first;
   logic             credit_flush_first;
 
-  assign open_credit = (elig_plain | elig_close | elig_flush) & ~issued_hot;
+  assign open_credit = (plain_open | elig_close | elig_flush) & ~issued_hot;
   assign close_kind = ~elig_plain;
   assign close_above = lowest_in(open_credit & rr_above, close_kind);
   assign close_anywhere = lowest_in(open_credit, close_kind);
@@ -365,7 +404,7 @@ module tlee_packer
         pick_peer = res_peer;
         pick_more = res_more;
         pick_credit = pick_more & credit_available;
-      end else if (tag_ok && ((tag_urgent && !tag_defer) || !credit_any)) begin
+      end else if (tag_ok && ((tag_urgent && !tag_defer && !tag_barred) || !credit_any)) begin
         pick = PICK_TAG;
         pick_peer = tq_peer[tq_head];
         pick_credit = 1'b1;
@@ -534,6 +573,36 @@ module tlee_packer
   for (genvar p = 0; p < PEERS; p++) begin : g_close_ok
     assign close_ok_hot[p] = close_ok_copy[p / 8] & !chosen_copy[p / 8];
     assign spare_ok_hot[p] = spare_ok_copy[p / 8];
+    assign plain_open[p] = elig_plain[p] & !close_first_copy[p / 8];
+  end
+
+  // close first: each pair's candidates as its last cycle saw them
+  assign plain_dry_now = !(|(elig_plain & ~issued_hot));
+  assign close_seen_now = |((elig_close | elig_flush) & ~issued_hot);
+  assign other_dry_next = (serves && pair != pair_next) ? plain_dry_now : plain_dry[!pair_next];
+  assign close_seen_next = (serves && pair == pair_next) ? close_seen_now : close_seen[pair_next];
+  assign urgent_next = (tq_count_next != '0)
+                     & ((pick != PICK_TAG && tag_waiting && tag_held >= ($clog2(TAG_HOLD+1))'(TAG_HOLD - 1))
+                        | (tq_count_next >= ($clog2(TAG_QUEUE)+1)'(TAG_QUEUE - 2)));
+  assign close_first_next = FULL_RATE & CALENDAR_SERVES[cal_next] & !hold_valid & close_ok_next & close_seen_next
+                          & (other_dry_next | urgent_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plain_dry <= '0;
+      close_seen <= '0;
+      close_first_copy <= '0;
+      close_first <= 1'b0;
+      tag_barred <= 1'b0;
+    end else begin
+      if (serves) begin
+        plain_dry[pair] <= plain_dry_now;
+        close_seen[pair] <= close_seen_now;
+      end
+      close_first_copy <= {8{close_first_next & !pick_close}};
+      close_first <= close_first_next & !pick_close;
+      tag_barred <= (close_first_next | (OTHER_PAIR_OPEN & hold_side_next & close_ok_next)) & !pick_close;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -551,6 +620,19 @@ module tlee_packer
       tag_gap <= 2'(TAG_GAP - 1);
     end else if (tag_gap != 2'd0) begin
       tag_gap <= tag_gap - 2'd1;
+    end
+  end
+
+  // write_held is the buffer in the read cycle of a tag chosen now: the
+  // write of the tag or mask beat three cycles before, kept by a read in
+  // the cycle before or by a write already held
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_written <= '0;
+      write_held <= 1'b0;
+    end else begin
+      mask_written <= {mask_written[0], pick == PICK_TAG || pick == PICK_MASK};
+      write_held <= mask_written[1] & (pick == PICK_TAG || write_held);
     end
   end
 
@@ -1055,6 +1137,10 @@ module tlee_packer
   assign watch_move = !watch_valid | watch_done | !close_due[watch_peer];
   assign watch_next = close_due & ~watch_hot;
 
+  // a hold in the next cycle, and that cycle serves the held close's pair
+  assign hold_side_next = !watch_move & (hold_valid | (watch_age == 7'(WATCH_CYCLES - 1))) & CALENDAR_SERVES[cal_next]
+                        & (head_flags[watch_peer].close_before | (next_part[watch_peer][1] == pair_next));
+
   // The next peer to watch is found a cycle ahead, so a move waits a cycle
   // after the one before.
   always_ff @(posedge clk) begin
@@ -1142,8 +1228,8 @@ module tlee_packer
   // close within CLOSE_LIMIT: a watch and hold of every peer. HOLD_DELAY is
   // the longest that closes before the hold and on the other pair can keep
   // a cycle of the held pair from starting a close, from the calendar, and a
-  // hold can lose such a cycle HOLD_PREEMPTS times to tags, holes and mask
-  // beats.
+  // hold can lose such a cycle HOLD_PREEMPTS times to holes, mask beats and,
+  // at 4 and 5 units, tags. Tags take none of them at 6 and 7 units.
   localparam int HOLD_PREEMPTS = 4;
   localparam int HOLD_DELAY = UNITS == 7 ? 8 : UNITS == 6 ? 12 : UNITS == 5 ? 4 : 7;
   localparam int HOLD_LIMIT = (HOLD_PREEMPTS + 1) * HOLD_DELAY + 2;
@@ -1245,6 +1331,10 @@ module tlee_packer
     close_wait_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
       close_wait[p] < 14'(CLOSE_LIMIT));
   end
+  held_cycle_barred: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    OTHER_PAIR_OPEN && hold_valid && !watch_move && serves && (pair == hold_pair || !hold_paired) && close_ok |-> tag_barred);
+  close_first_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    close_first |-> close_ok && close_ok_hot == {PEERS{1'b1}});
   new_meets_returning: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     i_valid && (|b.slot) |-> ring_free);
 

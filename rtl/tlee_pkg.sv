@@ -208,8 +208,9 @@ package tlee_pkg;
   localparam int COUNT_BITS = 17;
 
   // A tag beat reads mask_mem two cycles before egress and a tag or mask
-  // beat writes it at egress through a one-entry buffer, so they issue at
-  // least TAG_GAP cycles apart.
+  // beat writes it at egress through a one-entry buffer, so a mask beat,
+  // and below 7 units a tag beat, issues at least TAG_GAP cycles after a
+  // tag or mask beat.
   localparam int TAG_GAP = 2;
 
   // the longest that a ready tag gives way to data beats and closes
