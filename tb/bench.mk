@@ -138,3 +138,41 @@ bench-patched: $(BENCH_DIR)/patched-$(PATCH)/obj/tlee_tb tb/bench_seeds.py
 	  --seeds 1 --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/patched-$(PATCH)/runs; then \
 	  echo "bench-patched: $(PATCH) not caught"; exit 1; fi; \
 	echo "bench-patched: $(PATCH) caught"
+
+# The packer alone in the traffic of finding DR-43 (Design review), at 7
+# and 6 units: a close held on pair {0,1} after a credit stall, while closes
+# on pair {2,3} keep the tag queue at TAG_QUEUE - 2 and single rows let each
+# urgent tag give way into the held pair's next cycle. A size passes when
+# the held close starts within HOLD_LIMIT cycles with a credit and no
+# assertion fires. The run takes a copy of rtl/, patched first when
+# HOLD_PATCH names a patch. With the held cycle open to urgent tags again it
+# must fail: make bench-dr43 HOLD_PATCH=tests/cases/held_cycle_open.patch
+HOLD_DIR ?= $(BENCH_DIR)/hold
+HOLD_UNITS ?= 7 6
+HOLD_PATCH ?=
+
+.PHONY: bench-dr43
+
+bench-dr43: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(HOLD_PATCH)
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)
+	cp -r rtl doc $(HOLD_DIR)/
+	$(if $(HOLD_PATCH),patch -s -p1 -d $(HOLD_DIR) < $(HOLD_PATCH))
+	@failed=; \
+	for units in $(HOLD_UNITS); do \
+	  dir=$(HOLD_DIR)/units$$units; \
+	  mkdir -p $$dir; \
+	  sed "s/^\(  localparam int UNITS = \)[0-9]*;$$/\1$$units;/" $(HOLD_DIR)/rtl/tlee_pkg.sv > $$dir/tlee_pkg.sv; \
+	  grep -q "^  localparam int UNITS = $$units;$$" $$dir/tlee_pkg.sv || exit 1; \
+	  sed "s|^\.\./\.\./rtl/tlee_pkg.sv$$|$$dir/tlee_pkg.sv|; s|^\.\./\.\./rtl/|$(HOLD_DIR)/rtl/|; s|^tlee_packer_tb|tb/unit/tlee_packer_tb|" \
+	    tb/unit/tlee_packer_tb.f > $$dir/files.f; \
+	  echo "== $$units round units"; \
+	  status=0; \
+	  $(call simulate,tlee_packer_tb,-f $$dir/files.f,$$dir/run.log) || status=1; \
+	  grep -m 1 -B 1 'tlee_packer_tb\.dut\.' $$dir/run.log; \
+	  grep -E '^(\[cycle|held|closes|BENCH)' $$dir/run.log; \
+	  test "$$(tail -n 1 $$dir/run.log)" = "BENCH PASS" || status=1; \
+	  [ $$status -eq 0 ] || failed="$$failed $$units"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-dr43: failed at$$failed round units$(if $(HOLD_PATCH), with $(HOLD_PATCH))"; exit 1; fi; \
+	echo "bench-dr43: passed$(if $(HOLD_PATCH), with $(HOLD_PATCH))"

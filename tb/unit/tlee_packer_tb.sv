@@ -1,0 +1,453 @@
+`timescale 1ns / 1ps
+
+module tlee_packer_tb;
+  import tlee_pkg::*;
+
+  // close start bound by size (Specification, section Close sequence)
+  localparam int HOLD_LIMIT = UNITS == 7 ? 42 : UNITS == 6 ? 62 : UNITS == 5 ? 22 : 37;
+  localparam int WATCH_CYCLES = 64;
+
+  localparam int HELD_PEER = 0;
+  localparam int FIRST_CLOSER = 1;
+  localparam int LAST_CLOSER = 24;
+  localparam int FIRST_SINGLE = 25;
+  localparam int DEPTH = 8;
+  localparam int TAG_OUT_DELAY = EGRESS_LATENCY - 2;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #1 clk = ~clk;
+
+  logic [PEERS-1:0]     rows_one = '0;
+  logic [PEERS-1:0]     rows_two = '0;
+  row_flags_t           head_flags [PEERS];
+  row_flags_t           close_flags = '0;
+  logic [PEERS-1:0]     peer_quiet = '0;
+  logic [PEERS-1:0]     peer_settled = '0;
+  logic                 tag_out = 1'b0;
+  logic                 pop_valid;
+  logic [PEER_BITS-1:0] pop_peer;
+  logic [PEERS-1:0]     pop_hot;
+  logic                 pop_seq;
+  logic                 close_start;
+  logic [PEER_BITS-1:0] close_peer;
+  logic [ROW_BITS-1:0]  pop_row = '0;
+  logic                 clear_valid;
+  logic [PEER_BITS-1:0] clear_peer;
+  logic [1:0]           stage_read_enable;
+  logic [ROW_BITS-1:0]  stage_read_row;
+  logic                 free_valid;
+  logic [ROW_BITS-1:0]  free_row;
+  logic                 credit_available = 1'b0;
+  logic                 credit_take;
+  logic                 credit_refund;
+  logic                 hole_req = 1'b0;
+  logic                 hole_done;
+  logic                 peer_enable_valid = 1'b0;
+  logic [PEER_BITS-1:0] peer_select = '0;
+  logic [PEERS-1:0]     peer_idle;
+  beat_t                beat;
+  logic                 note_valid;
+  beat_note_t           note;
+
+  tlee_packer dut (.*);
+
+  // staging rows, one list a peer
+  row_flags_t          list [PEERS][DEPTH];
+  logic [ROW_BITS-1:0] list_row [PEERS][DEPTH];
+  int                  list_head [PEERS];
+  int                  list_count [PEERS];
+  logic [ROW_BITS-1:0] row_next = '0;
+  logic [PEERS-1:0]    odd_next = '0;
+
+  initial begin
+    for (int p = 0; p < PEERS; p++) begin
+      head_flags[p] = '0;
+      list_head[p] = 0;
+      list_count[p] = 0;
+    end
+  end
+
+  int errors = 0;
+  int cycle = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 25)
+      $display("[cycle %0d] ERROR %s", cycle, text);
+  endfunction
+
+  function automatic row_flags_t row_of(input logic even, input logic odd, input logic ends);
+    row_flags_t flags;
+    flags = '0;
+    flags.even = even;
+    flags.odd = odd;
+    flags.even_last = even & !odd & ends;
+    flags.odd_last = odd & ends;
+    return flags;
+  endfunction
+
+  function automatic void publish(input int peer, input row_flags_t flags);
+    if (list_count[peer] == DEPTH) begin
+      fail($sformatf("peer %0d: list full", peer));
+      return;
+    end
+    list[peer][(list_head[peer] + list_count[peer]) % DEPTH] = flags;
+    list_row[peer][(list_head[peer] + list_count[peer]) % DEPTH] = row_next;
+    list_count[peer]++;
+    row_next++;
+  endfunction
+
+  // a window of one slot, at the peer's next position
+  function automatic void publish_single_slot(input int peer);
+    publish(peer, row_of(!odd_next[peer], odd_next[peer], 1'b1));
+    odd_next[peer] = !odd_next[peer];
+  endfunction
+
+  function automatic void refresh_lists();
+    for (int p = 0; p < PEERS; p++) begin
+      rows_one[p] = list_count[p] >= 1;
+      rows_two[p] = list_count[p] >= 2;
+      head_flags[p] = list_count[p] >= 1 ? list[p][list_head[p]] : '0;
+    end
+  endfunction
+
+  // calendar, as the packer keeps it from the core reset
+  logic [CALENDAR_BITS-1:0] cal = '0;
+
+  function automatic logic [CALENDAR_BITS-1:0] cal_after(input int cycles);
+    return CALENDAR_BITS'((int'(cal) + cycles) % CALENDAR_PERIOD);
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n)
+      cal <= '0;
+    else
+      cal <= cal_after(1);
+  end
+
+  // The plan of the hold in calendar cycles, from the credits' return in
+  // cycle RESUME_AT. Each close of the other pair raises the tag queue to
+  // TAG_QUEUE - 2 two cycles after its choice. A single row staged for the
+  // other pair's next cycle lets that urgent tag give way once, so that it
+  // takes the held pair's next cycle in which a close may start, and the F1
+  // beats take the held pair's other cycles. At 7 units the plan repeats
+  // every period. At 6 units its close at cycle 34 covers the held pair's
+  // cycles 35 and 0 in the first period only, so the plan lasts two periods
+  // and the held close waits until cycle 0 of the third.
+  localparam int RESUME_AT = UNITS == 6 ? 3 : 0;
+  localparam int PLAN_PERIODS = UNITS == 6 ? 2 : 4;
+
+  function automatic bit planned_close(input int offset);
+    int at;
+    int period;
+    int step;
+    at = offset + RESUME_AT;
+    period = at / CALENDAR_PERIOD;
+    step = at % CALENDAR_PERIOD;
+    if (UNITS == 7)
+      return period < PLAN_PERIODS && step inside {1, 5, 9, 14, 18, 22, 26};
+    if (UNITS == 6)
+      return period == 0 ? step inside {5, 11, 15, 21, 28, 34} : period == 1 && step inside {2, 8, 12, 18, 25, 31};
+    return 1'b0;
+  endfunction
+
+  function automatic bit planned_single(input int offset);
+    int at;
+    int period;
+    int step;
+    at = offset + RESUME_AT;
+    period = at / CALENDAR_PERIOD;
+    step = at % CALENDAR_PERIOD;
+    if (UNITS == 7)
+      return period < PLAN_PERIODS && step inside {3, 7, 11, 16, 20, 24};
+    if (UNITS == 6)
+      return period == 0 ? step inside {8, 18, 25, 31} : period == 1 && step inside {5, 15, 21, 28, 34};
+    return 1'b0;
+  endfunction
+
+  function automatic int first_planned_close();
+    for (int offset = 0; offset < CALENDAR_PERIOD; offset++)
+      if (planned_close(offset))
+        return offset;
+    return 0;
+  endfunction
+
+  // what the bench has seen of closes and tags
+  int tags_queued = 0;
+  bit closing [PEERS];
+  int free_from [PEERS];
+  int last_issue [PEERS];
+  int last_close_pick = -100;
+  logic [TAG_OUT_DELAY-1:0] tag_line = '0;
+
+  initial begin
+    for (int p = 0; p < PEERS; p++) begin
+      closing[p] = 1'b0;
+      free_from[p] = 0;
+      last_issue[p] = -100;
+    end
+  end
+
+  function automatic int free_closer();
+    for (int p = FIRST_CLOSER; p <= LAST_CLOSER; p++)
+      if (!closing[p] && free_from[p] <= cycle && last_issue[p] < cycle - 6 && list_count[p] <= 1)
+        return p;
+    return -1;
+  endfunction
+
+  // a closer has its window's row and one behind it, so that it may close
+  function automatic void publish_closer(input int peer);
+    if (list_count[peer] == 0)
+      publish_single_slot(peer);
+    publish_single_slot(peer);
+  endfunction
+
+  localparam int HISTORY = 4096;
+
+  typedef enum logic [1:0] {ISSUED_NONE, ISSUED_TAG, ISSUED_F1, ISSUED_OTHER} issued_t;
+
+  issued_t issued [HISTORY];
+  bit      held_side [HISTORY];
+
+  typedef enum int {OPEN_HELD, FILL, DUE, STALL, PATTERN, DRAIN, DONE} phase_t;
+
+  phase_t phase = OPEN_HELD;
+  int     phase_cycle = 0;
+  int     filler = FIRST_CLOSER;
+  bit     filler_pending = 1'b0;
+  int     last_credit = -100;
+  int     held_due = 0;
+  int     resume = 0;
+  int     single = FIRST_SINGLE;
+  bit     held_opened = 1'b0;
+  int     held_pick = -1;
+  int     credit_cycles = 0;
+  int     other_closes = 0;
+  int     closes_off_plan = 0;
+  int     closes_planned = 0;
+
+  // Everything is seen and driven at the falling edge, where the packer's
+  // outputs of the cycle are stable and its inputs hold until the next
+  // rising edge.
+  always @(negedge clk) begin
+    if (rst_n) begin
+      // pops and clears
+      pop_row = list_row[pop_peer][list_head[pop_peer]];
+      if (pop_valid) begin
+        if (list_count[pop_peer] == 0) begin
+          fail($sformatf("peer %0d popped with no row", pop_peer));
+        end else begin
+          list_head[pop_peer] = (list_head[pop_peer] + 1) % DEPTH;
+          list_count[pop_peer]--;
+        end
+      end
+      if (clear_valid && list_count[clear_peer] != 0)
+        list[clear_peer][list_head[clear_peer]].close_before = 1'b0;
+
+      // closes, from the issue register a cycle after the choice
+      if (close_start) begin
+        close_flags = list_count[close_peer] >= 2 ? list[close_peer][(list_head[close_peer] + 1) % DEPTH] : '0;
+        tags_queued++;
+        closing[close_peer] = 1'b1;
+        last_close_pick = cycle - 1;
+        if (int'(close_peer) == HELD_PEER) begin
+          held_pick = cycle - 1;
+        end else if (phase == FILL) begin
+          filler_pending = 1'b0;
+        end else if (held_pick < 0 && (phase == PATTERN || phase == DRAIN)) begin
+          other_closes++;
+          if (!planned_close(cycle - 1 - resume))
+            closes_off_plan++;
+        end
+      end
+
+      // tags and beats, from the note two cycles after the choice
+      if (note_valid) begin
+        last_issue[note.peer] = cycle - 2;
+        if (note.tag) begin
+          tags_queued--;
+          closing[note.peer] = 1'b0;
+          free_from[note.peer] = cycle + 4;
+        end
+      end
+      tag_out = tag_line[TAG_OUT_DELAY-1];
+      tag_line = {tag_line[TAG_OUT_DELAY-2:0], note_valid && note.tag};
+
+      // what each cycle issued, from the beat four cycles after the choice
+      if (cycle >= 4 && cycle - 4 < HISTORY) begin
+        held_side[cycle - 4] = CALENDAR_SERVES[cal_after(CALENDAR_PERIOD - 4)] && !CALENDAR_PAIRS[cal_after(CALENDAR_PERIOD - 4)];
+        if (!beat.valid)
+          issued[cycle - 4] = ISSUED_NONE;
+        else if (beat.tag)
+          issued[cycle - 4] = ISSUED_TAG;
+        else if (!beat.close && beat.data == 2'b00 && !beat.mask)
+          issued[cycle - 4] = ISSUED_F1;
+        else
+          issued[cycle - 4] = ISSUED_OTHER;
+      end
+    end
+
+    case (phase)
+      // the held peer opens its window with a beat on pair {2,3}, so that
+      // its next beat, the window's last, goes to pair {0,1}
+      OPEN_HELD: begin
+        credit_available = 1'b1;
+        if (cycle == 8) begin
+          rst_n = 1'b1;
+        end else if (rst_n && !held_opened && CALENDAR_PAIRS[cal_after(1)] && CALENDAR_SERVES[cal_after(1)]) begin
+          publish(HELD_PEER, row_of(1'b1, 1'b1, 1'b0));
+          held_opened = 1'b1;
+          phase_cycle = cycle;
+        end
+        if (held_opened && beat.valid && int'(beat.peer) == HELD_PEER) begin
+          if (beat.pair != 1'b1 || beat.slot != 2'b11)
+            fail("the held peer's first beat did not fill pair {2,3}");
+          phase = FILL;
+          credit_available = 1'b0;
+        end
+      end
+
+      // Fill the tag queue to TAG_QUEUE - 2 with one close at a time. A
+      // credit is given only where a close may start and its candidate is
+      // eligible, so that no tag issues for want of a data beat.
+      FILL: begin
+        credit_available = 1'b0;
+        if (!filler_pending && tags_queued < TAG_QUEUE - 2 && cycle >= last_credit + 3) begin
+          publish_closer(filler);
+          filler++;
+          filler_pending = 1'b1;
+          phase_cycle = cycle;
+        end else if (filler_pending && cycle > phase_cycle && cycle >= last_credit + 3 && CALENDAR_SERVES[cal]
+                     && cycle >= last_close_pick + CLOSE_GAP) begin
+          credit_available = 1'b1;
+          last_credit = cycle;
+        end else if (!filler_pending && tags_queued >= TAG_QUEUE - 2 && cycle >= last_credit + 3) begin
+          phase = DUE;
+        end
+        if (filler > LAST_CLOSER)
+          fail("no closer left to fill the tag queue");
+      end
+
+      // The held peer's last row, and the next window's row behind it, make
+      // its close due with no credit at hand. No other close is due, so it
+      // is watched, and it is held once watched for WATCH_CYCLES.
+      DUE: begin
+        credit_available = 1'b0;
+        publish(HELD_PEER, row_of(1'b1, 1'b1, 1'b1));
+        publish(HELD_PEER, row_of(1'b1, 1'b1, 1'b1));
+        held_due = cycle;
+        resume = cycle + WATCH_CYCLES + 8;
+        while ((resume - cycle + int'(cal)) % CALENDAR_PERIOD != RESUME_AT)
+          resume++;
+        phase = STALL;
+      end
+
+      // The first close of the other pair is staged in the stall, so that
+      // the other pair has a candidate before the credits return.
+      STALL: begin
+        credit_available = 1'b0;
+        if (cycle == resume - 6) begin
+          if (free_closer() < 0)
+            fail("no free closer");
+          else
+            publish_closer(free_closer());
+        end
+        if (cycle == resume - 1) begin
+          phase = PATTERN;
+          if (tags_queued != TAG_QUEUE - 2)
+            fail($sformatf("%0d tags queued when the credits return, not %0d", tags_queued, TAG_QUEUE - 2));
+          if (held_pick >= 0)
+            fail("the held close started in the stall");
+          $display("[cycle %0d] held close due since cycle %0d, credits return at cycle %0d with %0d tags queued",
+                   cycle, held_due, resume, tags_queued);
+        end
+      end
+
+      // closes and single rows, staged a cycle ahead
+      PATTERN: begin
+        credit_available = cycle >= resume;
+        if (cycle >= resume + PLAN_PERIODS * CALENDAR_PERIOD) begin
+          phase = DRAIN;
+        end else begin
+          if (planned_close(cycle + 1 - resume) && cycle + 1 - resume != first_planned_close()) begin
+            if (free_closer() < 0)
+              fail("no free closer");
+            else
+              publish_closer(free_closer());
+          end
+          if (planned_single(cycle + 1 - resume)) begin
+            if (single >= PEERS)
+              fail("no peer left for a single row");
+            else
+              publish(single, row_of(1'b1, 1'b1, 1'b0));
+            single++;
+          end
+        end
+      end
+
+      DRAIN: begin
+        credit_available = 1'b1;
+        if (held_pick >= 0 || cycle >= resume + (PLAN_PERIODS + 4) * CALENDAR_PERIOD)
+          phase = DONE;
+      end
+
+      DONE: begin
+      end
+    endcase
+
+    if (rst_n && held_pick < 0 && cycle >= resume && (phase == PATTERN || phase == DRAIN)) begin
+      credit_cycles += credit_available;
+      closes_planned += planned_close(cycle - resume);
+    end
+
+    refresh_lists();
+  end
+
+  initial begin
+    int held_cycles;
+    int lost [4];
+    wait (phase == DONE);
+    repeat (6) @(negedge clk);
+    held_cycles = 0;
+    lost = '{0, 0, 0, 0};
+    for (int q = resume; q < (held_pick >= 0 ? held_pick : cycle - 6) && q < HISTORY; q++) begin
+      if (held_side[q]) begin
+        held_cycles++;
+        lost[issued[q]]++;
+      end
+    end
+    $display("closes of the other pair during the hold: %0d of %0d planned, %0d off the plan",
+             other_closes - closes_off_plan, closes_planned, closes_off_plan);
+    if (closes_off_plan != 0 || other_closes - closes_off_plan != closes_planned)
+      fail("the other pair's closes left the plan, so the hold was not tested as planned");
+    $display("held pair cycles before the held close: %0d (tags %0d, F1 beats %0d, empty %0d, other %0d)",
+             held_cycles, lost[ISSUED_TAG], lost[ISSUED_F1], lost[ISSUED_NONE], lost[ISSUED_OTHER]);
+    if (held_pick < 0) begin
+      fail($sformatf("the held close had not started after %0d cycles with a credit (HOLD_LIMIT %0d)", credit_cycles, HOLD_LIMIT));
+    end else begin
+      $display("held close started at cycle %0d, %0d cycles with a credit after the credits returned (HOLD_LIMIT %0d)",
+               held_pick, credit_cycles, HOLD_LIMIT);
+      if (credit_cycles > HOLD_LIMIT)
+        fail($sformatf("the held close waited %0d cycles with a credit, over HOLD_LIMIT %0d", credit_cycles, HOLD_LIMIT));
+    end
+    if (UNITS != 7 && UNITS != 6)
+      fail($sformatf("no plan for %0d round units", UNITS));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $display("BENCH FAIL");
+    $fatal(1, "timeout");
+  end
+
+endmodule
