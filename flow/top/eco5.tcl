@@ -85,12 +85,24 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 }
 unset_case_analysis [get_ports scan_en]
 
-# Sign-off's timing at SS on the layout of these passes read two paths
-# short that the flow's timer met: the core reset's synchronizer into
-# u_egress.credit_near (-4.7 ps) and u_ingress.ev_hot[24] into the ready
-# flag (-1.1 ps). The endpoint and the start flop take the super-low
+# Sign-off's timing at SS on the layout of these passes read paths short
+# that the flow's timer met: the core reset's synchronizer into
+# u_egress.credit_near (-4.7 ps), u_ingress.ev_hot[24] into the ready flag
+# (-1.1 ps) and, with the issue rules at 7 units, the pool counts into the
+# ready flag (-6.9 ps, where the flow read +18.2 ps). Sign-off's own
+# extraction, read in the flow's timer, gives that path -8.0 ps, so the
+# difference lies in the extraction. The named flops take the super-low
 # threshold too.
-foreach name {u_egress.credit_near$_SDFF_PP0_ u_ingress.ev_hot[24]$_SDFF_PP0_} {
+set eco_names {u_egress.credit_near$_SDFF_PP0_ u_ingress.ev_hot[24]$_SDFF_PP0_}
+foreach inst [$block getInsts] {
+  if {[string match {u_ingress.pool_count\[*} [$inst getName]]} {
+    lappend eco_names [$inst getName]
+  }
+}
+if {[llength $eco_names] != 16} {
+  error "eco: [llength $eco_names] named flops, 16 expected"
+}
+foreach name $eco_names {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
