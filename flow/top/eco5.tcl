@@ -95,7 +95,7 @@ unset_case_analysis [get_ports scan_en]
 # threshold too.
 set eco_names {u_egress.credit_near$_SDFF_PP0_ u_ingress.ev_hot[24]$_SDFF_PP0_}
 foreach inst [$block getInsts] {
-  if {[string match {u_ingress.pool_count\[*} [$inst getName]]} {
+  if {[string first "u_ingress.pool_count" [$inst getName]] == 0} {
     lappend eco_names [$inst getName]
   }
 }
