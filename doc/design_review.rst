@@ -610,15 +610,16 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        ``pair_starved``, and ``close_first`` is off while ``hold_valid``
        is set).
      - moderate
-     - Open. A tag that is urgent only by the queue's count has no limit on
-       how often it recurs during a hold at 6 and 7 units, because closes
-       on the other pair go on. One option is that, while a close is held,
-       an urgent tag neither gives way nor takes a cycle of the held pair
-       in which the held close may start. ``HOLD_LIMIT`` and the tag wait
-       bound must then be derived again.
-     - None yet. The case needs a directed run with the credit stall, the
-       closers and the timed single rows, checking ``hold_bounded`` and
-       ``close_wait_bounded``.
+     - At 6 and 7 units, while a close is held, an urgent tag neither gives
+       way nor takes a cycle of the held pair in which the held close may
+       start (Specification, sections Closes and Issue calendar; assertion
+       ``held_cycle_barred``). ``HOLD_LIMIT`` keeps its four preemptions,
+       which are not derived, and the tag wait bound is unchanged. Closed.
+     - ``make bench-dr43``: the packer alone in this traffic at 7 and 6
+       units. Before the fix the held close waited 115 cycles with a credit
+       at 7 units (limit 42) and 70 at 6 units (limit 62), and
+       ``hold_bounded`` fired. After it, the close starts in the first
+       cycle with a credit at both sizes.
    * - DR-44
      - Item 2 of the issue order lets an urgent tag give way when the other
        pair "had no data beat or close of item 5 in its last cycle", and
@@ -632,8 +633,8 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        the specification issues some tags and spare closes in other cycles
        than the block.
      - minor
-     - Open. Both items should say that the pair had no candidate for
-       item 5 in that cycle, whatever issued.
+     - Both items now say that the pair had no candidate for item 5 in
+       that cycle, whatever issued. Closed.
      - Document change only.
    * - DR-45
      - The memory table gives ``mask_mem`` one read and one write per tag or
@@ -644,8 +645,8 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        while the write is still held. A model built from the table reports
        a ``held_mask_unread`` failure that the block does not have.
      - minor
-     - Open. The table should give one read per tag beat and one write per
-       tag or mask beat.
+     - The table gives one read per tag beat, one write per tag or mask
+       beat and the one-entry write buffer. Closed.
      - Document change only.
 
 The review of these changes checked and found sound the GHASH algebra for

@@ -269,7 +269,7 @@ Firmware then polls the peer's bit in ``IDLE_LO`` or ``IDLE_HI``. The bit is
 set once the peer's staged slots have left and its open window has been
 closed with a tag. Once the peer's staged slots have left, its close
 starts within ``CLOSE_LIMIT`` cycles with a credit at hand, 6,912 at 7
-units, except in the traffic of design review finding DR-43, and its tag
+units, and its tag
 leaves within the time that the Interface gives (section Latency and
 credits). No bound is stated for the staged slots themselves while other
 peers send, so a time-out on the poll is a choice of the firmware.

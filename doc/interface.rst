@@ -290,9 +290,8 @@ Once a close waits for nothing of its own peer, the packer issues it
 within ``CLOSE_LIMIT`` cycles in which a credit is at hand (Specification,
 section Closes). The bound allows for every other peer's close to be
 watched and held first, and for four tag, hole or mask beats that take the
-held pair's cycles during a hold. Design review finding DR-43 gives traffic
-in which tags made urgent by a full tag queue take more of those cycles, so
-the bound does not yet hold for every traffic.
+held pair's cycles during a hold. At 6 and 7 units an urgent tag takes no
+such cycle while a close is held.
 
 .. list-table:: Close start bound, in cycles with a credit at hand
    :header-rows: 1
