@@ -70,8 +70,8 @@ as well.
 Port budgets at the top
 -----------------------
 
-Port delays count from the mean clock arrival at the registers, through the
-sign-off helper ``at_mean_arrival``. Before the clock tree is built this is
+Port delays count from the mean clock arrival at the registers, through
+sign-off's procedure ``at_mean_arrival``. Before the clock tree is built this is
 the ideal clock. Every input is driven by a BUFx4_ASAP7_75t_R, clocks
 included, and every output drives 4 fF.
 

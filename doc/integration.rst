@@ -670,8 +670,8 @@ alone).
 The kit has one set of extraction rules, so the three SPEF files hold the
 same extraction. The constraint files are written from the routed layout
 with the mode's case analysis, and each port delay names the register that
-the sign-off helper picks as the mean clock arrival, so they read in any
-timer without the helper. To time the block flat, link the top's netlist
+sign-off's mean-arrival procedure picks, so they read in any timer without
+it. To time the block flat, link the top's netlist
 with the partition's and read the partition's parasitics once under each of
 ``u_part0`` to ``u_part3``.
 

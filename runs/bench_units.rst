@@ -303,7 +303,8 @@ At 38cba83
 ----------
 
 ``make bench-units`` (seed 1, 4 jobs) with the three arrival orders of the
-workload run and the repairs of issue 21 (``runs/close_and_rate_repairs.rst``):
+workload run and the repairs of the staging overflow, the marker closes, the
+rate by arrival order and the status assertion (``runs/close_and_rate_repairs.rst``):
 
 .. list-table::
    :header-rows: 1

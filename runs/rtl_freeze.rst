@@ -151,7 +151,8 @@ Changes after freeze
        ``two_row_beat_counted``, ``marker_wait_bounded`` and
        ``marker_hold_peer``, the first two seen to fail on broken copies.
        The synthesized top has 106,584 cells and 27,317 flops.
-     - Issue 21 and the bench's tests of its four faults, each of which
+     - The staging overflow, the marker closes, the rate by arrival order
+       and the status assertion, and the bench's tests of the four faults, each of which
        fails on 4a2e703: ``row_from_empty_pool`` in the windows run (item
        1), no tag 1,265 cycles after the last beat while 24 peers send
        (item 2), 881 beats per 1000 cycles in the three-beat windows order

@@ -325,8 +325,8 @@ run: setup +12.6 ps at SS, hold +5.5 ps at FF, power 78.02 mW, IR drop
 of 20 with the same three survivors (9, 98 and 102), 1000 beats per 1000
 cycles; the bench's runs took 35.8 s. ``runs/signoff.csv`` did not change.
 
-Eleventh whole run, on the repairs of issue 21
-----------------------------------------------
+Eleventh whole run, on the repairs of the staging overflow and the marker closes
+--------------------------------------------------------------------------------
 
 The partition's RTL, netlist and layout are unchanged, and the layout was
 rebuilt on this machine with the same figures (setup +7.6 ps and hold

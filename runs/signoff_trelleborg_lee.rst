@@ -64,8 +64,8 @@ and every other check of the first run passed with the figures below.
        clock arrival 532.2 ps (``clk``) and 430.1 ps (``hclk``) at SS;
        107,538 synthesized cells and 146,285 placed
 
-Whole run on the repairs of issue 21
-------------------------------------
+Whole run on the repairs of the staging overflow and the marker closes
+----------------------------------------------------------------------
 
 The top's whole sign-off run (``signoff run -j 9
 signoff/trelleborg_lee.toml --record``) ran at commit edf617f, after the
@@ -140,7 +140,7 @@ Function checks with the closes run
 After the merge of tbs21 the function checks ran again at commit a271194
 (``signoff run -j 6 signoff/trelleborg_lee.toml --only
 lock,design,bench,coverage,mutants --out build/signoff_fn_top``, 15 minutes
-beside two helpers' bench jobs), with the closes run as the eighth of the
+beside two other bench jobs), with the closes run as the eighth of the
 bench's runs.
 
 .. list-table:: Function checks at a271194

@@ -1,8 +1,8 @@
 Top: trial of a close watch in the packer
 =========================================
 
-The packer's close start has no bound while other peers send (issue 21,
-item 2). A trial on branch ``pack21`` (RTL at 2b4e59a, its specification at
+The packer's close start has no bound while other peers send (the marker
+closes that wait for other peers' traffic). A trial on branch ``pack21`` (RTL at 2b4e59a, its specification at
 613acbf; not merged) adds a close watch. A close is due once it waits for
 nothing of its own peer. One due close is watched at a time, in turn, and
 a close watched for 64 cycles is held until it starts. While it is held the

@@ -11,8 +11,8 @@ foreach corner [dict keys $corners] {
 }
 
 # The mode as sign-off reads it, with scan_en held. The port delays are
-# written against the register that the sign-off helper picks on this
-# layout, so the file needs no helper.
+# written against the register that sign-off's mean-arrival procedure
+# picks on this layout, so the file reads in any timer.
 set ::env(TLEE_SCAN_FREE) 0
 read_sdc sdc/${design}_$mode.sdc
 write_sdc $::env(MODE_SDC)
