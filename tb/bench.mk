@@ -139,40 +139,64 @@ bench-patched: $(BENCH_DIR)/patched-$(PATCH)/obj/tlee_tb tb/bench_seeds.py
 	  echo "bench-patched: $(PATCH) not caught"; exit 1; fi; \
 	echo "bench-patched: $(PATCH) caught"
 
-# The packer alone in the traffic of finding DR-43 (Design review), at 7
-# and 6 units: a close held on pair {0,1} after a credit stall, while closes
-# on pair {2,3} keep the tag queue at TAG_QUEUE - 2 and single rows let each
-# urgent tag give way into the held pair's next cycle. A size passes when
-# the held close starts within HOLD_LIMIT cycles with a credit and no
-# assertion fires. The run takes a copy of rtl/, patched first when
-# HOLD_PATCH names a patch. With the held cycle open to urgent tags again it
-# must fail: make bench-dr43 HOLD_PATCH=tests/cases/held_cycle_open.patch
+# The packer alone, driven at its ports, with a copy of rtl/ at each size,
+# patched first when a patch is named. A size passes when the run ends in
+# BENCH PASS and no assertion fires.
+# $(call packer_bench,TARGET,PLAN,UNITS,DIR,PATCH)
+define packer_bench
+rm -rf $(4)
+mkdir -p $(4)
+cp -r rtl doc $(4)/
+$(if $(5),patch -s -p1 -d $(4) < $(5))
+@failed=; \
+for units in $(3); do \
+  dir=$(4)/units$$units; \
+  mkdir -p $$dir; \
+  sed "s/^\(  localparam int UNITS = \)[0-9]*;$$/\1$$units;/" $(4)/rtl/tlee_pkg.sv > $$dir/tlee_pkg.sv; \
+  grep -q "^  localparam int UNITS = $$units;$$" $$dir/tlee_pkg.sv || exit 1; \
+  sed "s|^\.\./\.\./rtl/tlee_pkg.sv$$|$$dir/tlee_pkg.sv|; s|^\.\./\.\./rtl/|$(4)/rtl/|; s|^tlee_packer_tb|tb/unit/tlee_packer_tb|" \
+    tb/unit/tlee_packer_tb.f > $$dir/files.f; \
+  echo "== $$units round units"; \
+  status=0; \
+  $(call simulate,tlee_packer_tb,-f $$dir/files.f +plan=$(2),$$dir/run.log) || status=1; \
+  grep -m 1 -B 1 'tlee_packer_tb\.dut\.' $$dir/run.log; \
+  grep -E '^(\[cycle|held|closes|tag|BENCH)' $$dir/run.log; \
+  test "$$(tail -n 1 $$dir/run.log)" = "BENCH PASS" || status=1; \
+  [ $$status -eq 0 ] || failed="$$failed $$units"; \
+done; \
+if [ -n "$$failed" ]; then echo "$(1): failed at$$failed round units$(if $(5), with $(5))"; exit 1; fi; \
+echo "$(1): passed$(if $(5), with $(5))"
+endef
+
+# PACKER_PATCH names one patch for both plans of bench-packer.
+PACKER_PATCH ?=
+
+# The traffic of finding DR-43 (Design review), at 7 and 6 units: a close
+# held on pair {0,1} after a credit stall, while closes on pair {2,3} keep
+# the tag queue at TAG_QUEUE - 2 and single rows let each urgent tag give
+# way into the held pair's next cycle. A size passes when the held close
+# starts within HOLD_LIMIT cycles with a credit. With the held cycle open
+# to urgent tags again it must fail:
+# make bench-dr43 HOLD_PATCH=tests/cases/held_cycle_open.patch
 HOLD_DIR ?= $(BENCH_DIR)/hold
 HOLD_UNITS ?= 7 6
-HOLD_PATCH ?=
+HOLD_PATCH ?= $(PACKER_PATCH)
 
-.PHONY: bench-dr43
+# An urgent tag's one deferral (Specification, section Issue calendar), at
+# 7, 6 and 5 units. At 4 units no tag can give way, since no two serving
+# cycles in a row serve different pairs, and the plan fails there. With the
+# deferral never recorded the tag gives way in every offered cycle, and the
+# run must fail: make bench-deferral DEFER_PATCH=tests/cases/tag_deferral_lost.patch
+DEFER_DIR ?= $(BENCH_DIR)/deferral
+DEFER_UNITS ?= 7 6 5
+DEFER_PATCH ?= $(PACKER_PATCH)
+
+.PHONY: bench-dr43 bench-deferral bench-packer
 
 bench-dr43: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(HOLD_PATCH)
-	rm -rf $(HOLD_DIR)
-	mkdir -p $(HOLD_DIR)
-	cp -r rtl doc $(HOLD_DIR)/
-	$(if $(HOLD_PATCH),patch -s -p1 -d $(HOLD_DIR) < $(HOLD_PATCH))
-	@failed=; \
-	for units in $(HOLD_UNITS); do \
-	  dir=$(HOLD_DIR)/units$$units; \
-	  mkdir -p $$dir; \
-	  sed "s/^\(  localparam int UNITS = \)[0-9]*;$$/\1$$units;/" $(HOLD_DIR)/rtl/tlee_pkg.sv > $$dir/tlee_pkg.sv; \
-	  grep -q "^  localparam int UNITS = $$units;$$" $$dir/tlee_pkg.sv || exit 1; \
-	  sed "s|^\.\./\.\./rtl/tlee_pkg.sv$$|$$dir/tlee_pkg.sv|; s|^\.\./\.\./rtl/|$(HOLD_DIR)/rtl/|; s|^tlee_packer_tb|tb/unit/tlee_packer_tb|" \
-	    tb/unit/tlee_packer_tb.f > $$dir/files.f; \
-	  echo "== $$units round units"; \
-	  status=0; \
-	  $(call simulate,tlee_packer_tb,-f $$dir/files.f,$$dir/run.log) || status=1; \
-	  grep -m 1 -B 1 'tlee_packer_tb\.dut\.' $$dir/run.log; \
-	  grep -E '^(\[cycle|held|closes|BENCH)' $$dir/run.log; \
-	  test "$$(tail -n 1 $$dir/run.log)" = "BENCH PASS" || status=1; \
-	  [ $$status -eq 0 ] || failed="$$failed $$units"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "bench-dr43: failed at$$failed round units$(if $(HOLD_PATCH), with $(HOLD_PATCH))"; exit 1; fi; \
-	echo "bench-dr43: passed$(if $(HOLD_PATCH), with $(HOLD_PATCH))"
+	$(call packer_bench,bench-dr43,hold,$(HOLD_UNITS),$(HOLD_DIR),$(HOLD_PATCH))
+
+bench-deferral: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(DEFER_PATCH)
+	$(call packer_bench,bench-deferral,deferral,$(DEFER_UNITS),$(DEFER_DIR),$(DEFER_PATCH))
+
+bench-packer: bench-dr43 bench-deferral

@@ -212,7 +212,59 @@ module tlee_packer_tb;
   issued_t issued [HISTORY];
   bit      held_side [HISTORY];
 
-  typedef enum int {OPEN_HELD, FILL, DUE, STALL, PATTERN, DRAIN, DONE} phase_t;
+  // The deferral plan makes one tag and keeps the credits off until the tag
+  // is urgent. Only peers whose next beat goes to the fed pair then have
+  // rows, so the starved pair has no candidate in any of its cycles. Credits
+  // are given only in cycles of the fed pair that the starved pair follows
+  // at once, DEFER_OFFERS of them. The tag must give way in the first and
+  // issue in the second (Specification, section Issue calendar, item 2).
+  // At 4 units no two serving cycles in a row serve different pairs, so no
+  // tag can give way there.
+  localparam int CLOSER = 0;
+  localparam int DEFER_OFFERS = 4;
+  localparam int TAG_WAIT_LIMIT = TAG_HOLD + CLOSE_SPAN + TAG_GAP + SLOT_INTERVAL + 1;
+
+  function automatic int first_fed_pair();
+    for (int at = 0; at < CALENDAR_PERIOD; at++) begin
+      int next;
+      next = (at + 1) % CALENDAR_PERIOD;
+      if (CALENDAR_SERVES[at] && CALENDAR_SERVES[next] && CALENDAR_PAIRS[at] != CALENDAR_PAIRS[next])
+        return int'(CALENDAR_PAIRS[at]);
+    end
+    return -1;
+  endfunction
+
+  localparam int FED_PAIR = first_fed_pair();
+  localparam int STARVED_PAIR = 1 - FED_PAIR;
+
+  function automatic bit offer_at(input logic [CALENDAR_BITS-1:0] at);
+    logic [CALENDAR_BITS-1:0] next;
+    next = (int'(at) == CALENDAR_PERIOD - 1) ? '0 : at + 1'b1;
+    return CALENDAR_SERVES[at] && int'(CALENDAR_PAIRS[at]) == FED_PAIR
+        && CALENDAR_SERVES[next] && int'(CALENDAR_PAIRS[next]) == STARVED_PAIR;
+  endfunction
+
+  bit served [HISTORY];
+  bit served_pair [HISTORY];
+  bit credit_given [HISTORY];
+  bit issued_pair [HISTORY];
+  int issued_peer [HISTORY];
+  int last_pair [PEERS];
+  int close_pick = -1;
+  int closes_started = 0;
+  int fed_peers = 0;
+  int tag_ready = 0;
+  int tag_urgent_from = 0;
+  int offer_from = 0;
+  int offers_left = DEFER_OFFERS;
+  bit spread = 1'b0;
+
+  initial begin
+    for (int p = 0; p < PEERS; p++)
+      last_pair[p] = -1;
+  end
+
+  typedef enum int {OPEN_HELD, FILL, DUE, STALL, PATTERN, DRAIN, SPREAD, DEFER_CLOSE, OFFER, DEFER_DRAIN, DONE} phase_t;
 
   phase_t phase = OPEN_HELD;
   int     phase_cycle = 0;
@@ -228,6 +280,22 @@ module tlee_packer_tb;
   int     other_closes = 0;
   int     closes_off_plan = 0;
   int     closes_planned = 0;
+
+  // +plan=hold runs the traffic of finding DR-43 and +plan=deferral that of
+  // an urgent tag's one deferral
+  string plan = "hold";
+  bit    deferral_plan = 1'b0;
+
+  initial begin
+    void'($value$plusargs("plan=%s", plan));
+    deferral_plan = plan == "deferral";
+    if (deferral_plan)
+      phase = SPREAD;
+    if (plan != "hold" && plan != "deferral") begin
+      $display("BENCH FAIL");
+      $fatal(1, "unknown plan %s", plan);
+    end
+  end
 
   // Everything is seen and driven at the falling edge, where the packer's
   // outputs of the cycle are stable and its inputs hold until the next
@@ -253,7 +321,11 @@ module tlee_packer_tb;
         tags_queued++;
         closing[close_peer] = 1'b1;
         last_close_pick = cycle - 1;
-        if (int'(close_peer) == HELD_PEER) begin
+        if (deferral_plan) begin
+          closes_started++;
+          if (int'(close_peer) == CLOSER && close_pick < 0)
+            close_pick = cycle - 1;
+        end else if (int'(close_peer) == HELD_PEER) begin
           held_pick = cycle - 1;
         end else if (phase == FILL) begin
           filler_pending = 1'b0;
@@ -287,6 +359,10 @@ module tlee_packer_tb;
           issued[cycle - 4] = ISSUED_F1;
         else
           issued[cycle - 4] = ISSUED_OTHER;
+        issued_pair[cycle - 4] = beat.pair;
+        issued_peer[cycle - 4] = beat.peer;
+        if (beat.valid && !beat.tag && !beat.mask && beat.data != 2'b00)
+          last_pair[beat.peer] = beat.pair;
       end
     end
 
@@ -394,9 +470,78 @@ module tlee_packer_tb;
           phase = DONE;
       end
 
+      // each peer but the closer sends one row, so that its next beat goes
+      // to a known pair
+      SPREAD: begin
+        credit_available = 1'b1;
+        if (FED_PAIR < 0) begin
+          phase = DONE;
+        end else if (cycle == 8) begin
+          rst_n = 1'b1;
+        end else if (rst_n && !spread) begin
+          for (int p = CLOSER + 1; p < PEERS; p++)
+            publish(p, row_of(1'b1, 1'b1, 1'b0));
+          spread = 1'b1;
+          phase_cycle = cycle;
+        end else if (spread && cycle >= phase_cycle + 3 * PEERS) begin
+          for (int p = CLOSER + 1; p < PEERS; p++)
+            if (list_count[p] != 0 || last_pair[p] < 0)
+              fail($sformatf("peer %0d: its row did not issue", p));
+          publish(CLOSER, row_of(1'b1, 1'b1, 1'b1));
+          publish(CLOSER, row_of(1'b1, 1'b1, 1'b0));
+          phase = DEFER_CLOSE;
+        end
+      end
+
+      // The close's F1 carries the next window's first row with a credit.
+      // Rows of the fed pair are staged once the credits are off.
+      DEFER_CLOSE: begin
+        credit_available = close_pick < 0 || cycle <= close_pick + 6;
+        if (close_pick >= 0 && cycle == close_pick + 8) begin
+          for (int p = CLOSER + 1; p < PEERS; p++) begin
+            if (last_pair[p] == STARVED_PAIR) begin
+              publish(p, row_of(1'b1, 1'b1, 1'b0));
+              fed_peers++;
+            end
+          end
+          if (fed_peers <= DEFER_OFFERS)
+            fail($sformatf("only %0d peers have their next beat on the fed pair", fed_peers));
+          tag_ready = close_pick + TAG_WAIT + 1;
+          tag_urgent_from = tag_ready + TAG_HOLD;
+          offer_from = tag_urgent_from + 4;
+          phase = OFFER;
+        end
+        if (close_pick < 0 && cycle > 4 * PEERS + 200) begin
+          fail("the close did not start");
+          phase = DONE;
+        end
+      end
+
+      OFFER: begin
+        credit_available = cycle >= offer_from && offer_at(cal);
+        if (credit_available)
+          offers_left--;
+        if (offers_left == 0) begin
+          phase = DEFER_DRAIN;
+          phase_cycle = cycle;
+        end
+      end
+
+      DEFER_DRAIN: begin
+        credit_available = cycle > phase_cycle;
+        if (cycle >= phase_cycle + 3 * CALENDAR_PERIOD)
+          phase = DONE;
+      end
+
       DONE: begin
       end
     endcase
+
+    if (rst_n && cycle < HISTORY) begin
+      served[cycle] = CALENDAR_SERVES[cal];
+      served_pair[cycle] = CALENDAR_PAIRS[cal];
+      credit_given[cycle] = credit_available;
+    end
 
     if (rst_n && held_pick < 0 && cycle >= resume && (phase == PATTERN || phase == DRAIN)) begin
       credit_cycles += credit_available;
@@ -409,7 +554,7 @@ module tlee_packer_tb;
   initial begin
     int held_cycles;
     int lost [4];
-    wait (phase == DONE);
+    wait (phase == DONE && !deferral_plan);
     repeat (6) @(negedge clk);
     held_cycles = 0;
     lost = '{0, 0, 0, 0};
@@ -435,6 +580,75 @@ module tlee_packer_tb;
     end
     if (UNITS != 7 && UNITS != 6)
       fail($sformatf("no plan for %0d round units", UNITS));
+    finish_run();
+  end
+
+  // Credits come only once the tag is urgent, and only in cycles of the fed
+  // pair, so each serving cycle with a credit before the tag is one in which
+  // it gave way.
+  initial begin
+    int tag_pick;
+    int give_ways;
+    int credit_cycles;
+    int early_credits;
+    int starved_beats;
+    int first_credit;
+    int last;
+    wait (phase == DONE && deferral_plan);
+    if (FED_PAIR < 0) begin
+      fail($sformatf("no two serving cycles in a row serve different pairs at %0d round units, so no tag gives way", UNITS));
+    end else begin
+      repeat (6) @(negedge clk);
+      last = cycle - 5 < HISTORY ? cycle - 5 : HISTORY - 1;
+      if (closes_started != 1 || close_pick < 0)
+        fail($sformatf("%0d closes started, not the closer's one", closes_started));
+      tag_pick = -1;
+      for (int j = close_pick + 1; j <= last; j++)
+        if (tag_pick < 0 && issued[j] == ISSUED_TAG && issued_peer[j] == CLOSER)
+          tag_pick = j;
+      give_ways = 0;
+      credit_cycles = 0;
+      early_credits = 0;
+      first_credit = -1;
+      for (int j = tag_ready; j <= (tag_pick >= 0 ? tag_pick : last); j++) begin
+        if (credit_given[j] && served[j]) begin
+          credit_cycles++;
+          if (first_credit < 0)
+            first_credit = j;
+          if (j < tag_urgent_from)
+            early_credits++;
+          if (j != tag_pick) begin
+            give_ways++;
+            $display("tag gave way at cycle %0d (pair %0d) to %s of peer %0d", j, served_pair[j],
+                     issued[j] == ISSUED_NONE ? "no beat" : "a beat", issued_peer[j]);
+          end
+        end
+      end
+      starved_beats = 0;
+      for (int j = close_pick + 8; j <= last; j++)
+        if (issued[j] != ISSUED_NONE && issued[j] != ISSUED_TAG && issued_pair[j] == STARVED_PAIR)
+          starved_beats++;
+      $display("tag of peer %0d ready at cycle %0d and urgent from cycle %0d, first credit at cycle %0d",
+               CLOSER, tag_ready, tag_urgent_from, first_credit);
+      if (tag_pick >= 0)
+        $display("tag issued at cycle %0d on pair %0d after %0d cycles with a credit (limit %0d), of which it gave way in %0d",
+                 tag_pick, issued_pair[tag_pick], credit_cycles, TAG_WAIT_LIMIT, give_ways);
+      if (early_credits != 0 || starved_beats != 0)
+        fail($sformatf("%0d credits before the tag was urgent and %0d beats on the starved pair, so the deferral was not tested as planned",
+                       early_credits, starved_beats));
+      if (tag_pick < 0)
+        fail("the tag did not issue");
+      if (give_ways == 0)
+        fail("the urgent tag did not give way to the fed pair when the starved pair came next");
+      if (give_ways > 1)
+        fail($sformatf("the urgent tag gave way %0d times, where it may give way once", give_ways));
+      if (credit_cycles > TAG_WAIT_LIMIT)
+        fail($sformatf("the tag waited %0d cycles with a credit, over %0d", credit_cycles, TAG_WAIT_LIMIT));
+    end
+    finish_run();
+  end
+
+  task automatic finish_run();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -442,7 +656,7 @@ module tlee_packer_tb;
       $display("BENCH FAIL");
     end
     $finish;
-  end
+  endtask
 
   initial begin
     #100000;
