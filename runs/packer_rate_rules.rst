@@ -162,3 +162,89 @@ RTL (3d45cef), are kept as ``runs/trial_rate_rules.patch``, written by
 ``git diff 3d45cef hold43 -- rtl doc/spec.rst`` (apply with ``git apply``).
 The branches also carry the Interface's and the design review's text for
 them.
+
+Layout of the rules and the DR-43 fix
+-------------------------------------
+
+The rules and the fix went into the design again at 8af15e5, from the patch
+above. Their layout with the flow of a26c931 (six repair rounds, input
+ports timed one corner a session) read functional setup 0.0 ps in the flow
+after its sixth round, at 20.6% SLVT. Sign-off's timing check on it
+(``signoff run --only timing``) failed on one endpoint:
+
+::
+
+  fail setup/func/SS: -0.006934 ns (at least 0), u_ingress.pool_count[0][4]$_SDFF_PP0_/QN
+       to u_ingress.ig_ready$_SDFF_PP0_/D; 1 of 57929 endpoints miss
+
+The flow's timer read the same path at +18.2 ps. Sign-off's own SPEF read
+in the flow's timer, one corner loaded, gave -8.0 ps, so the difference is
+the extraction's: the launch clock reached the pool count 14 ps later and
+the data 21 ps later than in the flow's extraction. Every path from the
+pool counts into the ready flag read -8.0 to 0 ps there, and with the first
+start flop swapped the next bit still read -5.7 ps. The fifth repair round
+therefore gives all 14 pool count flops the super-low threshold, beside the
+two flops that it already named (632d4fa). The rest of the path was
+super-low already.
+
+.. list-table:: Sign-off's timing of the rules' layout
+   :header-rows: 1
+
+   * - Flow
+     - Setup, func, SS
+     - Worst endpoint
+     - Hold, func, FF
+   * - a26c931
+     - -6.9 ps
+     - pool count into ``ig_ready``
+     - pass
+   * - 632d4fa
+     - +6.4 ps
+     - ``u_ingress.ev_hot[37]`` into ``ig_ready``
+     - +8.3 ps
+
+``make bench-seeds`` on the merged RTL passes 80 of 80 runs at seeds 1 to
+10, and at seeds 11 to 50 (``BENCH_SEEDS=11-50``) 320 of 320, with 1000
+beats per 1000 cycles in each of the three orders at every seed. The lost
+beat at seed 36 above was on the rules without the DR-43 fix. ``make
+bench-units`` gives 500, 498 and 500 at 4 units and 666 in every order at 5
+and 6 units, and its windows runs at 4 and 6 units still find no lone close
+at calendar cycle 0, as before.
+
+DR-43 now has a test. ``make bench-dr43`` drives the packer alone at its
+ports in the finding's traffic. On 3d45cef's RTL the held close waited 115
+cycles with a credit at 7 units (``HOLD_LIMIT`` 42) and 70 at 6 units (62),
+and ``hold_bounded`` fired. On the merged RTL it starts in the first cycle
+with a credit at both sizes, and with ``tests/cases/held_cycle_open.patch``,
+which opens the held cycle to urgent tags again, the run fails at 6 units
+(70 cycles). At 7 units that patch alone does not bring the traffic back (18
+cycles), since the other rules change the cycles that the plan relies on.
+The top's mutant that never records an urgent tag's deferral, which the
+top-level bench let through, is caught by the packer bench's second plan
+(``make bench-deferral``) at 7, 6 and 5 units. At 4 units no tag can give
+way, and that plan does not run there.
+
+The closes run at seeds 1 to 10 on the merged RTL (``tb/bench_seeds.py``
+with ``--run +test=closes`` on the bench of each size):
+
+.. list-table:: Worst wait from a window's end to its tag, cycles (limit 1,000)
+   :header-rows: 1
+
+   * - Units
+     - Worst waits over the ten seeds
+     - Seeds over the limit
+   * - 7
+     - 701 to 777
+     - none
+   * - 6
+     - 833 to 917
+     - none
+   * - 5
+     - 823 to 1,051
+     - 2
+   * - 4
+     - 891 to 1,069
+     - 4
+
+No assertion fired in these runs, ``close_wait_bounded`` and
+``hold_bounded`` among them.
