@@ -10,11 +10,10 @@ the surrounding chip, the port controller and firmware must do, and what the
 hand-off views contain.
 
 The figures of the layout are those of the routed top that ``make gds``
-builds from the RTL of 38cba83 and the flow of ad22535, with its four
-instances of the routed partition (the partition's layout of 43ed0b4),
-signed off in the whole runs at edf617f. Both
-levels end ``SIGNOFF PASS`` in their whole sign-off runs; release 1.0 has
-not been run, and the open items are listed at the end.
+builds from the RTL of 8af15e5 and the flow of 632d4fa, with its four
+instances of the routed partition, read from the whole sign-off runs and
+the project's reports on that layout. LAYOUT_STATUS Release 1.0 has not
+been run, and the open items are listed at the end.
 
 Clocks
 ------
@@ -49,7 +48,7 @@ insertion delay from the pin to the registers as their clock tree path, and
 the chip's clock tree must balance the block's registers with that delay
 counted in.
 
-.. list-table:: Clock insertion and shortest period, from the top's timing views (``make handoff``, layout of ad22535)
+.. list-table:: Clock insertion and shortest period, from the top's timing views (``make handoff``)
    :header-rows: 1
 
    * - Corner
@@ -58,27 +57,26 @@ counted in.
      - ``clk`` shortest period
      - ``hclk`` shortest period
    * - SS
-     - 485 to 545 ps
-     - 398 to 416 ps
-     - 669 ps
-     - 1,187 ps
+     - 472 to 537 ps
+     - 402 to 427 ps
+     - 668 ps
+     - 1,013 ps
    * - TT
-     - 387 to 440 ps
-     - 309 to 325 ps
-     - 494 ps
-     - 811 ps
+     - 378 to 430 ps
+     - 319 to 345 ps
+     - 484 ps
+     - 686 ps
    * - FF
-     - 330 to 385 ps
-     - 258 to 277 ps
-     - 428 ps
-     - 595 ps
+     - 328 to 379 ps
+     - 273 to 301 ps
+     - 419 ps
+     - 506 ps
 
 The insertion is the early and the late delay of a rising edge at the
 smallest transition of each view's clock tree path tables. Flat timing of
-the top with its partitions reads a skew of 42.6 ps over all 54,358
-``clk`` registers at SS, with arrivals from 504.0 to 546.7 ps, and 8.0 ps
-over the 500 ``hclk`` registers (``make report-flat-timing`` on the same
-layout).
+the top with its partitions reads a skew of 43.1 ps over all 54,527
+``clk`` registers at SS, with arrivals from 493.0 to 536.1 ps, and 16.3 ps
+over the 500 ``hclk`` registers (``make report-flat-timing``).
 
 Resets
 ------
@@ -307,7 +305,7 @@ two partitions, and returns from ``u_part0`` through a quarter of the top's
 ``clk`` flops to ``scan_out[k]``. Chain 4 runs through the ``hclk`` flops
 from ``scan_in[4]`` and back. All scan ports are on the south edge.
 
-.. list-table:: Chain lengths, traced on the final netlists of ad22535 (``make scan-shift``)
+.. list-table:: Chain lengths, traced on the final netlists (``make scan-shift``)
    :header-rows: 1
 
    * - Chain
@@ -316,19 +314,19 @@ from ``scan_in[4]`` and back. All scan ports are on the south edge.
      - Inverting
    * - 0
      - ``clk``
-     - 13,581
+     - 13,623
      - no
    * - 1
      - ``clk``
-     - 13,580
-     - yes
+     - 13,623
+     - no
    * - 2
      - ``clk``
-     - 13,580
+     - 13,622
      - yes
    * - 3
      - ``clk``
-     - 13,576
+     - 13,618
      - yes
    * - 4
      - ``hclk``
@@ -341,7 +339,7 @@ simulation of the final netlists traced it. A chain's length follows the
 top's placement by a flop or so.
 
 Both clocks shift at 100 MHz, so a full load of the longest chain takes
-13,581 cycles (136 us). ``scan_en`` is high for shift and low for the
+13,623 cycles (136 us). ``scan_en`` is high for shift and low for the
 functional mode, and sign-off times each mode with it held constant. The
 layout flow closes ``scan_en`` to every flop as an input that changes 50 ps
 after an edge of ``clk`` or ``hclk`` at their functional periods. A change
@@ -554,11 +552,10 @@ of the bump's net under its pad.
 Power and IR drop
 -----------------
 
-The top's whole sign-off run at edf617f gives 499.3 mW at the typical
-corner on the workload's activity (the peak workload of the bench's
-workload run, one beat per cycle), with each partition instance at the
-78.02 mW of the partition's own whole run at edf617f and every SRAM at its
-Liberty power. The SRAM figures rest on the kit's abstract
+The top's whole sign-off run gives 497.8 mW at the typical corner on the
+workload's activity (the peak workload of the bench's workload run, one
+beat per cycle), with each partition instance at the 77.85 mW of the
+partition's own whole run and every SRAM at its Liberty power. The SRAM figures rest on the kit's abstract
 views and are estimates, and the requirements assume 2.5 mW per SRAM macro.
 
 Static IR drop is held to 3% of the supply at 1.25 times the peak workload's
@@ -576,9 +573,9 @@ top. The drops of the two levels add, so the Budgets document shares the
      - Sum at 1.25 x
      - Sum at 1.25 x, SRAMs at 2.5 mW
    * - ``u_part0`` VDD
-     - 0.69%
+     - 0.68%
      - 0.53%
-     - 1.52%
+     - 1.51%
      - 0.76%
    * - ``u_part0`` VSS
      - 0.73%
@@ -588,7 +585,7 @@ top. The drops of the two levels add, so the Budgets document shares the
    * - ``u_part1`` VDD
      - 0.66%
      - 0.53%
-     - 1.48%
+     - 1.49%
      - 0.76%
    * - ``u_part1`` VSS
      - 0.71%
@@ -596,7 +593,7 @@ top. The drops of the two levels add, so the Budgets document shares the
      - 1.51%
      - 0.71%
    * - ``u_part2`` VDD
-     - 0.63%
+     - 0.64%
      - 0.53%
      - 1.45%
      - 0.76%
@@ -608,22 +605,21 @@ top. The drops of the two levels add, so the Budgets document shares the
    * - ``u_part3`` VDD
      - 0.59%
      - 0.53%
-     - 1.40%
+     - 1.39%
      - 0.76%
    * - ``u_part3`` VSS
-     - 0.72%
+     - 0.71%
      - 0.50%
      - 1.52%
      - 0.78%
 
-The figures come from ``make report-ir`` on the whole sign-off runs at
-edf617f: the top's drop is read where its vias land on each instance's
+The figures come from ``make report-ir`` on the whole sign-off runs: the top's drop is read where its vias land on each instance's
 pins, and the partition's own worst drop is added (run record IR drop in
 place: sign-off at the pins). The last column repeats the reading in the
 project's own analysis with every SRAM at 2.5 mW. Every instance passes.
-The top's own drop in sign-off is 1.617% on VDD (at ``u_ctr_mem``) and
-1.160% on VSS at the workload's power, against its 1.8% share; with 2.5 mW
-per SRAM the project's analysis reads it at 0.48% on VDD and 0.73% on VSS
+The top's own drop in sign-off is 1.588% on VDD (at ``u_ctr_mem``) and
+1.108% on VSS at the workload's power, against its 1.8% share; with 2.5 mW
+per SRAM the project's analysis reads it at 0.54% on VDD and 0.84% on VSS
 at 1.25 x.
 
 Hand-off views
@@ -661,7 +657,7 @@ driving cells and the derates, because the chip's own drivers and derates
 stand for them. ``scan_en`` is left free, so that the views hold the shift
 arcs too. The views leave out the exceptions between ``clk`` and ``hclk``,
 whose paths stay inside the block. Their ``area`` is the cells' area
-(102,908 um2), not the outline, which the abstract gives. Each view must be
+(103,371 um2), not the outline, which the abstract gives. Each view must be
 read in a session of its own corner. OpenROAD, with all three loaded as
 corners of one session, read the typical and fast arcs wrongly (hold
 -98.5 ps at FF on ``eg_peer[1]``, against +61.3 ps with the fast view
@@ -790,19 +786,16 @@ These items stand in ``signoff/pending`` with their figures:
    * - Item
      - Figure
      - Bearing on integration
-   * - the workload's rate at every seed (``bench-seeds``)
-     - 999 beats per 1000 cycles in one order at 6 of the seeds 1 to 10
-     - a cycle in 10,000 can go unused at egress under the peak workload
    * - the rate and the windows runs at 4 and 6 round units
        (``bench-units``)
-     - 499 of 500 in the random order at 4 units; lone closes missing at
-       some cycles at 4 and 6 units
+     - 498 of 500 in the three-beat windows order at 4 units; lone closes
+       missing at some cycles at 4 and 6 units
      - the block is judged at 7 round units; the smaller sizes are not
        qualified
    * - a tag's wait while other peers keep the ingress busy
        (``bench-closes``)
-     - up to 835 cycles from a window's end at 7 units (limit 1,000); up to
-       1,069, 1,051 and 975 at 4, 5 and 6 units
+     - up to 777 cycles from a window's end at 7 units and 917 at 6 units
+       (the bench's limit 1,000); up to 1,069 and 1,051 at 4 and 5 units
      - firmware that polls the idle bit after a disable must allow for the
        wait that section Firmware gives
 
@@ -811,6 +804,6 @@ closed and what is open). Those that bear on integration are:
 
 - A scan shift writes the memories, so keys, IVs and hash powers must be
   loaded again after scan test.
-- The flow, flat timing and sign-off read the input port paths up to 14 ps
+- The flow, flat timing and sign-off read the input port paths up to 8 ps
   apart and the outputs up to 59 ps apart; all three read every port group
-  positive (``make report-port-timing`` on the layout of a26c931).
+  positive (``make report-port-timing``).

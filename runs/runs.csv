@@ -123,3 +123,5 @@ trelleborg_lee-eco6-2,trelleborg_lee,eco,0.0,0.0,7.6,,0,21791,aea304c
 trelleborg_lee-eco6-3,trelleborg_lee,eco,-32.9,,6.5,,0,,a26c931
 trelleborg_lee-eco6-4,trelleborg_lee,eco,0.0,0.0,9.9,,0,21795,a26c931
 trelleborg_lee-final-12,trelleborg_lee,final,0.0,0.0,9.9,,0,21795,a26c931
+trelleborg_lee-eco6-5,trelleborg_lee,eco,-6.9,,8.2,,0,21840,a26c931
+trelleborg_lee-final-13,trelleborg_lee,final,6.4,0.0,8.3,,0,21840,632d4fa

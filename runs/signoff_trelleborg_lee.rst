@@ -1,6 +1,57 @@
 Sign-off run of the top
 =======================
 
+Whole runs on the issue rules
+-----------------------------
+
+The top's layout was built by ``make gds`` from the RTL of 8af15e5 (the
+packer's issue rules at 7 units and the held cycle barred to urgent tags)
+with the flow of 632d4fa, whose fifth repair round also swaps the ingress
+pool counts (``runs/packer_rate_rules.rst``). The flow read functional
+setup 0.0 ps and hold +8.2 ps at FF. The partition ran first (its
+sixteenth whole run, ``SIGNOFF PASS``). The top's first whole run
+(``signoff run -j 12 signoff/trelleborg_lee.toml --record`` at 6427386, 88
+minutes) ended ``SIGNOFF FAIL trelleborg_lee (not signed off): 28 passed;
+failed: mutants``::
+
+  fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+  survivor 31 (all): rtl/tlee_packer.sv:1132: '!watch_from[p == 0 ? 0 : p - 1]'
+    stuck at 0, in the logic of u_packer.watch_hot
+
+The new survivor finds a held close's peer only when it is peer 0, so a held
+close of any other peer could never start. No run of the bench brought a
+held close of another peer. Control logic passed with 18 of 20 (90%
+against 70%), the survivors being ``line_valid`` cleared stuck at 0 in
+egress and ``serves`` stuck at 0 where ``tag_deferred`` is set, which the
+packer bench's deferral plan now catches (``make bench-deferral``).
+
+.. list-table:: Checks of the first whole run on the issue rules
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +6.4 ps at SS (``u_ingress.ev_hot[37]`` into the ready
+       flag), +101.3 ps at TT, +144.3 ps at FF; hold +23.5 ps at SS,
+       +14.8 ps at TT and +8.3 ps at FF; shift mode +147.1 ps at SS
+   * - ir
+     - pass: VDD 1.588% (11.1 mV at ``u_ctrblk.u_ctr_mem``), VSS 1.108%,
+       against 1.8%
+   * - power
+     - pass: 497.8 mW on the workload at TT, each partition at the 77.85 mW
+       of its sixteenth run
+   * - bench, coverage
+     - pass: 1000 beats per 1000 cycles in each of the three arrival
+       orders; 99.95% of lines (2,117 of 2,118) and 99.35% of branches
+   * - mutants
+     - fail: 25 of 30 over all modules (83.3% against 85%); 18 of 20 in
+       control logic (90%)
+   * - every other check
+     - pass: size (107,319 synthesized cells), structure, placement,
+       design, equiv, crossings, grid, parasitics, gatesim, electrical,
+       corners, rtl, lvs, macros, exceptions, constrained, clocks, sdc,
+       drc, routing, levels and goals
+
 Whole runs on the close watch
 -----------------------------
 
