@@ -12,7 +12,9 @@ hand-off views contain.
 The figures of the layout are those of the routed top that ``make gds``
 builds from the RTL of 8af15e5 and the flow of 632d4fa, with its four
 instances of the routed partition, read from the whole sign-off runs and
-the project's reports on that layout. LAYOUT_STATUS Release 1.0 has not
+the project's reports on that layout. The partition ends ``SIGNOFF PASS``
+in its whole run, and the top's whole run passed every check but its
+mutant score (25 of 30 caught, against 85%). Release 1.0 has not
 been run, and the open items are listed at the end.
 
 Clocks
@@ -659,9 +661,12 @@ arcs too. The views leave out the exceptions between ``clk`` and ``hclk``,
 whose paths stay inside the block. Their ``area`` is the cells' area
 (103,371 um2), not the outline, which the abstract gives. Each view must be
 read in a session of its own corner. OpenROAD, with all three loaded as
-corners of one session, read the typical and fast arcs wrongly (hold
--98.5 ps at FF on ``eg_peer[1]``, against +61.3 ps with the fast view
-alone).
+corners of one session, read the typical and fast arcs wrongly on an
+earlier layout's views (hold on the egress outputs below zero at FF, where
+the fast view alone read it positive). Read one corner a session, the
+views of this layout give the worst port setup and hold of 123.9 and
+134.3 ps at SS, 190.0 and 93.7 ps at TT and 220.0 and 70.8 ps at FF
+(``make -f flow/reports.mk report-handoff``).
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same extraction. The constraint files are written from the routed layout
