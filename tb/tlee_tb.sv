@@ -20,6 +20,13 @@ module tlee_tb;
   // bench's own.
   localparam longint CLOSE_WAIT_MAX = 1000;
 
+  // close start bound, in cycles with a credit, and close issued to tag at egress (Interface,
+  // section Latency and credits)
+  localparam longint CLOSE_LIMIT = tlee_pkg::UNITS == 7 ? 6912 : tlee_pkg::UNITS == 6 ? 8192
+                                 : tlee_pkg::UNITS == 5 ? 5632 : 6592;
+  localparam longint CLOSE_TO_TAG = tlee_pkg::UNITS == 7 ? 447 : tlee_pkg::UNITS == 6 ? 480
+                                  : tlee_pkg::UNITS == 5 ? 463 : 513;
+
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] DATA = 2'd1;
   localparam logic [1:0] LAST = 2'd2;
@@ -1875,6 +1882,15 @@ module tlee_tb;
     end
     drain();
 
+    // The close watch holds one peer's close at a time, so each peer's hold is brought on its own.
+    note("a close of every peer held through a credit stall of 100 cycles");
+    for (int p = 0; p < PEERS; p++)
+      traffic[p] = NONE;
+    wait_traffic_quiet();
+    for (int p = 0; p < PEERS; p++)
+      hold_close(p, 100);
+    drain();
+
     closes_under_traffic();
 
     note("every peer: a transaction held open past the idle time while its disable is written");
@@ -2730,6 +2746,51 @@ module tlee_tb;
     check_registers();
   endtask
 
+  // A peer opens a window with one full row for each credit at hand, so that its closing row
+  // finds none left and the window's pair is already fixed. With a row of the next window
+  // behind it the close is due, and it waits for a credit until its watch turns into a hold.
+  task automatic hold_close(int peer, int stall);
+    longint released;
+    longint closed;
+    int unsigned window;
+    int low_run;
+    drain();
+    check_registers();
+    credit_hold = 1;
+    window = board[peer].next_window;
+    add(peer, 2 * model_credits, 0);
+    add(peer, 2, 1);
+    add(peer, 2, 0);
+    wait_traffic_quiet();
+    low_run = 0;
+    while (model_credits != 0 && low_run < 1000) begin
+      wait_cycles(1);
+      low_run++;
+    end
+    if (model_credits != 0)
+      fail($sformatf("bench: %0d credits still at hand after the rows of peer %0d", model_credits, peer));
+    wait_cycles(stall);
+    if (board[peer].next_window != window)
+      fail($sformatf("bench: the close of peer %0d left before any credit was returned", peer));
+
+    released = cycle;
+    credit_hold = 0;
+    while (board[peer].next_window == window && cycle - released <= CLOSE_LIMIT + LATENCY + CREDIT_SEEN + 1)
+      wait_cycles(1);
+    closed = cycle;
+    if (board[peer].next_window == window) begin
+      fail($sformatf("peer %0d: window %0d has no last slot at egress %0d cycles after the credits came back",
+                     peer, window, closed - released));
+    end else begin
+      while (board[peer].untagged.size() > 0 && cycle - closed <= CLOSE_TO_TAG - LATENCY)
+        wait_cycles(1);
+      if (board[peer].untagged.size() > 0)
+        fail($sformatf("peer %0d: no tag of window %0d %0d cycles after its last slot", peer, window, cycle - closed));
+      $display("held close: last slot of peer %0d %0d cycles after the credits came back, its tag %0d cycles later",
+               peer, closed - released, cycle - closed);
+    end
+  endtask
+
   task automatic test_credits();
     logic [31:0] value;
     longint beat_count;
@@ -2785,6 +2846,10 @@ module tlee_tb;
       fail($sformatf("staging took %0d slots with no credits, expected 256 and then ig_ready low", staged));
     owed += int'(MIN_CREDITS);
     wait_traffic_quiet();
+
+    note("a close of peer 5 held through a credit stall of 200 cycles");
+    hold_close(5, 200);
+    drain();
 
     note("credit returns held back for 400 cycles, then sent one per cycle");
     start_peers(0, 8, RANDOM, 10);
