@@ -181,3 +181,13 @@ Changes after freeze
      - ``make bench-seeds``: the workload run one beat short of 1000 in
        9,996 cycles at 6 of the seeds 1 to 10 (74 of 80 runs passed).
        Backed out at 7386786, since its layout missed setup by 32.9 ps.
+   * - 8af15e5
+     - The rules of 2697080 again, and in ``tlee_packer`` at 6 and 7 units,
+       while a close is held, an urgent tag neither gives way nor takes a
+       cycle of the held pair in which the held close may start (assertion
+       ``held_cycle_barred``). The synthesized top has 107,319 cells and
+       27,486 flops.
+     - ``make bench-seeds`` as for 2697080, and design review finding
+       DR-43, whose traffic ``make bench-dr43`` drives: on 3d45cef the held
+       close waited 115 cycles with a credit at 7 units (limit 42) and 70 at
+       6 units (limit 62).

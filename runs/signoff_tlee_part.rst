@@ -385,3 +385,16 @@ partition's last run had read the RTL of the backed-out rules. The
 fifteenth run (``signoff run -j 12 signoff/tlee_part.toml --record``, 10
 minutes, at b194e9a) ended ``SIGNOFF PASS tlee_part: 28 passed`` with the
 thirteenth run's figures: setup +12.6 ps, hold +5.5 ps and power 77.99 mW.
+
+Sixteenth and seventeenth whole runs, on the issue rules
+--------------------------------------------------------
+
+The issue rules at 7 units and the held cycle barred to urgent tags came
+back into the design at 8af15e5. The partition's layout was rebuilt by
+``make gds`` with the rest, and its netlist has the same 41,575 cells. The
+sixteenth run (``signoff run -j 12 signoff/tlee_part.toml --record`` at
+3cf9912, 13 minutes) and the seventeenth (at 77ac1dd, whose bench holds a
+close of every peer through a credit stall in its workload run, 17
+minutes) ended ``SIGNOFF PASS tlee_part: 28 passed``: setup +12.6 ps,
+hold +5.5 ps at FF, 77.85 mW, and 1000 beats per 1000 cycles in all three
+orders. Its mutant survivors are 9, 98 and 102, as before.
