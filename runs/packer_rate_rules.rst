@@ -129,13 +129,13 @@ um at these registers.
 The rules were backed out of the design at 7386786, so that the top could
 be laid out and signed off on the close watch alone, whose layout with the
 same flow meets setup (functional setup 0.0 ps in the flow after its sixth
-ECO round, hold +9.9 ps). They stay on branch ``rate21`` until a layout of
-them meets timing.
+ECO round, hold +9.9 ps). They were kept on a branch until a layout of them
+met timing (below).
 
 Mend of DR-43 on the same branch
 --------------------------------
 
-Branch ``hold43`` (from the RTL of the rules above) bars a held close's
+A second branch (from the RTL of the rules above) bars a held close's
 cycles to urgent tags: while a close is held, an urgent tag neither gives
 way nor takes a cycle of the held pair in which the held close may start.
 The barred cycle is found a cycle ahead from the watch registers, and a new
