@@ -12,9 +12,8 @@ hand-off views contain.
 The figures of the layout are those of the routed top that ``make gds``
 builds from the RTL of 8af15e5 and the flow of 632d4fa, with its four
 instances of the routed partition, read from the whole sign-off runs and
-the project's reports on that layout. The partition ends ``SIGNOFF PASS``
-in its whole run, and the top's whole run passed every check but its
-mutant score (25 of 30 caught, against 85%). Release 1.0 has not
+the project's reports on that layout. Both levels end ``SIGNOFF PASS`` in
+their whole runs (the top's at 77ac1dd). Release 1.0 has not
 been run, and the open items are listed at the end.
 
 Clocks

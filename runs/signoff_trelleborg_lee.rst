@@ -18,6 +18,15 @@ failed: mutants``::
   survivor 31 (all): rtl/tlee_packer.sv:1132: '!watch_from[p == 0 ? 0 : p - 1]'
     stuck at 0, in the logic of u_packer.watch_hot
 
+The bench then holds a close of every peer through a credit stall in its
+workload run (77ac1dd), and the partition's seventeenth run passed on it.
+The top's second whole run (``signoff run -j 12
+signoff/trelleborg_lee.toml --record`` at 77ac1dd, on the same layout)
+ended ``SIGNOFF PASS trelleborg_lee: 29 passed``, with mutants at 26 of
+30 and the other figures of the first run; the bench's runs took 43 s in
+all, over the 40 s that sign-off asks for. ``make ci-units`` passed on
+that bench (the three listed runs as listed, every survivor caught).
+
 The new survivor finds a held close's peer only when it is peer 0, so a held
 close of any other peer could never start. No run of the bench brought a
 held close of another peer. Control logic passed with 18 of 20 (90%
