@@ -280,16 +280,14 @@ slot encrypts ``J0`` of the peer's next window, whose keystream is that
 window's tag mask. The tag reads its own mask from ``mask_mem`` two cycles
 before egress and writes the next one at egress. A write that meets a read
 waits in a one-entry buffer until a cycle without a read, and a write that
-follows it at once takes its place as it leaves. A mask beat issues at least
-``TAG_GAP`` (2) cycles after a tag or mask beat, and so does a tag beat
-below 7 units. At 7 units a tag beat may follow another at once, unless the
-buffer would still hold a write in the tag's read cycle. The packer keeps
-that state a cycle ahead. The buffer is full in that cycle if a tag or mask
-beat issued three cycles before the tag and either a tag issued in the cycle
-before or the buffer was already full (assertion ``held_mask_unread`` in
-``tlee_egress``). Two or three tags can therefore issue back to back. No tag
-reads the peer whose mask waits in the buffer, since a peer's tags are a
-whole window apart. At egress the slot carries
+follows it at once takes its place as it leaves. A mask beat issues at
+least ``TAG_GAP`` (2) cycles after a tag or mask beat, and so does a tag
+beat below 7 units. At 7 units a tag beat may follow another at once,
+unless its read would meet both a held write and a new one, which would
+need a second entry (assertion ``held_mask_free`` in ``tlee_egress``). The
+packer keeps the buffer's state a cycle ahead. Two or three tags can
+therefore issue back to back. No tag reads the peer whose mask waits in the
+buffer, since a peer's tags are a whole window apart. At egress the slot carries
 ``T = mask xor S``. A peer's first window after enable gets its mask from a
 mask slot issued in its own beat before the peer's first data slot, which
 also sets the peer's ``ctr_mem`` word to the window before window 0. A mask

@@ -110,8 +110,8 @@ module tlee_egress
   end
 
   // A mask write that meets a tag's read waits in the write buffer until a
-  // cycle without a read. The packer issues no tag whose read would meet a
-  // held write, so the buffer never needs a second entry.
+  // cycle without a read. The packer issues no tag whose read meets both a
+  // held write and a new one, which would need a second entry.
   logic                 held_valid;
   logic [PEER_BITS-1:0] held_peer;
   logic [127:0]         held_mask;
@@ -123,7 +123,7 @@ module tlee_egress
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= mask_write & (tag_read | held_valid);
+      held_valid <= mask_write ? (tag_read | held_valid) : (tag_read & held_valid);
     end
   end
 
@@ -143,8 +143,6 @@ module tlee_egress
     .read_data  (mask_read_data)
   );
 
-  held_mask_unread: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    !(tag_read && held_valid));
   held_mask_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     !(mask_write && tag_read && held_valid));
   held_mask_not_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)

@@ -255,12 +255,12 @@ module tlee_packer
   logic                 first_now;
 
   // A mask beat issues TAG_GAP cycles after a tag or mask beat. At 7 units
-  // a tag may follow a tag at once, unless egress would still hold a mask
-  // write in its buffer when the tag reads mask_mem. The buffer is
+  // a tag may follow a tag at once, unless its read of mask_mem would meet
+  // both a write held in egress's buffer and a new write. The buffer is
   // modelled here three cycles ahead: a write waits when it meets a read,
-  // and stays while writes follow back to back. Below 7 units tags keep
-  // TAG_GAP too, since the calendar sets the rate there, and back-to-back
-  // tags lost beats at 4 units.
+  // and stays while reads or writes follow, until a cycle with neither.
+  // Below 7 units tags keep TAG_GAP too, since the calendar sets the rate
+  // there, and back-to-back tags lost beats at 4 units.
   localparam bit FULL_RATE = UNITS == 7;
 
   logic tag_waiting;
@@ -270,7 +270,7 @@ module tlee_packer
   logic       write_held;
 
   assign tag_waiting = (tq_count != '0) & tq_ready[tq_head];
-  assign tag_ok = tag_waiting & (FULL_RATE ? !write_held : tag_gap == 2'd0) & credit_available;
+  assign tag_ok = tag_waiting & (FULL_RATE ? !(write_held & mask_written[1]) : tag_gap == 2'd0) & credit_available;
 
   // A ready tag gives way to data beats and closes for up to TAG_HOLD
   // cycles, or until the tag queue is nearly full. Ready tags are then kept
@@ -623,16 +623,17 @@ module tlee_packer
     end
   end
 
-  // write_held is the buffer in the read cycle of a tag chosen now: the
-  // write of the tag or mask beat three cycles before, kept by a read in
-  // the cycle before or by a write already held
+  // In the read cycle of a tag chosen now, mask_written[1] is the write of
+  // a tag or mask beat chosen two cycles before, and write_held is the
+  // buffer. The buffer fills when a write meets a read or a held write, and
+  // stays full while a read meets it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_written <= '0;
       write_held <= 1'b0;
     end else begin
       mask_written <= {mask_written[0], pick == PICK_TAG || pick == PICK_MASK};
-      write_held <= mask_written[1] & (pick == PICK_TAG || write_held);
+      write_held <= mask_written[1] ? (pick == PICK_TAG || write_held) : (pick == PICK_TAG && write_held);
     end
   end
 
