@@ -168,7 +168,7 @@ if [ -n "$$failed" ]; then echo "$(1): failed at$$failed round units$(if $(5), w
 echo "$(1): passed$(if $(5), with $(5))"
 endef
 
-# PACKER_PATCH names one patch for both plans of bench-packer.
+# PACKER_PATCH names one patch for every plan of bench-packer.
 PACKER_PATCH ?=
 
 # The traffic of finding DR-43 (Design review), at 7 and 6 units: a close
@@ -191,7 +191,16 @@ DEFER_DIR ?= $(BENCH_DIR)/deferral
 DEFER_UNITS ?= 7 6 5
 DEFER_PATCH ?= $(PACKER_PATCH)
 
-.PHONY: bench-dr43 bench-deferral bench-packer
+# A tag read through a held mask write, at 7 units: three tags back to back,
+# a close and its F1, and then a cycle that only the next tag can take. With
+# the earlier rule, which barred a tag whenever egress held a mask write,
+# that cycle goes empty and the run must fail:
+# make bench-tags TAGS_PATCH=tests/cases/held_write_read_barred.patch
+TAGS_DIR ?= $(BENCH_DIR)/tags
+TAGS_UNITS ?= 7
+TAGS_PATCH ?= $(PACKER_PATCH)
+
+.PHONY: bench-dr43 bench-deferral bench-tags bench-packer
 
 bench-dr43: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(HOLD_PATCH)
 	$(call packer_bench,bench-dr43,hold,$(HOLD_UNITS),$(HOLD_DIR),$(HOLD_PATCH))
@@ -199,4 +208,7 @@ bench-dr43: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(HOLD_PATCH)
 bench-deferral: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(DEFER_PATCH)
 	$(call packer_bench,bench-deferral,deferral,$(DEFER_UNITS),$(DEFER_DIR),$(DEFER_PATCH))
 
-bench-packer: bench-dr43 bench-deferral
+bench-tags: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(TAGS_PATCH)
+	$(call packer_bench,bench-tags,tags,$(TAGS_UNITS),$(TAGS_DIR),$(TAGS_PATCH))
+
+bench-packer: bench-dr43 bench-deferral bench-tags

@@ -264,7 +264,23 @@ module tlee_packer_tb;
       last_pair[p] = -1;
   end
 
-  typedef enum int {OPEN_HELD, FILL, DUE, STALL, PATTERN, DRAIN, SPREAD, DEFER_CLOSE, OFFER, DEFER_DRAIN, DONE} phase_t;
+  // The tags plan queues four tags with the credits off and gives credits
+  // from cycle TAGS_AT of the calendar on. Three tags issue back to back, a
+  // close staged for the fourth cycle takes it and its F1 the fifth, and in
+  // the sixth only the fourth tag can issue. Its read of mask_mem meets the
+  // write that egress still holds from the three tags but no new write, so
+  // it must issue (Specification, section Close sequence). Back-to-back tags
+  // are kept to 7 units, and the plan fails at other sizes.
+  localparam int TAG_CLOSERS = 4;
+  localparam int LATE_CLOSER = TAG_CLOSERS + 1;
+  localparam int TAGS_AT = 4;
+
+  bit beat_close [HISTORY];
+  int tags_from = -1;
+  bit closers_staged = 1'b0;
+
+  typedef enum int {OPEN_HELD, FILL, DUE, STALL, PATTERN, DRAIN, SPREAD, DEFER_CLOSE, OFFER, DEFER_DRAIN,
+                    TAGS_CLOSE, TAGS_WAIT, TAGS_RUN, DONE} phase_t;
 
   phase_t phase = OPEN_HELD;
   int     phase_cycle = 0;
@@ -281,17 +297,22 @@ module tlee_packer_tb;
   int     closes_off_plan = 0;
   int     closes_planned = 0;
 
-  // +plan=hold runs the traffic of finding DR-43 and +plan=deferral that of
-  // an urgent tag's one deferral
+  // +plan=hold runs the traffic of finding DR-43, +plan=deferral that of
+  // an urgent tag's one deferral and +plan=tags a tag read through a held
+  // mask write
   string plan = "hold";
   bit    deferral_plan = 1'b0;
+  bit    tags_plan = 1'b0;
 
   initial begin
     void'($value$plusargs("plan=%s", plan));
     deferral_plan = plan == "deferral";
+    tags_plan = plan == "tags";
     if (deferral_plan)
       phase = SPREAD;
-    if (plan != "hold" && plan != "deferral") begin
+    if (tags_plan)
+      phase = TAGS_CLOSE;
+    if (plan != "hold" && plan != "deferral" && plan != "tags") begin
       $display("BENCH FAIL");
       $fatal(1, "unknown plan %s", plan);
     end
@@ -325,6 +346,8 @@ module tlee_packer_tb;
           closes_started++;
           if (int'(close_peer) == CLOSER && close_pick < 0)
             close_pick = cycle - 1;
+        end else if (tags_plan) begin
+          closes_started++;
         end else if (int'(close_peer) == HELD_PEER) begin
           held_pick = cycle - 1;
         end else if (phase == FILL) begin
@@ -361,6 +384,7 @@ module tlee_packer_tb;
           issued[cycle - 4] = ISSUED_OTHER;
         issued_pair[cycle - 4] = beat.pair;
         issued_peer[cycle - 4] = beat.peer;
+        beat_close[cycle - 4] = beat.valid && beat.close;
         if (beat.valid && !beat.tag && !beat.mask && beat.data != 2'b00)
           last_pair[beat.peer] = beat.pair;
       end
@@ -533,6 +557,57 @@ module tlee_packer_tb;
           phase = DONE;
       end
 
+      // Each closer stages its window's last row and a row of the next
+      // window, which its F1 carries, so that no row is left behind.
+      TAGS_CLOSE: begin
+        credit_available = 1'b1;
+        if (UNITS != 7) begin
+          fail($sformatf("no plan for %0d round units", UNITS));
+          phase = DONE;
+        end else if (cycle == 8) begin
+          rst_n = 1'b1;
+        end else if (rst_n && !closers_staged) begin
+          for (int p = 1; p <= TAG_CLOSERS; p++) begin
+            publish(p, row_of(1'b1, 1'b1, 1'b1));
+            publish(p, row_of(1'b1, 1'b1, 1'b0));
+          end
+          closers_staged = 1'b1;
+        end else if (closes_started == TAG_CLOSERS && cycle >= last_close_pick + 6) begin
+          for (int p = 1; p <= TAG_CLOSERS; p++)
+            if (list_count[p] != 0)
+              fail($sformatf("peer %0d: its F1 left a row behind", p));
+          credit_available = 1'b0;
+          phase = TAGS_WAIT;
+        end else if (rst_n && cycle > 200) begin
+          fail($sformatf("%0d of %0d closes started", closes_started, TAG_CLOSERS));
+          phase = DONE;
+        end
+      end
+
+      TAGS_WAIT: begin
+        credit_available = cycle > last_close_pick + TAG_WAIT && int'(cal) == TAGS_AT;
+        if (credit_available) begin
+          tags_from = cycle;
+          phase = TAGS_RUN;
+        end
+      end
+
+      // the late close is staged in the third tag's cycle, so that it takes
+      // no cycle from the tags
+      TAGS_RUN: begin
+        credit_available = 1'b1;
+        if (cycle == tags_from + 2) begin
+          publish(LATE_CLOSER, row_of(1'b1, 1'b1, 1'b1));
+          publish(LATE_CLOSER, row_of(1'b1, 1'b1, 1'b0));
+        end
+        if (cycle >= tags_from + TAG_WAIT + 12 && tags_queued == 0)
+          phase = DONE;
+        if (cycle >= tags_from + 4 * TAG_WAIT) begin
+          fail($sformatf("%0d tags still queued", tags_queued));
+          phase = DONE;
+        end
+      end
+
       DONE: begin
       end
     endcase
@@ -554,7 +629,7 @@ module tlee_packer_tb;
   initial begin
     int held_cycles;
     int lost [4];
-    wait (phase == DONE && !deferral_plan);
+    wait (phase == DONE && !deferral_plan && !tags_plan);
     repeat (6) @(negedge clk);
     held_cycles = 0;
     lost = '{0, 0, 0, 0};
@@ -644,6 +719,75 @@ module tlee_packer_tb;
         fail($sformatf("the urgent tag gave way %0d times, where it may give way once", give_ways));
       if (credit_cycles > TAG_WAIT_LIMIT)
         fail($sformatf("the tag waited %0d cycles with a credit, over %0d", credit_cycles, TAG_WAIT_LIMIT));
+    end
+    finish_run();
+  end
+
+  function automatic string issued_text(input int j);
+    if (issued[j] == ISSUED_NONE)
+      return "nothing";
+    if (issued[j] == ISSUED_TAG)
+      return $sformatf("the tag of peer %0d", issued_peer[j]);
+    if (beat_close[j])
+      return $sformatf("the close of peer %0d", issued_peer[j]);
+    if ((j >= 1 && beat_close[j - 1] && issued_peer[j - 1] == issued_peer[j])
+        || (j >= 2 && beat_close[j - 2] && issued_peer[j - 2] == issued_peer[j]))
+      return $sformatf("the F1 of peer %0d", issued_peer[j]);
+    return $sformatf("a beat of peer %0d", issued_peer[j]);
+  endfunction
+
+  // A head tag is ready from TAG_WAIT + 1 cycles after its close's choice.
+  // The mask write buffer is kept as egress keeps it: a read that meets a
+  // write holds it, and a held write stays through a read without a new
+  // write.
+  initial begin
+    int last;
+    int closes_ready;
+    int tags_before;
+    int ready_cycles;
+    int empty_cycles;
+    bit ready;
+    bit read;
+    bit write;
+    bit held;
+    bit reached;
+    wait (phase == DONE && tags_plan);
+    if (tags_from >= 0) begin
+      repeat (6) @(negedge clk);
+      last = cycle - 5 < HISTORY ? cycle - 5 : HISTORY - 1;
+      closes_ready = 0;
+      tags_before = 0;
+      ready_cycles = 0;
+      empty_cycles = 0;
+      held = 1'b0;
+      reached = 1'b0;
+      for (int j = 0; j <= last; j++) begin
+        if (j > TAG_WAIT && beat_close[j - TAG_WAIT - 1])
+          closes_ready++;
+        ready = closes_ready > tags_before;
+        read = issued[j] == ISSUED_TAG;
+        write = j >= 2 && issued[j - 2] == ISSUED_TAG;
+        if (j >= tags_from - 1 && j <= tags_from + 6)
+          $display("[cycle %0d] cal %0d pair %0d credit %0d tag ready %0d write held %0d write arriving %0d: %s",
+                   j, (j - tags_from + TAGS_AT) % CALENDAR_PERIOD, served_pair[j], credit_given[j], ready,
+                   held, write, issued_text(j));
+        if (j == tags_from + 5)
+          reached = served[j] && credit_given[j] && ready && held && !write;
+        if (served[j] && credit_given[j] && ready) begin
+          ready_cycles++;
+          if (issued[j] == ISSUED_NONE) begin
+            empty_cycles++;
+            fail($sformatf("nothing issued in cycle %0d with a credit and a ready tag", j));
+          end
+        end
+        held = write ? (read | held) : (read & held);
+        tags_before += read;
+      end
+      $display("tags ready with a credit in %0d cycles, of which %0d issued nothing", ready_cycles, empty_cycles);
+      if (issued[tags_from] != ISSUED_TAG || issued[tags_from + 1] != ISSUED_TAG || issued[tags_from + 2] != ISSUED_TAG
+          || !beat_close[tags_from + 3] || issued_peer[tags_from + 3] != LATE_CLOSER
+          || issued_peer[tags_from + 4] != LATE_CLOSER || beat_close[tags_from + 4] || !reached)
+        fail("the tags, the close and its F1 left the plan, so the read through a held write was not tested as planned");
     end
     finish_run();
   end
