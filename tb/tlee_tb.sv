@@ -1688,14 +1688,15 @@ module tlee_tb;
   // the peers in turn, each window as one transaction of three beats with the peers in turn,
   // and one-beat transactions, each from a peer chosen at random among those that can send,
   // except that a peer quiet QUIET_FIRST cycles goes first, so that all 64 stay active as the
-  // peak workload has them.
+  // peak workload has them. The pairs order, which only +order runs, sends the one-beat
+  // transactions of two slots with the peers in turn.
   task automatic set_order(string name);
     round_robin = name != "random";
     whole_transactions = name == "windows";
     keep_active = name == "random";
     idle_percent = 0;
     for (int p = 0; p < PEERS; p++)
-      traffic[p] = name == "turns" ? WORKLOAD : (name == "random" ? PAIRS : WINDOW);
+      traffic[p] = name == "turns" ? WORKLOAD : (name == "random" || name == "pairs" ? PAIRS : WINDOW);
   endtask
 
   // Each order is measured over whole calendar periods: below 7 units a pair's slots do not
@@ -1731,6 +1732,8 @@ module tlee_tb;
     longint expected;
     realtime start_ns;
     string order_alone;
+    int phase = 0;
+    longint traffic_start = 0;
     plan_t plan;
     int order [$];
     power_up(8);
@@ -1765,6 +1768,8 @@ module tlee_tb;
       if (!enabled_state[p])
         enable_peer(p);
       traffic[p] = WORKLOAD;
+      if (p == 0)
+        traffic_start = cycle;
     end
     wait_cycles(500);
 
@@ -1784,12 +1789,28 @@ module tlee_tb;
 
     // +order=NAME measures that order alone and ends the test
     if ($value$plusargs("order=%s", order_alone)) begin
-      if (order_alone != "turns" && order_alone != "windows" && order_alone != "random")
+      if (order_alone != "turns" && order_alone != "windows" && order_alone != "random" && order_alone != "pairs")
         abort($sformatf("unknown arrival order %s", order_alone));
+
+      // With +phase=N the order starts from drained peers N cycles after the drain ends. The
+      // enables before it follow the fabric clock, whose period is close to two core cycles, so
+      // without the drain the traffic starts in only half of the issue calendar's cycles.
+      if ($value$plusargs("phase=%d", phase)) begin
+        drain();
+        wait_cycles(phase);
+        foreach (window_fill[p])
+          window_fill[p] = 0;
+        traffic_start = cycle;
+      end
       set_order(order_alone);
       wait_cycles(1000);
       steady_order(order_alone, worst);
       $display("FIGURE beats_per_kcycle %0d", worst);
+
+      // the calendar's own symmetry leaves its phase known modulo a part of its period
+      if (calendar_known)
+        $display("steady traffic started at calendar cycle %0d, modulo %0d", calendar_cycle(traffic_start) % (CALENDAR / phase_symmetry),
+                 CALENDAR / phase_symmetry);
       drain();
       return;
     end
