@@ -343,6 +343,9 @@ module tlee_tb;
   longint measure_slots = 0;
   longint measure_accepted = 0;
   longint measure_not_ready = 0;
+  bit span_history [$];
+  longint span_beats = 0;
+  longint span_fewest = 0;
 
   // issue calendar, from the round units as the specification derives it
 
@@ -389,6 +392,12 @@ module tlee_tb;
       measure_beats += (eg_valid === 1'b1);
       measure_accepted += (ig_valid === 1'b1 && ig_ready === 1'b1);
       measure_not_ready += (ig_ready !== 1'b1);
+      span_history.push_back(eg_valid === 1'b1);
+      span_beats += (eg_valid === 1'b1);
+      if (span_history.size() > 1000)
+        span_beats -= span_history.pop_front();
+      if (span_history.size() == 1000 && (span_fewest < 0 || span_beats < span_fewest))
+        span_fewest = span_beats;
     end
     if (cycle > watchdog_cycles)
       abort($sformatf("watchdog: still running after %0d cycles", cycle));
@@ -1677,6 +1686,9 @@ module tlee_tb;
     measure_slots = 0;
     measure_accepted = 0;
     measure_not_ready = 0;
+    span_history.delete();
+    span_beats = 0;
+    span_fewest = -1;
     measuring = 1;
     wait_cycles(cycles);
     measuring = 0;
@@ -1716,6 +1728,7 @@ module tlee_tb;
       note($sformatf("%0d times in all a peer went %0d cycles without a beat with slots in its open window", measure_quiet,
                      IDLE_CLOSE_CYCLES));
     $display("%s: %0d windows ended at their tag", name, measure_tag_ends);
+    $display("%s: at least %0d beats in every 1000 cycles in a row", name, span_fewest);
     if (per_kcycle < longint'(2000 / SLOT_INTERVAL))
       fail($sformatf("sustained rate %0d beats per 1000 cycles in arrival order %s is below %0d", per_kcycle, name,
                      2000 / SLOT_INTERVAL));
