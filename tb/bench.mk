@@ -6,7 +6,7 @@ BENCH_JOBS ?= 4
 BENCH_UNITS ?= 4 5 6
 BENCH_UNIT_RUNS ?= +test=workload,+seed=1,+cycles=2000 +test=windows,+seed=1 +test=closes,+seed=1
 
-.PHONY: bench-seeds bench-units bench-survivors bench-patched bench-listed-faults
+.PHONY: bench-seeds bench-phases bench-phases-patched bench-units bench-survivors bench-patched bench-listed-faults
 .PRECIOUS: $(BENCH_DIR)/units%/tlee_pkg.sv $(BENCH_DIR)/units%/files.f $(BENCH_DIR)/survivor%/files.f \
   $(BENCH_DIR)/patched-%/files.f
 
@@ -37,6 +37,32 @@ $(BENCH_DIR)/units%/obj/tlee_tb: $(BENCH_DIR)/units%/files.f $(BENCH_FILES)
 bench-seeds: $(BENCH_DIR)/units7/obj/tlee_tb tb/bench_seeds.py
 	python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $< \
 	  --seeds $(BENCH_SEEDS) --jobs $(BENCH_JOBS) --dir $(BENCH_DIR)/seeds
+
+# The workload's arrival orders alone, each restarted from drained peers
+# after every wait of BENCH_PHASES cycles, which moves the start of the
+# traffic through each cycle of the issue calendar. Every run must keep 1000
+# beats per 1000 cycles. The pairs order sends the random order's one-beat
+# transactions of two slots with the peers in turn.
+BENCH_PHASES ?= 0-99
+BENCH_PHASE_SEEDS ?= 1
+BENCH_ORDERS ?= turns windows random pairs
+
+# $(call bench_phases,BINARY,DIR)
+bench_phases = python3 tb/bench_seeds.py --design designs/trelleborg_lee.json --binary $(1) \
+  --seeds $(BENCH_PHASE_SEEDS) --phases $(BENCH_PHASES) --jobs $(BENCH_JOBS) --dir $(2) \
+  $(foreach order,$(BENCH_ORDERS),--run "+test=workload +order=$(order)")
+
+bench-phases: $(BENCH_DIR)/units7/obj/tlee_tb tb/bench_seeds.py
+	$(call bench_phases,$<,$(BENCH_DIR)/phases)
+
+# the same runs on a broken copy of rtl/, which must lose a beat in one of
+# them: make bench-phases-patched PHASES_PATCH=held_write_read_barred
+PHASES_PATCH ?= held_write_read_barred
+
+bench-phases-patched: $(BENCH_DIR)/patched-$(PHASES_PATCH)/obj/tlee_tb tb/bench_seeds.py
+	@if $(call bench_phases,$<,$(BENCH_DIR)/patched-$(PHASES_PATCH)/phases); then \
+	  echo "bench-phases-patched: $(PHASES_PATCH) not caught"; exit 1; fi; \
+	echo "bench-phases-patched: $(PHASES_PATCH) caught"
 
 # short workload runs at the accepted smaller sizes, each held to its own
 # ideal rate, the windows run with its sweep of lone closes, and the closes
