@@ -109,28 +109,42 @@ module tlee_egress
     mask_q <= mask_read_data[127:0];
   end
 
-  // A mask write that meets a tag's read waits in the write buffer until a
-  // cycle without a read. The packer issues no tag whose read meets both a
-  // held write and a new one, which would need a second entry.
-  logic                 held_valid;
-  logic [PEER_BITS-1:0] held_peer;
-  logic [127:0]         held_mask;
+  // A mask write that meets a tag's read, or finds older writes waiting,
+  // waits in a two-entry write buffer. The oldest entry leaves in each
+  // cycle without a read. The packer issues no tag whose read meets a full
+  // buffer and a new write.
+  logic [1:0]           held_count;
+  logic [PEER_BITS-1:0] held_peer [2];
+  logic [127:0]         held_mask [2];
+  logic                 held_leaves;
+  logic                 held_joins;
+  logic                 held_slot;
   logic                 mem_write;
 
-  assign mem_write = !tag_read & (held_valid | mask_write);
+  assign held_leaves = !tag_read & (held_count != 2'd0);
+  assign held_joins = mask_write & (tag_read | (held_count != 2'd0));
+  assign held_slot = held_count != {1'b0, held_leaves};
+  assign mem_write = !tag_read & ((held_count != 2'd0) | mask_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
+      held_count <= '0;
     end else begin
-      held_valid <= mask_write ? (tag_read | held_valid) : (tag_read & held_valid);
+      held_count <= held_count + {1'b0, held_joins} - {1'b0, held_leaves};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mask_write) begin
-      held_peer <= at_out.peer;
-      held_mask <= out_data[0];
+    if (mask_write && !held_slot) begin
+      held_peer[0] <= at_out.peer;
+      held_mask[0] <= out_data[0];
+    end else if (held_leaves) begin
+      held_peer[0] <= held_peer[1];
+      held_mask[0] <= held_mask[1];
+    end
+    if (mask_write && held_slot) begin
+      held_peer[1] <= at_out.peer;
+      held_mask[1] <= out_data[0];
     end
   end
 
@@ -138,16 +152,19 @@ module tlee_egress
     .clk        (clk),
     .enable     (tag_read | mem_write),
     .write      (mem_write),
-    .address    (tag_read ? at_read.peer : (held_valid ? held_peer : at_out.peer)),
-    .write_data ({128'd0, held_valid ? held_mask : out_data[0]}),
+    .address    (tag_read ? at_read.peer : (held_count != 2'd0 ? held_peer[0] : at_out.peer)),
+    .write_data ({128'd0, held_count != 2'd0 ? held_mask[0] : out_data[0]}),
     .read_data  (mask_read_data)
   );
 
   held_mask_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
-    !(mask_write && tag_read && held_valid));
+    !(mask_write && tag_read && held_count == 2'd2));
   held_mask_not_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
     !(tag_read && mask_write && at_read.peer == at_out.peer)
-    && !(tag_read && held_valid && held_peer == at_read.peer));
+    && !(tag_read && held_count != 2'd0 && held_peer[0] == at_read.peer)
+    && !(tag_read && held_count == 2'd2 && held_peer[1] == at_read.peer));
+  held_count_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+    held_count != 2'd3);
 
   // S queue
   localparam int S_BITS = $clog2(S_QUEUE);

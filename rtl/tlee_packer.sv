@@ -256,21 +256,23 @@ module tlee_packer
 
   // A mask beat issues TAG_GAP cycles after a tag or mask beat. At 7 units
   // a tag may follow a tag at once, unless its read of mask_mem would meet
-  // both a write held in egress's buffer and a new write. The buffer is
-  // modelled here three cycles ahead: a write waits when it meets a read,
-  // and stays while reads or writes follow, until a cycle with neither.
-  // Below 7 units tags keep TAG_GAP too, since the calendar sets the rate
-  // there, and back-to-back tags lost beats at 4 units.
+  // both a full write buffer at egress and a new write. The buffer's two
+  // entries are counted here three cycles ahead: a write joins them when
+  // it meets a read or older writes, and the oldest leaves in a cycle
+  // without a read. Below 7 units tags keep TAG_GAP too, since the
+  // calendar sets the rate there, and back-to-back tags lost beats at 4
+  // units.
   localparam bit FULL_RATE = UNITS == 7;
 
   logic tag_waiting;
   logic [4:0] tag_stall;
   logic [1:0] tag_gap;
   logic [1:0] mask_written;
-  logic       write_held;
+  logic [1:0] writes_held;
 
   assign tag_waiting = (tq_count != '0) & tq_ready[tq_head];
-  assign tag_ok = tag_waiting & (FULL_RATE ? !(write_held & mask_written[1]) : tag_gap == 2'd0) & credit_available;
+  assign tag_ok = tag_waiting & (FULL_RATE ? !(writes_held == 2'd2 & mask_written[1]) : tag_gap == 2'd0)
+                & credit_available;
 
   // A ready tag gives way to data beats and closes for up to TAG_HOLD
   // cycles, or until the tag queue is nearly full. Ready tags are then kept
@@ -624,16 +626,16 @@ module tlee_packer
   end
 
   // In the read cycle of a tag chosen now, mask_written[1] is the write of
-  // a tag or mask beat chosen two cycles before, and write_held is the
-  // buffer. The buffer fills when a write meets a read or a held write, and
-  // stays full while a read meets it.
+  // a tag or mask beat chosen two cycles before, and writes_held counts the
+  // buffer's entries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_written <= '0;
-      write_held <= 1'b0;
+      writes_held <= '0;
     end else begin
       mask_written <= {mask_written[0], pick == PICK_TAG || pick == PICK_MASK};
-      write_held <= mask_written[1] ? (pick == PICK_TAG || write_held) : (pick == PICK_TAG && write_held);
+      writes_held <= writes_held + {1'b0, mask_written[1] & (pick == PICK_TAG || writes_held != 2'd0)}
+                   - {1'b0, pick != PICK_TAG && writes_held != 2'd0};
     end
   end
 
