@@ -234,7 +234,11 @@ $(TOP)/eco6.odb: $(call keyed,top-eco6,flow/top/eco6.tcl flow/top/port_times.tcl
 	done
 	$(stage)
 
-$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco6.odb)
+# the paths that the sixth round left short
+$(TOP)/eco7.odb: $(call keyed,top-eco7,flow/top/eco7.tcl $(TOP_LATE) $(TOP)/eco6.odb)
+	$(stage)
+
+$(TOP)/final.odb: $(call keyed,top-final,flow/top/finish.tcl flow/common/finish.tcl $(TOP_LATE) $(TOP)/eco7.odb)
 	$(stage)
 
 $(TOP)/cts.def: $(TOP)/cts.odb
@@ -246,6 +250,7 @@ $(TOP)/eco3.def: $(TOP)/eco3.odb
 $(TOP)/eco4.def: $(TOP)/eco4.odb
 $(TOP)/eco5.def: $(TOP)/eco5.odb
 $(TOP)/eco6.def: $(TOP)/eco6.odb
+$(TOP)/eco7.def: $(TOP)/eco7.odb
 $(TOP)/final.def: $(TOP)/final.odb
 
 top-groute: $(TOP)/groute.odb

@@ -1,3 +1,3 @@
 source flow/top/settings.tcl
-set finish_from eco6
+set finish_from eco7
 source flow/common/finish.tcl
