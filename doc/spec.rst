@@ -278,15 +278,14 @@ that S is ready when it reaches egress. S waits at egress in a queue of ``S_QUEU
 close order, which is the order in which tags issue. In the ring the tag
 slot encrypts ``J0`` of the peer's next window, whose keystream is that
 window's tag mask. The tag reads its own mask from ``mask_mem`` two cycles
-before egress and writes the next one at egress. A write that meets a read
-waits in a one-entry buffer until a cycle without a read, and a write that
-follows it at once takes its place as it leaves. A mask beat issues at
-least ``TAG_GAP`` (2) cycles after a tag or mask beat, and so does a tag
-beat below 7 units. At 7 units a tag beat may follow another at once,
-unless its read would meet both a held write and a new one, which would
-need a second entry (assertion ``held_mask_free`` in ``tlee_egress``). The
-packer keeps the buffer's state a cycle ahead. Two or three tags can
-therefore issue back to back. No tag reads the peer whose mask waits in the
+before egress and writes the next one at egress. A write that meets a read,
+or finds older writes waiting, waits in a two-entry buffer, and the oldest
+entry leaves in each cycle without a read. A mask beat issues at least
+``TAG_GAP`` (2) cycles after a tag or mask beat, and so does a tag beat
+below 7 units. At 7 units a tag beat may follow another at once, unless its
+read would meet both a full buffer and a new write (assertion
+``held_mask_free`` in ``tlee_egress``). The packer counts the buffer's
+entries a cycle ahead. No tag reads the peer whose mask waits in the
 buffer, since a peer's tags are a whole window apart. At egress the slot carries
 ``T = mask xor S``. A peer's first window after enable gets its mask from a
 mask slot issued in its own beat before the peer's first data slot, which
@@ -672,7 +671,7 @@ Memories
      - ``fakeram7_64x256``
      - 1
      - ``{128'd0, mask}``
-     - one read per tag beat, one write per tag or mask beat, one-entry
+     - one read per tag beat, one write per tag or mask beat, two-entry
        write buffer
    * - staging
      - ``fakeregfile_128x64``

@@ -87,6 +87,21 @@ cycle issues nothing.
      - tag, tag, tag, data
      - 11
 
+The write buffer took a second entry at e1d364d. Its oldest entry leaves
+in each cycle without a read, and at 7 units the packer bars a tag only when
+its read would meet a full buffer and a new write. ``make bench-phases``
+then passed every run (8 jobs, 9 minutes)::
+
+  workload-turns: 100 of 100 runs passed, lowest rate 1000 beats per 1000 cycles, fewest beats in 1000 cycles in a row 1000
+  workload-windows: 100 of 100 runs passed, lowest rate 1000 beats per 1000 cycles, fewest beats in 1000 cycles in a row 1000
+  workload-random: 100 of 100 runs passed, lowest rate 1000 beats per 1000 cycles, fewest beats in 1000 cycles in a row 1000
+  workload-pairs: 100 of 100 runs passed, lowest rate 1000 beats per 1000 cycles, fewest beats in 1000 cycles in a row 1000
+  400 of 400 runs passed, 336 s on 8 jobs, 2662 s of runs
+
+``tests/cases/held_write_read_barred.patch`` now takes that RTL back to the
+rule before cf8fede, and ``tests/cases/mask_buffer_one_entry.patch`` to the
+one-entry buffer of cf8fede.
+
 Not run: other seeds, phases past 99, and the orders at other sizes. The
 bench measures each order over 9,996 cycles from 1000 cycles after its
 start, not over ten spans of 1000 cycles from 600 cycles after it.
