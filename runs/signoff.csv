@@ -4,8 +4,8 @@ tlee_part,bench_beats_per_kcycle_random,1000
 tlee_part,bench_beats_per_kcycle_turns,1000
 tlee_part,bench_beats_per_kcycle_windows,1000
 tlee_part,bench_slot_interval,2
-tlee_part,bench_steady_end_ns,87170
-tlee_part,bench_steady_start_ns,80083
+tlee_part,bench_steady_end_ns,87149
+tlee_part,bench_steady_start_ns,80061
 tlee_part,cell_area_um2,7383.9
 tlee_part,core_area_um2,29499.9
 tlee_part,die_area_um2,30257.1
@@ -13,7 +13,7 @@ tlee_part,excepted_endpoints,0
 tlee_part,exceptions,2
 tlee_part,hold_slack_ns,0.005528
 tlee_part,period_ns,0.709
-tlee_part,power_mw,77.8453
+tlee_part,power_mw,77.8364
 tlee_part,setup_slack_ns,0.012561
 tlee_part,synth_cells,41575
 tlee_part,timed_endpoints,30518

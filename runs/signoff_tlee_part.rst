@@ -398,3 +398,17 @@ close of every peer through a credit stall in its workload run, 17
 minutes) ended ``SIGNOFF PASS tlee_part: 28 passed``: setup +12.6 ps,
 hold +5.5 ps at FF, 77.85 mW, and 1000 beats per 1000 cycles in all three
 orders. Its mutant survivors are 9, 98 and 102, as before.
+
+Eighteenth and nineteenth whole runs, on the mask write buffer's repairs
+------------------------------------------------------------------------
+
+The eighteenth run (``signoff run -j 6 signoff/tlee_part.toml --record``
+at 2e63a3e, RTL of cf8fede, the one-entry buffer kept through a read) and
+the nineteenth (the same command at cc2be9f, RTL of e1d364d, the two-entry
+mask write buffer, 19 minutes beside other work) ended ``SIGNOFF PASS
+tlee_part: 28 passed``. The partition's netlist keeps its 41,575 cells,
+since the buffer and the packer sit at the top; setup +12.6 ps, hold
++5.5 ps at FF, and 1000 beats per 1000 cycles in all three orders. Power
+77.87 mW in the eighteenth and 77.84 mW in the nineteenth, whose bench
+window moved by 21 ns (80,061 to 87,149 ns). Its mutant survivors are 9,
+98 and 102, as before.
