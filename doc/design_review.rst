@@ -648,6 +648,26 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - The table gives one read per tag beat, one write per tag or mask
        beat and the one-entry write buffer. Closed.
      - Document change only.
+   * - DR-46
+     - At 7 units, in the peers-in-turn arrival order of the peak workload,
+       three tags issue back to back and a data beat follows. In the next
+       serving cycle with no data candidate a tag is ready, but the
+       one-entry mask write buffer rule of DR-43 bars it, because its read
+       would meet a held write and a new one. The cycle stays empty and one
+       beat in 9,996 cycles is lost (999 beats per 1000 cycles) when the
+       traffic starts at calendar phases 38 and 93 (issue 34; runs on
+       cf8fede). The conclusion of DR-43 that a second entry is never needed
+       does not hold for this case.
+     - moderate
+     - ``mask_mem``'s write buffer in ``tlee_egress`` takes a second entry,
+       and at 7 units a tag is barred only when its read would meet both a
+       full buffer and a new write. The packer counts the buffer's entries a
+       cycle ahead (``writes_held``). Assertions ``held_mask_free``,
+       ``held_mask_not_read`` and ``held_count_bounded``. RTL e1d364d.
+     - ``make bench-phases`` (four arrival orders at start phases 0 to 99);
+       ``make ci-units`` runs the turns order at phases 36 to 40 and 91 to
+       95 on ``rtl/`` and on ``tests/cases/mask_buffer_one_entry.patch``,
+       which must lose a beat.
 
 The review of these changes checked and found sound the GHASH algebra for
 windows of 1 to 16 slots at every rotation (1,280 random cases against a
@@ -738,3 +758,24 @@ starved by them. It did not find D at 4 to 6 units, or count the
 preemptions of a hold by holes, mask beats and tags urgent by count at those
 sizes, and it did not check the closes stopped by a full tag or S queue
 during a hold. It ran no simulation, synthesis or layout.
+Its conclusion that a second entry is never needed was wrong: three
+back-to-back tags followed by a data beat make a serving cycle whose ready
+tag the one-entry rule bars, which DR-46 records.
+
+The review of the two-entry mask write buffer (RTL e1d364d) read the
+requirements, the specification, the interface and the packer and egress
+RTL, and ran simulations that were not kept. It found no functional fault.
+A checker bound to the bench compared the packer's count of held writes
+with egress's over 1.68 million cycles of sign-off's runs and the phase
+runs and found them equal; the buffer held at most two entries, no write
+was lost, and below 7 units it held at most one. Its own egress bench
+caught three mutants of the buffer. Reset, scan and four-state starts were
+found sound. It found that the restored one-entry rule passes sign-off's
+eight bench runs and the packer bench's three plans and is caught only by
+the phase runs, which ``make ci-units`` now runs at the phases where it
+loses a beat; that the packer bench's model of the buffer still has one
+entry; that a comment of ``TAG_GAP`` in ``tlee_pkg`` still names a one-entry
+buffer; and that ``held_mask_not_read`` does not cover a same-peer write in
+the line stage two cycles back. These stay open (README, section Known
+weaknesses). It ran no timing, no four-state run of the whole bench, and
+no seed other than 1 for the phase runs.

@@ -282,11 +282,18 @@ before egress and writes the next one at egress. A write that meets a read,
 or finds older writes waiting, waits in a two-entry buffer, and the oldest
 entry leaves in each cycle without a read. A mask beat issues at least
 ``TAG_GAP`` (2) cycles after a tag or mask beat, and so does a tag beat
-below 7 units. At 7 units a tag beat may follow another at once, unless its
-read would meet both a full buffer and a new write (assertion
-``held_mask_free`` in ``tlee_egress``). The packer counts the buffer's
-entries a cycle ahead. No tag reads the peer whose mask waits in the
-buffer, since a peer's tags are a whole window apart. At egress the slot carries
+below 7 units, where the buffer holds at most one entry. At 7 units a tag
+beat may follow another at once. A tag chosen in cycle c reads its mask in
+its read cycle, two cycles before egress, and a tag or mask beat chosen in
+c - 2 writes in that same cycle. The packer bars the tag in c only when such
+a write meets a buffer that holds two entries in the read cycle, because
+the buffer could then take neither the new write nor keep its oldest entry
+(assertion ``held_mask_free`` in ``tlee_egress``). To do so it counts the
+buffer's entries a cycle ahead (``writes_held``). At most four tags issue
+back to back, a write reaches ``mask_mem`` at most five cycles after its
+beat's egress, and a peer's next tag reads its mask at least 24 cycles
+after the write, so no tag reads the peer whose mask waits in the buffer
+(assertion ``held_mask_not_read``). At egress the slot carries
 ``T = mask xor S``. A peer's first window after enable gets its mask from a
 mask slot issued in its own beat before the peer's first data slot, which
 also sets the peer's ``ctr_mem`` word to the window before window 0. A mask

@@ -191,3 +191,24 @@ Changes after freeze
        DR-43, whose traffic ``make bench-dr43`` drives: on 3d45cef the held
        close waited 115 cycles with a credit at 7 units (limit 42) and 70 at
        6 units (limit 62).
+   * - cf8fede
+     - In ``tlee_egress``: the one-entry mask write buffer keeps its write
+       through a read that brings no new write. In ``tlee_packer``: at 7
+       units a tag is barred only when its read would meet both a held write
+       and a new one; assertion ``held_mask_unread`` gives way to
+       ``held_mask_free``.
+     - Issue 34: at 7 units the peers-in-turn workload lost a beat in 20 of
+       140 runs of 10,000 cycles on a0c8004, where a ready tag was barred by
+       a held write that its read would not disturb.
+   * - e1d364d
+     - In ``tlee_egress``: the mask write buffer takes a second entry, and
+       the oldest entry leaves in each cycle without a read; assertions
+       ``held_mask_free``, ``held_mask_not_read`` (both entries) and
+       ``held_count_bounded``. In ``tlee_packer``: ``writes_held`` counts
+       the entries a cycle ahead, and at 7 units a tag is barred only when
+       its read would meet a full buffer and a new write. The synthesized
+       partition has 41,575 cells and the top 107,984.
+     - ``make bench-phases`` on cf8fede: the turns order lost one beat in
+       9,996 cycles at start phases 38 and 93 of 0 to 99 (398 of 400 runs
+       passed), after three back-to-back tags and a data beat (design
+       review finding DR-46).
