@@ -190,11 +190,22 @@ ci-function:
 BENCH_UNITS_LISTED := 4:workload:beats_per_kcycle:498 4:windows:lone_closes_missing:4 \
   6:windows:lone_closes_missing:2
 
+# The start phases around 38 and 93, at which the peers-in-turn order lost
+# a beat on the one-entry mask write buffer (runs/bench_phases.rst): rtl/
+# must keep 1000 beats per 1000 cycles there, and the one-entry buffer's
+# patch must lose one, which the sign-off's own bench runs do not show.
+CI_PHASES := 36-40 91-95
+
 ci-units:
 	@status=0; \
 	$(MAKE) --no-print-directory bench-units || true; \
 	python3 tb/bench_listed.py --dir $(BENCH_DIR) --units "$(BENCH_UNITS)" --listed "$(BENCH_UNITS_LISTED)" || status=1; \
 	$(MAKE) --no-print-directory bench-survivors || status=1; \
+	for phases in $(CI_PHASES); do \
+	  $(MAKE) --no-print-directory bench-phases BENCH_PHASES=$$phases BENCH_ORDERS=turns || status=1; \
+	  $(MAKE) --no-print-directory bench-phases-patched PHASES_PATCH=mask_buffer_one_entry \
+	    BENCH_PHASES=$$phases BENCH_ORDERS=turns || status=1; \
+	done; \
 	exit $$status
 
 # both levels through the final database that sign-off reads, the top
