@@ -125,3 +125,7 @@ trelleborg_lee-eco6-4,trelleborg_lee,eco,0.0,0.0,9.9,,0,21795,a26c931
 trelleborg_lee-final-12,trelleborg_lee,final,0.0,0.0,9.9,,0,21795,a26c931
 trelleborg_lee-eco6-5,trelleborg_lee,eco,-6.9,,8.2,,0,21840,a26c931
 trelleborg_lee-final-13,trelleborg_lee,final,6.4,0.0,8.3,,0,21840,632d4fa
+trelleborg_lee-eco7-1,trelleborg_lee,eco,-1.0,-1.0,5.6,,0,21836,7e65bdd
+trelleborg_lee-eco7-2,trelleborg_lee,eco,-0.1,-0.1,-12.6,,0,21843,uncommitted
+trelleborg_lee-eco7-3,trelleborg_lee,eco,0.0,0.0,5.4,,0,21842,c8ef162
+trelleborg_lee-final-14,trelleborg_lee,final,0.0,0.0,5.4,,0,21842,c8ef162
