@@ -276,6 +276,7 @@ module tlee_packer_tb;
   localparam int TAGS_AT = 4;
 
   bit beat_close [HISTORY];
+  bit beat_write [HISTORY];
   int tags_from = -1;
   bit closers_staged = 1'b0;
 
@@ -385,6 +386,7 @@ module tlee_packer_tb;
         issued_pair[cycle - 4] = beat.pair;
         issued_peer[cycle - 4] = beat.peer;
         beat_close[cycle - 4] = beat.valid && beat.close;
+        beat_write[cycle - 4] = beat.valid && (beat.tag || beat.mask);
         if (beat.valid && !beat.tag && !beat.mask && beat.data != 2'b00)
           last_pair[beat.peer] = beat.pair;
       end
@@ -737,19 +739,24 @@ module tlee_packer_tb;
   endfunction
 
   // A head tag is ready from TAG_WAIT + 1 cycles after its close's choice.
-  // The mask write buffer is kept as egress keeps it: a read that meets a
-  // write holds it, and a held write stays through a read without a new
-  // write.
+  // The mask write buffer is counted as egress keeps it. A write joins the
+  // buffer when it meets a read or older writes, and the oldest entry leaves
+  // in each cycle without a read. A tag may be barred only where a write
+  // meets two entries in its read cycle.
   initial begin
     int last;
     int closes_ready;
     int tags_before;
     int ready_cycles;
     int empty_cycles;
+    int barred_cycles;
+    int held;
     bit ready;
     bit read;
     bit write;
-    bit held;
+    bit barred;
+    bit joins;
+    bit leaves;
     bit reached;
     wait (phase == DONE && tags_plan);
     if (tags_from >= 0) begin
@@ -759,31 +766,40 @@ module tlee_packer_tb;
       tags_before = 0;
       ready_cycles = 0;
       empty_cycles = 0;
-      held = 1'b0;
+      barred_cycles = 0;
+      held = 0;
       reached = 1'b0;
       for (int j = 0; j <= last; j++) begin
         if (j > TAG_WAIT && beat_close[j - TAG_WAIT - 1])
           closes_ready++;
         ready = closes_ready > tags_before;
         read = issued[j] == ISSUED_TAG;
-        write = j >= 2 && issued[j - 2] == ISSUED_TAG;
+        write = j >= 2 && beat_write[j - 2];
+        barred = held == 2 && write;
         if (j >= tags_from - 1 && j <= tags_from + 6)
-          $display("[cycle %0d] cal %0d pair %0d credit %0d tag ready %0d write held %0d write arriving %0d: %s",
+          $display("[cycle %0d] cal %0d pair %0d credit %0d tag ready %0d writes held %0d write arriving %0d: %s",
                    j, (j - tags_from + TAGS_AT) % CALENDAR_PERIOD, served_pair[j], credit_given[j], ready,
                    held, write, issued_text(j));
         if (j == tags_from + 5)
-          reached = served[j] && credit_given[j] && ready && held && !write;
+          reached = served[j] && credit_given[j] && ready && held != 0 && !write;
         if (served[j] && credit_given[j] && ready) begin
           ready_cycles++;
-          if (issued[j] == ISSUED_NONE) begin
+          if (barred) begin
+            barred_cycles++;
+          end else if (issued[j] == ISSUED_NONE) begin
             empty_cycles++;
             fail($sformatf("nothing issued in cycle %0d with a credit and a ready tag", j));
           end
         end
-        held = write ? (read | held) : (read & held);
+        if (read && barred)
+          fail($sformatf("the tag of cycle %0d read with two writes held and a new one, so the buffer would take a third", j));
+        joins = write && (read || held != 0);
+        leaves = !read && held != 0;
+        held += int'(joins) - int'(leaves);
         tags_before += read;
       end
-      $display("tags ready with a credit in %0d cycles, of which %0d issued nothing", ready_cycles, empty_cycles);
+      $display("tags ready with a credit in %0d cycles, of which %0d issued nothing and %0d met a full buffer and a new write",
+               ready_cycles, empty_cycles, barred_cycles);
       if (issued[tags_from] != ISSUED_TAG || issued[tags_from + 1] != ISSUED_TAG || issued[tags_from + 2] != ISSUED_TAG
           || !beat_close[tags_from + 3] || issued_peer[tags_from + 3] != LATE_CLOSER
           || issued_peer[tags_from + 4] != LATE_CLOSER || beat_close[tags_from + 4] || !reached)
