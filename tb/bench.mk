@@ -226,7 +226,16 @@ TAGS_DIR ?= $(BENCH_DIR)/tags
 TAGS_UNITS ?= 7
 TAGS_PATCH ?= $(PACKER_PATCH)
 
-.PHONY: bench-dr43 bench-deferral bench-tags bench-packer
+# The tags of finding DR-46 (Design review), at 7 units: three tags back to
+# back, a data beat, and then a cycle that only the next tag can take, whose
+# read meets a held write and a new one. Two more tags then fill the mask
+# write buffer. With the one-entry buffer that cycle goes empty and the run
+# must fail: make bench-turns TURNS_PATCH=tests/cases/mask_buffer_one_entry.patch
+TURNS_DIR ?= $(BENCH_DIR)/turns
+TURNS_UNITS ?= 7
+TURNS_PATCH ?= $(PACKER_PATCH)
+
+.PHONY: bench-dr43 bench-deferral bench-tags bench-turns bench-packer
 
 bench-dr43: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(HOLD_PATCH)
 	$(call packer_bench,bench-dr43,hold,$(HOLD_UNITS),$(HOLD_DIR),$(HOLD_PATCH))
@@ -237,4 +246,7 @@ bench-deferral: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(DEFER_PATCH
 bench-tags: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(TAGS_PATCH)
 	$(call packer_bench,bench-tags,tags,$(TAGS_UNITS),$(TAGS_DIR),$(TAGS_PATCH))
 
-bench-packer: bench-dr43 bench-deferral bench-tags
+bench-turns: tb/unit/tlee_packer_tb.f tb/unit/tlee_packer_tb.sv $(TURNS_PATCH)
+	$(call packer_bench,bench-turns,turns,$(TURNS_UNITS),$(TURNS_DIR),$(TURNS_PATCH))
+
+bench-packer: bench-dr43 bench-deferral bench-tags bench-turns

@@ -275,6 +275,15 @@ module tlee_packer_tb;
   localparam int LATE_CLOSER = TAG_CLOSERS + 1;
   localparam int TAGS_AT = 4;
 
+  // The turns plan queues six tags in the same way. Three issue back to
+  // back, a data beat of a peer staged in the third tag's cycle takes the
+  // fourth cycle, and in the fifth only the fourth tag can issue. Its read
+  // meets a held write and a new one, which the two-entry buffer takes
+  // (Design review, DR-46). The next two tags then fill the buffer, and the
+  // sixth must wait while new writes meet it.
+  localparam int TURN_CLOSERS = 6;
+  localparam int TURN_PEER = TURN_CLOSERS + 1;
+
   bit beat_close [HISTORY];
   bit beat_write [HISTORY];
   int tags_from = -1;
@@ -299,21 +308,26 @@ module tlee_packer_tb;
   int     closes_planned = 0;
 
   // +plan=hold runs the traffic of finding DR-43, +plan=deferral that of
-  // an urgent tag's one deferral and +plan=tags a tag read through a held
-  // mask write
+  // an urgent tag's one deferral, +plan=tags a tag read through a held
+  // mask write and +plan=turns the tags of finding DR-46
   string plan = "hold";
   bit    deferral_plan = 1'b0;
   bit    tags_plan = 1'b0;
+  bit    turns_plan = 1'b0;
+  int    closers = TAG_CLOSERS;
 
   initial begin
     void'($value$plusargs("plan=%s", plan));
     deferral_plan = plan == "deferral";
     tags_plan = plan == "tags";
+    turns_plan = plan == "turns";
     if (deferral_plan)
       phase = SPREAD;
-    if (tags_plan)
+    if (tags_plan || turns_plan)
       phase = TAGS_CLOSE;
-    if (plan != "hold" && plan != "deferral" && plan != "tags") begin
+    if (turns_plan)
+      closers = TURN_CLOSERS;
+    if (plan != "hold" && plan != "deferral" && plan != "tags" && plan != "turns") begin
       $display("BENCH FAIL");
       $fatal(1, "unknown plan %s", plan);
     end
@@ -347,7 +361,7 @@ module tlee_packer_tb;
           closes_started++;
           if (int'(close_peer) == CLOSER && close_pick < 0)
             close_pick = cycle - 1;
-        end else if (tags_plan) begin
+        end else if (tags_plan || turns_plan) begin
           closes_started++;
         end else if (int'(close_peer) == HELD_PEER) begin
           held_pick = cycle - 1;
@@ -560,7 +574,9 @@ module tlee_packer_tb;
       end
 
       // Each closer stages its window's last row and a row of the next
-      // window, which its F1 carries, so that no row is left behind.
+      // window, which its F1 carries, so that no row is left behind. The
+      // credits stop three cycles after the last close, once its F1 has
+      // issued, because the first of six tags is ready a cycle later.
       TAGS_CLOSE: begin
         credit_available = 1'b1;
         if (UNITS != 7) begin
@@ -569,19 +585,19 @@ module tlee_packer_tb;
         end else if (cycle == 8) begin
           rst_n = 1'b1;
         end else if (rst_n && !closers_staged) begin
-          for (int p = 1; p <= TAG_CLOSERS; p++) begin
+          for (int p = 1; p <= closers; p++) begin
             publish(p, row_of(1'b1, 1'b1, 1'b1));
             publish(p, row_of(1'b1, 1'b1, 1'b0));
           end
           closers_staged = 1'b1;
-        end else if (closes_started == TAG_CLOSERS && cycle >= last_close_pick + 6) begin
-          for (int p = 1; p <= TAG_CLOSERS; p++)
+        end else if (closes_started == closers && cycle >= last_close_pick + 3) begin
+          for (int p = 1; p <= closers; p++)
             if (list_count[p] != 0)
               fail($sformatf("peer %0d: its F1 left a row behind", p));
           credit_available = 1'b0;
           phase = TAGS_WAIT;
         end else if (rst_n && cycle > 200) begin
-          fail($sformatf("%0d of %0d closes started", closes_started, TAG_CLOSERS));
+          fail($sformatf("%0d of %0d closes started", closes_started, closers));
           phase = DONE;
         end
       end
@@ -594,14 +610,16 @@ module tlee_packer_tb;
         end
       end
 
-      // the late close is staged in the third tag's cycle, so that it takes
-      // no cycle from the tags
+      // the late close, or the turns plan's data row, is staged in the third
+      // tag's cycle, so that it takes no cycle from the tags
       TAGS_RUN: begin
         credit_available = 1'b1;
-        if (cycle == tags_from + 2) begin
+        if (cycle == tags_from + 2 && tags_plan) begin
           publish(LATE_CLOSER, row_of(1'b1, 1'b1, 1'b1));
           publish(LATE_CLOSER, row_of(1'b1, 1'b1, 1'b0));
         end
+        if (cycle == tags_from + 2 && turns_plan)
+          publish(TURN_PEER, row_of(1'b1, 1'b1, 1'b0));
         if (cycle >= tags_from + TAG_WAIT + 12 && tags_queued == 0)
           phase = DONE;
         if (cycle >= tags_from + 4 * TAG_WAIT) begin
@@ -631,7 +649,7 @@ module tlee_packer_tb;
   initial begin
     int held_cycles;
     int lost [4];
-    wait (phase == DONE && !deferral_plan && !tags_plan);
+    wait (phase == DONE && !deferral_plan && !tags_plan && !turns_plan);
     repeat (6) @(negedge clk);
     held_cycles = 0;
     lost = '{0, 0, 0, 0};
@@ -758,7 +776,7 @@ module tlee_packer_tb;
     bit joins;
     bit leaves;
     bit reached;
-    wait (phase == DONE && tags_plan);
+    wait (phase == DONE && (tags_plan || turns_plan));
     if (tags_from >= 0) begin
       repeat (6) @(negedge clk);
       last = cycle - 5 < HISTORY ? cycle - 5 : HISTORY - 1;
@@ -776,12 +794,14 @@ module tlee_packer_tb;
         read = issued[j] == ISSUED_TAG;
         write = j >= 2 && beat_write[j - 2];
         barred = held == 2 && write;
-        if (j >= tags_from - 1 && j <= tags_from + 6)
+        if (j >= tags_from - 1 && j <= tags_from + (turns_plan ? 9 : 6))
           $display("[cycle %0d] cal %0d pair %0d credit %0d tag ready %0d writes held %0d write arriving %0d: %s",
                    j, (j - tags_from + TAGS_AT) % CALENDAR_PERIOD, served_pair[j], credit_given[j], ready,
                    held, write, issued_text(j));
-        if (j == tags_from + 5)
+        if (tags_plan && j == tags_from + 5)
           reached = served[j] && credit_given[j] && ready && held != 0 && !write;
+        if (turns_plan && j == tags_from + 4)
+          reached = served[j] && credit_given[j] && ready && held == 1 && write;
         if (served[j] && credit_given[j] && ready) begin
           ready_cycles++;
           if (barred) begin
@@ -800,10 +820,14 @@ module tlee_packer_tb;
       end
       $display("tags ready with a credit in %0d cycles, of which %0d issued nothing and %0d met a full buffer and a new write",
                ready_cycles, empty_cycles, barred_cycles);
-      if (issued[tags_from] != ISSUED_TAG || issued[tags_from + 1] != ISSUED_TAG || issued[tags_from + 2] != ISSUED_TAG
-          || !beat_close[tags_from + 3] || issued_peer[tags_from + 3] != LATE_CLOSER
-          || issued_peer[tags_from + 4] != LATE_CLOSER || beat_close[tags_from + 4] || !reached)
+      if (tags_plan && (issued[tags_from] != ISSUED_TAG || issued[tags_from + 1] != ISSUED_TAG
+          || issued[tags_from + 2] != ISSUED_TAG || !beat_close[tags_from + 3] || issued_peer[tags_from + 3] != LATE_CLOSER
+          || issued_peer[tags_from + 4] != LATE_CLOSER || beat_close[tags_from + 4] || !reached))
         fail("the tags, the close and its F1 left the plan, so the read through a held write was not tested as planned");
+      if (turns_plan && (issued[tags_from] != ISSUED_TAG || issued[tags_from + 1] != ISSUED_TAG
+          || issued[tags_from + 2] != ISSUED_TAG || issued[tags_from + 3] != ISSUED_OTHER || beat_close[tags_from + 3]
+          || issued_peer[tags_from + 3] != TURN_PEER || !reached || barred_cycles == 0))
+        fail("the tags and the data beat left the plan, so the read through a held write and a new one was not tested as planned");
     end
     finish_run();
   end
