@@ -667,7 +667,9 @@ finding. Results are kept in ``runs/`` and in the README, not here.
      - ``make bench-phases`` (four arrival orders at start phases 0 to 99);
        ``make ci-units`` runs the turns order at phases 36 to 40 and 91 to
        95 on ``rtl/`` and on ``tests/cases/mask_buffer_one_entry.patch``,
-       which must lose a beat.
+       which must lose a beat; ``make bench-turns``, the packer alone in
+       this case at 7 units, which fails on that patch with the tag's cycle
+       empty.
 
 The review of these changes checked and found sound the GHASH algebra for
 windows of 1 to 16 slots at every rotation (1,280 random cases against a
