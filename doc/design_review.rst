@@ -775,9 +775,10 @@ caught three mutants of the buffer. Reset, scan and four-state starts were
 found sound. It found that the restored one-entry rule passes sign-off's
 eight bench runs and the packer bench's three plans and is caught only by
 the phase runs, which ``make ci-units`` now runs at the phases where it
-loses a beat; that the packer bench's model of the buffer still has one
-entry; that a comment of ``TAG_GAP`` in ``tlee_pkg`` still names a one-entry
+loses a beat; that the packer bench's model of the buffer still had one
+entry, which now has two and drives this finding's tags (``make
+bench-turns``); that a comment of ``TAG_GAP`` in ``tlee_pkg`` still names a one-entry
 buffer; and that ``held_mask_not_read`` does not cover a same-peer write in
-the line stage two cycles back. These stay open (README, section Known
+the line stage two cycles back. The last two stay open (README, list of
 weaknesses). It ran no timing, no four-state run of the whole bench, and
 no seed other than 1 for the phase runs.
