@@ -216,3 +216,12 @@ cycles against 1000). At 4, 5 and 6 units the closes run at seeds 1 to 10
 (``tb/bench_seeds.py --run +test=closes``, 3 jobs) passes at 3, 6 and 8
 seeds, with worst waits of 891 to 1200, 850 to 1225 and 816 to 1074 cycles
 (listed, bench-closes).
+
+Seeds 1 to 50 on the two-entry mask write buffer
+------------------------------------------------
+
+On the RTL of e1d364d, ``make bench-seeds BENCH_SEEDS=1-50 BENCH_JOBS=3``
+ran the design's eight runs at each of the seeds 1 to 50 and passed 400 of
+400 in 572 s (1,705 s of runs, beside the top's whole sign-off run). The
+workload gives 1000 beats per 1000 cycles in all three arrival orders at
+every seed.

@@ -24,18 +24,18 @@ trelleborg_lee,bench_beats_per_kcycle_random,1000
 trelleborg_lee,bench_beats_per_kcycle_turns,1000
 trelleborg_lee,bench_beats_per_kcycle_windows,1000
 trelleborg_lee,bench_slot_interval,2
-trelleborg_lee,bench_steady_end_ns,87170
-trelleborg_lee,bench_steady_start_ns,80083
-trelleborg_lee,cell_area_um2,21839.9
+trelleborg_lee,bench_steady_end_ns,87149
+trelleborg_lee,bench_steady_start_ns,80061
+trelleborg_lee,cell_area_um2,21841.5
 trelleborg_lee,core_area_um2,206485
 trelleborg_lee,die_area_um2,208911
 trelleborg_lee,excepted_endpoints,2476
 trelleborg_lee,exceptions,18
-trelleborg_lee,hold_slack_ns,0.008333
+trelleborg_lee,hold_slack_ns,0.005129
 trelleborg_lee,max_delays_ns,0.709
 trelleborg_lee,period_ns,0.709
-trelleborg_lee,power_mw,497.781
-trelleborg_lee,setup_slack_ns,0.006374
-trelleborg_lee,synth_cells,107319
-trelleborg_lee,timed_endpoints,116470
-trelleborg_lee,wire_length_um,2.09475e+06
+trelleborg_lee,power_mw,497.044
+trelleborg_lee,setup_slack_ns,0.002535
+trelleborg_lee,synth_cells,107984
+trelleborg_lee,timed_endpoints,117014
+trelleborg_lee,wire_length_um,2.09734e+06

@@ -1,6 +1,58 @@
 Sign-off run of the top
 =======================
 
+Third whole run, on the two-entry mask write buffer
+---------------------------------------------------
+
+The top's layout was built by ``make gds`` from the RTL of e1d364d (the
+mask write buffer's second entry) with the flow of c8ef162, whose seventh
+repair round gives port paths a margin of 40 ps
+(``runs/trelleborg_lee_eco7.rst``). The partition's nineteenth whole run,
+on the same RTL, had passed. The third whole run (``signoff run -j 8
+signoff/trelleborg_lee.toml --record`` at 6d5f6fd, 83 minutes, beside
+reports and bench runs of 3 to 4 threads) ended::
+
+  SIGNOFF PASS trelleborg_lee: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Checks of the third whole run
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +2.5 ps at SS (``u_ingress.we_close`` into
+       ``wb_state[12]``), +71.9 ps at TT, +112.6 ps at FF; hold +18.8 ps at
+       SS, +12.0 ps at TT and +5.1 ps at FF (``u_ingress.ev_close_kept[14]``
+       into ``ev_seal_kept[14]``); shift mode +116.6 ps at SS
+   * - ir
+     - pass: VDD 1.59% (11.1 mV), VSS 1.16%, against 1.8%
+   * - power
+     - pass: 497.0 mW on the workload at TT, each partition at the 77.84 mW
+       of its nineteenth run
+   * - bench
+     - pass: 1000 beats per 1000 cycles in each of the three arrival
+       orders; the runs took 43 s in all, over the 40 s that sign-off asks
+       for
+   * - mutants
+     - pass, with the survivors of the second run: 2, 11, 23 and 30 over
+       all modules, and in control logic ``line_valid`` cleared stuck at 0
+       in egress and ``serves`` stuck at 0 where ``tag_deferred`` is set
+   * - every other check
+     - pass: size (107,984 synthesized cells against 108,000), structure,
+       placement, design, crossings, equiv, coverage, grid, rtl, gatesim,
+       parasitics, electrical, corners, lvs, macros, exceptions,
+       constrained, clocks, sdc, routing, drc, levels and goals
+
+The figures that changed against the second run (``runs/signoff.csv``)::
+
+  synth_cells         107319 -> 107984
+  cell_area_um2      21839.9 -> 21841.5
+  setup_slack_ns    0.006374 -> 0.002535
+  hold_slack_ns     0.008333 -> 0.005129
+  power_mw           497.781 -> 497.044
+  timed_endpoints     116470 -> 117014
+  wire_length_um  2.09475e+06 -> 2.09734e+06
+
 Whole runs on the issue rules
 -----------------------------
 
