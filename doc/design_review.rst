@@ -655,8 +655,8 @@ finding. Results are kept in ``runs/`` and in the README, not here.
        one-entry mask write buffer rule of DR-43 bars it, because its read
        would meet a held write and a new one. The cycle stays empty and one
        beat in 9,996 cycles is lost (999 beats per 1000 cycles) when the
-       traffic starts at calendar phases 38 and 93 (issue 34; runs on
-       cf8fede). The conclusion of DR-43 that a second entry is never needed
+       traffic starts at calendar phases 38 and 93 (``make bench-phases``
+       on cf8fede). The conclusion of DR-43 that a second entry is never needed
        does not hold for this case.
      - moderate
      - ``mask_mem``'s write buffer in ``tlee_egress`` takes a second entry,

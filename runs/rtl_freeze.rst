@@ -197,9 +197,9 @@ Changes after freeze
        units a tag is barred only when its read would meet both a held write
        and a new one; assertion ``held_mask_unread`` gives way to
        ``held_mask_free``.
-     - Issue 34: at 7 units the peers-in-turn workload lost a beat in 20 of
-       140 runs of 10,000 cycles on a0c8004, where a ready tag was barred by
-       a held write that its read would not disturb.
+     - A report on the rate at 7 units: the peers-in-turn workload lost a
+       beat in 20 of 140 runs of 10,000 cycles on a0c8004, where a ready tag
+       was barred by a held write that its read would not disturb.
    * - e1d364d
      - In ``tlee_egress``: the mask write buffer takes a second entry, and
        the oldest entry leaves in each cycle without a read; assertions
