@@ -6,7 +6,7 @@ include tb/bench.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff part-handoff check-routed \
+.PHONY: all synth synth-part synth-top views-part equiv equiv-part equiv-top equiv-last place route gds handoff signoff-inputs part-handoff check-routed \
         check-layout check-layout-faults signoff \
         model test ci ci-model ci-function ci-units ci-flow ci-early ci-equiv ci-floorplan scan-shift scan-shift-part \
         scan-shift-top packer-note-check survivor99-miter FORCE
@@ -81,7 +81,7 @@ equiv-last: $(addprefix equiv-last-,$(LEVELS))
 
 # layout, through the physical flow
 export SOURCES_tlee_part SOURCES_trelleborg_lee FLOW_OUT
-place route gds handoff part-handoff check-routed check-layout check-layout-faults: synth | $(FLOW_MK)
+place route gds handoff signoff-inputs part-handoff check-routed check-layout check-layout-faults: synth | $(FLOW_MK)
 	$(MAKE) -f $(FLOW_MK) $@
 
 $(FLOW_MK):
@@ -89,8 +89,9 @@ $(FLOW_MK):
 	@exit 1
 
 # sign-off of both levels, then the project's own reports. Every one runs
-# even when one before it fails, and the target fails at the end.
-signoff: gds
+# even when one before it fails, and the target fails at the end. The
+# layouts and the partition's hand-off come first, in one run of the flow.
+signoff: signoff-inputs
 	@mkdir -p build && rm -f build/signoff.failed
 	signoff run -j $(THREADS) signoff/tlee_part.toml || echo tlee_part >> build/signoff.failed
 	signoff run -j $(THREADS) signoff/trelleborg_lee.toml || echo trelleborg_lee >> build/signoff.failed

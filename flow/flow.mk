@@ -13,13 +13,17 @@ export PART_OUT = $(PART)
 TOP := $(FLOW_OUT)/trelleborg_lee
 PART_VIEWS := $(foreach view,slow typical fast,$(PART)/tlee_part_$(view).lib)
 
-.PHONY: place route gds handoff part part-route part-gds part-handoff top top-groute top-route top-gds top-handoff bump-sources views check-floorplan check-routed check-layout check-layout-faults pictures clean-part clean-top
+.PHONY: place route gds handoff signoff-inputs part part-route part-gds part-handoff top top-groute top-route top-gds top-handoff bump-sources views check-floorplan check-routed check-layout check-layout-faults pictures clean-part clean-top
 .DELETE_ON_ERROR:
 
 place: $(PART)/placed.odb $(TOP)/placed.odb
 route: place part-route top-route
 gds: route part-gds top-gds
 handoff: gds part-handoff top-handoff check-routed
+# what the sign-off of both levels reads: each level's layout, and the
+# partition's hand-off (GDS, abstract, timing views at SS, TT and FF),
+# which the top's sign-off takes for each instance of the partition
+signoff-inputs: gds part-handoff
 part: $(PART)/placed.odb
 top: $(TOP)/placed.odb
 
