@@ -1,6 +1,33 @@
 Sign-off run of the top
 =======================
 
+Whole runs of both levels by make signoff from a clean clone
+------------------------------------------------------------
+
+``make signoff`` ran in a fresh clone at 46ab93a with an empty build
+folder and an empty ``HOME`` (8 threads, 116 minutes). It synthesized and
+laid out both levels, wrote the partition's hand-off (GDS, abstract and
+timing views at SS, TT and FF, one corner a session), and ran the whole
+sign-off of the partition and then of the top, then the project's own
+reports. Both levels ended as their last whole runs did, with the same
+figures (setup +12.6 and +2.5 ps, hold +5.5 and +5.1 ps, 77.84 and
+497.0 mW, 107,984 synthesized top cells)::
+
+  SIGNOFF PASS tlee_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS trelleborg_lee: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  reports: all passed
+  check_floorplan: part routed, all passed
+  check_floorplan: top routed, all passed
+  scan shift: 4 of 4 chains passed, 1975 cycles
+  scan shift: 5 of 5 chains passed, 13913 cycles
+
+The first two ``check_floorplan`` lines are ``make check-routed``, the
+scan lines the partition's and the top's shift; ``four-state`` and
+``ring-bound`` passed too, and ``make signoff`` exited with status 0. The
+clone lay outside the project's folder, so the lock check found no locked
+limits and read not applicable; ``signoff run --only lock`` in the
+project's checkout passed at both levels (2 of 2 items each).
+
 Third whole run, on the two-entry mask write buffer
 ---------------------------------------------------
 
